@@ -1,0 +1,351 @@
+inbound_tx plan
+===============
+
+inbound_tx is the inbound burst transmitter of a BeiDou two-way messaging terminal. It takes message words and outbound-epoch times of arrival from the receive baseband, and at the scheduled instant sends one burst of QPSK chips at 4.08 Mcps, shaped by a polyphase root-raised-cosine interpolator and corrected by a memory-polynomial predistorter, to the DAC at one complex sample per clk_dac cycle (30 samples a chip). A capture unit records reference and feedback samples during the burst, and between bursts an adaptation engine measures the loopback delay and updates the predistorter's gain tables. The block is one level, implemented flat in IHP SG13G2 at 122.4 MHz. What is seen at the ports and registers is specified in the interface document. This document gives the units, the pipeline, the memories, the clocks and the floorplan.
+
+Units
+-----
+
+The sizing parameter is PD_TAPS, the predistorter memory depth, in the package inbound_tx_pkg. Every other size follows from the requirements.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Clock and region
+   * - bb_rx
+     - Stream input, asynchronous FIFO of 8 words of 34 bits with Gray pointers
+     - clk_bb write side. clk_dac read side in the framer region, pointer synchronizer ungated
+   * - reg_port
+     - Register port, four-phase handshake across to clk_dac
+     - clk_bb side. clk_dac side in the reg region
+   * - csr
+     - Configuration and status registers, access decode, table bus
+     - clk_dac ungated
+   * - servo
+     - Time base, burst schedule, table access arbitration, regional enable registers
+     - clk_dac ungated
+   * - framer
+     - Stream demultiplexer, double-buffered message store, code generators, chip map
+     - framer region
+   * - interp
+     - Polyphase interpolator, 8 chip taps by 480 phases
+     - interp region
+   * - pd
+     - Magnitude index, sample delay line, tap sum, rounding and saturation
+     - tap 0 region
+   * - pd_tap (PD_TAPS copies)
+     - Gain table SRAM and complex multiplier, shared with the adaptation pass
+     - own tap region
+   * - dac_port
+     - DAC output registers
+     - clk_dac ungated
+   * - adc_port
+     - ADC input registers, rate-matching FIFO of 8 entries
+     - clk_adc write side. clk_dac read side in the feedback region
+   * - capture
+     - Reference and feedback capture, 512 sample pairs
+     - capture region
+   * - adapt
+     - Loopback correlation, update control, expansion clamp
+     - adapt region
+
+SRAMs, clock gates and synchronizers are instantiated only through wrappers: sram_256x32, sram_512x32, sram_512x64, clock_gate, sync_cell and reset_sync.
+
+Wrappers
+--------
+
+The SRAM wrappers hold the SRAM pin registers and the read data register, so that every macro input comes from a register beside its pins and every read data output goes straight into a register. A request presented in cycle c is registered at the pins at the end of cycle c, the macro is clocked at the end of cycle c + 1, and the read data register is loaded at the end of cycle c + 2. Read data is therefore valid in cycle c + 3 and held until the next read. A write request updates the array at the end of cycle c + 1. The enable and write pin registers take a synchronous reset, so an asynchronous reset never cuts an access short. The wrappers tie the BIST inputs off and A_DLY to 1.
+
+.. list-table:: SRAM wrapper ports (sram_512x32, sram_256x32 with an 8-bit address, sram_512x64 with 64-bit data and a write mask)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Function
+   * - clk
+     - in
+     - Region clock, also the macro clock
+   * - rst_n
+     - in
+     - Synchronous clear of the enable and write pin registers
+   * - req
+     - in
+     - Access in this cycle
+   * - write
+     - in
+     - Write (1) or read (0)
+   * - addr
+     - in
+     - Word address
+   * - wdata
+     - in
+     - Write data
+   * - wmask
+     - in
+     - Bit write mask (sram_512x64 only)
+   * - rdata
+     - out
+     - Read data, valid from cycle c + 3
+
+clock_gate (clk, enable, test_enable, gclk) is sg13g2_slgcp_1 with test_enable on SCE. sync_cell (clk, rst_n, d, q) is two flip-flops with an asynchronous clear. reset_sync (clk, rst_n_in, test_mode, rst_n_out) has a parameter SYNC_ASSERT: with 1 (clk_dac) both assertion and release are taken on clock edges, with 0 (clk_bb, clk_adc) assertion is asynchronous and release synchronous. With test_mode = 1 the port reset passes straight through.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Uncertainty setup / hold
+   * - clk_dac
+     - 8.169 ns (122.4 MHz)
+     - east edge, mid-point
+     - 0.246 / 0.05 ns
+   * - clk_adc
+     - 8.169 ns, mesochronous, timed as asynchronous
+     - east edge, mid-point
+     - 0.246 / 0.05 ns
+   * - clk_bb
+     - 20 ns, asynchronous
+     - west edge, mid-point
+     - 0.6 / 0.05 ns
+   * - all three in shift mode
+     - 40 ns
+     - the same ports
+     - 1.2 / 0.05 ns
+
+Each domain has its own reset synchronizer in the top, giving rst_dac_sync_n, rst_adc_sync_n and rst_bb_sync_n. The clk_dac domain's internal reset is asserted and released on clock edges. All of its flip-flops then clear together just after one edge, and the SRAM pin registers clear at the next edge with their synchronous reset, so a table write is either whole or absent. The regional enable registers reset to 1, which holds every region's clock on while the reset is asserted, so that the synchronous clears act. Each crossing unit also synchronizes the other side's reset and flushes its own side on a clock edge.
+
+Clock regions
+-------------
+
+The top instantiates one clock_gate for each region of clk_dac. Each enable is one register with nothing between its output and the gate's enable pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Gated clock
+     - Enable register
+     - Open while
+   * - framer
+     - clk_framer
+     - servo en_framer
+     - bb_rx is not empty or saw a far-side reset, a burst is armed within 64 cycles or active, the framer is busy
+   * - interp
+     - clk_interp
+     - servo en_interp
+     - a burst is open, or a table access to INTERP_TAPS
+   * - tap m
+     - clk_tap[m]
+     - servo en_tap[m]
+     - a burst is open, a pass runs, or a table access to GAIN m
+   * - capture
+     - clk_capture
+     - servo en_capture
+     - a capture is armed or running, a pass runs, or a table access to CAPTURE_REF or CAPTURE_FB
+   * - adapt
+     - clk_adapt
+     - servo en_adapt
+     - a pass runs or is starting
+   * - feedback
+     - clk_fb
+     - servo en_fb
+     - FB_EN is 1 and the clk_adc side is out of reset
+   * - reg
+     - clk_reg
+     - reg_port en_reg
+     - a register request is held, until its acknowledge has been withdrawn
+
+Servo, configuration, DAC port, time_sync and synchronizer flip-flops are ungated.
+
+Unit interfaces
+---------------
+
+Every signal below is in the clk_dac domain unless a clock is named. Pulses last one cycle. The module files hold the exact port lists, and the top connects them by name.
+
+.. list-table:: bb_rx
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Function
+   * - clk_bb, rst_bb_n, bb_data, bb_kind, bb_valid, bb_ready
+     - 
+     - stream port (clk_bb)
+   * - clk_dac, clk_rd, rst_dac_n
+     - in
+     - ungated clock for the synchronizers, framer region clock for the read side, clk_dac domain reset
+   * - rd_valid, rd_kind[1:0], rd_data[31:0]
+     - out
+     - head word of the FIFO (clk_rd)
+   * - rd_ready
+     - in
+     - the framer takes the head word at this clk_rd edge
+   * - rd_not_empty
+     - out
+     - registered on ungated clk_dac, demand for the framer region
+   * - bb_side_reset
+     - out
+     - ungated level, the clk_bb side is in reset as seen from clk_dac
+
+.. list-table:: reg_port
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Function
+   * - clk_bb, rst_bb_n, reg_*
+     - 
+     - register port (clk_bb), reg_irq among them
+   * - clk_dac, clk_reg, rst_dac_n
+     - in
+     - ungated clock for the synchronizers, reg region clock, clk_dac domain reset
+   * - en_reg
+     - out
+     - enable register of the reg region
+   * - acc_req
+     - out
+     - access request pulse, with acc_write, acc_addr[13:0] and acc_wdata[31:0] held until acc_done
+   * - acc_done
+     - in
+     - access complete pulse, with acc_rdata[31:0] and acc_error valid in the same cycle
+   * - irq_level
+     - in
+     - interrupt level from csr, synchronized to clk_bb for reg_irq
+
+.. list-table:: adc_port
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Function
+   * - clk_adc, rst_adc_n, adc_i, adc_q, adc_valid
+     - 
+     - ADC port (clk_adc)
+   * - clk_dac, clk_fb, rst_dac_n
+     - in
+     - ungated clock, feedback region clock, clk_dac domain reset
+   * - cfg_sep[2:0], cfg_filt_n[3:0], cfg_filt_m[3:0]
+     - in
+     - FB_CTRL fields
+   * - capture_busy
+     - in
+     - a capture is running, so no correction is made
+   * - fb_i[11:0], fb_q[11:0]
+     - out
+     - feedback sample of this cycle (clk_fb register), zero while not locked
+   * - fb_locked
+     - out
+     - level, STATUS.FB_LOCKED
+   * - ev_recentre, ev_lost
+     - out
+     - pulses for IRQ_STATUS.FB_RECENTRE and FB_LOST
+   * - adc_side_reset
+     - out
+     - ungated level, the clk_adc side is in reset as seen from clk_dac
+
+.. list-table:: transmit path to the predistorter, capture and adaptation
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Function
+   * - burst_open
+     - servo
+     - framer, interp, pd, capture
+     - pulse at least two cycles before the burst's first x_valid. Clears the chip window and the delay line, samples CODE_SEED, SPREAD and CAP_OFFSET
+   * - x_valid, x_i[15:0], x_q[15:0]
+     - interp output register
+     - pd, capture
+     - one interpolator sample each cycle of the burst, with no gap
+   * - y_valid, y_i[13:0], y_q[13:0]
+     - pd output register
+     - dac_port
+     - predistorted sample, 9 cycles after x; dac_port adds the tenth
+   * - tbl_req, tbl_write, tbl_addr[13:0], tbl_wdata[31:0]
+     - csr
+     - interp, pd, capture
+     - table access pulse. Each unit decodes its own address range
+   * - tbl_rdata_interp, tbl_rdata_pd, tbl_rdata_capture
+     - each unit
+     - csr
+     - read data, valid four cycles after tbl_req and held until the next tbl_req
+   * - adapt_start, adapt_abort
+     - servo
+     - adapt
+     - start a pass, stop a pass at the end of an update
+   * - adapt_busy, ev_adapt_done, ev_adapt_incomplete
+     - adapt
+     - servo, csr
+     - pass state and end events
+   * - ev_lag, lag[8:0], lag_valid, peak[23:0], pass_cycles[11:0]
+     - adapt
+     - csr
+     - correlation result pulse and figures for ADAPT_LAG, ADAPT_PEAK, ADAPT_CYCLES and LOOP_DELAY
+   * - cap_busy, cap_valid, ev_cap_done
+     - capture
+     - servo, csr, adc_port
+     - capture state
+
+The servo holds every region used by a table access open from at least two cycles before tbl_req until the read data is taken. The adaptation engine drives the pd_tap SRAMs and multipliers and the capture SRAMs through ports of pd and capture that only the adaptation unit uses.
+
+Data path and latency
+---------------------
+
+The predistorter pipeline counts edges after the interpolator output register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 1
+     - magnitude, first step
+   * - 2
+     - index register at the gain SRAM address pins
+   * - 3
+     - SRAM read
+   * - 4
+     - read data register at the SRAM output pins
+   * - 5, 6
+     - multiplier partial products and products
+   * - 7
+     - complex combine
+   * - 8
+     - tap sum
+   * - 9
+     - rounding and saturation to 14 bits
+   * - 10
+     - DAC port register
+
+The latency from interpolator output to DAC port is 10 cycles against the limit of 11, and it is fixed. Tap m is tap 0's pipeline fed with the sample and index delayed by m cycles, so every tap's product reaches the sum at the same edge.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+   * - u_framer.u_buf
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - two halves of 128 message words
+   * - u_interp.u_taps0, u_taps1
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - taps 0 to 3 and 4 to 7 of each phase
+   * - u_pd.tap[m].u_gain
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - complex gains of tap m by magnitude index
+   * - u_capture.u_ref, u_fb
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - reference and feedback samples
+
+At the slow corner the 512-word macros give read data 6.4 ns after the clock (5.1 ns for 256x32). With the 5% derate and 0.246 ns of uncertainty only about 1 ns of the 8.169 ns period remains, which is why every macro pin has its own register.

@@ -1,0 +1,19 @@
+package inbound_tx_pkg;
+
+  // predistorter memory depth, 2 to 4
+  parameter int PD_TAPS = 3;
+
+  parameter int SCAN_CHAINS = 8;
+
+  // stream word kinds
+  localparam logic [1:0] KIND_MSG   = 2'd0;
+  localparam logic [1:0] KIND_START = 2'd1;
+  localparam logic [1:0] KIND_LAST  = 2'd2;
+  localparam logic [1:0] KIND_EPOCH = 2'd3;
+
+  // schedule
+  localparam int TX_LEAD = 64;
+  localparam int CHIP_SAMPLES = 30;
+  localparam int PD_LATENCY = 10;
+
+endpackage

@@ -1,0 +1,75 @@
+module sram_512x64 (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              req,
+  input  logic              write,
+  input  logic [8:0]        addr,
+  input  logic [63:0]       wdata,
+  input  logic [63:0]       wmask,
+  output logic [63:0]       rdata
+);
+
+  logic              men_q;
+  logic              wen_q;
+  logic              ren_q;
+  logic [8:0]        addr_q;
+  logic [63:0]       din_q;
+  logic [63:0]       bm_q;
+  logic              read_done;
+  logic [63:0]       dout;
+
+  // pin registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      men_q <= 1'b0;
+      wen_q <= 1'b0;
+      ren_q <= 1'b0;
+    end else begin
+      men_q <= req;
+      wen_q <= req & write;
+      ren_q <= req & ~write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    addr_q <= addr;
+    din_q <= wdata;
+    bm_q <= wmask;
+  end
+
+  // read data register, loaded only after a read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= ren_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_done) begin
+      rdata <= dout;
+    end
+  end
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (men_q),
+    .A_WEN       (wen_q),
+    .A_REN       (ren_q),
+    .A_ADDR      (addr_q),
+    .A_DIN       (din_q),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        (bm_q),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR ({9{1'b0}}),
+    .A_BIST_DIN  ({64{1'b0}}),
+    .A_BIST_BM   ({64{1'b0}})
+  );
+
+endmodule
