@@ -295,7 +295,7 @@ Addresses are word addresses on reg_addr. All registers are in the clk_dac domai
    * - 0x3200 to 0x33FF
      - CAPTURE_FB
      - RW
-     - Captured feedback samples, each part sign-extended from 12 bits.
+     - Captured feedback samples, each part sign-extended from 12 bits. A register write stores the word as written.
 
 Any other address gives reg_error = 1 with no effect, and so does a write to a read-only register. A gain table address with m at or above PD_TAPS is unmapped. Table contents are not cleared by any reset and are unknown after power-up, so the host loads the interpolator taps and the gain tables before the first burst.
 
@@ -316,7 +316,7 @@ An epoch word E is paired with the oldest complete message that is neither armed
 
   A = E + R - P, with P = PATH_TRIM + LOOP_DELAY if STATUS.LOOP_VALID, else PATH_TRIM,
 
-all in sixteenths. The first sample of the burst is at time t1 = ceil(A / 16) - 120, and the interpolator phase offset is f = 16 ceil(A / 16) - A, from 0 to 15. A is computed when the epoch is taken, from the register values at that moment.
+all in sixteenths. P is the exact sum of the two signed 16-bit values, sign-extended to 32 bits. The first sample of the burst is at time t1 = ceil(A / 16) - 120, taken modulo 2^28, and the interpolator phase offset is f = 16 ceil(A / 16) - A, from 0 to 15. A is computed when the epoch is taken, from the register values at that moment. The epoch is late when t1 - T, as a signed 28-bit number, is below 64, where T is the cycle in which the epoch is taken.
 
 .. list-table:: Epoch outcomes
    :header-rows: 1
@@ -325,7 +325,7 @@ all in sixteenths. The first sample of the burst is at time t1 = ceil(A / 16) - 
      - Outcome
    * - TX_EN is 0 or TIME_VALID is 0
      - The epoch is dropped and EPOCH_LATE is set.
-   * - t1 less than 64 cycles after the cycle in which the epoch is taken, or in the past
+   * - Late: t1 less than 64 cycles after the cycle in which the epoch is taken, or in the past
      - The epoch is dropped and EPOCH_LATE is set. The message stays queued.
    * - No complete message is waiting, or a burst is already armed
      - The epoch is dropped and EPOCH_DROPPED is set.
@@ -353,7 +353,7 @@ The predistorter forms, for each j,
 
   acc(j) = sum over m = 0 to PD_TAPS - 1 of x(j - m) G_m[idx(x(j - m))], with x(j) = 0 for j < 0,
 
-as an exact complex product sum, and the DAC port shows dac(j) = sat14((acc(j) + 2^15) >> 16) on each rail at time t1 + j. The gain index is idx(x) = min(511, floor(mag / 64)) with mag = max(|x_I|, |x_Q|) + floor(min(|x_I|, |x_Q|) / 2). The gains are read at the time of use, so a gain stands for 1.0 at 16384.
+as an exact complex product sum, and the DAC port shows dac(j) = sat14((acc(j) + 2^15) >> 16) on each rail at time t1 + j. The gain index is idx(x) = min(511, floor(mag / 64)) with mag = max(|x_I|, |x_Q|) + floor(min(|x_I|, |x_Q|) / 2), where |-32768| is 32768. The gains are read at the time of use, so a gain stands for 1.0 at 16384.
 
 CODE_SEED, SPREAD and CAP_OFFSET are sampled when the burst opens and hold for the whole burst. The fixed latency from the interpolator output to the DAC port is 10 cycles.
 
@@ -371,13 +371,13 @@ The loopback lag seen between a reference sample and its feedback is the 10-cycl
 Adaptation pass
 ---------------
 
-A pass starts on a COMMAND write, or with ADAPT_AUTO after a burst whose capture is complete. It reads the captured pairs r(n) = CAPTURE_REF[n] and z(n) = CAPTURE_FB[n], n from 0 to 511.
+A pass starts on a COMMAND write, or with ADAPT_AUTO after a burst whose capture is complete. It reads the captured pairs r(n) = CAPTURE_REF[n] and z(n) = CAPTURE_FB[n], n from 0 to 511. The parts of z are bits 27:16 and 11:0 of the CAPTURE_FB word, as 12-bit signed numbers.
 
 The correlation step computes, for l from 0 to 31,
 
   corr(l) = sum over n of sgn(r_I(n - l)) z_I(n + B) + sgn(r_Q(n - l)) z_Q(n + B),
 
-over n with n - l at least 0 and n + B at most 511, where sgn is -1, 0 or +1. The lag is B + l for the lowest l with the largest corr(l). It is valid if that corr is above 0. A valid lag is written to ADAPT_LAG, ADAPT_PEAK and LOOP_DELAY, and sets STATUS.LOOP_VALID.
+over n with n - l at least 0 and n + B at most 511, where sgn is -1, 0 or +1. The lag is B + l for the lowest l with the largest corr(l). It is valid if that corr is above 0. Every pass that completes its correlation writes the lag and its validity to ADAPT_LAG and the correlation value to ADAPT_PEAK. A valid lag also writes LOOP_DELAY and sets STATUS.LOOP_VALID.
 
 With a valid lag L the update step visits n from 0 to 511 in order, and for each n every tap m with n - m at least 0 and n + L at most 511:
 
