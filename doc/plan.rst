@@ -272,10 +272,14 @@ Every signal below is in the clk_dac domain unless a clock is named. Pulses last
      - csr
      - interp, pd, capture
      - table access pulse. Each unit decodes its own address range
-   * - tbl_rdata_interp, tbl_rdata_pd, tbl_rdata_capture
+   * - tbl_rdata_interp, tbl_rdata_capture
      - each unit
      - csr
      - read data, valid four cycles after tbl_req and held until the next tbl_req
+   * - tbl_rdata_pd
+     - pd
+     - csr
+     - read data of the addressed gain table, valid from the third cycle after tbl_req while tbl_addr is held
    * - adapt_start, adapt_abort
      - servo
      - adapt
@@ -292,6 +296,18 @@ Every signal below is in the clk_dac domain unless a clock is named. Pulses last
      - capture
      - servo, csr, adc_port
      - capture state
+   * - adapt_read, adapt_ref_addr[8:0], adapt_fb_addr[8:0]
+     - adapt
+     - capture
+     - pair read, data on adapt_ref_rdata and adapt_fb_rdata three cycles later
+   * - adapt_update, adapt_step, adapt_ref_conj[31:0], adapt_error[31:0]
+     - adapt
+     - pd
+     - update phase level, and one step every two cycles with conj(r(n)) and e(n)
+   * - cfg_mu[3:0], cfg_clamp[14:0]
+     - csr
+     - pd
+     - MU and C for the tap update
 
 The servo holds every region used by a table access open from at least two cycles before tbl_req until the read data is taken. The adaptation engine drives the pd_tap SRAMs and multipliers and the capture SRAMs through ports of pd and capture that only the adaptation unit uses.
 
@@ -326,6 +342,33 @@ The predistorter pipeline counts edges after the interpolator output register.
 
 The latency from interpolator output to DAC port is 10 cycles against the limit of 11, and it is fixed. Tap m is tap 0's pipeline fed with the sample and index delayed by m cycles, so every tap's product reaches the sum at the same edge.
 
+Predistorter and adaptation pipeline
+------------------------------------
+
+pd computes the magnitude index once and keeps a line of samples, indices and valid bits. Tap m takes entry m of the line for its gain read and entry m + 3 as the burst multiplier operand, so every tap product reaches the sum on edge 8. The line moves every cycle in a burst and is cleared by burst_open. In a pass it moves once per step and is cleared when the update starts. Each product leaves the tap as separate high and low halves, which keeps every adder in the tap sum and the rounding under 21 bits.
+
+In the update each tap reads its gain on the step cycle and multiplies e by conj(r) at the same time, because neither operand comes from the SRAM. The step d and the clamp follow on the fourth cycle, and the write-back goes in the odd cycle between two reads. Steps are issued every two cycles with no gap, so the reads of the next two steps are issued before a write lands. A step whose index equals that of one of those two earlier steps takes that step's new gain instead of the SRAM data. The latest step wins, so the tables end as if every update were applied one after another.
+
+.. list-table:: Update pipeline of one tap, from the step in cycle c
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - c
+     - gain read at the index, e and conj(r) into the multiplier
+   * - c + 1
+     - pin registers, partial products, index compare with the two previous steps
+   * - c + 2
+     - SRAM read, products
+   * - c + 3
+     - read data, complex combine, q >> (13 + MU)
+   * - c + 4
+     - old or forwarded gain, (2G + 1 + t) >> 1, clamp to -C to C
+   * - c + 5
+     - write-back presented, array updated at the end of c + 6
+
+An adaptation pass runs a fixed sequence: 512 - B pair reads for the correlation, 4 cycles to drain, 32 cycles of search that shift the sums towards lag 0 and clear them, one result cycle, then one pair read every two cycles for 512 - L steps and 12 cycles of drain. A pass therefore takes (512 - B) + 2 (512 - L) + 48 cycles with a valid lag and (512 - B) + 39 without one, 1,584 at most. After an abort in the correlation or the search the next pass first spends 32 cycles clearing the sums. adapt_busy falls 2 cycles after the last gain write has landed, which leaves the servo's registered enable time to keep the tap regions clocked. After adapt_abort no further step is issued, and adapt_busy falls within 9 cycles.
+
 Memories
 --------
 
@@ -341,7 +384,7 @@ Memories
    * - u_interp.u_taps0, u_taps1
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - taps 0 to 3 and 4 to 7 of each phase
-   * - u_pd.tap[m].u_gain
+   * - u_pd.tap[m].u_tap.u_gain
      - RM_IHPSG13_1P_512x32_c2_bm_bist
      - complex gains of tap m by magnitude index
    * - u_capture.u_ref, u_fb

@@ -16,4 +16,9 @@ package inbound_tx_pkg;
   localparam int CHIP_SAMPLES = 30;
   localparam int PD_LATENCY = 10;
 
+  // the first chip centre lies 120 samples after the first sample, and
+  // burst_open leads the first DAC sample by 20 cycles
+  localparam int FIRST_CHIP_CENTRE = 4 * CHIP_SAMPLES;
+  localparam int OPEN_LEAD = 20;
+
 endpackage

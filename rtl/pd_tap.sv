@@ -1,0 +1,263 @@
+module pd_tap (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // pass mode and settings
+  input  logic        update,
+  input  logic [3:0]  mu,
+  input  logic [14:0] clamp,
+
+  // gain read or update at index
+  input  logic        read,
+  input  logic        step,
+  input  logic [8:0]  index,
+  input  logic [31:0] sample,
+  input  logic [31:0] ref_conj,
+  input  logic [31:0] error,
+
+  // table bus, decoded for this tap
+  input  logic        tbl_req,
+  input  logic        tbl_write,
+  input  logic [8:0]  tbl_addr,
+  input  logic [31:0] tbl_wdata,
+  output logic [31:0] rdata,
+
+  // product, split at bit 16
+  output logic [16:0] prod_i_high,
+  output logic [17:0] prod_i_low,
+  output logic [16:0] prod_q_high,
+  output logic [17:0] prod_q_low
+);
+
+  logic        sram_req;
+  logic        sram_write;
+  logic [8:0]  sram_addr;
+  logic [31:0] sram_wdata;
+
+  logic [5:1]  step_pipe;
+  logic [8:0]  index_pipe [1:5];
+  logic [4:2]  forward_last;
+  logic [4:2]  forward_prior;
+  logic [31:0] gain_new;
+  logic [31:0] gain_prior;
+
+  // gain table
+  always_comb begin
+    sram_req = tbl_req | read | step | step_pipe[5];
+    sram_write = tbl_req ? tbl_write : step_pipe[5];
+    sram_addr = index;
+    sram_wdata = gain_new;
+    if (tbl_req) begin
+      sram_addr = tbl_addr;
+      sram_wdata = tbl_wdata;
+    end else if (step_pipe[5]) begin
+      sram_addr = index_pipe[5];
+    end
+  end
+
+  sram_512x32 u_gain (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .req   (sram_req),
+    .write (sram_write),
+    .addr  (sram_addr),
+    .wdata (sram_wdata),
+    .rdata (rdata)
+  );
+
+  // local copies of the mode for the operand selects, one for each operand
+  // to halve the select fanout. The first step comes several cycles after the
+  // mode changes.
+  logic pass_mode;
+  logic burst_mode;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_mode <= 1'b0;
+      burst_mode <= 1'b1;
+    end else begin
+      pass_mode <= update;
+      burst_mode <= !update;
+    end
+  end
+
+  // multiplier operands: x and the gain in a burst, error and conj(r) in a pass
+  logic signed [15:0] a_i;
+  logic signed [15:0] a_q;
+  logic signed [15:0] b_i;
+  logic signed [15:0] b_q;
+
+  assign a_i = pass_mode ? error[31:16] : sample[31:16];
+  assign a_q = pass_mode ? error[15:0] : sample[15:0];
+  assign b_i = burst_mode ? rdata[31:16] : ref_conj[31:16];
+  assign b_q = burst_mode ? rdata[15:0] : ref_conj[15:0];
+
+  // partial products against the low and high byte of b
+  logic signed [23:0] ii_low;
+  logic signed [23:0] ii_high;
+  logic signed [23:0] qq_low;
+  logic signed [23:0] qq_high;
+  logic signed [23:0] iq_low;
+  logic signed [23:0] iq_high;
+  logic signed [23:0] qi_low;
+  logic signed [23:0] qi_high;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ii_low <= '0;
+      ii_high <= '0;
+      qq_low <= '0;
+      qq_high <= '0;
+      iq_low <= '0;
+      iq_high <= '0;
+      qi_low <= '0;
+      qi_high <= '0;
+    end else begin
+      ii_low <= 24'(a_i * $signed({1'b0, b_i[7:0]}));
+      ii_high <= 24'(a_i * $signed(b_i[15:8]));
+      qq_low <= 24'(a_q * $signed({1'b0, b_q[7:0]}));
+      qq_high <= 24'(a_q * $signed(b_q[15:8]));
+      iq_low <= 24'(a_i * $signed({1'b0, b_q[7:0]}));
+      iq_high <= 24'(a_i * $signed(b_q[15:8]));
+      qi_low <= 24'(a_q * $signed({1'b0, b_i[7:0]}));
+      qi_high <= 24'(a_q * $signed(b_i[15:8]));
+    end
+  end
+
+  // products
+  logic signed [31:0] prod_ii;
+  logic signed [31:0] prod_qq;
+  logic signed [31:0] prod_iq;
+  logic signed [31:0] prod_qi;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prod_ii <= '0;
+      prod_qq <= '0;
+      prod_iq <= '0;
+      prod_qi <= '0;
+    end else begin
+      prod_ii <= {ii_high + 24'($signed(ii_low[23:8])), ii_low[7:0]};
+      prod_qq <= {qq_high + 24'($signed(qq_low[23:8])), qq_low[7:0]};
+      prod_iq <= {iq_high + 24'($signed(iq_low[23:8])), iq_low[7:0]};
+      prod_qi <= {qi_high + 24'($signed(qi_low[23:8])), qi_low[7:0]};
+    end
+  end
+
+  // complex combine, high and low halves kept apart to keep the adders short
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prod_i_high <= '0;
+      prod_i_low <= '0;
+      prod_q_high <= '0;
+      prod_q_low <= '0;
+    end else begin
+      prod_i_high <= 17'($signed(prod_ii[31:16])) - 17'($signed(prod_qq[31:16]));
+      prod_i_low <= {2'b00, prod_ii[15:0]} - {2'b00, prod_qq[15:0]};
+      prod_q_high <= 17'($signed(prod_iq[31:16])) + 17'($signed(prod_qi[31:16]));
+      prod_q_low <= {2'b00, prod_iq[15:0]} + {2'b00, prod_qi[15:0]};
+    end
+  end
+
+  // step d = (q + 2^(13+mu)) >> (14+mu) is formed as t = q >> (13+mu), d = (t+1) >> 1
+  logic signed [20:0] coarse_i;
+  logic signed [20:0] coarse_q;
+  logic signed [19:0] shift_i;
+  logic signed [19:0] shift_q;
+
+  assign coarse_i = (21'(signed'(prod_i_high)) <<< 3) + 21'(signed'(prod_i_low) >>> 13);
+  assign coarse_q = (21'(signed'(prod_q_high)) <<< 3) + 21'(signed'(prod_q_low) >>> 13);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_i <= '0;
+      shift_q <= '0;
+    end else begin
+      shift_i <= 20'(coarse_i >>> mu);
+      shift_q <= 20'(coarse_q >>> mu);
+    end
+  end
+
+  // step and index pipeline, write-back in the odd cycle after the read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_pipe <= '0;
+      for (int k = 1; k <= 5; k++) begin
+        index_pipe[k] <= '0;
+      end
+    end else begin
+      step_pipe <= {step_pipe[4:1], step};
+      index_pipe[1] <= index;
+      for (int k = 2; k <= 5; k++) begin
+        index_pipe[k] <= index_pipe[k-1];
+      end
+    end
+  end
+
+  // same-index forwarding: the reads of the next two steps miss this write
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_last <= '0;
+      forward_prior <= '0;
+    end else begin
+      forward_last[2] <= step_pipe[1] & step_pipe[3] & (index_pipe[1] == index_pipe[3]);
+      forward_prior[2] <= step_pipe[1] & step_pipe[5] & (index_pipe[1] == index_pipe[5]);
+      forward_last[4:3] <= forward_last[3:2];
+      forward_prior[4:3] <= forward_prior[3:2];
+    end
+  end
+
+  logic signed [15:0] gain_i;
+  logic signed [15:0] gain_q;
+
+  always_comb begin
+    if (forward_last[4]) begin
+      {gain_i, gain_q} = gain_new;
+    end else if (forward_prior[4]) begin
+      {gain_i, gain_q} = gain_prior;
+    end else begin
+      {gain_i, gain_q} = rdata;
+    end
+  end
+
+  // gain + d = (2 gain + 1 + t) >> 1, then the clamp
+  logic signed [16:0] twice_i;
+  logic signed [16:0] twice_q;
+  logic signed [20:0] sum_i;
+  logic signed [20:0] sum_q;
+  logic signed [15:0] clamped_i;
+  logic signed [15:0] clamped_q;
+  logic signed [20:0] limit;
+
+  assign limit = 21'(clamp);
+  assign twice_i = {gain_i, 1'b1};
+  assign twice_q = {gain_q, 1'b1};
+  assign sum_i = (21'(twice_i) + 21'(shift_i)) >>> 1;
+  assign sum_q = (21'(twice_q) + 21'(shift_q)) >>> 1;
+
+  always_comb begin
+    clamped_i = sum_i[15:0];
+    if (sum_i > limit) begin
+      clamped_i = 16'(limit);
+    end else if (sum_i < -limit) begin
+      clamped_i = 16'(-limit);
+    end
+    clamped_q = sum_q[15:0];
+    if (sum_q > limit) begin
+      clamped_q = 16'(limit);
+    end else if (sum_q < -limit) begin
+      clamped_q = 16'(-limit);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_new <= '0;
+      gain_prior <= '0;
+    end else if (step_pipe[4]) begin
+      gain_new <= {clamped_i, clamped_q};
+      gain_prior <= gain_new;
+    end
+  end
+
+endmodule
