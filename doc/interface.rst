@@ -167,16 +167,16 @@ Message errors are handled as follows. Each sets IRQ_STATUS.MSG_ERROR unless sta
      - Outcome
    * - A start word while a message is being written
      - The partial message is dropped. The new message is written in its place.
-   * - A 129th data word without a last word
-     - The partial message is dropped. Words up to the next start word are discarded.
+   * - A 129th data word of any kind, a last word included
+     - The partial message is dropped. Words up to the next start word are discarded without a further error.
    * - A message or last word outside a message
      - The word is discarded.
    * - rst_bb_n asserted while a message is being written
      - The partial message is dropped.
    * - A start word while both halves hold complete messages
-     - The whole new message is discarded up to its last word, and IRQ_STATUS.MSG_DISCARDED is set. Epoch words in between are still taken.
+     - The whole new message is discarded up to its last word, and IRQ_STATUS.MSG_DISCARDED is set instead of MSG_ERROR. Epoch words in between are still taken.
 
-An epoch word is never held behind a message: the stream keeps being read while both halves are full, so an epoch always reaches the timing servo.
+A start word that arrives while words are being discarded is judged afresh, without an error, and an rst_bb_n assertion ends any discarding. An epoch word is never held behind a message: the stream keeps being read while both halves are full, so an epoch always reaches the timing servo.
 
 bb_ready is low while rst_bb_n is asserted, while the clk_dac domain is in reset, and for a few cycles after either reset ends. It is also low while the 8-word input FIFO is full. The words of the input FIFO that are not yet taken by the framer are discarded when either domain is reset.
 
@@ -302,7 +302,7 @@ Any other address gives reg_error = 1 with no effect, and so does a write to a r
 Table access
 ------------
 
-A table access (INTERP_TAPS, GAIN, CAPTURE_REF, CAPTURE_FB) is performed only while no burst is active, no adaptation pass is running, and no armed burst opens within the next 64 cycles. Otherwise it waits, and STATUS.TABLE_BUSY is 1 while it waits. The access itself takes fewer than 16 clk_dac cycles. A waiting table access goes ahead of an adaptation pass that is due to start. Register accesses other than table accesses never wait. Each access is atomic with respect to bursts and passes: a burst never reads a table half-written by the register port, and a pass never overwrites a value written by the register port during the pass.
+A table access (INTERP_TAPS, GAIN, CAPTURE_REF, CAPTURE_FB) is performed only while no burst is active, no adaptation pass is running, and no armed burst opens within the next 64 cycles. Otherwise it waits, and STATUS.TABLE_BUSY is 1 while it waits or runs. The register port performs one access at a time, so the host itself always reads this bit as 0. The access itself takes fewer than 16 clk_dac cycles. A waiting table access goes ahead of an adaptation pass that is due to start. Register accesses other than table accesses never wait. Each access is atomic with respect to bursts and passes: a burst never reads a table half-written by the register port, and a pass never overwrites a value written by the register port during the pass.
 
 Time base and time_sync
 -----------------------
@@ -334,7 +334,7 @@ all in sixteenths. P is the exact sum of the two signed 16-bit values, sign-exte
    * - An armed burst falls due while the previous burst is still being sent
      - The armed burst is cancelled and BURST_OVERLAP is set. Its message stays queued.
 
-The epoch is taken within 24 cycles of its transfer on the stream port when the input FIFO holds no other word. One burst can be armed while another is being sent. When a burst ends its half of the buffer is freed and BURST_DONE is set. A time_sync while a burst is armed leaves t1 as it is, counted on the restarted time base.
+The epoch is taken within 24 cycles of its transfer on the stream port when the input FIFO holds no other word, and EPOCH_LATE or EPOCH_DROPPED is set 2 cycles after it is taken. One burst can be armed while another is being sent. Clearing TX_EN does not cancel an armed burst. Two cycles after the last DAC sample of a burst its half of the buffer is freed, STATUS.BURST_ACTIVE falls and BURST_DONE is set. A time_sync while a burst is armed leaves t1 as it is, counted on the restarted time base.
 
 Burst waveform
 --------------
@@ -371,13 +371,13 @@ The loopback lag seen between a reference sample and its feedback is the 10-cycl
 Adaptation pass
 ---------------
 
-A pass starts on a COMMAND write, or with ADAPT_AUTO after a burst whose capture is complete. It reads the captured pairs r(n) = CAPTURE_REF[n] and z(n) = CAPTURE_FB[n], n from 0 to 511. The parts of z are bits 27:16 and 11:0 of the CAPTURE_FB word, as 12-bit signed numbers.
+A pass starts on a COMMAND write, or with ADAPT_AUTO after a burst during which CAPTURE_DONE was set. A COMMAND write during a pass is kept and starts the next pass. A pass that is due waits while a burst is active or an armed burst opens within 64 cycles, and STATUS.ADAPT_BUSY is 1 from the moment a pass is due until it ends. It reads the captured pairs r(n) = CAPTURE_REF[n] and z(n) = CAPTURE_FB[n], n from 0 to 511. The parts of z are bits 27:16 and 11:0 of the CAPTURE_FB word, as 12-bit signed numbers.
 
 The correlation step computes, for l from 0 to 31,
 
   corr(l) = sum over n of sgn(r_I(n - l)) z_I(n + B) + sgn(r_Q(n - l)) z_Q(n + B),
 
-over n with n - l at least 0 and n + B at most 511, where sgn is -1, 0 or +1. The lag is B + l for the lowest l with the largest corr(l). It is valid if that corr is above 0. Every pass that completes its correlation writes the lag and its validity to ADAPT_LAG and the correlation value to ADAPT_PEAK. A valid lag also writes LOOP_DELAY and sets STATUS.LOOP_VALID.
+over n with n - l at least 0 and n + B at most 511, where sgn is -1, 0 or +1. The lag is B + l for the lowest l with the largest corr(l). It is valid if that corr is above 0. Every pass that completes its correlation writes the lag and its validity to ADAPT_LAG and the correlation value to ADAPT_PEAK. A valid lag also writes LOOP_DELAY and sets STATUS.LOOP_VALID. An invalid lag changes neither. A re-centre of the feedback FIFO in the same cycle as a valid lag leaves LOOP_VALID cleared.
 
 With a valid lag L the update step visits n from 0 to 511 in order, and for each n every tap m with n - m at least 0 and n + L at most 511:
 

@@ -342,6 +342,82 @@ The predistorter pipeline counts edges after the interpolator output register.
 
 The latency from interpolator output to DAC port is 10 cycles against the limit of 11, and it is fixed. Tap m is tap 0's pipeline fed with the sample and index delayed by m cycles, so every tap's product reaches the sum at the same edge.
 
+Burst schedule
+--------------
+
+The servo asserts burst_open in the cycle whose time is t1 - 20. The framer, interpolator, predistorter and capture unit sample it at the next edge, and every later step counts from that edge. The first DAC sample is therefore driven after edge t1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge after burst_open
+     - Event
+   * - 1
+     - burst_open sampled. The framer loads SPREAD and CODE_SEED and requests word 0 of the oldest complete half. The interpolator loads f and clears its window
+   * - 3
+     - first tap read, phase f
+   * - 5
+     - chip 0 in the framer's chip register
+   * - 6
+     - chip 0 enters the window as the read data of sample 0 arrives
+   * - 10
+     - x(0) in the interpolator output register
+   * - 19
+     - y(0) in the predistorter output register
+   * - 20
+     - dac(0), time t1
+
+The epoch arithmetic E + R - P runs in the framer region over two cycles with 16-bit adders, so that its flip-flops are gated. The epoch word is popped at edge p, its t1 and f are ready in cycle p + 2, the cycle in which the servo takes it, and the burst is armed from edge p + 4. The check t1 - time >= 64 then leaves at least 44 cycles before burst_open. From a closed framer region the epoch is taken 9 clk_dac cycles after its transfer on the stream port. The time base is kept as two 16-bit halves with a registered carry.
+
+Framer
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge after burst_open
+     - Stage
+   * - 1
+     - half, SPREAD and seeds loaded, word 0 requested
+   * - 4
+     - word in the SRAM read data register
+   * - 5 + 30c
+     - chip c loaded, code registers advanced
+   * - 5 + 30N
+     - chip register empty, generator stops
+
+Word w + 1 is read in the cycle after the last chip of word w is loaded. That read takes the SRAM port from the stream for one cycle.
+
+Interpolator
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge after the tap read request
+     - Stage
+   * - 1
+     - SRAM pin registers, address p = (j mod 30) 16 + f
+   * - 2
+     - SRAM read
+   * - 3
+     - read data register, window shifted at the first sample of each chip
+   * - 4
+     - signed-or-zero terms added in pairs (4 x 17 bits a rail)
+   * - 5
+     - 2 x 18 bits
+   * - 6
+     - 19 bits
+   * - 7
+     - last carry, sat16, output register
+
+A negated tap is formed as the inverted tap. The missing 1 of each enters as the carry-in of a later adder (four at stage 4, two at stage 5, one at stage 6, one at stage 7).
+
+Table access and passes
+-----------------------
+
+A table access is granted in cycle g when no burst is active or opening within 64 cycles and no pass runs or is starting. Its regions open from g + 2, tbl_req is driven in g + 4, and acc_done comes in g + 8. A pass opens the adapt, tap and capture regions two cycles before adapt_start. adapt_abort is issued the cycle after an armed burst comes within 64 cycles of opening, which is at least 30 cycles before its first x_valid.
+
 Predistorter and adaptation pipeline
 ------------------------------------
 
