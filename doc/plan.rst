@@ -416,7 +416,7 @@ A negated tap is formed as the inverted tap. The missing 1 of each enters as the
 Table access and passes
 -----------------------
 
-A table access is granted in cycle g when no burst is active or opening within 64 cycles and no pass runs or is starting. Its regions open from g + 2, tbl_req is driven in g + 4, and acc_done comes in g + 8. A pass opens the adapt, tap and capture regions two cycles before adapt_start. adapt_abort is issued the cycle after an armed burst comes within 64 cycles of opening, which is at least 30 cycles before its first x_valid.
+A table access is granted in cycle g when no burst is active or opening within 64 cycles and no pass runs or is starting. Its regions open from g + 2, tbl_req is driven in g + 4, and acc_done comes in g + 8. A pass opens the adapt, tap and capture regions two cycles before adapt_start. adapt_abort is issued the cycle after an armed burst comes within 64 cycles of opening. An epoch is armed at least 44 cycles before its burst_open, so the abort comes more than the 16 cycles that the adaptation unit needs ahead of the first x_valid.
 
 Predistorter and adaptation pipeline
 ------------------------------------
