@@ -178,12 +178,12 @@ Message errors are handled as follows. Each sets IRQ_STATUS.MSG_ERROR unless sta
 
 A start word that arrives while words are being discarded is judged afresh, without an error, and an rst_bb_n assertion ends any discarding. An epoch word is never held behind a message: the stream keeps being read while both halves are full, so an epoch always reaches the timing servo.
 
-bb_ready is low while rst_bb_n is asserted, while the clk_dac domain is in reset, and for a few cycles after either reset ends. It is also low while the 8-word input FIFO is full. The words of the input FIFO that are not yet taken by the framer are discarded when either domain is reset.
+bb_ready is low while rst_bb_n is asserted, while the clk_dac domain is in reset, and for a few cycles after either reset ends. It can stay high for up to 4 clk_bb cycles after rst_dac_n is asserted, and words taken in that window are discarded. It is also low while the 8-word input FIFO is full. The words of the input FIFO that are not yet taken by the framer are discarded when either domain is reset.
 
 Register port
 -------------
 
-The register port uses a four-phase handshake on clk_bb. The host raises reg_req with reg_write, reg_addr and reg_wdata, and holds them. The block performs the access and raises reg_ack with reg_rdata and reg_error. The host then lowers reg_req, and the block lowers reg_ack. The host raises reg_req again only after it has seen reg_ack low. A register access takes about 10 clk_bb cycles. A table access can wait longer, as described under table access.
+The register port uses a four-phase handshake on clk_bb. The host raises reg_req with reg_write, reg_addr and reg_wdata, and holds them. The block performs the access and raises reg_ack with reg_rdata and reg_error. The host then lowers reg_req, and the block lowers reg_ack. reg_rdata and reg_error are 0 whenever reg_ack is low. The host raises reg_req again only after it has seen reg_ack low. A register access takes about 10 clk_bb cycles. A table access can wait longer, as described under table access.
 
 While rst_bb_n is asserted reg_ack, reg_error, reg_rdata and reg_irq are 0. A request that is held while the clk_dac domain is in reset is not performed until that reset ends. If rst_bb_n is asserted during an access, the access either completes or does not take place, and the host starts it again after the reset.
 
@@ -360,13 +360,13 @@ CODE_SEED, SPREAD and CAP_OFFSET are sampled when the burst opens and hold for t
 Feedback and capture
 --------------------
 
-The ADC samples enter a rate-matching FIFO of 8 entries, written on clk_adc and read on clk_dac. The read side runs whenever FB_EN is 1 and neither rst_adc_n nor rst_dac_n is asserted. The FIFO tracks the wrap of the write pointer, as in the data-rate synchronization FIFO and pointer tracking circuit of the reference presentation "Synchronizers for Low Latency Clock Domain Transfer". After the read side starts, or after clk_adc restarts, it centres the read pointer in one step on the first wrap it sees, sets STATUS.FB_LOCKED and sets FB_RECENTRE. It corrects the read pointer by one entry only after n of the last m wrap checks found the pointers apart by the same sign, and never while a capture is running. Every re-centre or correction sets FB_RECENTRE and clears STATUS.LOOP_VALID. If no wrap is seen for 16 cycles, or rst_adc_n is asserted, FB_LOCKED is cleared and FB_LOST is set. While FB_LOCKED is 0 the feedback samples read as zero.
+The ADC samples enter a rate-matching FIFO of 8 entries, written on clk_adc and read on clk_dac. The read side runs whenever FB_EN is 1 and neither rst_adc_n nor rst_dac_n is asserted. The FIFO tracks the wrap of the write pointer, as in the data-rate synchronization FIFO and pointer tracking circuit of the reference presentation "Synchronizers for Low Latency Clock Domain Transfer". After the read side starts, or after clk_adc restarts, it centres the read pointer in one step on the first wrap it sees, sets STATUS.FB_LOCKED and sets FB_RECENTRE. It corrects the read pointer by one entry only after n of the last m wrap checks found the pointers apart by the same sign, and never while a capture is running. Every re-centre or correction sets FB_RECENTRE and clears STATUS.LOOP_VALID. If no wrap is seen for 16 cycles, or rst_adc_n is asserted, FB_LOCKED is cleared and FB_LOST is set. A wrap check that comes other than 7 to 9 cycles after the previous one, or finds the read pointer two or more entries off, also drops the lock, and the next wrap re-centres. FB_LOST is set only when FB_LOCKED falls while FB_EN is 1. Clearing FB_EN clears FB_LOCKED without FB_LOST, and setting it again re-centres. The filter counts in blocks of m checks (n = 0 acts as 1, and m below n acts as n), and a correction that falls due during a capture is dropped and its window restarted. While FB_LOCKED is 0 the feedback samples read as zero.
 
-The capture latency is the number of clk_dac cycles between the clk_adc edge that samples a feedback value on the ADC port and the capture of that value beside the reference sample of the same clk_dac cycle. It is S + 4 cycles, with S the separation, give or take one cycle depending on the phase of clk_adc, and it is constant from one re-centre to the next.
+The capture latency is the number of clk_dac cycles between the clk_adc edge that samples a feedback value on the ADC port and the capture of that value beside the reference sample of the same clk_dac cycle. It is S + 2 cycles, with S the separation, and it is constant from one re-centre to the next. While the clk_adc phase drifts it can read S + 1 or S + 3 until the next correction, and a synchronizer that resolves late at a wrap can move it by one cycle at a re-centre.
 
 When CAP_EN is 1 the capture unit stores burst samples CAP_OFFSET to CAP_OFFSET + 511 of x in CAPTURE_REF, and the feedback sample of the same cycle in CAPTURE_FB. The capture is complete (CAPTURE_DONE, STATUS.CAPTURE_VALID) when all 512 pairs were stored with FB_LOCKED high throughout. A burst that ends first leaves STATUS.CAPTURE_VALID at 0.
 
-The loopback lag seen between a reference sample and its feedback is the 10-cycle predistorter latency, plus the external path, plus the capture latency. LOOP_DELAY is written as 16 (lag - 10 - (S + 4)), so the servo's path delay covers the external path only.
+The loopback lag seen between a reference sample and its feedback is the 10-cycle predistorter latency, plus the external path, plus the capture latency. LOOP_DELAY is written as 16 (lag - 10 - (S + 2)), so the servo's path delay covers the external path only.
 
 Adaptation pass
 ---------------

@@ -120,6 +120,13 @@ Clocks and resets
 
 Each domain has its own reset synchronizer in the top, giving rst_dac_sync_n, rst_adc_sync_n and rst_bb_sync_n. The clk_dac domain's internal reset is asserted and released on clock edges. All of its flip-flops then clear together just after one edge, and the SRAM pin registers clear at the next edge with their synchronous reset, so a table write is either whole or absent. The regional enable registers reset to 1, which holds every region's clock on while the reset is asserted, so that the synchronous clears act. Each crossing unit also synchronizes the other side's reset and flushes its own side on a clock edge.
 
+Crossings
+---------
+
+Every crossing unit synchronizes the far side's state with sync_cell. Each side raises an up flag once it is out of reset, and echoes the far side's flag. A side comes up only after the far side has echoed its down state. The far side echoes it only when it can no longer transfer: the stream side has stopped pushing and its pointer is final, or the access side is idle. While either side is down, bb_rx sets its read pointer to the synchronized write pointer on every clk_rd edge, so unread words are discarded and no Gray pointer ever jumps while the other side reads it. The write pointer is cleared only while the clk_bb side has been in reset for a cycle and the read side is down. rd_not_empty, bb_side_reset and en_reg keep their regions open until both handshakes have settled. The register request fields and the answer are held registers, loaded when the synchronized request or acknowledge is seen.
+
+The rate-matching FIFO's write pointer advances on every clk_adc edge and holds while the clk_adc side is in reset. Its MSB is synchronized on clk_fb, and its falling edge marks a wrap. At a wrap the read pointer is expected at F + 1 - S, so that each entry is read S clk_adc cycles after it is written. This places every S from 2 to 6 at least one cycle clear of both the write and the overwrite of an entry, even after one slip. The first wrap seen after start, clock restart or loss of lock sets the read pointer in one step. After that, n same-sign checks within a window of m move it by one entry (repeat or skip), never while a capture runs. The capture latency is S + 2 clk_dac edges, from the clk_adc edge that samples the pin to the edge that loads the feedback register.
+
 Clock regions
 -------------
 
@@ -236,6 +243,9 @@ Every signal below is in the clk_dac domain unless a clock is named. Pulses last
    * - capture_busy
      - in
      - a capture is running, so no correction is made
+   * - cfg_fb_en
+     - in
+     - CTRL.FB_EN, so that the read side sees its own stop on the last clk_fb edge
    * - fb_i[11:0], fb_q[11:0]
      - out
      - feedback sample of this cycle (clk_fb register), zero while not locked

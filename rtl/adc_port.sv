@@ -140,8 +140,8 @@ module adc_port (
   assign timeout = gap == 4'd15 && !wrap;
   assign check = locked && !stop && wrap;
 
-  // a wrap 7 to 9 cycles after the last one, within one entry, is tracked;
-  // anything else means the clock stopped or S changed
+  // a wrap 7 to 9 cycles after the last one and within one entry is tracked.
+  // anything else means that the clock stopped or S changed, so the lock drops.
   assign abnormal = check && (gap < 4'd6 || gap > 4'd8 || (distance != 3'd0 && distance != 3'd1 && distance != 3'd7));
   assign drop = locked && (stop || timeout || abnormal);
   assign centre = !locked && !stop && wrap && settled;
@@ -153,6 +153,9 @@ module adc_port (
   assign window_end = fire_close || fire_far || window + 4'd1 >= filter_m;
   assign correct = (fire_close || fire_far) && !capture_busy;
 
+  // the events are decoded rather than registered because the region stops one
+  // edge after FB_EN falls or the clk_adc side enters reset, and a registered
+  // pulse would then stay high
   assign ev_recentre = centre || correct;
   assign ev_lost = locked && (adc_side_reset || (!stop && (timeout || abnormal)));
 

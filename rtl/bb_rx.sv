@@ -97,9 +97,8 @@ module bb_rx (
   assign full_next = wr_gray_next == {~rd_gray_bb[3:2], rd_gray_bb[1:0]};
 
   // the pointer is cleared only while the read side is down and flushing, and
-  // only after this side has been in reset long enough for the read side to
-  // have seen it, so a cleared pointer never reads as words; wr_up waits for
-  // bb_released, so no clear can follow it
+  // only once this side has been in reset long enough for the read side to have
+  // seen it. wr_up waits for bb_released, so no clear can follow it.
   assign clear = !bb_released && !rd_up_bb;
   assign clear_pending = clear && wr_gray != 4'd0;
 

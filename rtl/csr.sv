@@ -267,9 +267,9 @@ module csr
   assign cfg_adapt_auto = ctrl[3];
   assign cmd_adapt = reg_write && reg_addr == ADDR_COMMAND && acc_wdata[0];
 
-  // loopback delay, 16 (lag - 10 - (S + 4)) with S as the feedback FIFO uses it
+  // loopback delay, 16 (lag - 10 - (S + 2)) with S as the feedback FIFO uses it
   assign separation = (cfg_sep >= 3'd2 && cfg_sep <= 3'd6) ? cfg_sep : 3'd4;
-  assign lag_offset = {3'b000, lag} - 12'd14 - {9'h0, separation};
+  assign lag_offset = {3'b000, lag} - 12'd12 - {9'h0, separation};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
