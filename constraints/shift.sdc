@@ -1,0 +1,118 @@
+# shift clocks
+create_clock -name clk_dac -period 40.0 [get_ports clk_dac]
+create_clock -name clk_adc -period 40.0 [get_ports clk_adc]
+create_clock -name clk_bb -period 40.0 [get_ports clk_bb]
+set_clock_uncertainty -setup 1.2 [get_clocks {clk_dac clk_adc clk_bb}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk_dac clk_adc clk_bb}]
+
+# ideal until the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# shift mode
+# test_mode high forces every clock gate open and passes each reset port
+# straight to its domain
+set_case_analysis 1 [get_ports test_mode]
+# scan_en high selects the scan input of every scan flop
+set_case_analysis 1 [get_ports scan_en]
+# the tester holds every reset released while the chains shift
+set_case_analysis 1 [get_ports {rst_dac_n rst_adc_n rst_bb_n}]
+
+# board drive and load
+set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
+set_load 0.020 [all_outputs]
+
+# port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+
+# scan ports
+# chains 0 to 5 shift on clk_dac, 6 on clk_adc and 7 on clk_bb, and the tester
+# takes 40% of the period on each side
+set scan_clocks {clk_dac clk_dac clk_dac clk_dac clk_dac clk_dac clk_adc clk_bb}
+foreach chain {0 1 2 3 4 5 6 7} clock $scan_clocks {
+    set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
+    set scan_clock [at_mean_arrival $clock]
+    set_input_delay {*}$scan_clock -max $budget [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$scan_clock -min 0.0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$scan_clock -max $budget [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$scan_clock -min 0.0 [get_ports "scan_out\[$chain\]"]
+}
+
+# functional ports keep their budgets while idle
+set bb_inputs [get_ports {bb_data* bb_kind* bb_valid reg_req reg_write reg_addr* reg_wdata*}]
+set bb_outputs [get_ports {bb_ready reg_ack reg_error reg_rdata* reg_irq}]
+set bb_clock [at_mean_arrival clk_bb]
+set_input_delay {*}$bb_clock -max 9.0 $bb_inputs
+set_input_delay {*}$bb_clock -min 0.0 $bb_inputs
+set_output_delay {*}$bb_clock -max 10.0 $bb_outputs
+set_output_delay {*}$bb_clock -min 0.0 $bb_outputs
+
+set dac_outputs [get_ports {dac_i* dac_q* dac_valid}]
+set dac_clock [at_mean_arrival clk_dac]
+set_output_delay {*}$dac_clock -max 3.3 $dac_outputs
+set_output_delay {*}$dac_clock -min 0.0 $dac_outputs
+set_input_delay {*}$dac_clock -max 4.0 [get_ports time_sync]
+set_input_delay {*}$dac_clock -min 0.0 [get_ports time_sync]
+
+# the adc window counts from the mean arrival here, like the other ports
+set adc_inputs [get_ports {adc_i* adc_q* adc_valid}]
+set adc_clock [at_mean_arrival clk_adc]
+set_input_delay {*}$adc_clock -max 3.7 $adc_inputs
+set_input_delay {*}$adc_clock -min 0.8 $adc_inputs
+
+# stream input fifo
+# the gray write pointer and the write-side flags are sampled only by
+# synchronizer first stages, so one clk_dac period bounds them with no hold check
+set bb_to_dac [get_cells {u_bb_rx.g_wr_gray_dac*.u_sync.stage1* u_bb_rx.u_wr_up_dac.stage1* u_bb_rx.u_wr_echo_rd.stage1*}]
+set_max_delay 8.169 -ignore_clock_latency -from [get_clocks clk_bb] -to $bb_to_dac
+set_false_path -hold -from [get_clocks clk_bb] -to $bb_to_dac
+# the gray read pointer and the read-side flags go back to clk_bb the same way
+set dac_to_bb [get_cells {u_bb_rx.g_rd_gray_bb*.u_sync.stage1* u_bb_rx.u_rd_up_bb.stage1* u_bb_rx.u_rd_echo_bb.stage1*}]
+set_max_delay 8.169 -ignore_clock_latency -from [get_clocks clk_dac] -to $dac_to_bb
+set_false_path -hold -from [get_clocks clk_dac] -to $dac_to_bb
+# a fifo word is read only after the synchronized write pointer shows it, so
+# its path is bounded like the pointer's and has no hold check
+set bb_words [get_cells u_bb_rx.store*]
+set_max_delay 8.169 -ignore_clock_latency -from $bb_words -to [get_clocks clk_dac]
+set_false_path -hold -from $bb_words -to [get_clocks clk_dac]
+
+# register port
+# the request line and the host-side flags reach clk_dac only through
+# synchronizer first stages
+set reg_to_dac [get_cells {u_reg_port.u_req_dac.stage1* u_reg_port.u_bb_up_dac.stage1* u_reg_port.u_bb_echo_reg.stage1*}]
+set_max_delay 8.169 -ignore_clock_latency -from [get_clocks clk_bb] -to $reg_to_dac
+set_false_path -hold -from [get_clocks clk_bb] -to $reg_to_dac
+# the acknowledge, the access-side flags and the interrupt level reach clk_bb
+# only through synchronizer first stages
+set reg_to_bb [get_cells {u_reg_port.u_ack_bb.stage1* u_reg_port.u_dac_up_bb.stage1* u_reg_port.u_dac_echo_bb.stage1* u_reg_port.u_irq.stage1*}]
+set_max_delay 8.169 -ignore_clock_latency -from [get_clocks clk_dac] -to $reg_to_bb
+set_false_path -hold -from [get_clocks clk_dac] -to $reg_to_bb
+# address, write data and direction are held from before the request rises
+# until the acknowledge returns, so they are bounded like the request
+set reg_request [get_cells u_reg_port.host_*]
+set_max_delay 8.169 -ignore_clock_latency -from $reg_request -to [get_clocks clk_dac]
+set_false_path -hold -from $reg_request -to [get_clocks clk_dac]
+# read data and error are held from before the acknowledge rises until the
+# request falls, so they are bounded like the acknowledge
+set reg_answer [get_cells u_reg_port.answer_*]
+set_max_delay 8.169 -ignore_clock_latency -from $reg_answer -to [get_clocks clk_bb]
+set_false_path -hold -from $reg_answer -to [get_clocks clk_bb]
+
+# rate-matching fifo
+# the write pointer msb reaches clk_dac only through a synchronizer first
+# stage. the reset level synchronizers carry constants in this mode
+set adc_to_dac [get_cells u_adc_port.u_msb.stage1*]
+set_max_delay 8.169 -ignore_clock_latency -from [get_clocks clk_adc] -to $adc_to_dac
+set_false_path -hold -from [get_clocks clk_adc] -to $adc_to_dac
+# an entry is read at least two clk_adc cycles after it is written, which the
+# pointer tracking holds, so its path is bounded like the msb's
+set adc_words [get_cells u_adc_port.entry*]
+set_max_delay 8.169 -ignore_clock_latency -from $adc_words -to [get_clocks clk_dac]
+set_false_path -hold -from $adc_words -to [get_clocks clk_dac]
