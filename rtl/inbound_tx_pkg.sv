@@ -1,7 +1,7 @@
 package inbound_tx_pkg;
 
   // predistorter memory depth, 2 to 4
-  parameter int PD_TAPS = 3;
+  parameter int PD_TAPS = 2;
 
   parameter int SCAN_CHAINS = 8;
 
