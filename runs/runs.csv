@@ -2,4 +2,4 @@ run,commit,stage reached,pd_taps,clk_dac wns ns,clk_dac tns ns,hold wns ns,overf
 synth-1,1809db7,synthesis,2,,,,,,44271,,cells without buffers; 92830 with ABC buffers
 synth-1,1809db7,synthesis,3,,,,,,54196,,cells without buffers; 113154 with ABC buffers
 synth-1,1809db7,synthesis,4,,,,,,63558,,cells without buffers; 132420 with ABC buffers
-place-1,1809db7,global route estimate,3,-0.320,-6.054,,0,,67615,917903,RTL of 1809db7 with the flow scripts of 3d9d822 and later; placed with scan; 56% utilization; WNS at the slow corner with 5% derate and ideal clocks
+place-1,1809db7,global route estimate,3,-0.320,-6.054,,0,,67615,917903,RTL of 1809db7 with flow scripts committed later in flow/; placed with scan; 56% utilization; WNS at the slow corner with 5% derate and ideal clocks
