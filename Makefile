@@ -1,0 +1,73 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+NUM_CORES ?= 4
+BUILD ?= build/flow
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SDC_FILES ?= constraints/func.sdc
+SHIFT_SDC_FILES ?= constraints/shift.sdc
+
+ORFS_WORK = $(abspath $(BUILD))/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/inbound_tx/base
+OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+
+export FLOW_DIR := $(abspath $(BUILD))
+export SDC_FILES
+export QT_QPA_PLATFORM ?= offscreen
+
+# Runs one stage into its log and appends its time, so that a failing stage
+# shows the end of its log and stops the build.
+define stage
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	@start=$$(date +%s); \
+	$(2) > $(BUILD)/logs/$(1).log 2>&1; status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/reports/times.txt; \
+	if [ $$status -ne 0 ]; then tail -n 30 $(BUILD)/logs/$(1).log; exit $$status; fi
+endef
+
+.PHONY: flow synth floorplan scan pdn place check_floorplan check_floorplan_bad flop_report clean_flow
+
+flow: place check_floorplan
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+scan: $(BUILD)/3_scan.odb
+pdn: $(BUILD)/4_pdn.odb
+place: $(BUILD)/5_place.odb
+
+$(BUILD)/1_synth.v: $(RTL_FILES) flow/config.mk $(firstword $(SDC_FILES))
+	$(call stage,synth,$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+	  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(RTL_FILES))" \
+	  SDC_FILE=$(abspath $(firstword $(SDC_FILES))) synth)
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_WORK)/reports/ihp-sg13g2/inbound_tx/base/synth_stat.txt $(BUILD)/reports/synth_stat.txt
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/common.tcl $(SDC_FILES)
+	$(call stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb flow/scan.tcl
+	$(call stage,scan,$(OPENROAD) flow/scan.tcl)
+
+$(BUILD)/4_pdn.odb: $(BUILD)/3_scan.odb flow/pdn.tcl
+	$(call stage,pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(BUILD)/5_place.odb: $(BUILD)/4_pdn.odb flow/place.tcl flow/stitch.tcl flow/timing.tcl $(SHIFT_SDC_FILES)
+	$(call stage,place,$(OPENROAD) flow/place.tcl)
+	$(call stage,timing_func,MODE=func $(OPENROAD) flow/timing.tcl)
+	$(call stage,timing_shift,MODE=shift SDC_FILES="$(SHIFT_SDC_FILES)" $(OPENROAD) flow/timing.tcl)
+
+check_floorplan: $(BUILD)/5_place.odb
+	$(call stage,check_floorplan,CHECK_DB=$(abspath $<) $(OPENROAD) scripts/check_floorplan.tcl)
+
+# the check must reject this edited floorplan
+check_floorplan_bad: $(BUILD)/5_place.odb
+	@! CHECK_DB=$(abspath $<) CHECK_EDIT=tests/cases/bad_floorplan/edit.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(BUILD)/logs/check_floorplan_bad.log 2>&1
+	@grep FAIL $(BUILD)/logs/check_floorplan_bad.log
+
+flop_report: $(BUILD)/1_synth.v
+	$(call stage,flop_report,$(OPENROAD) scripts/flop_report.tcl)
+	@cat $(BUILD)/reports/flops.txt
+
+clean_flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,135 @@
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_masters {
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+}
+set corners {slow fast}
+set stdcell_lib(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set stdcell_lib(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set sram_lib_suffix(slow) slow_1p08V_125C
+set sram_lib_suffix(fast) fast_1p32V_m55C
+
+# floorplan targets
+set target_utilization 0.53
+set aspect_ratio 1.6
+set core_margin 10.0
+set macro_halo 10.0
+set min_channel 80.0
+set channel_density 0.55
+
+# routing and grid layers
+# Metal1 holds the cell pins and rails, so signal routing starts on Metal2.
+set signal_layers {Metal2 Metal5}
+set grid_layers {Metal1 Metal5 TopMetal1}
+set pin_layer(west) Metal3
+set pin_layer(east) Metal3
+set pin_layer(south) Metal2
+
+# The platform's own track offsets miss the cells' pins, so every signal layer
+# gets the site pitch across and the row track pitch along.
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# cells the flow never adds
+set dont_use_cells {
+  sg13g2_lgcp_1
+  sg13g2_sighold
+  sg13g2_slgcp_1
+  sg13g2_dfrbp_2
+}
+
+# timing
+set derate_early 0.95
+set derate_late 1.05
+
+set flow_dir $::env(FLOW_DIR)
+set report_dir $flow_dir/reports
+
+proc read_libraries {} {
+  global corners stdcell_lib sram_masters sram_dir sram_lib_suffix platform_dir
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $stdcell_lib($corner)
+    foreach master $sram_masters {
+      read_liberty -corner $corner $sram_dir/lib/${master}_$sram_lib_suffix($corner).lib
+    }
+  }
+}
+
+proc read_physical_libraries {} {
+  global platform_dir sram_masters sram_dir
+  read_lef $platform_dir/lef/sg13g2_tech.lef
+  read_lef $platform_dir/lef/sg13g2_stdcell.lef
+  foreach master $sram_masters {
+    read_lef $sram_dir/lef/$master.lef
+  }
+}
+
+# Every SDC command runs under a capture, so that a constraint naming an
+# object that does not exist stops the flow instead of leaving a warning.
+proc read_constraints {} {
+  global derate_early derate_late platform_dir dont_use_cells
+  utl::teeStringBegin
+  foreach sdc $::env(SDC_FILES) {
+    read_sdc $sdc
+  }
+  set messages [utl::teeStringEnd]
+  set misses [regexp -all -line {STA-0(34[5-9]|35[01]|36[3-7]|47[0-4])\M} $messages]
+  if { $misses > 0 } {
+    utl::error FLW 1 "$misses constraint warning(s) for objects that match nothing"
+  }
+
+  # ocv
+  set_timing_derate -early $derate_early -cell_delay
+  set_timing_derate -late $derate_late -cell_delay
+  set_timing_derate -early $derate_early -net_delay
+  set_timing_derate -late $derate_late -net_delay
+
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use_cells
+}
+
+proc load_stage { odb } {
+  read_libraries
+  read_db $odb
+  read_constraints
+}
+
+proc write_stage { name } {
+  global flow_dir
+  write_db $flow_dir/$name.odb
+}
+
+# Fails on an endpoint that no clock or delay constrains.
+proc check_constrained { tag } {
+  global report_dir
+  utl::teeStringBegin
+  check_setup -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -generated_clocks -loops
+  set messages [string trim [utl::teeStringEnd]]
+  set file [open $report_dir/${tag}_check_setup.txt w]
+  puts $file $messages
+  close $file
+  if { $messages ne "" } {
+    utl::error FLW 2 "check_setup found unconstrained or unclocked paths, see ${tag}_check_setup.txt"
+  }
+}
+
+# Fails when a supply net has a pin left off it or a disconnected grid.
+proc check_supplies {} {
+  set block [ord::get_db_block]
+  set loose {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if { ($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL" } {
+        lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if { [llength $loose] > 0 } {
+    utl::error FLW 3 "[llength $loose] supply pins unconnected, first: [lrange $loose 0 4]"
+  }
+}

@@ -1,0 +1,457 @@
+source [file dirname [info script]]/common.tcl
+
+load_stage $flow_dir/5_place.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc microns { value } {
+  return [ord::dbu_to_microns $value]
+}
+
+proc dbu { value } {
+  return [ord::microns_to_dbu $value]
+}
+
+# Places one clock buffer fed from a net and returns its output net.
+proc add_buffer { name master x y input } {
+  global block db
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  return $output
+}
+
+proc move_sink { iterm net } {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+proc centroid { iterms } {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    if { !$found } {
+      set box [[$iterm getInst] getBBox]
+      set x [$box xCenter]
+      set y [$box yCenter]
+    }
+    set sum_x [expr { $sum_x + [microns $x] }]
+    set sum_y [expr { $sum_y + [microns $y] }]
+  }
+  set count [llength $iterms]
+  return [list [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
+}
+
+proc is_tree_cell { inst } {
+  return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+}
+
+# Clock pins below a net, through the buffers of its tree. The tree builder's
+# dummy loads have no output net and count as no sink.
+proc tree_sinks { net } {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend sinks {*}[tree_sinks_from $iterm]
+    }
+  }
+  return $sinks
+}
+
+proc tree_sinks_from { iterm } {
+  set inst [$iterm getInst]
+  if { ![is_tree_cell $inst] } {
+    return [list $iterm]
+  }
+  set sinks {}
+  foreach output [$inst getITerms] {
+    if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+      lappend sinks {*}[tree_sinks [$output getNet]]
+    }
+  }
+  return $sinks
+}
+
+# Arrival of the rising clock edge at a pin for each corner, in ns, midway
+# between the early and the late arrival.
+proc clock_arrival { iterm } {
+  sta::find_timing
+  set pin [sta::find_pin [$iterm getName]]
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while { [$paths has_next] } {
+      set path [$paths next]
+      if { [regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> corner] } {
+        dict lappend times $corner [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  set arrival {}
+  dict for {corner values} $times {
+    set middle [expr { ([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2 }]
+    dict set arrival $corner [expr { $middle * 1e9 }]
+  }
+  return $arrival
+}
+
+# clock cells
+set trunk_cell sg13g2_buf_16
+set tap_cell sg13g2_buf_8
+set pad_cell sg13g2_buf_4
+set trunk_step 340.0
+
+# core and clock pin
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_bottom [microns [$core yMin]]
+set core_right [microns [$core xMax]]
+set core_top [microns [$core yMax]]
+set centre_x [expr { ($core_left + $core_right) / 2 }]
+set pin_box [[$block findBTerm clk_dac] getBBox]
+set pin_y [microns [$pin_box yCenter]]
+set clock_net [$block findNet clk_dac]
+
+# branches
+# Each clock gate heads one branch, found by master. The ungated sinks are
+# cut in two at the middle of the east arm: the DAC port and reset flops
+# near the pins, and the servo, configuration and synchronizer flops inside.
+set branches {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if { [[$inst getMaster] getName] ne "sg13g2_slgcp_1" } {
+    continue
+  }
+  set name [string map {\\ ""} [$inst getName]]
+  if { [regexp {tap\[(\d+)\]} $name -> index] } {
+    set region tap$index
+  } elseif { ![regexp {_(framer|interp|capture|adapt|fb|reg)\M} $name -> region] } {
+    utl::error FLW 60 "clock gate $name matches no region"
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set branch($region,input) $iterm
+  set branch($region,inst) $inst
+  set branch($region,sinks) [tree_sinks $gated_net]
+  set branch($region,net) [$gated_net getName]
+  lappend branches $region
+}
+if { [llength $branches] < 8 } {
+  utl::error FLW 61 "[llength $branches] clock gates on clk_dac, expected at least 8"
+}
+
+set east_split [expr { ($centre_x + $core_right) / 2 }]
+set branch(ungated_east,sinks) {}
+set branch(ungated_centre,sinks) {}
+foreach iterm [$clock_net getITerms] {
+  if { ![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1" } {
+    continue
+  }
+  lassign [centroid [list $iterm]] x y
+  if { $x > $east_split } {
+    lappend branch(ungated_east,sinks) $iterm
+  } else {
+    lappend branch(ungated_centre,sinks) $iterm
+  }
+}
+lappend branches ungated_east ungated_centre
+
+foreach name $branches {
+  set branch($name,centre) [centroid $branch($name,sinks)]
+}
+
+# trunk nodes
+# The trunk runs from the east pin along the pin's row to the core centre and
+# from there north and south along a spine that reaches the farthest branch.
+# A node that falls inside a macro or its halo is moved along the trunk
+# towards the pin, clear of it.
+set node_x {}
+set node_y {}
+set spine_low $pin_y
+set spine_high $pin_y
+foreach name $branches {
+  lassign $branch($name,centre) x y
+  set spine_low [expr { min($spine_low, $y) }]
+  set spine_high [expr { max($spine_high, $y) }]
+}
+
+set halo $macro_halo
+set blocked {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend blocked [list [expr { [microns [$box xMin]] - $halo - 5 }] [expr { [microns [$box yMin]] - $halo - 5 }] \
+      [expr { [microns [$box xMax]] + $halo + 5 }] [expr { [microns [$box yMax]] + $halo + 5 }]]
+  }
+}
+proc clear_of_macros { x y step_x step_y } {
+  global blocked
+  foreach box $blocked {
+    lassign $box x0 y0 x1 y1
+    if { $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 } {
+      if { $step_x > 0 } { set x [expr { $x1 }] } elseif { $step_x < 0 } { set x [expr { $x0 }] }
+      if { $step_y > 0 } { set y [expr { $y1 }] } elseif { $step_y < 0 } { set y [expr { $y0 }] }
+    }
+  }
+  return [list $x $y]
+}
+
+set arm_start [expr { $core_right - 10.0 }]
+set east_count [expr { int(ceil(($arm_start - $centre_x) / $trunk_step)) }]
+set east_nodes {}
+for { set index 0 } { $index <= $east_count } { incr index } {
+  set x [expr { $arm_start - $index * ($arm_start - $centre_x) / $east_count }]
+  lappend east_nodes [list east_$index $x $pin_y]
+}
+set north_count [expr { int(ceil(($spine_high - $pin_y) / $trunk_step)) }]
+set north_nodes {}
+for { set index 1 } { $index <= $north_count } { incr index } {
+  set y [expr { $pin_y + $index * ($spine_high - $pin_y) / $north_count }]
+  lappend north_nodes [concat north_$index [clear_of_macros $centre_x $y 0 -1]]
+}
+set south_count [expr { int(ceil(($pin_y - $spine_low) / $trunk_step)) }]
+set south_nodes {}
+for { set index 1 } { $index <= $south_count } { incr index } {
+  set y [expr { $pin_y - $index * ($pin_y - $spine_low) / $south_count }]
+  lappend south_nodes [concat south_$index [clear_of_macros $centre_x $y 0 1]]
+}
+
+# trunk buffers
+# The east arm ends in the hub at the centre, which feeds both halves of the
+# spine.
+set input $clock_net
+foreach node $east_nodes {
+  lassign $node name x y
+  set node_net($name) [add_buffer trunk_$name $trunk_cell $x $y $input]
+  set node_at($name) [list $x $y]
+  set input $node_net($name)
+}
+set hub [lindex $east_nodes end 0]
+foreach half {north south} {
+  set input $node_net($hub)
+  foreach node [set ${half}_nodes] {
+    lassign $node name x y
+    set node_net($name) [add_buffer trunk_$name $trunk_cell $x $y $input]
+    set node_at($name) [list $x $y]
+    set input $node_net($name)
+  }
+}
+
+# taps
+# Each branch hangs on the trunk node nearest to its sinks. A gate is moved
+# beside that node, and the ungated sinks get a tap buffer there.
+set nodes [concat $east_nodes $north_nodes $south_nodes]
+set slot {}
+foreach name $branches {
+  lassign $branch($name,centre) x y
+  set best ""
+  foreach node $nodes {
+    lassign $node node_name node_x node_y
+    set distance [expr { abs($node_x - $x) + abs($node_y - $y) }]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $node_name
+      set best_distance $distance
+    }
+  }
+  set branch($name,node) $best
+  dict incr slot $best
+  lassign $node_at($best) x y
+  set tap_x [expr { $x + 12.0 * [dict get $slot $best] }]
+  if { [string match ungated_* $name] } {
+    set tap_net [add_buffer tap_$name $tap_cell $tap_x $y $node_net($best)]
+    foreach iterm $branch($name,sinks) {
+      move_sink $iterm $tap_net
+    }
+    set branch($name,net) [$tap_net getName]
+    set branch($name,input) [[$block findInst tap_$name] findITerm A]
+  } else {
+    $branch($name,inst) setLocation [dbu $tap_x] [dbu $y]
+    move_sink $branch($name,input) $node_net($best)
+  }
+  utl::report [format "branch %-15s sinks %4d at %6.0f %6.0f, tap on trunk node %s" $name \
+    [llength $branch($name,sinks)] {*}$branch($name,centre) $best]
+}
+
+# regional trees
+# Only the listed nets get a tree, so the trunk above the taps stays as built.
+# IHP's fanout limit of 8 holds for clock nets too.
+set tree_nets [list clk_bb clk_adc]
+foreach name $branches {
+  lappend tree_nets $branch($name,net)
+}
+clock_tree_synthesis -clk_nets [join $tree_nets] \
+  -buf_list [list $tap_cell $trunk_cell] -root_buf $trunk_cell \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 250 -repair_clock_nets
+
+# balance
+# The tree builder balances neither the branches against each other nor a
+# macro tree against the register tree beside it. Pad buffers go ahead of each
+# tree root, as many as its latest sink allows within the leaf window, and
+# then ahead of each subtree that is still early, one level deeper on every
+# round. Each round starts from a legal placement and fresh parasitics, since
+# a pad's delay is known only then.
+set leaf_window {2.47 2.58}
+set pad_delay 0.11
+set pad_delay_max 0.15
+set pad_count 0
+
+proc add_pad { iterm } {
+  global pad_cell pad_count
+  incr pad_count
+  lassign [centroid [list $iterm]] x y
+  move_sink $iterm [add_buffer pad_$pad_count $pad_cell $x $y [$iterm getNet]]
+}
+
+proc sink_range { iterm } {
+  set values {}
+  foreach sink [tree_sinks_from $iterm] {
+    lappend values [dict get [clock_arrival $sink] slow]
+  }
+  if { [llength $values] == 0 } {
+    return {}
+  }
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# Pads that a subtree needs, as a list of clock pins and counts. Nothing is
+# changed here, so that every figure of a round comes from one timing update.
+proc balance { iterm low high } {
+  global pad_delay pad_delay_max
+  set range [sink_range $iterm]
+  if { $range eq "" } {
+    return {}
+  }
+  lassign $range first last
+  if { $first >= $low } {
+    return {}
+  }
+  set room [expr { int(floor(($high - $last) / $pad_delay_max)) }]
+  set need [expr { int(ceil(($low - $first) / $pad_delay)) }]
+  if { min($room, $need) > 0 } {
+    return [list [list $iterm [expr { min($room, $need) }]]]
+  }
+  set inst [$iterm getInst]
+  if { ![is_tree_cell $inst] } {
+    return {}
+  }
+  set pads {}
+  foreach output [$inst getITerms] {
+    if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+      foreach load [[$output getNet] getITerms] {
+        if { [$load isInputSignal] } {
+          lappend pads {*}[balance $load $low $high]
+        }
+      }
+    }
+  }
+  return $pads
+}
+
+set_propagated_clock [all_clocks]
+foreach name $branches {
+  if { [string match ungated_* $name] } {
+    set branch($name,head) [$block findNet $branch($name,net)]
+  } else {
+    set branch($name,head) [[$branch($name,inst) findITerm GCLK] getNet]
+  }
+}
+for { set round 1 } { $round <= 10 } { incr round } {
+  detailed_placement
+  estimate_parasitics -placement
+  set pads {}
+  foreach name $branches {
+    foreach iterm [$branch($name,head) getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend pads {*}[balance $iterm {*}$leaf_window]
+      }
+    }
+  }
+  set added 0
+  foreach pad $pads {
+    lassign $pad iterm count
+    for { set index 0 } { $index < $count } { incr index } {
+      add_pad $iterm
+    }
+    incr added $count
+  }
+  utl::report "balance round $round: $added pad buffers"
+  if { $added == 0 } {
+    break
+  }
+}
+
+# legalisation
+detailed_placement
+estimate_parasitics -placement
+foreach name $branches {
+  set slow {}
+  set fast {}
+  foreach iterm [tree_sinks [$block findNet $branch($name,net)]] {
+    set arrival [clock_arrival $iterm]
+    lappend slow [dict get $arrival slow]
+    lappend fast [dict get $arrival fast]
+  }
+  utl::report [format "branch %-15s slow %.3f to %.3f ns, fast %.3f to %.3f ns" $name \
+    [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast]]
+}
+
+# timing with the tree
+# The constraints are read again with the tree in place, so that the port
+# budgets count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+optimize_mirroring
+global_connect
+check_supplies
+utl::teeStringBegin
+check_placement -verbose
+set messages [utl::teeStringEnd]
+if { [regexp {DPL-00\d\d} $messages] } {
+  utl::error FLW 62 "illegal placement after the tree"
+}
+
+write_stage 6_cts
+
+# slack per clock
+estimate_parasitics -placement
+set stream [open $report_dir/cts_func_timing.txt w]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  foreach corner $corners {
+    set line [format "%-8s %-5s" $name $corner]
+    foreach side {max min} {
+      set paths [find_timing_paths -path_group $name -path_delay $side -scenes $corner \
+        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+      set worst [find_timing_paths -path_group $name -path_delay $side -scenes $corner]
+      set tns 0.0
+      foreach path $paths {
+        set tns [expr { $tns + [get_property $path slack] }]
+      }
+      set wns [expr { [llength $worst] ? [get_property [lindex $worst 0] slack] : "nan" }]
+      append line [format "  %s wns %7.3f tns %9.3f failing %5d" \
+        [expr { $side eq "max" ? "setup" : "hold" }] $wns $tns [llength $paths]]
+    }
+    puts $line
+    puts $stream $line
+  }
+}
+close $stream
+
+# picture with the clock cells picked out
+select -type Inst -name {^(trunk|tap)_.*} -highlight 0
+select -type Inst -name {^pad_.*} -highlight 2
+# the clock gates are the only u_cell instances, inside their wrapper
+select -type Inst -name {\.u_cell$} -highlight 1
+save_image -resolution 2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $flow_dir/cts.png

@@ -1,0 +1,90 @@
+source [file dirname [info script]]/common.tcl
+
+set ::clock_tree_built 1
+load_stage $flow_dir/7_route.odb
+set block [ord::get_db_block]
+set stream [open $report_dir/finish.txt w]
+
+proc note { text } {
+  global stream
+  puts $text
+  puts $stream $text
+}
+
+# fill
+# The kit's decap cells break the Metal1 spacing rule M1.b against routed
+# wires, so only the plain spacer cells fill the rows.
+set fill_masters {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if { [$master getType] eq "CORE_SPACER" && ![string match *decap* [$master getName]] } {
+      lappend fill_masters [$master getName]
+    }
+  }
+}
+if { [llength $fill_masters] == 0 } {
+  utl::error FLW 60 "no fill cells in the libraries"
+}
+filler_placement -prefix FILLER_ $fill_masters
+global_connect
+check_supplies
+
+# placement
+utl::teeStringBegin
+check_placement -verbose
+set messages [utl::teeStringEnd]
+if { [regexp {DPL-00\d\d} $messages] } {
+  utl::error FLW 61 "illegal placement after fill"
+}
+
+# cell counts
+set fill 0
+set diodes 0
+set cells 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  switch -- [$master getType] {
+    CORE_SPACER { incr fill; continue }
+    CORE_ANTENNACELL { incr diodes }
+  }
+  if { [$master isBlock] } {
+    continue
+  }
+  incr cells
+  set cell_area [expr { $cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] }]
+}
+note [format "standard cells %d (%.0f um2), of which antenna diodes %d, fill cells %d" $cells $cell_area $diodes $fill]
+utl::teeStringBegin
+report_design_area
+note [string trim [utl::teeStringEnd]]
+
+# routing checks
+# The router's own checker runs again on the filled database, since a spacer
+# cell's rails sit beside routed Metal1.
+if { ![design_is_routed -verbose] } {
+  utl::error FLW 62 "unrouted nets in the final database"
+}
+drt::check_drc -output_file $report_dir/final_drc.rpt
+set markers [regexp -all -line {^\s*violation type:} [read [set file [open $report_dir/final_drc.rpt]]]]
+close $file
+note "router check after fill: $markers markers"
+set antennas [check_antennas -report_file $report_dir/final_antennas.rpt]
+note "antenna check: $antennas nets"
+if { $markers > 0 || $antennas > 0 } {
+  utl::error FLW 63 "final database has $markers routing markers and $antennas antenna nets"
+}
+
+# wire length by layer
+utl::teeStringBegin
+report_wire_length -detailed_route -summary
+note [string trim [utl::teeStringEnd]]
+close $stream
+
+# hand-off files
+write_stage 8_final
+write_def $flow_dir/8_final.def
+write_verilog -remove_cells $fill_masters $flow_dir/8_final.v
+
+# picture without the rails, so that the cells and wires show
+save_image -resolution 2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $flow_dir/final.png

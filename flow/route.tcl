@@ -1,0 +1,128 @@
+source [file dirname [info script]]/common.tcl
+
+set ::clock_tree_built 1
+load_stage $flow_dir/6_cts.odb
+set block [ord::get_db_block]
+set stream [open $report_dir/route.txt w]
+
+proc note { text } {
+  global stream
+  puts $text
+  puts $stream $text
+  flush $stream
+}
+
+proc elapsed { start } {
+  return [expr { [clock seconds] - $start }]
+}
+
+# layers
+# Metal2 carries most pin access, so it keeps the least of its capacity for
+# global routing. That spreads the detailed router's work and roughly halves
+# its run time at this size.
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# global route
+# Without -allow_congestion the router stops on any overflow left after its
+# congestion iterations.
+set start [clock seconds]
+pin_access
+utl::teeStringBegin
+global_route -congestion_iterations 100 -verbose \
+  -congestion_report_file $report_dir/route_congestion.rpt
+set messages [utl::teeStringEnd]
+if { ![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $messages -> overflow horizontal vertical] } {
+  utl::error FLW 50 "no overflow total in the global route report"
+}
+note "global route: overflow $overflow ($horizontal horizontal, $vertical vertical), [elapsed $start] s"
+if { $overflow > 0 } {
+  utl::error FLW 51 "global route left $overflow overflow"
+}
+foreach line [regexp -all -inline -line {^(?:Metal\d|Total)\s+\d+\s+\d+.*$} $messages] {
+  note "  $line"
+}
+
+# timing on the global routes
+estimate_parasitics -global_routing
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  foreach corner $corners {
+    set paths [find_timing_paths -path_group $name -path_delay max -scenes $corner -group_path_count 1 -slack_max 1e30]
+    set setup [expr { [llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none" }]
+    set paths [find_timing_paths -path_group $name -path_delay min -scenes $corner -group_path_count 1 -slack_max 1e30]
+    set hold [expr { [llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none" }]
+    note [format "global route timing %-8s %-5s setup %8s ns  hold %8s ns" $name $corner $setup $hold]
+  }
+}
+
+# antenna repair on the guides
+# Diodes go in before detailed routing, so the router wires them in its
+# first pass rather than in a second full run.
+set start [clock seconds]
+set diode_master sg13g2_antennanp
+set diodes_before [llength [get_cells -quiet -filter "ref_name == $diode_master" *]]
+repair_antennas $diode_master -iterations 5 -ratio_margin 30
+global_connect
+check_supplies
+utl::teeStringBegin
+check_placement -verbose
+set messages [utl::teeStringEnd]
+if { [regexp {DPL-00\d\d} $messages] } {
+  utl::error FLW 52 "illegal placement after antenna repair"
+}
+set diodes [expr { [llength [get_cells -quiet -filter "ref_name == $diode_master" *]] - $diodes_before }]
+note "antenna repair on global routes: $diodes diodes, [elapsed $start] s"
+
+# detailed route
+proc route_detail { pass } {
+  global report_dir
+  set start [clock seconds]
+  utl::teeStringBegin
+  detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $report_dir/route_maze.log -verbose 1
+  set messages [utl::teeStringEnd]
+  set violations -1
+  foreach {match count} [regexp -all -inline -line {Number of violations = (\d+)} $messages] {
+    set violations $count
+  }
+  if { $violations < 0 } {
+    utl::error FLW 53 "no violation count in the detailed route log"
+  }
+  note "detailed route $pass: $violations violations, [elapsed $start] s"
+  return [list $violations $messages]
+}
+lassign [route_detail 1] violations routing
+write_stage 7_route_partial
+
+# antennas left by detailed routing
+# Each round reruns the router, so at most two rounds are taken.
+set antennas [check_antennas -report_file $report_dir/route_antennas.rpt]
+note "antenna violations after detailed route 1: $antennas nets"
+set round 1
+while { $antennas > 0 && $round < 3 } {
+  incr round
+  repair_antennas
+  global_connect
+  lassign [route_detail $round] violations routing
+  set antennas [check_antennas -report_file $report_dir/route_antennas.rpt]
+  note "antenna violations after detailed route $round: $antennas nets"
+}
+
+# wire length and vias
+set summary [string range $routing [string last "Complete detail routing" $routing] end]
+foreach line [regexp -all -inline -line {^Total (?:wire length|number of vias).*$} $summary] {
+  note "  [string trim $line]"
+}
+
+# A database that misses either target stays as 7_route_partial, so that
+# make never takes it for a routed stage.
+check_supplies
+close $stream
+if { $violations > 0 || $antennas > 0 } {
+  utl::error FLW 54 "routing left $violations violations and $antennas antenna nets"
+}
+write_stage 7_route
+file delete $flow_dir/7_route_partial.odb
