@@ -190,7 +190,7 @@ While rst_bb_n is asserted reg_ack, reg_error, reg_rdata and reg_irq are 0. A re
 Registers
 ---------
 
-Addresses are word addresses on reg_addr. All registers are in the clk_dac domain and are cleared by rst_dac_n. Unused bits read as 0 and are ignored on write.
+Addresses are word addresses on reg_addr. All registers are in the clk_dac domain and are cleared by rst_dac_n. Every register resets to 0 except ID and FB_CTRL. Unused bits read as 0 and are ignored on write.
 
 .. list-table::
    :header-rows: 1
@@ -331,10 +331,10 @@ all in sixteenths. P is the exact sum of the two signed 16-bit values, sign-exte
      - The epoch is dropped and EPOCH_DROPPED is set.
    * - Otherwise
      - The burst is armed (STATUS.ARMED, BURST_START).
-   * - An armed burst falls due while the previous burst is still being sent
+   * - An armed burst falls due (at time t1 - 20) while the previous burst is still active
      - The armed burst is cancelled and BURST_OVERLAP is set. Its message stays queued.
 
-The epoch is taken within 24 cycles of its transfer on the stream port when the input FIFO holds no other word, and EPOCH_LATE or EPOCH_DROPPED is set 2 cycles after it is taken. One burst can be armed while another is being sent. Clearing TX_EN does not cancel an armed burst. Two cycles after the last DAC sample of a burst its half of the buffer is freed, STATUS.BURST_ACTIVE falls and BURST_DONE is set. A time_sync while a burst is armed leaves t1 as it is, counted on the restarted time base.
+The epoch is taken within 24 cycles of its transfer on the stream port when the input FIFO holds no other word, and EPOCH_LATE or EPOCH_DROPPED is set 2 cycles after it is taken. One burst can be armed while another is being sent. Clearing TX_EN does not cancel an armed burst. Two cycles after the last DAC sample of a burst its half of the buffer is freed, STATUS.BURST_ACTIVE falls and BURST_DONE is set. A burst counts as active until then. A time_sync while a burst is armed leaves t1 as it is, counted on the restarted time base.
 
 Burst waveform
 --------------
@@ -362,16 +362,16 @@ Feedback and capture
 
 The ADC samples enter a rate-matching FIFO of 8 entries, written on clk_adc and read on clk_dac. The read side runs whenever FB_EN is 1 and neither rst_adc_n nor rst_dac_n is asserted. The FIFO tracks the wrap of the write pointer, as in the data-rate synchronization FIFO and pointer tracking circuit of the reference presentation "Synchronizers for Low Latency Clock Domain Transfer". After the read side starts, or after clk_adc restarts, it centres the read pointer in one step on the first wrap it sees, sets STATUS.FB_LOCKED and sets FB_RECENTRE. It corrects the read pointer by one entry only after n of the last m wrap checks found the pointers apart by the same sign, and never while a capture is running. Every re-centre or correction sets FB_RECENTRE and clears STATUS.LOOP_VALID. If no wrap is seen for 16 cycles, or rst_adc_n is asserted, FB_LOCKED is cleared and FB_LOST is set. A wrap check that comes other than 7 to 9 cycles after the previous one, or finds the read pointer two or more entries off, also drops the lock, and the next wrap re-centres. FB_LOST is set only when FB_LOCKED falls while FB_EN is 1. Clearing FB_EN clears FB_LOCKED without FB_LOST, and setting it again re-centres. The filter counts in blocks of m checks (n = 0 acts as 1, and m below n acts as n), and a correction that falls due during a capture is dropped and its window restarted. While FB_LOCKED is 0 the feedback samples read as zero.
 
-The capture latency is the number of clk_dac cycles between the clk_adc edge that samples a feedback value on the ADC port and the capture of that value beside the reference sample of the same clk_dac cycle. It is S + 2 cycles, with S the separation, and it is constant from one re-centre to the next. While the clk_adc phase drifts it can read S + 1 or S + 3 until the next correction, and a synchronizer that resolves late at a wrap can move it by one cycle at a re-centre.
+The capture latency is counted from the clk_adc edge that samples a feedback value on the ADC port to the clk_dac edge that loads it into the feedback register, which is the edge that loads the reference sample stored beside it into the interpolator output register. It is S + 2 clk_dac cycles, with S the separation, and it is constant from one re-centre to the next. While the clk_adc phase drifts it can read S + 1 or S + 3 until the next correction, and a synchronizer that resolves late at a wrap can move it by one cycle at a re-centre.
 
-When CAP_EN is 1 the capture unit stores burst samples CAP_OFFSET to CAP_OFFSET + 511 of x in CAPTURE_REF, and the feedback sample of the same cycle in CAPTURE_FB. The capture is complete (CAPTURE_DONE, STATUS.CAPTURE_VALID) when all 512 pairs were stored with FB_LOCKED high throughout. A burst that ends first leaves STATUS.CAPTURE_VALID at 0.
+When CAP_EN is 1 the capture unit stores burst samples CAP_OFFSET to CAP_OFFSET + 511 of x in CAPTURE_REF, and the feedback sample of the same cycle in CAPTURE_FB. The capture is complete (CAPTURE_DONE, STATUS.CAPTURE_VALID) when all 512 pairs were stored with FB_LOCKED high throughout. A burst that ends first leaves STATUS.CAPTURE_VALID at 0. Register writes to the capture tables do not change STATUS.CAPTURE_VALID.
 
 The loopback lag seen between a reference sample and its feedback is the 10-cycle predistorter latency, plus the external path, plus the capture latency. LOOP_DELAY is written as 16 (lag - 10 - (S + 2)), so the servo's path delay covers the external path only.
 
 Adaptation pass
 ---------------
 
-A pass starts on a COMMAND write, or with ADAPT_AUTO after a burst during which CAPTURE_DONE was set. A COMMAND write during a pass is kept and starts the next pass. A pass that is due waits while a burst is active or an armed burst opens within 64 cycles, and STATUS.ADAPT_BUSY is 1 from the moment a pass is due until it ends. It reads the captured pairs r(n) = CAPTURE_REF[n] and z(n) = CAPTURE_FB[n], n from 0 to 511. The parts of z are bits 27:16 and 11:0 of the CAPTURE_FB word, as 12-bit signed numbers.
+A pass starts on a COMMAND write, or with ADAPT_AUTO after a burst during which CAPTURE_DONE was set. A COMMAND write during a pass is kept and starts the next pass, and one during a burst starts a pass after the burst. A pass that is due waits while a burst is active or an armed burst opens within 64 cycles, and STATUS.ADAPT_BUSY is 1 from the moment a pass is due until it ends. It reads the captured pairs r(n) = CAPTURE_REF[n] and z(n) = CAPTURE_FB[n], n from 0 to 511. The parts of z are bits 27:16 and 11:0 of the CAPTURE_FB word, as 12-bit signed numbers.
 
 The correlation step computes, for l from 0 to 31,
 
@@ -385,7 +385,7 @@ With a valid lag L the update step visits n from 0 to 511 in order, and for each
 - q = e b as an exact complex product, and d = (q + 2^(13 + MU)) >> (14 + MU) on each rail.
 - G_m[i] becomes the sum G_m[i] + d limited to -C to C on each rail, with i = idx(r(n - m)).
 
-The tables end exactly as if every update were applied one after another. A pass takes fewer than 1,700 cycles at any PD_TAPS. A pass ends with ADAPT_DONE set. If a burst opens during a pass, the pass stops at the end of an update, before the burst's first sample reaches the predistorter, and sets ADAPT_INCOMPLETE. The gain tables then hold the updates of the pairs visited so far. A pass does not start while a burst is active or a table access waits.
+The tables end exactly as if every update were applied one after another. A pass takes fewer than 1,700 cycles at any PD_TAPS. A pass ends with ADAPT_DONE set. If a burst opens during a pass, the pass stops at the end of the update of a pair (every tap of it), before the burst's first sample reaches the predistorter, and sets ADAPT_INCOMPLETE instead of ADAPT_DONE. The gain tables then hold the updates of the pairs visited so far. A pass does not start while a burst is active or a table access waits.
 
 Resets
 ------
@@ -398,7 +398,7 @@ Each domain is reset on its own. The other domains keep running, and the crossin
    * - Reset
      - Effect
    * - rst_dac_n
-     - All registers return to their reset values, the time base becomes invalid, any armed or active burst and any pass stop, dac_valid falls on the next edge, and both halves of the message buffer are freed. Unread words in the input FIFO are discarded. The register port does not answer until the reset ends. Table contents are kept, and a table write in progress either completes or does not take place.
+     - All registers return to their reset values, the time base becomes invalid, any armed or active burst and any pass stop, dac_valid falls within three clk_dac edges of the assertion, and both halves of the message buffer are freed. Unread words in the input FIFO are discarded. The register port does not answer until the reset ends. Table contents are kept, and a table write in progress either completes or does not take place.
    * - rst_bb_n
      - The stream port and the register port stop. bb_ready and reg_ack fall. A message being written is dropped (MSG_ERROR), unread FIFO words are discarded, and complete messages and the schedule are kept.
    * - rst_adc_n

@@ -478,3 +478,12 @@ Memories
      - reference and feedback samples
 
 At the slow corner the 512-word macros give read data 6.4 ns after the clock (5.1 ns for 256x32). With the 5% derate and 0.246 ns of uncertainty only about 1 ns of the 8.169 ns period remains, which is why every macro pin has its own register.
+
+Constraints
+-----------
+
+The block is timed in two modes. In functional mode clk_dac and clk_adc have a period of 8.169 ns and clk_bb 20 ns, with setup uncertainty of 3% of each period and 0.05 ns of hold uncertainty. In shift mode all three run at 40 ns with 1.2 / 0.05 ns. test_mode and scan_en are held high, which opens every clock gate and passes each reset port straight through, and the resets are held released.
+
+Cells and nets are derated by 5% early and late. Every input is driven by sg13g2_buf_4 and every output carries 20 fF. Port budgets count from the mean clock arrival at the registers, except the ADC port: its data arrives with clk_adc, so its 0.8 to 3.7 ns window counts from the clk_adc pin in functional mode. Scan chains 0 to 5 shift on clk_dac, chain 6 on clk_adc and chain 7 on clk_bb, and the tester takes 40% of the chain's period on each side (16 ns in shift mode).
+
+Every crossing is bounded to one clk_dac period with no hold check. That covers the synchronizer first stages, the stream FIFO words, the register port's held request and answer, and the rate-matching FIFO entries. Each reset port is bounded in the same way to its own synchronizer. There are no clock groups, no multicycle paths and no false paths other than the hold checks of these bounded crossings. In the flow scan_en is left free, so that hold repair also covers the shift paths, and sign-off holds it by case analysis in each mode.

@@ -13,7 +13,6 @@ module sram_256x32 (
   logic              ren_q;
   logic [7:0]        addr_q;
   logic [31:0]       din_q;
-  logic              read_done;
   logic [31:0]       dout;
 
   // pin registers
@@ -34,19 +33,10 @@ module sram_256x32 (
     din_q <= wdata;
   end
 
-  // read data register, loaded only after a read
+  // read data register at the macro outputs, which hold the last read word,
+  // so it loads on every edge with no enable in the way of the 6.4 ns access
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_done <= 1'b0;
-    end else begin
-      read_done <= ren_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_done) begin
-      rdata <= dout;
-    end
+    rdata <= dout;
   end
 
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (

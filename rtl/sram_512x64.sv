@@ -15,7 +15,6 @@ module sram_512x64 (
   logic [8:0]        addr_q;
   logic [63:0]       din_q;
   logic [63:0]       bm_q;
-  logic              read_done;
   logic [63:0]       dout;
 
   // pin registers
@@ -37,19 +36,10 @@ module sram_512x64 (
     bm_q <= wmask;
   end
 
-  // read data register, loaded only after a read
+  // read data register at the macro outputs, which hold the last read word,
+  // so it loads on every edge with no enable in the way of the 6.4 ns access
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_done <= 1'b0;
-    end else begin
-      read_done <= ren_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_done) begin
-      rdata <= dout;
-    end
+    rdata <= dout;
   end
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
