@@ -38,8 +38,20 @@
     "files": ["tb/inbound_tx_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=timing",
+      "+test=messages",
+      "+test=epochs",
+      "+test=registers",
+      "+test=adapt",
+      "+test=feedback",
+      "+test=reset_dac",
+      "+test=reset_bb",
+      "+test=reset_adc"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/inbound_tx_model.py",
