@@ -19,12 +19,12 @@ First review
      - Regions opened only by the burst schedule never open: bb_rx fills with a message and its epoch behind the closed framer region, and table loads and passes hit stopped clocks.
      - high
      - Each enable register is set by the schedule or by registered demand: framer while bb_rx is not empty, any region for a table access to it, adapt, capture and taps for a pass.
-     - workload (from idle: message then epoch), regs (table load then readback), adapt (pass after a burst)
+     - workload (from idle: message then epoch), registers (table load then readback), adapt (pass after a burst)
    * - DR-2
      - The rate-matching FIFO behind the capture gate starts each burst at another separation, so the capture latency and the measured loopback delay move by whole samples.
      - high
      - Own feedback region open whenever FB_EN is set and both resets are released, one-step centring, n-of-m corrections never during a capture, S from 2 to 6, loss detection, LOOP_VALID cleared on every re-centre, capture latency stated as a number.
-     - feedback (phase offsets, stop and restart, equal capture latency on consecutive bursts), rst_adc
+     - feedback (phase offsets, stop and restart, equal capture latency on consecutive bursts), reset_adc
    * - DR-3
      - A read-modify-write pass on single-port gain SRAMs with pin registers reads a stale gain when consecutive pairs share an index, and serializing costs 2,048 cycles for the update alone.
      - high
@@ -44,17 +44,17 @@ First review
      - A reset of one side leaves half a message counted in the framer, so a restarted or continued message is sent corrupted.
      - high
      - Start word kind, partial half dropped on a new start, a far-side reset or 128 words, with an error bit.
-     - messages, rst_bb
+     - messages, reset_bb
    * - DR-7
      - An asynchronous reset assertion changes Gray pointers and SRAM pin registers mid-cycle.
      - high
      - Far-side resets reach each crossing unit through a synchronizer, Gray pointers clear only with both sides in reset, SRAM pin registers use a synchronous reset.
-     - rst_dac, rst_bb (table contents checked after resets during writes), crossings check in sign-off
+     - reset_dac, reset_bb (table contents checked after resets during writes), crossings check in sign-off
    * - DR-8
      - A time base started by a reset release is a cycle early or late, and restarts after rst_dac_n while the receive time base runs on.
      - high
      - time_sync clears the time base, no burst before the first time_sync after rst_dac_n, late starts dropped and flagged.
-     - timing, rst_dac, late
+     - timing, reset_dac, epochs
    * - DR-9
      - The north band left a 49 um slot for all north-south wiring.
      - high
@@ -87,12 +87,12 @@ Second review
      - A burst falls due while a pass or a table access is using the gain tables and multipliers.
      - high
      - Fixed: a burst stops a running pass at the end of an update before its first sample reaches the predistorter (ADAPT_INCOMPLETE), and a table access starts only when no armed burst opens within 64 cycles, which is also the least lead of an accepted epoch.
-     - adapt (pass stopped by a burst), regs (table access during a burst)
+     - adapt (pass stopped by a burst), registers (table access during a burst)
    * - R2-3
      - rst_dac_n asserted just before an edge clears the SRAM pin feeders and the gate enables unevenly, so a half-cleared write is stored.
      - high
      - Fixed: the clk_dac reset is asserted as well as released on clock edges, and the regional enable registers reset to 1, so every region is clocked while the reset is asserted.
-     - rst_dac (reset at several offsets during table writes and during a pass, tables checked)
+     - reset_dac (reset at several offsets during table writes and during a pass, tables checked)
    * - R2-4
      - A third message while both halves are full blocks the epoch that would free a half.
      - high
