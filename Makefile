@@ -25,7 +25,13 @@ define stage
 	if [ $$status -ne 0 ]; then tail -n 30 $(BUILD)/logs/$(1).log; exit $$status; fi
 endef
 
-.PHONY: flow synth floorplan scan pdn place check_floorplan check_floorplan_bad flop_report clean_flow
+.DEFAULT_GOAL := flow
+
+# the README's test command, run by .ci/run
+test:
+	scripts/test.sh
+
+.PHONY: test flow synth floorplan scan pdn place check_floorplan check_floorplan_bad flop_report clean_flow
 
 flow: place check_floorplan
 
