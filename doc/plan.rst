@@ -487,3 +487,91 @@ The block is timed in two modes. In functional mode clk_dac and clk_adc have a p
 Cells and nets are derated by 5% early and late. Every input is driven by sg13g2_buf_4 and every output carries 20 fF. Port budgets count from the mean clock arrival at the registers, except the ADC port: its data arrives with clk_adc, so its 0.8 to 3.7 ns window counts from the clk_adc pin in functional mode. Scan chains 0 to 5 shift on clk_dac, chain 6 on clk_adc and chain 7 on clk_bb, and the tester takes 40% of the chain's period on each side (16 ns in shift mode).
 
 Every crossing is bounded to one clk_dac period with no hold check. That covers the synchronizer first stages, the stream FIFO words, the register port's held request and answer, and the rate-matching FIFO entries. Each reset port is bounded in the same way to its own synchronizer. There are no clock groups, no multicycle paths and no false paths other than the hold checks of these bounded crossings. In the flow scan_en is left free, so that hold repair also covers the shift paths, and sign-off holds it by case analysis in each mode.
+
+Floorplan
+---------
+
+The floorplan is sized from the synthesis at PD_TAPS 2 (run place-2 in runs/).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells without synthesis buffers
+     - 45,946 cells, 618,843 um2
+   * - Flip-flops, each replaced by its scan twin
+     - 4,782
+   * - Standard cells with scan
+     - 688,255 um2
+   * - SRAMs (seven)
+     - 668,573 um2
+
+At the starting utilization of 53% the core needs 2,560,053 um2, and with a height 1.6 times the width the core is 1264.9 um wide. The widest macro row is the framer SRAM beside interpolator SRAM 0, 416.64 + 20 + 784.48 = 1221.1 um. The east macro column (capture pair and gain SRAMs with their channels) is 1849.0 um tall, which needs 1155.6 um of width at the same aspect ratio. Utilization therefore binds. The core is 1265.28 x 2026.08 um on the site and row grid, and the die is 1285.44 x 2048.76 um with a 10 um margin.
+
+Every macro has a keep-out of 10 um, and facing pin edges are at least 80 um apart, because the 49 um slot of the first plan was too narrow for the north-south wiring. A channel is the logic it holds spread over the channel's length at 55% density, plus both keep-outs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Logic
+     - Width
+   * - Interpolator, between u_taps0 and u_taps1
+     - 78,871 um2
+     - 133.4 um
+   * - Capture, between u_ref and u_fb, where the east pins enter (59 pins two tracks apart over 49.6 um)
+     - 75,705 um2
+     - 128.8 um
+   * - Gain, between the two gain SRAMs
+     - 180,052 um2
+     - 278.8 um
+
+.. list-table:: Macro placement (lower-left corner in die coordinates)
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - x (um)
+     - y (um)
+   * - u_interp.u_taps0
+     - R0
+     - 490.56
+     - 1844.64
+   * - u_interp.u_taps1
+     - MX
+     - 490.56
+     - 1519.56
+   * - u_framer.u_buf
+     - R0
+     - 10.08
+     - 1916.46
+   * - u_capture.u_ref
+     - R0
+     - 858.72
+     - 1088.64
+   * - u_capture.u_fb
+     - MX
+     - 858.72
+     - 767.34
+   * - u_pd.tap[0].u_tap.u_gain
+     - R0
+     - 858.72
+     - 480.06
+   * - u_pd.tap[1].u_tap.u_gain
+     - MX
+     - 858.72
+     - 11.34
+
+Every SRAM faces its pin edge to a logic channel, no pin edge faces another macro, and every macro is flush with the core edge. The framer SRAM sits alone at the north-west corner with the framer below it and about 470 um of open logic between it and the interpolator pair. The macros are found by master name and instance path, so the same script places two to four gain SRAMs.
+
+The pins are placed by edge. On the west edge (Metal3) clk_bb is at the mid-point, with the stream port and rst_bb_n above it and the register port below it. On the east edge (Metal3) clk_dac and clk_adc are at the mid-point, with the DAC port, time_sync and rst_dac_n above them and the ADC port and rst_adc_n below, all inside the capture channel. On the south edge (Metal2) are test_mode, scan_en and the scan ports, west of the gain SRAMs. Signals route on Metal2 to Metal5, and Metal1 carries only cell pins and rails.
+
+Power grid
+----------
+
+Metal1 rails of 0.44 um follow the rows. TopMetal1 straps 2.2 um wide, at a pitch of 75.6 um, carry VDD and VSS and are the block's supply pins. The rails join them through the full via stack.
+
+The SRAM supply pins (VDD!, VDDARRAY! and VSS!) run upright on Metal4. VDD! covers only the 38.8 um next to the pin edge. A macro grid of Metal5 straps crosses them, 2.0 um wide with a VDD and VSS pair every 16 um and 4 um between the two nets, so that at least two pairs land on VDD! in either orientation. The Metal5 straps join TopMetal1 above. Every macro supply pin has at least 144 Metal4 vias, and both nets pass check_power_grid.
+
+At placement the static drop estimate is 0.60% on VDD, from the flow's own analysis with default activity (56 mW at the slow corner) and the TopMetal1 straps as sources, against the limit of 2.5%. The sign-off figure comes from the workload's activity on the routed design.
