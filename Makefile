@@ -77,3 +77,10 @@ flop_report: $(BUILD)/1_synth.v
 
 clean_flow:
 	rm -rf $(BUILD)
+
+# the README's layout picture, from the placement stage's picture
+figures: doc/figures/place.png
+
+doc/figures/place.png: $(BUILD)/5_place.odb
+	@mkdir -p doc/figures
+	convert $(BUILD)/place.png -resize 50% -colors 64 $@
