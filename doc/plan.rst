@@ -431,7 +431,7 @@ A table access is granted in cycle g when no burst is active or opening within 6
 Predistorter and adaptation pipeline
 ------------------------------------
 
-pd computes the magnitude index once and keeps a line of samples, indices and valid bits. Tap m takes entry m of the line for its gain read and entry m + 3 as the burst multiplier operand, so every tap product reaches the sum on edge 8. The line moves every cycle in a burst and is cleared by burst_open. In a pass it moves once per step and is cleared when the update starts. Each product leaves the tap as separate high and low halves, which keeps every adder in the tap sum and the rounding under 21 bits.
+pd computes the magnitude index once and keeps a line of samples, indices and valid bits. Tap m takes entry m of the line for its gain read. Its multiplier operand a is a register in pd, loaded with the sample that enters entry m + 3 in a burst and with the step's error in a pass, so the mode select lies ahead of that register and every tap product reaches the sum on edge 8. The line holds PD_TAPS + 2 entries. Operand b is the gain read data in a burst and conj(r) from entry m in a pass, selected by four mode registers in the tap, one for each byte of b, so that no select drives more than eight multiplexers. The line moves every cycle in a burst and is cleared by burst_open. In a pass it moves once per step and is cleared when the update starts. Each product leaves the tap as separate high and low halves, which keeps every adder in the tap sum and the rounding under 21 bits.
 
 In the update each tap reads its gain on the step cycle and multiplies e by conj(r) at the same time, because neither operand comes from the SRAM. The step d and the clamp follow on the fourth cycle, and the write-back goes in the odd cycle between two reads. Steps are issued every two cycles with no gap, so the reads of the next two steps are issued before a write lands. A step whose index equals that of one of those two earlier steps takes that step's new gain instead of the SRAM data. The latest step wins, so the tables end as if every update were applied one after another.
 

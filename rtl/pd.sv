@@ -31,7 +31,7 @@ module pd
   input  logic [31:0]        adapt_error
 );
 
-  localparam int LINE_LENGTH = PD_TAPS + 3;
+  localparam int LINE_LENGTH = PD_TAPS + 2;
 
   logic clk;
 
@@ -126,7 +126,7 @@ module pd
     end
   end
 
-  // error of the step, broadcast to every tap
+  // error of the step, held for every tap
   logic [31:0] error_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -134,6 +134,29 @@ module pd
       error_step <= '0;
     end else if (adapt_step) begin
       error_step <= adapt_error;
+    end
+  end
+
+  // multiplier operand a of each tap: the sample as it moves into entry m + 3
+  // in a burst, the step's error in a pass. The select sits ahead of this
+  // register, so that the mode does not fan out into the multiplier inputs.
+  logic [31:0] tap_operand [PD_TAPS];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int m = 0; m < PD_TAPS; m++) begin
+        tap_operand[m] <= '0;
+      end
+    end else begin
+      for (int m = 0; m < PD_TAPS; m++) begin
+        if (adapt_update) begin
+          tap_operand[m] <= adapt_step ? adapt_error : error_step;
+        end else if (burst_open) begin
+          tap_operand[m] <= '0;
+        end else begin
+          tap_operand[m] <= line_sample[m+2];
+        end
+      end
     end
   end
 
@@ -161,9 +184,8 @@ module pd
       .read        (!adapt_update && tap_valid[m]),
       .step        (adapt_update && front_valid && tap_valid[m]),
       .index       (tap_index[m]),
-      .sample      (line_sample[m+3]),
+      .operand     (tap_operand[m]),
       .ref_conj    (line_sample[m]),
-      .error       (error_step),
       .tbl_req     (gain_hit && gain_tap == 2'(m)),
       .tbl_write   (tbl_write),
       .tbl_addr    (tbl_addr[8:0]),

@@ -11,9 +11,8 @@ module pd_tap (
   input  logic        read,
   input  logic        step,
   input  logic [8:0]  index,
-  input  logic [31:0] sample,
+  input  logic [31:0] operand,
   input  logic [31:0] ref_conj,
-  input  logic [31:0] error,
 
   // table bus, decoded for this tap
   input  logic        tbl_req,
@@ -65,32 +64,44 @@ module pd_tap (
     .rdata (rdata)
   );
 
-  // local copies of the mode for the operand selects, one for each operand
-  // to halve the select fanout. The first step comes several cycles after the
-  // mode changes.
-  logic pass_mode;
-  logic burst_mode;
+  // mode for the b select, one register for each byte of b so that none drives
+  // more than eight select pins. Synthesis merges equal registers, so the four
+  // copies differ in polarity and in reset. The two without reset are loaded
+  // during the reset, while every region clock runs. The first step comes
+  // several cycles after the mode changes.
+  logic burst_low_i;
+  logic pass_high_i;
+  logic burst_low_q;
+  logic pass_high_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pass_mode <= 1'b0;
-      burst_mode <= 1'b1;
+      burst_low_i <= 1'b1;
+      pass_high_i <= 1'b0;
     end else begin
-      pass_mode <= update;
-      burst_mode <= !update;
+      burst_low_i <= !update;
+      pass_high_i <= update;
     end
   end
 
-  // multiplier operands: x and the gain in a burst, error and conj(r) in a pass
+  always_ff @(posedge clk) begin
+    burst_low_q <= !update;
+    pass_high_q <= update;
+  end
+
+  // multiplier operands: x and the gain in a burst, error and conj(r) in a pass.
+  // a comes already selected from its register in pd.
   logic signed [15:0] a_i;
   logic signed [15:0] a_q;
   logic signed [15:0] b_i;
   logic signed [15:0] b_q;
 
-  assign a_i = pass_mode ? error[31:16] : sample[31:16];
-  assign a_q = pass_mode ? error[15:0] : sample[15:0];
-  assign b_i = burst_mode ? rdata[31:16] : ref_conj[31:16];
-  assign b_q = burst_mode ? rdata[15:0] : ref_conj[15:0];
+  assign a_i = operand[31:16];
+  assign a_q = operand[15:0];
+  assign b_i[7:0] = burst_low_i ? rdata[23:16] : ref_conj[23:16];
+  assign b_i[15:8] = pass_high_i ? ref_conj[31:24] : rdata[31:24];
+  assign b_q[7:0] = burst_low_q ? rdata[7:0] : ref_conj[7:0];
+  assign b_q[15:8] = pass_high_q ? ref_conj[15:8] : rdata[15:8];
 
   // partial products against the low and high byte of b
   logic signed [23:0] ii_low;
