@@ -46,3 +46,14 @@ The SRAM wrapper change removed the worst path of the PD_TAPS 3 run after repair
                                        -0.029   slack (VIOLATED)
 
 The global route estimate overflows by one track in 628 gcells whose capacity is zero, all over the interpolator SRAMs (for example u_interp.u_taps0.din_q[28] and u_interp.u_taps1.dout[32] near x = 915 to 1245 um, y = 1534 to 1692 um). The estimate uses a flat layer adjustment of 0.3. It is not yet judged against the detailed router.
+
+Follow-up: run place-3
+----------------------
+
+Commit 2ce628b moved the mode select of multiplier operand a ahead of a register in pd and gave operand b one select register per byte in each tap. Placement at PD_TAPS 2 then met clk_dac with +0.020 ns and no failing endpoint (before setup repair -0.276 ns on 7 endpoints, against -0.424 ns on 19). clk_adc had +2.856 ns and clk_bb +6.596 ns, shift mode about +21 ns on every clock. The global route estimate had no overflow, and the placed design had 51,755 cells (741,763 um2) at 55% utilization. The worst path left starts at a select copy of tap 0:
+
+.. code-block:: text
+
+   u_pd.tap[0].u_tap.pass_high_q -> buf_1 (fanout 8) -> mux -> u_pd.tap[0].u_tap.qq_high[23]   +0.020 ns
+
+The margin is small, and the 16 x 8 partial product alone takes about 5.2 ns of the 7.58 ns left after uncertainty and setup.

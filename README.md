@@ -4,7 +4,7 @@ inbound_tx is the inbound burst transmitter of a BeiDou two-way messaging termin
 
 ![Placed layout](doc/figures/place.png)
 
-The picture is the placed design of run place-2 (commit 160a2f8 RTL): the interpolator SRAM pair and the framer SRAM in the north band, the capture pair at the east pin channel, and the two gain SRAMs in the south-east.
+The picture is the placed design of run place-3 (commit 2ce628b): the interpolator SRAM pair and the framer SRAM in the north band, the capture pair at the east pin channel, and the two gain SRAMs in the south-east.
 
 ## Status
 
@@ -12,18 +12,18 @@ The RTL, the reference model, the testbench, the constraints of both modes and t
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, slow corner with 5% OCV, functional mode | slack >= 0 | -0.038 ns at placement, ideal clocks | place-2, 160a2f8 |
-| Setup, shift mode | slack >= 0 | 20.97 ns at placement | place-2, 160a2f8 |
+| Setup, slow corner with 5% OCV, functional mode | slack >= 0 | +0.020 ns at placement, ideal clocks | place-3, 2ce628b |
+| Setup, shift mode | slack >= 0 | 20.97 ns at placement | place-3, 2ce628b |
 | Hold, slow and fast corners | slack >= 0 | not measured (no clock tree yet) | |
 | clk_dac insertion, SRAM clock pins included | 2.2 to 2.7 ns | not built yet | |
 | clk_dac skew | 0.6 ns | not built yet | |
 | clk_adc, clk_bb skew / insertion | 0.5 ns / 2.7 ns | not built yet | |
 | clk_dac flops behind clock gates | >= 90% | 92.3% (synthesized netlist) | synth-1, 1809db7 |
 | Starting utilization | 53% | 52.9% | place-2, 160a2f8 |
-| Static IR drop per rail | 2.5% | 0.60% VDD, 0.63% VSS (placement estimate, default activity) | place-2, 160a2f8 |
+| Static IR drop per rail | 2.5% | 0.56% VDD, 0.61% VSS (placement estimate, default activity) | place-3, 2ce628b |
 | Interpolator output to DAC port | fixed, <= 11 cycles | 10 cycles (by design, checked by every burst of the bench at t1) | |
 | Adaptation pass | <= 2,048 cycles | 1,540 (bench, one pass of the workload) | bench, ea7f43c |
-| Cells | about 32,000 | 45,946 synthesized without buffers, 53,108 placed | place-2, 160a2f8 |
+| Cells | about 32,000 | 45,946 synthesized without buffers (place-2, 160a2f8), 51,755 placed (place-3, 2ce628b) | |
 
 The cell count is above the plan because IHP SG13G2 has no full-adder cell, so each tap's complex multiplier takes about 7,000 cells (runs/synth-1.rst). PD_TAPS 2 was chosen as nearest to 32,000.
 
