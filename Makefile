@@ -31,7 +31,7 @@ endef
 test:
 	scripts/test.sh
 
-.PHONY: test flow synth floorplan scan pdn place check_floorplan check_floorplan_bad flop_report clean_flow
+.PHONY: test flow synth floorplan scan pdn place cts check_floorplan check_floorplan_bad flop_report clock_report clock_report_bad figures clean_flow
 
 flow: place check_floorplan
 
@@ -40,6 +40,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb
 pdn: $(BUILD)/4_pdn.odb
 place: $(BUILD)/5_place.odb
+cts: $(BUILD)/6_cts.odb
 
 $(BUILD)/1_synth.v: $(RTL_FILES) flow/config.mk $(firstword $(SDC_FILES))
 	$(call stage,synth,$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -61,6 +62,22 @@ $(BUILD)/5_place.odb: $(BUILD)/4_pdn.odb flow/place.tcl flow/stitch.tcl flow/tim
 	$(call stage,place,$(OPENROAD) flow/place.tcl)
 	$(call stage,timing_func,MODE=func $(OPENROAD) flow/timing.tcl)
 	$(call stage,timing_shift,MODE=shift SDC_FILES="$(SHIFT_SDC_FILES)" $(OPENROAD) flow/timing.tcl)
+
+$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl flow/common.tcl $(SDC_FILES) $(SHIFT_SDC_FILES)
+	$(call stage,cts,$(OPENROAD) flow/cts.tcl)
+	$(call stage,cts_timing_func,MODE=func STAGE=6_cts $(OPENROAD) flow/timing.tcl)
+	$(call stage,cts_timing_shift,MODE=shift STAGE=6_cts SDC_FILES="$(SHIFT_SDC_FILES)" $(OPENROAD) flow/timing.tcl)
+
+clock_report: $(BUILD)/6_cts.odb
+	$(call stage,clock_report,CLOCK_DB=$(abspath $<) $(OPENROAD) scripts/clock_report.tcl)
+	@grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components\|^$$" $(BUILD)/logs/clock_report.log > $(BUILD)/reports/clock_report.txt
+	@tail -n 3 $(BUILD)/reports/clock_report.txt
+
+# the report must reject this edited tree
+clock_report_bad: $(BUILD)/6_cts.odb
+	@! CLOCK_DB=$(abspath $<) CLOCK_EDIT=tests/cases/clock_report_bad/edit.tcl $(OPENROAD) scripts/clock_report.tcl \
+	  > $(BUILD)/logs/clock_report_bad.log 2>&1
+	@grep MISS $(BUILD)/logs/clock_report_bad.log
 
 check_floorplan: $(BUILD)/5_place.odb
 	$(call stage,check_floorplan,CHECK_DB=$(abspath $<) $(OPENROAD) scripts/check_floorplan.tcl)

@@ -106,14 +106,14 @@ proc clock_arrival { iterm } {
 set trunk_cell sg13g2_buf_16
 set tap_cell sg13g2_buf_8
 set pad_cell sg13g2_buf_4
-set trunk_step 340.0
+# A buf_16 drives 500 um of trunk with a clean edge, and every shorter step
+# would add about 0.13 ns to each branch.
+set trunk_step 500.0
 
 # core and clock pin
 set core [$block getCoreArea]
 set core_left [microns [$core xMin]]
-set core_bottom [microns [$core yMin]]
 set core_right [microns [$core xMax]]
-set core_top [microns [$core yMax]]
 set centre_x [expr { ($core_left + $core_right) / 2 }]
 set pin_box [[$block findBTerm clk_dac] getBBox]
 set pin_y [microns [$pin_box yCenter]]
@@ -171,8 +171,6 @@ foreach name $branches {
 # from there north and south along a spine that reaches the farthest branch.
 # A node that falls inside a macro or its halo is moved along the trunk
 # towards the pin, clear of it.
-set node_x {}
-set node_y {}
 set spine_low $pin_y
 set spine_high $pin_y
 foreach name $branches {
@@ -181,22 +179,21 @@ foreach name $branches {
   set spine_high [expr { max($spine_high, $y) }]
 }
 
-set halo $macro_halo
 set blocked {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
     set box [$inst getBBox]
-    lappend blocked [list [expr { [microns [$box xMin]] - $halo - 5 }] [expr { [microns [$box yMin]] - $halo - 5 }] \
-      [expr { [microns [$box xMax]] + $halo + 5 }] [expr { [microns [$box yMax]] + $halo + 5 }]]
+    set margin [expr { $macro_halo + 5.0 }]
+    lappend blocked [list [expr { [microns [$box yMin]] - $margin }] [expr { [microns [$box yMax]] + $margin }] \
+      [expr { [microns [$box xMin]] - $margin }] [expr { [microns [$box xMax]] + $margin }]]
   }
 }
-proc clear_of_macros { x y step_x step_y } {
+proc spine_node { x y direction } {
   global blocked
   foreach box $blocked {
-    lassign $box x0 y0 x1 y1
-    if { $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 } {
-      if { $step_x > 0 } { set x [expr { $x1 }] } elseif { $step_x < 0 } { set x [expr { $x0 }] }
-      if { $step_y > 0 } { set y [expr { $y1 }] } elseif { $step_y < 0 } { set y [expr { $y0 }] }
+    lassign $box bottom top left right
+    if { $x > $left && $x < $right && $y > $bottom && $y < $top } {
+      set y [expr { $direction > 0 ? $bottom : $top }]
     }
   }
   return [list $x $y]
@@ -213,13 +210,13 @@ set north_count [expr { int(ceil(($spine_high - $pin_y) / $trunk_step)) }]
 set north_nodes {}
 for { set index 1 } { $index <= $north_count } { incr index } {
   set y [expr { $pin_y + $index * ($spine_high - $pin_y) / $north_count }]
-  lappend north_nodes [concat north_$index [clear_of_macros $centre_x $y 0 -1]]
+  lappend north_nodes [concat north_$index [spine_node $centre_x $y 1]]
 }
 set south_count [expr { int(ceil(($pin_y - $spine_low) / $trunk_step)) }]
 set south_nodes {}
 for { set index 1 } { $index <= $south_count } { incr index } {
   set y [expr { $pin_y - $index * ($pin_y - $spine_low) / $south_count }]
-  lappend south_nodes [concat south_$index [clear_of_macros $centre_x $y 0 1]]
+  lappend south_nodes [concat south_$index [spine_node $centre_x $y -1]]
 }
 
 # trunk buffers
@@ -259,7 +256,6 @@ foreach name $branches {
       set best_distance $distance
     }
   }
-  set branch($name,node) $best
   dict incr slot $best
   lassign $node_at($best) x y
   set tap_x [expr { $x + 12.0 * [dict get $slot $best] }]
@@ -278,10 +274,81 @@ foreach name $branches {
     [llength $branch($name,sinks)] {*}$branch($name,centre) $best]
 }
 
+# adc input branch
+# The ADC input registers beside the east pins get a short branch of their
+# own from the clk_adc pin, since the port's window counts from the pin: a
+# tap buffer and one leaf buffer for every eight registers along the edge.
+# The rest of clk_adc gets an ordinary tree.
+set adc_net [$block findNet clk_adc]
+set adc_inputs {}
+set frontier {}
+foreach bterm [$block getBTerms] {
+  if { [string match adc_* [$bterm getName]] && [$bterm getNet] ne "NULL" } {
+    lappend frontier [$bterm getNet]
+  }
+}
+for { set level 0 } { $level < 4 && [llength $frontier] > 0 } { incr level } {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [[$inst getMaster] isSequential] } {
+        set clock_pin [$inst findITerm CLK]
+        if { [$clock_pin getNet] eq $adc_net && [lsearch -exact $adc_inputs $clock_pin] < 0 } {
+          lappend adc_inputs $clock_pin
+        }
+      } else {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+lassign [centroid $adc_inputs] x y
+set adc_tap [add_buffer tap_adc_inputs $trunk_cell $x $y $adc_net]
+set along {}
+foreach iterm $adc_inputs {
+  lappend along [list [lindex [centroid [list $iterm]] 1] $iterm]
+}
+set along [lsort -real -index 0 $along]
+for { set first 0 } { $first < [llength $along] } { incr first 8 } {
+  set group {}
+  foreach pair [lrange $along $first [expr { $first + 7 }]] {
+    lappend group [lindex $pair 1]
+  }
+  lassign [centroid $group] x y
+  set leaf_net [add_buffer leaf_adc_inputs_[expr { $first / 8 }] $tap_cell $x $y $adc_tap]
+  foreach iterm $group {
+    move_sink $iterm $leaf_net
+  }
+}
+utl::report [format "branch adc_inputs      sinks %4d at %6.0f %6.0f" [llength $adc_inputs] {*}[centroid $adc_inputs]]
+
+# The other clk_adc sinks move behind a tap of their own, since the tree
+# builder would take the input branch's tap for a sink and delay it.
+set adc_rest {}
+foreach iterm [$adc_net getITerms] {
+  if { [$iterm isInputSignal] && [[$iterm getInst] getName] ne "tap_adc_inputs" } {
+    lappend adc_rest $iterm
+  }
+}
+set pin_box [[$block findBTerm clk_adc] getBBox]
+set rest_net [add_buffer tap_adc_rest $tap_cell [expr { $core_right - 10.0 }] [microns [$pin_box yCenter]] $adc_net]
+foreach iterm $adc_rest {
+  move_sink $iterm $rest_net
+}
+
 # regional trees
 # Only the listed nets get a tree, so the trunk above the taps stays as built.
 # IHP's fanout limit of 8 holds for clock nets too.
-set tree_nets [list clk_bb clk_adc]
+set tree_nets [list clk_bb tap_adc_rest]
 foreach name $branches {
   lappend tree_nets $branch($name,net)
 }
@@ -296,10 +363,15 @@ clock_tree_synthesis -clk_nets [join $tree_nets] \
 # tree root, as many as its latest sink allows within the leaf window, and
 # then ahead of each subtree that is still early, one level deeper on every
 # round. Each round starts from a legal placement and fresh parasitics, since
-# a pad's delay is known only then.
-set leaf_window {2.47 2.58}
-set pad_delay 0.11
-set pad_delay_max 0.15
+# a pad's delay is known only then. A pad takes 0.12 to 0.17 ns at the slow
+# corner, so a count is taken at 0.14 ns and room for it at 0.17 ns. The SRAM
+# trees are held about 0.2 ns ahead of the flops, which the read path from the
+# macros needs.
+set leaf_window {2.45 2.6}
+set sram_window {2.27 2.4}
+set adc_window {0.6 0.75}
+set pad_delay 0.14
+set pad_delay_max 0.17
 set pad_count 0
 
 proc add_pad { iterm } {
@@ -368,11 +440,19 @@ for { set round 1 } { $round <= 10 } { incr round } {
   set pads {}
   foreach name $branches {
     foreach iterm [$branch($name,head) getITerms] {
-      if { [$iterm isInputSignal] } {
-        lappend pads {*}[balance $iterm {*}$leaf_window]
+      if { ![$iterm isInputSignal] } {
+        continue
       }
+      set window $sram_window
+      foreach sink [tree_sinks_from $iterm] {
+        if { ![[[$sink getInst] getMaster] isBlock] } {
+          set window $leaf_window
+        }
+      }
+      lappend pads {*}[balance $iterm {*}$window]
     }
   }
+  lappend pads {*}[balance [[$block findInst tap_adc_inputs] findITerm A] {*}$adc_window]
   set added 0
   foreach pad $pads {
     lassign $pad iterm count
@@ -386,6 +466,51 @@ for { set round 1 } { $round <= 10 } { incr round } {
     break
   }
 }
+
+# trim
+# A pad is longer than the room that some leaf clusters have left, so an early
+# leaf buffer is slowed by a smaller size instead, the first that brings its
+# flops into the window without pushing them past it.
+set trim_sizes {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set leaves {}
+foreach name $branches {
+  foreach sink [tree_sinks $branch($name,head)] {
+    if { [[[$sink getInst] getMaster] isBlock] } {
+      continue
+    }
+    foreach driver [[$sink getNet] getITerms] {
+      if { [$driver isOutputSignal] && [is_tree_cell [$driver getInst]] } {
+        dict set leaves [[$driver getInst] getName] [$driver getInst]
+      }
+    }
+  }
+}
+set trimmed 0
+dict for {name leaf} $leaves {
+  set input [$leaf findITerm A]
+  lassign [sink_range $input] first last
+  if { $first >= [lindex $leaf_window 0] } {
+    continue
+  }
+  set original [$leaf getMaster]
+  set best $original
+  foreach size [lrange $trim_sizes [expr { [lsearch $trim_sizes [$original getName]] + 1 }] end] {
+    $leaf swapMaster [$db findMaster $size]
+    lassign [sink_range $input] first last
+    if { $last > [lindex $leaf_window 1] } {
+      break
+    }
+    set best [$leaf getMaster]
+    if { $first >= [lindex $leaf_window 0] } {
+      break
+    }
+  }
+  $leaf swapMaster $best
+  if { $best ne $original } {
+    incr trimmed
+  }
+}
+utl::report "trim: $trimmed of [dict size $leaves] leaf buffers resized"
 
 # legalisation
 detailed_placement
@@ -424,6 +549,8 @@ if { [regexp {DPL-00\d\d} $messages] } {
 write_stage 6_cts
 
 # slack per clock
+# A search frees the paths of the one before it, so each result is read
+# before the next search.
 estimate_parasitics -placement
 set stream [open $report_dir/cts_func_timing.txt w]
 foreach clock [all_clocks] {
@@ -431,16 +558,19 @@ foreach clock [all_clocks] {
   foreach corner $corners {
     set line [format "%-8s %-5s" $name $corner]
     foreach side {max min} {
-      set paths [find_timing_paths -path_group $name -path_delay $side -scenes $corner \
-        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
-      set worst [find_timing_paths -path_group $name -path_delay $side -scenes $corner]
-      set tns 0.0
-      foreach path $paths {
-        set tns [expr { $tns + [get_property $path slack] }]
+      set wns nan
+      foreach path [find_timing_paths -path_group $name -path_delay $side -scenes $corner] {
+        set wns [get_property $path slack]
       }
-      set wns [expr { [llength $worst] ? [get_property [lindex $worst 0] slack] : "nan" }]
+      set tns 0.0
+      set failing 0
+      foreach path [find_timing_paths -path_group $name -path_delay $side -scenes $corner \
+        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+        set tns [expr { $tns + [get_property $path slack] }]
+        incr failing
+      }
       append line [format "  %s wns %7.3f tns %9.3f failing %5d" \
-        [expr { $side eq "max" ? "setup" : "hold" }] $wns $tns [llength $paths]]
+        [expr { $side eq "max" ? "setup" : "hold" }] $wns $tns $failing]
     }
     puts $line
     puts $stream $line
@@ -448,10 +578,6 @@ foreach clock [all_clocks] {
 }
 close $stream
 
-# picture with the clock cells picked out
-select -type Inst -name {^(trunk|tap)_.*} -highlight 0
-select -type Inst -name {^pad_.*} -highlight 2
-# the clock gates are the only u_cell instances, inside their wrapper
-select -type Inst -name {\.u_cell$} -highlight 1
+# picture without the rails, so that the cells show
 save_image -resolution 2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $flow_dir/cts.png

@@ -1,9 +1,19 @@
 source [file dirname [info script]]/common.tcl
 
 set mode $::env(MODE)
-load_stage $flow_dir/5_place.odb
+
+# after the tree the SDC takes the clocks as propagated
+set stage 5_place
+if { [info exists ::env(STAGE)] } {
+  set stage $::env(STAGE)
+  set ::clock_tree_built 1
+}
+load_stage $flow_dir/$stage.odb
 estimate_parasitics -placement
 
+if { $stage ne "5_place" } {
+  set mode ${stage}_$mode
+}
 check_constrained $mode
 
 # per clock at the slow corner
