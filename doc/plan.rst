@@ -120,6 +120,33 @@ Clocks and resets
 
 Each domain has its own reset synchronizer in the top, giving rst_dac_sync_n, rst_adc_sync_n and rst_bb_sync_n. The clk_dac domain's internal reset is asserted and released on clock edges. All of its flip-flops then clear together just after one edge, and the SRAM pin registers clear at the next edge with their synchronous reset, so a table write is either whole or absent. The regional enable registers reset to 1, which holds every region's clock on while the reset is asserted, so that the synchronous clears act. Each crossing unit also synchronizes the other side's reset and flushes its own side on a clock edge.
 
+Clock tree
+----------
+
+clk_dac is carried by a trunk that the flow builds before the regional trees. It runs from the clk_dac pin at the middle of the east edge along the pin's row to the centre of the core, and from there north and south along a spine on the core's centre line as far as the farthest region. Trunk buffers (sg13g2_buf_16) stand at most 500 um apart. Each clock gate is connected to the trunk buffer nearest to the centroid of its region's flops. The ungated flops are split at the middle of the east arm: the DAC port and reset synchronizer flops hang on a tap near the pin, and the servo, configuration and synchronizer flops on a tap of the spine.
+
+Below each gate and ungated tap the tree builder grows a regional tree in clusters of at most 8 sinks, since the fanout limit of 8 holds on clock nets too. A region's SRAM clock pins get a tree of their own beside the flops'. The branches are then balanced with pad buffers ahead of whole trees and, where a tree's own spread leaves no room, ahead of its early subtrees. The flops are aimed at 2.45 to 2.6 ns and the SRAM clock pins at 2.27 to 2.4 ns at the slow corner, which gives the SRAM read path about 0.2 ns and keeps the pins above the 2.2 ns floor.
+
+An enable register launches at full leaf latency, about 2.5 ns, and reaches a gate whose clock arrives at 0.3 to 0.9 ns, so the gating check has about 8.169 - 2.5 + 0.3 - 0.246 ns, less the wire and the gate's setup.
+
+clk_adc has a short branch from its pin to the ADC input registers, one tap buffer and one leaf buffer for every eight registers, held at 0.6 to 0.75 ns. The rest of clk_adc and all of clk_bb are ordinary trees from their pins.
+
+.. list-table:: Clock targets, held by scripts/clock_report.tcl
+   :header-rows: 1
+
+   * - Figure
+     - Target
+   * - clk_dac insertion, SRAM clock pins included
+     - 2.2 to 2.7 ns at the slow corner, SRAM clock pins no earlier than 2.2 ns
+   * - clk_dac skew, gated and ungated sinks together
+     - 0.6 ns at the slow and the fast corner
+   * - clk_adc and clk_bb
+     - skew 0.5 ns, insertion at most 2.7 ns
+   * - clk_adc input branch
+     - 0.6 ns within 0.15 ns, the rest of clk_adc within 0.5 ns of it
+
+The insertion window is held at the slow corner, the corner at which setup is signed off, and the fast-corner insertion is reported beside it. Fast-corner cell delays are about 0.47 of the slow ones, so no tree of these cells holds 2.2 to 2.7 ns at both corners. The planned leaf window of 2.45 to 2.6 ns is what the tree aims at; the report lists the flops outside it without failing.
+
 Crossings
 ---------
 
