@@ -31,7 +31,7 @@ endef
 test:
 	scripts/test.sh
 
-.PHONY: test flow synth floorplan scan pdn place cts check_floorplan check_floorplan_bad flop_report clock_report clock_report_bad figures clean_flow
+.PHONY: test flow synth floorplan scan pdn place cts route finish gds views signoff check_floorplan check_floorplan_bad flop_report clock_report clock_report_bad figures clean_flow
 
 flow: place check_floorplan
 
@@ -41,6 +41,9 @@ scan: $(BUILD)/3_scan.odb
 pdn: $(BUILD)/4_pdn.odb
 place: $(BUILD)/5_place.odb
 cts: $(BUILD)/6_cts.odb
+route: $(BUILD)/7_route.odb
+finish: $(BUILD)/8_final.odb
+gds: $(BUILD)/8_final.gds
 
 $(BUILD)/1_synth.v: $(RTL_FILES) flow/config.mk $(firstword $(SDC_FILES))
 	$(call stage,synth,$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -78,6 +81,32 @@ clock_report_bad: $(BUILD)/6_cts.odb
 	@! CLOCK_DB=$(abspath $<) CLOCK_EDIT=tests/cases/clock_report_bad/edit.tcl $(OPENROAD) scripts/clock_report.tcl \
 	  > $(BUILD)/logs/clock_report_bad.log 2>&1
 	@grep MISS $(BUILD)/logs/clock_report_bad.log
+
+$(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl
+	$(call stage,route,$(OPENROAD) flow/route.tcl)
+
+$(BUILD)/8_final.odb: $(BUILD)/7_route.odb flow/finish.tcl
+	$(call stage,finish,$(OPENROAD) flow/finish.tcl)
+
+$(BUILD)/8_final.gds: $(BUILD)/8_final.odb flow/gds.py
+	$(call stage,gds,klayout -b -zz -r flow/gds.py)
+
+# hand-off views: LEF, SPEF, Liberty at three corners and the SDC of each
+# mode, one corner a session
+views: $(BUILD)/8_final.gds
+	$(call stage,views_parasitics,VIEW=parasitics $(OPENROAD) flow/views.tcl)
+	$(call stage,views_liberty_slow,VIEW=liberty MODE=func CORNER=slow $(OPENROAD) flow/views.tcl)
+	$(call stage,views_liberty_typ,VIEW=liberty MODE=func CORNER=typ $(OPENROAD) flow/views.tcl)
+	$(call stage,views_liberty_fast,VIEW=liberty MODE=func CORNER=fast $(OPENROAD) flow/views.tcl)
+	$(call stage,views_timing_func_slow,VIEW=timing MODE=func CORNER=slow $(OPENROAD) flow/views.tcl)
+	$(call stage,views_timing_func_fast,VIEW=timing MODE=func CORNER=fast $(OPENROAD) flow/views.tcl)
+	$(call stage,views_timing_shift_slow,VIEW=timing MODE=shift CORNER=slow SDC_FILES="$(SHIFT_SDC_FILES)" $(OPENROAD) flow/views.tcl)
+	$(call stage,views_timing_shift_fast,VIEW=timing MODE=shift CORNER=fast SDC_FILES="$(SHIFT_SDC_FILES)" $(OPENROAD) flow/views.tcl)
+
+# every result from a clean checkout to GDS, then the whole sign-off and the
+# project's own checks
+signoff: views clock_report
+	scripts/signoff.sh $(BUILD)
 
 check_floorplan: $(BUILD)/5_place.odb
 	$(call stage,check_floorplan,CHECK_DB=$(abspath $<) $(OPENROAD) scripts/check_floorplan.tcl)

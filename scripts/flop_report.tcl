@@ -1,9 +1,18 @@
 source [file dirname [info script]]/../flow/common.tcl
 
-read_physical_libraries
-read_libraries
-read_verilog $flow_dir/1_synth.v
-link_design inbound_tx
+# the synthesized netlist, or a database given in FLOP_DB
+if { [info exists ::env(FLOP_DB)] } {
+  read_libraries
+  read_db $::env(FLOP_DB)
+} else {
+  read_physical_libraries
+  read_libraries
+  read_verilog $flow_dir/1_synth.v
+  link_design inbound_tx
+}
+if { [info exists ::env(FLOP_EDIT)] } {
+  source $::env(FLOP_EDIT)
+}
 set block [ord::get_db_block]
 
 # Walks back from a clock pin through buffers and inverters to a clock gate
@@ -74,7 +83,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-set stream [open $report_dir/flops.txt w]
+set report_file $report_dir/flops.txt
+if { [info exists ::env(FLOP_REPORT)] } {
+  set report_file $::env(FLOP_REPORT)
+}
+set stream [open $report_file w]
 puts $stream "flops: $total"
 puts $stream ""
 puts $stream [format "%-40s %8s" region flops]
@@ -101,3 +114,11 @@ foreach name [lsort -dictionary $ungated] {
   puts $stream "  $name"
 }
 close $stream
+
+# the specification's floor for the gated share
+set share [expr { 100.0 * $gated / max($dac, 1) }]
+if { $dac == 0 || $share < 90.0 } {
+  puts [format "GATED SHARE FAIL: %.1f%% of %d clk_dac flops behind gates, under 90%%" $share $dac]
+  exit 1
+}
+puts [format "GATED SHARE PASS: %.1f%% of %d clk_dac flops behind gates" $share $dac]

@@ -68,6 +68,10 @@ step_fails latency_bad "LATENCY FAIL" scripts/latency.sh build/test/latency_bad 
 step flow make flow BUILD=build/flow NUM_CORES=$NUM_CORES
 step early signoff_verdict "$out/early" --early build/flow/5_place.odb --out build/test/signoff_early
 step floorplan_bad make check_floorplan_bad BUILD=build/flow
+step gated_share env FLOP_DB=$PWD/build/flow/5_place.odb FLOP_REPORT=$PWD/$out/flops_place.txt FLOW_DIR=$PWD/build/flow \
+  openroad -exit -no_init -threads 4 scripts/flop_report.tcl
+step_fails gated_bad "GATED SHARE FAIL" env FLOP_EDIT=tests/cases/gated_bad/edit.tcl FLOP_REPORT=$PWD/$out/flops_bad.txt \
+  FLOW_DIR=$PWD/build/flow openroad -exit -no_init -threads 4 scripts/flop_report.tcl
 step scan_shift scripts/scan_shift.py --out build/test/scan_shift
 step_fails scan_shift_bad "SCAN SHIFT FAIL" scripts/scan_shift.py --edit tests/cases/scan_bad/edit.tcl --out build/test/scan_bad
 

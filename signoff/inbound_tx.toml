@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/8_final.odb"
+gds = "build/flow/8_final.gds"
 
 [[mode]]
 name = "func"

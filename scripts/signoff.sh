@@ -1,0 +1,51 @@
+#!/bin/bash
+# make signoff: the whole sign-off run on the final database and GDS, then
+# the project's own checks on the same build. Each check's log is under
+# BUILD/checks; the last line counts the checks passed and failed.
+set -u
+cd "$(dirname "$0")/.."
+build=${1:-build/flow}
+out=$build/checks
+mkdir -p "$out"
+start_all=$(date +%s)
+
+passed=0
+failed=0
+failures=""
+
+check() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($(( $(date +%s) - start )) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name ($(( $(date +%s) - start )) s)"
+  fi
+  grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF|PASS|FAIL" "$out/$name.log" | tail -n 40 | sed 's/^/    /'
+}
+
+# only SIGNOFF PASS counts as signed off
+signoff_whole() {
+  signoff run signoff/inbound_tx.toml --out build/signoff/inbound_tx | tee "$out/signoff.full"
+  grep -q "^SIGNOFF PASS" "$out/signoff.full"
+}
+
+check signoff signoff_whole
+check clock_report env CLOCK_DB=$PWD/$build/8_final.odb CLOCK_SPEF=$PWD/$build/views/inbound_tx.spef \
+  FLOW_DIR=$PWD/$build openroad -exit -no_init -threads 4 scripts/clock_report.tcl
+check gated_share env FLOP_DB=$PWD/$build/8_final.odb FLOP_REPORT=$PWD/$out/flops_final.txt \
+  FLOW_DIR=$PWD/$build openroad -exit -no_init -threads 4 scripts/flop_report.tcl
+check floorplan env CHECK_DB=$PWD/$build/5_place.odb FLOW_DIR=$PWD/$build \
+  openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+check scan_shift scripts/scan_shift.py --odb $build/8_final.odb --report $build/reports/scan_chains.txt --out $out/scan_shift
+check latency scripts/latency.sh $out/latency
+check fourstate scripts/fourstate.sh $out/fourstate
+
+[ -n "$failures" ] && echo "failed:$failures"
+echo "make signoff took $(( $(date +%s) - start_all )) s"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
