@@ -66,8 +66,13 @@ if { ![design_is_routed -verbose] } {
   utl::error FLW 62 "unrouted nets in the final database"
 }
 drt::check_drc -output_file $report_dir/final_drc.rpt
-set markers [regexp -all -line {^\s*violation type:} [read [set file [open $report_dir/final_drc.rpt]]]]
+set file [open $report_dir/final_drc.rpt]
+set report [read $file]
 close $file
+set markers [regexp -all -line {^\s*violation type:} $report]
+if { $markers == 0 && [string trim $report] ne "" } {
+  utl::error FLW 64 "unread lines in final_drc.rpt"
+}
 note "router check after fill: $markers markers"
 set antennas [check_antennas -report_file $report_dir/final_antennas.rpt]
 note "antenna check: $antennas nets"

@@ -17,9 +17,9 @@ proc elapsed { start } {
 }
 
 # layers
-# Metal2 carries most pin access, so it keeps the least of its capacity for
-# global routing. That spreads the detailed router's work and roughly halves
-# its run time at this size.
+# Metal2 and Metal3 carry the pin access, so global routing may fill only a
+# third of Metal2 and half of Metal3. The detailed router then finds room
+# beside every pin and converges in a few passes.
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
@@ -110,6 +110,8 @@ while { $antennas > 0 && $round < 3 } {
   set antennas [check_antennas -report_file $report_dir/route_antennas.rpt]
   note "antenna violations after detailed route $round: $antennas nets"
 }
+set diodes [expr { [llength [get_cells -quiet -filter "ref_name == $diode_master" *]] - $diodes_before }]
+note "antenna diodes inserted in all: $diodes"
 
 # wire length and vias
 set summary [string range $routing [string last "Complete detail routing" $routing] end]
