@@ -31,7 +31,7 @@ endef
 test:
 	scripts/test.sh
 
-.PHONY: test flow synth floorplan scan pdn place cts route finish gds views signoff check_floorplan check_floorplan_bad flop_report clock_report clock_report_bad figures clean_flow
+.PHONY: test flow synth floorplan scan pdn place cts route eco finish gds views signoff check_floorplan check_floorplan_bad flop_report clock_report clock_report_bad figures clean_flow
 
 flow: place check_floorplan
 
@@ -42,6 +42,7 @@ pdn: $(BUILD)/4_pdn.odb
 place: $(BUILD)/5_place.odb
 cts: $(BUILD)/6_cts.odb
 route: $(BUILD)/7_route.odb
+eco: $(BUILD)/7_eco.odb
 finish: $(BUILD)/8_final.odb
 gds: $(BUILD)/8_final.gds
 
@@ -85,7 +86,10 @@ clock_report_bad: $(BUILD)/6_cts.odb
 $(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl
 	$(call stage,route,$(OPENROAD) flow/route.tcl)
 
-$(BUILD)/8_final.odb: $(BUILD)/7_route.odb flow/finish.tcl
+$(BUILD)/7_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl
+	$(call stage,eco,$(OPENROAD) flow/eco.tcl)
+
+$(BUILD)/8_final.odb: $(BUILD)/7_eco.odb flow/finish.tcl
 	$(call stage,finish,$(OPENROAD) flow/finish.tcl)
 
 $(BUILD)/8_final.gds: $(BUILD)/8_final.odb flow/gds.py

@@ -1,0 +1,111 @@
+source [file dirname [info script]]/common.tcl
+
+# timing repair on the routed database, with extracted parasitics
+set ::clock_tree_built 1
+load_stage $flow_dir/7_route.odb
+set stream [open $report_dir/eco.txt w]
+
+proc note { text } {
+  global stream
+  puts $text
+  puts $stream $text
+  flush $stream
+}
+
+proc slack_summary { tag } {
+  global corners
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach corner $corners {
+      set setup [find_timing_paths -path_group $name -path_delay max -scenes $corner -group_path_count 1 -slack_max 1e30]
+      set hold [find_timing_paths -path_group $name -path_delay min -scenes $corner -group_path_count 1 -slack_max 1e30]
+      note [format "%-6s %-8s %-5s setup %8.3f ns  hold %8.3f ns" $tag $name $corner \
+        [expr { [llength $setup] ? [get_property [lindex $setup 0] slack] : 0 }] \
+        [expr { [llength $hold] ? [get_property [lindex $hold 0] slack] : 0 }]]
+    }
+  }
+}
+
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+slack_summary before
+
+# repair
+# Slew and capacitance first, since a long routed net shows as one slow gate,
+# then setup and hold at both corners. Only new and resized cells move.
+set start [clock seconds]
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+# each net's pins and their places, to find the nets the repair touches
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]"
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  dict set before [$net getName] [net_pins $net]
+}
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.02
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [$inst getPlacementStatus] eq "LOCKED" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+global_connect
+
+# a net whose pins changed or moved is routed again from scratch
+set rerouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set name [$net getName]
+  if { ![dict exists $before $name] || [dict get $before $name] ne [net_pins $net] } {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+note "nets to route again: $rerouted"
+global_route -end_incremental
+note "repair and incremental global route: [expr { [clock seconds] - $start }] s"
+
+set start [clock seconds]
+utl::teeStringBegin
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+set messages [utl::teeStringEnd]
+set violations -1
+foreach {match count} [regexp -all -inline -line {Number of violations = (\d+)} $messages] {
+  set violations $count
+}
+note "detailed route: $violations violations, [expr { [clock seconds] - $start }] s"
+set antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]
+note "antenna violations: $antennas nets"
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+slack_summary after
+close $stream
+
+# the ECO database replaces the routed one only when it is clean
+if { $violations != 0 || $antennas != 0 } {
+  write_stage 7_eco_partial
+  utl::error FLW 80 "ECO left $violations route violations and $antennas antenna nets"
+}
+write_stage 7_eco
