@@ -86,10 +86,12 @@ clock_report_bad: $(BUILD)/6_cts.odb
 $(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl
 	$(call stage,route,$(OPENROAD) flow/route.tcl)
 
-$(BUILD)/7_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl
+# timing repair on the routed database; not yet in the chain to GDS, since
+# OpenROAD stops with signal 11 once the constraints are read (run eco-1)
+$(BUILD)/7_eco.odb: $(BUILD)/7_route.odb $(BUILD)/8_final.gds flow/eco.tcl
 	$(call stage,eco,$(OPENROAD) flow/eco.tcl)
 
-$(BUILD)/8_final.odb: $(BUILD)/7_eco.odb flow/finish.tcl
+$(BUILD)/8_final.odb: $(BUILD)/7_route.odb flow/finish.tcl
 	$(call stage,finish,$(OPENROAD) flow/finish.tcl)
 
 $(BUILD)/8_final.gds: $(BUILD)/8_final.odb flow/gds.py

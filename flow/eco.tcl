@@ -1,6 +1,6 @@
 source [file dirname [info script]]/common.tcl
 
-# timing repair on the routed database, with extracted parasitics
+# timing repair on the routed database, with the parasitics extracted from it
 set ::clock_tree_built 1
 load_stage $flow_dir/7_route.odb
 set stream [open $report_dir/eco.txt w]
@@ -26,8 +26,10 @@ proc slack_summary { tag } {
   }
 }
 
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# the views stage's extraction of the routed design, one set for both corners
+foreach corner $corners {
+  read_spef -corner $corner $flow_dir/views/inbound_tx.spef
+}
 slack_summary before
 
 # repair
@@ -99,8 +101,6 @@ note "detailed route: $violations violations, [expr { [clock seconds] - $start }
 set antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]
 note "antenna violations: $antennas nets"
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-slack_summary after
 close $stream
 
 # the ECO database replaces the routed one only when it is clean
