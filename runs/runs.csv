@@ -6,3 +6,4 @@ place-1,1809db7,global route estimate,3,-0.320,-6.054,,0,,67615,917903,RTL of 18
 place-2,160a2f8,global route estimate,2,-0.038,-0.084,,628,,53108,746096,flow of 186c1e6 with the RTL of 160a2f8; 55% utilization; overflow of 1 in 628 gcells of zero capacity over the interpolator SRAMs; WNS at the slow corner with 5% derate and ideal clocks
 place-3,2ce628b,global route estimate,2,0.020,0.000,,0,,51755,741763,pd operand selects registered; 55% utilization; die 1289.76 x 2056.32 um; WNS at the slow corner with 5% derate and ideal clocks
 route-1,5ddb887,GDS and views,2,-0.673,,-0.329,0,0,54261,805369,RTL of 2ce628b; route 0 violations 0 antenna nets; clk_dac skew 1.055 ns after extraction (0.350 ns at the tree stage); hold also -0.195 ns at the fast corner; KLayout DRC and sign-off not run on this GDS
+eco-1,0c4c365,ECO not completed,2,,,,,,,,flow/eco.tcl on route-1's database: OpenROAD signal 11 after the constraints are read; with extract_parasitics and with read_spef alike
