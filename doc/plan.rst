@@ -602,3 +602,30 @@ Metal1 rails of 0.44 um follow the rows. TopMetal1 straps 2.2 um wide, at a pitc
 The SRAM supply pins (VDD!, VDDARRAY! and VSS!) run upright on Metal4. VDD! covers only the 38.8 um next to the pin edge. A macro grid of Metal5 straps crosses them, 2.0 um wide with a VDD and VSS pair every 16 um and 4 um between the two nets, so that at least two pairs land on VDD! in either orientation. The Metal5 straps join TopMetal1 above. Every macro supply pin has at least 144 Metal4 vias, and both nets pass check_power_grid.
 
 At placement the static drop estimate is 0.60% on VDD, from the flow's own analysis with default activity (56 mW at the slow corner) and the TopMetal1 straps as sources, against the limit of 2.5%. The sign-off figure comes from the workload's activity on the routed design.
+
+Routing and hand-off
+--------------------
+
+Signals and clocks are routed on Metal2 to Metal5. Metal1 holds the cell pins and rails, and Metal5 and TopMetal1 carry the grid, so no signal runs above Metal5. Global routing uses a third of the Metal2 capacity, half of Metal3 and 85% of Metal4 and Metal5, because Metal2 and Metal3 carry the pin access, and it must finish with no overflow. Antenna diodes (sg13g2_antennanp) are inserted on the global routes with a 30% ratio margin. A net still over the limit after detailed routing gets a diode and is routed again, for at most two rounds. Detailed routing must end with no violation. The rows are filled with sg13g2_fill_1, _2, _4 and _8 only, because the decap cells can break Metal1 spacing rule M1.b against routed wires.
+
+A timing ECO on the routed database (flow/eco.tcl) repairs slew, setup and hold with the extracted parasitics, routes the touched nets again, and keeps its result only when the route stays clean.
+
+.. list-table:: Hand-off views (build/flow)
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - 8_final.odb, 8_final.def
+     - routed and filled database
+   * - 8_final.v
+     - netlist without fill cells
+   * - 8_final.gds
+     - stream with the kit's cell and SRAM layouts merged
+   * - views/inbound_tx.lef
+     - abstract
+   * - views/inbound_tx_slow.lib, _typ.lib, _fast.lib
+     - timing models of the functional mode, one corner a session, without the input driving cell
+   * - views/inbound_tx.spef
+     - parasitics extracted with the platform's rules
+   * - views/inbound_tx_func.sdc, _shift.sdc
+     - constraints of each mode as read
