@@ -21,7 +21,7 @@ rst_dac_n, rst_adc_n and rst_bb_n are independent active-low resets. Each may be
 Scan
 ----
 
-There are 8 scan chains. Chains 0 to 5 are clocked by clk_dac, chain 6 by clk_adc and chain 7 by clk_bb, so no chain crosses clocks. In shift mode test_mode and scan_en are 1, all three clocks run at 25 MHz from their usual ports, every clock gate is forced on, and the reset synchronizers pass their port resets. Functional mode needs test_mode = 0 and scan_en = 0. The scan ports are on the south edge.
+There are 8 scan chains. Chains 0 to 5 are clocked by clk_dac, chain 6 by clk_adc and chain 7 by clk_bb, so no chain crosses clocks. In shift mode test_mode and scan_en are 1, all three clocks run at 25 MHz from their usual ports, every clock gate is forced on, and the reset synchronizers pass their port resets. Functional mode needs test_mode = 0 and scan_en = 0. The scan ports are on the south edge. In the placed design the clk_dac chains hold 809, 809, 809, 809, 809 and 804 flops, the clk_adc chain 226 and the clk_bb chain 388 (run place-2), and scripts/scan_shift.py shifts a pattern through all eight.
 
 Hand-off views
 --------------

@@ -515,6 +515,29 @@ Cells and nets are derated by 5% early and late. Every input is driven by sg13g2
 
 Every crossing is bounded to one clk_dac period with no hold check. That covers the synchronizer first stages, the stream FIFO words, the register port's held request and answer, and the rate-matching FIFO entries. Each reset port is bounded in the same way to its own synchronizer. There are no clock groups, no multicycle paths and no false paths other than the hold checks of these bounded crossings. In the flow scan_en is left free, so that hold repair also covers the shift paths, and sign-off holds it by case analysis in each mode.
 
+Budgets
+-------
+
+The main paths are sized at the slow corner with the 5% derate and the clk_dac setup uncertainty of 0.246 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - SRAM read data to its register
+     - 8.169 - 0.246 - 1.05 x 6.4 (512 words) - 0.35 (register setup) = 0.85 ns for the wire and the clock offset between the macro and the register. The SRAM clock pins are placed about 0.2 ns ahead of their data registers to add to it. The 256-word macro (5.1 ns) has 2.2 ns.
+   * - Regional enable to its clock gate
+     - the enable register's clock at about 2.5 ns plus clock-to-output and wire, against the next edge at the gate, whose clock arrives at 0.3 to 0.9 ns: 8.169 + 0.3 - 2.5 - 0.246 = 5.7 ns before wire and gate setup
+   * - ADC input to its register (source synchronous, from the clk_adc pin)
+     - setup: data 3.7 ns late against the next edge at the register, 8.169 + 0.6 (input branch) - 0.246 - 0.35, leaves about 4.4 ns for the input wire. Hold: data 0.8 ns early against the same edge at 0.6 ns plus 0.05 ns of uncertainty leaves 0.15 ns, which is why the ADC input registers sit beside the pins on a short branch of their own
+   * - DAC port
+     - 3.3 ns of output delay from the mean register clock: the DAC registers' clock-to-output, output buffer and wire (about 0.9 ns) must fit in 8.169 - 3.3 - 0.246 = 4.6 ns
+   * - Stream and register ports (clk_bb, 20 ns)
+     - 9 ns in and 10 ns out leave 10.4 ns and 9.4 ns for the logic at each end after 0.6 ns of uncertainty
+   * - Crossings and reset inputs
+     - at most one clk_dac period, 8.169 ns, with no hold check
+
 Floorplan
 ---------
 
