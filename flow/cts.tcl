@@ -18,7 +18,7 @@ proc add_buffer { name master x y input } {
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_clk]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output
