@@ -348,7 +348,7 @@ foreach iterm $adc_rest {
 # regional trees
 # Only the listed nets get a tree, so the trunk above the taps stays as built.
 # IHP's fanout limit of 8 holds for clock nets too.
-set tree_nets [list clk_bb tap_adc_rest]
+set tree_nets [list clk_bb [$rest_net getName]]
 foreach name $branches {
   lappend tree_nets $branch($name,net)
 }
