@@ -123,6 +123,7 @@ module inbound_tx_tb;
   real adc_phase = 3.1;
   bit adc_run = 1'b1;
   bit adc_skip = 1'b0;
+  bit adc_extra = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", dac_period));
@@ -142,6 +143,18 @@ module inbound_tx_tb;
         if (adc_skip) begin
           adc_skip = 1'b0;
           #(dac_period);
+        end
+        // one period split in two gives one extra edge at the same phase
+        if (adc_extra) begin
+          adc_extra = 1'b0;
+          clk_adc = 1'b1;
+          #(dac_period / 4.0);
+          clk_adc = 1'b0;
+          #(dac_period / 4.0);
+          clk_adc = 1'b1;
+          #(dac_period / 4.0);
+          clk_adc = 1'b0;
+          #(dac_period / 4.0);
         end
         clk_adc = 1'b1;
         #(dac_period / 2.0);
@@ -202,6 +215,15 @@ module inbound_tx_tb;
     return int'($signed(w[15:0]));
   endfunction
 
+  // feedback parts as the pass reads them, bits 27:16 and 11:0
+  function automatic int fb_re(logic [31:0] w);
+    return int'($signed(w[27:16]));
+  endfunction
+
+  function automatic int fb_im(logic [31:0] w);
+    return int'($signed(w[11:0]));
+  endfunction
+
   function automatic logic [31:0] pack16(longint re, longint im);
     return {16'(re), 16'(im)};
   endfunction
@@ -229,7 +251,6 @@ module inbound_tx_tb;
   bit loop_valid = 1'b0;
   bit fb_locked = 1'b0;
   bit capture_valid = 1'b0;
-  bit capture_valid_known = 1'b1;
 
   function automatic logic [31:0] reg_mask(logic [13:0] addr);
     case (addr)
@@ -265,7 +286,6 @@ module inbound_tx_tb;
     shadow[A_FB_CTRL] = 32'h0000_0424;
     loop_valid = 1'b0;
     capture_valid = 1'b0;
-    capture_valid_known = 1'b1;
   endfunction
 
   function automatic int sep();
@@ -290,6 +310,10 @@ module inbound_tx_tb;
   logic [27:0] last_t1;
   int          last_f;
   int          longest_pass = 0;
+
+  // the next pass checked against its schedule, with 32 cycles more after a pass cut before its update
+  bit          cycles_exact = 1'b1;
+  int          cycles_extra = 0;
 
   typedef struct {
     int id;
@@ -465,8 +489,8 @@ module inbound_tx_tb;
         if (n - l >= 0 && n + base <= 511) begin
           ri = hi16(cap_ref[n - l]);
           rq = lo16(cap_ref[n - l]);
-          zi = hi16(cap_fb[n + base]);
-          zq = lo16(cap_fb[n + base]);
+          zi = fb_re(cap_fb[n + base]);
+          zq = fb_im(cap_fb[n + base]);
           corr[l] += (ri > 0 ? zi : (ri < 0 ? -zi : 0)) + (rq > 0 ? zq : (rq < 0 ? -zq : 0));
         end
       end
@@ -502,8 +526,8 @@ module inbound_tx_tb;
     clamp = int'(shadow[A_CLAMP][14:0]);
     for (int m = 0; m < pd_taps; m++) begin
       if (n - m >= 0 && n + lag <= 511) begin
-        ei = sat(longint'(hi16(cap_ref[n])) - 16 * longint'(hi16(cap_fb[n + lag])), 16);
-        eq = sat(longint'(lo16(cap_ref[n])) - 16 * longint'(lo16(cap_fb[n + lag])), 16);
+        ei = sat(longint'(hi16(cap_ref[n])) - 16 * longint'(fb_re(cap_fb[n + lag])), 16);
+        eq = sat(longint'(lo16(cap_ref[n])) - 16 * longint'(fb_im(cap_fb[n + lag])), 16);
         bi = hi16(cap_ref[n - m]);
         bq = sat(-longint'(lo16(cap_ref[n - m])), 16);
         qi = ei * bi - eq * bq;
@@ -535,7 +559,7 @@ module inbound_tx_tb;
   endfunction
 
   function automatic logic [15:0] loop_delay_of(int lag);
-    return 16'(16 * (lag - 10 - (sep() + 4)));
+    return 16'(16 * (lag - 10 - (sep() + 2)));
   endfunction
 
   // capture contents predicted from the burst just sent and the ADC history
@@ -629,14 +653,17 @@ module inbound_tx_tb;
       expected = 28'h0;
 
       // bursts cancelled by an overlap fall due without output
-      while (sched.size() > 1 && sched[1].cancel && sched[1].first <= dac_cycle) begin
-        for (int q = 0; q < framer_queue.size(); q++) begin
-          if (framer_queue[q].id == sched[1].id && framer_queue[q].state == Q_ARMED) begin
-            framer_queue[q].state = Q_WAITING;
+      for (int b = 0; b < sched.size(); b++) begin
+        if (sched[b].cancel && sched[b].first - 20 <= dac_cycle) begin
+          for (int q = 0; q < framer_queue.size(); q++) begin
+            if (framer_queue[q].id == sched[b].id && framer_queue[q].state == Q_ARMED) begin
+              framer_queue[q].state = Q_WAITING;
+            end
           end
+          expect_irq(I_BURST_OVERLAP);
+          sched.delete(b);
+          b--;
         end
-        expect_irq(I_BURST_OVERLAP);
-        sched.delete(1);
       end
 
       if (sched.size() > 0 && sched[0].first <= dac_cycle) begin
@@ -681,7 +708,8 @@ module inbound_tx_tb;
         fail($sformatf("DAC data %h with dac_valid low", seen));
       end
 
-      if (exp_valid && sched.size() > 0 && j == sched[0].len - 1) begin
+      // a burst cut by rst_dac_n does not end normally
+      if (exp_valid && sched.size() > 0 && j == sched[0].len - 1 && !flush_at_grace) begin
         burst_end();
         sched.delete(0);
       end
@@ -690,6 +718,8 @@ module inbound_tx_tb;
 
   // ADC port: loopback of the DAC samples and history of what the port shows
   bit loopback = 1'b0;
+  bit valid_drops = 1'b0;
+  int adc_edges = 0;
   int loop_cycles = 3;
   logic [27:0] loop_pipe [16];
 
@@ -705,11 +735,12 @@ module inbound_tx_tb;
     end
     // the sample of the last whole clk_dac cycle, so that every phase reads a settled entry
     loop_pipe[0] = dac_hist[int'((dac_cycle - 1) % HIST)];
+    adc_edges++;
     if (loopback) begin
       d = loop_pipe[loop_cycles];
       adc_i = d[27:16];
       adc_q = d[13:2];
-      adc_valid = 1'b1;
+      adc_valid = !(valid_drops && adc_edges % 37 == 5);
     end
   end
 
@@ -719,27 +750,23 @@ module inbound_tx_tb;
   bit ack_open = 1'b0;
   logic [31:0] ack_rdata;
   logic ack_error;
-  int dac_reset_bb = 0;
-  int bb_reset_bb = 0;
 
   // reg_req as the clk_bb edge saw it; the host changes it only at falling edges
   bit req_at_edge = 1'b0;
 
+  // clk_bb edges since rst_dac_n was asserted
+  int dac_reset_edges = 0;
+
   always @(posedge clk_bb) begin
     req_at_edge = reg_req;
+    if (!rst_dac_n) begin
+      dac_reset_edges++;
+    end else begin
+      dac_reset_edges = 0;
+    end
   end
 
   always @(negedge clk_bb) begin
-    if (!rst_dac_n) begin
-      dac_reset_bb++;
-    end else begin
-      dac_reset_bb = 0;
-    end
-    if (!rst_bb_n) begin
-      bb_reset_bb++;
-    end else begin
-      bb_reset_bb = 0;
-    end
     if (reg_check) begin
       if (!rst_bb_n) begin
         if (reg_ack || reg_error || reg_rdata != 0 || reg_irq || bb_ready) begin
@@ -748,8 +775,12 @@ module inbound_tx_tb;
         end
         ack_open = 1'b0;
       end else begin
-        if (dac_reset_bb > 6 && bb_ready) begin
-          fail("bb_ready high while the clk_dac domain is in reset");
+        // the next edge would be the fifth after the assertion
+        if (dac_reset_edges >= 4 && bb_ready) begin
+          fail($sformatf("bb_ready high %0d clk_bb edges after rst_dac_n was asserted", dac_reset_edges + 1));
+        end
+        if (!reg_ack && (reg_error || reg_rdata != 0)) begin
+          fail($sformatf("reg_error %b reg_rdata %h while reg_ack is low", reg_error, reg_rdata));
         end
         if (reg_ack && !ack_open) begin
           if (!req_at_edge) begin
@@ -929,6 +960,9 @@ module inbound_tx_tb;
       if (!sched[b].cancel && sched[b].first > dac_cycle) begin
         s[S_ARMED] = 1'b1;
       end
+      if (!sched[b].cancel && sched[b].first <= dac_cycle) begin
+        s[S_BURST_ACTIVE] = 1'b1;
+      end
     end
     halves = framer_queue.size();
     s[9:8] = 2'(halves);
@@ -942,9 +976,6 @@ module inbound_tx_tb;
     logic [31:0] expected;
     rd(A_STATUS, data);
     expected = status_expect();
-    if (!capture_valid_known) begin
-      ignore[S_CAPTURE_VALID] = 1'b1;
-    end
     if ((data & ~ignore) !== (expected & ~ignore)) begin
       fail($sformatf("STATUS %h, expected %h (ignoring %h)", data, expected, ignore));
     end
@@ -1052,7 +1083,7 @@ module inbound_tx_tb;
   endtask
 
   // epoch bookkeeping; the epoch is taken within take_window cycles of its transfer
-  int take_window = 40;
+  int take_window = 26;
 
   function automatic logic [31:0] path_delay();
     logic [31:0] p;
@@ -1083,6 +1114,7 @@ module inbound_tx_tb;
     int waiting;
     int len;
     bit armed;
+    longint prev_last;
     a = e + shadow[A_RESP] - path_delay();
     t1 = a[31:4] + (a[3:0] != 0 ? 28'd1 : 28'd0) - 28'd120;
     f = a[3:0] == 0 ? 0 : 16 - int'(a[3:0]);
@@ -1123,12 +1155,14 @@ module inbound_tx_tb;
       note($sformatf("burst armed: t1 %0d f %0d, %0d samples from cycle %0d", t1, f, len, first));
       last_t1 = t1;
       last_f = f;
+      // due at t1 - 20, while the previous burst is active up to two cycles after its last sample
       if (sched.size() > 1) begin
-        if (first < sched[sched.size() - 2].first + sched[sched.size() - 2].len - 32) begin
+        prev_last = sched[sched.size() - 2].first + sched[sched.size() - 2].len - 1;
+        if (first - 20 <= prev_last + 1) begin
           sched[sched.size() - 1].cancel = 1'b1;
           note("burst expected to be cancelled by overlap");
-        end else if (first < sched[sched.size() - 2].first + sched[sched.size() - 2].len + 200) begin
-          fail("bench: armed burst too close to the end of the previous one");
+        end else if (first - 20 < prev_last + 3) begin
+          fail("bench: armed burst falls due within a cycle of the previous burst's end");
         end
       end
     end
@@ -1182,7 +1216,7 @@ module inbound_tx_tb;
   task automatic dac_reset(input int cycles = 6);
     @(negedge clk_dac);
     rst_dac_n = 1'b0;
-    dac_grace_until = dac_cycle + 4;
+    dac_grace_until = dac_cycle + 2;
     flush_at_grace = 1'b1;
     framer_queue.delete();
     shadow_reset();
@@ -1447,8 +1481,8 @@ module inbound_tx_tb;
     end
     note($sformatf("capture latency %0d cycles at separation %0d, clk_adc phase %0.3f ns", found, sep(),
                    adc_phase));
-    if (found < sep() + 3 || found > sep() + 6) begin
-      fail($sformatf("CAPTURE_FB matches no capture latency near S + 4 (found %0d)", found));
+    if (found != sep() + 2) begin
+      fail($sformatf("capture latency %0d cycles, specified S + 2 = %0d", found, sep() + 2));
     end
     if (fb_latency >= 0 && found != fb_latency) begin
       fail($sformatf("capture latency %0d, earlier %0d", found, fb_latency));
@@ -1459,6 +1493,17 @@ module inbound_tx_tb;
       cap_fb[n] = fb_seen[n];
     end
     cap_known = 1'b1;
+  endtask
+
+  // capture readback of the first count pairs when the feedback was not locked
+  task automatic check_capture_unlocked(input int count);
+    for (int n = 0; n < count; n++) begin
+      rd_check(A_CAP_REF + 14'(n), exp_x[cur_cap_offset + n], "CAPTURE_REF");
+      rd_check(A_CAP_FB + 14'(n), 32'h0, "CAPTURE_FB while FB_LOCKED is 0");
+      if (n == 15) begin
+        n = count - 16;
+      end
+    end
   endtask
 
   // gain tables read back against the bench copy
@@ -1490,18 +1535,22 @@ module inbound_tx_tb;
     if (data[11:0] == 0 || data[11:0] >= 1700 || data[31:12] != 0) begin
       fail($sformatf("ADAPT_CYCLES %0d", data));
     end
+    if (cycles_exact && data != pass_length(pass_lag) + cycles_extra) begin
+      fail($sformatf("ADAPT_CYCLES %0d, the pass schedule gives %0d", data, pass_length(pass_lag) + cycles_extra));
+    end
+    cycles_exact = 1'b1;
+    cycles_extra = 0;
     longest_pass = data[11:0] > longest_pass ? int'(data[11:0]) : longest_pass;
     pass_expected = 1'b0;
   endtask
 
   task automatic wait_pass(input int timeout = 3000);
     logic [31:0] data;
-    int waited;
-    waited = 0;
+    longint start;
+    start = dac_cycle;
     do begin
       rd(A_STATUS, data);
-      waited += 25;
-      if (waited > timeout) begin
+      if (dac_cycle - start > timeout) begin
         fail("adaptation pass does not end");
         break;
       end
@@ -1605,6 +1654,10 @@ module inbound_tx_tb;
     if (measured - expected > 0.5 || expected - measured > 0.5) begin
       fail($sformatf("case %s: first chip centre %0.3f sixteenths from A", case_name, measured - expected));
     end
+
+    // the copy of INTERP_TAPS must stay what the design holds
+    taps_mem = taps_saved;
+    taps_known = known_saved;
   endtask
 
   task automatic run_timing();
@@ -1693,17 +1746,56 @@ module inbound_tx_tb;
     for (int w = 1; w < 129; w++) begin
       send_word(K_MSG, 32'hBBBB_0000 + w);
     end
+    wait_cycles(40);
+    expect_irq(I_MSG_ERROR);
+    check_status();
+    check_irq();
     send_word(K_MSG, 32'hBBBB_1000);
     send_word(K_LAST, 32'hBBBB_2000);
     wait_cycles(40);
-    expect_irq(I_MSG_ERROR);
     check_status();
     check_irq();
     b = new_message(2, 2);
     send_message(b);
     check_status();
+    check_irq();
     burst_after(300);
     wait_bursts_done();
+    check_irq();
+
+    // a last word as the 129th word is dropped too, and discarding follows
+    send_word(K_START, 32'hCCCC_0000);
+    for (int w = 1; w < 128; w++) begin
+      send_word(K_MSG, 32'hCCCC_0000 + w);
+    end
+    send_word(K_LAST, 32'hCCCC_0080);
+    wait_cycles(40);
+    expect_irq(I_MSG_ERROR);
+    check_status();
+    check_irq();
+    send_word(K_MSG, 32'hCCCC_1000);
+    wait_cycles(40);
+    check_status();
+    check_irq();
+
+    // rst_bb_n ends the discarding, so a stray word is an error again
+    bb_reset(4);
+    wait_ready();
+    check_irq();
+    send_word(K_LAST, 32'hCCCC_2000);
+    wait_cycles(40);
+    expect_irq(I_MSG_ERROR);
+    check_status();
+    check_irq();
+
+    // a message of 128 words is the longest that is kept
+    a = new_message(128, 7);
+    send_message(a);
+    check_status();
+    check_irq();
+    burst_after(300);
+    wait_bursts_done();
+    check_status();
     check_irq();
 
     // both halves full: a third message is dropped whole, an epoch inside it is taken
@@ -1720,10 +1812,15 @@ module inbound_tx_tb;
     send_word(K_LAST, msg_words[c][3]);
     wait_cycles(40);
     expect_irq(I_MSG_DISCARDED);
-    irq_free[I_MSG_ERROR] = 1'b1;
     check_status();
     check_irq();
-    irq_free[I_MSG_ERROR] = 1'b0;
+
+    // after the discarded last word a message word is outside a message again
+    send_word(K_MSG, 32'hDDDD_0000);
+    wait_cycles(40);
+    expect_irq(I_MSG_ERROR);
+    check_status();
+    check_irq();
     wait_bursts_done();
     check_status();
     burst_after(300);
@@ -1742,10 +1839,33 @@ module inbound_tx_tb;
     wait_bursts_done();
     check_status();
     check_irq();
+
+    // a start word that ends a discard is judged afresh: a half is free again by then
+    a = new_message(2, 8);
+    b = new_message(2, 9);
+    c = new_message(3, 10);
+    d = new_message(2, 11);
+    send_message(a);
+    send_message(b);
+    burst_after(400);
+    send_word(K_START, msg_words[c][0]);
+    send_word(K_MSG, msg_words[c][1]);
+    wait_bursts_done();
+    expect_irq(I_MSG_DISCARDED);
+    send_message(d);
+    check_status();
+    check_irq();
+    burst_after(300);
+    wait_bursts_done();
+    burst_after(300);
+    wait_bursts_done();
+    check_status();
+    check_irq();
   endtask
 
   // late, dropped and overlapping epochs
   task automatic run_epochs();
+    int id;
     int a;
     int b;
     int c;
@@ -1779,6 +1899,14 @@ module inbound_tx_tb;
     check_status();
     check_irq();
 
+    // the shortest lead that is never late, for an epoch taken within 24 cycles
+    c = new_message(2, 18);
+    send_message(c);
+    burst_after(100, 2);
+    wait_bursts_done();
+    check_status();
+    check_irq();
+
     // armed, then a second epoch while armed
     b = new_message(3, 12);
     send_message(b);
@@ -1799,23 +1927,46 @@ module inbound_tx_tb;
     check_status();
     check_irq();
 
-    // an armed burst falling due inside the previous one is cancelled
+    // an armed burst falling due at the previous burst's last sample is cancelled
     a = new_message(4, 13);
     b = new_message(2, 14);
     send_message(a);
     send_message(b);
     burst_after(400, 1);
     first = sched[0].first;
-    wait_cycles(200);
-    send_epoch(epoch_for(first + 1000, 4));
+    while (dac_cycle < first + 100) begin
+      @(negedge clk_dac);
+    end
+    check_status();
+    send_epoch(epoch_for(first + sched[0].len - 1 + 20, 4));
     wait_bursts_done();
     wait_cycles(100);
     check_status();
     check_irq();
+
+    // one falling due three cycles after the previous burst ends is sent
+    c = new_message(3, 16);
+    send_message(c);
     burst_after(300, 6);
+    first = sched[0].first;
+    while (dac_cycle < first + 100) begin
+      @(negedge clk_dac);
+    end
+    send_epoch(epoch_for(first + sched[0].len - 1 + 23, 3));
     wait_bursts_done();
     check_status();
     check_irq();
+
+    // clearing TX_EN leaves an armed burst in place
+    a = new_message(2, 17);
+    send_message(a);
+    burst_after(600, 8);
+    wr(A_CTRL, 32'h0);
+    check_status();
+    wait_bursts_done();
+    check_status();
+    check_irq();
+    wr(A_CTRL, 32'h1);
 
     // a time_sync while armed keeps t1 on the restarted time base
     c = new_message(2, 15);
@@ -1823,6 +1974,15 @@ module inbound_tx_tb;
     burst_after(900, 11);
     wait_cycles(300);
     do_time_sync();
+    wait_bursts_done();
+    check_status();
+    check_irq();
+
+    // two chips a bit, saturation in the interpolator and at the DAC, a negative PATH_TRIM
+    setup_case("burst_b");
+    id = case_message();
+    send_message(id);
+    case_epoch();
     wait_bursts_done();
     check_status();
     check_irq();
@@ -1845,11 +2005,17 @@ module inbound_tx_tb;
   function automatic logic [31:0] table_pattern(logic [13:0] addr, int round);
     logic [31:0] v;
     v = 32'h9E37_79B9 * (32'(addr) + 32'(round) * 32'h1_0001) ^ {18'h0, addr};
-    if (addr >= A_CAP_FB && addr < A_CAP_FB + 512) begin
-      v = {{4{v[27]}}, v[27:16], {4{v[11]}}, v[11:0]};
-    end
     return v;
   endfunction
+
+  // result registers read 0 after rst_dac_n
+  task automatic check_result_registers_clear();
+    rd_check(A_BURST_START, 32'h0, "after rst_dac_n");
+    rd_check(A_LAG, 32'h0, "after rst_dac_n");
+    rd_check(A_PEAK, 32'h0, "after rst_dac_n");
+    rd_check(A_CYCLES, 32'h0, "after rst_dac_n");
+    rd_check(A_IRQ, 32'h0, "after rst_dac_n");
+  endtask
 
   // register reset values, access types, errors and every table
   task automatic run_registers();
@@ -1858,6 +2024,7 @@ module inbound_tx_tb;
     int sizes [$];
     int list [$];
     logic [13:0] a;
+    int w;
     logic [13:0] unmapped [$];
     logic [13:0] rw [$];
     logic [13:0] ro [$];
@@ -1988,7 +2155,24 @@ module inbound_tx_tb;
         end
       end
     end
-    capture_valid_known = 1'b0;
+
+    // the words of a phase written in both orders with complementary values, so that a write
+    // that touches its neighbour's bits shows
+    for (int round = 5; round < 7; round++) begin
+      for (int p = 0; p < 480; p += 53) begin
+        for (int k = 0; k < 4; k++) begin
+          w = round == 5 ? 3 - k : k;
+          a = A_TAPS + 14'(4 * p + w);
+          wr(a, (w % 2) ? ~table_pattern(a, round) : table_pattern(a, round));
+        end
+      end
+      for (int p = 0; p < 480; p += 53) begin
+        for (int k = 0; k < 4; k++) begin
+          a = A_TAPS + 14'(4 * p + k);
+          rd_check(a, (k % 2) ? ~table_pattern(a, round) : table_pattern(a, round), "INTERP_TAPS word order");
+        end
+      end
+    end
 
     // table accesses wait for a burst, and for a burst armed to open within 64 cycles
     for (int a = 0; a < 2048; a++) begin
@@ -2046,18 +2230,36 @@ module inbound_tx_tb;
     end
   endfunction
 
-  task automatic load_captures();
+  // with junk set, CAPTURE_FB words carry other bits above each 12-bit part, which the pass ignores
+  task automatic load_captures(input bit junk = 1'b0);
+    logic [31:0] w;
     for (int n = 0; n < 512; n++) begin
+      w = v_cap_fb[n];
+      if (junk) begin
+        w[31:28] = 4'(n * 7 + 3);
+        w[15:12] = 4'(n * 5 + 9);
+      end
       wr(A_CAP_REF + 14'(n), v_cap_ref[n]);
-      wr(A_CAP_FB + 14'(n), v_cap_fb[n]);
+      wr(A_CAP_FB + 14'(n), w);
       cap_ref[n] = v_cap_ref[n];
-      cap_fb[n] = v_cap_fb[n];
+      cap_fb[n] = w;
     end
-    capture_valid_known = 1'b0;
+    rd_check(A_CAP_FB + 14'd5, cap_fb[5], "CAPTURE_FB as written");
+    rd_check(A_CAP_FB + 14'd510, cap_fb[510], "CAPTURE_FB as written");
   endtask
 
+  // pass length from the fixed schedule
+  function automatic int pass_length(logic [31:0] lag_word);
+    int base;
+    base = int'(shadow[A_ADAPT_CTRL][15:8]);
+    if (lag_word[31]) begin
+      return (512 - base) + 2 * (512 - int'(lag_word[8:0])) + 48;
+    end
+    return (512 - base) + 39;
+  endfunction
+
   // adaptation case against the model's vectors
-  task automatic adapt_case(input string name);
+  task automatic adapt_case(input string name, input bit junk = 1'b0);
     logic [31:0] lag_word;
     logic [31:0] peak_word;
     logic [31:0] data;
@@ -2067,7 +2269,7 @@ module inbound_tx_tb;
     load_case(name, 1'b1);
     write_case_registers();
     load_gains();
-    load_captures();
+    load_captures(junk);
     valid = model_pass(lag_word, peak_word);
     for (int m = 0; m < pd_taps; m++) begin
       for (int i = 0; i < 512; i++) begin
@@ -2086,9 +2288,9 @@ module inbound_tx_tb;
     wr(A_CMD, 32'h1);
     command_end = acc_start_cycle;
     expect_irq(I_ADAPT_DONE);
+    pass_lag = lag_word;
+    pass_peak = peak_word;
     if (valid) begin
-      pass_lag = lag_word;
-      pass_peak = peak_word;
       shadow[A_LOOP] = {16'h0, loop_delay_of(int'(lag_word[8:0]))};
       loop_valid = 1'b1;
     end
@@ -2103,14 +2305,7 @@ module inbound_tx_tb;
       fail($sformatf("gain read during the pass acknowledged at %0d, pass of %0d cycles from %0d",
                      read_end, data[11:0], command_end));
     end
-    if (valid) begin
-      check_pass_registers();
-    end else begin
-      rd(A_CYCLES, data);
-      if (data[11:0] == 0 || data[11:0] >= 1700) begin
-        fail($sformatf("ADAPT_CYCLES %0d", data));
-      end
-    end
+    check_pass_registers();
     check_gains();
     check_status();
     check_irq();
@@ -2125,10 +2320,81 @@ module inbound_tx_tb;
     bit match;
     int stop;
     int id;
+    int changed;
+    int clamp;
+    logic [31:0] wide;
+    logic [31:0] status;
     longint first;
     start_up();
-    adapt_case("adapt_runs");
+    adapt_case("adapt_runs", 1'b1);
     adapt_case("adapt_noise");
+
+    // a COMMAND write during a pass starts one more pass after it, and a gain write that waits
+    // for the first pass goes ahead of the second
+    load_case("adapt_runs", 1'b1);
+    write_case_registers();
+    load_gains();
+    load_captures();
+    wr(A_CMD, 32'h1);
+    wait_cycles(200);
+    wr(A_CMD, 32'h1);
+    void'(model_pass(lag_word, peak_word));
+    changed = gain_index(hi16(cap_ref[40]), lo16(cap_ref[40]));
+    wr(A_GAIN + 14'(changed), 32'h1357_0246);
+    gain_mem[0][changed] = 32'h1357_0246;
+    void'(model_pass(lag_word, peak_word));
+    pass_lag = lag_word;
+    pass_peak = peak_word;
+    shadow[A_LOOP] = {16'h0, loop_delay_of(int'(lag_word[8:0]))};
+    expect_irq(I_ADAPT_DONE);
+    wait_pass(4000);
+    check_pass_registers();
+    check_gains();
+    check_status();
+    check_irq();
+
+    // a COMMAND write during a burst starts a pass after it, behind a waiting table read
+    load_case("burst_a");
+    wr(A_SPREAD, v_params[1]);
+    wr(A_SEED, v_params[2]);
+    load_taps(1'b0, int'(v_params[7]));
+    wr(A_CTRL, 32'h1);
+    do_time_sync();
+    id = case_message();
+    send_message(id);
+    burst_after(300, int'(v_params[7]));
+    first = sched[0].first;
+    saved_gains = gain_mem;
+    void'(model_pass(lag_word, peak_word));
+    pass_lag = lag_word;
+    pass_peak = peak_word;
+    changed = -1;
+    for (int i = 0; i < 512 && changed < 0; i++) begin
+      if (gain_mem[0][i] !== saved_gains[0][i]) begin
+        changed = i;
+      end
+    end
+    gain_mem = saved_gains;
+    while (dac_cycle < first + 100) begin
+      @(negedge clk_dac);
+    end
+    wr(A_CMD, 32'h1);
+    rd(A_STATUS, status);
+    if (!status[S_ADAPT_BUSY] || !status[S_BURST_ACTIVE]) begin
+      fail($sformatf("STATUS %h after COMMAND during a burst, ADAPT_BUSY and BURST_ACTIVE expected", status));
+    end
+    rd_check(A_GAIN + 14'(changed), saved_gains[0][changed], "gain read ahead of the pass");
+    if (acc_end_cycle < first + longint'(sched.size() > 0 ? sched[0].len : 0)) begin
+      fail($sformatf("gain read acknowledged at cycle %0d inside the burst", acc_end_cycle));
+    end
+    wait_bursts_done();
+    void'(model_pass(lag_word, peak_word));
+    expect_irq(I_ADAPT_DONE);
+    wait_pass();
+    check_pass_registers();
+    check_gains();
+    check_status();
+    check_irq();
 
     // a pass cut short by a burst: tables hold the first pairs' updates, the burst uses them
     load_case("adapt_runs", 1'b1);
@@ -2151,9 +2417,11 @@ module inbound_tx_tb;
     end
     wr(A_CMD, 32'h1);
     expect_irq(I_ADAPT_INCOMPLETE);
-    irq_free[I_ADAPT_DONE] = 1'b1;
     wait_bursts_done();
     wait_pass();
+    void'(model_corr(lag_word, peak_word));
+    rd_check(A_LAG, lag_word, "ADAPT_LAG after the cut pass");
+    rd_check(A_PEAK, peak_word, "ADAPT_PEAK after the cut pass");
     touched_gains(touched);
     for (int m = 0; m < pd_taps; m++) begin
       for (int i = 0; i < 512; i++) begin
@@ -2161,9 +2429,6 @@ module inbound_tx_tb;
           rd(A_GAIN + 14'(m * 512 + i), seen[m][i]);
         end
       end
-    end
-    if (model_corr(lag_word, peak_word)) begin
-      rd_check(A_LAG, lag_word, "ADAPT_LAG after the cut pass");
     end
     stop = -1;
     gain_mem = saved_gains;
@@ -2205,7 +2470,78 @@ module inbound_tx_tb;
       end
     end
     check_irq();
-    irq_free[I_ADAPT_DONE] = 1'b0;
+
+    // a pass cut in its correlation leaves every result alone, and the next pass is whole
+    void'(model_corr(lag_word, peak_word));
+    pass_lag = lag_word;
+    pass_peak = peak_word;
+    id = case_message();
+    send_message(id);
+    burst_after(700, int'(v_params[7]));
+    first = sched[0].first;
+    saved_gains = gain_mem;
+    while (dac_cycle < first - 20 - 64 - 260) begin
+      @(negedge clk_bb);
+    end
+    wr(A_CMD, 32'h1);
+    expect_irq(I_ADAPT_INCOMPLETE);
+    wait_bursts_done();
+    wait_pass();
+    cycles_exact = 1'b0;
+    check_pass_registers();
+    cycles_extra = 32;
+    check_gains();
+    check_status();
+    check_irq();
+    wr(A_CMD, 32'h1);
+    if (model_pass(lag_word, peak_word)) begin
+      shadow[A_LOOP] = {16'h0, loop_delay_of(int'(lag_word[8:0]))};
+      loop_valid = 1'b1;
+    end
+    pass_lag = lag_word;
+    pass_peak = peak_word;
+    expect_irq(I_ADAPT_DONE);
+    wait_pass();
+    check_pass_registers();
+    check_gains();
+    check_status();
+    check_irq();
+
+    // ADAPT_LAG holds the last result when the lag base changes
+    wr(A_ADAPT_CTRL, shadow[A_ADAPT_CTRL] ^ 32'h0000_1500);
+    rd_check(A_LAG, pass_lag, "ADAPT_LAG after an ADAPT_CTRL write");
+    rd_check(A_PEAK, pass_peak, "ADAPT_PEAK after an ADAPT_CTRL write");
+
+    // gains over the whole clamp range on every tap, so that every bit of a forwarded gain counts;
+    // the lag base written during the update leaves the lag in use
+    load_case("adapt_runs", 1'b1);
+    write_case_registers();
+    load_captures();
+    clamp = int'(v_params[11][14:0]);
+    for (int m = 0; m < pd_taps; m++) begin
+      for (int i = 0; i < 512; i++) begin
+        wide = 32'h9E37_79B9 * 32'(m * 512 + i + 77);
+        wr(A_GAIN + 14'(m * 512 + i), pack16(longint'(wide[31:16] % 16'(2 * clamp + 1)) - clamp,
+                                            longint'(wide[15:0] % 16'(2 * clamp + 1)) - clamp));
+      end
+    end
+    wr(A_CMD, 32'h1);
+    if (model_pass(lag_word, peak_word)) begin
+      shadow[A_LOOP] = {16'h0, loop_delay_of(int'(lag_word[8:0]))};
+      loop_valid = 1'b1;
+    end
+    pass_lag = lag_word;
+    pass_peak = peak_word;
+    expect_irq(I_ADAPT_DONE);
+    wide = shadow[A_ADAPT_CTRL];
+    wait_cycles(800);
+    wr(A_ADAPT_CTRL, wide ^ 32'h0000_0600);
+    wait_pass();
+    wr(A_ADAPT_CTRL, wide);
+    check_pass_registers();
+    check_gains();
+    check_status();
+    check_irq();
   endtask
 
   // clk_adc stopped, moved to a phase and restarted
@@ -2245,7 +2581,14 @@ module inbound_tx_tb;
 
   task automatic run_feedback();
     int f;
+    int id;
+    int separations [3];
+    int offsets [3];
+    logic [31:0] filters [3];
+    logic [31:0] lag_word;
+    logic [31:0] peak_word;
     start_up();
+    valid_drops = 1'b1;
     setup_case("burst_a");
     f = int'(v_params[7]);
     wr(A_CTRL, 32'h5);
@@ -2269,10 +2612,164 @@ module inbound_tx_tb;
     check_status();
     check_irq();
     two_captures(f);
+
+    // one extra clk_adc edge: the correction goes the other way
+    adc_extra = 1'b1;
+    wait_cycles(300);
+    expect_irq(I_FB_RECENTRE);
+    fb_latency = -1;
+    check_status();
+    check_irq();
+    two_captures(f);
+
+    // filter settings at the edges of their range: n = m, n = 0, m below n
+    filters = '{32'h0000_0334, 32'h0000_0004, 32'h0000_0254};
+    foreach (filters[k]) begin
+      wr(A_FB_CTRL, filters[k]);
+      if (k % 2 == 0) begin
+        adc_skip = 1'b1;
+      end else begin
+        adc_extra = 1'b1;
+      end
+      wait_cycles(300);
+      expect_irq(I_FB_RECENTRE);
+      fb_latency = -1;
+      check_status();
+      check_irq();
+      id = case_message();
+      send_message(id);
+      burst_after(300, f);
+      wait_bursts_done();
+      find_latency();
+      check_status();
+      check_irq();
+    end
+    wr(A_FB_CTRL, 32'h0000_0424);
+
+    // capture windows from the first sample, the second, and ending on the last
+    offsets = '{0, 1, int'(v_params[8]) - 512};
+    foreach (offsets[k]) begin
+      wr(A_CAP_OFF, 32'(offsets[k]));
+      id = case_message();
+      send_message(id);
+      burst_after(300, f);
+      wait_bursts_done();
+      find_latency();
+      check_status();
+      check_irq();
+    end
+    wr(A_CAP_OFF, v_params[9]);
+
+    // a pass on the loopback capture gives a valid lag
+    wr(A_ADAPT_CTRL, v_params[10]);
+    wr(A_CLAMP, v_params[11]);
+    wr(A_CMD, 32'h1);
+    if (model_pass(lag_word, peak_word)) begin
+      shadow[A_LOOP] = {16'h0, loop_delay_of(int'(lag_word[8:0]))};
+      loop_valid = 1'b1;
+    end
+    pass_lag = lag_word;
+    pass_peak = peak_word;
+    expect_irq(I_ADAPT_DONE);
+    wait_pass();
+    check_pass_registers();
+    check_status();
+    check_irq();
+
+    // two lost edges put a wrap check 10 cycles after the last: lock lost, then re-centred
+    adc_skip = 1'b1;
+    wait_cycles(12);
+    adc_skip = 1'b1;
+    wait_cycles(300);
+    expect_irq(I_FB_LOST);
+    expect_irq(I_FB_RECENTRE);
+    loop_valid = 1'b0;
+    fb_latency = -1;
+    check_status();
+    check_irq();
+
+    // clearing FB_EN drops the lock without FB_LOST, and the capture stores zero feedback
+    wr(A_CTRL, 32'h5);
+    fb_steady = 1'b0;
+    wait_cycles(100);
+    check_status();
+    check_irq();
+    adc_run = 1'b0;
+    wait_cycles(60);
+    check_status();
+    check_irq();
+    adc_run = 1'b1;
+    id = case_message();
+    send_message(id);
+    burst_after(300, f);
+    wait_bursts_done();
+    check_capture_unlocked(512);
+    check_status();
+    check_irq();
+
+    // setting FB_EN again re-centres; other separations keep S + 2
+    separations = '{2, 6, 7};
+    foreach (separations[k]) begin
+      wr(A_FB_CTRL, 32'h0000_0420 | 32'(separations[k]));
+      feedback_on();
+      check_status();
+      check_irq();
+      fb_latency = -1;
+      id = case_message();
+      send_message(id);
+      burst_after(300, f);
+      wait_bursts_done();
+      find_latency();
+      check_status();
+      check_irq();
+      wr(A_CMD, 32'h1);
+      if (model_pass(lag_word, peak_word)) begin
+        shadow[A_LOOP] = {16'h0, loop_delay_of(int'(lag_word[8:0]))};
+        loop_valid = 1'b1;
+      end
+      pass_lag = lag_word;
+      pass_peak = peak_word;
+      expect_irq(I_ADAPT_DONE);
+      wait_pass();
+      check_pass_registers();
+      check_status();
+      check_irq();
+      wr(A_CTRL, 32'h5);
+      fb_locked = 1'b0;
+      fb_steady = 1'b0;
+    end
+    wr(A_FB_CTRL, 32'h0000_0424);
+    feedback_on();
+    check_irq();
+
+    // a capture from sample 32868 of a long burst
+    wr(A_CAP_OFF, 32'h0000_8064);
+    id = new_message(35, 51);
+    send_message(id);
+    burst_after(300, f);
+    wait_bursts_done();
+    find_latency();
+    check_status();
+    check_irq();
+
+    // a burst that ends inside the capture window leaves the capture incomplete, so no pass follows
+    wr(A_CAP_OFF, 32'(int'(v_params[8]) - 300));
+    wr(A_CTRL, 32'hF);
+    id = case_message();
+    send_message(id);
+    burst_after(300, f);
+    wait_bursts_done();
+    wait_cycles(100);
+    for (int n = 0; n < 300; n += 37) begin
+      rd_check(A_CAP_REF + 14'(n), exp_x[cur_cap_offset + n], "CAPTURE_REF of an incomplete capture");
+    end
+    check_status();
+    check_irq();
   endtask
 
   // reset of the clk_dac domain alone, in mid-traffic
   task automatic run_reset_dac();
+    int offsets [$];
     int a;
     int b;
     int f;
@@ -2301,7 +2798,7 @@ module inbound_tx_tb;
     b = new_message(2, 21);
     @(negedge clk_dac);
     rst_dac_n = 1'b0;
-    dac_grace_until = dac_cycle + 4;
+    dac_grace_until = dac_cycle + 2;
     flush_at_grace = 1'b1;
     framer_queue.delete();
     shadow_reset();
@@ -2334,6 +2831,7 @@ module inbound_tx_tb;
         rd_check(14'(r), shadow[r], "after rst_dac_n");
       end
     end
+    check_result_registers_clear();
     check_status();
     check_irq();
 
@@ -2369,7 +2867,7 @@ module inbound_tx_tb;
       wait_cycles(offset);
       @(negedge clk_dac);
       rst_dac_n = 1'b0;
-      dac_grace_until = dac_cycle + 4;
+      dac_grace_until = dac_cycle + 2;
       shadow_reset();
       time_valid = 1'b0;
       wait_cycles(5);
@@ -2391,7 +2889,6 @@ module inbound_tx_tb;
       wr(A_CAP_REF + 14'(n), cap_ref[n]);
       wr(A_CAP_FB + 14'(n), cap_fb[n]);
     end
-    capture_valid_known = 1'b0;
     touched_gains(touched);
     for (int m = 0; m < pd_taps; m++) begin
       for (int i = 0; i < 512; i++) begin
@@ -2409,7 +2906,7 @@ module inbound_tx_tb;
       wait_cycles(cut == 0 ? 700 : 1100);
       @(negedge clk_dac);
       rst_dac_n = 1'b0;
-      dac_grace_until = dac_cycle + 4;
+      dac_grace_until = dac_cycle + 2;
       wait_cycles(6);
       rst_dac_n = 1'b1;
       for (int m = 0; m < pd_taps; m++) begin
@@ -2454,8 +2951,35 @@ module inbound_tx_tb;
       time_valid = 1'b0;
       irq_expect = '0;
     end
+    check_result_registers_clear();
     check_status();
     check_irq();
+
+    // rst_dac_n of one and of four cycles at each step of a burst's opening and end
+    offsets = '{-22, -21, -20, -19, -18, -17, -16, -15, -14, -12, -11, -10, -9, -6, -1, 0, 1, 2130 - 3, 2130 - 2,
+                2130 - 1, 2130, 2130 + 1, 2130 + 2};
+    foreach (offsets[k]) begin
+      write_case_registers();
+      wr(A_IRQ_EN, 32'h0000_0FFF);
+      wr(A_CTRL, 32'h1);
+      do_time_sync();
+      a = case_message();
+      send_message(a);
+      burst_after(300, f);
+      first = sched[0].first;
+      while (dac_cycle < first + offsets[k] - 1) begin
+        @(negedge clk_dac);
+      end
+      dac_reset(k % 2 ? 1 : 4);
+      wait_ready();
+      check_result_registers_clear();
+      rd_check(A_TAPS + 14'(4 * f + 2), taps_mem[4 * f + 2], "INTERP_TAPS after rst_dac_n");
+      rd_check(A_GAIN + 14'(300), gain_mem[0][300], "GAIN after rst_dac_n");
+      rd(A_CAP_REF + 14'(7), data);
+      wait_cycles(50);
+      check_status();
+      check_irq();
+    end
 
     // the tables still serve a burst
     write_case_registers();
@@ -2538,6 +3062,38 @@ module inbound_tx_tb;
     check_status();
     check_irq();
 
+    // rst_bb_n at each step of a write, then a read from the first cycle after the reset
+    /* verilator unroll_disable */
+    for (int offset = 0; offset < 16; offset++) begin
+      side_done = 0;
+      fork
+        begin
+          wr(A_RESP, 32'h4000_0000 + 32'(offset));
+          side_done++;
+        end
+      join_none
+      @(posedge reg_req);
+      repeat (offset) @(negedge clk_bb);
+      #3.0;
+      rst_bb_n = 1'b0;
+      bb_valid = 1'b0;
+      wait (side_done == 1);
+      repeat (2) @(negedge clk_bb);
+      rst_bb_n = 1'b1;
+      rd(A_SEED, data, 1'b1);
+      if (data !== shadow[A_SEED]) begin
+        fail($sformatf("CODE_SEED %h in the first read after rst_bb_n, expected %h (reset %0d cycles into a write)",
+                       data, shadow[A_SEED], offset));
+      end
+      rd(A_RESP, data);
+      if (data !== 32'h4000_0000 + 32'(offset) && data !== shadow[A_RESP]) begin
+        fail($sformatf("RESP_DELAY %h after a write cut by rst_bb_n", data));
+      end
+      shadow[A_RESP] = data;
+    end
+    check_status();
+    check_irq();
+
     // a reset in the middle of a burst leaves it alone
     a = case_message();
     send_message(a);
@@ -2613,6 +3169,32 @@ module inbound_tx_tb;
     wait_bursts_done();
     wait_pass();
     check_pass_registers();
+    check_status();
+    check_irq();
+
+    // capture table writes leave CAPTURE_VALID set
+    wr(A_CAP_REF + 14'd3, 32'h1234_5678);
+    wr(A_CAP_FB + 14'd500, 32'h8765_4321);
+    rd_check(A_CAP_REF + 14'd3, 32'h1234_5678, "CAPTURE_REF after a write");
+    rd_check(A_CAP_FB + 14'd500, 32'h8765_4321, "CAPTURE_FB after a write");
+    check_status();
+    check_irq();
+
+    // rst_adc_n with FB_EN at 0: no FB_LOST, and setting FB_EN re-centres
+    wr(A_CTRL, 32'h1);
+    fb_locked = 1'b0;
+    fb_steady = 1'b0;
+    wait_cycles(50);
+    check_status();
+    check_irq();
+    @(negedge clk_adc);
+    rst_adc_n = 1'b0;
+    wait_cycles(30);
+    rst_adc_n = 1'b1;
+    wait_cycles(100);
+    check_status();
+    check_irq();
+    feedback_on();
     check_status();
     check_irq();
   endtask
