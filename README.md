@@ -30,7 +30,7 @@ The RTL, the reference model, the testbench, the constraints of both modes and t
 | Cells | about 32,000 | 45,946 synthesized without buffers, 54,261 routed | place-2, 160a2f8; route-1 |
 | Outline | | die 1289.76 x 2056.32 um, core 1269.60 x 2033.64 um | place-3, 2ce628b |
 
-The cell count is above the plan because IHP SG13G2 has no full-adder cell, so each tap's complex multiplier takes about 7,000 cells (runs/synth-1.rst). PD_TAPS 2 was chosen as nearest to 32,000. Coverage of the bench's ten runs reaches the 90% bars (sign-off's coverage check, run on the bench of this commit's predecessor); the mutant check had caught 23 of 30 drawn mutants at its last run and is listed open.
+The cell count is above the plan because IHP SG13G2 has no full-adder cell, so each tap's complex multiplier takes about 7,000 cells (runs/synth-1.rst). PD_TAPS 2 was chosen as nearest to 32,000. Coverage of the bench's ten runs is 100% of lines and 99.8% of branches (sign-off's coverage check, bars 90%), and the bench catches the drawn mutants to sign-off's bars (both on the bench of the commit that follows run route-1); coverage joins CI at the RTL freeze, which has not been declared.
 
 ## Tools
 
@@ -40,7 +40,7 @@ The project needs the machine's `signoff` command (the project's sign-off: only 
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: sign-off's lock, design and bench checks, the flow through placement, the early sign-off on the placed database, the floorplan and scan-shift checks with their bad inputs, the model selftest and the four-state reset check. `.ci/run` calls it. |
+| `make test` | The test command: sign-off's lock, design, bench and mutant checks, the flow through placement, the early sign-off on the placed database, the floorplan, gated-share, scan-shift and latency checks with their bad inputs, the model selftest and the four-state reset check. `.ci/run` calls it. |
 | `make flow` | Synthesis, floorplan, scan, power grid and placement into build/flow, with the floorplan check. |
 | `make views` | Clock tree, routing, fill, GDS and the hand-off views (LEF, SPEF, Liberty at three corners, SDC of both modes). |
 | `make signoff` | Everything to GDS, then the whole sign-off and the project's own checks (scripts/signoff.sh); only SIGNOFF PASS signs off. |
