@@ -41,3 +41,22 @@ The clock tree met every target at its own stage, with placement parasitics (run
 The placement estimate of the clock wires is far from the extracted figure: most branches come out 0.3 to 0.7 ns earlier, the interpolator branch later. The pad buffers were sized against the estimate, so the tree is balanced to the wrong wire model. The hold misses follow from it: the worst is a scan path from u_framer.chip_valid (clock 1.80 ns) to u_interp.u_taps0.rdata[8] (clock 2.70 ns), -0.329 ns. The worst setup path ends in one xnor2_1 whose routed load takes 2.558 ns, a net that placement repair never saw at this length.
 
 The fix that follows is twofold. The clock stage must balance against wire parasitics that match extraction (layer resistance and capacitance of the clock routing layers set for the estimate, or a balance step after global routing of the clock nets), and a timing ECO on the routed database must repair slew, setup and hold with extracted parasitics. flow/eco.tcl is that ECO stage. Neither KLayout DRC nor LVS nor the sign-off command has been run on this GDS yet.
+
+Follow-up: run route-2
+----------------------
+
+The clock stage of run route-1 named each trunk, tap and pad buffer's output net after the buffer itself, so the written netlist was illegal Verilog: Verilator refused it in the scan shift simulation, Yosys refused it in sign-off's structure and crossings checks, and 82 clock nets got no parasitics. Commit b853dd8 names the nets apart. Run route-2 repeated the clock tree, routing, fill, GDS and views on route-1's placed database; the route came out the same (0 violations, 0 antenna nets, 3.11 m).
+
+Sign-off on route-2 (--only size, structure, crossings, placement, macros, grid, routing, antenna, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions; runs/reports/signoff_route2.txt) passes every one of these but slack, clocks and electrical:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -1.1619 ns, u_interp.pair_q[0][0]$_DFF_P_/Q to u_interp.quad_q[0][16]$_DFF_P_/D; 101 of 10141 endpoints miss
+   fail hold/func/slow_1p08V_125C: -0.26096 ns, u_framer.chip_valid$_DFFE_PN0P_/Q to u_interp.u_taps0.rdata[8]$_DFF_P_/SCD; 32 of 10118 endpoints miss
+   fail hold/func/fast_1p32V_m40C: -0.098712 ns; 33 of 10118 endpoints miss
+   fail capacitance/func/slow_1p08V_125C: 75 pins over; worst u_interp.u_taps1.u_macro/A_DOUT[31] 318.6 fF (at most 64)
+   fail slew/func/typ_1p20V_25C (clocks): 253.72 ps (at most 150), u_adc_port.pin_i[5]$_DFF_P_/CLK; 13 of 4818 pins over
+
+With every clock net extracted, the clock report (runs/reports/clock_report_route2.txt) reads clk_dac 2.020 to 3.138 ns with 1.118 ns of skew at the slow corner and 0.575 ns at the fast, and clk_adc 0.838 ns of skew. The scan shift simulation, the gated share (92.3%) and the latency check were not repeated on route-2 in this record.
+
+What is left for the next run: a clock balance against wire parasitics that match extraction, the post-route ECO (flow/eco.tcl crashes, run eco-1), repair of the SRAM output loads (the interpolator's read data registers sit far from u_taps1's pins), then DRC, LVS, equivalence, gate-level simulation and power.

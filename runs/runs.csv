@@ -7,3 +7,4 @@ place-2,160a2f8,global route estimate,2,-0.038,-0.084,,628,,53108,746096,flow of
 place-3,2ce628b,global route estimate,2,0.020,0.000,,0,,51755,741763,pd operand selects registered; 55% utilization; die 1289.76 x 2056.32 um; WNS at the slow corner with 5% derate and ideal clocks
 route-1,5ddb887,GDS and views,2,-0.673,,-0.329,0,0,54261,805369,RTL of 2ce628b; route 0 violations 0 antenna nets; clk_dac skew 1.055 ns after extraction (0.350 ns at the tree stage); hold also -0.195 ns at the fast corner; KLayout DRC and sign-off not run on this GDS
 eco-1,0c4c365,ECO not completed,2,,,,,,,,flow/eco.tcl on route-1's database: OpenROAD signal 11 after the constraints are read; with extract_parasitics and with read_spef alike
+route-2,b853dd8,GDS and views,2,-1.162,-49.79,-0.261,0,0,54261,805369,sign-off's extraction; clock nets named apart from their buffers; sign-off passes placement size structure crossings antenna grid macros corners parasitics routing constrained exceptions sdc; clk_dac skew 1.118 ns after extraction
