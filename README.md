@@ -30,7 +30,7 @@ The RTL, the reference model, the testbench, the constraints of both modes and t
 | Cells | about 32,000 | 45,946 synthesized without buffers, 54,261 routed | place-2, 160a2f8; route-2, b853dd8 |
 | Outline | | die 1289.76 x 2056.32 um, core 1269.60 x 2033.64 um | place-3, 2ce628b |
 
-The cell count is above the plan because IHP SG13G2 has no full-adder cell, so each tap's complex multiplier takes about 7,000 cells (runs/synth-1.rst). PD_TAPS 2 was chosen as nearest to 32,000. Coverage of the bench's ten runs is 100% of lines and 99.8% of branches (sign-off's coverage check, bars 90%), and the bench catches the drawn mutants to sign-off's bars (both on the bench of commit b853dd8's predecessor, which is unchanged since); coverage joins CI at the RTL freeze, which has not been declared.
+The cell count is above the plan because IHP SG13G2 has no full-adder cell, so each tap's complex multiplier takes about 7,000 cells (runs/synth-1.rst). PD_TAPS 2 was chosen as nearest to 32,000. Coverage of the bench's ten runs is 100% of lines and 99.8% of branches (sign-off's coverage check, bars 90%), and the bench catches the drawn mutants to sign-off's bars (both on the bench of commit 93227ee); coverage joins CI at the RTL freeze, which has not been declared.
 
 ## Tools
 
