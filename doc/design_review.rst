@@ -39,7 +39,7 @@ First review
      - The ungated flop budget gives 89.7% gated flops, under the 90% target.
      - medium
      - reg_port's clk_dac side behind its own gate, csr holds settings and status only, ungated flops listed bit by bit.
-     - first-synthesis flop report, gated-share script on the final netlist
+     - first-synthesis flop report (92.3% at PD_TAPS 2), gated-share script on the placed design in CI and on the routed database (92.3%)
    * - DR-6
      - A reset of one side leaves half a message counted in the framer, so a restarted or continued message is sent corrupted.
      - high
@@ -59,12 +59,12 @@ First review
      - The north band left a 49 um slot for all north-south wiring.
      - high
      - The north band holds only the interpolator pair and the framer SRAM, the capture pair sits at the east edge, the gain SRAMs alone in the south-east, and the core width covers the widest macro row with its channel.
-     - placement and global route with no overflow, floorplan check script
+     - placement and global route with no overflow (runs place-3 and route-2), floorplan check script in CI
    * - DR-10
      - The clk_dac insertion window fails with early SRAM clock pins and cannot hold at the fast corner.
      - high
      - Leaves at 2.45 to 2.6 ns at the slow corner with SRAM pins no earlier than 2.2 ns, the window held at the slow corner and the fast figure reported beside it, skew held at both corners.
-     - per-region clock report from the routed database (not run yet)
+     - per-region clock report (scripts/clock_report.tcl): met at the tree stage, missed on the routed database of run route-2 (1.118 ns of skew after extraction), listed open
 
 Second review
 -------------
