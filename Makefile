@@ -62,7 +62,7 @@ $(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb flow/scan.tcl
 $(BUILD)/4_pdn.odb: $(BUILD)/3_scan.odb flow/pdn.tcl
 	$(call stage,pdn,$(OPENROAD) flow/pdn.tcl)
 
-$(BUILD)/5_place.odb: $(BUILD)/4_pdn.odb flow/place.tcl flow/stitch.tcl flow/timing.tcl $(SHIFT_SDC_FILES)
+$(BUILD)/5_place.odb: $(BUILD)/4_pdn.odb flow/place.tcl flow/pin_registers.tcl flow/stitch.tcl flow/timing.tcl $(SHIFT_SDC_FILES)
 	$(call stage,place,$(OPENROAD) flow/place.tcl)
 	$(call stage,timing_func,MODE=func $(OPENROAD) flow/timing.tcl)
 	$(call stage,timing_shift,MODE=shift SDC_FILES="$(SHIFT_SDC_FILES)" $(OPENROAD) flow/timing.tcl)
@@ -86,12 +86,15 @@ clock_report_bad: $(BUILD)/6_cts.odb
 $(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl
 	$(call stage,route,$(OPENROAD) flow/route.tcl)
 
-# timing repair on the routed database; not yet in the chain to GDS, since
-# OpenROAD stops with signal 11 once the constraints are read (run eco-1)
-$(BUILD)/7_eco.odb: $(BUILD)/7_route.odb $(BUILD)/8_final.gds flow/eco.tcl
+# timing and electrical repair on the routed database, against the
+# extraction of that database
+$(BUILD)/7_route.spef: $(BUILD)/7_route.odb flow/extract.tcl
+	$(call stage,extract,STAGE=7_route $(OPENROAD) flow/extract.tcl)
+
+$(BUILD)/7_eco.odb: $(BUILD)/7_route.odb $(BUILD)/7_route.spef flow/eco.tcl
 	$(call stage,eco,$(OPENROAD) flow/eco.tcl)
 
-$(BUILD)/8_final.odb: $(BUILD)/7_route.odb flow/finish.tcl
+$(BUILD)/8_final.odb: $(BUILD)/7_eco.odb flow/finish.tcl
 	$(call stage,finish,$(OPENROAD) flow/finish.tcl)
 
 $(BUILD)/8_final.gds: $(BUILD)/8_final.odb flow/gds.py

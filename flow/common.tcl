@@ -89,6 +89,16 @@ proc read_constraints {} {
   set_timing_derate -late $derate_late -net_delay
 
   source $platform_dir/setRC.tcl
+  # Clock wires: run calib-1 compared the clock arrivals of run route-2's
+  # tree under the placement estimate with those under the routed
+  # extraction. Extracted long clock nets have 0.7 to 0.9 ohm and 0.14 to
+  # 0.19 fF per um of route. With 0.8 ohm and 0.18 fF per um, units with no
+  # macro between gate and sinks come within -0.11 to +0.18 ns at the slow
+  # corner (the platform's 2.5 ohm and 0.145 fF: -0.14 to +0.21 ns), and the
+  # fast corner's spread falls from 0.090 to 0.080 ns. The interpolator,
+  # reached round an SRAM, was 0.4 to 0.8 ns late under either: cts.tcl
+  # gives such sinks a tap of their own.
+  set_wire_rc -clock -resistance 0.8e-3 -capacitance 0.18e-3
   set_dont_use $dont_use_cells
 }
 

@@ -37,8 +37,8 @@ proc centroid { iterms } {
     lassign [$iterm getAvgXY] found x y
     if { !$found } {
       set box [[$iterm getInst] getBBox]
-      set x [$box xCenter]
-      set y [$box yCenter]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
     }
     set sum_x [expr { $sum_x + [microns $x] }]
     set sum_y [expr { $sum_y + [microns $y] }]
@@ -160,7 +160,12 @@ foreach iterm [$clock_net getITerms] {
     lappend branch(ungated_centre,sinks) $iterm
   }
 }
-lappend branches ungated_east ungated_centre
+# A half that placement left without flops gets no tap.
+foreach name {ungated_east ungated_centre} {
+  if { [llength $branch($name,sinks)] > 0 } {
+    lappend branches $name
+  }
+}
 
 foreach name $branches {
   set branch($name,centre) [centroid $branch($name,sinks)]
@@ -274,6 +279,127 @@ foreach name $branches {
     [llength $branch($name,sinks)] {*}$branch($name,centre) $best]
 }
 
+# gate outputs and sinks behind a macro
+# A clock gate is a weak cell, so each gate drives only a tap of trunk size
+# beside it, and the regional tree hangs below that tap. The placement estimate takes the straight way from a gate to its sinks, but
+# a wire cannot cross an SRAM: sinks that a macro hides from their gate on
+# both L-shaped ways are reached around the macro's end. Run calib-1 measured
+# such sinks in u_interp 0.4 to 0.8 ns later after extraction than estimated,
+# where every other region was within 0.2 ns. So each such group gets a tap
+# of its own at the macro's end, level with the group, and the rest of the
+# branch a tap at the gate, both fed from the gate. The way from the gate to
+# the end tap is then an L around the macro, which the estimate sees at its
+# true length.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$inst getName] [microns [$box xMin]] [microns [$box yMin]] \
+      [microns [$box xMax]] [microns [$box yMax]]]
+  }
+}
+
+# the macro that an axis-parallel segment crosses, or "", leaving out the
+# sink's own macro, whose clock pin lies inside its outline
+proc crossed_macro { x1 y1 x2 y2 own } {
+  global macro_boxes
+  set low_x [expr { min($x1, $x2) }]
+  set high_x [expr { max($x1, $x2) }]
+  set low_y [expr { min($y1, $y2) }]
+  set high_y [expr { max($y1, $y2) }]
+  foreach box $macro_boxes {
+    lassign $box name left bottom right top
+    if { $name eq $own } {
+      continue
+    }
+    if { $high_x > $left && $low_x < $right && $high_y > $bottom && $low_y < $top } {
+      return $name
+    }
+  }
+  return ""
+}
+
+proc hiding_macro { gate_x gate_y x y own } {
+  set first [crossed_macro $gate_x $gate_y $x $gate_y $own]
+  if { $first eq "" } {
+    set first [crossed_macro $x $gate_y $x $y $own]
+  }
+  set second [crossed_macro $gate_x $gate_y $gate_x $y $own]
+  if { $second eq "" } {
+    set second [crossed_macro $gate_x $y $x $y $own]
+  }
+  if { $first ne "" && $second ne "" } {
+    return $first
+  }
+  return ""
+}
+
+foreach name $branches {
+  if { [string match ungated_* $name] } {
+    continue
+  }
+  set gate $branch($name,inst)
+  set gate_box [$gate getBBox]
+  set gate_x [microns [expr { ([$gate_box xMin] + [$gate_box xMax]) / 2 }]]
+  set gate_y [microns [expr { ([$gate_box yMin] + [$gate_box yMax]) / 2 }]]
+  set hidden [dict create]
+  set open {}
+  foreach iterm $branch($name,sinks) {
+    lassign [centroid [list $iterm]] x y
+    set macro [hiding_macro $gate_x $gate_y $x $y [[$iterm getInst] getName]]
+    if { $macro eq "" } {
+      lappend open $iterm
+    } else {
+      dict lappend hidden $macro $iterm
+    }
+  }
+  set gclk [[$gate findITerm GCLK] getNet]
+  set tree_nets_of_branch {}
+  # Where taps go round a macro, the gate drives one buffer beside it, which
+  # drives them all: in a first try the gate itself drove the wire round
+  # u_taps1, with a slew of 1.6 ns and 1.28 ns of delay.
+  if { [dict size $hidden] > 0 } {
+    set gclk [add_buffer tap_${name}_drive $trunk_cell [expr { $gate_x + 8.0 }] [expr { $gate_y + 4.0 }] $gclk]
+  }
+  set main_net [add_buffer tap_${name}_main $trunk_cell [expr { $gate_x + 8.0 }] $gate_y $gclk]
+  foreach iterm $open {
+    move_sink $iterm $main_net
+  }
+  lappend tree_nets_of_branch [$main_net getName]
+  set index 0
+  dict for {macro iterms} $hidden {
+    foreach box $macro_boxes {
+      if { [lindex $box 0] eq $macro } {
+        lassign $box - left bottom right top
+      }
+    }
+    lassign [centroid $iterms] - y
+    set west [expr { $left - $macro_halo - 6.0 }]
+    set east [expr { $right + $macro_halo + 6.0 }]
+    set ends {}
+    if { $west > $core_left + 5.0 } {
+      lappend ends $west
+    }
+    if { $east < $core_right - 5.0 } {
+      lappend ends $east
+    }
+    if { [llength $ends] == 0 } {
+      utl::error FLW 63 "macro $macro spans the core, so branch $name cannot reach round it"
+    }
+    set x [lindex [lsort -real -command [list apply {{ref a b} {
+      expr { abs($a - $ref) < abs($b - $ref) ? -1 : (abs($a - $ref) > abs($b - $ref) ? 1 : 0) } }} $gate_x] $ends] 0]
+    set end_net [add_buffer tap_${name}_round_$index $trunk_cell $x $y $gclk]
+    foreach iterm $iterms {
+      move_sink $iterm $end_net
+    }
+    lappend tree_nets_of_branch [$end_net getName]
+    utl::report [format "branch %-15s %4d sinks behind %s, tap at %6.0f %6.0f; %d sinks on the gate's side" \
+      $name [llength $iterms] $macro $x $y [llength $open]]
+    incr index
+  }
+  set branch($name,net) $tree_nets_of_branch
+}
+
 # adc input branch
 # The ADC input registers beside the east pins get a short branch of their
 # own from the clk_adc pin, since the port's window counts from the pin: a
@@ -350,7 +476,7 @@ foreach iterm $adc_rest {
 # IHP's fanout limit of 8 holds for clock nets too.
 set tree_nets [list clk_bb [$rest_net getName]]
 foreach name $branches {
-  lappend tree_nets $branch($name,net)
+  lappend tree_nets {*}$branch($name,net)
 }
 clock_tree_synthesis -clk_nets [join $tree_nets] \
   -buf_list [list $tap_cell $trunk_cell] -root_buf $trunk_cell \
@@ -518,7 +644,7 @@ estimate_parasitics -placement
 foreach name $branches {
   set slow {}
   set fast {}
-  foreach iterm [tree_sinks [$block findNet $branch($name,net)]] {
+  foreach iterm [tree_sinks $branch($name,head)] {
     set arrival [clock_arrival $iterm]
     lappend slow [dict get $arrival slow]
     lappend fast [dict get $arrival fast]

@@ -12,23 +12,31 @@ proc note { text } {
   flush $stream
 }
 
+# A search frees the paths of the one before it, so each slack is read
+# before the next search.
+proc worst_slack { name corner side } {
+  set paths [find_timing_paths -path_group $name -path_delay $side -scenes $corner -group_path_count 1 -slack_max 1e30]
+  if { [llength $paths] == 0 } {
+    return nan
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
 proc slack_summary { tag } {
   global corners
   foreach clock [all_clocks] {
     set name [get_name $clock]
     foreach corner $corners {
-      set setup [find_timing_paths -path_group $name -path_delay max -scenes $corner -group_path_count 1 -slack_max 1e30]
-      set hold [find_timing_paths -path_group $name -path_delay min -scenes $corner -group_path_count 1 -slack_max 1e30]
-      note [format "%-6s %-8s %-5s setup %8.3f ns  hold %8.3f ns" $tag $name $corner \
-        [expr { [llength $setup] ? [get_property [lindex $setup 0] slack] : 0 }] \
-        [expr { [llength $hold] ? [get_property [lindex $hold 0] slack] : 0 }]]
+      set setup [worst_slack $name $corner max]
+      set hold [worst_slack $name $corner min]
+      note [format "%-6s %-8s %-5s setup %8.3f ns  hold %8.3f ns" $tag $name $corner $setup $hold]
     }
   }
 }
 
-# the views stage's extraction of the routed design, one set for both corners
+# the extraction of the routed database (extract.tcl), one set for both corners
 foreach corner $corners {
-  read_spef -corner $corner $flow_dir/views/inbound_tx.spef
+  read_spef -corner $corner $flow_dir/7_route.spef
 }
 slack_summary before
 

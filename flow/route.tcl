@@ -47,17 +47,50 @@ foreach line [regexp -all -inline -line {^(?:Metal\d|Total)\s+\d+\s+\d+.*$} $mes
 }
 
 # timing on the global routes
-estimate_parasitics -global_routing
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  foreach corner $corners {
-    set paths [find_timing_paths -path_group $name -path_delay max -scenes $corner -group_path_count 1 -slack_max 1e30]
-    set setup [expr { [llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none" }]
-    set paths [find_timing_paths -path_group $name -path_delay min -scenes $corner -group_path_count 1 -slack_max 1e30]
-    set hold [expr { [llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none" }]
-    note [format "global route timing %-8s %-5s setup %8s ns  hold %8s ns" $name $corner $setup $hold]
+proc route_timing { tag } {
+  global corners
+  estimate_parasitics -global_routing
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach corner $corners {
+      set paths [find_timing_paths -path_group $name -path_delay max -scenes $corner -group_path_count 1 -slack_max 1e30]
+      set setup [expr { [llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none" }]
+      set paths [find_timing_paths -path_group $name -path_delay min -scenes $corner -group_path_count 1 -slack_max 1e30]
+      set hold [expr { [llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none" }]
+      note [format "%-6s timing %-8s %-5s setup %8s ns  hold %8s ns" $tag $name $corner $setup $hold]
+    }
   }
 }
+route_timing global
+
+# repair on the global routes
+# Placement saw each net at its Steiner length; the global routes show the
+# ways round the SRAMs. Slew, capacitance and fanout are repaired first, then
+# setup and hold at both corners, each followed by legalisation and a global
+# route of the nets that moved (run route-2 had 101 setup and 33 hold misses
+# and 75 capacitance misses after extraction, none repaired before routing).
+set start [clock seconds]
+proc legalise_and_route {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+}
+repair_design
+legalise_and_route
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+legalise_and_route
+global_connect
+check_supplies
+utl::teeStringBegin
+check_placement -verbose
+set messages [utl::teeStringEnd]
+if { [regexp {DPL-00\d\d} $messages] } {
+  utl::error FLW 55 "illegal placement after repair on the global routes"
+}
+note "repair on global routes: [elapsed $start] s"
+route_timing repair
 
 # antenna repair on the guides
 # Diodes go in before detailed routing, so the router wires them in its

@@ -11,7 +11,7 @@ set ::clock_tree_built 1
 if { $view eq "parasitics" } {
   load_stage $flow_dir/8_final.odb
   define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   write_spef $view_dir/inbound_tx.spef
   write_abstract_lef -bloat_occupied_layers $view_dir/inbound_tx.lef
   exit

@@ -36,11 +36,15 @@ result [expr { abs($ratio - $aspect_ratio) < 0.01 }] [format "core height over w
 
 # utilization
 # The floorplan starts at the target unless the macro row width binds, and
-# placement repair adds up to ten points.
+# placement repair, the tree and the routed repair add up to twelve points.
+# Fill cells are not counted, so the figure holds for the final database too.
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if { [$master getType] eq "CORE_SPACER" } {
+    continue
+  }
   set cell_area [expr { $cell_area + double([$master getWidth]) * [$master getHeight] }]
   if { [$master isBlock] } {
     lappend macros $inst

@@ -41,6 +41,8 @@ check gated_share env FLOP_DB=$PWD/$build/8_final.odb FLOP_REPORT=$PWD/$out/flop
   FLOW_DIR=$PWD/$build openroad -exit -no_init -threads 4 scripts/flop_report.tcl
 check floorplan env CHECK_DB=$PWD/$build/5_place.odb FLOW_DIR=$PWD/$build \
   openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+check floorplan_final env CHECK_DB=$PWD/$build/8_final.odb FLOW_DIR=$PWD/$build \
+  openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 check scan_shift scripts/scan_shift.py --odb $build/8_final.odb --report $build/reports/scan_chains.txt --out $out/scan_shift
 check latency scripts/latency.sh $out/latency
 check fourstate scripts/fourstate.sh $out/fourstate

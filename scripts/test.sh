@@ -58,7 +58,7 @@ signoff_verdict() {
 }
 
 # sign-off's function checks run beside the flow
-(signoff_verdict "$out/function" --only lock,design,bench,mutants --out build/test/signoff_function > "$out/function.log" 2>&1; echo $? > "$out/function.status") &
+(signoff_verdict "$out/function" --only lock,design,bench,coverage,mutants --out build/test/signoff_function > "$out/function.log" 2>&1; echo $? > "$out/function.status") &
 function_job=$!
 
 step model python3 model/inbound_tx_model.py --selftest
