@@ -62,7 +62,7 @@ $(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb flow/scan.tcl
 $(BUILD)/4_pdn.odb: $(BUILD)/3_scan.odb flow/pdn.tcl
 	$(call stage,pdn,$(OPENROAD) flow/pdn.tcl)
 
-$(BUILD)/5_place.odb: $(BUILD)/4_pdn.odb flow/place.tcl flow/pin_registers.tcl flow/stitch.tcl flow/timing.tcl $(SHIFT_SDC_FILES)
+$(BUILD)/5_place.odb: $(BUILD)/4_pdn.odb flow/place.tcl flow/stitch.tcl flow/timing.tcl $(SHIFT_SDC_FILES)
 	$(call stage,place,$(OPENROAD) flow/place.tcl)
 	$(call stage,timing_func,MODE=func $(OPENROAD) flow/timing.tcl)
 	$(call stage,timing_shift,MODE=shift SDC_FILES="$(SHIFT_SDC_FILES)" $(OPENROAD) flow/timing.tcl)

@@ -97,17 +97,65 @@ note "nets to route again: $rerouted"
 global_route -end_incremental
 note "repair and incremental global route: [expr { [clock seconds] - $start }] s"
 
-set start [clock seconds]
-utl::teeStringBegin
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-set messages [utl::teeStringEnd]
-set violations -1
-foreach {match count} [regexp -all -inline -line {Number of violations = (\d+)} $messages] {
-  set violations $count
+# detailed route
+# A pass stops after a bounded number of iterations. In run eco-2 the router
+# came down from 946 to 2 violations within five iterations and then held
+# those 2 for 50 more. Markers left at the end have the wires of every net
+# named at them destroyed, and those nets are routed again, up to three
+# more rounds.
+proc route_eco { round } {
+  global report_dir
+  set start [clock seconds]
+  utl::teeStringBegin
+  detailed_route -output_drc $report_dir/eco_drc_$round.rpt -droute_end_iter 12 -verbose 1
+  set messages [utl::teeStringEnd]
+  set violations -1
+  foreach {match count} [regexp -all -inline -line {Number of violations = (\d+)} $messages] {
+    set violations $count
+  }
+  if { $violations < 0 } {
+    utl::error FLW 81 "no violation count in the detailed route log"
+  }
+  note "detailed route $round: $violations violations, [expr { [clock seconds] - $start }] s"
+  return $violations
 }
-note "detailed route: $violations violations, [expr { [clock seconds] - $start }] s"
+
+set block [ord::get_db_block]
+set round 1
+set violations [route_eco $round]
+while { $violations > 0 && $round < 4 } {
+  set file [open $report_dir/eco_drc_$round.rpt]
+  set markers [read $file]
+  close $file
+  set names [lsort -unique [regexp -all -inline {net:\S+} $markers]]
+  global_route -start_incremental
+  set ripped 0
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr ripped
+    }
+  }
+  global_route -end_incremental
+  note "round [expr { $round + 1 }]: wires of $ripped nets at the markers routed again"
+  if { $ripped == 0 } {
+    break
+  }
+  incr round
+  set violations [route_eco $round]
+}
+
 set antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]
 note "antenna violations: $antennas nets"
+if { $antennas > 0 && $violations == 0 } {
+  repair_antennas
+  global_connect
+  incr round
+  set violations [route_eco $round]
+  set antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]
+  note "antenna violations after repair: $antennas nets"
+}
 
 close $stream
 

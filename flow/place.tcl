@@ -4,8 +4,6 @@ load_stage $flow_dir/4_pdn.odb
 set_routing_layers -signal [join $signal_layers -]
 set block [ord::get_db_block]
 
-source [file dirname [info script]]/pin_registers.tcl
-
 # global placement
 # Timing-driven placement runs with the scan flops' test pins still open,
 # because the chains are stitched by location once the flops have a position.
@@ -28,9 +26,6 @@ check_supplies
 
 # legalisation
 detailed_placement
-foreach inst $pinned_registers {
-  $inst setPlacementStatus PLACED
-}
 optimize_mirroring
 utl::teeStringBegin
 check_placement -verbose

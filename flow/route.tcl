@@ -18,13 +18,27 @@ proc elapsed { start } {
 
 # layers
 # Metal2 and Metal3 carry the pin access, so global routing may fill only a
-# third of Metal2 and half of Metal3. The detailed router then finds room
+# third of Metal2 and a little over half of Metal3. The detailed router then finds room
 # beside every pin and converges in a few passes.
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+
+# clock wiring rules
+# The tree builder gives its root nets a rule of double width and spacing.
+# When the global router meets overflow, it takes the rules off one net at a
+# time, each followed by a hundred rerouting iterations (run route-3a). The
+# clock nets are routed on the default rule instead.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+note "clock nets taken off their wiring rule: $ndr_nets"
 
 # global route
 # Without -allow_congestion the router stops on any overflow left after its

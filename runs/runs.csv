@@ -8,3 +8,6 @@ place-3,2ce628b,global route estimate,2,0.020,0.000,,0,,51755,741763,pd operand 
 route-1,5ddb887,GDS and views,2,-0.673,,-0.329,0,0,54261,805369,RTL of 2ce628b; route 0 violations 0 antenna nets; clk_dac skew 1.055 ns after extraction (0.350 ns at the tree stage); hold also -0.195 ns at the fast corner; KLayout DRC and sign-off not run on this GDS
 eco-1,0c4c365,ECO not completed,2,,,,,,,,flow/eco.tcl on route-1's database: OpenROAD signal 11 after the constraints are read; with extract_parasitics and with read_spef alike
 route-2,b853dd8,GDS and views,2,-1.162,-49.79,-0.261,0,0,54261,805369,sign-off's extraction; clock nets named apart from their buffers; sign-off passes placement size structure crossings antenna grid macros corners parasitics routing constrained exceptions sdc; clk_dac skew 1.118 ns after extraction
+eco-2,eee2e91 (path-reading fix only),ECO stopped by hand,2,-0.201,,0.032,,2,,,flow/eco.tcl with the path-reading fix on route-2's routed database and the views SPEF: repair_design 36 buffers; setup -0.673 to -0.201 ns before routing; 80 hold buffers; detailed route reached 2 violations in 5 iterations and held them for 50 more; stopped after 70 minutes
+route-3a,eee2e91,global route failed,2,-0.061,,,180,,,,SRAM pin registers held at their pins through placement: placed clk_dac slack -0.061 ns; the tree stage met every clock target with taps round macros; global route ended with 180 overflows (Metal2 83 and Metal4 79 over and beside u_taps1 and 15 at the west mouth of the capture channel) after taking the tree's wiring rules off three nets one at a time
+route-3b,eee2e91 (interpolator SRAMs left out of pinning),global route stopped,2,0.038,,,573,,,,placed clk_dac slack +0.038 ns; tree stage 2.41 to 2.57 ns on every branch; global route still had 573 vertical overflows over u_taps1 after 100 iterations (1389 after 5); pinning dropped

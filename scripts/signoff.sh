@@ -1,6 +1,7 @@
 #!/bin/bash
 # make signoff: the whole sign-off run on the final database and GDS, then
-# the project's own checks on the same build. Each check's log is under
+# the project's own checks on the same build. SIGNOFF_ARGS adds options to
+# the sign-off run, such as --record. Each check's log is under
 # BUILD/checks; the last line counts the checks passed and failed.
 set -u
 cd "$(dirname "$0")/.."
@@ -30,7 +31,7 @@ check() {
 
 # only SIGNOFF PASS counts as signed off
 signoff_whole() {
-  signoff run signoff/inbound_tx.toml --out build/signoff/inbound_tx | tee "$out/signoff.full"
+  signoff run signoff/inbound_tx.toml --out build/signoff/inbound_tx ${SIGNOFF_ARGS:-} | tee "$out/signoff.full"
   grep -q "^SIGNOFF PASS" "$out/signoff.full"
 }
 
