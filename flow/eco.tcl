@@ -100,9 +100,12 @@ note "repair and incremental global route: [expr { [clock seconds] - $start }] s
 # detailed route
 # A pass stops after a bounded number of iterations. In run eco-2 the router
 # came down from 946 to 2 violations within five iterations and then held
-# those 2 for 50 more. Markers left at the end have the wires of every net
-# named at them destroyed, and those nets are routed again, up to three
-# more rounds.
+# those 2 for 50 more, and in run route-3 rerouting only the nets named at
+# the markers took 5 violations to 10: they were Metal1 spacing and shorts at
+# cell pins beside the rails, which no new route of the same cells mends.
+# So the standard cells at each marker left are moved to a free place at
+# least two sites from their neighbours, every other cell held, and every
+# net on them is routed again; up to three more rounds.
 proc route_eco { round } {
   global report_dir
   set start [clock seconds]
@@ -127,19 +130,75 @@ while { $violations > 0 && $round < 4 } {
   set file [open $report_dir/eco_drc_$round.rpt]
   set markers [read $file]
   close $file
-  set names [lsort -unique [regexp -all -inline {net:\S+} $markers]]
+
+  # cells within 2 um of a marker
+  set boxes {}
+  foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\)} $markers] {
+    lappend boxes [list [ord::microns_to_dbu [expr { $x1 - 2.0 }]] [ord::microns_to_dbu [expr { $y1 - 2.0 }]] \
+      [ord::microns_to_dbu [expr { $x2 + 2.0 }]] [ord::microns_to_dbu [expr { $y2 + 2.0 }]]]
+  }
+  if { [llength $boxes] == 0 } {
+    utl::error FLW 82 "no marker places read from eco_drc_$round.rpt"
+  }
+  set movers {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach marker $boxes {
+      lassign $marker left bottom right top
+      if { [$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom } {
+        lappend movers $inst
+        break
+      }
+    }
+  }
+
   global_route -start_incremental
-  set ripped 0
-  foreach name $names {
+  set held {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $movers $inst] < 0 } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set mover_names [lmap inst $movers { $inst getName }]
+  if { [llength $movers] > 0 } {
+    set_placement_padding -instances [get_cells $mover_names] -left 2 -right 2
+    detailed_placement
+    set_placement_padding -instances [get_cells $mover_names] -left 0 -right 0
+  }
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  # nets named at the markers and every net on a moved cell
+  set nets {}
+  foreach name [regexp -all -inline {net:\S+} $markers] {
     set net [$block findNet [string range $name 4 end]]
-    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+    if { $net ne "NULL" } {
+      lappend nets $net
+    }
+  }
+  foreach inst $movers {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] ne "NULL" } {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  set ripped 0
+  foreach net [lsort -unique $nets] {
+    if { [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
       incr ripped
     }
   }
+  global_connect
   global_route -end_incremental
-  note "round [expr { $round + 1 }]: wires of $ripped nets at the markers routed again"
-  if { $ripped == 0 } {
+  note "round [expr { $round + 1 }]: [llength $movers] cells at the markers moved, wires of $ripped nets routed again"
+  if { $ripped == 0 && [llength $movers] == 0 } {
     break
   }
   incr round

@@ -23,6 +23,6 @@ Routed lengths of the clock nets were 1.3 to 2.6 times their half-perimeters, an
 Decisions taken into run route-3:
 
 - The tree stage estimates clock wires at 0.8 ohm and 0.18 fF per um (flow/common.tcl). This narrows the error little (fast-corner spread 0.090 to 0.080 ns), but it is the measured figure.
-- Every clock gate drives one trunk-size tap beside it. Sinks that a macro hides from their gate on both L-shaped ways get a tap of their own at the macro's end, level with them, so the estimate sees the way round (flow/cts.tcl). On route-3's placement this gave the interpolator a tap at the west end of u_taps1 for 269 flops; the tree stage then read the interpolator at 2.471 to 2.547 ns, where the first try without the drive buffer read 2.858 to 3.019 ns.
+- Every clock gate drives one trunk-size tap beside it. Sinks that a macro hides from their gate on both L-shaped ways get a tap of their own at the macro's end, level with them, fed from a buffer beside the gate, so the estimate sees the way round (flow/cts.tcl). On the placement of run route-3a, a first try in which the gate itself drove the wire round u_taps1 read the interpolator's flops at 2.858 to 3.019 ns at the tree stage (the gate's output slew was 1.6 ns); with the buffer beside the gate they read 2.471 to 2.547 ns. On route-3's placement, 227 interpolator flops hang on the tap at the west end of u_taps1, and every branch reads 2.42 to 2.58 ns at the tree stage.
 
 A weakness stays: the tap[1] region reads 0.16 ns late in the estimate for a reason not found, and the balance still rests on the placement estimate, so the tree is judged again after extraction.
