@@ -49,12 +49,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-# each net's pins and their places, to find the nets the repair touches
+# each net's pins, their cells and places, to find the nets the repair
+# touches: a resized cell keeps its name and place but not its pin shapes
+# (in run route-3 four resized cells kept their old wires, and the router
+# left five violations at their pins that no rerouting of other nets mended)
 proc net_pins { net } {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]"
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]:[[$inst getMaster] getName]"
   }
   return [lsort $pins]
 }
