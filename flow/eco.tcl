@@ -61,6 +61,10 @@ proc net_pins { net } {
   }
   return [lsort $pins]
 }
+set original_master [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set original_master [$inst getName] [[$inst getMaster] getName]
+}
 set before [dict create]
 foreach net [[ord::get_db_block] getNets] {
   if { [$net getSigType] in {POWER GROUND} } {
@@ -159,6 +163,17 @@ while { $violations > 0 && $round < 4 } {
   }
 
   global_route -start_incremental
+  # A cell that the repair resized goes back to its routed size: in run
+  # route-3 the five markers that held through three rounds all lay at
+  # resized cells.
+  set restored 0
+  foreach inst $movers {
+    set name [$inst getName]
+    if { [dict exists $original_master $name] && [dict get $original_master $name] ne [[$inst getMaster] getName] } {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $original_master $name]]
+      incr restored
+    }
+  }
   set held {}
   foreach inst [$block getInsts] {
     if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $movers $inst] < 0 } {
@@ -200,7 +215,7 @@ while { $violations > 0 && $round < 4 } {
   }
   global_connect
   global_route -end_incremental
-  note "round [expr { $round + 1 }]: [llength $movers] cells at the markers moved, wires of $ripped nets routed again"
+  note "round [expr { $round + 1 }]: [llength $movers] cells at the markers moved ($restored back to their routed size), wires of $ripped nets routed again"
   if { $ripped == 0 && [llength $movers] == 0 } {
     break
   }
