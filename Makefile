@@ -87,14 +87,15 @@ $(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl
 	$(call stage,route,$(OPENROAD) flow/route.tcl)
 
 # timing and electrical repair on the routed database, against the
-# extraction of that database
+# extraction of that database; not in the chain to GDS, since its detailed
+# route leaves five violations at cells beside the repaired ones (run route-3)
 $(BUILD)/7_route.spef: $(BUILD)/7_route.odb flow/extract.tcl
 	$(call stage,extract,STAGE=7_route $(OPENROAD) flow/extract.tcl)
 
 $(BUILD)/7_eco.odb: $(BUILD)/7_route.odb $(BUILD)/7_route.spef flow/eco.tcl
 	$(call stage,eco,$(OPENROAD) flow/eco.tcl)
 
-$(BUILD)/8_final.odb: $(BUILD)/7_eco.odb flow/finish.tcl
+$(BUILD)/8_final.odb: $(BUILD)/7_route.odb flow/finish.tcl
 	$(call stage,finish,$(OPENROAD) flow/finish.tcl)
 
 $(BUILD)/8_final.gds: $(BUILD)/8_final.odb flow/gds.py
