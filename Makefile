@@ -134,8 +134,12 @@ flop_report: $(BUILD)/1_synth.v
 clean_flow:
 	rm -rf $(BUILD)
 
-# the README's layout picture, from the placement stage's picture
-figures: doc/figures/place.png
+# the README's layout pictures, from the placement and fill stages' pictures
+figures: doc/figures/place.png doc/figures/route.png
+
+doc/figures/route.png: $(BUILD)/8_final.odb
+	@mkdir -p doc/figures
+	convert $(BUILD)/final.png -resize 50% -colors 64 $@
 
 doc/figures/place.png: $(BUILD)/5_place.odb
 	@mkdir -p doc/figures

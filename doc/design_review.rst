@@ -59,12 +59,12 @@ First review
      - The north band left a 49 um slot for all north-south wiring.
      - high
      - The north band holds only the interpolator pair and the framer SRAM, the capture pair sits at the east edge, the gain SRAMs alone in the south-east, and the core width covers the widest macro row with its channel.
-     - placement and global route with no overflow (runs place-3 and route-2), floorplan check script in CI
+     - placement and global route with no overflow (runs place-3, route-2 and route-3), floorplan check script in CI; runs route-3a and route-3b, which held the SRAM pin registers at their pins, overflowed over u_taps1
    * - DR-10
      - The clk_dac insertion window fails with early SRAM clock pins and cannot hold at the fast corner.
      - high
      - Leaves at 2.45 to 2.6 ns at the slow corner with SRAM pins no earlier than 2.2 ns, the window held at the slow corner and the fast figure reported beside it, skew held at both corners.
-     - per-region clock report (scripts/clock_report.tcl): met at the tree stage, missed on the routed database of run route-2 (1.118 ns of skew after extraction), listed open
+     - per-region clock report (scripts/clock_report.tcl): met at the tree stage; on the routed, extracted database of run route-3 skew is met (0.567 ns slow, 0.321 ns fast) and insertion misses at u_taps1's clock pin (2.796 ns against 2.7), listed open
 
 Second review
 -------------

@@ -125,7 +125,9 @@ Clock tree
 
 clk_dac is carried by a trunk that the flow builds before the regional trees. It runs from the clk_dac pin at the middle of the east edge along the pin's row to the centre of the core, and from there north and south along a spine on the core's centre line as far as the farthest region. Trunk buffers (sg13g2_buf_16) stand at most 500 um apart. Each clock gate is connected to the trunk buffer nearest to the centroid of its region's flops. The ungated flops are split at the middle of the east arm: the DAC port and reset synchronizer flops hang on a tap near the pin, and the servo, configuration and synchronizer flops on a tap of the spine.
 
-Below each gate and ungated tap the tree builder grows a regional tree in clusters of at most 8 sinks, since the fanout limit of 8 holds on clock nets too. A region's SRAM clock pins get a tree of their own beside the flops'. The branches are then balanced with pad buffers ahead of whole trees and, where a tree's own spread leaves no room, ahead of its early subtrees. The flops are aimed at 2.45 to 2.6 ns and the SRAM clock pins at 2.27 to 2.4 ns at the slow corner, which gives the SRAM read path about 0.2 ns and keeps the pins above the 2.2 ns floor.
+Each clock gate drives one trunk-size tap beside it (a gate is a weak cell). Sinks that an SRAM hides from their gate, on both L-shaped ways, get a tap of their own at the SRAM's end, level with them, fed from a buffer beside the gate, so that the way round the SRAM is built and estimated at its length; in the routed design this serves the interpolator flops of the channel between u_taps0 and u_taps1, whose gate lies below u_taps1. The tree stage estimates clock wires at 0.8 ohm and 0.18 fF per um, the figures measured on extracted clock nets (run calib-1). The tree's wiring rules are taken off before routing.
+
+Below each gate tap and ungated tap the tree builder grows a regional tree in clusters of at most 8 sinks, since the fanout limit of 8 holds on clock nets too. A region's SRAM clock pins get a tree of their own beside the flops'. The branches are then balanced with pad buffers ahead of whole trees and, where a tree's own spread leaves no room, ahead of its early subtrees. The flops are aimed at 2.45 to 2.6 ns and the SRAM clock pins at 2.27 to 2.4 ns at the slow corner, which gives the SRAM read path about 0.2 ns and keeps the pins above the 2.2 ns floor.
 
 An enable register launches at full leaf latency, about 2.5 ns, and reaches a gate whose clock arrives at 0.3 to 0.9 ns, so the gating check has about 8.169 - 2.5 + 0.3 - 0.246 ns, less the wire and the gate's setup.
 

@@ -11,3 +11,4 @@ route-2,b853dd8,GDS and views,2,-1.162,-49.79,-0.261,0,0,54261,805369,sign-off's
 eco-2,eee2e91 (path-reading fix only),ECO stopped by hand,2,-0.201,,0.032,,2,,,flow/eco.tcl with the path-reading fix on route-2's routed database and the views SPEF: repair_design 36 buffers; setup -0.673 to -0.201 ns before routing; 80 hold buffers; detailed route reached 2 violations in 5 iterations and held them for 50 more; stopped after 70 minutes
 route-3a,eee2e91,global route failed,2,-0.061,,,180,,,,SRAM pin registers held at their pins through placement: placed clk_dac slack -0.061 ns; the tree stage met every clock target with taps round macros; global route ended with 180 overflows (Metal2 83 and Metal4 79 over and beside u_taps1 and 15 at the west mouth of the capture channel) after taking the tree's wiring rules off three nets one at a time
 route-3b,eee2e91 (interpolator SRAMs left out of pinning),global route stopped,2,0.038,,,573,,,,placed clk_dac slack +0.038 ns; tree stage 2.41 to 2.57 ns on every branch; global route still had 573 vertical overflows over u_taps1 after 100 iterations (1389 after 5); pinning dropped
+route-3,9133bc8,GDS and views,2,-1.494,-7.617,-0.024,0,0,54495,807120,flow of commits eee2e91 to 9133bc8 on the RTL of 2ce628b; placement as place-3; clock taps round macros and repair on global routes; global route 0 overflow in 89 s; route 0 violations 0 antenna nets with 385 diodes; sign-off extraction: clk_dac 2.229 to 2.796 ns with skew 0.567 ns slow and 0.321 ns fast; hold misses on 1 to 3 endpoints; ECO not routed clean (5 violations) and left out of the chain

@@ -2,35 +2,37 @@
 
 inbound_tx is the inbound burst transmitter of a BeiDou two-way messaging terminal. It takes message words and outbound-epoch times of arrival from the receive baseband, spreads each message into QPSK chips at 4.08 Mcps, shapes them with a polyphase root-raised-cosine interpolator, corrects them with a memory-polynomial predistorter, and sends the burst to the DAC at 122.4 MHz, one complex sample per cycle, at the epoch plus the programmed response delay less the measured path delay, to a sixteenth of a sample. Between bursts an adaptation engine measures the loopback delay from captured reference and feedback samples and updates the predistorter's gain tables. The block is one level, implemented flat in IHP SG13G2 with seven SRAMs at PD_TAPS 2.
 
-![Placed layout](doc/figures/place.png)
-
-The picture is the placed design of run place-3 (commit 2ce628b): the interpolator SRAM pair and the framer SRAM in the north band, the capture pair at the east pin channel, and the two gain SRAMs in the south-east.
+![Routed layout, run route-3](doc/figures/route.png)
 
 ## Status
 
-The RTL, the reference model, the testbench, the constraints of both modes and the flow to GDS are in place. The design is not signed off. The routed design (runs route-1 and route-2) routes clean and passes sign-off's placement, macro, grid, routing, antenna, structure, crossing, parasitics, corner and constraint checks, but its clock tree, balanced against placement parasitics, spreads to 1.118 ns of clk_dac skew once extracted, which costs setup and hold; the timing ECO stage on the routed database does not run yet (it stops with a crash in OpenROAD), and DRC, LVS, equivalence, gate-level simulation and power have not been run on the GDS. Every open item stands in signoff/pending with its figure. The design is one level, so its own timing is its flat timing.
+The RTL, the reference model, the testbench, the constraints of both modes and the flow to GDS are in place. The design is not signed off. Run route-3 (flow of commit 9133bc8, RTL of 2ce628b) routes clean and passes sign-off's placement, size, structure, crossing, macro, grid, routing, antenna, parasitics, corner, sdc, constrained and exception checks; it misses setup by 1.494 ns on one interpolator carry chain that runs round u_taps1, hold by 0.024 ns on one SRAM input, the electrical limits on 113 slew and 56 capacitance pins, the clock pin slew at the typical corner on 12 pins, and clk_dac insertion by 0.096 ns at one SRAM clock pin. clk_dac skew after extraction is 0.567 ns slow and 0.321 ns fast, inside the 0.6 ns target. The timing ECO stage on the routed database runs, but its detailed route leaves five violations, so it is kept out of the chain to GDS. Every open item stands in signoff/pending with its figure. The design is one level, so its own timing is its flat timing.
+
+RTL freeze: the RTL of commit 2ce628b (rtl/ is unchanged since). From here an RTL change needs a reason from a report, a review or a failing test; the setup miss of route-3 is such a reason if floorplan work does not close it.
+
+Outline: die 1289.76 x 2056.32 um (2.652 mm2), core 1269.60 x 2033.64 um (run route-3).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, slow corner with 5% OCV, functional mode | slack >= 0 | +0.020 ns placed (ideal clocks); -1.162 ns routed, sign-off's extraction | place-3, 2ce628b; route-2, b853dd8 |
-| Setup, shift mode | slack >= 0 | +21.2 ns routed | route-1, 5ddb887 |
-| Hold, slow and fast corners | slack >= 0 | -0.261 ns slow, -0.099 ns fast, routed | route-2, b853dd8 |
-| clk_dac insertion, SRAM clock pins included | 2.2 to 2.7 ns at the slow corner | 2.227 to 2.578 ns at the tree stage; 2.020 to 3.138 ns routed and extracted | route-2, b853dd8 |
-| clk_dac skew | 0.6 ns, slow and fast | 0.350 / 0.271 ns at the tree stage; 1.118 / 0.575 ns routed | route-2, b853dd8 |
-| clk_adc skew / insertion | 0.5 ns / 2.7 ns | 0.179 / 0.731 ns at the tree stage; 0.838 / 1.019 ns routed | route-2, b853dd8 |
-| clk_bb skew / insertion | 0.5 ns / 2.7 ns | 0.103 / 0.824 ns routed | route-2, b853dd8 |
-| clk_dac flops behind clock gates | >= 90% | 92.3% (3,881 of 4,204) on the routed database | route-1, 5ddb887 |
-| Starting utilization | 53% | 52.9% | place-3, 2ce628b |
-| Static IR drop per rail | 2.5% | 0.56% VDD, 0.61% VSS (placement estimate, default activity); sign-off not run | place-3, 2ce628b |
+| Setup, slow corner with 5% OCV, functional mode | slack >= 0 | -1.494 ns routed, sign-off's extraction (33 endpoints); +0.020 ns placed (ideal clocks) | route-3, 9133bc8 |
+| Setup, shift mode | slack >= 0 | +3.803 ns at the slow corner, routed | route-3, 9133bc8 |
+| Hold, slow and fast corners | slack >= 0 | -0.024 ns slow, -0.021 ns fast (1 and 3 endpoints) | route-3, 9133bc8 |
+| clk_dac insertion, SRAM clock pins included | 2.2 to 2.7 ns at the slow corner | 2.229 to 2.796 ns routed and extracted (u_taps1 A_CLK 2.796 ns) | route-3, 9133bc8 |
+| clk_dac skew | 0.6 ns, slow and fast | 0.567 / 0.321 ns routed and extracted | route-3, 9133bc8 |
+| clk_adc skew / insertion | 0.5 ns / 2.7 ns | 0.286 / 1.093 ns; ADC input branch 0.806 to 0.898 ns against 0.45 to 0.75 ns | route-3, 9133bc8 |
+| clk_bb skew / insertion | 0.5 ns / 2.7 ns | 0.087 / 0.891 ns | route-3, 9133bc8 |
+| clk_dac flops behind clock gates | >= 90% | 92.3% (3,881 of 4,204) on the final database | route-3, 9133bc8 |
+| Starting / final utilization | 53% | 52.9% / 57.2% without fill | place-3, 2ce628b; route-3, 9133bc8 |
+| Static IR drop per rail | 2.5% | 0.56% VDD, 0.61% VSS (placement estimate, default activity) | place-3, 2ce628b |
 | Interpolator output to DAC port | fixed, <= 11 cycles | 10 cycles at three phase offsets, first sample on time (scripts/latency.sh) | 2ce628b |
 | Adaptation pass | <= 2,048 cycles | 1,540 (bench figure adapt_cycles) | bench, 2ce628b |
 | Gaps inside a burst | 0 | 0 (bench figure burst_gap_cycles) | bench, 2ce628b |
-| Routing | no violation, no antenna | 0 and 0; sign-off's routing and antenna checks pass | route-2, b853dd8 |
-| DRC, LVS | clean | not run | |
-| Cells | about 32,000 | 45,946 synthesized without buffers, 54,261 routed | place-2, 160a2f8; route-2, b853dd8 |
-| Outline | | die 1289.76 x 2056.32 um, core 1269.60 x 2033.64 um | place-3, 2ce628b |
+| Routing | no violation, no antenna | 0 and 0; sign-off's routing and antenna checks pass | route-3, 9133bc8 |
+| DRC, LVS | clean | both pass on route-2's GDS (sign-off's drc and lvs, 1,107 s and 620 s) | route-2, b853dd8 |
+| Cells | about 32,000 | 45,946 synthesized without buffers, 54,495 routed (807,120 um2) | place-2, 160a2f8; route-3, 9133bc8 |
+| Outline | | die 1289.76 x 2056.32 um, core 1269.60 x 2033.64 um | route-3, 9133bc8 |
 
-The cell count is above the plan because IHP SG13G2 has no full-adder cell, so each tap's complex multiplier takes about 7,000 cells (runs/synth-1.rst). PD_TAPS 2 was chosen as nearest to 32,000. Coverage of the bench's ten runs is 100% of lines and 99.8% of branches (sign-off's coverage check, bars 90%), and the bench catches the drawn mutants to sign-off's bars (both on the bench of commit 93227ee); coverage joins CI at the RTL freeze, which has not been declared.
+The cell count is above the plan because IHP SG13G2 has no full-adder cell, so each tap's complex multiplier takes about 7,000 cells (runs/synth-1.rst). PD_TAPS 2 was chosen as nearest 32,000. Coverage of the bench's ten runs is 100% of lines and 99.8% of branches (sign-off's coverage check, bars 90%; no exclusion), and the bench catches the drawn mutants to sign-off's bars (both on the bench of commit 93227ee). Coverage is part of the test command.
 
 ## Tools
 
@@ -40,9 +42,10 @@ The project needs the machine's `signoff` command (the project's sign-off: only 
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: sign-off's lock, design, bench and mutant checks, the flow through placement, the early sign-off on the placed database, the floorplan, gated-share, scan-shift and latency checks with their bad inputs, the model selftest and the four-state reset check. `.ci/run` calls it. |
+| `make test` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the early sign-off on the placed database, the floorplan, gated-share, scan-shift and latency checks with their bad inputs, the model selftest and the four-state reset check. `.ci/run` calls it. |
 | `make flow` | Synthesis, floorplan, scan, power grid and placement into build/flow, with the floorplan check. |
 | `make views` | Clock tree, routing, fill, GDS and the hand-off views (LEF, SPEF, Liberty at three corners, SDC of both modes). |
+| `make eco` | Extraction of the routed database and the timing ECO on it (flow/eco.tcl); not in the chain to GDS, since its route is not clean yet. |
 | `make signoff` | Everything to GDS, then the whole sign-off and the project's own checks (scripts/signoff.sh); only SIGNOFF PASS signs off. |
 | `make clock_report` | The per-region clock report of the tree. |
 | `make flop_report` | Clock-gated flop share by region of the synthesized netlist. |
