@@ -296,9 +296,14 @@ foreach net [$block getNets] {
   if { $wire eq "NULL" } {
     continue
   }
-  foreach box [$wire getGeometries] {
-    if { ![$box isVia] && [[$box getTechLayer] getRoutingLevel] > $highest } {
+  # the layer of each path, segment and via end, as the wire encodes them
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while { [$decoder next] != $::odb::dbWireDecoder_END_DECODE } {
+    set layer [$decoder getLayer]
+    if { $layer ne "NULL" && [$layer getRoutingLevel] > $highest } {
       lappend stray [$net getName]
+      break
     }
   }
 }

@@ -29,6 +29,26 @@ check() {
   grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF|PASS|FAIL" "$out/$name.log" | tail -n 40 | sed 's/^/    /'
 }
 
+# a check that must fail on its bad input
+check_fails() {
+  local name=$1
+  local says=$2
+  shift 2
+  local start=$(date +%s)
+  if "$@" > "$out/$name.log" 2>&1; then
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name: passed on a bad input ($(( $(date +%s) - start )) s)"
+  elif grep -q "$says" "$out/$name.log"; then
+    passed=$((passed + 1))
+    echo "PASS $name: fails on its bad input ($(( $(date +%s) - start )) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name: failed without '$says' ($(( $(date +%s) - start )) s)"
+  fi
+}
+
 # only SIGNOFF PASS counts as signed off
 signoff_whole() {
   signoff run signoff/inbound_tx.toml --out build/signoff/inbound_tx ${SIGNOFF_ARGS:-} | tee "$out/signoff.full"
@@ -43,6 +63,9 @@ check gated_share env FLOP_DB=$PWD/$build/8_final.odb FLOP_REPORT=$PWD/$out/flop
 check floorplan env CHECK_DB=$PWD/$build/5_place.odb FLOW_DIR=$PWD/$build \
   openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 check floorplan_final env CHECK_DB=$PWD/$build/8_final.odb FLOW_DIR=$PWD/$build \
+  openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+check_fails floorplan_final_bad "FAIL  no signal wire above" env CHECK_DB=$PWD/$build/8_final.odb \
+  CHECK_EDIT=tests/cases/route_layer_bad/edit.tcl FLOW_DIR=$PWD/$build \
   openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 check scan_shift scripts/scan_shift.py --odb $build/8_final.odb --report $build/reports/scan_chains.txt --out $out/scan_shift
 check latency scripts/latency.sh $out/latency
