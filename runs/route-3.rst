@@ -41,4 +41,9 @@ The worst setup path is the one of route-2: a 17-bit carry chain from u_interp.p
 
 ECO: flow/eco.tcl read the routed database with the extraction of flow/extract.tcl (setup -0.964 ns, hold -0.047 ns), repaired 86 nets for slew, capacitance and fanout, resized 36 cells for setup (-0.221 ns in its own estimate) and inserted 26 hold buffers (+0.030 ns). Its detailed route ended each of three rounds with the same five markers (Metal1 spacing and one short at cell pins in the interpolator channel, one Metal2 spacing), through moves of the cells at the markers, reroutes of their nets and a return of resized cells to their routed sizes (runs/reports/eco_route3.txt, of the last try). The ECO stage stays outside the chain to GDS, and fill, GDS and views are taken from the routed database.
 
-Not done in this run: KLayout DRC and LVS on this GDS were left to the whole sign-off run, which passed both on route-2's GDS (1,107 s and 620 s).
+Whole sign-off
+--------------
+
+make signoff rebuilt route-3 from a clean checkout with 8 threads; its stages repeat route-3's results exactly (same routing report). The whole run (runs/reports/signoff_whole_route3.txt, figures in runs/signoff.csv) ends SIGNOFF OPEN: drc 1,097 s, lvs 457 s, equiv, gatesim, rtl, power (21.04 mW, 9.87 mW of it in the clock), ir (0.127%, 1.5 mV) and all layout, constraint and function checks pass; slack, clocks and electrical fail as listed in signoff/pending. The project's own checks (runs/reports/make_signoff_checks_route3.txt) pass gated share, floorplan on the placed and final databases, the layer check's bad input, scan shift through all eight chains of the final netlist, latency and four-state; the clock report misses as above. In that recorded run the clock report stopped at once for want of SDC_FILES, since scripts/signoff.sh was called without make; the make-driven run before it read the three misses above, and scripts/signoff.sh now sets SDC_FILES itself.
+
+Stage times from the clean checkout: synthesis to routing 1,421 s, fill, GDS, views and clock report 301 s, sign-off and own checks 1,225 s, 2,947 s in all. The run was made in two parts on one checkout, since the ECO stage was taken out of the chain to GDS between them.

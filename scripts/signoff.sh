@@ -56,7 +56,7 @@ signoff_whole() {
 }
 
 check signoff signoff_whole
-check clock_report env CLOCK_DB=$PWD/$build/8_final.odb CLOCK_SPEF=$PWD/$build/views/inbound_tx.spef \
+check clock_report env SDC_FILES="${SDC_FILES:-constraints/func.sdc}" CLOCK_DB=$PWD/$build/8_final.odb CLOCK_SPEF=$PWD/$build/views/inbound_tx.spef \
   FLOW_DIR=$PWD/$build openroad -exit -no_init -threads 4 scripts/clock_report.tcl
 check gated_share env FLOP_DB=$PWD/$build/8_final.odb FLOP_REPORT=$PWD/$out/flops_final.txt \
   FLOW_DIR=$PWD/$build openroad -exit -no_init -threads 4 scripts/flop_report.tcl

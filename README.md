@@ -6,7 +6,9 @@ inbound_tx is the inbound burst transmitter of a BeiDou two-way messaging termin
 
 ## Status
 
-The RTL, the reference model, the testbench, the constraints of both modes and the flow to GDS are in place. The design is not signed off. Run route-3 (flow of commit 9133bc8, RTL of 2ce628b) routes clean and passes sign-off's placement, size, structure, crossing, macro, grid, routing, antenna, parasitics, corner, sdc, constrained and exception checks; it misses setup by 1.494 ns on one interpolator carry chain that runs round u_taps1, hold by 0.024 ns on one SRAM input, the electrical limits on 113 slew and 56 capacitance pins, the clock pin slew at the typical corner on 12 pins, and clk_dac insertion by 0.096 ns at one SRAM clock pin. clk_dac skew after extraction is 0.567 ns slow and 0.321 ns fast, inside the 0.6 ns target. The timing ECO stage on the routed database runs, but its detailed route leaves five violations, so it is kept out of the chain to GDS. Every open item stands in signoff/pending with its figure. The design is one level, so its own timing is its flat timing.
+The RTL, the reference model, the testbench, the constraints of both modes and the flow to GDS are in place. The design is not signed off. Run route-3 (flow of commit 9133bc8, RTL of 2ce628b) routes clean and passes sign-off's placement, size, structure, crossing, macro, grid, routing, antenna, parasitics, corner, sdc, constrained and exception checks; it misses setup by 1.494 ns on one interpolator carry chain that runs round u_taps1, hold by 0.024 ns on one SRAM input, the electrical limits on 113 slew and 56 capacitance pins, the clock pin slew at the typical corner on 12 pins, and clk_dac insertion by 0.096 ns at one SRAM clock pin. clk_dac skew after extraction is 0.567 ns slow and 0.321 ns fast, inside the 0.6 ns target. The timing ECO stage on the routed database runs, but its detailed route leaves five violations, so it is kept out of the chain to GDS. The whole sign-off run on route-3's database and GDS ends SIGNOFF OPEN: it passes drc (the kit's KLayout deck), lvs, equiv, gatesim, rtl, power (21.04 mW), ir (0.127% drop), bench, coverage, mutants and every layout and constraint check, and fails only slack, clocks and electrical, each listed in signoff/pending with its figure (runs/reports/signoff_whole_route3.txt; figures recorded in runs/signoff.csv). The project's own checks on the final database pass the gated share (92.3%), the floorplan and final utilization, the scan shift through all eight chains of the final netlist, the latency and the four-state check, and miss the clock report (listed as clock_report in signoff/pending).
+
+`make signoff` from a clean checkout of the flow took 2,947 s of stages with 8 threads (about 49 minutes): synthesis to routing 1,421 s, fill, GDS, views and clock report 301 s, the whole sign-off run and the project's own checks 1,225 s. It ran in two parts on one checkout, because the ECO stage was taken out of the chain to GDS between them; the stages before it did not change. The design is one level, so its own timing is its flat timing.
 
 RTL freeze: the RTL of commit 2ce628b (rtl/ is unchanged since). From here an RTL change needs a reason from a report, a review or a failing test; the setup miss of route-3 is such a reason if floorplan work does not close it.
 
@@ -23,12 +25,12 @@ Outline: die 1289.76 x 2056.32 um (2.652 mm2), core 1269.60 x 2033.64 um (run ro
 | clk_bb skew / insertion | 0.5 ns / 2.7 ns | 0.087 / 0.891 ns | route-3, 9133bc8 |
 | clk_dac flops behind clock gates | >= 90% | 92.3% (3,881 of 4,204) on the final database | route-3, 9133bc8 |
 | Starting / final utilization | 53% | 52.9% / 57.2% without fill | place-3, 2ce628b; route-3, 9133bc8 |
-| Static IR drop per rail | 2.5% | 0.56% VDD, 0.61% VSS (placement estimate, default activity) | place-3, 2ce628b |
+| Static IR drop per rail | 2.5% | 0.127% (1.5 mV) at the workload's power of 21.04 mW, sign-off's ir | route-3, 9133bc8 |
 | Interpolator output to DAC port | fixed, <= 11 cycles | 10 cycles at three phase offsets, first sample on time (scripts/latency.sh) | 2ce628b |
 | Adaptation pass | <= 2,048 cycles | 1,540 (bench figure adapt_cycles) | bench, 2ce628b |
 | Gaps inside a burst | 0 | 0 (bench figure burst_gap_cycles) | bench, 2ce628b |
 | Routing | no violation, no antenna | 0 and 0; sign-off's routing and antenna checks pass | route-3, 9133bc8 |
-| DRC, LVS | clean | both pass on route-2's GDS (sign-off's drc and lvs, 1,107 s and 620 s) | route-2, b853dd8 |
+| DRC, LVS | clean | both pass on route-3's GDS (sign-off's drc and lvs in the whole run) | route-3, 9133bc8 |
 | Cells | about 32,000 | 45,946 synthesized without buffers, 54,495 routed (807,120 um2) | place-2, 160a2f8; route-3, 9133bc8 |
 | Outline | | die 1289.76 x 2056.32 um, core 1269.60 x 2033.64 um | route-3, 9133bc8 |
 
