@@ -1,8 +1,10 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned 32,000 cells at three predistorter taps; ceiling at twice that
-cells = 64000
+# planned 46,000 cells at two predistorter taps, from the first synthesis
+# (the complex multipliers are built without a full-adder cell); ceiling at
+# twice that
+cells = 92000
 
 [limits]
 ir_drop_pct = 2.5
@@ -69,3 +71,9 @@ max = 2048
 [[goal]]
 figure = "bench_burst_gap_cycles"
 max = 0
+
+# outline at RTL freeze: die 1289.76 x 2056.32 um from 53% starting
+# utilization, with room for the capture-phase change of the second review
+[[goal]]
+figure = "die_area_um2"
+max = 2660000
