@@ -115,17 +115,24 @@ set_max_delay 8.169 -ignore_clock_latency -from $reg_answer -to [get_clocks clk_
 set_false_path -hold -from $reg_answer -to [get_clocks clk_bb]
 
 # rate-matching fifo
-# the write pointer msb and the clk_adc reset level reach clk_dac only through
-# synchronizer first stages
-set adc_to_dac [get_cells {u_adc_port.u_msb.stage1* u_adc_port.u_adc_up_dac.stage1*}]
+# the write pointer msb reaches clk_dac only through the first stages of its
+# rising and falling synchronizers. the FB_PHASE ranges assume that the toggle
+# arrives within 1.0 ns of the clk_adc edge at the pointer register, so the
+# bound is that rather than a period, still with no hold check
+set msb_to_dac [get_cells {u_adc_port.u_msb.stage1* u_adc_port.u_msb_fall.stage1*}]
+set_max_delay 1.0 -ignore_clock_latency -from [get_clocks clk_adc] -to $msb_to_dac
+set_false_path -hold -from [get_clocks clk_adc] -to $msb_to_dac
+# the clk_adc reset level reaches clk_dac only through a synchronizer first stage
+set adc_to_dac [get_cells u_adc_port.u_adc_up_dac.stage1*]
 set_max_delay 8.169 -ignore_clock_latency -from [get_clocks clk_adc] -to $adc_to_dac
 set_false_path -hold -from [get_clocks clk_adc] -to $adc_to_dac
 # the clk_dac reset level reaches clk_adc only through a synchronizer first stage
 set dac_to_adc [get_cells u_adc_port.u_dac_up_adc.stage1*]
 set_max_delay 8.169 -ignore_clock_latency -from [get_clocks clk_dac] -to $dac_to_adc
 set_false_path -hold -from [get_clocks clk_dac] -to $dac_to_adc
-# an entry is read at least two clk_adc cycles after it is written, which the
-# pointer tracking holds, so its path is bounded like the msb's
+# an entry is read at least two clk_adc cycles after it is written, and more
+# than one after a slip of the read pointer, so one clk_dac period bounds its
+# path with no hold check
 set adc_words [get_cells u_adc_port.entry*]
 set_max_delay 8.169 -ignore_clock_latency -from $adc_words -to [get_clocks clk_dac]
 set_false_path -hold -from $adc_words -to [get_clocks clk_dac]

@@ -106,13 +106,16 @@ set_max_delay 8.169 -ignore_clock_latency -from $reg_answer -to [get_clocks clk_
 set_false_path -hold -from $reg_answer -to [get_clocks clk_bb]
 
 # rate-matching fifo
-# the write pointer msb reaches clk_dac only through a synchronizer first
-# stage. the reset level synchronizers carry constants in this mode
-set adc_to_dac [get_cells u_adc_port.u_msb.stage1*]
+# the write pointer msb reaches clk_dac only through the first stages of its
+# rising and falling synchronizers. the 1.0 ns bound of functional mode serves
+# the FB_PHASE ranges alone, so one period bounds it here. the reset level
+# synchronizers carry constants in this mode
+set adc_to_dac [get_cells {u_adc_port.u_msb.stage1* u_adc_port.u_msb_fall.stage1*}]
 set_max_delay 8.169 -ignore_clock_latency -from [get_clocks clk_adc] -to $adc_to_dac
 set_false_path -hold -from [get_clocks clk_adc] -to $adc_to_dac
-# an entry is read at least two clk_adc cycles after it is written, which the
-# pointer tracking holds, so its path is bounded like the msb's
+# an entry is read at least two clk_adc cycles after it is written, and more
+# than one after a slip of the read pointer, so its path is bounded like the
+# msb's
 set adc_words [get_cells u_adc_port.entry*]
 set_max_delay 8.169 -ignore_clock_latency -from $adc_words -to [get_clocks clk_dac]
 set_false_path -hold -from $adc_words -to [get_clocks clk_dac]

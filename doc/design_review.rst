@@ -106,5 +106,60 @@ Second review
    * - R2-6
      - The capture latency varies by one sample with the clk_adc phase, so the path delay reads one sample off on some boards.
      - medium
-     - Still open: the latency is constant between re-centres, and the servo subtracts one figure. No phase calibration is built. Listed in the open items.
-     - feedback (latency equal on consecutive bursts at each phase; the spread between phases is reported, not corrected)
+     - Fixed: FB_PHASE in FB_CTRL gives the clk_adc phase in sixteenths. The read side samples the write pointer's MSB on the clk_dac edge, rising or falling, further from its toggle, and places the read pointer so that the capture latency is 16 (S + 2) - FB_PHASE sixteenths at every re-centre. LOOP_DELAY is 16 (lag - 10) minus that latency. Reviewed again below.
+     - capture phase run (scripts/capture_phase.sh: a synchronizer model that resolves at random within 150 ps of its sampling edge, all 16 phases, 8 re-centres each, LOOP_DELAY checked twice a phase; seen to fail on the RTL before the change at phase 0), feedback
+
+Review of the capture-phase change
+----------------------------------
+
+The change for R2-6 was reviewed as the plan was, by a reviewer who had no part in it and worked from the requirements and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P-1
+     - Every re-centre or drift correction cleared LOOP_VALID, so the servo dropped the whole measured path (392 sixteenths at S = 4, FB_PHASE = 8, lag 40) until the next pass after a captured burst.
+     - high
+     - Fixed: LOOP_DELAY now holds the external path alone, so a re-centre or correction leaves LOOP_VALID as it is. Only the register reset clears it.
+     - capture phase run (LOOP_VALID kept across re-centres), feedback
+   * - P-2
+     - The pass took L from FB_CTRL as it stood when the pass ran. S changed during a capture, or FB_PHASE changed and applied by an FB_EN toggle before the pass, gave a LOOP_DELAY 15 or 16 sixteenths off, marked valid.
+     - medium
+     - Fixed: S and FB_PHASE take effect only at a re-centre, and the values in effect during a capture are kept with it for its pass.
+     - capture phase run
+   * - P-3
+     - The block does not track the phase. A phase that drifts past the chosen edge brings back a one-sample change of L between re-centres.
+     - medium
+     - Stated limit, not built: the interface requires FB_PHASE to be calibrated again, and FB_EN cleared and set, when the phase moves by more than one sixteenth or clk_adc restarts at another phase. The integration notes name the calibration.
+     - none (a limit of the specification)
+   * - P-4
+     - LOOP_DELAY has the resolution of the lag, a whole sample, so it is up to 8 sixteenths off the external path.
+     - medium
+     - Stated, not built: the interface gives the 8-sixteenth accuracy. Interpolating the correlation peak is not part of this change.
+     - none (a limit of the specification)
+   * - P-5
+     - The kit has no falling-edge flip-flop. The falling-edge stage becomes a flop behind a clock inverter, and inside a scan chain it would shorten the shift by one cycle.
+     - medium
+     - Fixed: the stitch leaves flops clocked through an inverter out of the chains, with their scan inputs tied low, and the scan shift check accepts only such a flop on no chain.
+     - scan shift check of make signoff
+   * - P-6
+     - With the copy loaded at the re-centre, the centring wrap was seen on the old copy, so the new copy saw a second wrap one cycle later and dropped the lock.
+     - low
+     - Fixed: the copy and S in effect load every cycle while the read side is not locked.
+     - capture phase run (16 phases, FB_PHASE written while unlocked)
+   * - P-7
+     - With the falling copy at FB_PHASE 0 to 5, entries were read one cycle sooner than with the rising copy. At S = 2 an entry was read 0.69 cycles after it was written once one slip had happened.
+     - low
+     - Fixed: with that copy the expected read pointer is one entry lower, so every entry is read S + 2 clk_dac edges after it was sampled for every FB_PHASE.
+     - capture phase run (L the same formula at all 16 phases)
+   * - P-8
+     - The phase margins assume the MSB reaches the synchronizers soon after the clk_adc edge, but the crossing was bounded only to one period.
+     - low
+     - Fixed: the wire from the MSB register to both first stages is bounded to 1.0 ns, and the plan derives the offset range from that bound.
+     - sign-off's slack and constrained checks

@@ -247,7 +247,7 @@ Addresses are word addresses on reg_addr. All registers are in the clk_dac domai
    * - 0x00B
      - FB_CTRL
      - RW
-     - Bits 2:0 FIFO separation S (2 to 6; 0, 1 and 7 act as 4). Bits 7:4 filter count n, bits 11:8 filter window m (see feedback). Reset value 0x00000424 (S = 4, n = 2, m = 4).
+     - Bits 2:0 FIFO separation S (2 to 6; 0, 1 and 7 act as 4). Bits 7:4 filter count n, bits 11:8 filter window m, bits 15:12 clk_adc phase FB_PHASE (see feedback). S and FB_PHASE take effect at the next re-centre. Reset value 0x00000424 (S = 4, n = 2, m = 4, FB_PHASE = 0).
    * - 0x00C
      - CAP_OFFSET
      - RW
@@ -360,13 +360,17 @@ CODE_SEED, SPREAD and CAP_OFFSET are sampled when the burst opens and hold for t
 Feedback and capture
 --------------------
 
-The ADC samples enter a rate-matching FIFO of 8 entries, written on clk_adc and read on clk_dac. The read side runs whenever FB_EN is 1 and neither rst_adc_n nor rst_dac_n is asserted. The FIFO tracks the wrap of the write pointer, as in the data-rate synchronization FIFO and pointer tracking circuit of the reference presentation "Synchronizers for Low Latency Clock Domain Transfer". After the read side starts, or after clk_adc restarts, it centres the read pointer in one step on the first wrap it sees, sets STATUS.FB_LOCKED and sets FB_RECENTRE. It corrects the read pointer by one entry only after n of the last m wrap checks found the pointers apart by the same sign, and never while a capture is running. Every re-centre or correction sets FB_RECENTRE and clears STATUS.LOOP_VALID. If no wrap is seen for 16 cycles, or rst_adc_n is asserted, FB_LOCKED is cleared and FB_LOST is set. A wrap check that comes other than 7 to 9 cycles after the previous one, or finds the read pointer two or more entries off, also drops the lock, and the next wrap re-centres. FB_LOST is set only when FB_LOCKED falls while FB_EN is 1. Clearing FB_EN clears FB_LOCKED without FB_LOST, and setting it again re-centres. The filter counts in blocks of m checks (n = 0 acts as 1, and m below n acts as n), and a correction that falls due during a capture is dropped and its window restarted. While FB_LOCKED is 0 the feedback samples read as zero.
+The ADC samples enter a rate-matching FIFO of 8 entries, written on clk_adc and read on clk_dac. The read side runs whenever FB_EN is 1 and neither rst_adc_n nor rst_dac_n is asserted. The FIFO tracks the wrap of the write pointer, as in the data-rate synchronization FIFO and pointer tracking circuit of the reference presentation "Synchronizers for Low Latency Clock Domain Transfer". After the read side starts, or after clk_adc restarts, it centres the read pointer in one step on the first wrap it sees, sets STATUS.FB_LOCKED and sets FB_RECENTRE. It corrects the read pointer by one entry only after n of the last m wrap checks found the pointers apart by the same sign, and never while a capture is running. Every re-centre or correction sets FB_RECENTRE. It leaves STATUS.LOOP_VALID as it is, since LOOP_DELAY holds the external path alone. If no wrap is seen for 16 cycles, or rst_adc_n is asserted, FB_LOCKED is cleared and FB_LOST is set. A wrap check that comes other than 7 to 9 cycles after the previous one, or finds the read pointer two or more entries off, also drops the lock, and the next wrap re-centres. FB_LOST is set only when FB_LOCKED falls while FB_EN is 1. Clearing FB_EN clears FB_LOCKED without FB_LOST, and setting it again re-centres. The filter counts in blocks of m checks (n = 0 acts as 1, and m below n acts as n), and a correction that falls due during a capture is dropped and its window restarted. While FB_LOCKED is 0 the feedback samples read as zero.
 
-The capture latency is counted from the clk_adc edge that samples a feedback value on the ADC port to the clk_dac edge that loads it into the feedback register, which is the edge that loads the reference sample stored beside it into the interpolator output register. It is S + 2 clk_dac cycles, with S the separation, and it is constant from one re-centre to the next. While the clk_adc phase drifts it can read S + 1 or S + 3 until the next correction, and a synchronizer that resolves late at a wrap can move it by one cycle at a re-centre.
+The capture latency L is counted from the clk_adc edge at the block's pin that samples a feedback value on the ADC port to the clk_dac edge at the pin that loads it into the feedback register, which is the edge that loads the reference sample stored beside it into the interpolator output register. FB_PHASE is the delay of each clk_adc edge after the preceding clk_dac edge at the block's pins, in sixteenths of a clk_dac cycle, from the system's calibration. The read side samples the write pointer's MSB on the rising clk_dac edge for FB_PHASE from 6 to 13 and on the falling edge otherwise, and places the read pointer so that every entry is read S + 2 clk_dac edges after the clk_adc edge that sampled it. In sixteenths of a clk_dac cycle,
+
+  L = 16 (S + 2) - FB_PHASE.
+
+L is the same at every re-centre as long as the actual phase lies within one sixteenth of FB_PHASE. The block does not track the phase: when the clk_adc phase moves by more than one sixteenth, or clk_adc restarts at another phase, FB_PHASE must be calibrated again and FB_EN cleared and set. A new S or FB_PHASE takes effect at the next re-centre (a one-entry correction is not one), so both hold while FB_LOCKED is 1. FB_CTRL reads back the written values, not those in effect. The values in effect while a capture runs are kept with it when its 512th pair is stored, and a pass computes L from those of the last complete capture, which are S = 4 and FB_PHASE = 0 after rst_dac_n. The distance to FB_PHASE is taken without wrapping: an actual phase of 15.5 sixteenths is programmed as 15, not 0.
 
 When CAP_EN is 1 the capture unit stores burst samples CAP_OFFSET to CAP_OFFSET + 511 of x in CAPTURE_REF, and the feedback sample of the same cycle in CAPTURE_FB. The capture is complete (CAPTURE_DONE, STATUS.CAPTURE_VALID) when all 512 pairs were stored with FB_LOCKED high throughout. A burst that ends first leaves STATUS.CAPTURE_VALID at 0. Register writes to the capture tables do not change STATUS.CAPTURE_VALID.
 
-The loopback lag seen between a reference sample and its feedback is the 10-cycle predistorter latency, plus the external path, plus the capture latency. LOOP_DELAY is written as 16 (lag - 10 - (S + 2)), so the servo's path delay covers the external path only.
+The loopback lag seen between a reference sample and its feedback is the 10-cycle predistorter latency, plus the external path, plus the capture latency. LOOP_DELAY is written as 16 (lag - 10) - L, so the servo's path delay covers the external path only. The lag is a whole number of samples, so LOOP_DELAY is within 8 sixteenths of the external path.
 
 Adaptation pass
 ---------------
@@ -377,7 +381,7 @@ The correlation step computes, for l from 0 to 31,
 
   corr(l) = sum over n of sgn(r_I(n - l)) z_I(n + B) + sgn(r_Q(n - l)) z_Q(n + B),
 
-over n with n - l at least 0 and n + B at most 511, where sgn is -1, 0 or +1. The lag is B + l for the lowest l with the largest corr(l). It is valid if that corr is above 0. Every pass that completes its correlation writes the lag and its validity to ADAPT_LAG and the correlation value to ADAPT_PEAK. A valid lag also writes LOOP_DELAY and sets STATUS.LOOP_VALID. An invalid lag changes neither. A re-centre of the feedback FIFO in the same cycle as a valid lag leaves LOOP_VALID cleared.
+over n with n - l at least 0 and n + B at most 511, where sgn is -1, 0 or +1. The lag is B + l for the lowest l with the largest corr(l). It is valid if that corr is above 0. Every pass that completes its correlation writes the lag and its validity to ADAPT_LAG and the correlation value to ADAPT_PEAK. A valid lag also writes LOOP_DELAY and sets STATUS.LOOP_VALID. An invalid lag changes neither.
 
 With a valid lag L the update step visits n from 0 to 511 in order, and for each n every tap m with n - m at least 0 and n + L at most 511:
 

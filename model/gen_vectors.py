@@ -187,6 +187,13 @@ def adapt_outputs(folder, case, ref, fb, gains, mu, base, clamp):
         before = [value for word in gains[:pd_taps * model.GAIN_DEPTH] for value in model.unpack(word)]
         summary += (f" pd{pd_taps} changed {changed} at +C {parts.count(clamp) - before.count(clamp)}"
                     f" at -C {parts.count(-clamp) - before.count(-clamp)}")
+    if result["valid"]:
+        # LOOP_DELAY after the pass, word 16 s + p for the S field s and FB_PHASE p kept with the capture
+        delays = [model.pass_loop_delay(result["lag"], model.fb_separation(field), phase)
+                  for field in range(8) for phase in range(16)]
+        write_hex(folder, "loop_delay.hex", delays, 8, case)
+        reset_delay = delays[16 * (model.FB_CTRL_RESET & 0x7) + model.fb_phase(model.FB_CTRL_RESET)]
+        summary += f" LOOP_DELAY at reset {reset_delay:#06x}"
     print(f"{case}: MU {mu} B {base} C {clamp} lag {result['lag']} valid {result['valid']} "
           f"peak {result['peak']} corr {result['correlation'][:4]}...{summary}")
     return result

@@ -16,6 +16,8 @@ CENTRE_SAMPLE = 120
 LATE_CYCLES = 64
 CAPTURE_DEPTH = 512
 LAG_RANGE = 32
+PD_LATENCY = 10
+FB_CTRL_RESET = 0x00000424
 
 CODE_TAPS_I = (10, 9, 8, 7, 6, 0)
 CODE_TAPS_Q = (10, 8, 7, 4, 3, 2, 1, 0)
@@ -262,6 +264,29 @@ def adapt_pass(ref_words, fb_words, gain_words, pd_taps, adapt_ctrl, adapt_clamp
     }
 
 
+# feedback
+
+def fb_separation(fb_ctrl):
+    field = fb_ctrl & 0x7
+    return field if 2 <= field <= 6 else 4
+
+
+def fb_phase(fb_ctrl):
+    return fb_ctrl >> 12 & 0xF
+
+
+def rising_copy(phase):
+    return 6 <= phase <= 13
+
+
+def capture_latency(separation, phase):
+    return 16 * (separation + 2) - phase
+
+
+def pass_loop_delay(lag, separation, phase):
+    return (16 * (lag - PD_LATENCY) - capture_latency(separation, phase)) & 0xFFFF
+
+
 # tap sets
 
 def rrc_pulse(time, rolloff):
@@ -314,6 +339,28 @@ def first_chip_centre(dac):
 # r[k] at chip c - 11 is u(c - 1 - k), so each feedback tap k is a delay of k + 1 chips
 RECURRENCE_I = (11, 10, 9, 8, 7, 1)
 RECURRENCE_Q = (11, 9, 8, 5, 4, 3, 2, 1)
+
+
+def msb_seen(toggle, rising):
+    # clk_dac edge, counted from the one at time 0, at which the synchronized msb
+    # shows a toggle at the given time in sixteenths; an edge at the toggle misses it
+    if rising:
+        return math.floor(toggle / 16) + 2
+    return math.floor((toggle - 8) / 16) + 2
+
+
+def sampling_margin(toggle, rising):
+    distance = (toggle - (0 if rising else 8)) % 16
+    return min(distance, 16 - distance)
+
+
+def edge_latency(separation, phase, adc_phase, toggle_offset):
+    # the rising copy loads the sample of a clk_adc edge inside cycle 0 at edge
+    # S + 2. the falling copy expects the read pointer one entry lower for
+    # FB_PHASE 0 to 5, which delays every read by one edge
+    rising = rising_copy(phase)
+    lower = 0 if rising or phase > 5 else 1
+    return 16 * (separation + lower + msb_seen(adc_phase + toggle_offset, rising)) - adc_phase
 
 
 def code_recurrence(seed, delays, length):
@@ -574,6 +621,48 @@ def selftest():
             total[index][1] += (e_i * b_q + e_q * b_i + (1 << 13)) >> 14
         good &= [tuple(entry) for entry in total] == tables[m]
     check("adapt: without clamping the update is the plain sum of steps", good)
+
+    # feedback: copy choice against the toggle at the sampling flop, which comes
+    # 0 to 2.5 sixteenths ahead of the pin phase, with the phase off by up to one
+    offsets = [-2.5 + 0.25 * k for k in range(11)]
+    margin_ok = True
+    latency_ok = True
+    for phase in range(16):
+        rising = rising_copy(phase)
+        for separation in range(2, 7):
+            for actual in (phase - 1, phase, phase + 1):
+                for offset in offsets:
+                    latency = edge_latency(separation, phase, actual, offset)
+                    margin_ok &= sampling_margin(actual + offset, rising) >= 2
+                    latency_ok &= abs(latency - capture_latency(separation, phase)) <= 1
+                    latency_ok &= actual != phase or latency == capture_latency(separation, phase)
+    rising_alone = all(sampling_margin(phase + offset, True) >= 2 for phase in range(16) for offset in offsets)
+    check("feedback: the selected copy samples 2 sixteenths or more from the toggle, the rising one alone does not",
+          margin_ok and not rising_alone)
+    check("feedback: L = 16 (S + 2) - FB_PHASE equals the edge model, within one sixteenth when off calibration",
+          latency_ok)
+    check("feedback: FB_CTRL fields and LOOP_DELAY values",
+          (fb_separation(FB_CTRL_RESET), fb_phase(FB_CTRL_RESET), fb_separation(0x7), fb_phase(0xD003)) == (4, 0, 4, 13)
+          and [pass_loop_delay(23, 4, 0), pass_loop_delay(23, 2, 5), pass_loop_delay(23, 6, 13),
+               pass_loop_delay(0, 6, 15)] == [0x0070, 0x0095, 0x005D, 0xFEEF])
+
+    # loopback: x(j) in the interpolator output register at edge k reaches the
+    # ADC pin path sixteenths after the DAC edge, and the capture pairs it with
+    # the clk_adc edge that samples it
+    good = True
+    for _ in range(2000):
+        fb_ctrl = rng.randrange(8) | rng.randrange(16) << 12
+        separation = fb_separation(fb_ctrl)
+        phase = fb_phase(fb_ctrl)
+        path = rng.randrange(16, 800)
+        k = rng.randrange(1000)
+        arrival = 16 * (k + PD_LATENCY) + path
+        sampled = 16 * -(-(arrival - phase) // 16) + phase
+        loaded = sampled + edge_latency(separation, phase, phase, rng.choice(offsets))
+        lag = loaded // 16 - k
+        delay = signed(pass_loop_delay(lag, separation, phase), 16)
+        good &= loaded % 16 == 0 and delay == sampled - 16 * (k + PD_LATENCY) and path <= delay < path + 16
+    check("feedback: LOOP_DELAY is the delay from the DAC edge to the clk_adc edge that samples", good)
 
     result = adapt_pass([pack(1000, 1000)] * CAPTURE_DEPTH, [0] * CAPTURE_DEPTH,
                         [pack(16384, 0)] * TAP_WORDS, 4, 0x0A00, 20000)

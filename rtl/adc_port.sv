@@ -14,13 +14,15 @@ module adc_port (
   input  logic [2:0]  cfg_sep,
   input  logic [3:0]  cfg_filt_n,
   input  logic [3:0]  cfg_filt_m,
+  input  logic [3:0]  cfg_fb_phase,
   input  logic        capture_busy,
   output logic [11:0] fb_i,
   output logic [11:0] fb_q,
   output logic        fb_locked,
   output logic        ev_recentre,
   output logic        ev_lost,
-  output logic        adc_side_reset
+  output logic        adc_side_reset,
+  output logic [7:0]  capture_latency
 );
 
   logic [11:0] pin_i;
@@ -32,8 +34,14 @@ module adc_port (
   logic        dac_up_adc;
 
   logic        adc_up_dac;
-  logic        msb;
-  logic        msb_last;
+  logic        msb_rise;
+  logic        msb_fall;
+  logic        rise_last;
+  logic        fall_last;
+  logic [2:0]  separation;
+  logic [3:0]  fb_phase;
+  logic        rising;
+  logic        early;
   logic [2:0]  rd_ptr;
   logic        locked;
   logic [3:0]  gap;
@@ -92,24 +100,42 @@ module adc_port (
     .q     (adc_up_dac)
   );
 
+  // msb sampled from both clk_dac edges
   sync_cell u_msb (
     .clk   (clk_fb),
     .rst_n (rst_dac_n),
     .d     (wr_ptr[2]),
-    .q     (msb)
+    .q     (msb_rise)
+  );
+
+  sync_cell #(
+    .FALLING_FIRST (1'b1)
+  ) u_msb_fall (
+    .clk   (clk_fb),
+    .rst_n (rst_dac_n),
+    .d     (wr_ptr[2]),
+    .q     (msb_fall)
   );
 
   assign adc_side_reset = !adc_up_dac;
 
-  // separation S, and the read pointer expected when a wrap is seen,
-  // F + 1 - S, so the entry read was written S cycles before
-  logic [2:0]  separation;
+  // S and FB_PHASE in effect. the read pointer is expected at F + 1 - S when a
+  // wrap is seen, and one entry lower on the falling copy for FB_PHASE 0 to 5,
+  // which sees a toggle in the first half cycle one edge early
+  logic [2:0]  separation_field;
   logic [2:0]  expected;
   logic [2:0]  distance;
+  logic [3:0]  edges;
 
-  assign separation = (cfg_sep < 3'd2 || cfg_sep == 3'd7) ? 3'd4 : cfg_sep;
-  assign expected = 3'd1 - separation;
+  assign separation_field = (cfg_sep < 3'd2 || cfg_sep == 3'd7) ? 3'd4 : cfg_sep;
+  assign rising = fb_phase >= 4'd6 && fb_phase <= 4'd13;
+  assign early = fb_phase <= 4'd5;
+  assign expected = 3'd1 - separation - 3'(early);
   assign distance = rd_ptr - expected;
+
+  // capture latency 16 (S + 2) - FB_PHASE in sixteenths
+  assign edges = {1'b0, separation} + 4'd2;
+  assign capture_latency = {edges, 4'h0} - {4'h0, fb_phase};
 
   // filter settings: n of 0 acts as 1, a window shorter than n as n
   logic [3:0]  filter_n;
@@ -135,13 +161,13 @@ module adc_port (
   logic        correct;
 
   assign stop = !cfg_fb_en || adc_side_reset;
-  assign wrap = msb_last && !msb;
+  assign wrap = rising ? rise_last && !msb_rise : fall_last && !msb_fall;
   assign settled = gap >= 4'd3;
   assign timeout = gap == 4'd15 && !wrap;
   assign check = locked && !stop && wrap;
 
   // a wrap 7 to 9 cycles after the last one and within one entry is tracked.
-  // anything else means that the clock stopped or S changed, so the lock drops.
+  // anything else means that the clock stopped or jumped, so the lock drops.
   assign abnormal = check && (gap < 4'd6 || gap > 4'd8 || (distance != 3'd0 && distance != 3'd1 && distance != 3'd7));
   assign drop = locked && (stop || timeout || abnormal);
   assign centre = !locked && !stop && wrap && settled;
@@ -161,7 +187,10 @@ module adc_port (
 
   always_ff @(posedge clk_fb or negedge rst_dac_n) begin
     if (!rst_dac_n) begin
-      msb_last <= 1'b0;
+      rise_last <= 1'b0;
+      fall_last <= 1'b0;
+      separation <= 3'd4;
+      fb_phase <= '0;
       rd_ptr <= '0;
       locked <= 1'b0;
       gap <= '0;
@@ -169,7 +198,17 @@ module adc_port (
       ahead <= '0;
       behind <= '0;
     end else begin
-      msb_last <= msb;
+      // each copy keeps its own last value, so a change of copy while
+      // unlocked never shows a wrap that neither copy saw
+      rise_last <= msb_rise;
+      fall_last <= msb_fall;
+
+      // loaded only while unlocked, and not at the centring wrap itself, so
+      // the S and copy that centred stay in use until the lock drops
+      if (!locked && !centre) begin
+        separation <= separation_field;
+        fb_phase <= cfg_fb_phase;
+      end
 
       if (stop || wrap) begin
         gap <= '0;

@@ -12,11 +12,13 @@ module capture (
   input  logic [11:0] fb_i,
   input  logic [11:0] fb_q,
   input  logic        fb_locked,
+  input  logic [7:0]  capture_latency,
 
   // capture state
   output logic        cap_busy,
   output logic        cap_valid,
   output logic        ev_cap_done,
+  output logic [7:0]  cap_latency,
 
   // table bus
   input  logic        tbl_req,
@@ -55,7 +57,9 @@ module capture (
   assign burst_end = running && started && !x_valid;
 
   // the last write lands two edges after it is presented, so cap_busy is held
-  // until then to keep the region clocked
+  // until then to keep the region clocked. the capture latency is kept at the
+  // last pair, which a complete capture shares with all 512 because S and
+  // FB_PHASE hold while locked
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
@@ -69,6 +73,8 @@ module capture (
       cap_busy <= 1'b0;
       cap_valid <= 1'b0;
       ev_cap_done <= 1'b0;
+      // L at the reset S and FB_PHASE
+      cap_latency <= 8'd96;
     end else begin
       ev_cap_done <= 1'b0;
       if (burst_open && cfg_cap_en) begin
@@ -95,6 +101,7 @@ module capture (
         end
         if (last_pair) begin
           filled <= 1'b1;
+          cap_latency <= capture_latency;
         end
         if (last_pair || burst_end) begin
           running <= 1'b0;

@@ -47,6 +47,7 @@ module csr
   output logic [2:0]         cfg_sep,
   output logic [3:0]         cfg_filt_n,
   output logic [3:0]         cfg_filt_m,
+  output logic [3:0]         cfg_fb_phase,
   output logic [15:0]        cfg_cap_offset,
   output logic [3:0]         cfg_mu,
   output logic [7:0]         cfg_lag_base,
@@ -70,6 +71,7 @@ module csr
   input  logic               lag_valid,
   input  logic [23:0]        peak,
   input  logic [11:0]        pass_cycles,
+  input  logic [7:0]         cap_latency,
 
   // events
   input  logic               burst_end,
@@ -126,8 +128,8 @@ module csr
   logic [31:0] table_rdata;
   logic [4:0]  reg_addr;
 
-  logic [2:0]  separation;
   logic [11:0] lag_offset;
+  logic [15:0] loop_offset;
 
   // address decode
   assign reg_addr = acc_addr[4:0];
@@ -205,7 +207,7 @@ module csr
       ADDR_LOOP_DELAY:   reg_rdata[15:0] = loop_delay;
       ADDR_SPREAD:       reg_rdata[7:0] = cfg_spread;
       ADDR_CODE_SEED:    reg_rdata = {5'h0, cfg_seed_q, 5'h0, cfg_seed_i};
-      ADDR_FB_CTRL:      reg_rdata[11:0] = {cfg_filt_m, cfg_filt_n, 1'b0, cfg_sep};
+      ADDR_FB_CTRL:      reg_rdata[15:0] = {cfg_fb_phase, cfg_filt_m, cfg_filt_n, 1'b0, cfg_sep};
       ADDR_CAP_OFFSET:   reg_rdata[15:0] = cfg_cap_offset;
       ADDR_ADAPT_CTRL:   reg_rdata[15:0] = {cfg_lag_base, 4'h0, cfg_mu};
       ADDR_ADAPT_CLAMP:  reg_rdata[14:0] = cfg_clamp;
@@ -230,6 +232,7 @@ module csr
       cfg_sep <= 3'd4;
       cfg_filt_n <= 4'd2;
       cfg_filt_m <= 4'd4;
+      cfg_fb_phase <= '0;
       cfg_cap_offset <= '0;
       cfg_mu <= '0;
       cfg_lag_base <= '0;
@@ -249,6 +252,7 @@ module csr
           cfg_sep <= acc_wdata[2:0];
           cfg_filt_n <= acc_wdata[7:4];
           cfg_filt_m <= acc_wdata[11:8];
+          cfg_fb_phase <= acc_wdata[15:12];
         end
         ADDR_CAP_OFFSET:  cfg_cap_offset <= acc_wdata[15:0];
         ADDR_ADAPT_CTRL: begin
@@ -267,9 +271,9 @@ module csr
   assign cfg_adapt_auto = ctrl[3];
   assign cmd_adapt = reg_write && reg_addr == ADDR_COMMAND && acc_wdata[0];
 
-  // loopback delay, 16 (lag - 10 - (S + 2)) with S as the feedback FIFO uses it
-  assign separation = (cfg_sep >= 3'd2 && cfg_sep <= 3'd6) ? cfg_sep : 3'd4;
-  assign lag_offset = {3'b000, lag} - 12'd12 - {9'h0, separation};
+  // loopback delay, 16 (lag - 10) - L with the latency kept with the capture
+  assign lag_offset = {3'b000, lag} - 12'(PD_LATENCY);
+  assign loop_offset = {lag_offset, 4'h0} - {8'h00, cap_latency};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -277,13 +281,11 @@ module csr
       loop_valid <= 1'b0;
     end else begin
       if (ev_lag && lag_valid) begin
-        loop_delay <= {lag_offset, 4'h0};
+        loop_delay <= loop_offset;
       end else if (reg_write && reg_addr == ADDR_LOOP_DELAY) begin
         loop_delay <= acc_wdata[15:0];
       end
-      if (ev_recentre) begin
-        loop_valid <= 1'b0;
-      end else if (ev_lag && lag_valid) begin
+      if (ev_lag && lag_valid) begin
         loop_valid <= 1'b1;
       end
     end

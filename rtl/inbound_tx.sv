@@ -209,6 +209,7 @@ module inbound_tx
   logic [2:0]  cfg_sep;
   logic [3:0]  cfg_filt_n;
   logic [3:0]  cfg_filt_m;
+  logic [3:0]  cfg_fb_phase;
   logic [15:0] cfg_cap_offset;
   logic [3:0]  cfg_mu;
   logic [7:0]  cfg_lag_base;
@@ -270,6 +271,8 @@ module inbound_tx
   logic        ev_recentre;
   logic        ev_lost;
   logic        adc_side_reset;
+  logic [7:0]  capture_latency;
+  logic [7:0]  cap_latency;
   logic        cap_busy;
   logic        cap_valid;
   logic        ev_cap_done;
@@ -332,6 +335,7 @@ module inbound_tx
     .cfg_sep             (cfg_sep),
     .cfg_filt_n          (cfg_filt_n),
     .cfg_filt_m          (cfg_filt_m),
+    .cfg_fb_phase        (cfg_fb_phase),
     .cfg_cap_offset      (cfg_cap_offset),
     .cfg_mu              (cfg_mu),
     .cfg_lag_base        (cfg_lag_base),
@@ -351,6 +355,7 @@ module inbound_tx
     .lag_valid           (lag_valid),
     .peak                (peak),
     .pass_cycles         (pass_cycles),
+    .cap_latency         (cap_latency),
     .burst_end           (burst_end),
     .ev_epoch_late       (ev_epoch_late),
     .ev_epoch_dropped    (ev_epoch_dropped),
@@ -497,25 +502,27 @@ module inbound_tx
   );
 
   adc_port u_adc_port (
-    .clk_adc        (clk_adc),
-    .rst_adc_n      (rst_adc_sync_n),
-    .adc_i          (adc_i),
-    .adc_q          (adc_q),
-    .adc_valid      (adc_valid),
-    .clk_dac        (clk_dac),
-    .clk_fb         (clk_fb),
-    .rst_dac_n      (rst_dac_sync_n),
-    .cfg_fb_en      (cfg_fb_en),
-    .cfg_sep        (cfg_sep),
-    .cfg_filt_n     (cfg_filt_n),
-    .cfg_filt_m     (cfg_filt_m),
-    .capture_busy   (cap_busy),
-    .fb_i           (fb_i),
-    .fb_q           (fb_q),
-    .fb_locked      (fb_locked),
-    .ev_recentre    (ev_recentre),
-    .ev_lost        (ev_lost),
-    .adc_side_reset (adc_side_reset)
+    .clk_adc         (clk_adc),
+    .rst_adc_n       (rst_adc_sync_n),
+    .adc_i           (adc_i),
+    .adc_q           (adc_q),
+    .adc_valid       (adc_valid),
+    .clk_dac         (clk_dac),
+    .clk_fb          (clk_fb),
+    .rst_dac_n       (rst_dac_sync_n),
+    .cfg_fb_en       (cfg_fb_en),
+    .cfg_sep         (cfg_sep),
+    .cfg_filt_n      (cfg_filt_n),
+    .cfg_filt_m      (cfg_filt_m),
+    .cfg_fb_phase    (cfg_fb_phase),
+    .capture_busy    (cap_busy),
+    .fb_i            (fb_i),
+    .fb_q            (fb_q),
+    .fb_locked       (fb_locked),
+    .ev_recentre     (ev_recentre),
+    .ev_lost         (ev_lost),
+    .adc_side_reset  (adc_side_reset),
+    .capture_latency (capture_latency)
   );
 
   capture u_capture (
@@ -530,9 +537,11 @@ module inbound_tx
     .fb_i              (fb_i),
     .fb_q              (fb_q),
     .fb_locked         (fb_locked),
+    .capture_latency   (capture_latency),
     .cap_busy          (cap_busy),
     .cap_valid         (cap_valid),
     .ev_cap_done       (ev_cap_done),
+    .cap_latency       (cap_latency),
     .tbl_req           (tbl_req),
     .tbl_write         (tbl_write),
     .tbl_addr          (tbl_addr),

@@ -65,6 +65,8 @@ step model python3 model/inbound_tx_model.py --selftest
 step fourstate scripts/fourstate.sh build/test/fourstate
 step latency scripts/latency.sh build/test/latency
 step_fails latency_bad "LATENCY FAIL" scripts/latency.sh build/test/latency_bad +limit=9
+step capture_phase scripts/capture_phase.sh
+step_fails capture_phase_bad "CAPTURE PHASE FAIL" scripts/capture_phase.sh rtl -f tests/cases/capture_phase_bad/plusargs.txt
 step flow make flow BUILD=build/flow NUM_CORES=$NUM_CORES
 step early signoff_verdict "$out/early" --early build/flow/5_place.odb --out build/test/signoff_early
 step floorplan_bad make check_floorplan_bad BUILD=build/flow

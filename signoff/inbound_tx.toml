@@ -104,7 +104,7 @@ reason = "interrupt level, a register output, synchronized to clk_bb for reg_irq
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_adc_port.wr_ptr*"]
-reason = "write pointer msb, whose wrap the read side tracks"
+reason = "write pointer msb, synchronized from the rising and from the falling clk_dac edge, whose wrap the read side tracks on the copy that the FB_PHASE in effect since the last re-centre selects"
 
 [[crossing]]
 scheme = "qualified"

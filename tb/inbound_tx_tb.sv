@@ -252,6 +252,12 @@ module inbound_tx_tb;
   bit fb_locked = 1'b0;
   bit capture_valid = 1'b0;
 
+  // S and FB_PHASE in effect from the last re-centre, and those kept with the last capture
+  int active_separation = 4;
+  int active_fb_phase = 0;
+  int captured_separation = 4;
+  int captured_fb_phase = 0;
+
   function automatic logic [31:0] reg_mask(logic [13:0] addr);
     case (addr)
       A_CTRL: return 32'h0000_000F;
@@ -261,7 +267,7 @@ module inbound_tx_tb;
       A_LOOP: return 32'h0000_FFFF;
       A_SPREAD: return 32'h0000_00FF;
       A_SEED: return 32'h07FF_07FF;
-      A_FB_CTRL: return 32'h0000_0FF7;
+      A_FB_CTRL: return 32'h0000_FFF7;
       A_CAP_OFF: return 32'h0000_FFFF;
       A_ADAPT_CTRL: return 32'h0000_FF0F;
       A_CLAMP: return 32'h0000_7FFF;
@@ -286,12 +292,35 @@ module inbound_tx_tb;
     shadow[A_FB_CTRL] = 32'h0000_0424;
     loop_valid = 1'b0;
     capture_valid = 1'b0;
+    active_separation = 4;
+    active_fb_phase = 0;
+    captured_separation = 4;
+    captured_fb_phase = 0;
   endfunction
 
-  function automatic int sep();
+  function automatic int separation_of(logic [31:0] fb_ctrl);
     int s;
-    s = int'(shadow[A_FB_CTRL][2:0]);
+    s = int'(fb_ctrl[2:0]);
     return (s < 2 || s > 6) ? 4 : s;
+  endfunction
+
+  function automatic void recentred();
+    active_separation = separation_of(shadow[A_FB_CTRL]);
+    active_fb_phase = int'(shadow[A_FB_CTRL][15:12]);
+  endfunction
+
+  // capture latency L in sixteenths, from the values kept with the capture
+  function automatic int capture_latency();
+    return 16 * (captured_separation + 2) - captured_fb_phase;
+  endfunction
+
+  // FB_PHASE for the present clk_adc phase, rounded to the nearest sixteenth
+  function automatic logic [3:0] fb_phase_now();
+    return 4'($rtoi(16.0 * adc_phase / dac_period + 0.5));
+  endfunction
+
+  function automatic logic [31:0] fb_ctrl_word(logic [11:0] low);
+    return {16'h0, fb_phase_now(), low};
   endfunction
 
   // expected IRQ_STATUS events since the last check
@@ -559,7 +588,7 @@ module inbound_tx_tb;
   endfunction
 
   function automatic logic [15:0] loop_delay_of(int lag);
-    return 16'(16 * (lag - 10 - (sep() + 2)));
+    return 16'(16 * (lag - 10) - capture_latency());
   endfunction
 
   // capture contents predicted from the burst just sent and the ADC history
@@ -597,6 +626,8 @@ module inbound_tx_tb;
     end
     if (cur_cap_en) begin
       capture_valid = 1'b0;
+      captured_separation = active_separation;
+      captured_fb_phase = active_fb_phase;
     end
   endfunction
 
@@ -1438,14 +1469,20 @@ module inbound_tx_tb;
     wr(A_IRQ_EN, 32'h0000_0FFF);
   endtask
 
-  // feedback on with the loopback, waiting for lock
+  // feedback on with the loopback and FB_PHASE calibrated, waiting for lock
   task automatic feedback_on();
+    if (shadow[A_CTRL][1]) begin
+      fail("bench: feedback_on with FB_EN already set");
+    end
     loopback = 1'b1;
+    if (shadow[A_FB_CTRL][15:12] != fb_phase_now()) begin
+      wr(A_FB_CTRL, fb_ctrl_word(shadow[A_FB_CTRL][11:0]));
+    end
     wr(A_CTRL, shadow[A_CTRL] | 32'h2);
     wait_cycles(200);
     fb_locked = 1'b1;
     fb_steady = 1'b1;
-    loop_valid = 1'b0;
+    recentred();
     expect_irq(I_FB_RECENTRE);
   endtask
 
@@ -1458,6 +1495,7 @@ module inbound_tx_tb;
     logic [24:0] h;
     logic [31:0] w;
     bit match;
+    real pins;
     for (int n = 0; n < 512; n++) begin
       rd(A_CAP_REF + 14'(n), data);
       if (data !== exp_x[cur_cap_offset + n]) begin
@@ -1479,10 +1517,13 @@ module inbound_tx_tb;
         found = lat;
       end
     end
-    note($sformatf("capture latency %0d cycles at separation %0d, clk_adc phase %0.3f ns", found, sep(),
-                   adc_phase));
-    if (found != sep() + 2) begin
-      fail($sformatf("capture latency %0d cycles, specified S + 2 = %0d", found, sep() + 2));
+    pins = 16.0 * (real'(found) - adc_phase / dac_period);
+    note($sformatf("capture latency %0d cycles, %0.2f sixteenths at clk_adc phase %0.3f ns, L %0d (S %0d FB_PHASE %0d)",
+                   found, pins, adc_phase, capture_latency(), captured_separation, captured_fb_phase));
+    if (found != captured_separation + 2 || pins < real'(capture_latency() - 1) ||
+        pins > real'(capture_latency() + 1)) begin
+      fail($sformatf("capture latency %0.2f sixteenths (%0d cycles), L %0d at S %0d, FB_PHASE %0d", pins, found,
+                     capture_latency(), captured_separation, captured_fb_phase));
     end
     if (fb_latency >= 0 && found != fb_latency) begin
       fail($sformatf("capture latency %0d, earlier %0d", found, fb_latency));
@@ -1528,7 +1569,8 @@ module inbound_tx_tb;
     rd_check(A_PEAK, pass_peak, "ADAPT_PEAK");
     rd(A_LOOP, data);
     if (data !== shadow[A_LOOP]) begin
-      fail($sformatf("LOOP_DELAY %h, expected %h (lag %0d, S %0d)", data, shadow[A_LOOP], pass_lag[8:0], sep()));
+      fail($sformatf("LOOP_DELAY %h, expected %h (lag %0d, L %0d of the capture)", data, shadow[A_LOOP],
+                     pass_lag[8:0], capture_latency()));
       shadow[A_LOOP] = data;
     end
     rd(A_CYCLES, data);
@@ -2553,11 +2595,12 @@ module inbound_tx_tb;
     expect_irq(I_FB_LOST);
     check_status();
     adc_phase = phase;
+    wr(A_FB_CTRL, fb_ctrl_word(shadow[A_FB_CTRL][11:0]));
     adc_run = 1'b1;
     wait_cycles(100);
     fb_locked = 1'b1;
     fb_steady = 1'b1;
-    loop_valid = 1'b0;
+    recentred();
     fb_latency = -1;
     expect_irq(I_FB_RECENTRE);
     check_status();
@@ -2582,7 +2625,7 @@ module inbound_tx_tb;
   task automatic run_feedback();
     int f;
     int id;
-    int separations [3];
+    int separations [4];
     int offsets [3];
     logic [31:0] filters [3];
     logic [31:0] lag_word;
@@ -2607,7 +2650,6 @@ module inbound_tx_tb;
     adc_skip = 1'b1;
     wait_cycles(300);
     expect_irq(I_FB_RECENTRE);
-    loop_valid = 1'b0;
     fb_latency = -1;
     check_status();
     check_irq();
@@ -2625,7 +2667,7 @@ module inbound_tx_tb;
     // filter settings at the edges of their range: n = m, n = 0, m below n
     filters = '{32'h0000_0334, 32'h0000_0004, 32'h0000_0254};
     foreach (filters[k]) begin
-      wr(A_FB_CTRL, filters[k]);
+      wr(A_FB_CTRL, fb_ctrl_word(filters[k][11:0]));
       if (k % 2 == 0) begin
         adc_skip = 1'b1;
       end else begin
@@ -2644,7 +2686,7 @@ module inbound_tx_tb;
       check_status();
       check_irq();
     end
-    wr(A_FB_CTRL, 32'h0000_0424);
+    wr(A_FB_CTRL, fb_ctrl_word(12'h424));
 
     // capture windows from the first sample, the second, and ending on the last
     offsets = '{0, 1, int'(v_params[8]) - 512};
@@ -2683,7 +2725,7 @@ module inbound_tx_tb;
     wait_cycles(300);
     expect_irq(I_FB_LOST);
     expect_irq(I_FB_RECENTRE);
-    loop_valid = 1'b0;
+    recentred();
     fb_latency = -1;
     check_status();
     check_irq();
@@ -2707,40 +2749,43 @@ module inbound_tx_tb;
     check_status();
     check_irq();
 
-    // setting FB_EN again re-centres; other separations keep S + 2
-    separations = '{2, 6, 7};
-    foreach (separations[k]) begin
-      wr(A_FB_CTRL, 32'h0000_0420 | 32'(separations[k]));
+    // Setting FB_EN again re-centres, and other separations keep S + 2. Each next S is written
+    // while locked and waits for the re-centre, and the pass that follows it keeps the capture's S.
+    separations = '{2, 6, 7, 4};
+    wr(A_FB_CTRL, fb_ctrl_word(12'h420 | 12'(separations[0])));
+    for (int k = 0; k < 4; k++) begin
       feedback_on();
       check_status();
       check_irq();
-      fb_latency = -1;
-      id = case_message();
-      send_message(id);
-      burst_after(300, f);
-      wait_bursts_done();
-      find_latency();
-      check_status();
-      check_irq();
-      wr(A_CMD, 32'h1);
-      if (model_pass(lag_word, peak_word)) begin
-        shadow[A_LOOP] = {16'h0, loop_delay_of(int'(lag_word[8:0]))};
-        loop_valid = 1'b1;
+      if (k > 0) begin
+        wr(A_CMD, 32'h1);
+        if (model_pass(lag_word, peak_word)) begin
+          shadow[A_LOOP] = {16'h0, loop_delay_of(int'(lag_word[8:0]))};
+          loop_valid = 1'b1;
+        end
+        pass_lag = lag_word;
+        pass_peak = peak_word;
+        expect_irq(I_ADAPT_DONE);
+        wait_pass();
+        check_pass_registers();
+        check_status();
+        check_irq();
       end
-      pass_lag = lag_word;
-      pass_peak = peak_word;
-      expect_irq(I_ADAPT_DONE);
-      wait_pass();
-      check_pass_registers();
-      check_status();
-      check_irq();
-      wr(A_CTRL, 32'h5);
-      fb_locked = 1'b0;
-      fb_steady = 1'b0;
+      if (k < 3) begin
+        wr(A_FB_CTRL, fb_ctrl_word(12'h420 | 12'(separations[k + 1])));
+        fb_latency = -1;
+        id = case_message();
+        send_message(id);
+        burst_after(300, f);
+        wait_bursts_done();
+        find_latency();
+        check_status();
+        check_irq();
+        wr(A_CTRL, 32'h5);
+        fb_locked = 1'b0;
+        fb_steady = 1'b0;
+      end
     end
-    wr(A_FB_CTRL, 32'h0000_0424);
-    feedback_on();
-    check_irq();
 
     // a capture from sample 32868 of a long burst
     wr(A_CAP_OFF, 32'h0000_8064);
@@ -3114,7 +3159,7 @@ module inbound_tx_tb;
     start_up();
     setup_case("burst_a");
     f = int'(v_params[7]);
-    wr(A_CTRL, 32'h7);
+    wr(A_CTRL, 32'h5);
     do_time_sync();
     feedback_on();
     check_irq();
@@ -3146,7 +3191,7 @@ module inbound_tx_tb;
     wait_bursts_done();
     fb_locked = 1'b1;
     fb_latency = -1;
-    loop_valid = 1'b0;
+    recentred();
     expect_irq(I_FB_LOST);
     expect_irq(I_FB_RECENTRE);
     check_status();
@@ -3210,7 +3255,7 @@ module inbound_tx_tb;
     f = int'(v_params[7]);
     ids[0] = case_message();
     ids[1] = new_message(int'(v_params[0]), 41);
-    wr(A_CTRL, 32'h7);
+    wr(A_CTRL, 32'h5);
     do_time_sync();
     feedback_on();
     check_irq();
