@@ -89,7 +89,7 @@ The SRAM wrappers hold the SRAM pin registers and the read data register, so tha
      - out
      - Read data, valid from cycle c + 3
 
-clock_gate (clk, enable, test_enable, gclk) is sg13g2_slgcp_1 with test_enable on SCE. sync_cell (clk, rst_n, d, q) is two flip-flops with an asynchronous clear. reset_sync (clk, rst_n_in, test_mode, rst_n_out) has a parameter SYNC_ASSERT: with 1 (clk_dac) both assertion and release are taken on clock edges, with 0 (clk_bb, clk_adc) assertion is asynchronous and release synchronous. With test_mode = 1 the port reset passes straight through.
+clock_gate (clk, enable, test_enable, gclk) is sg13g2_slgcp_1 with test_enable on SCE. sync_cell (clk, rst_n, d, q) is two flip-flops with an asynchronous clear. Its parameter FALLING_FIRST set to 1 makes the first flip-flop sample on the falling edge of clk, which leaves the second half a cycle to resolve. reset_sync (clk, rst_n_in, test_mode, rst_n_out) has a parameter SYNC_ASSERT: with 1 (clk_dac) both assertion and release are taken on clock edges, with 0 (clk_bb, clk_adc) assertion is asynchronous and release synchronous. With test_mode = 1 the port reset passes straight through.
 
 Clocks and resets
 -----------------
@@ -123,7 +123,7 @@ Each domain has its own reset synchronizer in the top, giving rst_dac_sync_n, rs
 Clock tree
 ----------
 
-clk_dac is carried by a trunk that the flow builds before the regional trees. It runs from the clk_dac pin at the middle of the east edge along the pin's row to the centre of the core, and from there north and south along a spine on the core's centre line as far as the farthest region. Trunk buffers (sg13g2_buf_16) stand at most 500 um apart. Each clock gate is connected to the trunk buffer nearest to the centroid of its region's flops. The ungated flops are split at the middle of the east arm: the DAC port and reset synchronizer flops hang on a tap near the pin, and the servo, configuration and synchronizer flops on a tap of the spine.
+clk_dac is carried by a trunk that the flow builds before the regional trees. It runs from the clk_dac pin at the middle of the east edge along the pin's row to the centre of the core, and from there north and south along a spine on the core's centre line as far as the farthest region. Trunk buffers (sg13g2_buf_16) stand at most 500 um apart. Where the spine would cross an SRAM between two buffers (u_taps1), it goes round the SRAM's west end through two more, so that the tree is balanced on the wire that the router lays. Each clock gate is connected to the trunk buffer nearest to the centroid of its region's flops. The ungated flops are split at the middle of the east arm: the DAC port and reset synchronizer flops hang on a tap near the pin, and the servo, configuration and synchronizer flops on a tap of the spine.
 
 Each clock gate drives one trunk-size tap beside it (a gate is a weak cell). Sinks that an SRAM hides from their gate, on both L-shaped ways, get a tap of their own at the SRAM's end, level with them, fed from a buffer beside the gate, so that the way round the SRAM is built and estimated at its length; in the routed design this serves the interpolator flops of the channel between u_taps0 and u_taps1, whose gate lies below u_taps1. The tree stage estimates clock wires at 0.8 ohm and 0.18 fF per um, the figures measured on extracted clock nets (run calib-1). The tree's wiring rules are taken off before routing.
 
@@ -154,7 +154,9 @@ Crossings
 
 Every crossing unit synchronizes the far side's state with sync_cell. Each side raises an up flag once it is out of reset, and echoes the far side's flag. A side comes up only after the far side has echoed its down state. The far side echoes it only when it can no longer transfer: the stream side has stopped pushing and its pointer is final, or the access side is idle. While either side is down, bb_rx sets its read pointer to the synchronized write pointer on every clk_rd edge, so unread words are discarded and no Gray pointer ever jumps while the other side reads it. The write pointer is cleared only while the clk_bb side has been in reset for a cycle and the read side is down. rd_not_empty, bb_side_reset and en_reg keep their regions open until both handshakes have settled. The register request fields and the answer are held registers, loaded when the synchronized request or acknowledge is seen.
 
-The rate-matching FIFO's write pointer advances on every clk_adc edge and holds while the clk_adc side is in reset. Its MSB is synchronized on clk_fb, and its falling edge marks a wrap. At a wrap the read pointer is expected at F + 1 - S, so that each entry is read S clk_adc cycles after it is written. This places every S from 2 to 6 at least one cycle clear of both the write and the overwrite of an entry, even after one slip. The first wrap seen after start, clock restart or loss of lock sets the read pointer in one step. After that, n same-sign checks within a window of m move it by one entry (repeat or skip), never while a capture runs. The capture latency is S + 2 clk_dac edges, from the clk_adc edge that samples the pin to the edge that loads the feedback register.
+The rate-matching FIFO's write pointer advances on every clk_adc edge and holds while the clk_adc side is in reset. Its MSB is synchronized on clk_fb twice, once from the rising and once from the falling clk_dac edge, and FB_PHASE selects the copy whose sampling edge lies further from the toggle. The selection is loaded only while the read side is not locked, so a copy never changes while it is locked. The falling edge of the selected MSB marks a wrap. At a wrap the read pointer is expected at F + 1 - S, so that each entry is read S clk_adc cycles after it is written. This places every S from 2 to 6 at least one cycle clear of both the write and the overwrite of an entry, even after one slip. The first wrap seen after start, clock restart or loss of lock sets the read pointer in one step. After that, n same-sign checks within a window of m move it by one entry (repeat or skip), never while a capture runs. The falling copy sees a toggle in the first half of a clk_dac cycle one edge earlier than the rising copy would, which is the case for FB_PHASE from 0 to 5. Its expected read pointer at a wrap is then one entry lower, so that every entry is read S + 2 clk_dac edges after the clk_adc edge that sampled it for every FB_PHASE, and the capture latency is 16 (S + 2) - FB_PHASE sixteenths. S and the copy in effect are loaded while the read side is not locked, so the wrap that centres it is already seen on the new copy, and the S and FB_PHASE in effect are kept with each capture for the pass that uses it.
+
+The copy is chosen on the phase at the pins, while the toggle meets the sampling flip-flop after the clk_adc insertion and clock-to-output delay and the wire to the synchronizers, less the clk_dac insertion. From the routed clock trees (run route-3) the insertions give -1.55 ns at the slow corner and -0.67 ns at the fast corner. The clock-to-output delay and the wire, which the constraints bound to 1.0 ns, add 0.4 to 1.0 ns at the slow corner and 0.15 to 0.5 ns at the fast corner, so the offset lies between -2.3 and -0.3 sixteenths. The ranges 6 to 13 and 14 to 5 keep the sampling edge at least two sixteenths (1.0 ns) from the toggle for any offset in that range, and in the zero-delay simulation, as long as the actual phase lies within one sixteenth of FB_PHASE. The falling-edge first stage is left out of the scan chains, since the kit has no falling-edge flip-flop and a flop behind a clock inverter inside a chain would shorten its shift by one cycle.
 
 Clock regions
 -------------
@@ -618,6 +620,8 @@ Every macro has a keep-out of 10 um, and facing pin edges are at least 80 um apa
 Every SRAM faces its pin edge to a logic channel, no pin edge faces another macro, and every macro is flush with the core edge. The framer SRAM sits alone at the north-west corner with the framer below it and about 470 um of open logic between it and the interpolator pair. The macros are found by master name and instance path, so the same script places two to four gain SRAMs.
 
 The pins are placed by edge. On the west edge (Metal3) clk_bb is at the mid-point, with the stream port and rst_bb_n above it and the register port below it. On the east edge (Metal3) clk_dac and clk_adc are at the mid-point, with the DAC port, time_sync and rst_dac_n above them and the ADC port and rst_adc_n below, all inside the capture channel. On the south edge (Metal2) are test_mode, scan_en and the scan ports, west of the gain SRAMs. Signals route on Metal2 to Metal5, and Metal1 carries only cell pins and rails.
+
+The DAC output and ADC input registers are held beside their east pins through global placement, so that the port paths and their clock wires stay short. The rest of the logic is placed freely. The global placer sees a net as a straight line, but no wire crosses an SRAM, so some interpolator adder stages land south of u_taps1 while their inputs lie in the channel north of it, and their nets run round its west end. Four ways of keeping them north failed (runs route-4a to route-4d), and the routed ECO buffers the long nets that remain.
 
 Power grid
 ----------

@@ -41,6 +41,14 @@ set dont_use_cells {
   sg13g2_dfrbp_2
 }
 
+# wire model in kohm and pF a um (estimates) and ohm a cut (vias): the
+# platform's capacitance, the tech LEF's resistance
+set via_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set wire_resistance 0.515e-3
+set layer_capacitance {Metal2 1.69121e-4 Metal3 1.82832e-4 Metal4 1.66454e-4 Metal5 8.57431e-5}
+set signal_capacitance 1.73072e-4
+set signal_resistance 0.9e-3
+
 # timing
 set derate_early 0.95
 set derate_late 1.05
@@ -71,7 +79,7 @@ proc read_physical_libraries {} {
 # Every SDC command runs under a capture, so that a constraint naming an
 # object that does not exist stops the flow instead of leaving a warning.
 proc read_constraints {} {
-  global derate_early derate_late platform_dir dont_use_cells
+  global derate_early derate_late platform_dir dont_use_cells via_ohms wire_resistance layer_capacitance signal_capacitance signal_resistance
   utl::teeStringBegin
   foreach sdc $::env(SDC_FILES) {
     read_sdc $sdc
@@ -89,17 +97,74 @@ proc read_constraints {} {
   set_timing_derate -late $derate_late -net_delay
 
   source $platform_dir/setRC.tcl
-  # Clock wires: run calib-1 compared the clock arrivals of run route-2's
-  # tree under the placement estimate with those under the routed
-  # extraction. Extracted long clock nets have 0.7 to 0.9 ohm and 0.14 to
-  # 0.19 fF per um of route. With 0.8 ohm and 0.18 fF per um, units with no
-  # macro between gate and sinks come within -0.11 to +0.18 ns at the slow
-  # corner (the platform's 2.5 ohm and 0.145 fF: -0.14 to +0.21 ns), and the
-  # fast corner's spread falls from 0.090 to 0.080 ns. The interpolator,
-  # reached round an SRAM, was 0.4 to 0.8 ns late under either: cts.tcl
-  # gives such sinks a tap of their own.
-  set_wire_rc -clock -resistance 0.8e-3 -capacitance 0.18e-3
+
+  # Wire model, set against sign-off's extraction of run route-3 (run
+  # calib-2). The platform gives each via a tenth of the kit's resistance,
+  # and Metal2 and Metal3 three to five times the tech LEF's 0.103 ohm a
+  # square at the 0.2 um width, so the estimate's resistance came to 1.8
+  # times the extraction's. The placement estimate has no vias, so its
+  # resistance a um carries them: 0.515 ohm a um read 0.55 of the extracted
+  # resistance there. Sign-off's slow and fast corners scale the nominal
+  # capacitance by 1.12 and 0.88, which the estimate follows.
+  foreach {layer ohms} $via_ohms {
+    set_layer_rc -via $layer -resistance [expr { $ohms * 1e-3 }]
+  }
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    foreach {layer capacitance} $layer_capacitance {
+      set_layer_rc -layer $layer -corner $corner -resistance $wire_resistance \
+        -capacitance [expr { $capacitance * $scale }]
+    }
+    set_wire_rc -signal -corner $corner -resistance $signal_resistance \
+      -capacitance [expr { $signal_capacitance * $scale }]
+
+    # Clock wires: run calib-1 compared the clock arrivals of run route-2's
+    # tree under the placement estimate with those under the routed
+    # extraction. Extracted long clock nets have 0.7 to 0.9 ohm and 0.14 to
+    # 0.19 fF per um of route. With 0.8 ohm and 0.18 fF per um, units with
+    # no macro between gate and sinks come within -0.11 to +0.18 ns at the
+    # slow corner (the platform's 2.5 ohm and 0.145 fF: -0.14 to +0.21 ns),
+    # and the fast corner's spread falls from 0.090 to 0.080 ns. The
+    # interpolator, reached round an SRAM, was 0.4 to 0.8 ns late under
+    # either: cts.tcl gives such sinks a tap of their own.
+    set_wire_rc -clock -corner $corner -resistance 0.8e-3 -capacitance [expr { 0.18e-3 * $scale }]
+  }
   set_dont_use $dont_use_cells
+}
+
+# Databases written before the estimate's via figures were corrected carry
+# the platform's, which the extraction would read.
+proc set_via_resistance {} {
+  global via_ohms
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} $via_ohms {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+}
+
+# Metal2 and Metal3 carry the pin access, so global routing may fill only a
+# third of Metal2 and a little over half of Metal3. The detailed router then
+# finds room beside every pin and converges in a few passes.
+proc routing_layers {} {
+  global signal_layers
+  set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.45
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.15
+}
+
+# Hold at the SRAM inputs is given 0.1 ns more than elsewhere in the flow's
+# repairs. The SRAM clock pins sit late on long taps, and in run route-3 the
+# extraction took 0.07 ns more from u_taps0.din_q[59] to u_taps1 than the
+# global-route estimate, past the 0.05 ns margin.
+proc sram_hold_margin {} {
+  set clock_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend clock_pins [sta::find_pin "[$inst getName]/A_CLK"]
+    }
+  }
+  set_clock_uncertainty -hold 0.15 $clock_pins
 }
 
 proc load_stage { odb } {

@@ -47,8 +47,10 @@ proc centroid { iterms } {
   return [list [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
 }
 
+# An inverter turns the edge, so it counts as a sink: the falling-edge
+# synchronizer stage of the rate-matching FIFO is clocked through one.
 proc is_tree_cell { inst } {
-  return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+  return [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]
 }
 
 # Clock pins below a net, through the buffers of its tree. The tree builder's
@@ -222,6 +224,29 @@ set south_nodes {}
 for { set index 1 } { $index <= $south_count } { incr index } {
   set y [expr { $pin_y - $index * ($pin_y - $spine_low) / $south_count }]
   lappend south_nodes [concat south_$index [spine_node $centre_x $y -1]]
+}
+
+# Where the spine crosses a macro between two nodes, it goes round the
+# macro's west end through two more nodes, so that the tree's estimate sees
+# the wire that the router lays. Straight across u_taps1 the estimate took
+# 373 um where the router laid 953 um round the macro (run route-3).
+foreach half {north south} {
+  set nodes_round {}
+  set last [list $centre_x $pin_y]
+  foreach node [set ${half}_nodes] {
+    lassign $node name x y
+    lassign $last last_x last_y
+    foreach box $blocked {
+      lassign $box bottom top left right
+      if { $x > $left && $x < $right && min($y, $last_y) < $bottom && max($y, $last_y) > $top } {
+        set round_x [expr { $left - 5.0 }]
+        lappend nodes_round [list ${name}_round_0 $round_x $last_y] [list ${name}_round_1 $round_x $y]
+      }
+    }
+    lappend nodes_round $node
+    set last [list $x $y]
+  }
+  set ${half}_nodes $nodes_round
 }
 
 # trunk buffers
@@ -471,6 +496,24 @@ foreach iterm $adc_rest {
   move_sink $iterm $rest_net
 }
 
+# Buffers that synthesis left on a clock net lose their loads when the sinks
+# move to the taps, and go.
+set orphans 1
+while { $orphans > 0 } {
+  set orphans 0
+  foreach inst [$block getInsts] {
+    if { ![is_tree_cell $inst] || [regexp {^(trunk|tap|leaf|pad)_} [$inst getName]] } {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if { $output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0 } {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr orphans
+    }
+  }
+}
+
 # regional trees
 # Only the listed nets get a tree, so the trunk above the taps stays as built.
 # IHP's fanout limit of 8 holds for clock nets too.
@@ -495,7 +538,10 @@ clock_tree_synthesis -clk_nets [join $tree_nets] \
 # macros needs.
 set leaf_window {2.45 2.6}
 set sram_window {2.27 2.4}
-set adc_window {0.6 0.75}
+# The ADC branch aims at the lower half of its 0.45 to 0.75 ns window: pads
+# that lifted the estimate to 0.6 ns left 0.98 ns after extraction in run
+# route-3, and 3 ps of hold at the ADC inputs.
+set adc_window {0.45 0.6}
 set pad_delay 0.14
 set pad_delay_max 0.17
 set pad_count 0

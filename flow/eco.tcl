@@ -1,8 +1,12 @@
 source [file dirname [info script]]/common.tcl
 
-# timing repair on the routed database, with the parasitics extracted from it
+# timing and electrical repair on the routed database, with the parasitics
+# extracted from it
 set ::clock_tree_built 1
 load_stage $flow_dir/7_route.odb
+sram_hold_margin
+routing_layers
+set block [ord::get_db_block]
 set stream [open $report_dir/eco.txt w]
 
 proc note { text } {
@@ -34,25 +38,25 @@ proc slack_summary { tag } {
   }
 }
 
-# the extraction of the routed database (extract.tcl), one set for both corners
+# the extraction of the routed database at each corner (extract.tcl)
 foreach corner $corners {
-  read_spef -corner $corner $flow_dir/7_route.spef
+  read_spef -corner $corner $flow_dir/7_route_$corner.spef
 }
 slack_summary before
 
 # repair
 # Slew and capacitance first, since a long routed net shows as one slow gate,
-# then setup and hold at both corners. Only new and resized cells move.
+# then setup and hold at both corners. Only new and resized cells move, each
+# a site clear of its neighbours.
 set start [clock seconds]
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
   }
 }
-# each net's pins, their cells and places, to find the nets the repair
-# touches: a resized cell keeps its name and place but not its pin shapes
-# (in run route-3 four resized cells kept their old wires, and the router
-# left five violations at their pins that no rerouting of other nets mended)
+
+# each net's pins, their cells, places and masters, to find the nets that
+# the repair touches
 proc net_pins { net } {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -61,63 +65,116 @@ proc net_pins { net } {
   }
   return [lsort $pins]
 }
-set original_master [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set original_master [$inst getName] [[$inst getMaster] getName]
-}
 set before [dict create]
-foreach net [[ord::get_db_block] getNets] {
-  if { [$net getSigType] in {POWER GROUND} } {
-    continue
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} } {
+    dict set before [$net getName] [net_pins $net]
   }
-  dict set before [$net getName] [net_pins $net]
+}
+set master_before [dict create]
+foreach inst [$block getInsts] {
+  dict set master_before [$inst getName] [[$inst getMaster] getName]
 }
 
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.02
+repair_design -slew_margin 10 -cap_margin 10
+
+# Drivers left over the slew limit get a buffer beside them that takes the
+# whole net. On run route-3's routed database repair_design could not buffer
+# the nets that run round the west end of u_taps1 (RSZ-0075), and their
+# single-strength drivers kept 3.8 to 5.6 ns of slew into the interpolator's
+# adder stages.
+set slew_file $report_dir/eco_slew.txt
+report_check_types -max_slew -violators -scenes slow > $slew_file
+set slew_stream [open $slew_file]
+set slew_report [read $slew_stream]
+close $slew_stream
+set slew_drivers 0
+foreach line [split $slew_report \n] {
+  if { ![regexp {^(\S+)/(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> inst_name pin_name] } {
+    continue
+  }
+  set inst [$block findInst $inst_name]
+  if { $inst eq "NULL" } {
+    continue
+  }
+  set iterm [$inst findITerm $pin_name]
+  if { $iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+    continue
+  }
+  set location [lmap value [$inst getLocation] { ord::dbu_to_microns $value }]
+  incr slew_drivers
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[$iterm getNet] getName]] -location $location \
+    -buffer_name eco_slew_$slew_drivers -net_name eco_slew_${slew_drivers}_net
+}
+note "drivers over the slew limit given a buffer: $slew_drivers"
+repair_timing -setup -setup_margin 0.02 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
+
+# A cell that the repair resized keeps its place and its lock, so a larger
+# one overlaps its neighbour. In run route-3 and on the first try of this
+# stage such overlaps left five to seven Metal1 spacing and short markers
+# that no routing iteration removed. Resized cells are freed for
+# legalisation with the new ones.
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $master_before $name] && [dict get $master_before $name] ne [[$inst getMaster] getName] } {
+    $inst setPlacementStatus PLACED
+    incr resized
+  }
+}
+note "repair: $resized cells resized"
+set_placement_padding -global -left 1 -right 1
 detailed_placement
-foreach inst [[ord::get_db_block] getInsts] {
+set_placement_padding -global -left 0 -right 0
+foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "LOCKED" } {
     $inst setPlacementStatus PLACED
   }
 }
 global_connect
+check_supplies
+utl::teeStringBegin
+check_placement -verbose
+set messages [utl::teeStringEnd]
+if { [regexp {DPL-00\d\d} $messages] } {
+  utl::error FLW 83 "illegal placement after the repair"
+}
 
-# a net whose pins changed or moved is routed again from scratch
-set rerouted 0
-foreach net [[ord::get_db_block] getNets] {
+set changed 0
+foreach net [$block getNets] {
   if { [$net getSigType] in {POWER GROUND} } {
     continue
   }
   set name [$net getName]
   if { ![dict exists $before $name] || [dict get $before $name] ne [net_pins $net] } {
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
     }
-    incr rerouted
+    incr changed
   }
 }
-note "nets to route again: $rerouted"
 global_route -end_incremental
-note "repair and incremental global route: [expr { [clock seconds] - $start }] s"
+note "repair: $changed nets changed, [expr { [clock seconds] - $start }] s"
 
 # detailed route
-# A pass stops after a bounded number of iterations. In run eco-2 the router
-# came down from 946 to 2 violations within five iterations and then held
-# those 2 for 50 more, and in run route-3 rerouting only the nets named at
-# the markers took 5 violations to 10: they were Metal1 spacing and shorts at
-# cell pins beside the rails, which no new route of the same cells mends.
-# So the standard cells at each marker left are moved to a free place at
-# least two sites from their neighbours, every other cell held, and every
-# net on them is routed again; up to three more rounds.
-proc route_eco { round } {
+# Every signal wire is routed again over the updated guides, as in the
+# routing stage. In run route-3 an incremental route of the changed nets
+# left five Metal1 and Metal2 violations where new and resized cells met
+# the fixed wires of their neighbours, through three rounds of moves and
+# reroutes of the nets at the markers.
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+proc route_detail { pass } {
   global report_dir
   set start [clock seconds]
   utl::teeStringBegin
-  detailed_route -output_drc $report_dir/eco_drc_$round.rpt -droute_end_iter 12 -verbose 1
+  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
   set messages [utl::teeStringEnd]
   set violations -1
   foreach {match count} [regexp -all -inline -line {Number of violations = (\d+)} $messages] {
@@ -126,114 +183,24 @@ proc route_eco { round } {
   if { $violations < 0 } {
     utl::error FLW 81 "no violation count in the detailed route log"
   }
-  note "detailed route $round: $violations violations, [expr { [clock seconds] - $start }] s"
+  note "detailed route $pass: $violations violations, [expr { [clock seconds] - $start }] s"
   return $violations
 }
+set violations [route_detail 1]
 
-set block [ord::get_db_block]
-set round 1
-set violations [route_eco $round]
-while { $violations > 0 && $round < 4 } {
-  set file [open $report_dir/eco_drc_$round.rpt]
-  set markers [read $file]
-  close $file
-
-  # cells within 2 um of a marker
-  set boxes {}
-  foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\)} $markers] {
-    lappend boxes [list [ord::microns_to_dbu [expr { $x1 - 2.0 }]] [ord::microns_to_dbu [expr { $y1 - 2.0 }]] \
-      [ord::microns_to_dbu [expr { $x2 + 2.0 }]] [ord::microns_to_dbu [expr { $y2 + 2.0 }]]]
-  }
-  if { [llength $boxes] == 0 } {
-    utl::error FLW 82 "no marker places read from eco_drc_$round.rpt"
-  }
-  set movers {}
-  foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock] } {
-      continue
-    }
-    set box [$inst getBBox]
-    foreach marker $boxes {
-      lassign $marker left bottom right top
-      if { [$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom } {
-        lappend movers $inst
-        break
-      }
-    }
-  }
-
-  global_route -start_incremental
-  # A cell that the repair resized goes back to its routed size: in run
-  # route-3 the five markers that held through three rounds all lay at
-  # resized cells.
-  set restored 0
-  foreach inst $movers {
-    set name [$inst getName]
-    if { [dict exists $original_master $name] && [dict get $original_master $name] ne [[$inst getMaster] getName] } {
-      $inst swapMaster [[ord::get_db] findMaster [dict get $original_master $name]]
-      incr restored
-    }
-  }
-  set held {}
-  foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $movers $inst] < 0 } {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  set mover_names [lmap inst $movers { $inst getName }]
-  if { [llength $movers] > 0 } {
-    set_placement_padding -instances [get_cells $mover_names] -left 2 -right 2
-    detailed_placement
-    set_placement_padding -instances [get_cells $mover_names] -left 0 -right 0
-  }
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-
-  # nets named at the markers and every net on a moved cell
-  set nets {}
-  foreach name [regexp -all -inline {net:\S+} $markers] {
-    set net [$block findNet [string range $name 4 end]]
-    if { $net ne "NULL" } {
-      lappend nets $net
-    }
-  }
-  foreach inst $movers {
-    foreach iterm [$inst getITerms] {
-      if { [$iterm getNet] ne "NULL" } {
-        lappend nets [$iterm getNet]
-      }
-    }
-  }
-  set ripped 0
-  foreach net [lsort -unique $nets] {
-    if { [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr ripped
-    }
-  }
-  global_connect
-  global_route -end_incremental
-  note "round [expr { $round + 1 }]: [llength $movers] cells at the markers moved ($restored back to their routed size), wires of $ripped nets routed again"
-  if { $ripped == 0 && [llength $movers] == 0 } {
-    break
-  }
-  incr round
-  set violations [route_eco $round]
-}
-
+# antennas, at most two more rounds
 set antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]
-note "antenna violations: $antennas nets"
-if { $antennas > 0 && $violations == 0 } {
+note "antenna violations after detailed route 1: $antennas nets"
+set round 1
+while { $antennas > 0 && $round < 3 } {
+  incr round
   repair_antennas
   global_connect
-  incr round
-  set violations [route_eco $round]
+  set violations [route_detail $round]
   set antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]
-  note "antenna violations after repair: $antennas nets"
+  note "antenna violations after detailed route $round: $antennas nets"
 }
-
+check_supplies
 close $stream
 
 # the ECO database replaces the routed one only when it is clean
@@ -242,3 +209,4 @@ if { $violations != 0 || $antennas != 0 } {
   utl::error FLW 80 "ECO left $violations route violations and $antennas antenna nets"
 }
 write_stage 7_eco
+file delete $flow_dir/7_eco_partial.odb

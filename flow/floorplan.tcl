@@ -305,11 +305,14 @@ foreach inst $macros {
 # pins
 set die_middle_y [expr { $die_height / 2 }]
 set pin_depth 1.0
-place_pin -pin_name clk_bb -layer $pin_layer(west) -location [list 0 $die_middle_y] -pin_size [list $pin_depth 0.3]
-place_pin -pin_name clk_dac -layer $pin_layer(east) -location [list $die_width [expr { $die_middle_y + 1.26 }]] \
+# A pin's location is its centre, which stands half its depth inside the
+# edge so that the shape stays within the die.
+place_pin -pin_name clk_bb -layer $pin_layer(west) -location [list [expr { $pin_depth / 2 }] $die_middle_y] \
   -pin_size [list $pin_depth 0.3]
-place_pin -pin_name clk_adc -layer $pin_layer(east) -location [list $die_width [expr { $die_middle_y - 1.26 }]] \
-  -pin_size [list $pin_depth 0.3]
+place_pin -pin_name clk_dac -layer $pin_layer(east) \
+  -location [list [expr { $die_width - $pin_depth / 2 }] [expr { $die_middle_y + 1.26 }]] -pin_size [list $pin_depth 0.3]
+place_pin -pin_name clk_adc -layer $pin_layer(east) \
+  -location [list [expr { $die_width - $pin_depth / 2 }] [expr { $die_middle_y - 1.26 }]] -pin_size [list $pin_depth 0.3]
 
 # bb_rx above the west clock, reg_port below it
 set span 250.0

@@ -4,12 +4,48 @@ load_stage $flow_dir/4_pdn.odb
 set_routing_layers -signal [join $signal_layers -]
 set block [ord::get_db_block]
 
+# east pin registers
+# The DAC output and ADC input registers stand beside their pins at the east
+# end of the capture channel, held there through global placement. Spread
+# freely, the DAC registers sat 300 um south of their pins beyond u_fb, and
+# their clock wire round u_fb gave a clock-pin slew of 203 ps at the
+# typical corner (run route-3).
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set pin_registers {}
+foreach bterm [$block getBTerms] {
+  if { ![regexp {^(dac|adc)_} [$bterm getName]] || [$bterm getNet] eq "NULL" } {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isSequential] } {
+      lappend pin_registers [list [[$bterm getBBox] yCenter] $inst]
+    }
+  }
+}
+set column_of_row [dict create]
+foreach pair [lsort -integer -index 0 $pin_registers] {
+  lassign $pair y inst
+  set row [expr { ($y - [$core yMin]) / $row_height }]
+  set column [expr { [dict exists $column_of_row $row] ? [dict get $column_of_row $row] : 0 }]
+  dict set column_of_row $row [expr { $column + 1 }]
+  set x [expr { [$core xMax] - [ord::microns_to_dbu 2.0] - ($column + 1) * ([[$inst getMaster] getWidth] + [ord::microns_to_dbu 2.0]) }]
+  $inst setLocation $x [expr { [$core yMin] + $row * $row_height }]
+  $inst setPlacementStatus FIRM
+}
+puts "east pin registers held at their pins: [llength $pin_registers]"
+
 # global placement
 # Timing-driven placement runs with the scan flops' test pins still open,
 # because the chains are stitched by location once the flops have a position.
 set place_density 0.55
 global_placement -density $place_density -timing_driven -routability_driven \
   -pad_left 1 -pad_right 1
+
+foreach pair $pin_registers {
+  [lindex $pair 1] setPlacementStatus PLACED
+}
 
 source [file dirname [info script]]/stitch.tcl
 

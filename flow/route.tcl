@@ -2,6 +2,7 @@ source [file dirname [info script]]/common.tcl
 
 set ::clock_tree_built 1
 load_stage $flow_dir/6_cts.odb
+sram_hold_margin
 set block [ord::get_db_block]
 set stream [open $report_dir/route.txt w]
 
@@ -16,15 +17,7 @@ proc elapsed { start } {
   return [expr { [clock seconds] - $start }]
 }
 
-# layers
-# Metal2 and Metal3 carry the pin access, so global routing may fill only a
-# third of Metal2 and a little over half of Metal3. The detailed router then finds room
-# beside every pin and converges in a few passes.
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.45
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+routing_layers
 
 # clock wiring rules
 # The tree builder gives its root nets a rule of double width and spacing.
@@ -89,7 +82,10 @@ proc legalise_and_route {} {
   detailed_placement
   global_route -end_incremental
 }
-repair_design
+# Margins: on long nets the extraction of run route-3 read up to 1.7 times
+# the global-route estimate's capacitance at the 95th percentile (coupling
+# in bundles), so a net is buffered once its estimate passes 60% of a limit.
+repair_design -slew_margin 30 -cap_margin 40
 legalise_and_route
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100

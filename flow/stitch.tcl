@@ -56,14 +56,45 @@ proc first_stage { inst } {
   return [regexp {(\.|^)stage1(_reg)?(\[0\])?$|\.stage1\$} [string map {\\ ""} [$inst getName]]]
 }
 
+# A flop clocked through an inverter samples on the falling edge, and inside
+# a chain of rising-edge flops it would shorten the shift by one cycle. The
+# only such flop is the rate-matching FIFO's falling-edge synchronizer stage,
+# which stays out of the chains with its scan inputs tied low.
+proc inverted_clock { inst } {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if { [$iterm isOutputSignal] && [regexp {^sg13g2_inv_} [[[$iterm getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc tie_low { inst } {
+  global block
+  set name "[$inst getName]_scan_tie"
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] $name]
+  $tie setLocation {*}[$inst getLocation]
+  $tie setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${name}_net"]
+  [$tie findITerm L_LO] connect $net
+  connect_input [$inst findITerm SCD] $net
+  connect_input [$inst findITerm SCE] $net
+}
+
 # flops by clock root
 set block [ord::get_db_block]
 foreach clock [lsort -unique $chain_clocks] {
   set domain($clock) {}
 }
 set unrooted {}
+set unchained {}
 foreach inst [$block getInsts] {
   if { ![string match sg13g2_sdf* [[$inst getMaster] getName]] } {
+    continue
+  }
+  if { [inverted_clock $inst] } {
+    tie_low $inst
+    lappend unchained [$inst getName]
     continue
   }
   set root [clock_root [$inst findITerm CLK]]
@@ -144,5 +175,8 @@ foreach chain [lsort -integer [array names members]] {
     }
   }
   puts $stream "chain $chain [lindex $chain_clocks $chain] [llength $flops] flops, last [[lindex $flops end] getName]"
+}
+foreach name $unchained {
+  puts $stream "left out of the chains (falling edge): $name"
 }
 close $stream

@@ -6,13 +6,19 @@ file mkdir $view_dir
 set ::clock_tree_built 1
 
 # parasitics and abstract
-# Extraction uses the platform's one set of rules, so a single SPEF serves
-# every corner.
+# The kit's one set of extraction rules gives the typical SPEF, and the slow
+# and fast ones scale its capacitance by 1.12 and 0.88, as sign-off's
+# corners do (run calib-2).
 if { $view eq "parasitics" } {
   load_stage $flow_dir/8_final.odb
+  set_via_resistance
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   write_spef $view_dir/inbound_tx.spef
+  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+  write_spef $view_dir/inbound_tx_slow.spef
+  adjust_rc -cc_factor 0.88 -gndc_factor 0.88
+  write_spef $view_dir/inbound_tx_fast.spef
   write_abstract_lef -bloat_occupied_layers $view_dir/inbound_tx.lef
   exit
 }
@@ -35,7 +41,11 @@ read_db $flow_dir/8_final.odb
 
 # The constraints place the port budgets at the mean clock arrival, so the
 # parasitics are read ahead of them.
-read_spef $view_dir/inbound_tx.spef
+if { $corner eq "typ" } {
+  read_spef $view_dir/inbound_tx.spef
+} else {
+  read_spef $view_dir/inbound_tx_$corner.spef
+}
 
 # The timing model would count the input driving cell into every arc, so the
 # Liberty views are written from a copy of the constraints without it.
@@ -62,6 +72,21 @@ foreach sdc $sdc_files {
 if { $view eq "liberty" } {
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -library_name inbound_tx_$corner -cell_name inbound_tx $view_dir/inbound_tx_$corner.lib
+
+  # The timing model lists the supplies as plain inputs. They become pg_pin
+  # groups, so that the next level reads them as supplies.
+  set voltage [dict get {slow 1.08 typ 1.20 fast 1.32} $corner]
+  set file $view_dir/inbound_tx_$corner.lib
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set text [regsub {nom_voltage\s*:\s*[0-9.]+;} $text "&\n  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);"]
+  foreach {pin type} {VDD primary_power VSS primary_ground} {
+    set text [regsub "pin\\(\"$pin\"\\) \\{\[^\}\]*\\}" $text "pg_pin(\"$pin\") \{\n      voltage_name : $pin;\n      pg_type : $type;\n    \}"]
+  }
+  set stream [open $file w]
+  puts -nonewline $stream $text
+  close $stream
   exit
 }
 

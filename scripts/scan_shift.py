@@ -277,9 +277,16 @@ def trace_chains(netlist, directions):
             where = name
         chains[chain] = (flops, parity)
     loose = [name for name, cell in netlist.cells.items() if is_scan_flop(directions, cell) and name not in owner]
-    if loose:
-        problems.append("%d scan flops on no chain, first: %s" % (len(loose), ", ".join(sorted(loose)[:4])))
-    return chains, problems
+    return chains, problems, loose
+
+
+# whether a flop's scan enable is held low by a tie cell
+def tied_low(netlist, flop):
+    net = netlist.find(netlist.pins[flop].get("SCE", "unconnected"))
+    for name, cell in netlist.cells.items():
+        if cell == "sg13g2_tielo" and netlist.find(netlist.pins[name].get("L_LO", "")) == net:
+            return True
+    return False
 
 
 # the clock port behind a clock pin, through buffers, inverters and clock
@@ -321,16 +328,22 @@ def clock_root(netlist, net, cache):
 
 def read_report(path):
     report = {}
+    left_out = set()
     pattern = re.compile(r"^chain (\d+) (\S+) (\d+) flops, last (\S+)\s*$")
+    outside = re.compile(r"^left out of the chains \(falling edge\): (\S+)\s*$")
     with open(path) as stream:
         for line in stream:
             if not line.strip():
                 continue
             match = pattern.match(line)
+            if match:
+                report[int(match.group(1))] = (match.group(2), int(match.group(3)), re.sub(r"\\(.)", r"\1", match.group(4)))
+                continue
+            match = outside.match(line)
             if not match:
                 raise Failure("unparsed line in %s: %s" % (path, line.rstrip()))
-            report[int(match.group(1))] = (match.group(2), int(match.group(3)), re.sub(r"\\(.)", r"\1", match.group(4)))
-    return report
+            left_out.add(re.sub(r"\\(.)", r"\1", match.group(1)))
+    return report, left_out
 
 
 def main():
@@ -381,7 +394,7 @@ def main():
     # chains in the netlist
     netlist = Netlist(netlist_path)
     netlist.index(directions)
-    chains, problems = trace_chains(netlist, directions)
+    chains, problems, loose = trace_chains(netlist, directions)
     cache = {}
     for chain, (flops, parity) in chains.items():
         clocks = [clock_root(netlist, netlist.pins[flop].get("CLK", "unconnected"), cache) for flop in flops]
@@ -396,7 +409,17 @@ def main():
         raise Failure("no chain report %s" % arguments.report)
     if arguments.netlist is None and os.path.getmtime(arguments.report) > os.path.getmtime(arguments.odb):
         problems.append("%s is newer than %s, so a placement may be running" % (arguments.report, arguments.odb))
-    report = read_report(arguments.report)
+    report, left_out = read_report(arguments.report)
+
+    # a flop on no chain passes only if the stitch left it out and its scan
+    # enable is tied low
+    for name in sorted(loose):
+        if name in left_out and tied_low(netlist, name):
+            print("left out of the chains, scan enable tied low: %s" % name)
+        else:
+            problems.append("scan flop %s is on no chain" % name)
+    for name in sorted(left_out - set(loose)):
+        problems.append("%s is reported left out of the chains but is not a loose scan flop" % name)
     print("%-6s %-8s %8s %8s %6s  %s" % ("chain", "clock", "netlist", "report", "gated", "last flop"))
     lengths = {}
     for chain in range(CHAINS):

@@ -56,8 +56,13 @@ signoff_whole() {
 }
 
 check signoff signoff_whole
-check clock_report env SDC_FILES="${SDC_FILES:-constraints/func.sdc}" CLOCK_DB=$PWD/$build/8_final.odb CLOCK_SPEF=$PWD/$build/views/inbound_tx.spef \
+# the clock report reads sign-off's own extraction at each corner
+check clock_report env SDC_FILES="${SDC_FILES:-constraints/func.sdc}" CLOCK_DB=$PWD/$build/8_final.odb \
+  CLOCK_SPEF="$PWD/build/signoff/inbound_tx/parasitics/CORNER_*.spef" \
   FLOW_DIR=$PWD/$build openroad -exit -no_init -threads 4 scripts/clock_report.tcl
+check_fails clock_report_bad "^MISS u_cg_interp" env SDC_FILES="${SDC_FILES:-constraints/func.sdc}" \
+  CLOCK_DB=$PWD/$build/8_final.odb CLOCK_SPEF="$PWD/build/signoff/inbound_tx/parasitics/CORNER_*.spef" \
+  CLOCK_EDIT=tests/cases/clock_report_bad/edit.tcl FLOW_DIR=$PWD/$build openroad -exit -no_init -threads 4 scripts/clock_report.tcl
 check gated_share env FLOP_DB=$PWD/$build/8_final.odb FLOP_REPORT=$PWD/$out/flops_final.txt \
   FLOW_DIR=$PWD/$build openroad -exit -no_init -threads 4 scripts/flop_report.tcl
 check floorplan env CHECK_DB=$PWD/$build/5_place.odb FLOW_DIR=$PWD/$build \
