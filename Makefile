@@ -6,6 +6,7 @@ BUILD ?= build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FILES ?= constraints/func.sdc
 SHIFT_SDC_FILES ?= constraints/shift.sdc
+RUN ?= unnamed
 
 ORFS_WORK = $(abspath $(BUILD))/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/inbound_tx/base
@@ -25,85 +26,157 @@ define stage
 	if [ $$status -ne 0 ]; then tail -n 30 $(BUILD)/logs/$(1).log; exit $$status; fi
 endef
 
+# A stage reruns when the content of an input, a variable, its recipe or the
+# stamp of a stage before it changes, and is reused otherwise, whatever the
+# file dates (scripts/stage.sh). Its work is the target run_NAME.
+STAGE = scripts/stage.sh $(BUILD)
+
+# kit files
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MASTERS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+KIT_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach master,$(SRAM_MASTERS),$(KIT_DIR)/sg13g2_sram/lef/$(master).lef)
+KIT_SLOW = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach master,$(SRAM_MASTERS),$(KIT_DIR)/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
+KIT_FAST = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach master,$(SRAM_MASTERS),$(KIT_DIR)/sg13g2_sram/lib/$(master)_fast_1p32V_m55C.lib)
+KIT_TYP = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach master,$(SRAM_MASTERS),$(KIT_DIR)/sg13g2_sram/lib/$(master)_typ_1p20V_25C.lib)
+KIT_GDS = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach master,$(SRAM_MASTERS),$(KIT_DIR)/sg13g2_sram/gds/$(master).gds)
+RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+ORFS_SYNTH = $(wildcard $(FLOW_HOME)/scripts/synth*.tcl $(FLOW_HOME)/scripts/yosys*.tcl $(FLOW_HOME)/scripts/abc_*.script) \
+  $(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts/variables.mk $(PLATFORM_DIR)/config.mk $(wildcard $(PLATFORM_DIR)/cells_*.v)
+
+# inputs shared by the stages
+# The SDC files source helpers of their own, which count as constraints.
+SDC_SOURCES = $(shell sed -n 's/^source  *//p' $(SDC_FILES) $(SHIFT_SDC_FILES) | sort -u)
+CONSTRAINTS = $(SDC_FILES) $(SDC_SOURCES)
+COMMON = flow/common.tcl $(PLATFORM_DIR)/setRC.tcl $(KIT_LEF) $(KIT_SLOW) $(KIT_FAST)
+OPENROAD_VARS = NUM_CORES=$(NUM_CORES) "openroad=$(shell openroad -version 2>&1)"
+
 .DEFAULT_GOAL := flow
 
 # the README's test command, run by .ci/run
 test:
 	scripts/test.sh
 
-.PHONY: test flow synth floorplan scan pdn place cts route eco finish gds views signoff check_floorplan check_floorplan_bad flop_report clock_report clock_report_bad figures clean_flow
+.PHONY: test flow synth floorplan scan pdn place cts route extract eco finish gds views clock_report handoff signoff \
+  check_floorplan check_floorplan_bad flop_report clock_report_bad handoff_bad figures clean_flow \
+  run_synth run_floorplan run_scan run_pdn run_place run_cts run_route run_extract run_eco run_finish run_gds \
+  run_views run_clock_report
 
 flow: place check_floorplan
 
-synth: $(BUILD)/1_synth.v
-floorplan: $(BUILD)/2_floorplan.odb
-scan: $(BUILD)/3_scan.odb
-pdn: $(BUILD)/4_pdn.odb
-place: $(BUILD)/5_place.odb
-cts: $(BUILD)/6_cts.odb
-route: $(BUILD)/7_route.odb
-eco: $(BUILD)/7_eco.odb
-finish: $(BUILD)/8_final.odb
-gds: $(BUILD)/8_final.gds
+# synthesis
+synth:
+	@$(STAGE) synth --in $(RTL_FILES) flow/config.mk $(firstword $(SDC_FILES)) $(SDC_SOURCES) $(KIT_LEF) $(KIT_SLOW) $(ORFS_SYNTH) \
+	  --var NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) "yosys=$(shell yosys -V 2>&1)" \
+	  --out 1_synth.v reports/synth_stat.txt -- $(MAKE) --no-print-directory run_synth
 
-$(BUILD)/1_synth.v: $(RTL_FILES) flow/config.mk $(firstword $(SDC_FILES))
-	$(call stage,synth,$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
-	  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(RTL_FILES))" \
-	  SDC_FILE=$(abspath $(firstword $(SDC_FILES))) synth)
-	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+# The ORFS makefile goes by file dates, so its work folder is cleared to make
+# it run whenever this stage does.
+ORFS_SYNTH_RUN = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(RTL_FILES))" \
+  SDC_FILE=$(abspath $(firstword $(SDC_FILES))) synth
+
+run_synth:
+	rm -rf $(ORFS_WORK)
+	$(call stage,synth,$(ORFS_SYNTH_RUN))
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/1_synth.v
 	cp $(ORFS_WORK)/reports/ihp-sg13g2/inbound_tx/base/synth_stat.txt $(BUILD)/reports/synth_stat.txt
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/common.tcl $(SDC_FILES)
+# floorplan, scan and power grid
+floorplan: synth
+	@$(STAGE) floorplan --after synth --in flow/floorplan.tcl $(COMMON) $(CONSTRAINTS) --var $(OPENROAD_VARS) \
+	  --out 2_floorplan.odb -- $(MAKE) --no-print-directory run_floorplan
+
+run_floorplan:
 	$(call stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
 
-$(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb flow/scan.tcl
+scan: floorplan
+	@$(STAGE) scan --after floorplan --in flow/scan.tcl $(COMMON) $(CONSTRAINTS) --var $(OPENROAD_VARS) \
+	  --out 3_scan.odb -- $(MAKE) --no-print-directory run_scan
+
+run_scan:
 	$(call stage,scan,$(OPENROAD) flow/scan.tcl)
 
-$(BUILD)/4_pdn.odb: $(BUILD)/3_scan.odb flow/pdn.tcl
+pdn: scan
+	@$(STAGE) pdn --after scan --in flow/pdn.tcl $(COMMON) $(CONSTRAINTS) --var $(OPENROAD_VARS) \
+	  --out 4_pdn.odb -- $(MAKE) --no-print-directory run_pdn
+
+run_pdn:
 	$(call stage,pdn,$(OPENROAD) flow/pdn.tcl)
 
-$(BUILD)/5_place.odb: $(BUILD)/4_pdn.odb flow/place.tcl flow/stitch.tcl flow/timing.tcl $(SHIFT_SDC_FILES)
+# placement with scan stitching, then timing in both modes
+place: pdn
+	@$(STAGE) place --after pdn --in flow/place.tcl flow/stitch.tcl flow/timing.tcl $(COMMON) $(CONSTRAINTS) $(SHIFT_SDC_FILES) \
+	  --var $(OPENROAD_VARS) --out 5_place.odb place.png -- $(MAKE) --no-print-directory run_place
+
+run_place:
 	$(call stage,place,$(OPENROAD) flow/place.tcl)
 	$(call stage,timing_func,MODE=func $(OPENROAD) flow/timing.tcl)
 	$(call stage,timing_shift,MODE=shift SDC_FILES="$(SHIFT_SDC_FILES)" $(OPENROAD) flow/timing.tcl)
 
-$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl flow/common.tcl $(SDC_FILES) $(SHIFT_SDC_FILES)
+# clock tree
+cts: place
+	@$(STAGE) cts --after place --in flow/cts.tcl flow/timing.tcl $(COMMON) $(CONSTRAINTS) $(SHIFT_SDC_FILES) \
+	  --var $(OPENROAD_VARS) --out 6_cts.odb cts.png -- $(MAKE) --no-print-directory run_cts
+
+run_cts:
 	$(call stage,cts,$(OPENROAD) flow/cts.tcl)
 	$(call stage,cts_timing_func,MODE=func STAGE=6_cts $(OPENROAD) flow/timing.tcl)
 	$(call stage,cts_timing_shift,MODE=shift STAGE=6_cts SDC_FILES="$(SHIFT_SDC_FILES)" $(OPENROAD) flow/timing.tcl)
 
-clock_report: $(BUILD)/6_cts.odb
-	$(call stage,clock_report,CLOCK_DB=$(abspath $<) $(OPENROAD) scripts/clock_report.tcl)
-	@grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components\|^$$" $(BUILD)/logs/clock_report.log > $(BUILD)/reports/clock_report.txt
-	@tail -n 3 $(BUILD)/reports/clock_report.txt
+# routing, extraction and the timing ECO on the routed database
+route: cts
+	@$(STAGE) route --after cts --in flow/route.tcl $(COMMON) $(CONSTRAINTS) --var $(OPENROAD_VARS) \
+	  --out 7_route.odb -- $(MAKE) --no-print-directory run_route
 
-# the report must reject this edited tree
-clock_report_bad: $(BUILD)/6_cts.odb
-	@! CLOCK_DB=$(abspath $<) CLOCK_EDIT=tests/cases/clock_report_bad/edit.tcl $(OPENROAD) scripts/clock_report.tcl \
-	  > $(BUILD)/logs/clock_report_bad.log 2>&1
-	@grep MISS $(BUILD)/logs/clock_report_bad.log
-
-$(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl
+run_route:
 	$(call stage,route,$(OPENROAD) flow/route.tcl)
 
-# timing and electrical repair on the routed database, against the
-# extraction of that database; not in the chain to GDS, since its detailed
-# route leaves five violations at cells beside the repaired ones (run route-3)
-$(BUILD)/7_route.spef: $(BUILD)/7_route.odb flow/extract.tcl
+extract: route
+	@$(STAGE) extract --after route --in flow/extract.tcl $(COMMON) $(RCX_RULES) --var $(OPENROAD_VARS) \
+	  --out 7_route.spef 7_route_slow.spef 7_route_fast.spef -- $(MAKE) --no-print-directory run_extract
+
+run_extract:
 	$(call stage,extract,STAGE=7_route $(OPENROAD) flow/extract.tcl)
 
-$(BUILD)/7_eco.odb: $(BUILD)/7_route.odb $(BUILD)/7_route.spef flow/eco.tcl
+eco: route extract
+	@$(STAGE) eco --after route extract --in flow/eco.tcl $(COMMON) $(CONSTRAINTS) --var $(OPENROAD_VARS) \
+	  --out 7_eco.odb -- $(MAKE) --no-print-directory run_eco
+
+run_eco:
 	$(call stage,eco,$(OPENROAD) flow/eco.tcl)
 
-$(BUILD)/8_final.odb: $(BUILD)/7_route.odb flow/finish.tcl
+# fill on the ECO database, then GDS
+finish: eco
+	@$(STAGE) finish --after eco --in flow/finish.tcl $(COMMON) $(CONSTRAINTS) --var $(OPENROAD_VARS) \
+	  --out 8_final.odb 8_final.def 8_final.v final.png -- $(MAKE) --no-print-directory run_finish
+
+run_finish:
 	$(call stage,finish,$(OPENROAD) flow/finish.tcl)
 
-$(BUILD)/8_final.gds: $(BUILD)/8_final.odb flow/gds.py
+gds: finish
+	@$(STAGE) gds --after finish --in flow/gds.py $(KIT_GDS) $(KIT_LEF) $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
+	  --var "klayout=$(shell klayout -v 2>&1)" --out 8_final.gds -- $(MAKE) --no-print-directory run_gds
+
+run_gds:
 	$(call stage,gds,klayout -b -zz -r flow/gds.py)
 
 # hand-off views: LEF, SPEF, Liberty at three corners and the SDC of each
 # mode, one corner a session
-views: $(BUILD)/8_final.gds
+VIEW_FILES = inbound_tx.spef inbound_tx_slow.spef inbound_tx_fast.spef inbound_tx.lef \
+  inbound_tx_slow.lib inbound_tx_typ.lib inbound_tx_fast.lib \
+  inbound_tx_func.sdc inbound_tx_shift.sdc
+
+views: finish gds
+	@$(STAGE) views --after finish --in flow/views.tcl $(COMMON) $(KIT_TYP) $(RCX_RULES) $(CONSTRAINTS) $(SHIFT_SDC_FILES) \
+	  --var $(OPENROAD_VARS) --out $(addprefix views/,$(VIEW_FILES)) -- $(MAKE) --no-print-directory run_views
+
+run_views:
 	$(call stage,views_parasitics,VIEW=parasitics $(OPENROAD) flow/views.tcl)
 	$(call stage,views_liberty_slow,VIEW=liberty MODE=func CORNER=slow $(OPENROAD) flow/views.tcl)
 	$(call stage,views_liberty_typ,VIEW=liberty MODE=func CORNER=typ $(OPENROAD) flow/views.tcl)
@@ -113,21 +186,64 @@ views: $(BUILD)/8_final.gds
 	$(call stage,views_timing_shift_slow,VIEW=timing MODE=shift CORNER=slow SDC_FILES="$(SHIFT_SDC_FILES)" $(OPENROAD) flow/views.tcl)
 	$(call stage,views_timing_shift_fast,VIEW=timing MODE=shift CORNER=fast SDC_FILES="$(SHIFT_SDC_FILES)" $(OPENROAD) flow/views.tcl)
 
+# per-region clock report on the final database, with the extraction of each
+# corner (CORNER in the pattern stands for slow and fast)
+CLOCK_REPORT = SDC_FILES="$(SDC_FILES)" CLOCK_DB=$(abspath $(BUILD))/8_final.odb CLOCK_SPEF=$(1) \
+  $(OPENROAD) scripts/clock_report.tcl
+
+# A report that names a missed target is complete and goes on to the
+# hand-off, so only a report without its verdict line stops the build.
+# scripts/signoff.sh holds the targets.
+clock_report: finish views
+	@$(STAGE) clock_report --after finish views --in scripts/clock_report.tcl $(COMMON) $(CONSTRAINTS) \
+	  --var $(OPENROAD_VARS) --out reports/clock_report.txt -- $(MAKE) --no-print-directory run_clock_report
+	@mkdir -p $(BUILD)/handoff
+	cp $(BUILD)/reports/clock_report.txt $(BUILD)/handoff/clock_report.txt
+	@grep "^MISS\|^CLOCK REPORT" $(BUILD)/reports/clock_report.txt
+
+run_clock_report:
+	$(call stage,clock_report,{ $(call CLOCK_REPORT,$(abspath $(BUILD))/views/inbound_tx_CORNER.spef) || grep -q "^CLOCK REPORT FAIL" $(BUILD)/logs/clock_report.log; })
+	@grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components\|^$$" $(BUILD)/logs/clock_report.log > $(BUILD)/reports/clock_report.txt
+
+# The report must reject this edited tree: the moved gate's clock pin is no
+# longer on its routed trunk wire.
+clock_report_bad: finish views
+	@! CLOCK_EDIT=tests/cases/clock_report_bad/edit.tcl $(call CLOCK_REPORT,$(abspath $(BUILD))/views/inbound_tx_CORNER.spef) \
+	  > $(BUILD)/logs/clock_report_bad.log 2>&1
+	@grep "^MISS u_cg_interp" $(BUILD)/logs/clock_report_bad.log
+
+# The hand-off folder's manifest names the commit and the run, so it is
+# written again on every call.
+handoff: gds views clock_report
+	$(call stage,handoff,RUN="$(RUN)" NUM_CORES=$(NUM_CORES) SHIFT_SDC_FILES="$(SHIFT_SDC_FILES)" scripts/handoff.sh $(BUILD) $(BUILD)/handoff)
+	$(call stage,handoff_read,NUM_CORES=$(NUM_CORES) scripts/handoff_read.sh $(BUILD)/handoff)
+
+# the read-back must reject these broken views
+handoff_bad: handoff
+	@rm -rf $(BUILD)/handoff_bad
+	@mkdir -p $(BUILD)/handoff_bad
+	@ln -s $(abspath $(BUILD))/handoff/* $(BUILD)/handoff_bad/
+	@rm -f $(BUILD)/handoff_bad/readback.txt
+	@cp --remove-destination tests/cases/handoff_bad/inbound_tx.lef tests/cases/handoff_bad/inbound_tx_func.sdc $(BUILD)/handoff_bad/
+	@! scripts/handoff_read.sh $(BUILD)/handoff_bad > $(BUILD)/logs/handoff_bad.log 2>&1
+	@grep "^FAIL  lef\|^FAIL  sdc" $(BUILD)/handoff_bad/readback.txt
+
 # every result from a clean checkout to GDS, then the whole sign-off and the
 # project's own checks
-signoff: views clock_report
+signoff: views clock_report handoff
 	scripts/signoff.sh $(BUILD)
 
-check_floorplan: $(BUILD)/5_place.odb
-	$(call stage,check_floorplan,CHECK_DB=$(abspath $<) $(OPENROAD) scripts/check_floorplan.tcl)
+# checks on the placed database
+check_floorplan: place
+	$(call stage,check_floorplan,CHECK_DB=$(abspath $(BUILD))/5_place.odb $(OPENROAD) scripts/check_floorplan.tcl)
 
 # the check must reject this edited floorplan
-check_floorplan_bad: $(BUILD)/5_place.odb
-	@! CHECK_DB=$(abspath $<) CHECK_EDIT=tests/cases/bad_floorplan/edit.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+check_floorplan_bad: place
+	@! CHECK_DB=$(abspath $(BUILD))/5_place.odb CHECK_EDIT=tests/cases/bad_floorplan/edit.tcl $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(BUILD)/logs/check_floorplan_bad.log 2>&1
 	@grep FAIL $(BUILD)/logs/check_floorplan_bad.log
 
-flop_report: $(BUILD)/1_synth.v
+flop_report: synth
 	$(call stage,flop_report,$(OPENROAD) scripts/flop_report.tcl)
 	@cat $(BUILD)/reports/flops.txt
 
@@ -137,10 +253,10 @@ clean_flow:
 # the README's layout pictures, from the placement and fill stages' pictures
 figures: doc/figures/place.png doc/figures/route.png
 
-doc/figures/route.png: $(BUILD)/8_final.odb
+doc/figures/route.png: finish
 	@mkdir -p doc/figures
 	convert $(BUILD)/final.png -resize 50% -colors 64 $@
 
-doc/figures/place.png: $(BUILD)/5_place.odb
+doc/figures/place.png: place
 	@mkdir -p doc/figures
 	convert $(BUILD)/place.png -resize 50% -colors 64 $@

@@ -1,29 +1,291 @@
 Integration notes
 =================
 
-inbound_tx is a single hard block with its own clock, reset and scan ports. This document lists what the chip top must provide.
-
-Clock roots
------------
-
-clk_dac and clk_adc enter at the middle of the east edge and clk_bb at the middle of the west edge. clk_dac is the main clock. Its insertion delay inside the block, SRAM clock pins included, is held between 2.2 and 2.7 ns at the slow corner, because the DAC neighbour and the receive time base are balanced to the same root. The chip top balances those two against this window. clk_adc is returned with the feedback data from the ADC and is mesochronous with clk_dac. Its short branch to the ADC input registers is what the source-synchronous input window of 0.8 to 3.7 ns from the clk_adc pin relies on. clk_bb is asynchronous to both.
-
-time_sync
----------
-
-time_sync comes from the receive time base on the same clk_dac root. It is sampled on the rising edge of clk_dac with an input window of 0 to 4 ns from the mean register clock. Each pulse restarts the block's time base at 0, so the receive time base and this block count from the same edge. Epoch times on the stream port are in that time base, in 28.4 format (cycles and sixteenths).
-
-Resets
-------
-
-rst_dac_n, rst_adc_n and rst_bb_n are independent active-low resets. Each may be asserted and released at any time relative to the clocks and to the other two. rst_dac_n is taken on clk_dac edges, so clk_dac must run for at least three cycles while it is asserted. The other two are asserted asynchronously and released on their own clock. After rst_dac_n the host reloads the configuration registers, and no burst is sent until the next time_sync. SRAM contents are kept through every reset but are unknown after power-up: the host loads the interpolator taps and the gain tables before enabling transmission.
-
-Scan
-----
-
-There are 8 scan chains. Chains 0 to 5 are clocked by clk_dac, chain 6 by clk_adc and chain 7 by clk_bb, so no chain crosses clocks. In shift mode test_mode and scan_en are 1, all three clocks run at 25 MHz from their usual ports, every clock gate is forced on, and the reset synchronizers pass their port resets. Functional mode needs test_mode = 0 and scan_en = 0. The scan ports are on the south edge. In the placed design the clk_dac chains hold 809, 809, 809, 809, 809 and 804 flops, the clk_adc chain 226 and the clk_bb chain 388 (run place-2), and scripts/scan_shift.py shifts a pattern through all eight.
+inbound_tx is delivered to chip integration as one hard block in IHP SG13G2, with its own clock, reset and scan ports and its supply on TopMetal1. The outline is 1289.76 x 2056.32 um. This document gives what the top needs and cannot read from the views. Figures are from run route-3, the routed database described in runs/route-3.rst, and are replaced by those of the final run.
 
 Hand-off views
 --------------
 
-The block is handed over as GDS, LEF, Liberty for the slow, typical and fast corners, the final netlist, SPEF, and the SDC of both modes, with the per-region clock report. The block's supply pins are the TopMetal1 vertical straps of VDD and VSS.
+scripts/handoff.sh BUILD OUT collects the views of one build into one folder, and scripts/handoff_read.sh OUT reads each of them back in KLayout and OpenSTA and writes readback.txt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Content
+   * - inbound_tx.gds
+     - Layout with filler cells and the kit's cell and SRAM layouts merged. No metal density fill.
+   * - inbound_tx.lef
+     - Abstract. Metal1 to TopMetal1 are obstructed over the whole block, so the top crosses it on TopMetal2 only.
+   * - inbound_tx_slow.lib, _typ.lib, _fast.lib
+     - Timing models of functional mode, each written in an OpenROAD session of its own corner, without the input driving cell.
+   * - inbound_tx.v
+     - Gate-level netlist for LVS, with VDD and VSS on every instance. Filler cells are left out. Antenna diodes and tie cells are kept, because the layout holds their devices.
+   * - inbound_tx_patterns.spef
+     - Parasitics from the platform's rules (IHP_rcx_patterns.rules), the extraction that the flow times with.
+   * - inbound_tx_min.spef, _nom.spef, _max.spef
+     - Parasitics from the kit's min, nom and max OpenRCX rules. The kit has no extraction corner at a temperature, so max is paired with the slow corner and min with the fast.
+   * - inbound_tx_func.sdc, _shift.sdc
+     - Constraints of each mode as the tool read them on the final database, with no file sourced. Functional mode holds scan_en at 0.
+   * - scan_chains.txt
+     - Chains traced in the final database.
+   * - clock_report.txt
+     - Per-region clock report.
+   * - MANIFEST.txt
+     - Size and sha256 of every file, the commit, the run and the database it was built from.
+
+The port budgets in the SDC name the register nearest the mean clock arrival as their reference pin, so the SDC applies to the netlist. The Liberty models already hold the clock insertion in their arcs.
+
+Pins
+----
+
+Signal pins are 0.20 x 0.72 um, placed two tracks apart. Positions are the pin centres in um from the lower-left corner of the block (run route-3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 38 10 32
+
+   * - Side
+     - Layer
+     - Ports
+     - Count
+     - Position
+   * - west
+     - Metal3
+     - clk_bb
+     - 1
+     - y = 1028.16
+   * - west
+     - Metal3
+     - Stream port (bb_data, bb_kind, bb_valid, bb_ready) and rst_bb_n
+     - 37
+     - y = 1033.20 to 1063.44
+   * - west
+     - Metal3
+     - Register port (reg_req, reg_write, reg_addr, reg_wdata, reg_ack, reg_error, reg_rdata, reg_irq)
+     - 83
+     - y = 954.24 to 1023.12
+   * - east
+     - Metal3
+     - clk_dac, clk_adc
+     - 2
+     - y = 1029.42 and 1026.90
+   * - east
+     - Metal3
+     - DAC port (dac_i, dac_q, dac_valid), time_sync and rst_dac_n
+     - 31
+     - y = 1032.36 to 1057.56
+   * - east
+     - Metal3
+     - ADC port (adc_i, adc_q, adc_valid) and rst_adc_n
+     - 26
+     - y = 1002.96 to 1023.96
+   * - south
+     - Metal2
+     - scan_out[7:0], scan_en, scan_in[7:0]
+     - 17
+     - x = 463.68 to 479.04
+   * - south
+     - Metal2
+     - test_mode
+     - 1
+     - x = 655.68
+   * - north
+     -
+     - none
+     - 0
+     -
+
+The three clock pins are 1.0 x 0.3 um and are centred on the edge, so in run route-3 they reach 0.5 um beyond the west and east edges. The LEF obstructions and the GDS reach the same 0.5 um.
+
+Supply
+------
+
+VDD and VSS are the TopMetal1 straps of the block, 2.2 um wide and running from y = 11.12 to 2045.20 um. There are 17 of each, at a pitch of 75.6 um. VDD straps start at x = 60.38 um and VSS straps at x = 22.58 um (left edges). The top's TopMetal2 grid crosses them and connects through TopVia2. The SRAM supply pins (VDD!, VDDARRAY! and VSS!) are joined to VDD and VSS inside the block.
+
+Sign-off's static IR analysis of run route-3 gives a drop of 0.127% (1.5 mV) inside the block at the workload's power of 21.04 mW, with ideal supplies at the TopMetal1 straps. That is 5.1% of the specification's limit of 2.5% per rail. The drop of the chip's grid up to the straps adds to it.
+
+Clocks
+------
+
+The chip's clock unit drives clk_dac to this block, to the DAC neighbour and to the receive time base from one root. The top must balance the clock sinks of the neighbour and the time base to the block's sinks, so their latency from the root equals the top's delay to the clk_dac pin plus the block's insertion below. clk_adc comes back from the ADC with its data. clk_bb is asynchronous to both.
+
+.. list-table:: Insertion from the clock pin, midway between early and late arrival (run route-3, routed and extracted)
+   :header-rows: 1
+   :widths: 34 10 14 14 14 14
+
+   * - Sinks
+     - Count
+     - Slow (ns)
+     - Skew slow
+     - Fast (ns)
+     - Skew fast
+   * - clk_dac, every flop and SRAM clock pin
+     - 4,213
+     - 2.229 to 2.796
+     - 0.567
+     - 0.977 to 1.298
+     - 0.321
+   * - clk_dac, SRAM clock pins alone
+     - 7
+     - 2.329 to 2.796
+     -
+     - 1.014 to 1.277
+     -
+   * - clk_adc, ADC input registers
+     - 25
+     - 0.806 to 0.898
+     - 0.091
+     - 0.307 to 0.354
+     - 0.047
+   * - clk_adc, every sink
+     - 226
+     - 0.806 to 1.093
+     - 0.286
+     - 0.307 to 0.540
+     - 0.233
+   * - clk_bb, every sink
+     - 388
+     - 0.803 to 0.891
+     - 0.087
+     - 0.357 to 0.434
+     - 0.076
+
+The specification holds clk_dac insertion to 2.2 to 2.7 ns at the slow corner, and run route-3 misses it by 0.096 ns at the clock pin of u_interp.u_taps1. The top balances to that window. The ADC window counts from the clk_adc pin, so any skew that the top adds between clk_adc and adc_i, adc_q or adc_valid comes straight out of the 0.8 to 3.7 ns window below.
+
+Port budgets
+------------
+
+The constraints assume every input, the clocks included, is driven by sg13g2_buf_4 and every output carries 20 fF. Cells and nets are derated by 5% early and late. Budgets count from the mean clock arrival at the block's registers unless the table says otherwise. The clocks run at 8.169 ns (clk_dac, clk_adc) and 20 ns (clk_bb) in functional mode with setup uncertainty of 0.2451 and 0.6 ns, and all three at 40 ns with 1.2 ns in shift mode. Hold uncertainty is 0.05 ns in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 28 28
+
+   * - Ports
+     - Clock
+     - Functional mode (ns)
+     - Shift mode (ns)
+   * - bb_data, bb_kind, bb_valid, reg_req, reg_write, reg_addr, reg_wdata
+     - clk_bb
+     - input delay 0 to 9.0
+     - input delay 0 to 9.0
+   * - bb_ready, reg_ack, reg_error, reg_rdata, reg_irq
+     - clk_bb
+     - output delay 0 to 10.0
+     - output delay 0 to 10.0
+   * - dac_i, dac_q, dac_valid
+     - clk_dac
+     - output delay 0 to 3.3
+     - output delay 0 to 3.3
+   * - time_sync
+     - clk_dac
+     - input delay 0 to 4.0
+     - input delay 0 to 4.0
+   * - adc_i, adc_q, adc_valid
+     - clk_adc
+     - input delay 0.8 to 3.7 from the clk_adc pin
+     - input delay 0.8 to 3.7 from the mean arrival
+   * - scan_in[5:0], scan_out[5:0]
+     - clk_dac
+     - 0 to 3.268 each side
+     - 0 to 16 each side
+   * - scan_in[6], scan_out[6]
+     - clk_adc
+     - 0 to 3.268 each side
+     - 0 to 16 each side
+   * - scan_in[7], scan_out[7]
+     - clk_bb
+     - 0 to 8.0 each side
+     - 0 to 16 each side
+   * - rst_dac_n, rst_adc_n, rst_bb_n
+     -
+     - at most 8.169 to the domain's reset synchronizer, no hold or removal check
+     - held at 1
+   * - test_mode, scan_en
+     -
+     - held at 0
+     - held at 1
+
+The scan budgets are 40% of the chain clock's period on each side.
+
+Resets
+------
+
+rst_dac_n, rst_adc_n and rst_bb_n are active low and independent. Each can be asserted and released at any time relative to the clocks and to the other two. rst_dac_n is taken on clk_dac edges, so clk_dac must run for at least three cycles while it is asserted. The other two are asserted asynchronously and released on their own clock. After rst_dac_n the host reloads the configuration registers, and no burst is sent before the next time_sync. SRAM contents survive every reset and are unknown after power-up, so the host loads the interpolator taps and the gain tables before it enables transmission.
+
+.. list-table:: Reset of one domain while the others run
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset
+     - Effect
+   * - rst_dac_n
+     - Registers return to their reset values and the time base becomes invalid. Armed and active bursts and any adaptation pass stop, dac_valid falls within three clk_dac edges, and the message buffer and the unread stream words are discarded. bb_ready falls within four clk_bb cycles, words taken in between are discarded, and register requests wait until the reset ends. Tables are kept.
+   * - rst_bb_n
+     - The stream and register ports stop with bb_ready and reg_ack low. A message being written is dropped, while complete messages and the burst schedule are kept.
+   * - rst_adc_n
+     - Feedback stops, FB_LOCKED falls and FB_LOST is set. A capture in progress does not complete. The FIFO re-centres after the reset and sets FB_RECENTRE.
+
+A port accepts a transfer in the first cycle in which it shows ready after a reset.
+
+Feedback phase calibration
+--------------------------
+
+The system must measure the phase of clk_adc against clk_dac at the block's pins and write it to FB_CTRL.FB_PHASE (bits 15:12) as the delay of each clk_adc edge after the preceding clk_dac edge, in sixteenths of a clk_dac cycle (0.51 ns). FB_PHASE chooses the clk_dac edge that samples the feedback FIFO's pointer, and the capture latency is 16 N - FB_PHASE sixteenths, with N = S + 1 for FB_PHASE 0 to 5 and N = S + 2 for 6 to 15. The latency is the same at every re-centre only while the actual phase lies within one sixteenth of FB_PHASE, so the top must hold the clk_adc phase at the pins that steady between calibrations. A new FB_PHASE takes effect at the next re-centre, for example after FB_EN is cleared and set again. The database of run route-3 predates this field and samples the pointer on one edge only.
+
+Scan
+----
+
+In shift mode test_mode and scan_en are 1, every clock gate is open, each reset port passes straight to its domain, and the resets are held released. Each chain shifts on its own clock port at 25 MHz, and no chain crosses clocks. Functional mode needs test_mode and scan_en at 0.
+
+.. list-table:: Chains traced from scan_out back to scan_in in the final database (run route-3)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0 to 4
+     - clk_dac
+     - 701 each
+   * - 5
+     - clk_dac
+     - 699
+   * - 6
+     - clk_adc
+     - 226
+   * - 7
+     - clk_bb
+     - 388
+
+Chain n runs from scan_in[n] to scan_out[n]. The chains hold 4,818 flops in all, and the scan stage left no flop without scan (run route-3).
+
+SRAM test pins
+--------------
+
+The SRAM wrappers tie off the BIST port of all seven macros, so no BIST pin reaches the block's boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro pin
+     - Tied to
+   * - A_BIST_EN, A_BIST_CLK, A_BIST_MEN, A_BIST_WEN, A_BIST_REN
+     - 0
+   * - A_BIST_ADDR, A_BIST_DIN, A_BIST_BM
+     - 0 on every bit
+   * - A_DLY
+     - 1
+
+The chip's memory test reaches the interpolator, gain and capture SRAMs through the register port's table accesses. The framer's message buffer has no register access and is exercised only through the stream port and the bursts it sends.
+
+Keep-outs
+---------
+
+The standard cell rows stop 10.08 um inside the west and east edges and 11.34 um inside the south and north edges, so the block has no cell within that band and can be placed against its neighbours, apart from the clock pins' 0.5 um overhang. Each SRAM has a keep-out of 10 um inside the block. The whole area is obstructed from Metal1 to TopMetal1 in the LEF, so the top routes nothing through the block below TopMetal2.
+
+What was not checked
+--------------------
+
+The block is not signed off. Run route-3 misses setup by 1.494 ns and hold by 0.024 ns in sign-off's own extraction, and the clock report misses the clk_dac insertion window and the ADC input branch as above. The Liberty views list VDD and VSS as plain input pins, cover functional mode only, and were written from an extraction that gave each via the platform's resistance rather than the kit's. No LVS was run on the hand-off netlist itself, although sign-off's LVS of the route-3 GDS passed. The read-back times the SDC of each mode at the slow corner with the platform's extraction only, and the min, nom and max parasitics are read back for annotation alone. No ATPG patterns were made. The scan chains are shifted in simulation only.
