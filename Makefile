@@ -62,9 +62,9 @@ OPENROAD_VARS = NUM_CORES=$(NUM_CORES) "openroad=$(shell openroad -version 2>&1)
 test:
 	scripts/test.sh
 
-.PHONY: test flow synth floorplan scan pdn place cts route extract eco finish gds views clock_report handoff signoff \
+.PHONY: test flow synth floorplan scan pdn place cts route extract eco extract_eco eco2 finish gds views clock_report handoff signoff \
   check_floorplan check_floorplan_bad flop_report clock_report_bad handoff_bad figures clean_flow \
-  run_synth run_floorplan run_scan run_pdn run_place run_cts run_route run_extract run_eco run_finish run_gds \
+  run_synth run_floorplan run_scan run_pdn run_place run_cts run_route run_extract run_eco run_extract_eco run_eco2 run_finish run_gds \
   run_views run_clock_report
 
 flow: place check_floorplan
@@ -151,9 +151,24 @@ eco: route extract
 run_eco:
 	$(call stage,eco,$(OPENROAD) flow/eco.tcl)
 
+# a second pass on the extraction of the first pass's routes
+extract_eco: eco
+	@$(STAGE) extract_eco --after eco --in flow/extract.tcl $(COMMON) $(RCX_RULES) --var $(OPENROAD_VARS) \
+	  --out 7_eco.spef 7_eco_slow.spef 7_eco_fast.spef -- $(MAKE) --no-print-directory run_extract_eco
+
+run_extract_eco:
+	$(call stage,extract_eco,STAGE=7_eco $(OPENROAD) flow/extract.tcl)
+
+eco2: eco extract_eco
+	@$(STAGE) eco2 --after eco extract_eco --in flow/eco.tcl $(COMMON) $(CONSTRAINTS) --var $(OPENROAD_VARS) \
+	  --out 7_eco2.odb -- $(MAKE) --no-print-directory run_eco2
+
+run_eco2:
+	$(call stage,eco2,ECO_IN=7_eco ECO_OUT=7_eco2 $(OPENROAD) flow/eco.tcl)
+
 # fill on the ECO database, then GDS
-finish: eco
-	@$(STAGE) finish --after eco --in flow/finish.tcl $(COMMON) $(CONSTRAINTS) --var $(OPENROAD_VARS) \
+finish: eco2
+	@$(STAGE) finish --after eco2 --in flow/finish.tcl $(COMMON) $(CONSTRAINTS) --var $(OPENROAD_VARS) \
 	  --out 8_final.odb 8_final.def 8_final.v final.png -- $(MAKE) --no-print-directory run_finish
 
 run_finish:

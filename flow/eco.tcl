@@ -1,13 +1,16 @@
 source [file dirname [info script]]/common.tcl
 
 # timing and electrical repair on the routed database, with the parasitics
-# extracted from it
+# extracted from it; a second pass (ECO_IN=7_eco ECO_OUT=7_eco2) repairs what
+# the first pass's routes leave
+set eco_in [expr { [info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "7_route" }]
+set eco_out [expr { [info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "7_eco" }]
 set ::clock_tree_built 1
-load_stage $flow_dir/7_route.odb
+load_stage $flow_dir/$eco_in.odb
 sram_hold_margin
 routing_layers
 set block [ord::get_db_block]
-set stream [open $report_dir/eco.txt w]
+set stream [open $report_dir/$eco_out.txt w]
 
 proc note { text } {
   global stream
@@ -40,7 +43,7 @@ proc slack_summary { tag } {
 
 # the extraction of the routed database at each corner (extract.tcl)
 foreach corner $corners {
-  read_spef -corner $corner $flow_dir/7_route_$corner.spef
+  read_spef -corner $corner $flow_dir/${eco_in}_$corner.spef
 }
 slack_summary before
 
@@ -84,7 +87,7 @@ repair_design -slew_margin 10 -cap_margin 10
 # the nets that run round the west end of u_taps1 (RSZ-0075), and their
 # single-strength drivers kept 3.8 to 5.6 ns of slew into the interpolator's
 # adder stages.
-set slew_file $report_dir/eco_slew.txt
+set slew_file $report_dir/${eco_out}_slew.txt
 report_check_types -max_slew -violators -scenes slow > $slew_file
 set slew_stream [open $slew_file]
 set slew_report [read $slew_stream]
@@ -99,15 +102,28 @@ foreach line [split $slew_report \n] {
     continue
   }
   set iterm [$inst findITerm $pin_name]
-  if { $iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
     continue
   }
-  set location [lmap value [$inst getLocation] { ord::dbu_to_microns $value }]
-  incr slew_drivers
-  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[$iterm getNet] getName]] -location $location \
-    -buffer_name eco_slew_$slew_drivers -net_name eco_slew_${slew_drivers}_net
+  if { [$iterm isOutputSignal] } {
+    set location [lmap value [$inst getLocation] { ord::dbu_to_microns $value }]
+    incr slew_drivers
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[$iterm getNet] getName]] -location $location \
+      -buffer_name ${eco_out}_slew_$slew_drivers -net_name ${eco_out}_slew_${slew_drivers}_net
+  } elseif { [[$inst getMaster] isBlock] } {
+    # An SRAM input over its own limit (0.6 ns at the slow corner) gets a
+    # buffer of its own at the pin.
+    lassign [$iterm getAvgXY] found x y
+    if { !$found } {
+      continue
+    }
+    incr slew_drivers
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins "[string map {[ \\[ ] \\]} $inst_name]/$pin_name"] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${eco_out}_slew_$slew_drivers -net_name ${eco_out}_slew_${slew_drivers}_net
+  }
 }
-note "drivers over the slew limit given a buffer: $slew_drivers"
+note "drivers and SRAM pins over the slew limit given a buffer: $slew_drivers"
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
 
@@ -171,10 +187,10 @@ foreach net [$block getNets] {
 }
 
 proc route_detail { pass } {
-  global report_dir
+  global report_dir eco_out
   set start [clock seconds]
   utl::teeStringBegin
-  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $report_dir/${eco_out}_drc.rpt -verbose 1
   set messages [utl::teeStringEnd]
   set violations -1
   foreach {match count} [regexp -all -inline -line {Number of violations = (\d+)} $messages] {
@@ -189,7 +205,7 @@ proc route_detail { pass } {
 set violations [route_detail 1]
 
 # antennas, at most two more rounds
-set antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]
+set antennas [check_antennas -report_file $report_dir/${eco_out}_antennas.rpt]
 note "antenna violations after detailed route 1: $antennas nets"
 set round 1
 while { $antennas > 0 && $round < 3 } {
@@ -197,7 +213,7 @@ while { $antennas > 0 && $round < 3 } {
   repair_antennas
   global_connect
   set violations [route_detail $round]
-  set antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]
+  set antennas [check_antennas -report_file $report_dir/${eco_out}_antennas.rpt]
   note "antenna violations after detailed route $round: $antennas nets"
 }
 check_supplies
@@ -205,8 +221,8 @@ close $stream
 
 # the ECO database replaces the routed one only when it is clean
 if { $violations != 0 || $antennas != 0 } {
-  write_stage 7_eco_partial
+  write_stage ${eco_out}_partial
   utl::error FLW 80 "ECO left $violations route violations and $antennas antenna nets"
 }
-write_stage 7_eco
-file delete $flow_dir/7_eco_partial.odb
+write_stage $eco_out
+file delete $flow_dir/${eco_out}_partial.odb
