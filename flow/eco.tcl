@@ -124,8 +124,15 @@ foreach line [split $slew_report \n] {
   }
 }
 note "drivers and SRAM pins over the slew limit given a buffer: $slew_drivers"
-repair_timing -setup -setup_margin 0.02 -repair_tns 100
-repair_timing -hold -hold_margin 0.03
+# The resizer builds a new net's tree from the incremental global routes,
+# and on a second pass it can stop on a net whose routes reach only some of
+# its pins (RSZ-0074, run route-5). The repair then keeps the moves made so
+# far, and the stage goes on to the hold repair.
+foreach {side options} {setup {-setup -setup_margin 0.02 -repair_tns 100} hold {-hold -hold_margin 0.03}} {
+  if { [catch { repair_timing {*}$options } message] } {
+    note "$side repair stopped: [lindex [split $message \n] 0]"
+  }
+}
 
 # A cell that the repair resized keeps its place and its lock, so a larger
 # one overlaps its neighbour. In run route-3 and on the first try of this
