@@ -163,3 +163,53 @@ The change for R2-6 was reviewed as the plan was, by a reviewer who had no part 
      - low
      - Fixed: the wire from the MSB register to both first stages is bounded to 1.0 ns, and the plan derives the offset range from that bound.
      - sign-off's slack and constrained checks
+
+Closure classes
+---------------
+
+The misses of run route-3 were taken by class, each at its cause. The table says what was found and done, and the run or test that covers it; figures are sign-off's unless marked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Class
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The estimate before routing read -0.088 ns where sign-off read -1.494 ns: the platform gives vias a tenth of the kit's resistance and writes it into the database, the flow extracted at nominal capacitance for both corners, and single nets run to 2.8 times their estimate.
+     - high
+     - Vias at the tech LEF's resistance, layer resistance from its sheet resistance, corner capacitance 1.12 and 0.88 as sign-off's, extraction files per corner that equal sign-off's net for net, repair margins for the spread.
+     - run calib-2 (runs/reports/calib2_*.txt); route-4 (after repair on the global routes -1.182 ns against -1.405 ns extracted)
+   * - C2
+     - The u_interp.pair_q to quad_q carry chain ran round the west end of u_taps1 (-1.494 ns).
+     - high
+     - Four placements that kept the interpolator north of the strip south of u_taps1 failed (global-route overflow over the SRAM, the chain re-forming, channel congestion, predistorter paths at -2.37 ns). Placement stays free, and the routed ECO buffers the long nets. Still open: setup at -0.40 ns after one ECO pass (route-4), now on u_pd.tap[0].
+     - runs route-4a, route-4b, route-4, route-5
+   * - C3
+     - 113 slew and 56 capacitance pins: long routed nets no repair saw (the write-data bus, the interpolator SRAM read data), SRAM inputs over their own slew limit.
+     - medium
+     - Repair margins before routing, and in the ECO a buffer beside every driver left over the slew limit and at every SRAM input over its limit. Still open: 10 capacitance pins (route-4), and 146 port nets without a buffer since the port registers stand at their pins.
+     - runs route-4, route-5; sign-off's electrical check
+   * - C4
+     - Clock-pin slew of 203 ps at u_dac_port, clk_dac insertion to 2.796 ns, the ADC input branch at 0.81 to 0.90 ns with 3 ps of ADC input hold.
+     - medium
+     - DAC registers at their pins, trunk round u_taps1, the ADC input branch lowered. Still open: the branch now runs 0.4 to 0.8 ns ahead of the rest of clk_adc (skew 0.80 ns, port skew 0.525 ns), insertion 2.366 to 2.881 ns, and 345 ps of clock-pin slew on the ungated east tap.
+     - per-region clock report and sign-off's clocks check in make signoff (routes route-4, route-5)
+   * - C5
+     - Hold at u_taps1 A_DIN[59], -0.024 ns, since the extraction added 0.07 ns to the estimate.
+     - medium
+     - 0.1 ns more hold margin at the SRAM clock pins in every repair, and the ECO's hold repair on the extraction. Closed: hold +0.023 ns at the fast corner (route-4).
+     - sign-off's slack check in make signoff
+   * - C6
+     - The routed ECO left five Metal1 and Metal2 markers, so it stood outside the chain.
+     - high
+     - Resized cells kept their lock and overlapped their neighbours; they are freed for legalisation, and every net is routed again. Closed: the ECO routes clean and stands in the chain to GDS.
+     - run eco-3; route-4 (0 violations, 0 antenna nets after the ECO)
+   * - C7
+     - A fresh checkout renewed every file date, so every stage ran again, and some stages missed inputs.
+     - low
+     - Each stage is judged on the content of all its inputs, settings and upstream stages (scripts/stage.sh). Closed.
+     - runs/build-reuse.rst; route-5 (a fresh checkout reused every stage up to extraction)

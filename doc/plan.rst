@@ -131,7 +131,7 @@ Below each gate tap and ungated tap the tree builder grows a regional tree in cl
 
 An enable register launches at full leaf latency, about 2.5 ns, and reaches a gate whose clock arrives at 0.3 to 0.9 ns, so the gating check has about 8.169 - 2.5 + 0.3 - 0.246 ns, less the wire and the gate's setup.
 
-clk_adc has a short branch from its pin to the ADC input registers, one tap buffer and one leaf buffer for every eight registers, held at 0.6 to 0.75 ns. The rest of clk_adc and all of clk_bb are ordinary trees from their pins.
+clk_adc has a short branch from its pin to the ADC input registers, one tap buffer and one leaf buffer for every eight registers, held at 0.45 to 0.75 ns. The rest of clk_adc and all of clk_bb are ordinary trees from their pins.
 
 .. list-table:: Clock targets, held by scripts/clock_report.tcl
    :header-rows: 1
@@ -145,7 +145,7 @@ clk_adc has a short branch from its pin to the ADC input registers, one tap buff
    * - clk_adc and clk_bb
      - skew 0.5 ns, insertion at most 2.7 ns
    * - clk_adc input branch
-     - 0.6 ns within 0.15 ns, the rest of clk_adc within 0.5 ns of it
+     - 0.45 to 0.75 ns, the rest of clk_adc within 0.5 ns of it
 
 The insertion window is held at the slow corner, the corner at which setup is signed off, and the fast-corner insertion is reported beside it. Fast-corner cell delays are about 0.47 of the slow ones, so no tree of these cells holds 2.2 to 2.7 ns at both corners. The planned leaf window of 2.45 to 2.6 ns is what the tree aims at; the report lists the flops outside it without failing.
 
@@ -534,7 +534,7 @@ The main paths are sized at the slow corner with the 5% derate and the clk_dac s
    * - Regional enable to its clock gate
      - the enable register's clock at about 2.5 ns plus clock-to-output and wire, against the next edge at the gate, whose clock arrives at 0.3 to 0.9 ns: 8.169 + 0.3 - 2.5 - 0.246 = 5.7 ns before wire and gate setup
    * - ADC input to its register (source synchronous, from the clk_adc pin)
-     - setup: data 3.7 ns late against the next edge at the register, 8.169 + 0.6 (input branch) - 0.246 - 0.35, leaves about 4.4 ns for the input wire. Hold: data 0.8 ns early against the same edge at 0.6 ns plus 0.05 ns of uncertainty leaves 0.15 ns, which is why the ADC input registers sit beside the pins on a short branch of their own
+     - Setup: data 3.7 ns late against the next edge at the register leaves over 4 ns at any branch insertion below 1 ns. Hold: data 0.8 ns early against the same edge, so the branch insertion plus the register's hold time and 0.05 ns of uncertainty must stay below 0.8 ns plus the input wire. Sign-off read 3 ps of hold at the slow corner with the branch at 0.81 to 0.90 ns (run route-3) and 0.494 ns slow, 0.643 ns fast with the branch at 0.44 to 0.47 ns (run route-4), with setup slack of 4.29 and 4.26 ns. The upper end of the window, 0.75 ns, keeps about 0.2 ns of hold; the lower end only bounds the branch against the rest of clk_adc, which skew and sign-off's port-register check hold within 0.5 ns.
    * - DAC port
      - 3.3 ns of output delay from the mean register clock: the DAC registers' clock-to-output, output buffer and wire (about 0.9 ns) must fit in 8.169 - 3.3 - 0.246 = 4.6 ns
    * - Stream and register ports (clk_bb, 20 ns)

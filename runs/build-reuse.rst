@@ -134,17 +134,23 @@ scripts/test.sh in the second checkout, with NUM_CORES 4, ended with ``12 passed
 Clock report
 ------------
 
-The chain to GDS is route, extract, eco, finish, gds, then views, clock_report and handoff. clock_report runs on 8_final.odb with the views' SPEF. A report that names a missed target goes on to the hand-off, and only a report without its verdict line stops the build. Its recipe ran on the final database and SPEF of run route-3 and exited 0 with the three known misses:
+The chain to GDS is route, extract, eco, extract_eco, eco2, finish, gds, then views, clock_report and handoff. clock_report runs on 8_final.odb with the views' slow and fast SPEF, and clock_report_bad on the same database looks for the edited gate's own miss (its clock pin is no longer on its routed trunk wire). A report that names a missed target goes on to the hand-off; scripts/signoff.sh holds the targets.
+
+The later stages were run in runs route-4 and route-5. route-4 ran make signoff from an empty build folder in a fresh checkout: every stage ran once. route-5 ran make signoff in another fresh checkout whose build folder held a copy of route-4's stages up to extraction with their stamps; the ECO script had changed between them:
 
 .. code-block:: text
 
-   MISS clk_dac: insertion 2.229 to 2.796 ns at the slow corner, outside 2.20 to 2.70 ns
-   MISS clk_adc ADC input registers: insertion 0.806 to 0.898 ns at the slow corner, outside 0.45 to 0.75 ns
-   CLOCK REPORT FAIL: 3 target(s) missed
-
-clock_report_bad reads the same database. Its edit moves the interpolator's gate but not its routed wires, so with the SPEF it showed no miss of its own. On the placement estimate the edited database gave ``MISS clk_dac: skew 2.828 ns at the slow corner`` (five misses), and the unedited one gave CLOCK REPORT PASS. The target now runs on the estimate and looks for the clk_dac skew miss.
+   synth: inputs unchanged, reused
+   floorplan: inputs unchanged, reused
+   scan: inputs unchanged, reused
+   pdn: inputs unchanged, reused
+   place: inputs unchanged, reused
+   cts: inputs unchanged, reused
+   route: inputs unchanged, reused
+   extract: inputs unchanged, reused
+   eco: no stamp, running
 
 Not run
 -------
 
-cts, route, extract, eco, finish, gds, views, the clock_report stage, handoff, signoff and the route picture of ``make figures`` were not run. ``make -n signoff clock_report_bad`` listed their inputs and gave "would run" for each (runs/reports/build_reuse.txt). scripts/handoff.sh is not in the tree yet, so the handoff target fails until it is. The stamps record the tools by their version strings and ORFS by its synthesis scripts and makefiles alone. They do not see environment variables that ORFS reads and flow/config.mk does not set, and two makes on one build folder at once are not guarded against.
+The stamps record the tools by their version strings and ORFS by its synthesis scripts and makefiles alone. They do not see environment variables that ORFS reads and flow/config.mk does not set, and two makes on one build folder at once are not guarded against.

@@ -12,3 +12,10 @@ eco-2,eee2e91 (path-reading fix only),ECO stopped by hand,2,-0.201,,0.032,,2,,,f
 route-3a,eee2e91,global route failed,2,-0.061,,,180,,,,SRAM pin registers held at their pins through placement: placed clk_dac slack -0.061 ns; the tree stage met every clock target with taps round macros; global route ended with 180 overflows (Metal2 83 and Metal4 79 over and beside u_taps1 and 15 at the west mouth of the capture channel) after taking the tree's wiring rules off three nets one at a time
 route-3b,eee2e91 (interpolator SRAMs left out of pinning),global route stopped,2,0.038,,,573,,,,placed clk_dac slack +0.038 ns; tree stage 2.41 to 2.57 ns on every branch; global route still had 573 vertical overflows over u_taps1 after 100 iterations (1389 after 5); pinning dropped
 route-3,9133bc8,GDS and views,2,-1.494,-7.617,-0.024,0,0,54495,807120,flow of commits eee2e91 to 9133bc8 on the RTL of 2ce628b; placement as place-3; clock taps round macros and repair on global routes; global route 0 overflow in 89 s; route 0 violations 0 antenna nets with 385 diodes; sign-off extraction: clk_dac 2.229 to 2.796 ns with skew 0.567 ns slow and 0.321 ns fast; hold misses on 1 to 3 endpoints; ECO not routed clean (5 violations) and left out of the chain
+calib-2,903a0ad (scripts of 032b091),analysis,2,,,,,,,,"route-3's final database against sign-off's extraction: vias at 2 ohm in the flow's database against the tech LEF's 20; corner capacitance 1.12 / 0.88; global-route estimate -0.121 ns against -1.494 ns on the worst endpoint after the model change, one net 2.6 times its estimate"
+route-4a,experiment on route-3's netlist,global route failed,2,-0.091,,0.024,208,,,,"strip south of u_taps1 blocked for global placement, spine west of the macros: tree stage setup -0.091 ns; global route 208 overflows over u_taps1 on 8 nets"
+route-4b,experiment on route-3's netlist,placement,2,,,,,,,,"334 interpolator registers moved into the channel, only they held: pair_q pulled south into the strip, chain still across the SRAM"
+route-4c,experiment on route-3's netlist,placement,2,,,,34737,,,,"all 550 interpolator registers held, 334 moved into the channel: placement estimate 34,737 overflows"
+route-4d,experiment on route-3's netlist,repair on global routes stopped,2,-2.368,-221.7,-0.35,0,,,,"all 550 held, 334 moved west of u_taps1: chain off the failing list, but u_pd.tap paths at -0.89 ns at the tree stage and -2.368 ns in repair"
+eco-3,a2f70cc,ECO on route-3's routed database,2,-0.178,,met,,0,,,"resized cells freed and every net rerouted: 0 violations (route-3's ECO: 5); with slew buffers -1.494 to -0.562 ns, second pass -0.421 to -0.178 ns, hold met"
+route-4,903a0ad,sign-off,2,-0.404,-1.562,0.023,0,0,55689,823992,"make signoff from an empty build, 4716 s; RTL of 8cd7f8f; ECO one pass in the chain; SIGNOFF OPEN on slack (9 endpoints, u_pd.tap[0]), clocks (clk_adc port skew 0.525 ns, clock-pin slew 345 ps) and electrical (10 capacitance pins, 146 unbuffered ports); drc, lvs, equiv, gatesim, power 21.82 mW, ir 0.33% pass"

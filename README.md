@@ -44,16 +44,19 @@ The project needs the machine's `signoff` command (the project's sign-off: only 
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the early sign-off on the placed database, the floorplan, gated-share, scan-shift and latency checks with their bad inputs, the model selftest and the four-state reset check. `.ci/run` calls it. |
+| `make test` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the early sign-off on the placed database, the floorplan, gated-share, scan-shift, latency and capture-phase checks with their bad inputs, the model selftest and the four-state reset check. `.ci/run` calls it. |
 | `make flow` | Synthesis, floorplan, scan, power grid and placement into build/flow, with the floorplan check. |
-| `make views` | Clock tree, routing, fill, GDS and the hand-off views (LEF, SPEF, Liberty at three corners, SDC of both modes). |
-| `make eco` | Extraction of the routed database and the timing ECO on it (flow/eco.tcl); not in the chain to GDS, since its route is not clean yet. |
-| `make signoff` | Everything to GDS, then the whole sign-off and the project's own checks (scripts/signoff.sh); only SIGNOFF PASS signs off. |
-| `make clock_report` | The per-region clock report of the tree. |
+| `make views` | Clock tree, routing, extraction, the routed ECO, fill, GDS and the views (LEF, SPEF at three corners, Liberty at three corners, SDC of both modes). |
+| `make clock_report` | The per-region clock report of the final database with its extraction at the slow and fast corners, into build/flow/handoff. |
+| `make handoff` | The hand-off folder build/flow/handoff (GDS, LEF, Liberty, netlist with supplies, SPEF, SDC, scan chains, clock report, manifest) and its read-back in KLayout and OpenSTA. `make handoff_bad` shows the read-back failing on broken views. |
+| `make signoff` | Everything to the hand-off, then the whole sign-off and the project's own checks (scripts/signoff.sh); only SIGNOFF PASS signs off. |
 | `make flop_report` | Clock-gated flop share by region of the synthesized netlist. |
-| `scripts/scan_shift.py` | Scan shift simulation through every chain of the placed database. |
+| `scripts/capture_phase.sh` | Capture latency at all 16 clk_adc phases with a synchronizer model that resolves at random near its edge. |
+| `scripts/scan_shift.py` | Scan shift simulation through every chain of the placed or final database. |
 | `scripts/fourstate.sh` | Four-state Icarus simulation: no control output unknown after reset. |
 | `python3 model/gen_vectors.py` | Regenerates the test vectors in tests/cases from the reference model. |
+
+A stage reruns only when the content of one of its inputs, its settings or an earlier stage changes (scripts/stage.sh), so a fresh checkout beside an earlier build folder reuses every stage that is unchanged (runs/build-reuse.rst).
 
 ## Layout of the repository
 
@@ -61,11 +64,11 @@ The project needs the machine's `signoff` command (the project's sign-off: only 
 |---|---|
 | doc/ | plan (specification, floorplan and clocking), interface, design review, integration notes |
 | rtl/ | SystemVerilog, one module a file |
-| tb/ | top-level testbench, four-state and scan-shift benches |
+| tb/ | top-level testbench, capture-phase bench with its synchronizer model, four-state and scan-shift benches |
 | model/ | bit-exact reference model and vector generator |
 | tests/cases/ | vectors and bad inputs written by the project |
 | constraints/ | func.sdc and shift.sdc |
 | flow/ | ORFS synthesis configuration and the Tcl stages |
-| scripts/ | the project's own checks |
+| scripts/ | the project's own checks, the hand-off and its read-back, the wire calibration |
 | signoff/ | sign-off configuration, locked limits and open items |
 | runs/ | table of runs and a record of each run that decided something |
