@@ -109,7 +109,7 @@ foreach line [split $slew_report \n] {
     set location [lmap value [$inst getLocation] { ord::dbu_to_microns $value }]
     incr slew_drivers
     insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[$iterm getNet] getName]] -location $location \
-      -buffer_name ${eco_out}_slew_$slew_drivers -net_name ${eco_out}_slew_${slew_drivers}_net
+      -buffer_name slew_${eco_out}_$slew_drivers -net_name slew_${eco_out}_${slew_drivers}_net
   } elseif { [[$inst getMaster] isBlock] } {
     # An SRAM input over its own limit (0.6 ns at the slow corner) gets a
     # buffer of its own at the pin.
@@ -120,9 +120,12 @@ foreach line [split $slew_report \n] {
     incr slew_drivers
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins "[string map {[ \\[ ] \\]} $inst_name]/$pin_name"] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name ${eco_out}_slew_$slew_drivers -net_name ${eco_out}_slew_${slew_drivers}_net
+      -buffer_name slew_${eco_out}_$slew_drivers -net_name slew_${eco_out}_${slew_drivers}_net
   }
 }
+# The names start with a letter, since the netlist writer does not escape
+# a name that starts with a digit (7_eco_slew_1 broke the netlist in run
+# route-5).
 note "drivers and SRAM pins over the slew limit given a buffer: $slew_drivers"
 # The resizer builds a new net's tree from the incremental global routes,
 # and on a second pass it can stop on a net whose routes reach only some of
