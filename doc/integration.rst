@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-inbound_tx is delivered to chip integration as one hard block in IHP SG13G2, with its own clock, reset and scan ports and its supply on TopMetal1. The outline is 1289.76 x 2056.32 um. This document gives what the top needs and cannot read from the views. Figures are from run route-3, the routed database described in runs/route-3.rst, and are replaced by those of the final run.
+inbound_tx is delivered to chip integration as one hard block in IHP SG13G2, with its own clock, reset and scan ports and its supply on TopMetal1. The outline is 1289.76 x 2056.32 um. This document gives what the top needs and cannot read from the views. Figures are from run route-5, the final database after two ECO passes on a routed database identical to that of run route-4. The hand-off of route-5 is recorded in runs/handoff-route5.rst. Sign-off was not run on route-5, so the figures that only sign-off gives are those of run route-4 and are marked so.
 
 Hand-off views
 --------------
@@ -17,13 +17,15 @@ scripts/handoff.sh BUILD OUT collects the views of one build into one folder, an
    * - inbound_tx.gds
      - Layout with filler cells and the kit's cell and SRAM layouts merged. No metal density fill.
    * - inbound_tx.lef
-     - Abstract. Metal1 to TopMetal1 are obstructed over the whole block, so the top crosses it on TopMetal2 only.
+     - Abstract. Metal1 to TopMetal1 are obstructed over the full width from y = 0 to 2045.61 um, which covers every shape of the block, so the top crosses it on TopMetal2.
    * - inbound_tx_slow.lib, _typ.lib, _fast.lib
-     - Timing models of functional mode, each written in an OpenROAD session of its own corner, without the input driving cell.
+     - Timing models of functional mode, each written in an OpenROAD session of its own corner with that corner's SPEF, without the input driving cell. VDD and VSS are pg_pin groups (primary power and primary ground) with a voltage_map at the corner's supply.
    * - inbound_tx.v
      - Gate-level netlist for LVS, with VDD and VSS on every instance. Filler cells are left out. Antenna diodes and tie cells are kept, because the layout holds their devices.
    * - inbound_tx_patterns.spef
-     - Parasitics from the platform's rules (IHP_rcx_patterns.rules), the extraction that the flow times with.
+     - Parasitics from the platform's rules (IHP_rcx_patterns.rules) with each via at the kit's resistance, the extraction that the flow times with.
+   * - inbound_tx_slow.spef, _fast.spef
+     - The same extraction with its capacitance scaled by 1.12 and 0.88, as sign-off's slow and fast corners. The slow and fast Liberty views are timed with them.
    * - inbound_tx_min.spef, _nom.spef, _max.spef
      - Parasitics from the kit's min, nom and max OpenRCX rules. The kit has no extraction corner at a temperature, so max is paired with the slow corner and min with the fast.
    * - inbound_tx_func.sdc, _shift.sdc
@@ -40,7 +42,7 @@ The port budgets in the SDC name the register nearest the mean clock arrival as 
 Pins
 ----
 
-Signal pins are 0.20 x 0.72 um, placed two tracks apart. Positions are the pin centres in um from the lower-left corner of the block (run route-3).
+Signal pins are 0.20 x 0.72 um, placed two tracks apart. Positions are the pin centres in um from the lower-left corner of the block (run route-5).
 
 .. list-table::
    :header-rows: 1
@@ -97,21 +99,21 @@ Signal pins are 0.20 x 0.72 um, placed two tracks apart. Positions are the pin c
      - 0
      -
 
-The three clock pins are 1.0 x 0.3 um and are centred on the edge, so in run route-3 they reach 0.5 um beyond the west and east edges. The LEF obstructions and the GDS reach the same 0.5 um.
+The three clock pins are 1.0 x 0.3 um, with their outer side on the west or east edge, so they reach 1.0 um into the block. No shape of the LEF or the GDS of run route-5 lies outside the outline (GDS box 0, 0 to 1289.76, 2056.32 um).
 
 Supply
 ------
 
-VDD and VSS are the TopMetal1 straps of the block, 2.2 um wide and running from y = 11.12 to 2045.20 um. There are 17 of each, at a pitch of 75.6 um. VDD straps start at x = 60.38 um and VSS straps at x = 22.58 um (left edges). The top's TopMetal2 grid crosses them and connects through TopVia2. The SRAM supply pins (VDD!, VDDARRAY! and VSS!) are joined to VDD and VSS inside the block.
+VDD and VSS are the TopMetal1 straps of the block, 2.2 um wide and running to y = 2045.20 um from y = 11.12 um (10.71 um for eleven of the VSS straps). There are 17 of each, at a pitch of 75.6 um. VDD straps start at x = 60.38 um and VSS straps at x = 22.58 um (left edges). The top's TopMetal2 grid crosses them and connects through TopVia2. The SRAM supply pins (VDD!, VDDARRAY! and VSS!) are joined to VDD and VSS inside the block.
 
-Sign-off's static IR analysis of run route-3 gives a drop of 0.127% (1.5 mV) inside the block at the workload's power of 21.04 mW, with ideal supplies at the TopMetal1 straps. That is 5.1% of the specification's limit of 2.5% per rail. The drop of the chip's grid up to the straps adds to it.
+Sign-off's static IR analysis was not run on route-5. On run route-4, which has the same grid, placement and routing and differs only in the ECO, it gives a drop inside the block of 0.331% (3.97 mV) on VSS and 0.238% (2.86 mV) on VDD at the workload's power of 21.82 mW, with ideal supplies at the TopMetal1 straps. The worse rail takes 13.2% of the specification's limit of 2.5% per rail. The drop of the chip's grid up to the straps adds to it.
 
 Clocks
 ------
 
 The chip's clock unit drives clk_dac to this block, to the DAC neighbour and to the receive time base from one root. The top must balance the clock sinks of the neighbour and the time base to the block's sinks, so their latency from the root equals the top's delay to the clk_dac pin plus the block's insertion below. clk_adc comes back from the ADC with its data. clk_bb is asynchronous to both.
 
-.. list-table:: Insertion from the clock pin, midway between early and late arrival (run route-3, routed and extracted)
+.. list-table:: Insertion from the clock pin, midway between early and late arrival (run route-5, routed, with the slow and fast SPEF of the hand-off)
    :header-rows: 1
    :widths: 34 10 14 14 14 14
 
@@ -122,42 +124,42 @@ The chip's clock unit drives clk_dac to this block, to the DAC neighbour and to 
      - Fast (ns)
      - Skew fast
    * - clk_dac, every flop and SRAM clock pin
-     - 4,213
-     - 2.229 to 2.796
-     - 0.567
-     - 0.977 to 1.298
-     - 0.321
+     - 4,233
+     - 2.389 to 2.873
+     - 0.484
+     - 0.974 to 1.300
+     - 0.326
    * - clk_dac, SRAM clock pins alone
      - 7
-     - 2.329 to 2.796
+     - 2.530 to 2.829
      -
-     - 1.014 to 1.277
+     - 1.079 to 1.216
      -
    * - clk_adc, ADC input registers
      - 25
-     - 0.806 to 0.898
-     - 0.091
-     - 0.307 to 0.354
-     - 0.047
+     - 0.434 to 0.459
+     - 0.025
+     - 0.179 to 0.191
+     - 0.012
    * - clk_adc, every sink
      - 226
-     - 0.806 to 1.093
-     - 0.286
-     - 0.307 to 0.540
-     - 0.233
+     - 0.434 to 1.250
+     - 0.816
+     - 0.179 to 0.641
+     - 0.462
    * - clk_bb, every sink
      - 388
-     - 0.803 to 0.891
-     - 0.087
-     - 0.357 to 0.434
-     - 0.076
+     - 0.660 to 0.703
+     - 0.043
+     - 0.271 to 0.314
+     - 0.043
 
-The specification holds clk_dac insertion to 2.2 to 2.7 ns at the slow corner, and run route-3 misses it by 0.096 ns at the clock pin of u_interp.u_taps1. The top balances to that window. The ADC window counts from the clk_adc pin, so any skew that the top adds between clk_adc and adc_i, adc_q or adc_valid comes straight out of the 0.8 to 3.7 ns window below.
+The specification holds clk_dac insertion to 2.2 to 2.7 ns at the slow corner. Run route-5 misses it by 0.173 ns at the latest sinks (the ungated synchronizers, 2.873 ns) and by 0.129 ns at the clock pin of u_interp.u_taps1 (2.829 ns). The top balances to that window. The ADC window counts from the clk_adc pin, so any skew that the top adds between clk_adc and adc_i, adc_q or adc_valid comes straight out of the 0.8 to 3.7 ns window below.
 
 Port budgets
 ------------
 
-The constraints assume every input, the clocks included, is driven by sg13g2_buf_4 and every output carries 20 fF. Cells and nets are derated by 5% early and late. Budgets count from the mean clock arrival at the block's registers unless the table says otherwise. The clocks run at 8.169 ns (clk_dac, clk_adc) and 20 ns (clk_bb) in functional mode with setup uncertainty of 0.2451 and 0.6 ns, and all three at 40 ns with 1.2 ns in shift mode. Hold uncertainty is 0.05 ns in both.
+Run route-5 was built with the constraints below. They assume every input, the clocks included, is driven by sg13g2_buf_4 and every output carries 20 fF. Cells and nets are derated by 5% early and late. Budgets count from the mean clock arrival at the block's registers unless the table says otherwise. The clocks run at 8.169 ns (clk_dac, clk_adc) and 20 ns (clk_bb) in functional mode with setup uncertainty of 0.2451 and 0.6 ns, and all three at 40 ns with 1.2 ns in shift mode. Hold uncertainty is 0.05 ns in both.
 
 .. list-table::
    :header-rows: 1
@@ -233,14 +235,16 @@ A port accepts a transfer in the first cycle in which it shows ready after a res
 Feedback phase calibration
 --------------------------
 
-The system must measure the phase of clk_adc against clk_dac at the block's pins and write it to FB_CTRL.FB_PHASE (bits 15:12) as the delay of each clk_adc edge after the preceding clk_dac edge, in sixteenths of a clk_dac cycle (0.51 ns). FB_PHASE chooses the clk_dac edge that samples the feedback FIFO's pointer, and the capture latency is 16 N - FB_PHASE sixteenths, with N = S + 1 for FB_PHASE 0 to 5 and N = S + 2 for 6 to 15. The latency is the same at every re-centre only while the actual phase lies within one sixteenth of FB_PHASE, so the top must hold the clk_adc phase at the pins that steady between calibrations. A new FB_PHASE takes effect at the next re-centre, for example after FB_EN is cleared and set again. The database of run route-3 predates this field and samples the pointer on one edge only.
+The system must measure the phase of clk_adc against clk_dac at the block's pins and write it to FB_CTRL.FB_PHASE (bits 15:12) as the delay of each clk_adc edge after the preceding clk_dac edge, in sixteenths of a clk_dac cycle (0.51 ns). A phase just short of a whole cycle is written as 15, not 0. The capture latency is then 16 (S + 2) - FB_PHASE sixteenths at every phase, and it is the same at every re-centre while the actual phase lies within one sixteenth of FB_PHASE. The interface specification, section Feedback and capture, defines the field and the latency.
+
+The block does not track the phase. When the clk_adc phase at the pins moves by more than one sixteenth, or clk_adc restarts at another phase, FB_PHASE must be calibrated again and FB_EN cleared and set, because a new FB_PHASE takes effect only at the next re-centre. The top must therefore hold the phase at the pins that steady between calibrations. Run route-5 contains this field.
 
 Scan
 ----
 
 In shift mode test_mode and scan_en are 1, every clock gate is open, each reset port passes straight to its domain, and the resets are held released. Each chain shifts on its own clock port at 25 MHz, and no chain crosses clocks. Functional mode needs test_mode and scan_en at 0.
 
-.. list-table:: Chains traced from scan_out back to scan_in in the final database (run route-3)
+.. list-table:: Chains traced from scan_out back to scan_in in the final database (run route-5)
    :header-rows: 1
 
    * - Chain
@@ -248,10 +252,10 @@ In shift mode test_mode and scan_en are 1, every clock gate is open, each reset 
      - Flops
    * - 0 to 4
      - clk_dac
-     - 701 each
+     - 705 each
    * - 5
      - clk_dac
-     - 699
+     - 700
    * - 6
      - clk_adc
      - 226
@@ -259,7 +263,7 @@ In shift mode test_mode and scan_en are 1, every clock gate is open, each reset 
      - clk_bb
      - 388
 
-Chain n runs from scan_in[n] to scan_out[n]. The chains hold 4,818 flops in all, and the scan stage left no flop without scan (run route-3).
+Chain n runs from scan_in[n] to scan_out[n]. The chains hold 4,839 flops in all (run route-5). The first stage of the falling-edge synchronizer, u_adc_port.u_msb_fall.stage1, is left out. It samples on the falling clk_dac edge and would shorten the shift by one cycle inside a chain of rising-edge flops. Its scan data and scan enable inputs are tied low, so it keeps sampling the write pointer's MSB in shift mode and is neither loaded nor observed through the chains.
 
 SRAM test pins
 --------------
@@ -283,9 +287,35 @@ The chip's memory test reaches the interpolator, gain and capture SRAMs through 
 Keep-outs
 ---------
 
-The standard cell rows stop 10.08 um inside the west and east edges and 11.34 um inside the south and north edges, so the block has no cell within that band and can be placed against its neighbours, apart from the clock pins' 0.5 um overhang. Each SRAM has a keep-out of 10 um inside the block. The whole area is obstructed from Metal1 to TopMetal1 in the LEF, so the top routes nothing through the block below TopMetal2.
+The standard cell rows stop 10.08 um inside the west and east edges and 11.34 um inside the south and north edges, so the block has no cell within that band and can be placed against its neighbours. Each SRAM has a keep-out of 10 um inside the block. The LEF obstructs Metal1 to TopMetal1 from the south edge to y = 2045.61 um, so the top routes nothing through the block below TopMetal2 there. The band of 10.71 um along the north edge holds no shape and is not obstructed.
 
-What was not checked
---------------------
+Open items
+----------
 
-The block is not signed off. Run route-3 misses setup by 1.494 ns and hold by 0.024 ns in sign-off's own extraction, and the clock report misses the clk_dac insertion window and the ADC input branch as above. The Liberty views list VDD and VSS as plain input pins, cover functional mode only, and were written from an extraction that gave each via the platform's resistance rather than the kit's. No LVS was run on the hand-off netlist itself, although sign-off's LVS of the route-3 GDS passed. The read-back times the SDC of each mode at the slow corner with the platform's extraction only, and the min, nom and max parasitics are read back for annotation alone. No ATPG patterns were made. The scan chains are shifted in simulation only.
+The block is not signed off, and sign-off was not run on route-5. make signoff stopped at the read-back of the hand-off, because the ECO names six slew buffers and their nets after its stage (7_eco_slew_1 and so on) and write_verilog leaves these names, which begin with a digit, unescaped. The netlist of route-5 does not parse and must not be used until the names are fixed.
+
+.. list-table:: Misses of run route-5 (the flow's own extraction, which gave sign-off's figure on route-4, and the clock report)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Figure
+     - Limit
+   * - Setup, functional mode, slow corner, clk_dac
+     - -0.341 ns (u_pd.tap[0].u_tap.ii_low[20])
+     - 0
+   * - Write pointer MSB to the first stages of its synchronizers, bound of 1.0 ns that the FB_PHASE ranges assume
+     - slack -0.055 ns at u_adc_port.u_msb_fall.stage1, -0.053 ns at u_msb.stage1
+     - 0
+   * - clk_dac insertion, slow
+     - 2.389 to 2.873 ns (synchronizers 2.873, DAC port 2.860, u_taps1 2.829, u_taps0 2.765 ns)
+     - 2.2 to 2.7 ns
+   * - clk_adc skew, slow
+     - 0.816 ns (ADC input registers at 0.434 to 0.459 ns, the rest up to 1.250 ns)
+     - at most 0.5 ns
+
+Hold is met at both corners (worst +0.042 ns, fast) and shift mode meets setup by 18.2 ns. clk_dac skew (0.484 ns slow, 0.326 ns fast), clk_bb and the gated share (3,899 of 4,226 clk_dac flops, 92.3%) meet their targets.
+
+Sign-off's last run, on route-4, ended SIGNOFF OPEN on slack, clocks and electrical. Besides the setup miss (-0.404 ns on 9 endpoints) it found 10 pins over the capacitance limit of 300 fF at the slow corner (worst 349.1 fF on a hold buffer), 146 ports that meet logic with no buffer between (adc_i and others), clk_adc port registers 0.525 ns from the clock's mean arrival against 0.5 ns, and a clock pin slew of 345 ps at the typical corner on 22 pins (u_rst_dac.stage1 and others) against 150 ps. Route-5 shares route-4's placement, clock tree and routing, but sign-off has measured none of these items on it.
+
+The read-back of route-5 read the manifest, the LEF, the GDS and the three Liberty views. The netlist, the six SPEF files and both SDC were not read back, since each of those sessions links the netlist first. No DRC or LVS was run on the GDS of route-5, and none on any hand-off netlist. The Liberty views cover functional mode only. No ATPG patterns were made, and the chains are shifted in simulation only (on route-4, whose chains are the same).

@@ -1,17 +1,17 @@
 name,figure,value
 inbound_tx,bench_adapt_cycles,1540
 inbound_tx,bench_burst_gap_cycles,0
-inbound_tx,bench_cycles,114421
-inbound_tx,cell_area_um2,807120
+inbound_tx,bench_cycles,114463
+inbound_tx,cell_area_um2,823992
 inbound_tx,core_area_um2,2.58191e+06
 inbound_tx,die_area_um2,2.65216e+06
-inbound_tx,excepted_endpoints,646
-inbound_tx,exceptions,49
-inbound_tx,hold_slack_ns,-0.02377
-inbound_tx,max_delays_ns,8.169
+inbound_tx,excepted_endpoints,650
+inbound_tx,exceptions,51
+inbound_tx,hold_slack_ns,0.02324
+inbound_tx,max_delays_ns,9.169
 inbound_tx,period_ns,8.169
-inbound_tx,power_mw,21.0381
-inbound_tx,setup_slack_ns,-1.49426
-inbound_tx,synth_cells,91046
-inbound_tx,timed_endpoints,23545
-inbound_tx,wire_length_um,3.09262e+06
+inbound_tx,power_mw,21.8189
+inbound_tx,setup_slack_ns,-0.40361
+inbound_tx,synth_cells,91332
+inbound_tx,timed_endpoints,23653
+inbound_tx,wire_length_um,3.25973e+06
