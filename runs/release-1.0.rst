@@ -18,4 +18,4 @@ Open rows (signoff/pending): slack (setup -0.404 ns on 9 endpoints), clocks (clk
 
 Not in the release: the second ECO pass of run route-5, which runs on the same routed database; its first try stopped at the hand-off read-back (runs/handoff-route5.rst), and it was not taken through sign-off before this release.
 
-The tag v1.0 stands on the commit that carries this record.
+The tag v1.0 stands on commit 903a0ad, the commit that route-4 built, so that a checkout of the tag rebuilds the release; this record and the README that give its figures came after it.
