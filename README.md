@@ -6,7 +6,7 @@ inbound_tx is the inbound burst transmitter of a BeiDou two-way messaging termin
 
 ## Status
 
-The design is not signed off. Release 1.0 is the build of run route-4: one `make signoff` from an empty build folder in a fresh checkout of commit 903a0ad beside the locked limits, with the routed ECO in the chain to GDS. Its whole sign-off run ends SIGNOFF OPEN: lock (compared with the locked limits), drc (the kit's KLayout deck), lvs, equiv, gatesim, rtl, power, ir, bench, coverage, mutants and every layout and constraint check pass, and slack, clocks and electrical stay open, each in signoff/pending with its figure (runs/reports/signoff_route4.txt, runs/signoff.csv). The run's `--release` verdict is in runs/release-1.0.rst.
+The design is not signed off. Release 1.0 is the build of run route-4: one `make signoff` from an empty build folder in a fresh checkout of commit 903a0ad beside the locked limits, with the routed ECO in the chain to GDS. Its whole sign-off run ends SIGNOFF OPEN: lock (compared with the locked limits), drc (the kit's KLayout deck), lvs, equiv, gatesim, rtl, power, ir, bench, coverage, mutants and every layout and constraint check pass, and slack, clocks and electrical stay open, each in signoff/pending with its figure (runs/reports/signoff_route4.txt, runs/signoff.csv). The run's `--release` verdict is in runs/release-1.0.rst, and the tag v1.0 stands on commit 903a0ad.
 
 What is closed against run route-3: the routed ECO routes clean and stands in the chain (C6); hold is met at both corners (+0.023 ns); the flow's estimates and extraction now equal sign-off's extraction (C1); setup improved from -1.494 to -0.404 ns; slew misses fell from 113 pins to none and capacitance misses from 56 to 10; stages are reused by content (C7); the capture latency holds at every clk_adc phase (second review, case 6).
 
