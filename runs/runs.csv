@@ -19,3 +19,4 @@ route-4c,experiment on route-3's netlist,placement,2,,,,34737,,,,"all 550 interp
 route-4d,experiment on route-3's netlist,repair on global routes stopped,2,-2.368,-221.7,-0.35,0,,,,"all 550 held, 334 moved west of u_taps1: chain off the failing list, but u_pd.tap paths at -0.89 ns at the tree stage and -2.368 ns in repair"
 eco-3,a2f70cc,ECO on route-3's routed database,2,-0.178,,met,,0,,,"resized cells freed and every net rerouted: 0 violations (route-3's ECO: 5); with slew buffers -1.494 to -0.562 ns, second pass -0.421 to -0.178 ns, hold met"
 route-4,903a0ad,sign-off,2,-0.404,-1.562,0.023,0,0,55689,823992,"make signoff from an empty build, 4716 s; RTL of 8cd7f8f; ECO one pass in the chain; SIGNOFF OPEN on slack (9 endpoints, u_pd.tap[0]), clocks (clk_adc port skew 0.525 ns, clock-pin slew 345 ps) and electrical (10 capacitance pins, 146 unbuffered ports); drc, lvs, equiv, gatesim, power 21.82 mW, ir 0.33% pass"
+route-5,cb6f398,sign-off,2,-0.341,-1.317,0.042,0,0,,,"fresh checkout with route-4's stages reused up to extraction; ECO and second pass (its setup repair stopped on RSZ-0074); SIGNOFF OPEN on slack (9 endpoints), clocks and electrical; first try from 32b7699 stopped at the hand-off on buffer names starting with a digit; 3595 s"
