@@ -12,7 +12,7 @@ What is closed against run route-3: the routed ECO routes clean and stands in th
 
 What is open (signoff/pending): setup -0.404 ns on 9 endpoints of a predistorter tap multiplier (u_pd.tap[0]); 10 capacitance pins and 146 ports without a buffer; clk_adc port skew 0.525 ns against 0.5 ns and clock-pin slew 345 ps against 150 ps on the ungated east tap; in the per-region clock report, clk_dac insertion 2.366 to 2.881 ns against 2.2 to 2.7 ns and clk_adc skew 0.80 ns against 0.5 ns. The records of each class are listed under "Runs" below.
 
-Commits after 903a0ad add a second ECO pass (run route-5, not taken to sign-off at the time of this release) and documents; the RTL is unchanged since 8cd7f8f.
+Commits after 903a0ad add a second ECO pass. Run route-5 took it through make signoff on route-4's routed database (setup -0.341 ns, hold +0.042 ns, SIGNOFF OPEN on the same three checks; runs/route-5.rst), after this release's --release run. The RTL is unchanged since 8cd7f8f.
 
 `make signoff` of run route-4 took 4,716 s with 8 threads (about 79 minutes): 3,421 s of stages from synthesis to the hand-off (routing 1,538 s, the ECO 850 s) and 1,293 s of sign-off and the project's own checks.
 
@@ -48,7 +48,7 @@ The cell count is above the plan because IHP SG13G2 has no full-adder cell, so e
 | Class | Record |
 |---|---|
 | C1, estimate against extraction | runs/calib-2.rst |
-| C2, setup round u_taps1 | runs/route-4a.rst, runs/route-4b.rst, runs/route-4.rst |
+| C2, setup round u_taps1 | runs/route-4a.rst, runs/route-4b.rst, runs/route-4.rst, runs/route-5.rst |
 | C3, electrical | runs/route-4.rst, runs/eco-3.rst |
 | C4, clocks | runs/route-4.rst, runs/reports/clock_report_route4.txt |
 | C5, hold | runs/route-4.rst |
