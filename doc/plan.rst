@@ -125,13 +125,13 @@ Clock tree
 
 clk_dac is carried by a trunk that the flow builds before the regional trees. It runs from the clk_dac pin at the middle of the east edge along the pin's row to the centre of the core, and from there north and south along a spine on the core's centre line as far as the farthest region. Trunk buffers (sg13g2_buf_16) stand at most 500 um apart. Where the spine would cross an SRAM between two buffers (u_taps1), it goes round the SRAM's west end through two more, so that the tree is balanced on the wire that the router lays. Each clock gate is connected to the trunk buffer nearest to the centroid of its region's flops. The ungated flops are split at the middle of the east arm: the DAC port and reset synchronizer flops hang on a tap near the pin, and the servo, configuration and synchronizer flops on a tap of the spine.
 
-Each clock gate drives one trunk-size tap beside it (a gate is a weak cell). Sinks that an SRAM hides from their gate, on both L-shaped ways, get a tap of their own at the SRAM's end, level with them, fed from a buffer beside the gate, so that the way round the SRAM is built and estimated at its length; in the routed design this serves the interpolator flops of the channel between u_taps0 and u_taps1, whose gate lies below u_taps1. The tree stage estimates clock wires at 0.8 ohm and 0.18 fF per um, the figures measured on extracted clock nets (run calib-1). The tree's wiring rules are taken off before routing.
+Each clock gate drives one trunk-size tap beside it (a gate is a weak cell). Sinks that an SRAM hides from their gate, on both L-shaped ways, get a tap of their own at the SRAM's end, level with them, fed from a buffer beside the gate, so that the way round the SRAM is built and estimated at its length; in the routed design this serves the interpolator flops of the channel between u_taps0 and u_taps1, whose gate lies below u_taps1. The tree stage estimates clock wires at 0.8 ohm and 0.18 fF per um, the figures measured on extracted clock nets (run calib-1). The trunk buffers, the taps, the clock gates and the ADC branch are put on the nearest free site to their planned place and held there while the tree is built and balanced; left to legalisation among the logic, taps planned off the core's edge or on one another moved up to 414 um (run route-5). The tree's wiring rules are taken off before routing.
 
 Below each gate tap and ungated tap the tree builder grows a regional tree in clusters of at most 8 sinks, since the fanout limit of 8 holds on clock nets too. A region's SRAM clock pins get a tree of their own beside the flops'. The branches are then balanced with pad buffers ahead of whole trees and, where a tree's own spread leaves no room, ahead of its early subtrees. The flops are aimed at 2.45 to 2.6 ns and the SRAM clock pins at 2.27 to 2.4 ns at the slow corner, which gives the SRAM read path about 0.2 ns and keeps the pins above the 2.2 ns floor.
 
 An enable register launches at full leaf latency, about 2.5 ns, and reaches a gate whose clock arrives at 0.3 to 0.9 ns, so the gating check has about 8.169 - 2.5 + 0.3 - 0.246 ns, less the wire and the gate's setup.
 
-clk_adc has a short branch from its pin to the ADC input registers, one tap buffer and one leaf buffer for every eight registers, held at 0.45 to 0.75 ns. The rest of clk_adc and all of clk_bb are ordinary trees from their pins.
+clk_adc has a short branch from its pin to the ADC input registers, one tap buffer and one leaf buffer for every eight registers, held at 0.45 to 0.75 ns; the tree stage aims it at 0.62 to 0.72 ns, so that the rest of clk_adc can lie within 0.5 ns of it. The rest of clk_adc hangs on a tap at the centre of its flops, and it and all of clk_bb are ordinary trees.
 
 .. list-table:: Clock targets, held by scripts/clock_report.tcl
    :header-rows: 1
@@ -621,7 +621,9 @@ Every SRAM faces its pin edge to a logic channel, no pin edge faces another macr
 
 The pins are placed by edge. On the west edge (Metal3) clk_bb is at the mid-point, with the stream port and rst_bb_n above it and the register port below it. On the east edge (Metal3) clk_dac and clk_adc are at the mid-point, with the DAC port, time_sync and rst_dac_n above them and the ADC port and rst_adc_n below, all inside the capture channel. On the south edge (Metal2) are test_mode, scan_en and the scan ports, west of the gain SRAMs. Signals route on Metal2 to Metal5, and Metal1 carries only cell pins and rails.
 
-The DAC output and ADC input registers are held beside their east pins through global placement, so that the port paths and their clock wires stay short. The rest of the logic is placed freely. The global placer sees a net as a straight line, but no wire crosses an SRAM, so some interpolator adder stages land south of u_taps1 while their inputs lie in the channel north of it, and their nets run round its west end. Four ways of keeping them north failed (runs route-4a to route-4d), and the routed ECO buffers the long nets that remain.
+The DAC output and ADC input registers are held beside their east pins through global placement, so that the port paths and their clock wires stay short. Every port that switches meets a buffer of its own beside its pin (sg13g2_buf_2), put in before global placement and, for the scan ports, after stitching; the net between pin and buffer is held untouched, so that no repair takes the buffer out. The clock ports feed their trees' first buffers.
+
+The global placer sees a net as a straight line, but no wire crosses an SRAM. Two gaps in the east column have no pin on either facing edge: between u_pd.tap[0].u_tap.u_gain and u_capture.u_fb, and between u_capture.u_ref and u_interp.u_taps1. Logic placed there reaches its SRAM and its neighbours only round a macro's west end; in run route-5 the worst setup path ran from the gain channel into the first of them and back, and the clk_adc FIFO spread into both. These two pockets are blocked for standard cells. The rate-matching FIFO's write-side flops are drawn together after global placement, in their placed order, into a box 130 um wide just west of the capture channel's mouth, level with the clk_adc pin, so that the rest of clk_adc stays short; an exclusive fence for them stopped the global placer (GPL-0305). The rest of the logic is placed freely. Some interpolator adder stages still land south of u_taps1 while their inputs lie in the channel north of it, and their nets run round its west end. Four ways of keeping them north failed (runs route-4a to route-4d), and the repairs at global route and in the routed ECO buffer the long nets that remain.
 
 Power grid
 ----------

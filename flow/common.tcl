@@ -167,6 +167,26 @@ proc sram_hold_margin {} {
   set_clock_uncertainty -hold 0.15 $clock_pins
 }
 
+# The nets between ports and their buffers are held untouched (place.tcl),
+# and antenna repair, which may put a diode on one, is the only step that
+# needs them free. It runs between these two.
+proc free_port_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isDoNotTouch] } {
+      $net setDoNotTouch 0
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc hold_port_nets { nets } {
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+}
+
 proc load_stage { odb } {
   read_libraries
   read_db $odb

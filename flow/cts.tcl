@@ -490,11 +490,121 @@ foreach iterm [$adc_net getITerms] {
     lappend adc_rest $iterm
   }
 }
-set pin_box [[$block findBTerm clk_adc] getBBox]
-set rest_net [add_buffer tap_adc_rest $tap_cell [expr { $core_right - 10.0 }] [microns [$pin_box yCenter]] $adc_net]
+# Its tap stands at the centre of those sinks: at the pin, where the port
+# registers stand, legalisation moved it 130 um (run route-5).
+set rest_net [add_buffer tap_adc_rest $tap_cell {*}[centroid $adc_rest] $adc_net]
 foreach iterm $adc_rest {
   move_sink $iterm $rest_net
 }
+
+# clock cells on legal sites
+# The trunk, the taps, the gates and the ADC branch stand where the plan puts
+# them, each on the nearest free site, and are held there while the tree is
+# built and balanced. Left to legalisation among the logic, taps planned off
+# the core's edge or on top of one another moved up to 414 um (run route-5:
+# tap_ungated_east 280 um from its sinks gave 345 ps of clock-pin slew).
+proc settle_clock_cells {} {
+  global block core_left core_right
+  set core [$block getCoreArea]
+  set rows {}
+  foreach row [$block getRows] {
+    set origin [$row getOrigin]
+    lappend rows [list [lindex $origin 1] [lindex $origin 0] [$row getOrient] [[$row getSite] getWidth] \
+      [[$row getSite] getHeight] [[$row getBBox] xMax]]
+  }
+  set rows [lsort -integer -index 0 $rows]
+  set taken {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  # fences hold only their own group's cells
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set cells {}
+  foreach inst [$block getInsts] {
+    if { [regexp {^(trunk|tap|leaf_adc)_} [$inst getName]] || [[$inst getMaster] getName] eq "sg13g2_slgcp_1" } {
+      lappend cells $inst
+    }
+  }
+  set moved_most 0.0
+  set moved_name ""
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    lassign [$inst getLocation] want_x want_y
+    # the row nearest the planned place
+    set row_index 0
+    set best ""
+    for { set index 0 } { $index < [llength $rows] } { incr index } {
+      set distance [expr { abs([lindex $rows $index 0] - $want_y) }]
+      if { $best eq "" || $distance < $best } {
+        set best $distance
+        set row_index $index
+      }
+    }
+    # the sites round the planned place, nearest first
+    set steps {}
+    for { set row_step -10 } { $row_step <= 10 } { incr row_step } {
+      for { set column_step -10 } { $column_step <= 10 } { incr column_step } {
+        lappend steps [list [expr { abs($row_step) * $height + abs($column_step) * $width }] $row_step $column_step]
+      }
+    }
+    set placed 0
+    foreach step [lsort -integer -index 0 $steps] {
+      if { $placed } {
+        break
+      }
+      lassign $step - row_step column_step
+      set index [expr { $row_index + $row_step }]
+      if { $index < 0 || $index >= [llength $rows] } {
+        continue
+      }
+      lassign [lindex $rows $index] row_y row_x orient site_width site_height row_end
+      set x [expr { $row_x + int(round(double($want_x - $row_x) / $site_width)) * $site_width + $column_step * $width }]
+      set x [expr { max($row_x, min($x, $row_end - $width)) }]
+      set x [expr { $row_x + (($x - $row_x) / $site_width) * $site_width }]
+      set box [list $x $row_y [expr { $x + $width }] [expr { $row_y + $height }]]
+      set free 1
+      foreach other $taken {
+        lassign $other x1 y1 x2 y2
+        if { [lindex $box 0] < $x2 && [lindex $box 2] > $x1 && [lindex $box 1] < $y2 && [lindex $box 3] > $y1 } {
+          set free 0
+          break
+        }
+      }
+      if { $free } {
+        $inst setOrient $orient
+        $inst setLocation $x $row_y
+        $inst setPlacementStatus FIRM
+        lappend taken $box
+        set placed 1
+        set moved [microns [expr { abs($x - $want_x) + abs($row_y - $want_y) }]]
+        if { $moved > $moved_most } {
+          set moved_most $moved
+          set moved_name [$inst getName]
+        }
+      }
+    }
+    if { !$placed } {
+      utl::error FLW 64 "no free site near the planned place of clock cell [$inst getName]"
+    }
+  }
+  utl::report [format "clock cells settled: %d, farthest from its planned place %.1f um (%s)" \
+    [llength $cells] $moved_most $moved_name]
+  return $cells
+}
+set settled_cells [settle_clock_cells]
 
 # Buffers that synthesis left on a clock net lose their loads when the sinks
 # move to the taps, and go.
@@ -538,10 +648,13 @@ clock_tree_synthesis -clk_nets [join $tree_nets] \
 # macros needs.
 set leaf_window {2.45 2.6}
 set sram_window {2.27 2.4}
-# The ADC branch aims at the lower half of its 0.45 to 0.75 ns window: pads
-# that lifted the estimate to 0.6 ns left 0.98 ns after extraction in run
-# route-3, and 3 ps of hold at the ADC inputs.
-set adc_window {0.45 0.6}
+# The ADC branch follows the rest of clk_adc: once the rest's tree is built,
+# the branch aims at 0.4 ns below the rest's latest flop, within 0.5 to
+# 0.72 ns, inside the plan's 0.45 to 0.75 ns. Since the wire model of run
+# calib-2 the estimate holds after extraction: 0.45 to 0.6 ns estimated gave
+# 0.434 to 0.459 ns in run route-5, with 0.494 ns of hold at the ADC inputs,
+# and the branch 0.8 ns ahead of the rest's latest flop (0.85 to 1.25 ns).
+set adc_window {0.62 0.72}
 set pad_delay 0.14
 set pad_delay_max 0.17
 set pad_count 0
@@ -609,6 +722,13 @@ foreach name $branches {
 for { set round 1 } { $round <= 10 } { incr round } {
   detailed_placement
   estimate_parasitics -placement
+  if { $round == 1 } {
+    lassign [sink_range [[$block findInst tap_adc_rest] findITerm A]] rest_first rest_last
+    set adc_low [expr { min(0.62, max(0.5, $rest_last - 0.4)) }]
+    set adc_window [list $adc_low [expr { $adc_low + 0.1 }]]
+    utl::report [format "clk_adc rest %.3f to %.3f ns, ADC input branch aimed at %.2f to %.2f ns" \
+      $rest_first $rest_last {*}$adc_window]
+  }
   set pads {}
   foreach name $branches {
     foreach iterm [$branch($name,head) getITerms] {
@@ -697,6 +817,15 @@ foreach name $branches {
   }
   utl::report [format "branch %-15s slow %.3f to %.3f ns, fast %.3f to %.3f ns" $name \
     [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast]]
+}
+foreach name {tap_adc_inputs tap_adc_rest} {
+  lassign [sink_range [[$block findInst $name] findITerm A]] first last
+  utl::report [format "clk_adc below %-15s slow %.3f to %.3f ns" $name $first $last]
+}
+
+# The settled cells are freed again, so that later repairs may resize them.
+foreach inst $settled_cells {
+  $inst setPlacementStatus PLACED
 }
 
 # timing with the tree

@@ -82,33 +82,113 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 
-# Drivers left over the slew limit get a buffer beside them that takes the
-# whole net. On run route-3's routed database repair_design could not buffer
-# the nets that run round the west end of u_taps1 (RSZ-0075), and their
-# single-strength drivers kept 3.8 to 5.6 ns of slew into the interpolator's
-# adder stages.
-set slew_file $report_dir/${eco_out}_slew.txt
-report_check_types -max_slew -violators -scenes slow > $slew_file
-set slew_stream [open $slew_file]
-set slew_report [read $slew_stream]
-close $slew_stream
-set slew_drivers 0
-foreach line [split $slew_report \n] {
-  if { ![regexp {^(\S+)/(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> inst_name pin_name] } {
-    continue
+# Drivers left over the capacitance limit get a buffer halfway between them
+# and their loads, which takes the whole net and halves its wire: every cell
+# of the kit has the same 300 fF limit, so a buffer beside the driver would
+# only move the miss (run route-5 left 11 drivers over it, hold21327/X at
+# 345 fF). Drivers left over the slew limit get a buffer beside them that
+# takes the whole net. On run route-3's routed database repair_design could
+# not buffer the nets that run round the west end of u_taps1 (RSZ-0075), and
+# their single-strength drivers kept 3.8 to 5.6 ns of slew into the
+# interpolator's adder stages.
+proc violators { check file } {
+  report_check_types $check -violators -scenes slow > $file
+  set stream [open $file]
+  set report [read $stream]
+  close $stream
+  set pins {}
+  foreach line [split $report \n] {
+    if { [regexp {^(\S+)/(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> inst_name pin_name] } {
+      lappend pins [list $inst_name $pin_name]
+    }
   }
+  return $pins
+}
+
+# The net between a port and its buffer is held untouched.
+proc touchable { net } {
+  return [expr { ![$net isDoNotTouch] }]
+}
+
+proc try_insert_buffer { args } {
+  if { [catch { insert_buffer {*}$args } message] } {
+    note "no buffer: [lindex [split $message \n] 0]"
+    return 0
+  }
+  return 1
+}
+
+# A buffer beside a driver stands at the driving pin: an SRAM's origin lies
+# up to 780 um from its data pins, and a buffer there put 0.24 pF on
+# u_interp.u_taps1's A_DOUT[44] in a trial of this stage.
+proc pin_location { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  if { !$found } {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+proc violating_iterm { inst_name pin_name } {
+  global block
   set inst [$block findInst $inst_name]
   if { $inst eq "NULL" } {
-    continue
+    return NULL
   }
   set iterm [$inst findITerm $pin_name]
   if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+    return NULL
+  }
+  return $iterm
+}
+
+set slew_drivers 0
+set cap_drivers 0
+set handled_nets {}
+foreach pin [violators -max_capacitance $report_dir/${eco_out}_capacitance.txt] {
+  set iterm [violating_iterm {*}$pin]
+  if { $iterm eq "NULL" || ![$iterm isOutputSignal] } {
     continue
   }
+  set net [$iterm getNet]
+  set loads {}
+  foreach load [$net getITerms] {
+    if { [$load isInputSignal] } {
+      lappend loads $load
+    }
+  }
+  if { [llength $loads] == 0 || ![touchable $net] } {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    lassign [pin_location $load] x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
+  lassign [pin_location $iterm] driver_x driver_y
+  set x [expr { ($driver_x + $sum_x / [llength $loads]) / 2 }]
+  set y [expr { ($driver_y + $sum_y / [llength $loads]) / 2 }]
+  incr cap_drivers
+  lappend handled_nets [$net getName]
+  try_insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -location [list $x $y] \
+    -buffer_name cap_${eco_out}_$cap_drivers -net_name cap_${eco_out}_${cap_drivers}_net
+}
+note "drivers over the capacitance limit given a buffer halfway to their loads: $cap_drivers"
+
+foreach pin [violators -max_slew $report_dir/${eco_out}_slew.txt] {
+  lassign $pin inst_name pin_name
+  set iterm [violating_iterm {*}$pin]
+  if { $iterm eq "NULL" || [[$iterm getNet] getName] in $handled_nets || ![touchable [$iterm getNet]] } {
+    continue
+  }
+  set inst [$iterm getInst]
   if { [$iterm isOutputSignal] } {
-    set location [lmap value [$inst getLocation] { ord::dbu_to_microns $value }]
+    set location [pin_location $iterm]
     incr slew_drivers
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[$iterm getNet] getName]] -location $location \
+    lappend handled_nets [[$iterm getNet] getName]
+    try_insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[$iterm getNet] getName]] -location $location \
       -buffer_name slew_${eco_out}_$slew_drivers -net_name slew_${eco_out}_${slew_drivers}_net
   } elseif { [[$inst getMaster] isBlock] } {
     # An SRAM input over its own limit (0.6 ns at the slow corner) gets a
@@ -118,15 +198,62 @@ foreach line [split $slew_report \n] {
       continue
     }
     incr slew_drivers
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins "[string map {[ \\[ ] \\]} $inst_name]/$pin_name"] \
+    try_insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins "[string map {[ \\[ ] \\]} $inst_name]/$pin_name"] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name slew_${eco_out}_$slew_drivers -net_name slew_${eco_out}_${slew_drivers}_net
   }
 }
+# weak drivers on failing paths
+# A single-strength gate that drives a long routed net shows as one slow
+# stage: in run route-5 an xor2_1 on u_pd.tap[0]'s worst path drove 76 fF
+# with 1.0 ns of slew and took 0.84 ns, and the resizer could not buffer the
+# net (RSZ-0075). Each driver on a failing setup path whose output slew at
+# the slow corner passes 0.35 ns is strengthened: a small buffer becomes a
+# buf_8, and any other gate gets a buf_8 beside it that takes its net.
+set strong_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set weak_drivers {}
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.35 } {
+      continue
+    }
+    set name [get_full_name $pin]
+    if { $name ni $weak_drivers } {
+      lappend weak_drivers $name
+    }
+  }
+}
+set upsized 0
+set weak_buffered 0
+foreach name $weak_drivers {
+  set slash [string last / $name]
+  set iterm [violating_iterm [string range $name 0 [expr { $slash - 1 }]] [string range $name [expr { $slash + 1 }] end]]
+  if { $iterm eq "NULL" || [[$iterm getNet] getName] in $handled_nets || ![touchable [$iterm getNet]] } {
+    continue
+  }
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if { [regexp {^(trunk|tap|leaf|pad)_} [$inst getName]] || [[$iterm getNet] getSigType] eq "CLOCK" } {
+    continue
+  }
+  lappend handled_nets [[$iterm getNet] getName]
+  if { $master in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} } {
+    $inst swapMaster $strong_buffer
+    incr upsized
+  } else {
+    incr weak_buffered
+    set location [pin_location $iterm]
+    try_insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[$iterm getNet] getName]] -location $location \
+      -buffer_name drive_${eco_out}_$weak_buffered -net_name drive_${eco_out}_${weak_buffered}_net
+  }
+}
+note "weak drivers on failing setup paths: [llength $weak_drivers], $upsized buffers upsized, $weak_buffered gates given a buf_8"
+
 # The names start with a letter, since the netlist writer does not escape
 # a name that starts with a digit (7_eco_slew_1 broke the netlist in run
 # route-5).
-note "drivers and SRAM pins over the slew limit given a buffer: $slew_drivers"
+note "drivers and SRAM pins over the slew or capacitance limit given a buffer: $slew_drivers"
 # The resizer builds a new net's tree from the incremental global routes,
 # and on a second pass it can stop on a net whose routes reach only some of
 # its pins (RSZ-0074, run route-5). The repair then keeps the moves made so
@@ -220,7 +347,9 @@ note "antenna violations after detailed route 1: $antennas nets"
 set round 1
 while { $antennas > 0 && $round < 3 } {
   incr round
+  set port_nets [free_port_nets]
   repair_antennas
+  hold_port_nets $port_nets
   global_connect
   set violations [route_detail $round]
   set antennas [check_antennas -report_file $report_dir/${eco_out}_antennas.rpt]

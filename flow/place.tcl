@@ -36,6 +36,140 @@ foreach pair [lsort -integer -index 0 $pin_registers] {
 }
 puts "east pin registers held at their pins: [llength $pin_registers]"
 
+# port buffers
+# Every port that switches meets a buffer of its own, beside its pin. With
+# the port registers at their pins no repair buffers the short nets, and run
+# route-4 left 146 ports on logic. Clock ports feed their trees' first
+# buffers, and a net driven by a tie cell does not switch. The scan ports
+# join their chains only at stitching, so they are buffered after it.
+set port_buffer_cell sg13g2_buf_2
+proc bare_ports {} {
+  global block
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] == 0 } {
+      continue
+    }
+    if { [regexp {^clk_(dac|adc|bb)$} [$bterm getName]] } {
+      continue
+    }
+    set bare 0
+    set tied 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { [string match sg13g2_tie* [$master getName]] } {
+        set tied 1
+      }
+      if { [$master getName] ne $::port_buffer_cell || [llength [$net getITerms]] > 1 } {
+        set bare 1
+      }
+    }
+    if { $bare && !$tied } {
+      lappend ports $bterm
+    }
+  }
+  return $ports
+}
+
+proc buffer_bare_ports { tag } {
+  global block core port_buffer_cell
+  set master [[ord::get_db] findMaster $port_buffer_cell]
+  set count 0
+  foreach bterm [bare_ports] {
+    set net [$bterm getNet]
+    set name [string map {[ _ ] _} [$bterm getName]]
+    set inst [odb::dbInst_create $block $master port_buf_$name]
+    set inner [odb::dbNet_create $block port_buf_${name}_net]
+    set box [$bterm getBBox]
+    set x [expr { min(max([$box xCenter], [$core xMin]), [$core xMax] - [$master getWidth]) }]
+    set y [expr { min(max([$box yCenter], [$core yMin]), [$core yMax] - [$master getHeight]) }]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    $bterm disconnect
+    $bterm connect $inner
+    if { [$bterm getIoType] eq "INPUT" } {
+      # the pin drives the buffer, which drives the former loads
+      [$inst findITerm A] connect $inner
+      [$inst findITerm X] connect $net
+    } else {
+      [$inst findITerm A] connect $net
+      [$inst findITerm X] connect $inner
+    }
+    # The net between pin and buffer is held untouched, so that no repair
+    # takes the buffer out or puts another cell on the pin's side.
+    $inner setDoNotTouch 1
+    incr count
+  }
+  set left [llength [bare_ports]]
+  puts "port buffers $tag: $count added, $left ports left bare"
+  if { $left > 0 } {
+    utl::error FLW 41 "$left ports left without a buffer $tag"
+  }
+}
+buffer_bare_ports "before placement"
+
+# pockets without pins
+# A gap between two stacked macros whose facing edges carry no pins is a
+# pocket that no wire crosses: logic placed there reaches its SRAM and its
+# neighbours only round a macro's end, which the placement estimate does not
+# see. In run route-5 the worst setup path, in u_pd.tap[0], ran from the gain
+# channel across u_pd.tap[0].u_tap.u_gain into the pocket above it and back
+# (1.4 ns lost between the tree's estimate and the extraction), and the
+# clk_adc FIFO spread into the same pockets. They are blocked for standard
+# cells.
+set macros {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set pin_y {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if { $found } {
+      lappend pin_y $y
+    }
+  }
+  set middle [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set below [llength [lmap y $pin_y { if { $y < $middle } { set y } else { continue } }]]
+  set pins_side [expr { $below * 2 > [llength $pin_y] ? "bottom" : "top" }]
+  lappend macros [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $pins_side]
+}
+set pockets 0
+foreach lower $macros {
+  lassign $lower lower_name lower_x1 lower_y1 lower_x2 lower_y2 lower_pins
+  foreach upper $macros {
+    lassign $upper upper_name upper_x1 upper_y1 upper_x2 upper_y2 upper_pins
+    set x1 [expr { max($lower_x1, $upper_x1) }]
+    set x2 [expr { min($lower_x2, $upper_x2) }]
+    if { $upper_name eq $lower_name || $x2 <= $x1 || $upper_y1 <= $lower_y2 } {
+      continue
+    }
+    # the nearest macro above, with nothing between them
+    set between 0
+    foreach other $macros {
+      lassign $other other_name other_x1 other_y1 other_x2 other_y2
+      if { $other_name ni [list $lower_name $upper_name] && $other_x2 > $x1 && $other_x1 < $x2 \
+        && $other_y1 >= $lower_y2 && $other_y2 <= $upper_y1 } {
+        set between 1
+      }
+    }
+    if { $between || $lower_pins eq "top" || $upper_pins eq "bottom" } {
+      continue
+    }
+    odb::dbBlockage_create $block $x1 $lower_y2 $x2 $upper_y1
+    incr pockets
+    puts [format "pocket without pins between %s and %s blocked: %.1f to %.1f um across, %.1f to %.1f um up" \
+      $lower_name $upper_name [ord::dbu_to_microns $x1] [ord::dbu_to_microns $x2] \
+      [ord::dbu_to_microns $lower_y2] [ord::dbu_to_microns $upper_y1]]
+  }
+}
+puts "pockets without pins blocked: $pockets"
+
 # global placement
 # Timing-driven placement runs with the scan flops' test pins still open,
 # because the chains are stitched by location once the flops have a position.
@@ -48,6 +182,7 @@ foreach pair $pin_registers {
 }
 
 source [file dirname [info script]]/stitch.tcl
+buffer_bare_ports "after stitching"
 
 # electrical repair
 estimate_parasitics -placement

@@ -108,7 +108,9 @@ route_timing repair
 set start [clock seconds]
 set diode_master sg13g2_antennanp
 set diodes_before [llength [get_cells -quiet -filter "ref_name == $diode_master" *]]
+set port_nets [free_port_nets]
 repair_antennas $diode_master -iterations 5 -ratio_margin 30
+hold_port_nets $port_nets
 global_connect
 check_supplies
 utl::teeStringBegin
@@ -147,7 +149,9 @@ note "antenna violations after detailed route 1: $antennas nets"
 set round 1
 while { $antennas > 0 && $round < 3 } {
   incr round
+  set port_nets [free_port_nets]
   repair_antennas
+  hold_port_nets $port_nets
   global_connect
   lassign [route_detail $round] violations routing
   set antennas [check_antennas -report_file $report_dir/route_antennas.rpt]
