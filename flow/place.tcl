@@ -77,8 +77,12 @@ proc buffer_bare_ports { tag } {
   set master [[ord::get_db] findMaster $port_buffer_cell]
   set count 0
   foreach bterm [bare_ports] {
+    # The port keeps its net and its net's name, and the buffer takes every
+    # instance pin over onto a new net, so that no inner net bears a port's
+    # name in the netlist.
     set net [$bterm getNet]
     set name [string map {[ _ ] _} [$bterm getName]]
+    set iterms [$net getITerms]
     set inst [odb::dbInst_create $block $master port_buf_$name]
     set inner [odb::dbNet_create $block port_buf_${name}_net]
     set box [$bterm getBBox]
@@ -86,19 +90,21 @@ proc buffer_bare_ports { tag } {
     set y [expr { min(max([$box yCenter], [$core yMin]), [$core yMax] - [$master getHeight]) }]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    $bterm disconnect
-    $bterm connect $inner
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
     if { [$bterm getIoType] eq "INPUT" } {
       # the pin drives the buffer, which drives the former loads
-      [$inst findITerm A] connect $inner
-      [$inst findITerm X] connect $net
-    } else {
       [$inst findITerm A] connect $net
       [$inst findITerm X] connect $inner
+    } else {
+      [$inst findITerm A] connect $inner
+      [$inst findITerm X] connect $net
     }
     # The net between pin and buffer is held untouched, so that no repair
     # takes the buffer out or puts another cell on the pin's side.
-    $inner setDoNotTouch 1
+    $net setDoNotTouch 1
     incr count
   }
   set left [llength [bare_ports]]
