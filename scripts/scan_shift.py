@@ -224,8 +224,14 @@ def passes(cell):
 def scan_loads(netlist, directions, net, parity):
     found = []
     pending = [(netlist.find(net), parity)]
+    seen = set()
     while pending:
         net, parity = pending.pop()
+        # A netlist that joins a buffer's output to its input would send the
+        # walk round for ever.
+        if net in seen:
+            raise Failure("the walk through buffers and inverters meets net %s twice" % net)
+        seen.add(net)
         for port in netlist.port_nets.get(net, []):
             if port.startswith("scan_out["):
                 found.append(("port", port, parity))
