@@ -131,7 +131,7 @@ Below each gate tap and ungated tap the tree builder grows a regional tree in cl
 
 An enable register launches at full leaf latency, about 2.5 ns, and reaches a gate whose clock arrives at 0.3 to 0.9 ns, so the gating check has about 8.169 - 2.5 + 0.3 - 0.246 ns, less the wire and the gate's setup.
 
-clk_adc has a short branch from its pin to the ADC input registers, one tap buffer and one leaf buffer for every eight registers, held at 0.45 to 0.75 ns; the tree stage aims it at 0.62 to 0.72 ns, so that the rest of clk_adc can lie within 0.5 ns of it. The rest of clk_adc hangs on a tap at the centre of its flops, and it and all of clk_bb are ordinary trees.
+clk_adc has a short branch from its pin to the ADC input registers, one tap buffer and one leaf buffer for every eight registers, held at 0.45 to 0.75 ns; the tree stage aims it 0.4 ns below the latest flop of the rest of clk_adc, within 0.5 to 0.72 ns, so that the rest can lie within 0.5 ns of it. The rest of clk_adc hangs on a tap at the centre of its flops, and it and all of clk_bb are ordinary trees.
 
 .. list-table:: Clock targets, held by scripts/clock_report.tcl
    :header-rows: 1
@@ -623,7 +623,7 @@ The pins are placed by edge. On the west edge (Metal3) clk_bb is at the mid-poin
 
 The DAC output and ADC input registers are held beside their east pins through global placement, so that the port paths and their clock wires stay short. Every port that switches meets a buffer of its own beside its pin (sg13g2_buf_2), put in before global placement and, for the scan ports, after stitching; the net between pin and buffer is held untouched, so that no repair takes the buffer out. The clock ports feed their trees' first buffers.
 
-The global placer sees a net as a straight line, but no wire crosses an SRAM. Two gaps in the east column have no pin on either facing edge: between u_pd.tap[0].u_tap.u_gain and u_capture.u_fb, and between u_capture.u_ref and u_interp.u_taps1. Logic placed there reaches its SRAM and its neighbours only round a macro's west end; in run route-5 the worst setup path ran from the gain channel into the first of them and back, and the clk_adc FIFO spread into both. These two pockets are blocked for standard cells. The rate-matching FIFO's write-side flops are drawn together after global placement, in their placed order, into a box 130 um wide just west of the capture channel's mouth, level with the clk_adc pin, so that the rest of clk_adc stays short; an exclusive fence for them stopped the global placer (GPL-0305). The rest of the logic is placed freely. Some interpolator adder stages still land south of u_taps1 while their inputs lie in the channel north of it, and their nets run round its west end. Four ways of keeping them north failed (runs route-4a to route-4d), and the repairs at global route and in the routed ECO buffer the long nets that remain.
+The global placer sees a net as a straight line, but no wire crosses an SRAM. Two gaps in the east column have no pin on either facing edge: between u_pd.tap[0].u_tap.u_gain and u_capture.u_fb, and between u_capture.u_ref and u_interp.u_taps1. Logic placed there reaches its SRAM and its neighbours only round a macro's west end; in run route-5 the worst setup path ran from the gain channel into the first of them and back, and the clk_adc FIFO spread into both. These two pockets are blocked for standard cells. The rest of the logic is placed freely. The rate-matching FIFO's write-side flops stay where the placer puts them, beside the read logic that they feed across the east of the core: an exclusive fence for them stopped the global placer (GPL-0305), and drawing them together after placement left 2,912 global-route overflows (runs/route-6a.rst). Some interpolator adder stages still land south of u_taps1 while their inputs lie in the channel north of it, and their nets run round its west end. Four ways of keeping them north failed (runs route-4a to route-4d), and the repairs at global route and in the routed ECO buffer the long nets that remain.
 
 Power grid
 ----------
