@@ -490,11 +490,37 @@ foreach iterm [$adc_net getITerms] {
     lappend adc_rest $iterm
   }
 }
-# Its tap stands at the centre of those sinks: at the pin, where the port
-# registers stand, legalisation moved it 130 um (run route-5).
-set rest_net [add_buffer tap_adc_rest $tap_cell {*}[centroid $adc_rest] $adc_net]
-foreach iterm $adc_rest {
-  move_sink $iterm $rest_net
+# The rest's flops lie where the FIFO's read logic is, over up to 450 by
+# 825 um of the east, and one tree from one tap reached them at 1.02 to
+# 1.43 ns after routing (run route-6, tap at their centre, which settled
+# 315 um off inside the macro column). So a trunk-size buffer at the pin
+# drives one tap for each band of at most 72 flops, north to south, and each
+# tap stands at the flop nearest its band's centre.
+set rest_drive [add_buffer tap_adc_rest $trunk_cell [expr { $core_right - 10.0 }] \
+  [microns [[[$block findBTerm clk_adc] getBBox] yCenter]] $adc_net]
+set rest_nets {}
+set by_height [lsort -real -index 1 [lmap iterm $adc_rest { list $iterm [lindex [centroid [list $iterm]] 1] }]]
+set band_count [expr { int(ceil([llength $by_height] / 72.0)) }]
+set band_size [expr { int(ceil(double([llength $by_height]) / $band_count)) }]
+for { set band 0 } { $band < $band_count } { incr band } {
+  set iterms [lmap pair [lrange $by_height [expr { $band * $band_size }] [expr { ($band + 1) * $band_size - 1 }]] { lindex $pair 0 }]
+  lassign [centroid $iterms] centre_x centre_y
+  set nearest ""
+  foreach iterm $iterms {
+    lassign [centroid [list $iterm]] x y
+    set distance [expr { abs($x - $centre_x) + abs($y - $centre_y) }]
+    if { $nearest eq "" || $distance < $nearest_distance } {
+      set nearest [list $x $y]
+      set nearest_distance $distance
+    }
+  }
+  set band_net [add_buffer tap_adc_rest_$band $trunk_cell {*}$nearest $rest_drive]
+  foreach iterm $iterms {
+    move_sink $iterm $band_net
+  }
+  lappend rest_nets [$band_net getName]
+  utl::report [format "branch adc_rest_%d      sinks %4d at %6.0f %6.0f, tap at %6.0f %6.0f" $band [llength $iterms] \
+    $centre_x $centre_y {*}$nearest]
 }
 
 # clock cells on legal sites
@@ -543,37 +569,25 @@ proc settle_clock_cells {} {
     set width [$master getWidth]
     set height [$master getHeight]
     lassign [$inst getLocation] want_x want_y
-    # the row nearest the planned place
-    set row_index 0
-    set best ""
-    for { set index 0 } { $index < [llength $rows] } { incr index } {
-      set distance [expr { abs([lindex $rows $index 0] - $want_y) }]
-      if { $best eq "" || $distance < $best } {
-        set best $distance
-        set row_index $index
+    # Rows stop at the macros, so each row segment within 60 rows of the
+    # planned place offers the sites nearest to it, and the nearest free
+    # one is taken.
+    set candidates {}
+    foreach row $rows {
+      lassign $row row_y row_x orient site_width site_height row_end
+      if { abs($row_y - $want_y) > 60 * $height || $row_end - $row_x < $width } {
+        continue
       }
-    }
-    # the sites round the planned place, nearest first
-    set steps {}
-    for { set row_step -10 } { $row_step <= 10 } { incr row_step } {
       for { set column_step -10 } { $column_step <= 10 } { incr column_step } {
-        lappend steps [list [expr { abs($row_step) * $height + abs($column_step) * $width }] $row_step $column_step]
+        set x [expr { $want_x + $column_step * $width }]
+        set x [expr { max($row_x, min($x, $row_end - $width)) }]
+        set x [expr { $row_x + (($x - $row_x) / $site_width) * $site_width }]
+        lappend candidates [list [expr { abs($x - $want_x) + abs($row_y - $want_y) }] $x $row_y $orient]
       }
     }
     set placed 0
-    foreach step [lsort -integer -index 0 $steps] {
-      if { $placed } {
-        break
-      }
-      lassign $step - row_step column_step
-      set index [expr { $row_index + $row_step }]
-      if { $index < 0 || $index >= [llength $rows] } {
-        continue
-      }
-      lassign [lindex $rows $index] row_y row_x orient site_width site_height row_end
-      set x [expr { $row_x + int(round(double($want_x - $row_x) / $site_width)) * $site_width + $column_step * $width }]
-      set x [expr { max($row_x, min($x, $row_end - $width)) }]
-      set x [expr { $row_x + (($x - $row_x) / $site_width) * $site_width }]
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      lassign $candidate - x row_y orient
       set box [list $x $row_y [expr { $x + $width }] [expr { $row_y + $height }]]
       set free 1
       foreach other $taken {
@@ -594,6 +608,7 @@ proc settle_clock_cells {} {
           set moved_most $moved
           set moved_name [$inst getName]
         }
+        break
       }
     }
     if { !$placed } {
@@ -627,7 +642,7 @@ while { $orphans > 0 } {
 # regional trees
 # Only the listed nets get a tree, so the trunk above the taps stays as built.
 # IHP's fanout limit of 8 holds for clock nets too.
-set tree_nets [list clk_bb [$rest_net getName]]
+set tree_nets [list clk_bb {*}$rest_nets]
 foreach name $branches {
   lappend tree_nets {*}$branch($name,net)
 }
