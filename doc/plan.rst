@@ -127,7 +127,7 @@ clk_dac is carried by a trunk that the flow builds before the regional trees. It
 
 Each clock gate drives one trunk-size tap beside it (a gate is a weak cell). Sinks that an SRAM hides from their gate, on both L-shaped ways, get a tap of their own at the SRAM's end, level with them, fed from a buffer beside the gate, so that the way round the SRAM is built and estimated at its length; in the routed design this serves the interpolator flops of the channel between u_taps0 and u_taps1, whose gate lies below u_taps1. The tree stage estimates clock wires at 0.8 ohm and 0.18 fF per um, the figures measured on extracted clock nets (run calib-1). The trunk buffers, the taps, the clock gates and the ADC branch are put on the nearest free site to their planned place and held there while the tree is built and balanced; left to legalisation among the logic, taps planned off the core's edge or on one another moved up to 414 um (run route-5). The tree's wiring rules are taken off before routing.
 
-Below each gate tap and ungated tap the tree builder grows a regional tree in clusters of at most 8 sinks, since the fanout limit of 8 holds on clock nets too. A region's SRAM clock pins get a tree of their own beside the flops'. The branches are then balanced with pad buffers ahead of whole trees and, where a tree's own spread leaves no room, ahead of its early subtrees. The flops are aimed at 2.45 to 2.6 ns and the SRAM clock pins at 2.27 to 2.4 ns at the slow corner, which gives the SRAM read path about 0.2 ns and keeps the pins above the 2.2 ns floor.
+Below each gate tap and ungated tap the tree builder grows a regional tree in clusters of at most 8 sinks, since the fanout limit of 8 holds on clock nets too. A region's SRAM clock pins get a tree of their own beside the flops'. The branches are then balanced with pad buffers ahead of whole trees and, where a tree's own spread leaves no room, ahead of its early subtrees. The flops are aimed at 2.36 to 2.51 ns and the SRAM clock pins at 2.18 to 2.31 ns at the slow corner's estimate, which gives the SRAM read path about 0.2 ns; both stand 0.09 ns below the planned leaf window, since run route-6's routed tree came out up to 0.2 ns later than its estimate in the interpolator and feedback regions and spread over 2.316 to 2.777 ns.
 
 An enable register launches at full leaf latency, about 2.5 ns, and reaches a gate whose clock arrives at 0.3 to 0.9 ns, so the gating check has about 8.169 - 2.5 + 0.3 - 0.246 ns, less the wire and the gate's setup.
 

@@ -660,9 +660,12 @@ clock_tree_synthesis -clk_nets [join $tree_nets] \
 # a pad's delay is known only then. A pad takes 0.12 to 0.17 ns at the slow
 # corner, so a count is taken at 0.14 ns and room for it at 0.17 ns. The SRAM
 # trees are held about 0.2 ns ahead of the flops, which the read path from the
-# macros needs.
-set leaf_window {2.45 2.6}
-set sram_window {2.27 2.4}
+# macros needs. Both windows stand 0.09 ns below the plan's (leaves 2.45 to
+# 2.6 ns): run route-6's routed tree spread over 2.316 to 2.777 ns, the
+# interpolator and feedback flops up to 0.2 ns later than their estimate,
+# and the shift centres that spread in the 2.2 to 2.7 ns window.
+set leaf_window {2.36 2.51}
+set sram_window {2.18 2.31}
 # The ADC branch follows the rest of clk_adc: once the rest's tree is built,
 # the branch aims at 0.4 ns below the rest's latest flop, within 0.5 to
 # 0.72 ns, inside the plan's 0.45 to 0.75 ns. Since the wire model of run
@@ -759,7 +762,11 @@ for { set round 1 } { $round <= 10 } { incr round } {
       lappend pads {*}[balance $iterm {*}$window]
     }
   }
+  # A pad on the ADC branch's short wires takes about 0.10 ns (run route-7's
+  # tree stage: 0.45 to 0.55 ns for one), so room is taken at 0.12 ns there.
+  set pad_delay_max 0.12
   lappend pads {*}[balance [[$block findInst tap_adc_inputs] findITerm A] {*}$adc_window]
+  set pad_delay_max 0.17
   set added 0
   foreach pad $pads {
     lassign $pad iterm count
