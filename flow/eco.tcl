@@ -142,6 +142,84 @@ proc violating_iterm { inst_name pin_name } {
   return $iterm
 }
 
+# clock nets
+# A clock buffer may drive no more than 8 sinks (IHP's fanout limit, antenna
+# diodes aside) and its sinks' slew must stay under 150 ps at the typical
+# corner. In run route-6 the root buffer of the reg branch's tree drove 16,
+# and 12 interpolator flops behind leaf buffers that the tree stage had
+# slowed read 189 ps (0.237 ns at the slow corner here). A buffer over the
+# fanout limit gets a twin beside it that takes the eastern half of its
+# sinks; one whose sinks pass 0.17 ns at the slow corner goes up one size.
+set clock_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_split 0
+set clock_upsized 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } elseif { [$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]] } {
+      lappend sinks $iterm
+    }
+  }
+  if { $driver eq "" } {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if { [lsearch -exact $clock_sizes $master] < 0 } {
+    continue
+  }
+  if { [llength $sinks] > 8 } {
+    set by_x [lsort -real -index 1 [lmap iterm $sinks { list $iterm [lindex [pin_location $iterm] 0] }]]
+    set moved [lmap pair [lrange $by_x [expr { [llength $by_x] / 2 }] end] { lindex $pair 0 }]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $moved {
+      lassign [pin_location $iterm] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    incr clock_split
+    set twin [odb::dbInst_create $block [$inst getMaster] clksplit_${eco_out}_$clock_split]
+    $twin setLocation [ord::microns_to_dbu [expr { $sum_x / [llength $moved] }]] \
+      [ord::microns_to_dbu [expr { $sum_y / [llength $moved] }]]
+    $twin setPlacementStatus PLACED
+    set twin_net [odb::dbNet_create $block clksplit_${eco_out}_${clock_split}_net]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm X] connect $twin_net
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    continue
+  }
+  set worst 0.0
+  foreach iterm $sinks {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if { $pin eq "NULL" || $pin eq "" } {
+      utl::error FLW 84 "no timing pin for clock sink [[$iterm getInst] getName]"
+    }
+    set worst [expr { max($worst, [get_property $pin slew_max]) }]
+  }
+  set index [lsearch -exact $clock_sizes $master]
+  if { $worst > 0.17 && $index < [llength $clock_sizes] - 1 } {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $clock_sizes [expr { $index + 1 }]]]
+    incr clock_upsized
+  }
+}
+note "clock buffers split for fanout: $clock_split, upsized for slew: $clock_upsized"
+
+# Every cell of the kit has a 300 fF limit, and route-6's second pass left
+# one driver at 301.5 fF after its reroute, so drivers from 270 fF on are
+# treated as over it here.
+set_max_capacitance 0.27 [current_design]
+
 set slew_drivers 0
 set cap_drivers 0
 set handled_nets {}
