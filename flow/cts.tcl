@@ -569,25 +569,43 @@ proc settle_clock_cells {} {
     set width [$master getWidth]
     set height [$master getHeight]
     lassign [$inst getLocation] want_x want_y
-    # Rows stop at the macros, so each row segment within 60 rows of the
-    # planned place offers the sites nearest to it, and the nearest free
-    # one is taken.
-    set candidates {}
-    foreach row $rows {
-      lassign $row row_y row_x orient site_width site_height row_end
-      if { abs($row_y - $want_y) > 60 * $height || $row_end - $row_x < $width } {
-        continue
+    # The nearest row by height, then the sites round the planned place,
+    # nearest first, over the ten rows of the list either side. Run route-7
+    # searched every row segment instead and put the interpolator's taps at
+    # their planned places beside the gate, and its routed interpolator
+    # flops came out at 2.44 to 3.20 ns against an estimate of 2.41 to 2.59
+    # ns; with this search (run route-6) they stood at the west end of
+    # u_taps1 and came out at 2.54 to 2.78 ns.
+    set row_index 0
+    set best ""
+    for { set index 0 } { $index < [llength $rows] } { incr index } {
+      set distance [expr { abs([lindex $rows $index 0] - $want_y) }]
+      if { $best eq "" || $distance < $best } {
+        set best $distance
+        set row_index $index
       }
+    }
+    # the sites round the planned place, nearest first
+    set steps {}
+    for { set row_step -10 } { $row_step <= 10 } { incr row_step } {
       for { set column_step -10 } { $column_step <= 10 } { incr column_step } {
-        set x [expr { $want_x + $column_step * $width }]
-        set x [expr { max($row_x, min($x, $row_end - $width)) }]
-        set x [expr { $row_x + (($x - $row_x) / $site_width) * $site_width }]
-        lappend candidates [list [expr { abs($x - $want_x) + abs($row_y - $want_y) }] $x $row_y $orient]
+        lappend steps [list [expr { abs($row_step) * $height + abs($column_step) * $width }] $row_step $column_step]
       }
     }
     set placed 0
-    foreach candidate [lsort -integer -index 0 $candidates] {
-      lassign $candidate - x row_y orient
+    foreach step [lsort -integer -index 0 $steps] {
+      if { $placed } {
+        break
+      }
+      lassign $step - row_step column_step
+      set index [expr { $row_index + $row_step }]
+      if { $index < 0 || $index >= [llength $rows] } {
+        continue
+      }
+      lassign [lindex $rows $index] row_y row_x orient site_width site_height row_end
+      set x [expr { $row_x + int(round(double($want_x - $row_x) / $site_width)) * $site_width + $column_step * $width }]
+      set x [expr { max($row_x, min($x, $row_end - $width)) }]
+      set x [expr { $row_x + (($x - $row_x) / $site_width) * $site_width }]
       set box [list $x $row_y [expr { $x + $width }] [expr { $row_y + $height }]]
       set free 1
       foreach other $taken {
@@ -608,7 +626,6 @@ proc settle_clock_cells {} {
           set moved_most $moved
           set moved_name [$inst getName]
         }
-        break
       }
     }
     if { !$placed } {
