@@ -186,18 +186,18 @@ The misses of run route-3 were taken by class, each at its cause. The table says
    * - C2
      - The u_interp.pair_q to quad_q carry chain ran round the west end of u_taps1 (-1.494 ns).
      - high
-     - Four placements that kept the interpolator north of the strip south of u_taps1 failed (global-route overflow over the SRAM, the chain re-forming, channel congestion, predistorter paths at -2.37 ns). Placement stays free, and the routed ECO buffers the long nets. Still open: setup at -0.40 ns after one ECO pass (route-4), now on u_pd.tap[0].
-     - runs route-4a, route-4b, route-4, route-5
+     - Four placements that kept the interpolator north of the strip south of u_taps1 failed (global-route overflow over the SRAM, the chain re-forming, channel congestion, predistorter paths at -2.37 ns). Placement stays free but for two gaps between SRAMs whose facing edges carry no pins, which are blocked: the worst path of route-5 had run through one. Closed in run route-6: setup +0.007 ns and hold +0.021 ns at sign-off. Run route-9's flow, whose ECO adds a clock step, misses hold again (-0.154 ns) behind a late interpolator clock.
+     - runs route-4a, route-4b, route-4, route-5, route-6a, route-6, route-9
    * - C3
      - 113 slew and 56 capacitance pins: long routed nets no repair saw (the write-data bus, the interpolator SRAM read data), SRAM inputs over their own slew limit.
      - medium
-     - Repair margins before routing, and in the ECO a buffer beside every driver left over the slew limit and at every SRAM input over its limit. Still open: 10 capacitance pins (route-4), and 146 port nets without a buffer since the port registers stand at their pins.
-     - runs route-4, route-5; sign-off's electrical check
+     - Repair margins before routing, and in the ECO a buffer beside every driver left over the slew limit and at every SRAM input over its limit. A buffer at every switching port (closed in route-6, sign-off's port_buffers passes), capacitance misses buffered halfway to their loads. Still open: each ECO pass's reroute leaves a few new misses (route-6: one pin at 301.5 fF and one clock root driving 16; route-9: 10 slew and 2 capacitance pins).
+     - runs route-4, route-5, route-6, route-7, route-9; sign-off's electrical check
    * - C4
      - Clock-pin slew of 203 ps at u_dac_port, clk_dac insertion to 2.796 ns, the ADC input branch at 0.81 to 0.90 ns with 3 ps of ADC input hold.
      - medium
-     - DAC registers at their pins, trunk round u_taps1, the ADC input branch lowered. Still open: the branch now runs 0.4 to 0.8 ns ahead of the rest of clk_adc (skew 0.80 ns, port skew 0.525 ns), insertion 2.366 to 2.881 ns, and 345 ps of clock-pin slew on the ungated east tap.
-     - per-region clock report and sign-off's clocks check in make signoff (routes route-4, route-5)
+     - DAC registers at their pins, trunk round u_taps1, the ADC input branch lowered. Clock cells settled on free sites (the east tap's slew closed in route-6), the rest of clk_adc in bands with the ADC branch following it (clk_adc skew 0.438 ns and port registers met in route-9). Still open: clk_dac insertion (route-6: 2.334 to 2.789 ns; route-9: 3.503 ns after the ECO's clock step) and clock-pin slew on 12 to 33 pins.
+     - per-region clock report and sign-off's clocks check in make signoff (runs route-4 to route-9)
    * - C5
      - Hold at u_taps1 A_DIN[59], -0.024 ns, since the extraction added 0.07 ns to the estimate.
      - medium

@@ -1,5 +1,5 @@
 Pockets blocked, ports buffered, clock cells settled: setup and hold met
-=======================================================================
+========================================================================
 
 Run route-6 was make signoff with 8 threads in a fresh checkout of commit 665ff1e beside the locked limits, whose build folder held a copy of run route-5's stages. Synthesis was reused (RTL of 8cd7f8f, unchanged); every later stage ran, since the flow's common script had changed. It took 6,776 s, with runs of other checkouts beside it for most of that time: placement 255 s, the tree 130 s, routing 3,185 s, the ECO 689 s and its second pass 712 s, fill to hand-off 400 s, and 1,254 s of sign-off and the project's checks. The flow's changes are those of runs/route-6a.rst: the two pockets without pins blocked, a buffer at every switching port, the clock cells settled on free sites, the ADC branch aimed at the rest of clk_adc, and the ECO's capacitance, weak-driver and pin-placed buffers.
 

@@ -21,3 +21,5 @@ eco-3,a2f70cc,ECO on route-3's routed database,2,-0.178,,met,,0,,,"resized cells
 route-4,903a0ad,sign-off,2,-0.404,-1.562,0.023,0,0,55689,823992,"make signoff from an empty build, 4716 s; RTL of 8cd7f8f; ECO one pass in the chain; SIGNOFF OPEN on slack (9 endpoints, u_pd.tap[0]), clocks (clk_adc port skew 0.525 ns, clock-pin slew 345 ps) and electrical (10 capacitance pins, 146 unbuffered ports); drc, lvs, equiv, gatesim, power 21.82 mW, ir 0.33% pass"
 route-5,cb6f398,sign-off,2,-0.341,-1.317,0.042,0,0,,,"fresh checkout with route-4's stages reused up to extraction; ECO and second pass (its setup repair stopped on RSZ-0074); SIGNOFF OPEN on slack (9 endpoints), clocks and electrical; first try from 32b7699 stopped at the hand-off on buffer names starting with a digit; 3595 s"
 route-6,665ff1e,sign-off,2,0.007,0,0.021,0,0,,825456,"make signoff in a fresh checkout, stages from synthesis on rerun but synthesis; pockets blocked, ports buffered, clock cells settled; setup and hold met at sign-off; SIGNOFF FAIL on the stale slack pending row, open clocks (clk_adc port skew 0.551 ns, clock-pin slew 189 ps) and electrical (1 capacitance pin, one clock root driving 16); 6776 s"
+route-7,294517f,sign-off,2,-0.251,,0.001,0,0,,,"cts.tcl of 3dd92f6 (clk_adc bands, search over every row segment), ECO with clock step; interpolator flops 2.44 to 3.20 ns already routed; SIGNOFF OPEN on slack, clocks, electrical; clk_adc port registers pass; 4012 s"
+route-9,56cc28d,sign-off,2,0.010,,-0.154,0,0,,,"route-6 placement reused; clk_adc bands, windows 0.09 ns lower; ECO clock step took the interpolator branch from 2.731 to 3.503 ns; SIGNOFF OPEN on slack (hold), clocks, electrical; clk_adc targets met"

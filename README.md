@@ -2,19 +2,27 @@
 
 inbound_tx is the inbound burst transmitter of a BeiDou two-way messaging terminal. It takes message words and outbound-epoch times of arrival from the receive baseband, spreads each message into QPSK chips at 4.08 Mcps, shapes them with a polyphase root-raised-cosine interpolator, corrects them with a memory-polynomial predistorter, and sends the burst to the DAC at 122.4 MHz, one complex sample per cycle, at the epoch plus the programmed response delay less the measured path delay, to a sixteenth of a sample. Between bursts an adaptation engine measures the loopback delay from captured reference and feedback samples and updates the predistorter's gain tables. The block is one level, implemented flat in IHP SG13G2 with seven SRAMs at PD_TAPS 2.
 
-![Routed layout, run route-4](doc/figures/route.png)
+![Routed layout, run route-6 (picture written by flow/finish.tcl)](doc/figures/route.png)
 
 ## Status
 
-The design is not signed off. Release 1.0 is the build of run route-4: one `make signoff` from an empty build folder in a fresh checkout of commit 903a0ad beside the locked limits, with the routed ECO in the chain to GDS. Its whole sign-off run ends SIGNOFF OPEN: lock (compared with the locked limits), drc (the kit's KLayout deck), lvs, equiv, gatesim, rtl, power, ir, bench, coverage, mutants and every layout and constraint check pass, and slack, clocks and electrical stay open, each in signoff/pending with its figure (runs/reports/signoff_route4.txt, runs/signoff.csv). The run's `--release` verdict is in runs/release-1.0.rst, and the tag v1.0 stands on commit 903a0ad.
+The design is not signed off. Release 1.0 (tag v1.0 on commit 903a0ad, runs/release-1.0.rst) stays the build of run route-4. Since then three more `make signoff` runs were made in fresh checkouts beside the locked limits, each reusing the unchanged stages of an earlier build (RTL of 8cd7f8f throughout):
 
-What is closed against run route-3: the routed ECO routes clean and stands in the chain (C6); hold is met at both corners (+0.023 ns); the flow's estimates and extraction now equal sign-off's extraction (C1); setup improved from -1.494 to -0.404 ns; slew misses fell from 113 pins to none and capacitance misses from 56 to 10; stages are reused by content (C7); the capture latency holds at every clk_adc phase (second review, case 6).
+| Run | Commit | Sign-off verdict | Setup / hold (sign-off) | Open at sign-off | Clock report |
+|---|---|---|---|---|---|
+| route-6 | 665ff1e | SIGNOFF FAIL: slack fails only on its stale pending row | +0.007 / +0.021 ns, met | clk_adc port skew 0.551 ns; 12 clock pins at 189 ps; one clock root driving 16; one pin at 301.5 fF | clk_dac 2.334 to 2.789 ns, clk_adc skew 0.833 ns |
+| route-7 | 294517f with cts.tcl of 3dd92f6 | SIGNOFF OPEN | -0.251 / +0.001 ns | 33 clock pins at 182 ps; two SRAM address pins at 0.625 ns; two capacitance pins | clk_dac 2.330 to 3.004 ns, skew 0.674 ns; clk_adc skew 0.569 ns |
+| route-9 | 56cc28d | SIGNOFF OPEN | +0.010 / -0.154 ns | hold into u_interp.tbl_word; 25 clock pins at 210 ps; 10 slew and 2 capacitance pins | clk_dac 2.227 to 3.503 ns, skew 1.277 ns; clk_adc met (skew 0.438 ns) |
 
-What is open (signoff/pending): setup -0.404 ns on 9 endpoints of a predistorter tap multiplier (u_pd.tap[0]); 10 capacitance pins and 146 ports without a buffer; clk_adc port skew 0.525 ns against 0.5 ns and clock-pin slew 345 ps against 150 ps on the ungated east tap; in the per-region clock report, clk_dac insertion 2.366 to 2.881 ns against 2.2 to 2.7 ns and clk_adc skew 0.80 ns against 0.5 ns. The records of each class are listed under "Runs" below.
+Run route-6 is the best result: setup and hold are met at every corner in both modes, and port_buffers, drc, lvs, equiv, gatesim, rtl, power (23.02 mW), ir and every layout and constraint check pass (runs/route-6.rst, runs/reports/signoff_route6.txt). What it closed against route-4/5: setup from -0.341 ns to +0.007 ns, by blocking the two gaps between SRAMs whose facing edges carry no pins (the worst path had run through one, and the repair on the global routes went from -1.15 to -0.28 ns); the 146 unbuffered ports, by a buffer at every switching port; the 345 ps of clock-pin slew on the ungated east tap, by putting every clock cell on a free site near its planned place (taps had moved up to 414 um in legalisation); capacitance misses from 11 to 1.
 
-Commits after 903a0ad add a second ECO pass. Run route-5 took it through make signoff on route-4's routed database (setup -0.341 ns, hold +0.042 ns, SIGNOFF OPEN on the same three checks; runs/route-5.rst), after this release's --release run. The RTL is unchanged since 8cd7f8f.
+The later commits were made against route-6's four open items. Each fixed the item it aimed at, and route-9, the build of the current flow, shows the cost that is still open:
 
-`make signoff` of run route-4 took 4,716 s with 8 threads (about 79 minutes): 3,421 s of stages from synthesis to the hand-off (routing 1,538 s, the ECO 850 s) and 1,293 s of sign-off and the project's own checks.
+* clk_adc: the rest of clk_adc hangs on one tap for each band of 72 flops, fed from a buffer at the pin, and the ADC input branch follows the rest's latest flop. Route-7 passed sign-off's port-register check, and route-9 meets the clk_adc skew target (0.438 ns, branch 0.69 to 0.72 ns).
+* The ECO splits clock buffers over the fanout limit, upsizes clock buffers whose sinks are slow, and buffers drivers from 270 fF on (commit 294517f). The fanout miss went (route-7). But on route-9 the routed clk_dac tree read 2.221 to 2.731 ns before the ECO and 2.221 to 3.183 ns after its first pass, all of the growth in the interpolator branch (runs/route-9.rst): the ECO's clock step is the first suspect, and it is the next thing to mend.
+* Each ECO pass mends the electrical misses of the routes before it and its own reroute leaves a few new ones (route-7: two SRAM address pins over their slew limit, two capacitance pins).
+
+`make signoff` of run route-6 took 6,776 s with 8 threads and other runs beside it; of route-4, from an empty build, 4,716 s.
 
 RTL freeze: the RTL of commit 8cd7f8f, which carries the capture-phase change of the second review (doc/design_review.rst, R2-6 and P-1 to P-8). From here an RTL change needs a reason from a report, a review or a failing test.
 
@@ -22,35 +30,37 @@ Outline: die 1289.76 x 2056.32 um (2.652 mm2), core 1269.60 x 2033.64 um.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, slow corner with 5% OCV, functional mode | slack >= 0 | -0.404 ns on 9 of 10,184 endpoints (u_pd.tap[0]), sign-off | route-4, 903a0ad |
-| Setup, shift mode | slack >= 0 | +2.777 ns at the slow corner, sign-off | route-4, 903a0ad |
-| Hold, slow and fast corners | slack >= 0 | +0.115 ns slow, +0.023 ns fast, sign-off | route-4, 903a0ad |
-| clk_dac insertion, SRAM clock pins included | 2.2 to 2.7 ns at the slow corner | 2.366 to 2.881 ns (synchronizers 2.881, u_taps1 A_CLK 2.850 ns) | route-4, 903a0ad |
-| clk_dac skew, gated and ungated together | 0.6 ns, slow and fast | 0.516 / 0.337 ns | route-4, 903a0ad |
-| clk_adc skew / insertion | 0.5 ns / 2.7 ns | 0.803 ns (missed) / 1.242 ns; ADC input branch 0.440 to 0.466 ns | route-4, 903a0ad |
-| clk_bb skew / insertion | 0.5 ns / 2.7 ns | 0.044 / 0.711 ns | route-4, 903a0ad |
-| clk_dac flops behind clock gates | >= 90% | 92.3% (3,899 of 4,226) on the final database | route-4, 903a0ad |
-| Starting / final utilization | 53% | 52.9% / 57.8% without fill | place-3, 2ce628b; route-4, 903a0ad |
-| Static IR drop per rail | 2.5% | 0.331% (3.97 mV) at the workload's power of 21.82 mW, sign-off's ir | route-4, 903a0ad |
-| Interpolator output to DAC port | fixed, <= 11 cycles | 10 cycles at three phase offsets, first sample on time (scripts/latency.sh) | route-4, 903a0ad |
+| Setup, slow corner with 5% OCV, functional mode | slack >= 0 | +0.007 ns, sign-off | route-6, 665ff1e |
+| Hold, slow and fast corners | slack >= 0 | +0.021 ns, sign-off | route-6, 665ff1e |
+| clk_dac insertion, SRAM clock pins included | 2.2 to 2.7 ns at the slow corner | 2.334 to 2.789 ns (interpolator flops 2.789 ns; every SRAM clock pin met) | route-6, 665ff1e |
+| clk_dac skew, gated and ungated together | 0.6 ns, slow and fast | 0.461 / 0.227 ns | route-6, 665ff1e |
+| clk_adc skew / insertion | 0.5 ns / 2.7 ns | 0.833 ns (missed) / 1.425 ns; route-9: 0.438 ns / 1.080 ns | route-6, 665ff1e; route-9, 56cc28d |
+| clk_bb skew / insertion | 0.5 ns / 2.7 ns | 0.157 / 0.815 ns | route-6, 665ff1e |
+| clk_dac flops behind clock gates | >= 90% | 92.3% (3,899 of 4,226) on the final database | route-6, 665ff1e |
+| Starting / final utilization | 53% | 52.9% / 57.9% without fill | place-3, 2ce628b; route-6, 665ff1e |
+| Static IR drop per rail | 2.5% | passes sign-off's ir at 23.02 mW | route-6, 665ff1e |
+| Interpolator output to DAC port | fixed, <= 11 cycles | 10 cycles (scripts/latency.sh) | route-6, 665ff1e |
 | Capture latency | 16 (S + 2) - FB_PHASE at every re-centre | all 16 clk_adc phases, 144 re-centres, 64 passes (scripts/capture_phase.sh) | 8cd7f8f |
-| Adaptation pass | <= 2,048 cycles | 1,540 (bench figure adapt_cycles) | route-4, 903a0ad |
-| Gaps inside a burst | 0 | 0 (bench figure burst_gap_cycles) | route-4, 903a0ad |
-| Routing | no violation, no antenna | 0 and 0 after the ECO; sign-off's routing and antenna checks pass | route-4, 903a0ad |
-| DRC, LVS | clean | both pass (sign-off's drc and lvs) | route-4, 903a0ad |
-| Cells | about 32,000; ceiling 92,000 | 91,332 synthesized (43,753 without buffers), 55,689 placed and routed (823,992 um2) | route-4, 903a0ad |
-| Outline | die area at most 2,660,000 um2 | 2,652,159 um2 | route-4, 903a0ad |
+| Adaptation pass | <= 2,048 cycles | 1,540 (bench figure adapt_cycles) | route-6, 665ff1e |
+| Gaps inside a burst | 0 | 0 (bench figure burst_gap_cycles) | route-6, 665ff1e |
+| Routing | no violation, no antenna | sign-off's routing and antenna checks pass | route-6, 665ff1e |
+| DRC, LVS | clean | both pass (sign-off's drc and lvs) | route-6, 665ff1e |
+| Scan shift | every chain | 8 chains shift through (scripts/scan_shift.py on the final database) | route-6, 665ff1e |
+| Cells | about 32,000; ceiling 92,000 | 91,332 synthesized (43,753 without buffers) | route-6, 665ff1e |
+| Outline | die area at most 2,660,000 um2 | 2,652,159 um2 | route-6, 665ff1e |
 
-The cell count is above the plan because IHP SG13G2 has no full-adder cell, so each tap's complex multiplier takes about 7,000 cells (runs/synth-1.rst). PD_TAPS 2 was chosen as nearest 32,000. Coverage of the bench's ten runs is 100% of lines and 99.8% of branches, and the bench catches 27 of 30 drawn mutants and 16 of 20 in control logic (sign-off's coverage and mutant checks in run route-4; no exclusion).
+The cell count is above the plan because IHP SG13G2 has no full-adder cell, so each tap's complex multiplier takes about 7,000 cells (runs/synth-1.rst). PD_TAPS 2 was chosen as nearest 32,000. Coverage of the bench's ten runs is 100% of lines and 99.8% of branches, and the bench catches 27 of 30 drawn mutants and 16 of 20 in control logic (sign-off's coverage and mutant checks; no exclusion).
+
+doc/integration.rst still gives the hand-off figures of run route-5 (pin places, which have not moved, insertion per pin, chains); the views of route-6 and later are not described there.
 
 ## Runs
 
 | Class | Record |
 |---|---|
 | C1, estimate against extraction | runs/calib-2.rst |
-| C2, setup round u_taps1 | runs/route-4a.rst, runs/route-4b.rst, runs/route-4.rst, runs/route-5.rst |
-| C3, electrical | runs/route-4.rst, runs/eco-3.rst |
-| C4, clocks | runs/route-4.rst, runs/reports/clock_report_route4.txt |
+| C2, setup round the SRAMs | runs/route-4a.rst, runs/route-4b.rst, runs/route-4.rst, runs/route-5.rst, runs/route-6a.rst, runs/route-6.rst |
+| C3, electrical | runs/route-4.rst, runs/eco-3.rst, runs/route-6.rst, runs/route-7.rst, runs/route-9.rst |
+| C4, clocks | runs/route-6.rst, runs/route-7.rst, runs/route-9.rst, runs/reports/clock_report_route6.txt, clock_report_route7.txt and clock_report_route9.txt |
 | C5, hold | runs/route-4.rst |
 | C6, the routed ECO | runs/eco-3.rst |
 | C7, build reuse | runs/build-reuse.rst |
