@@ -529,9 +529,13 @@ for { set band 0 } { $band < $band_count } { incr band } {
 # built and balanced. Left to legalisation among the logic, taps planned off
 # the core's edge or on top of one another moved up to 414 um (run route-5:
 # tap_ungated_east 280 um from its sinks gave 345 ps of clock-pin slew).
-proc settle_clock_cells {} {
-  global block core_left core_right
-  set core [$block getCoreArea]
+# Cells already held (FIRM) count as taken, so that a later call places its
+# cells round the earlier ones. Taken places are kept by row, since the
+# tree's own buffers number over a thousand. A cell that finds no free site
+# within ten rows and ten of its widths stops the stage when it is one of the
+# plan's cells; a tree buffer is then left to legalisation and counted.
+proc settle_clock_cells { cells strict } {
+  global block
   set rows {}
   foreach row [$block getRows] {
     set origin [$row getOrigin]
@@ -539,31 +543,34 @@ proc settle_clock_cells {} {
       [[$row getSite] getHeight] [[$row getBBox] xMax]]
   }
   set rows [lsort -integer -index 0 $rows]
-  set taken {}
+  set boxes {}
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] isBlock] } {
       set box [$inst getBBox]
-      lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
   # fences hold only their own group's cells
   foreach region [$block getRegions] {
     foreach box [$region getBoundaries] {
-      lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  set cells {}
+  set taken [dict create]
   foreach inst [$block getInsts] {
-    if { [regexp {^(trunk|tap|leaf_adc)_} [$inst getName]] || [[$inst getMaster] getName] eq "sg13g2_slgcp_1" } {
-      lappend cells $inst
+    if { [$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
     }
   }
   set moved_most 0.0
   set moved_name ""
+  set settled {}
+  set unsettled 0
   foreach inst $cells {
     set master [$inst getMaster]
     set width [$master getWidth]
@@ -608,18 +615,28 @@ proc settle_clock_cells {} {
       set x [expr { $row_x + (($x - $row_x) / $site_width) * $site_width }]
       set box [list $x $row_y [expr { $x + $width }] [expr { $row_y + $height }]]
       set free 1
-      foreach other $taken {
+      foreach other $boxes {
         lassign $other x1 y1 x2 y2
         if { [lindex $box 0] < $x2 && [lindex $box 2] > $x1 && [lindex $box 1] < $y2 && [lindex $box 3] > $y1 } {
           set free 0
           break
         }
       }
+      if { $free && [dict exists $taken $row_y] } {
+        foreach span [dict get $taken $row_y] {
+          lassign $span x1 x2
+          if { [lindex $box 0] < $x2 && [lindex $box 2] > $x1 } {
+            set free 0
+            break
+          }
+        }
+      }
       if { $free } {
         $inst setOrient $orient
         $inst setLocation $x $row_y
         $inst setPlacementStatus FIRM
-        lappend taken $box
+        dict lappend taken $row_y [list $x [lindex $box 2]]
+        lappend settled $inst
         set placed 1
         set moved [microns [expr { abs($x - $want_x) + abs($row_y - $want_y) }]]
         if { $moved > $moved_most } {
@@ -629,14 +646,23 @@ proc settle_clock_cells {} {
       }
     }
     if { !$placed } {
-      utl::error FLW 64 "no free site near the planned place of clock cell [$inst getName]"
+      if { $strict } {
+        utl::error FLW 64 "no free site near the planned place of clock cell [$inst getName]"
+      }
+      incr unsettled
     }
   }
-  utl::report [format "clock cells settled: %d, farthest from its planned place %.1f um (%s)" \
-    [llength $cells] $moved_most $moved_name]
-  return $cells
+  utl::report [format "clock cells settled: %d, farthest from its planned place %.1f um (%s), left to legalisation %d" \
+    [llength $settled] $moved_most $moved_name $unsettled]
+  return $settled
 }
-set settled_cells [settle_clock_cells]
+set plan_cells {}
+foreach inst [$block getInsts] {
+  if { [regexp {^(trunk|tap|leaf_adc)_} [$inst getName]] || [[$inst getMaster] getName] eq "sg13g2_slgcp_1" } {
+    lappend plan_cells $inst
+  }
+}
+set settled_cells [settle_clock_cells $plan_cells 1]
 
 # Buffers that synthesis left on a clock net lose their loads when the sinks
 # move to the taps, and go.
@@ -667,6 +693,75 @@ clock_tree_synthesis -clk_nets [join $tree_nets] \
   -buf_list [list $tap_cell $trunk_cell] -root_buf $trunk_cell \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 250 -repair_clock_nets
+
+# fanout
+# IHP's fanout limit of 8 holds at the tree's roots too, where the builder
+# left 16 (runs route-6 and route-9: clkbuf_0_tap_reg_main_clk,
+# clkbuf_0_tap_adc_rest_0_clk and clkbuf_0_tap_adc_rest_2_clk). A tree
+# buffer over the limit gets a twin on the same input net that takes the
+# eastern half of its loads, at their centroid; the balance below then
+# counts the twin's delay like any other.
+set split 0
+for { set pass 1 } { $pass <= 4 } { incr pass } {
+  set over {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    if { $driver ne "" && [llength $loads] > 8 && [is_tree_cell [$driver getInst]] } {
+      lappend over [list $driver $loads]
+    }
+  }
+  if { [llength $over] == 0 } {
+    break
+  }
+  foreach pair $over {
+    lassign $pair driver loads
+    set inst [$driver getInst]
+    set by_x {}
+    foreach iterm $loads {
+      lappend by_x [list $iterm [lindex [centroid [list $iterm]] 0]]
+    }
+    set moved [lmap pair [lrange [lsort -real -index 1 $by_x] [expr { [llength $loads] / 2 }] end] { lindex $pair 0 }]
+    incr split
+    lassign [centroid $moved] x y
+    set twin_net [add_buffer clksplit_$split [[$inst getMaster] getName] $x $y [[$inst findITerm A] getNet]]
+    foreach iterm $moved {
+      move_sink $iterm $twin_net
+    }
+  }
+}
+utl::report "tree buffers split for fanout: $split"
+
+# tree cells on legal sites
+# The tree builder puts each buffer at its loads, but legalisation among the
+# logic moved 181 of run route-9's 1,340 tree buffers more than 60 um from
+# the centroid of their loads, leaves up to 290 um and across u_taps1
+# (clkbuf_leaf_15 of the interpolator stood at y 1733 um with its flops at
+# 1495 to 1510 um, 0.254 ns of slew at them and their clock 0.12 ns late
+# after routing). So the tree's cells are held where the builder put them,
+# each on the nearest free site, and the logic makes way for them, as for
+# the trunk and taps.
+proc unsettled_tree_cells {} {
+  global block
+  set cells {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] ne "FIRM" && [regexp {^(clkbuf|clkload|clksplit|pad)_?} [$inst getName]] } {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+lappend settled_cells {*}[settle_clock_cells [unsettled_tree_cells] 0]
 
 # balance
 # The tree builder balances neither the branches against each other nor a
@@ -755,6 +850,7 @@ foreach name $branches {
   }
 }
 for { set round 1 } { $round <= 10 } { incr round } {
+  lappend settled_cells {*}[settle_clock_cells [unsettled_tree_cells] 0]
   detailed_placement
   estimate_parasitics -placement
   if { $round == 1 } {

@@ -105,9 +105,13 @@ proc violators { check file } {
   return $pins
 }
 
-# The net between a port and its buffer is held untouched.
+# The net between a port and its buffer is held untouched, and so is every
+# clock net: its buffers are the tree's, balanced at the tree stage. In run
+# route-9 the two passes below put four buffers on the interpolator branch's
+# clock nets for their capacitance (cap_7_eco_5, cap_7_eco2_6 and others),
+# and its latest flops went from 2.867 ns to 3.679 ns at the slow corner.
 proc touchable { net } {
-  return [expr { ![$net isDoNotTouch] }]
+  return [expr { ![$net isDoNotTouch] && [$net getSigType] ne "CLOCK" }]
 }
 
 proc try_insert_buffer { args } {
