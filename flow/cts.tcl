@@ -897,7 +897,19 @@ for { set round 1 } { $round <= 10 } { incr round } {
 # trim
 # A pad is longer than the room that some leaf clusters have left, so an early
 # leaf buffer is slowed by a smaller size instead, the first that brings its
-# flops into the window without pushing them past it.
+# flops into the window without pushing them past it, and without passing
+# 0.15 ns of slew at them on the placement estimate: sign-off allows 150 ps
+# at the typical corner, and run route-6's 12 pins at 189 ps read 0.237 ns
+# at the slow corner after routing.
+set trim_slew 0.15
+proc sink_slew { iterm } {
+  set worst 0.0
+  foreach sink [tree_sinks_from $iterm] {
+    set pin [sta::find_pin [$sink getName]]
+    set worst [expr { max($worst, [get_property $pin slew_max]) }]
+  }
+  return $worst
+}
 set trim_sizes {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set leaves {}
 foreach name $branches {
@@ -924,7 +936,7 @@ dict for {name leaf} $leaves {
   foreach size [lrange $trim_sizes [expr { [lsearch $trim_sizes [$original getName]] + 1 }] end] {
     $leaf swapMaster [$db findMaster $size]
     lassign [sink_range $input] first last
-    if { $last > [lindex $leaf_window 1] } {
+    if { $last > [lindex $leaf_window 1] || [sink_slew $input] > $trim_slew } {
       break
     }
     set best [$leaf getMaster]
