@@ -594,9 +594,32 @@ proc settle_clock_cells { cells strict } {
     }
     # the sites round the planned place, nearest first
     set steps {}
-    for { set row_step -10 } { $row_step <= 10 } { incr row_step } {
-      for { set column_step -10 } { $column_step <= 10 } { incr column_step } {
-        lappend steps [list [expr { abs($row_step) * $height + abs($column_step) * $width }] $row_step $column_step]
+    if { $strict } {
+      for { set row_step -10 } { $row_step <= 10 } { incr row_step } {
+        for { set column_step -10 } { $column_step <= 10 } { incr column_step } {
+          lappend steps [list [expr { abs($row_step) * $height + abs($column_step) * $width }] \
+            [expr { $row_index + $row_step }] $column_step]
+        }
+      }
+    } else {
+      # A tree buffer that the builder put inside a macro goes to the nearest
+      # row segment by true distance: the nearest row by height alone can be
+      # a segment that ends a macro's width away (a first try of this stage
+      # moved clkbuf_4_5__f_tap_adc_rest_1_clk 479 um so).
+      set near {}
+      for { set index 0 } { $index < [llength $rows] } { incr index } {
+        lassign [lindex $rows $index] row_y row_x - - - row_end
+        set x [expr { max($row_x, min($want_x, $row_end - $width)) }]
+        lappend near [list [expr { abs($x - $want_x) + abs($row_y - $want_y) }] $index]
+      }
+      foreach pair [lrange [lsort -integer -index 0 $near] 0 40] {
+        lassign $pair - index
+        lassign [lindex $rows $index] row_y row_x - - - row_end
+        set x [expr { max($row_x, min($want_x, $row_end - $width)) }]
+        for { set column_step -10 } { $column_step <= 10 } { incr column_step } {
+          lappend steps [list [expr { abs($x + $column_step * $width - $want_x) + abs($row_y - $want_y) }] \
+            $index $column_step]
+        }
       }
     }
     set placed 0
@@ -604,14 +627,20 @@ proc settle_clock_cells { cells strict } {
       if { $placed } {
         break
       }
-      lassign $step - row_step column_step
-      set index [expr { $row_index + $row_step }]
+      lassign $step - index column_step
       if { $index < 0 || $index >= [llength $rows] } {
         continue
       }
       lassign [lindex $rows $index] row_y row_x orient site_width site_height row_end
-      set x [expr { $row_x + int(round(double($want_x - $row_x) / $site_width)) * $site_width + $column_step * $width }]
-      set x [expr { max($row_x, min($x, $row_end - $width)) }]
+      if { $strict } {
+        set x [expr { $row_x + int(round(double($want_x - $row_x) / $site_width)) * $site_width + $column_step * $width }]
+        set x [expr { max($row_x, min($x, $row_end - $width)) }]
+      } else {
+        set x [expr { $row_x + int(round(double(max($row_x, min($want_x, $row_end - $width)) - $row_x) / $site_width)) * $site_width + $column_step * $width }]
+        if { $x < $row_x || $x > $row_end - $width } {
+          continue
+        }
+      }
       set x [expr { $row_x + (($x - $row_x) / $site_width) * $site_width }]
       set box [list $x $row_y [expr { $x + $width }] [expr { $row_y + $height }]]
       set free 1
