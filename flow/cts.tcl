@@ -771,6 +771,76 @@ for { set pass 1 } { $pass <= 4 } { incr pass } {
 }
 utl::report "tree buffers split for fanout: $split"
 
+# tree buffers at their loads
+# The builder stands each buffer on a node of its own H-tree, not at its
+# loads: in a trial of this stage 185 of 1,382 tree buffers stood more than
+# 60 um from the centroid of their loads, interpolator leaves 240 to 290 um
+# away across u_taps1 (clkbuf_leaf_17 at y 1733 um, its flops at 1495 um).
+# Each of the builder's buffers moves to the centroid of its loads, leaves
+# first and then each level above them, so that the wire that a leaf drives
+# to its flops is short and the longer way is taken at a buffer's input. A
+# dummy load follows its leaf.
+proc tree_height { inst } {
+  global tree_height_of
+  set name [$inst getName]
+  if { [info exists tree_height_of($name)] } {
+    return $tree_height_of($name)
+  }
+  set height 0
+  set net [[$inst findITerm X] getNet]
+  if { $net ne "NULL" } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [is_tree_cell [$iterm getInst]] } {
+        set height [expr { max($height, [tree_height [$iterm getInst]] + 1) }]
+      }
+    }
+  }
+  set tree_height_of($name) $height
+  return $height
+}
+set builder_cells {}
+foreach inst [$block getInsts] {
+  if { [regexp {^(clkbuf|clksplit)_} [$inst getName]] && [is_tree_cell $inst] } {
+    lappend builder_cells [list $inst [tree_height $inst]]
+  }
+}
+set recentred 0
+set moved_total 0.0
+foreach pair [lsort -integer -index 1 $builder_cells] {
+  set inst [lindex $pair 0]
+  set net [[$inst findITerm X] getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set loads {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { [regexp {^clkload} [[$iterm getInst] getName]] } {
+      lappend dummies [$iterm getInst]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] == 0 } {
+    continue
+  }
+  lassign [centroid $loads] x y
+  set master [$inst getMaster]
+  set new_x [dbu [expr { $x - [microns [$master getWidth]] / 2 }]]
+  set new_y [dbu [expr { $y - [microns [$master getHeight]] / 2 }]]
+  lassign [$inst getLocation] old_x old_y
+  set moved_total [expr { $moved_total + [microns [expr { abs($new_x - $old_x) + abs($new_y - $old_y) }]] }]
+  $inst setLocation $new_x $new_y
+  foreach dummy $dummies {
+    $dummy setLocation $new_x $new_y
+  }
+  incr recentred
+}
+utl::report [format "tree buffers moved to their loads: %d, %.0f um in all" $recentred $moved_total]
+
 # tree cells on legal sites
 # The tree builder puts each buffer at its loads, but legalisation among the
 # logic moved 181 of run route-9's 1,340 tree buffers more than 60 um from
