@@ -62,9 +62,9 @@ OPENROAD_VARS = NUM_CORES=$(NUM_CORES) "openroad=$(shell openroad -version 2>&1)
 test:
 	scripts/test.sh
 
-.PHONY: test flow synth floorplan scan pdn place cts route extract eco extract_eco eco2 finish gds views clock_report handoff signoff \
+.PHONY: test flow synth floorplan scan pdn place cts route extract eco extract_eco eco2 extract_eco2 eco3 finish gds views clock_report handoff signoff \
   check_floorplan check_floorplan_bad flop_report clock_report_bad handoff_bad figures clean_flow \
-  run_synth run_floorplan run_scan run_pdn run_place run_cts run_route run_extract run_eco run_extract_eco run_eco2 run_finish run_gds \
+  run_synth run_floorplan run_scan run_pdn run_place run_cts run_route run_extract run_eco run_extract_eco run_eco2 run_extract_eco2 run_eco3 run_finish run_gds \
   run_views run_clock_report
 
 flow: place check_floorplan
@@ -166,9 +166,25 @@ eco2: eco extract_eco
 run_eco2:
 	$(call stage,eco2,ECO_IN=7_eco ECO_OUT=7_eco2 $(OPENROAD) flow/eco.tcl)
 
+# a last pass that mends only what misses a limit, on the second pass's
+# extraction
+extract_eco2: eco2
+	@$(STAGE) extract_eco2 --after eco2 --in flow/extract.tcl $(COMMON) $(RCX_RULES) --var $(OPENROAD_VARS) \
+	  --out 7_eco2.spef 7_eco2_slow.spef 7_eco2_fast.spef -- $(MAKE) --no-print-directory run_extract_eco2
+
+run_extract_eco2:
+	$(call stage,extract_eco2,STAGE=7_eco2 $(OPENROAD) flow/extract.tcl)
+
+eco3: eco2 extract_eco2
+	@$(STAGE) eco3 --after eco2 extract_eco2 --in flow/eco.tcl $(COMMON) $(CONSTRAINTS) --var $(OPENROAD_VARS) \
+	  --out 7_eco3.odb -- $(MAKE) --no-print-directory run_eco3
+
+run_eco3:
+	$(call stage,eco3,ECO_IN=7_eco2 ECO_OUT=7_eco3 ECO_FINAL=1 $(OPENROAD) flow/eco.tcl)
+
 # fill on the ECO database, then GDS
-finish: eco2
-	@$(STAGE) finish --after eco2 --in flow/finish.tcl $(COMMON) $(CONSTRAINTS) --var $(OPENROAD_VARS) \
+finish: eco3
+	@$(STAGE) finish --after eco3 --in flow/finish.tcl $(COMMON) $(CONSTRAINTS) --var $(OPENROAD_VARS) \
 	  --out 8_final.odb 8_final.def 8_final.v final.png -- $(MAKE) --no-print-directory run_finish
 
 run_finish:

@@ -5,6 +5,12 @@ source [file dirname [info script]]/common.tcl
 # the first pass's routes leave
 set eco_in [expr { [info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "7_route" }]
 set eco_out [expr { [info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "7_eco" }]
+# The last pass (ECO_FINAL=1) mends only what misses a limit by the checks'
+# own figures, without the margins and the weak-driver step of the passes
+# before it, and keeps the routes as they are when it finds nothing: each
+# pass routes every signal net again, and that alone moved route-6's and
+# route-9's last pins past the capacitance limit.
+set final_pass [expr { [info exists ::env(ECO_FINAL)] && $::env(ECO_FINAL) == 1 }]
 set ::clock_tree_built 1
 load_stage $flow_dir/$eco_in.odb
 sram_hold_margin
@@ -80,7 +86,11 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+if { $final_pass } {
+  repair_design
+} else {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 
 # Drivers left over the capacitance limit get a buffer halfway between them
 # and their loads, which takes the whole net and halves its wire: every cell
@@ -222,10 +232,43 @@ note "clock buffers split for fanout: $clock_split, upsized for slew: $clock_ups
 # Every cell of the kit has a 300 fF limit, and route-6's second pass left
 # one driver at 301.5 fF after its reroute, so drivers from 270 fF on are
 # treated as over it here.
-set_max_capacitance 0.27 [current_design]
+set_max_capacitance [expr { $final_pass ? 0.29 : 0.27 }] [current_design]
+
+# A driver over the limit gets a buffer halfway between it and its loads,
+# which takes the whole net. Where the loads lie apart (one broadcast bit of
+# u_reg_port.acc_wdata reaches tables at both ends of the die), their
+# centroid can lie beside the driver and one buffer there halves nothing:
+# run route-9's first pass left ten of its own halfway buffers at 0.29 to
+# 0.40 pF and fanout21164 at 0.59 pF. The loads are then cut in two along their
+# longer side, again and again, until each group spans at most 300 um.
+proc load_centroid { loads } {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    lassign [pin_location $load] x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
+  return [list [expr { $sum_x / [llength $loads] }] [expr { $sum_y / [llength $loads] }]]
+}
+proc load_groups { loads } {
+  set located [lmap load $loads { list $load {*}[pin_location $load] }]
+  set xs [lmap entry $located { lindex $entry 1 }]
+  set ys [lmap entry $located { lindex $entry 2 }]
+  set span_x [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set span_y [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { [llength $loads] < 2 || $span_x + $span_y <= 300 } {
+    return [list $loads]
+  }
+  set index [expr { $span_x >= $span_y ? 1 : 2 }]
+  set sorted [lmap entry [lsort -real -index $index $located] { lindex $entry 0 }]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [load_groups [lrange $sorted 0 [expr { $half - 1 }]]] [load_groups [lrange $sorted $half end]]]
+}
 
 set slew_drivers 0
 set cap_drivers 0
+set cap_spread 0
 set handled_nets {}
 foreach pin [violators -max_capacitance $report_dir/${eco_out}_capacitance.txt] {
   set iterm [violating_iterm {*}$pin]
@@ -242,21 +285,33 @@ foreach pin [violators -max_capacitance $report_dir/${eco_out}_capacitance.txt] 
   if { [llength $loads] == 0 || ![touchable $net] } {
     continue
   }
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach load $loads {
-    lassign [pin_location $load] x y
-    set sum_x [expr { $sum_x + $x }]
-    set sum_y [expr { $sum_y + $y }]
-  }
   lassign [pin_location $iterm] driver_x driver_y
-  set x [expr { ($driver_x + $sum_x / [llength $loads]) / 2 }]
-  set y [expr { ($driver_y + $sum_y / [llength $loads]) / 2 }]
-  incr cap_drivers
+  set groups [load_groups $loads]
   lappend handled_nets [$net getName]
-  try_insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -location [list $x $y] \
-    -buffer_name cap_${eco_out}_$cap_drivers -net_name cap_${eco_out}_${cap_drivers}_net
+  if { [llength $groups] == 1 } {
+    lassign [load_centroid $loads] x y
+    incr cap_drivers
+    try_insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
+      -location [list [expr { ($driver_x + $x) / 2 }] [expr { ($driver_y + $y) / 2 }]] \
+      -buffer_name cap_${eco_out}_$cap_drivers -net_name cap_${eco_out}_${cap_drivers}_net
+    continue
+  }
+  # loads spread over the die: each group that lies away from the driver
+  # gets its own buffer halfway to it
+  incr cap_spread
+  foreach group $groups {
+    lassign [load_centroid $group] x y
+    if { abs($x - $driver_x) + abs($y - $driver_y) < 100 } {
+      continue
+    }
+    incr cap_drivers
+    set pins [lmap load $group { sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]" }]
+    try_insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+      -location [list [expr { ($driver_x + $x) / 2 }] [expr { ($driver_y + $y) / 2 }]] \
+      -buffer_name cap_${eco_out}_$cap_drivers -net_name cap_${eco_out}_${cap_drivers}_net
+  }
 }
+note "nets over the capacitance limit with loads spread into groups: $cap_spread"
 note "drivers over the capacitance limit given a buffer halfway to their loads: $cap_drivers"
 
 foreach pin [violators -max_slew $report_dir/${eco_out}_slew.txt] {
@@ -294,7 +349,11 @@ foreach pin [violators -max_slew $report_dir/${eco_out}_slew.txt] {
 # buf_8, and any other gate gets a buf_8 beside it that takes its net.
 set strong_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set weak_drivers {}
-foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+set failing_paths {}
+if { !$final_pass } {
+  set failing_paths [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0]
+}
+foreach path $failing_paths {
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if { [get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.35 } {
@@ -340,7 +399,11 @@ note "drivers and SRAM pins over the slew or capacitance limit given a buffer: $
 # and on a second pass it can stop on a net whose routes reach only some of
 # its pins (RSZ-0074, run route-5). The repair then keeps the moves made so
 # far, and the stage goes on to the hold repair.
-foreach {side options} {setup {-setup -setup_margin 0.02 -repair_tns 100} hold {-hold -hold_margin 0.03}} {
+set timing_options {setup {-setup -setup_margin 0.02 -repair_tns 100} hold {-hold -hold_margin 0.03}}
+if { $final_pass } {
+  set timing_options {setup {-setup -repair_tns 100} hold {-hold -hold_margin 0.01}}
+}
+foreach {side options} $timing_options {
   if { [catch { repair_timing {*}$options } message] } {
     note "$side repair stopped: [lindex [split $message \n] 0]"
   }
@@ -392,6 +455,13 @@ foreach net [$block getNets] {
 }
 global_route -end_incremental
 note "repair: $changed nets changed, [expr { [clock seconds] - $start }] s"
+if { $final_pass && $changed == 0 } {
+  note "nothing changed: the routes stand as they are"
+  check_supplies
+  close $stream
+  write_stage $eco_out
+  return
+}
 
 # detailed route
 # Every signal wire is routed again over the updated guides, as in the

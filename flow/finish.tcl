@@ -1,7 +1,7 @@
 source [file dirname [info script]]/common.tcl
 
 set ::clock_tree_built 1
-load_stage $flow_dir/7_eco2.odb
+load_stage $flow_dir/7_eco3.odb
 set block [ord::get_db_block]
 set stream [open $report_dir/finish.txt w]
 
