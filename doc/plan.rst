@@ -127,11 +127,11 @@ clk_dac is carried by a trunk that the flow builds before the regional trees. It
 
 Each clock gate drives one trunk-size tap beside it (a gate is a weak cell). Sinks that an SRAM hides from their gate, on both L-shaped ways, get a tap of their own at the SRAM's end, level with them, fed from a buffer beside the gate, so that the way round the SRAM is built and estimated at its length; in the routed design this serves the interpolator flops of the channel between u_taps0 and u_taps1, whose gate lies below u_taps1. The tree stage estimates clock wires at 0.8 ohm and 0.18 fF per um, the figures measured on extracted clock nets (run calib-1). The trunk buffers, the taps, the clock gates and the ADC branch are put on the nearest free site to their planned place and held there while the tree is built and balanced; left to legalisation among the logic, taps planned off the core's edge or on one another moved up to 414 um (run route-5). The tree's wiring rules are taken off before routing.
 
-Below each gate tap and ungated tap the tree builder grows a regional tree in clusters of at most 8 sinks, since the fanout limit of 8 holds on clock nets too. A region's SRAM clock pins get a tree of their own beside the flops'. The branches are then balanced with pad buffers ahead of whole trees and, where a tree's own spread leaves no room, ahead of its early subtrees. The flops are aimed at 2.36 to 2.51 ns and the SRAM clock pins at 2.18 to 2.31 ns at the slow corner's estimate, which gives the SRAM read path about 0.2 ns; both stand 0.09 ns below the planned leaf window, since run route-6's routed tree came out up to 0.2 ns later than its estimate in the interpolator and feedback regions and spread over 2.316 to 2.777 ns.
+Below each gate tap and ungated tap the tree builder grows a regional tree in clusters of at most 8 sinks, since the fanout limit of 8 holds on clock nets too. A region's SRAM clock pins get a tree of their own beside the flops'. The builder leaves some roots driving 16; each buffer over the limit gets a twin on its input net that takes the eastern half of its loads. The builder stands its buffers on the nodes of its own H-tree, up to 290 um from their loads and across u_taps1 (run route-9); each of its buffers is moved to the centroid of its loads, leaves first and then each level above, and held on the nearest free site like the trunk, so that a leaf's wire to its flops is short and the logic makes way for the clock cells. The branches are then balanced with pad buffers ahead of whole trees and, where a tree's own spread leaves no room, ahead of its early subtrees. The flops are aimed at 2.36 to 2.51 ns and the SRAM clock pins at 2.18 to 2.31 ns at the slow corner's estimate, which gives the SRAM read path about 0.2 ns; both stand 0.09 ns below the planned leaf window, since run route-6's routed tree came out up to 0.2 ns later than its estimate in the interpolator and feedback regions and spread over 2.316 to 2.777 ns. A leaf cluster that a pad would push past the window is slowed by a smaller leaf buffer instead, but not past 0.15 ns of slew at its flops on the estimate, since sign-off allows 150 ps of clock-pin slew at the typical corner.
 
 An enable register launches at full leaf latency, about 2.5 ns, and reaches a gate whose clock arrives at 0.3 to 0.9 ns, so the gating check has about 8.169 - 2.5 + 0.3 - 0.246 ns, less the wire and the gate's setup.
 
-clk_adc has a short branch from its pin to the ADC input registers, one tap buffer and one leaf buffer for every eight registers, held at 0.45 to 0.75 ns; the tree stage aims it 0.4 ns below the latest flop of the rest of clk_adc, within 0.5 to 0.72 ns, so that the rest can lie within 0.5 ns of it. The rest of clk_adc hangs on a tap at the centre of its flops, and it and all of clk_bb are ordinary trees.
+clk_adc has a short branch from its pin to the ADC input registers, one tap buffer and one leaf buffer for every eight registers, held at 0.45 to 0.75 ns; the tree stage aims it 0.4 ns below the latest flop of the rest of clk_adc, within 0.5 to 0.72 ns, so that the rest can lie within 0.5 ns of it. The rest of clk_adc hangs on a trunk-size buffer at the pin, which drives one tap for each band of at most 72 flops from north to south, at the flop nearest the band's centre; below the taps, it and all of clk_bb are ordinary trees.
 
 .. list-table:: Clock targets, held by scripts/clock_report.tcl
    :header-rows: 1
@@ -639,7 +639,7 @@ Routing and hand-off
 
 Signals and clocks are routed on Metal2 to Metal5. Metal1 holds the cell pins and rails, and Metal5 and TopMetal1 carry the grid, so no signal runs above Metal5. Global routing uses a third of the Metal2 capacity, half of Metal3 and 85% of Metal4 and Metal5, because Metal2 and Metal3 carry the pin access, and it must finish with no overflow. Antenna diodes (sg13g2_antennanp) are inserted on the global routes with a 30% ratio margin. A net still over the limit after detailed routing gets a diode and is routed again, for at most two rounds. Detailed routing must end with no violation. The rows are filled with sg13g2_fill_1, _2, _4 and _8 only, because the decap cells can break Metal1 spacing rule M1.b against routed wires.
 
-A timing ECO on the routed database (flow/eco.tcl) repairs slew, setup and hold with the extracted parasitics, routes the touched nets again, and keeps its result only when the route stays clean.
+A timing ECO on the routed database (flow/eco.tcl) repairs slew, capacitance, setup and hold with the extracted parasitics, routes every signal net again, and keeps its result only when the route stays clean. It runs three times, each on the extraction of the pass before. The first two repair with margins (capacitance from 270 fF, setup 0.02 ns, hold 0.03 ns) and strengthen weak drivers on failing paths; the last mends only what misses a limit and keeps the routes as they are when it finds nothing. A driver over the capacitance limit gets a buffer halfway to its loads, or, where its loads lie more than 300 um apart, one for each group of them. Clock nets are left to the tree stage: the ECO splits a clock buffer over the fanout limit and upsizes one whose flops see more than 0.17 ns of slew at the slow corner, and puts no buffer on a clock net.
 
 .. list-table:: Hand-off views (build/flow)
    :header-rows: 1
