@@ -723,6 +723,65 @@ clock_tree_synthesis -clk_nets [join $tree_nets] \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 250 -repair_clock_nets
 
+# spread leaves
+# The builder clusters sinks within 60 um, but where a region has few flops
+# far apart it hangs them on one leaf: in run route-11 the feedback region's
+# clkbuf_4_4__f_tap_fb_main_clk reached flops 775 um apart on both sides of
+# u_capture.u_fb, and they saw 0.22 ns of clock slew at the slow corner
+# after routing, which no size of buffer mends. A leaf whose loads span more
+# than 300 um (width and height) has them cut in two along the longer side
+# until each group spans at most 300 um, and each group after the first gets
+# a twin of the leaf on the same input net.
+proc sink_groups { iterms } {
+  set located [lmap iterm $iterms { list $iterm {*}[centroid [list $iterm]] }]
+  set xs [lmap entry $located { lindex $entry 1 }]
+  set ys [lmap entry $located { lindex $entry 2 }]
+  set span [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { [llength $iterms] < 2 || $span <= 300 } {
+    return [list $iterms]
+  }
+  set index [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+  set sorted [lmap entry [lsort -real -index $index $located] { lindex $entry 0 }]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [sink_groups [lrange $sorted 0 [expr { $half - 1 }]]] [sink_groups [lrange $sorted $half end]]]
+}
+set spread_twins 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^clkbuf_} [$inst getName]] || ![is_tree_cell $inst] } {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set loads {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] || [regexp {^clkload} [[$iterm getInst] getName]] } {
+      continue
+    }
+    if { [is_tree_cell [$iterm getInst]] } {
+      set leaf 0
+    }
+    lappend loads $iterm
+  }
+  if { !$leaf || [llength $loads] < 2 } {
+    continue
+  }
+  set groups [sink_groups $loads]
+  foreach group [lrange $groups 1 end] {
+    incr spread_twins
+    lassign [centroid $group] x y
+    set twin_net [add_buffer clkspread_$spread_twins [[$inst getMaster] getName] $x $y [[$inst findITerm A] getNet]]
+    foreach iterm $group {
+      move_sink $iterm $twin_net
+    }
+  }
+}
+utl::report "twins for leaves with spread loads: $spread_twins"
+
 # fanout
 # IHP's fanout limit of 8 holds at the tree's roots too, where the builder
 # left 16 (runs route-6 and route-9: clkbuf_0_tap_reg_main_clk,
@@ -800,7 +859,7 @@ proc tree_height { inst } {
 }
 set builder_cells {}
 foreach inst [$block getInsts] {
-  if { [regexp {^(clkbuf|clksplit)_} [$inst getName]] && [is_tree_cell $inst] } {
+  if { [regexp {^(clkbuf|clksplit|clkspread)_} [$inst getName]] && [is_tree_cell $inst] } {
     lappend builder_cells [list $inst [tree_height $inst]]
   }
 }
@@ -854,7 +913,7 @@ proc unsettled_tree_cells {} {
   global block
   set cells {}
   foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] ne "FIRM" && [regexp {^(clkbuf|clkload|clksplit|pad)_?} [$inst getName]] } {
+    if { [$inst getPlacementStatus] ne "FIRM" && [regexp {^(clkbuf|clkload|clksplit|clkspread|pad)_?} [$inst getName]] } {
       lappend cells $inst
     }
   }
