@@ -229,6 +229,169 @@ foreach net [$block getNets] {
 }
 note "clock buffers split for fanout: $clock_split, upsized for slew: $clock_upsized"
 
+# early clk_dac leaves
+# The clk_dac window starts at 2.2 ns at the slow corner. In run route-13 the
+# feedback region's earliest flops read 2.191 ns after routing against 2.355
+# ns on the tree stage's estimate, and in that run the three ECO passes took
+# up to 0.03 ns off the routed arrivals. A clock buffer that drives only
+# clk_dac flops, whose earliest flop arrives before 2.26 ns here and whose latest
+# leaves room for a pad (0.15 ns below 2.68 ns), gets a pad buffer ahead of
+# it, as the tree stage's balance does. Only the first pass pads, so that
+# the later passes repair what the pads move.
+# the rising edge's arrival at a clock pin at the slow corner, midway
+# between early and late, in ns, as the clock report takes it
+proc clock_mid { pin } {
+  sta::find_timing
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while { [$paths has_next] } {
+      set path [$paths next]
+      if { [regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> corner] && $corner eq "slow" } {
+        lappend times [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  if { [llength $times] == 0 } {
+    utl::error FLW 85 "no slow-corner clock arrival at [get_full_name $pin]"
+  }
+  return [expr { ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 * 1e9 }]
+}
+set early_pads 0
+if { $eco_out eq "7_eco" } {
+  set early_leaves {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver ""
+    set flops {}
+    set other 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [$iterm isInputSignal] } {
+        set master [[$iterm getInst] getMaster]
+        if { [string match sg13g2_antenna* [$master getName]] } {
+          continue
+        }
+        if { [string match sg13g2_buf_* [$master getName]] || [$master isBlock] || [$master getName] eq "sg13g2_slgcp_1" } {
+          set other 1
+        } else {
+          lappend flops $iterm
+        }
+      }
+    }
+    if { $driver eq "" || $other || [llength $flops] == 0 } {
+      continue
+    }
+    if { [lsearch -exact $clock_sizes [[[$driver getInst] getMaster] getName]] < 0 } {
+      continue
+    }
+    set first 1e9
+    set last -1e9
+    set domain ""
+    foreach iterm $flops {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set clocks [get_property $pin clocks]
+      if { [llength $clocks] > 0 } {
+        set domain [get_name [lindex $clocks 0]]
+      }
+      set mid [clock_mid $pin]
+      set first [expr { min($first, $mid) }]
+      set last [expr { max($last, $mid) }]
+    }
+    if { $domain eq "clk_dac" && $first < 2.26 && $last < 2.53 } {
+      lappend early_leaves [list [$driver getInst] $first $last]
+    }
+  }
+  foreach leaf $early_leaves {
+    lassign $leaf inst first last
+    set input [$inst findITerm A]
+    lassign [pin_location $input] x y
+    incr early_pads
+    note [format "early leaf %s: %.3f to %.3f ns, padded" [$inst getName] $first $last]
+    try_insert_buffer -buffer_cell sg13g2_buf_4 \
+      -load_pins [sta::find_pin "[$inst getName]/A"] -location [list $x $y] \
+      -buffer_name clkpad_${eco_out}_$early_pads -net_name clkpad_${eco_out}_${early_pads}_net
+  }
+}
+note "early clk_dac leaves given a pad: $early_pads"
+
+# the clk_adc write pointer's MSB into clk_dac
+# The two first stages that sample the MSB (u_adc_port.u_msb.stage1 and
+# u_msb_fall.stage1) are bounded by a 1.0 ns data-path delay, of which their
+# scan flop's setup takes 0.35 ns and the MSB's clock-to-output 0.47 ns at the
+# slow corner. The placer put them beside the clk_dac logic that reads them,
+# about 500 um from the MSB's flop, and run route-13 missed the bound by
+# 0.033 ns. Each first stage, any buffer between it and the MSB's flop, and
+# the inverter that clocks the falling-edge stage, move to that flop, and
+# the stage's own output, half or a whole clk_dac period to the second
+# stage, takes the long wire instead.
+set moved_stages 0
+set stage_patterns {}
+if { $eco_out eq "7_eco" } {
+  set stage_patterns {u_adc_port.u_msb.stage1* u_adc_port.u_msb_fall.stage1*}
+}
+foreach pattern $stage_patterns {
+  foreach cell [get_cells $pattern] {
+    set inst [sta::sta_to_db_inst $cell]
+    if { [$inst findITerm D] eq "NULL" } {
+      continue
+    }
+    set chain [list $inst]
+    set iterm [$inst findITerm D]
+    set source ""
+    for { set depth 0 } { $depth < 4 } { incr depth } {
+      set driver ""
+      foreach other [[$iterm getNet] getITerms] {
+        if { [$other isOutputSignal] } {
+          set driver $other
+        }
+      }
+      if { $driver eq "" } {
+        break
+      }
+      set driver_inst [$driver getInst]
+      if { [string match sg13g2_buf_* [[$driver_inst getMaster] getName]] } {
+        lappend chain $driver_inst
+        set iterm [$driver_inst findITerm A]
+        continue
+      }
+      set source $driver_inst
+      break
+    }
+    if { $source eq "" } {
+      continue
+    }
+    # the inverter that clocks a falling-edge stage, when it clocks nothing
+    # else, goes with it
+    set clock_net [[$inst findITerm CLK] getNet]
+    set clock_driver ""
+    set clock_loads 0
+    foreach other [$clock_net getITerms] {
+      if { [$other isOutputSignal] } {
+        set clock_driver [$other getInst]
+      } elseif { [$other isInputSignal] && ![string match sg13g2_antenna* [[[$other getInst] getMaster] getName]] } {
+        incr clock_loads
+      }
+    }
+    if { $clock_driver ne "" && $clock_loads == 1 && [string match sg13g2_inv_* [[$clock_driver getMaster] getName]] } {
+      lappend chain $clock_driver
+    }
+    lassign [$source getLocation] x y
+    foreach member $chain {
+      $member setPlacementStatus PLACED
+      $member setLocation $x $y
+    }
+    incr moved_stages
+    note "[$inst getName] and [expr { [llength $chain] - 1 }] buffers or clock inverters moved to [$source getName]"
+  }
+}
+note "first stages of the MSB's synchronizers moved to its flop: $moved_stages"
+
 # Every cell of the kit has a 300 fF limit, and route-6's second pass left
 # one driver at 301.5 fF after its reroute, so drivers from 270 fF on are
 # treated as over it here.
