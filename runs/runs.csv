@@ -23,3 +23,8 @@ route-5,cb6f398,sign-off,2,-0.341,-1.317,0.042,0,0,,,"fresh checkout with route-
 route-6,665ff1e,sign-off,2,0.007,0,0.021,0,0,,825456,"make signoff in a fresh checkout, stages from synthesis on rerun but synthesis; pockets blocked, ports buffered, clock cells settled; setup and hold met at sign-off; SIGNOFF FAIL on the stale slack pending row, open clocks (clk_adc port skew 0.551 ns, clock-pin slew 189 ps) and electrical (1 capacitance pin, one clock root driving 16); 6776 s"
 route-7,294517f,sign-off,2,-0.251,,0.001,0,0,,,"cts.tcl of 3dd92f6 (clk_adc bands, search over every row segment), ECO with clock step; interpolator flops 2.44 to 3.20 ns already routed; SIGNOFF OPEN on slack, clocks, electrical; clk_adc port registers pass; 4012 s"
 route-9,56cc28d,sign-off,2,0.010,,-0.154,0,0,,,"route-6 placement reused; clk_adc bands, windows 0.09 ns lower; ECO clock step took the interpolator branch from 2.731 to 3.503 ns; SIGNOFF OPEN on slack (hold), clocks, electrical; clk_adc targets met"
+route-10,75f2d4f,global route,2,-0.306,,0.012,0,,,,"tree cells held at the builder's places, ECO leaves clock nets; routed clk_dac 2.245 to 2.847 ns, clk_adc skew 0.638 ns; stopped in the ECO; figures from the routing stage's repair on the global routes"
+route-11,7fab6d2,routed,2,-0.355,,-0.005,0,0,,,"tree buffers moved to their loads; routed clk_dac 2.202 to 2.595 ns, clk_adc skew 0.458 ns, 2 clock pins over 0.17 ns; stopped in the second ECO pass; figures from the routing stage's repair on the global routes"
+route-12,a4a3f6b,sign-off,2,-0.029,,,0,0,,,"route-11's tree and routes, ECO with grouped capacitance buffers and a third pass; SIGNOFF OPEN on slack (u_adc_port.wr_ptr[2] to its synchronizers), clocks (2 pins at 166 ps), electrical (1 pin at 345.8 fF); clock report clk_dac from 2.197 ns; 3636 s"
+route-13,b1aa329,sign-off,2,-0.033,-0.066,0.044,0,0,91332,823727,"twins for spread leaves; clocks and electrical pass sign-off (FAIL on their stale pending rows); setup -0.033 ns on 2 endpoints; clock report clk_dac from 2.191 ns; power 22.33 mW; 5260 s"
+route-14,f3db8bb,sign-off,2,-0.001,-0.001,0.034,0,0,91332,823990,"route-13's tree and routes; ECO moves the MSB synchronizers' first stages to the MSB and pads early leaves; clocks, electrical, clock report and every project check pass; SIGNOFF FAIL on slack alone: -0.001 ns at u_taps1 A_DOUT[10] (SRAM clock 2.542 ns, level with its flops); power 22.37 mW; 4046 s"
