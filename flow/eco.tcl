@@ -320,6 +320,106 @@ if { $eco_out eq "7_eco" } {
 }
 note "early clk_dac leaves given a pad: $early_pads"
 
+# SRAM clock pins behind their read data's flops
+# The plan puts each SRAM's clock pin about 0.2 ns ahead of the flops that
+# take its read data, since the read access (6.9 ns at the slow corner)
+# fills most of the period while its inputs have over 4 ns to spare. In run
+# route-14 u_interp.u_taps1's A_CLK read 2.542 ns in the clock report, level
+# with the latest interpolator flops (2.375 to 2.542 ns): the tree stage's
+# balance had left three pads (pad_203, pad_86, pad_87) between
+# tap_interp_main and the SRAM's own root, and its read path into
+# u_taps1.rdata[10] missed setup by 0.001 ns after the three passes (-0.19 ns
+# before the first). An SRAM whose read path has less than 0.15 ns of setup
+# slack at the slow corner loses the pad nearest its clock pin on the branch
+# that clocks it alone, when its inputs keep more than 1 ns of setup slack,
+# its read data more than 0.5 ns of hold at the fast corner, and its clock
+# pin stays at 2.25 ns or later, inside the clk_dac window. Only the first
+# pass removes pads.
+set sram_pads_removed 0
+if { $eco_out eq "7_eco" } {
+  set late_srams {}
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] || [$inst findITerm A_CLK] eq "NULL" } {
+      continue
+    }
+    set name [$inst getName]
+    set clock_pin [sta::find_pin "$name/A_CLK"]
+    set paths [find_timing_paths -from $clock_pin -path_delay max -scenes slow -group_path_count 1]
+    if { [llength $paths] == 0 } {
+      utl::error FLW 86 "no read path from $name/A_CLK at the slow corner"
+    }
+    set read_setup [get_property [lindex $paths 0] slack]
+    if { $read_setup >= 0.15 } {
+      continue
+    }
+    lappend late_srams $inst
+  }
+  foreach inst $late_srams {
+    set name [$inst getName]
+    set clock_pin [sta::find_pin "$name/A_CLK"]
+    set read_setup [get_property [lindex [find_timing_paths -from $clock_pin -path_delay max -scenes slow -group_path_count 1] 0] slack]
+    set read_hold [get_property [lindex [find_timing_paths -from $clock_pin -path_delay min -scenes fast -group_path_count 1] 0] slack]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "A_CLK" && [$iterm getNet] ne "NULL" } {
+        lappend inputs [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
+      }
+    }
+    set input_setup [get_property [lindex [find_timing_paths -to $inputs -path_delay max -scenes slow -group_path_count 1] 0] slack]
+    # the pad nearest the clock pin on a branch that clocks only this SRAM
+    set pad ""
+    set iterm [$inst findITerm A_CLK]
+    while { 1 } {
+      set driver ""
+      set loads 0
+      foreach other [[$iterm getNet] getITerms] {
+        if { [$other isOutputSignal] } {
+          set driver $other
+        } elseif { [$other isInputSignal] && ![string match sg13g2_antenna* [[[$other getInst] getMaster] getName]] } {
+          incr loads
+        }
+      }
+      if { $driver eq "" || $loads != 1 } {
+        break
+      }
+      set driver_inst [$driver getInst]
+      if { [regexp {^(pad|clkpad)_} [$driver_inst getName]] } {
+        set pad $driver_inst
+        break
+      }
+      set iterm [$driver_inst findITerm A]
+      if { $iterm eq "NULL" } {
+        break
+      }
+    }
+    set clock_at [clock_mid $clock_pin]
+    if { $pad eq "" } {
+      note [format "late SRAM %s: read setup %.3f ns, clock %.3f ns, no pad on its own branch" $name $read_setup $clock_at]
+      continue
+    }
+    set pad_delay [expr { [clock_mid [sta::find_pin "[$pad getName]/X"]] - [clock_mid [sta::find_pin "[$pad getName]/A"]] }]
+    set line [format "late SRAM %s: read setup %.3f ns, read hold %.3f ns (fast), input setup %.3f ns, clock %.3f ns, pad %s of %.3f ns" \
+      $name $read_setup $read_hold $input_setup $clock_at [$pad getName] $pad_delay]
+    if { $input_setup < 1.0 || $read_hold < 0.5 || $clock_at - $pad_delay < 2.25 } {
+      note "$line: kept"
+      continue
+    }
+    set in_net [[$pad findITerm A] getNet]
+    set out_net [[$pad findITerm X] getNet]
+    foreach other [$out_net getITerms] {
+      if { [$other isInputSignal] } {
+        $other disconnect
+        $other connect $in_net
+      }
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $out_net
+    incr sram_pads_removed
+    note "$line: removed"
+  }
+}
+note "pads removed ahead of late SRAM clock pins: $sram_pads_removed"
+
 # the clk_adc write pointer's MSB into clk_dac
 # The two first stages that sample the MSB (u_adc_port.u_msb.stage1 and
 # u_msb_fall.stage1) are bounded by a 1.0 ns data-path delay, of which their
