@@ -112,7 +112,7 @@ Second review
 Review of the capture-phase change
 ----------------------------------
 
-The change for R2-6 was reviewed as the plan was, by a reviewer who had no part in it and worked from the requirements and the plan alone.
+The change for R2-6 was reviewed as the plan was: a separate review, which had no part in the change, worked from the requirements and the plan alone.
 
 .. list-table::
    :header-rows: 1
@@ -186,18 +186,18 @@ The misses of run route-3 were taken by class, each at its cause. The table says
    * - C2
      - The u_interp.pair_q to quad_q carry chain ran round the west end of u_taps1 (-1.494 ns).
      - high
-     - Four placements that kept the interpolator north of the strip south of u_taps1 failed (global-route overflow over the SRAM, the chain re-forming, channel congestion, predistorter paths at -2.37 ns). Placement stays free but for two gaps between SRAMs whose facing edges carry no pins, which are blocked: the worst path of route-5 had run through one. Closed in run route-6: setup +0.007 ns and hold +0.021 ns at sign-off. Run route-9's ECO put buffers on the interpolator's clock nets and missed hold (-0.154 ns); the ECO now leaves clock nets alone. Run route-14: hold met (+0.034 ns), setup -0.001 ns on one endpoint, u_taps1 A_DOUT[10], whose SRAM clock pin stands level with its read-data flops instead of 0.2 ns ahead. Open.
-     - runs route-4a, route-4b, route-4, route-5, route-6a, route-6, route-9, route-13, route-14
+     - Four placements that kept the interpolator north of the strip south of u_taps1 failed (global-route overflow over the SRAM, the chain re-forming, channel congestion, predistorter paths at -2.37 ns). Placement stays free but for two gaps between SRAMs whose facing edges carry no pins, which are blocked: the worst path of route-5 had run through one. Closed in run route-6: setup +0.007 ns and hold +0.021 ns at sign-off. Run route-9's ECO put buffers on the interpolator's clock nets and missed hold (-0.154 ns); the ECO now leaves clock nets alone. Run route-14: hold met (+0.034 ns), setup -0.001 ns on one endpoint, u_taps1 A_DOUT[10], whose SRAM clock pin stands level with its read-data flops instead of 0.2 ns ahead. The first ECO pass now removes the pad nearest an SRAM clock pin whose read path keeps under 0.15 ns. Closed in run route-15: setup +0.022 ns (u_taps1 A_DOUT[25]) and hold +0.041 ns at sign-off, SIGNOFF PASS. The margin is thin: u_taps1's clock pin reads 2.421 ns against its flops' 2.380 to 2.467 ns, short of the plan's 0.2 ns lead.
+     - runs route-4a, route-4b, route-4, route-5, route-6a, route-6, route-9, route-13, route-14, route-15
    * - C3
      - 113 slew and 56 capacitance pins: long routed nets no repair saw (the write-data bus, the interpolator SRAM read data), SRAM inputs over their own slew limit.
      - medium
-     - Repair margins before routing, and in the ECO a buffer beside every driver left over the slew limit and at every SRAM input over its limit. A buffer at every switching port (closed in route-6, sign-off's port_buffers passes), capacitance misses buffered halfway to their loads. A driver whose loads lie more than 300 um apart gets a buffer for each group of them, and a third, last ECO pass mends only what misses a limit. Closed in runs route-13 and route-14: sign-off's electrical check passes at every corner.
-     - runs route-4, route-5, route-6, route-7, route-9, route-13, route-14; sign-off's electrical check
+     - Repair margins before routing, and in the ECO a buffer beside every driver left over the slew limit and at every SRAM input over its limit. A buffer at every switching port (closed in route-6, sign-off's port_buffers passes), capacitance misses buffered halfway to their loads. A driver whose loads lie more than 300 um apart gets a buffer for each group of them, and a third, last ECO pass mends only what misses a limit. Closed in runs route-13 to route-15: sign-off's electrical check passes at every corner.
+     - runs route-4, route-5, route-6, route-7, route-9, route-13, route-14, route-15; sign-off's electrical check
    * - C4
      - Clock-pin slew of 203 ps at u_dac_port, clk_dac insertion to 2.796 ns, the ADC input branch at 0.81 to 0.90 ns with 3 ps of ADC input hold.
      - medium
-     - DAC registers at their pins, trunk round u_taps1, the ADC input branch lowered. Clock cells settled on free sites (the east tap's slew closed in route-6), the rest of clk_adc in bands with the ADC branch following it (clk_adc skew 0.438 ns and port registers met in route-9). The tree builder's buffers moved to the centroid of their loads and held on free sites, twins for spread leaves and for roots over the fanout limit, no ECO buffer on a clock net, a pad for an early leaf in the ECO. Closed in run route-14: every target of the clock report met (clk_dac 2.254 to 2.666 ns, skew 0.412 ns; clk_adc skew 0.445 ns) and sign-off's clocks check passes.
-     - per-region clock report and sign-off's clocks check in make signoff (runs route-4 to route-14)
+     - DAC registers at their pins, trunk round u_taps1, the ADC input branch lowered. Clock cells settled on free sites (the east tap's slew closed in route-6), the rest of clk_adc in bands with the ADC branch following it (clk_adc skew 0.438 ns and port registers met in route-9). The tree builder's buffers moved to the centroid of their loads and held on free sites, twins for spread leaves and for roots over the fanout limit, no ECO buffer on a clock net, a pad for an early leaf in the ECO. Closed in run route-14: every target of the clock report met (clk_dac 2.254 to 2.666 ns, skew 0.412 ns; clk_adc skew 0.445 ns) and sign-off's clocks check passes; met again in run route-15 (clk_dac 2.255 to 2.656 ns, skew 0.400 ns; clk_adc skew 0.446 ns).
+     - per-region clock report and sign-off's clocks check in make signoff (runs route-4 to route-15)
    * - C5
      - Hold at u_taps1 A_DIN[59], -0.024 ns, since the extraction added 0.07 ns to the estimate.
      - medium

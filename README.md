@@ -2,11 +2,11 @@
 
 inbound_tx is the inbound burst transmitter of a BeiDou two-way messaging terminal. It takes message words and outbound-epoch times of arrival from the receive baseband, spreads each message into QPSK chips at 4.08 Mcps, shapes them with a polyphase root-raised-cosine interpolator, corrects them with a memory-polynomial predistorter, and sends the burst to the DAC at 122.4 MHz, one complex sample per cycle, at the epoch plus the programmed response delay less the measured path delay, to a sixteenth of a sample. Between bursts an adaptation engine measures the loopback delay from captured reference and feedback samples and updates the predistorter's gain tables. The block is one level, implemented flat in IHP SG13G2 with seven SRAMs at PD_TAPS 2.
 
-![Routed layout, run route-14 (picture written by flow/finish.tcl)](doc/figures/route.png)
+![Routed layout, run route-15 (picture written by flow/finish.tcl)](doc/figures/route.png)
 
 ## Status
 
-The design is not signed off. Release 1.0 (tag v1.0 on commit 903a0ad, runs/release-1.0.rst) stays the build of run route-4. The latest `make signoff`, run route-14 (commit f3db8bb, in a fresh checkout beside the locked limits, reusing route-13's stages up to routing), ends SIGNOFF FAIL on one check: setup misses by 0.001 ns at the slow corner on one endpoint, u_interp.u_taps1 A_DOUT[10] to its read-data flop, because u_taps1's clock pin stands at the late end of the interpolator's clock (2.542 ns against its flops' 2.375 to 2.542 ns in the clock report) where the plan holds SRAM clock pins about 0.2 ns ahead (runs/route-14.rst, runs/reports/worst_paths_route14.txt). Its pending list was empty, so the miss shows as FAIL; signoff/pending now lists it. Every other sign-off check passes, among them clocks, electrical, drc, lvs, equiv, gatesim, power and ir, and so do the per-region clock report and every project check.
+The design is signed off at its targets: `make signoff`, run route-15 (commit 52d52d9, one run in a fresh checkout beside the locked limits, reusing route-13's stages up to routing), ends SIGNOFF PASS at inbound_tx with the lock compared, 29 checks passed and none failed (runs/route-15.rst, runs/reports/signoff_route15.txt). Setup is met by +0.022 ns at the slow corner and hold by +0.041 ns at the fast corner. The per-region clock report meets every target, and every project check passes. signoff/pending is empty. The setup margin is thin: the ten worst endpoints are u_interp.u_taps1's read data, whose clock pin (2.421 ns) stands inside the span of its flops rather than the plan's 0.2 ns ahead (runs/route-15.rst, Weaknesses). Release 1.0 (tag v1.0 on commit 903a0ad, runs/release-1.0.rst) stays the build of run route-4; no release has been tagged on route-15.
 
 | Run | Commit | Sign-off verdict | Setup / hold (sign-off) | Open at sign-off | Clock report |
 |---|---|---|---|---|---|
@@ -15,17 +15,19 @@ The design is not signed off. Release 1.0 (tag v1.0 on commit 903a0ad, runs/rele
 | route-12 | a4a3f6b | SIGNOFF OPEN | -0.029 ns / met | setup on the MSB synchronizer bound; 2 clock pins at 166 ps; one pin at 345.8 fF | clk_dac from 2.197 ns (missed) |
 | route-13 | b1aa329 | SIGNOFF FAIL: clocks and electrical pass but their stale pending rows fail | -0.033 / +0.044 ns | setup on the MSB synchronizer bound | clk_dac 2.191 to 2.633 ns (missed by 0.009 ns) |
 | route-14 | f3db8bb | SIGNOFF FAIL on slack alone | -0.001 / +0.034 ns | setup at u_taps1 A_DOUT[10] | every target met: clk_dac 2.254 to 2.666 ns, skew 0.412 ns; clk_adc skew 0.445 ns |
+| route-15 | 52d52d9 | SIGNOFF PASS | +0.022 / +0.041 ns | nothing | every target met: clk_dac 2.255 to 2.656 ns, skew 0.400 ns; clk_adc skew 0.446 ns |
 
-What closed since route-9 (runs/route-13.rst, runs/route-14.rst):
+What closed since route-9 (runs/route-13.rst, runs/route-14.rst, runs/route-15.rst):
 
 * The ECO had put capacitance buffers on clock nets and taken the interpolator's latest flops from 2.867 to 3.679 ns; it now leaves clock nets to the tree stage.
 * The tree builder stood 181 of 1,340 buffers more than 60 um from their loads, leaves up to 290 um away across u_taps1. Each builder buffer now moves to the centroid of its loads and is held on a free site, leaves with loads over 300 um apart get twins, and roots over the fanout limit are split: clock-pin slew, clock fanout and the clock report pass at sign-off.
 * Capacitance misses: a driver whose loads lie apart gets a buffer for each group of them, and a third, last ECO pass mends what still misses a limit: electrical passes at every corner.
 * The 1.0 ns bound from the clk_adc write pointer's MSB to its synchronizers: the ECO moves their first stages to the MSB's flop.
+* The u_taps1 read path (-0.001 ns in route-14): the first ECO pass removes the pad nearest the clock pin of an SRAM whose read path keeps under 0.15 ns, which took u_taps1's pin from 2.542 to 2.421 ns and setup to +0.022 ns.
 
-Still open: the u_taps1 read path above (-0.001 ns), and a fourth run to close it; the fix is in runs/route-14.rst. Other runs: route-7 and route-10 to route-11 in runs/runs.csv.
+Nothing stays open at sign-off. Known weaknesses, listed in runs/route-15.rst: the 0.022 ns setup margin on u_taps1's read data, the SRAM clock pin's missing lead over its flops, and a tree stage that still leaves the ECO to make the clock moves. Other runs: route-7 and route-10 to route-11 in runs/runs.csv.
 
-`make signoff` of run route-14 took 4,046 s with 8 threads and its tree and routes reused; of route-13, from its tree on, 5,260 s; of route-4, from an empty build, 4,716 s.
+`make signoff` of run route-15 took 4,745 s with 8 threads and its tree and routes reused; of route-14, 4,046 s; of route-13, from its tree on, 5,260 s; of route-4, from an empty build, 4,716 s.
 
 RTL freeze: the RTL of commit 8cd7f8f, which carries the capture-phase change of the second review (doc/design_review.rst, R2-6 and P-1 to P-8). From here an RTL change needs a reason from a report, a review or a failing test.
 
@@ -33,44 +35,44 @@ Outline: die 1289.76 x 2056.32 um (2.652 mm2), core 1269.60 x 2033.64 um.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, slow corner with 5% OCV, functional mode | slack >= 0 | -0.001 ns, sign-off (missed, one endpoint; route-6 met +0.007 ns) | route-14, f3db8bb |
-| Hold, slow and fast corners | slack >= 0 | +0.034 ns fast, +0.184 ns slow, sign-off | route-14, f3db8bb |
-| clk_dac insertion, SRAM clock pins included | 2.2 to 2.7 ns at the slow corner | 2.254 to 2.666 ns (every SRAM clock pin inside; u_taps1's at 2.542 ns, level with its latest read-data flops rather than 0.2 ns ahead, which is the setup miss) | route-14, f3db8bb |
-| clk_dac skew, gated and ungated together | 0.6 ns, slow and fast | 0.412 / 0.248 ns | route-14, f3db8bb |
-| clk_adc skew / insertion | 0.5 ns / 2.7 ns | 0.445 ns / 0.974 ns | route-14, f3db8bb |
-| clk_bb skew / insertion | 0.5 ns / 2.7 ns | 0.168 / 0.883 ns | route-14, f3db8bb |
-| clk_dac flops behind clock gates | >= 90% | 92.3% (3,899 of 4,226) on the final database | route-14, f3db8bb |
-| Starting / final utilization | 53% | 52.9% / 57.8% without fill | place-3, 2ce628b; route-14, f3db8bb |
-| Static IR drop per rail | 2.5% | 0.12%, sign-off's ir at 22.37 mW | route-14, f3db8bb |
-| Interpolator output to DAC port | fixed, <= 11 cycles | 10 cycles (scripts/latency.sh) | route-14, f3db8bb |
+| Setup, slow corner with 5% OCV, functional mode | slack >= 0 | +0.022 ns, sign-off (u_taps1 A_DOUT[25]) | route-15, 52d52d9 |
+| Hold, slow and fast corners | slack >= 0 | +0.041 ns fast, +0.199 ns slow, sign-off | route-15, 52d52d9 |
+| clk_dac insertion, SRAM clock pins included | 2.2 to 2.7 ns at the slow corner | 2.255 to 2.656 ns (every SRAM clock pin inside; u_taps1's at 2.421 ns, inside its flops' 2.380 to 2.467 ns rather than 0.2 ns ahead) | route-15, 52d52d9 |
+| clk_dac skew, gated and ungated together | 0.6 ns, slow and fast | 0.400 / 0.243 ns | route-15, 52d52d9 |
+| clk_adc skew / insertion | 0.5 ns / 2.7 ns | 0.446 ns / 0.973 ns | route-15, 52d52d9 |
+| clk_bb skew / insertion | 0.5 ns / 2.7 ns | 0.164 / 0.875 ns | route-15, 52d52d9 |
+| clk_dac flops behind clock gates | >= 90% | 92.3% (3,899 of 4,226) on the final database | route-15, 52d52d9 |
+| Starting / final utilization | 53% | 52.9% / 57.8% without fill | place-3, 2ce628b; route-15, 52d52d9 |
+| Static IR drop per rail | 2.5% | 0.116%, sign-off's ir at 22.36 mW | route-15, 52d52d9 |
+| Interpolator output to DAC port | fixed, <= 11 cycles | 10 cycles (scripts/latency.sh) | route-15, 52d52d9 |
 | Capture latency | 16 (S + 2) - FB_PHASE at every re-centre | all 16 clk_adc phases, 144 re-centres, 64 passes (scripts/capture_phase.sh) | 8cd7f8f |
-| Adaptation pass | <= 2,048 cycles | 1,540 (bench figure adapt_cycles) | route-14, f3db8bb |
-| Gaps inside a burst | 0 | 0 (bench figure burst_gap_cycles) | route-14, f3db8bb |
-| Routing | no violation, no antenna | sign-off's routing and antenna checks pass | route-14, f3db8bb |
-| DRC, LVS | clean | both pass (sign-off's drc and lvs) | route-14, f3db8bb |
-| Scan shift | every chain | 8 chains shift through (scripts/scan_shift.py on the final database) | route-14, f3db8bb |
-| Cells | about 32,000; ceiling 92,000 | 91,332 synthesized (43,753 without buffers) | route-14, f3db8bb |
-| Outline | die area at most 2,660,000 um2 | 2,652,159 um2 | route-14, f3db8bb |
+| Adaptation pass | <= 2,048 cycles | 1,540 (bench figure adapt_cycles) | route-15, 52d52d9 |
+| Gaps inside a burst | 0 | 0 (bench figure burst_gap_cycles) | route-15, 52d52d9 |
+| Routing | no violation, no antenna | sign-off's routing and antenna checks pass | route-15, 52d52d9 |
+| DRC, LVS | clean | both pass (sign-off's drc and lvs) | route-15, 52d52d9 |
+| Scan shift | every chain | 8 chains shift through (scripts/scan_shift.py on the final database) | route-15, 52d52d9 |
+| Cells | about 32,000; ceiling 92,000 | 91,332 synthesized (43,753 without buffers) | route-15, 52d52d9 |
+| Outline | die area at most 2,660,000 um2 | 2,652,159 um2 | route-15, 52d52d9 |
 
 The cell count is above the plan because IHP SG13G2 has no full-adder cell, so each tap's complex multiplier takes about 7,000 cells (runs/synth-1.rst). PD_TAPS 2 was chosen as nearest 32,000. Coverage of the bench's ten runs is 100% of lines and 99.8% of branches, and the bench catches 27 of 30 drawn mutants and 16 of 20 in control logic (sign-off's coverage and mutant checks; no exclusion).
 
-doc/integration.rst still gives the hand-off figures of run route-5 (pin places, which have not moved, insertion per pin, chains); the views of route-6 to route-14 are not described there.
+doc/integration.rst gives the hand-off of run route-15: pins, supply and IR drop, insertion per clock, constraints, resets, scan chains and the margins that sign-off left.
 
 ## Runs
 
 | Class | Record |
 |---|---|
 | C1, estimate against extraction | runs/calib-2.rst |
-| C2, setup round the SRAMs | runs/route-4a.rst, runs/route-4b.rst, runs/route-4.rst, runs/route-5.rst, runs/route-6a.rst, runs/route-6.rst, runs/route-14.rst |
-| C3, electrical | runs/route-4.rst, runs/eco-3.rst, runs/route-6.rst, runs/route-7.rst, runs/route-9.rst, runs/route-13.rst, runs/route-14.rst |
-| C4, clocks | runs/route-6.rst, runs/route-7.rst, runs/route-9.rst, runs/route-13.rst, runs/route-14.rst, runs/reports/clock_report_route6.txt, _route7, _route9, _route13 and _route14.txt |
+| C2, setup round the SRAMs | runs/route-4a.rst, runs/route-4b.rst, runs/route-4.rst, runs/route-5.rst, runs/route-6a.rst, runs/route-6.rst, runs/route-14.rst, runs/route-15.rst |
+| C3, electrical | runs/route-4.rst, runs/eco-3.rst, runs/route-6.rst, runs/route-7.rst, runs/route-9.rst, runs/route-13.rst, runs/route-14.rst, runs/route-15.rst |
+| C4, clocks | runs/route-6.rst, runs/route-7.rst, runs/route-9.rst, runs/route-13.rst, runs/route-14.rst, runs/route-15.rst, runs/reports/clock_report_route6.txt, _route7, _route9, _route13, _route14 and _route15.txt |
 | C5, hold | runs/route-4.rst |
 | C6, the routed ECO | runs/eco-3.rst |
 | C7, build reuse | runs/build-reuse.rst |
 | Case 6, capture latency at every phase | doc/design_review.rst (R2-6, P-1 to P-8) |
 | Release 1.0 and its hand-off | runs/release-1.0.rst, runs/reports/readback_route4.txt; the stopped hand-off of route-5 in runs/handoff-route5.rst |
 
-runs/runs.csv holds every run; runs/reports/worst_paths_route14.txt the worst paths of route-14 (and worst_paths_route4.txt those of route-4); runs/signoff.csv the figures that route-14's sign-off recorded.
+runs/runs.csv holds every run; runs/reports/worst_paths_route15.txt the worst paths of route-15 (worst_paths_route14.txt and worst_paths_route4.txt those of earlier runs); runs/signoff.csv the figures that route-15's sign-off recorded.
 
 ## Tools
 
