@@ -29,3 +29,4 @@ route-12,a4a3f6b,sign-off,2,-0.029,,,0,0,,,"route-11's tree and routes, ECO with
 route-13,b1aa329,sign-off,2,-0.033,-0.066,0.044,0,0,91332,823727,"twins for spread leaves; clocks and electrical pass sign-off (FAIL on their stale pending rows); setup -0.033 ns on 2 endpoints; clock report clk_dac from 2.191 ns; power 22.33 mW; 5260 s"
 route-14,f3db8bb,sign-off,2,-0.001,-0.001,0.034,0,0,91332,823990,"route-13's tree and routes; ECO moves the MSB synchronizers' first stages to the MSB and pads early leaves; clocks, electrical, clock report and every project check pass; SIGNOFF FAIL on slack alone: -0.001 ns at u_taps1 A_DOUT[10] (SRAM clock 2.542 ns, level with its flops); power 22.37 mW; 4046 s"
 route-15,52d52d9,sign-off,2,0.022,0,0.041,0,0,91332,823467,"route-13's tree and routes; ECO removes the pad nearest u_taps1's clock pin (pad_87, 0.139 ns); SIGNOFF PASS: setup +0.022 ns at u_taps1 A_DOUT[25], hold +0.041 ns fast; clock report and every project check pass; power 22.36 mW; 4745 s"
+route-16,1fd0ad4,sign-off,2,0.022,0,0.041,0,0,91332,823467,"empty build folder, every stage run; SIGNOFF PASS with the figures of route-15 (runs/signoff.csv unchanged); 7149 s"

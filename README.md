@@ -6,7 +6,7 @@ inbound_tx is the inbound burst transmitter of a BeiDou two-way messaging termin
 
 ## Status
 
-The design is signed off at its targets: `make signoff`, run route-15 (commit 52d52d9, one run in a fresh checkout beside the locked limits, reusing route-13's stages up to routing), ends SIGNOFF PASS at inbound_tx with the lock compared, 29 checks passed and none failed (runs/route-15.rst, runs/reports/signoff_route15.txt). Setup is met by +0.022 ns at the slow corner and hold by +0.041 ns at the fast corner. The per-region clock report meets every target, and every project check passes. signoff/pending is empty. The setup margin is thin: the ten worst endpoints are u_interp.u_taps1's read data, whose clock pin (2.421 ns) stands inside the span of its flops rather than the plan's 0.2 ns ahead (runs/route-15.rst, Weaknesses). Release 1.0 (tag v1.0 on commit 903a0ad, runs/release-1.0.rst) stays the build of run route-4; no release has been tagged on route-15.
+The design is signed off at its targets: `make signoff`, run route-15 (commit 52d52d9, one run in a fresh checkout beside the locked limits, reusing route-13's stages up to routing), ends SIGNOFF PASS at inbound_tx with the lock compared, 29 checks passed and none failed (runs/route-15.rst, runs/reports/signoff_route15.txt). Setup is met by +0.022 ns at the slow corner and hold by +0.041 ns at the fast corner. The per-region clock report meets every target, and every project check passes. signoff/pending is empty. Run route-16 (commit 1fd0ad4, the same flow) repeated it from an empty build folder in 7,149 s, with every stage run and the same recorded figures (runs/route-16.rst). The setup margin is thin: the ten worst endpoints are u_interp.u_taps1's read data, whose clock pin (2.421 ns) stands inside the span of its flops rather than the plan's 0.2 ns ahead (runs/route-15.rst, Weaknesses). Release 1.0 (tag v1.0 on commit 903a0ad, runs/release-1.0.rst) stays the build of run route-4; no release has been tagged on route-15.
 
 | Run | Commit | Sign-off verdict | Setup / hold (sign-off) | Open at sign-off | Clock report |
 |---|---|---|---|---|---|
@@ -27,7 +27,7 @@ What closed since route-9 (runs/route-13.rst, runs/route-14.rst, runs/route-15.r
 
 Nothing stays open at sign-off. Known weaknesses, listed in runs/route-15.rst: the 0.022 ns setup margin on u_taps1's read data, the SRAM clock pin's missing lead over its flops, and a tree stage that still leaves the ECO to make the clock moves. Other runs: route-7 and route-10 to route-11 in runs/runs.csv.
 
-`make signoff` of run route-15 took 4,745 s with 8 threads and its tree and routes reused; of route-14, 4,046 s; of route-13, from its tree on, 5,260 s; of route-4, from an empty build, 4,716 s.
+`make signoff` of run route-16 took 7,149 s with 8 threads from an empty build folder; of route-15, with its tree and routes reused, 4,745 s; of route-14, 4,046 s; of route-13, from its tree on, 5,260 s; of route-4, from an empty build, 4,716 s.
 
 RTL freeze: the RTL of commit 8cd7f8f, which carries the capture-phase change of the second review (doc/design_review.rst, R2-6 and P-1 to P-8). From here an RTL change needs a reason from a report, a review or a failing test.
 
