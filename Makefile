@@ -1,12 +1,15 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-NUM_CORES ?= 4
+# Every recorded figure comes from 8 threads: a different count reruns the
+# stages and may route differently.
+NUM_CORES ?= 8
 BUILD ?= build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FILES ?= constraints/func.sdc
 SHIFT_SDC_FILES ?= constraints/shift.sdc
 RUN ?= unnamed
+RELEASE ?= none
 
 ORFS_WORK = $(abspath $(BUILD))/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/inbound_tx/base
@@ -243,10 +246,10 @@ clock_report_bad: finish views
 	  > $(BUILD)/logs/clock_report_bad.log 2>&1
 	@grep "^MISS u_cg_interp" $(BUILD)/logs/clock_report_bad.log
 
-# The hand-off folder's manifest names the commit and the run, so it is
+# The hand-off folder's manifest names the release, the commit and the run, so it is
 # written again on every call.
 handoff: gds views clock_report
-	$(call stage,handoff,RUN="$(RUN)" NUM_CORES=$(NUM_CORES) SHIFT_SDC_FILES="$(SHIFT_SDC_FILES)" scripts/handoff.sh $(BUILD) $(BUILD)/handoff)
+	$(call stage,handoff,RUN="$(RUN)" RELEASE="$(RELEASE)" NUM_CORES=$(NUM_CORES) SHIFT_SDC_FILES="$(SHIFT_SDC_FILES)" scripts/handoff.sh $(BUILD) $(BUILD)/handoff)
 	$(call stage,handoff_read,NUM_CORES=$(NUM_CORES) scripts/handoff_read.sh $(BUILD)/handoff)
 
 # the read-back must reject these broken views

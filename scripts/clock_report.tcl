@@ -37,6 +37,28 @@ if { [info exists ::env(CLOCK_EDIT)] } {
 set ::clock_tree_built 1
 read_constraints
 
+# A file as the report names it: relative to the repository (the current
+# folder) or to the build folder, so that the report names no machine's path.
+proc shown_path { path } {
+  set roots [list [pwd] ""]
+  if { [info exists ::env(FLOW_DIR)] } {
+    lappend roots $::env(FLOW_DIR) "build folder "
+  }
+  # as given first, then with links resolved
+  foreach form { raw normalized } {
+    foreach { root prefix } $roots {
+      if { $form eq "normalized" } {
+        set root [file normalize $root]
+        set path [file normalize $path]
+      }
+      if { [string first "$root/" $path] == 0 } {
+        return "$prefix[string range $path [expr { [string length $root] + 1 }] end]"
+      }
+    }
+  }
+  return "[file tail $path] (outside the repository and the build folder)"
+}
+
 # parasitics
 # CLOCK_SPEF is one file for both corners, or a pattern in which CORNER stands
 # for the corner's name and * for the rest of it, as in sign-off's own
@@ -52,7 +74,7 @@ if { [info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne "" } {
       utl::error FLW 84 "[llength $files] SPEF files match $pattern for the $corner corner, expected one"
     }
     read_spef -corner $corner [lindex $files 0]
-    append parasitics " $corner [lindex $files 0]"
+    append parasitics " $corner [shown_path [lindex $files 0]]"
   }
 } else {
   estimate_parasitics -placement
@@ -526,7 +548,7 @@ proc number { value format } {
   return [format $format $value]
 }
 
-puts "clock report for $::env(CLOCK_DB)"
+puts "clock report for [shown_path $::env(CLOCK_DB)]"
 puts "parasitics $parasitics"
 puts "insertion in ns midway between early and late arrival, trunk position in um from the clk_dac pin"
 

@@ -11,7 +11,8 @@ build=$(realpath -m "$1")
 out=$(realpath -m "${2:-$build/handoff}")
 work=${out}_work
 run=${RUN:-unnamed}
-threads=${NUM_CORES:-4}
+release=${RELEASE:-none}
+threads=${NUM_CORES:-8}
 func_sdc=${SDC_FILES:-constraints/func.sdc}
 shift_sdc=${SHIFT_SDC_FILES:-constraints/shift.sdc}
 openroad="openroad -exit -no_init -threads $threads"
@@ -134,9 +135,10 @@ fi
 files=$(cd "$out" && find . -type f ! -name MANIFEST.txt ! -name readback.txt | sed 's|^\./||' | sort)
 {
   echo "inbound_tx hand-off"
+  echo "release        $release"
   echo "run            $run"
   echo "commit         $commit"
-  echo "database       $build/8_final.odb"
+  echo "database       8_final.odb of the build folder"
   echo "database hash  $(sha256sum "$build/8_final.odb" | cut -d' ' -f1)"
   echo "clock report   $(head -n 1 "$out/clock_report.txt")"
   echo "               $(sed -n 2p "$out/clock_report.txt")"

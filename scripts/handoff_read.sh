@@ -8,7 +8,7 @@ if [ $# -ne 1 ]; then
 fi
 out=$(realpath -m "$1")
 work=${out}_work/readback
-threads=${NUM_CORES:-4}
+threads=${NUM_CORES:-8}
 report=$out/readback.txt
 stdcell_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 sram_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -21,6 +21,13 @@ failures=0
 reads=0
 say() {
   echo "$*" | tee -a "$report"
+}
+# names a file of the hand-off's work folder relative to the hand-off
+# folder's parent (the build folder), so the report names no machine's path
+rel() {
+  local path=$1 base
+  base=$(dirname "$out")
+  echo "${path#$base/}"
 }
 read_ok() {
   reads=$((reads + 1))
@@ -38,7 +45,7 @@ collect() {
   local lines
   lines=$(grep -E '^(READ|FAIL|NOTE) ' "$log")
   if [ -z "$lines" ] || { [ "$status" -ne 0 ] && ! grep -q '^FAIL ' <<< "$lines"; }; then
-    read_fail "$view: tool ended with status $status and no verdict, see $log"
+    read_fail "$view: tool ended with status $status and no verdict, see $(rel "$log")"
     return
   fi
   while IFS= read -r line; do
@@ -50,7 +57,7 @@ collect() {
   done <<< "$lines"
 }
 
-say "read-back of $out"
+say "read-back of the hand-off folder $(basename "$out") of the build folder"
 
 # manifest
 expected="inbound_tx.gds inbound_tx.lef inbound_tx_slow.lib inbound_tx_typ.lib inbound_tx_fast.lib inbound_tx.v
@@ -376,7 +383,7 @@ for mode in func shift; do
 done
 say ""
 if [ $failures -gt 0 ]; then
-  say "READBACK FAIL: $reads read, $failures failed (tool logs in $work)"
+  say "READBACK FAIL: $reads read, $failures failed (tool logs in $(rel "$work"))"
   exit 1
 fi
 say "READBACK PASS: $reads read"

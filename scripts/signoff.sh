@@ -59,19 +59,19 @@ check signoff signoff_whole
 # the clock report reads sign-off's own extraction at each corner
 check clock_report env SDC_FILES="${SDC_FILES:-constraints/func.sdc}" CLOCK_DB=$PWD/$build/8_final.odb \
   CLOCK_SPEF="$PWD/build/signoff/inbound_tx/parasitics/CORNER_*.spef" \
-  FLOW_DIR=$PWD/$build openroad -exit -no_init -threads 4 scripts/clock_report.tcl
+  FLOW_DIR=$PWD/$build openroad -exit -no_init -threads ${NUM_CORES:-8} scripts/clock_report.tcl
 check_fails clock_report_bad "^MISS u_cg_interp" env SDC_FILES="${SDC_FILES:-constraints/func.sdc}" \
   CLOCK_DB=$PWD/$build/8_final.odb CLOCK_SPEF="$PWD/build/signoff/inbound_tx/parasitics/CORNER_*.spef" \
-  CLOCK_EDIT=tests/cases/clock_report_bad/edit.tcl FLOW_DIR=$PWD/$build openroad -exit -no_init -threads 4 scripts/clock_report.tcl
+  CLOCK_EDIT=tests/cases/clock_report_bad/edit.tcl FLOW_DIR=$PWD/$build openroad -exit -no_init -threads ${NUM_CORES:-8} scripts/clock_report.tcl
 check gated_share env FLOP_DB=$PWD/$build/8_final.odb FLOP_REPORT=$PWD/$out/flops_final.txt \
-  FLOW_DIR=$PWD/$build openroad -exit -no_init -threads 4 scripts/flop_report.tcl
+  FLOW_DIR=$PWD/$build openroad -exit -no_init -threads ${NUM_CORES:-8} scripts/flop_report.tcl
 check floorplan env CHECK_DB=$PWD/$build/5_place.odb FLOW_DIR=$PWD/$build \
-  openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+  openroad -exit -no_init -threads ${NUM_CORES:-8} scripts/check_floorplan.tcl
 check floorplan_final env CHECK_DB=$PWD/$build/8_final.odb FLOW_DIR=$PWD/$build \
-  openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+  openroad -exit -no_init -threads ${NUM_CORES:-8} scripts/check_floorplan.tcl
 check_fails floorplan_final_bad "FAIL  no signal wire above" env CHECK_DB=$PWD/$build/8_final.odb \
   CHECK_EDIT=tests/cases/route_layer_bad/edit.tcl FLOW_DIR=$PWD/$build \
-  openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+  openroad -exit -no_init -threads ${NUM_CORES:-8} scripts/check_floorplan.tcl
 check scan_shift scripts/scan_shift.py --odb $build/8_final.odb --report $build/reports/scan_chains.txt --out $out/scan_shift
 check latency scripts/latency.sh $out/latency
 check fourstate scripts/fourstate.sh $out/fourstate
