@@ -8,7 +8,7 @@ Run route-3's ECO (flow/eco.tcl as it stood) repaired the extracted routed datab
    violation type: Metal Spacing   srcs: net:_018763_ inst:u_interp.u_taps0.rdata\[24\]$_DFF_P_   on Layer Metal1
    violation type: Short           srcs: net:net19778 net:VSS                                   on Layer Metal1
 
-Run eco-3 took the stage apart on route-3's routed database (tests in /var/cache only, flow of this record's commit).
+Run eco-3 took the stage apart on route-3's routed database (tests in a build folder outside the repository only, flow of this record's commit).
 
 First, every signal wire was routed again over the updated guides instead of only the changed nets. The router still held 5 to 7 Metal1 spacing and short markers after 25 iterations, so the wires were not the cause. The stage locks every placed cell before the repair so that only new cells move, and repair_timing resizes a cell in place: a larger master then overlapped its locked neighbour, and nothing legalised it. With the 60 resized cells unlocked for legalisation (and check_placement required to pass before routing), the same database routed with 0 violations in 591 s, and 13 antenna nets went in one more round.
 
