@@ -713,15 +713,93 @@ while { $orphans > 0 } {
 
 # regional trees
 # Only the listed nets get a tree, so the trunk above the taps stays as built.
-# IHP's fanout limit of 8 holds for clock nets too.
-set tree_nets [list clk_bb {*}$rest_nets]
-foreach name $branches {
-  lappend tree_nets {*}$branch($name,net)
-}
-clock_tree_synthesis -clk_nets [join $tree_nets] \
-  -buf_list [list $tap_cell $trunk_cell] -root_buf $trunk_cell \
+# IHP's fanout limit of 8 holds for clock nets too. clk_bb and the rest of
+# clk_adc get the tree builder's H-tree.
+# Dummy loads only trim the builder's own balance, and took 1.9 of 29.3 mW
+# of the clock estimate (scripts/clock_power.tcl, every gate open; 499 of
+# them in a trial on release 1.1's placement): they are left out, and the
+# balance below pads the subtrees instead.
+clock_tree_synthesis -clk_nets [join [list clk_bb {*}$rest_nets]] \
+  -buf_list [list $tap_cell $trunk_cell] -root_buf $trunk_cell -dont_use_dummy_load \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 250 -repair_clock_nets
+
+# The clk_dac branches get trees of their own with eight loads a buffer at
+# every level. The builder's H-tree splits in two at each level: below the
+# interpolator's gate it took eight levels of sg13g2_buf_16 to reach 550
+# flops, so 1.6 to 1.9 ns of the insertion lay below the gates and nothing
+# was left for a shared trunk delay (trial of the tree stage on release
+# 1.1's placement). Here the sinks below each tap are cut into groups of at
+# most eight by halving along the longer side, with the halves' sizes in
+# whole groups; each group gets a buffer at its centroid, and the buffers
+# are grouped again until at most eight hang on the tap: three levels below
+# a tap of a thousand flops. An SRAM's clock pin hangs on the tap itself,
+# so that it leads the flops, and the balance below sets its lead.
+proc split_groups { items limit } {
+  set count [llength $items]
+  if { $count <= $limit } {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set index [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+  set sorted [lsort -real -index $index $items]
+  set groups [expr { int(ceil(double($count) / $limit)) }]
+  set left [expr { int(round(double($count) * ($groups / 2) / $groups)) }]
+  return [concat [split_groups [lrange $sorted 0 [expr { $left - 1 }]] $limit] \
+    [split_groups [lrange $sorted $left end] $limit]]
+}
+set own_tree_cell sg13g2_buf_16
+set own_tree_count 0
+proc build_branch_tree { net } {
+  global block own_tree_cell own_tree_count
+  set items {}
+  set macros 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      incr macros
+    } else {
+      lappend items [list $iterm {*}[centroid [list $iterm]]]
+    }
+  }
+  set level 0
+  while { [llength $items] > max(1, 8 - $macros) } {
+    set next {}
+    foreach group [split_groups $items 8] {
+      set xs [lmap item $group { lindex $item 1 }]
+      set ys [lmap item $group { lindex $item 2 }]
+      set x [expr { [tcl::mathfunc::sum {*}$xs] / [llength $xs] }]
+      set y [expr { [tcl::mathfunc::sum {*}$ys] / [llength $ys] }]
+      incr own_tree_count
+      set name clkbuf_own_${level}_$own_tree_count
+      set output [add_buffer $name $own_tree_cell $x $y $net]
+      foreach item $group {
+        move_sink [lindex $item 0] $output
+      }
+      lappend next [list [[$block findInst $name] findITerm A] $x $y]
+    }
+    set items $next
+    incr level
+  }
+  return $level
+}
+proc tcl::mathfunc::sum { args } {
+  set total 0.0
+  foreach value $args {
+    set total [expr { $total + $value }]
+  }
+  return $total
+}
+foreach name $branches {
+  foreach net_name $branch($name,net) {
+    set levels [build_branch_tree [$block findNet $net_name]]
+    utl::report "branch $name: $levels levels below $net_name"
+  }
+}
 
 # spread leaves
 # The builder clusters sinks within 60 um, but where a region has few flops
@@ -913,7 +991,7 @@ proc unsettled_tree_cells {} {
   global block
   set cells {}
   foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] ne "FIRM" && [regexp {^(clkbuf|clkload|clksplit|clkspread|pad)_?} [$inst getName]] } {
+    if { [$inst getPlacementStatus] ne "FIRM" && [regexp {^(clkbuf|clkload|clksplit|clkspread|pad|trunk_delay)_?} [$inst getName]] } {
       lappend cells $inst
     }
   }
@@ -921,12 +999,94 @@ proc unsettled_tree_cells {} {
 }
 lappend settled_cells {*}[settle_clock_cells [unsettled_tree_cells] 0]
 
+# tree buffer sizes
+# The builder draws every buffer of its tree from the largest sizes: run
+# route-15's tree had 990 sg13g2_buf_16 among 1,426 cells, about five clock
+# pins a cell, and a buf_16's input alone takes 16 fF where a buf_4's takes
+# 3.6 fF. Half of the block's power went to the clock network. Each of the
+# builder's buffers below a clk_dac gate or tap, and the taps themselves,
+# take the smallest size whose output edge stays within 0.12 ns at the slow
+# corner, never larger than the builder's. The edge is the Liberty's: at the
+# slow corner each size's rise transition grows by a fixed slope with its
+# load, 2.95, 1.44, 0.74 and 0.37 ns a pF for buf_2, buf_4, buf_8 and buf_16
+# from 0.022 ns. The load is the input pins' capacitance and the clock wire's
+# (0.18 fF a um, times 1.12 at the slow corner) over the half perimeter of
+# the net, a fifth more on nets of more than three pins. Leaves go first and
+# then each level above them, so that a buffer is sized for loads already
+# sized.
+set size_ladder {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set size_slope {sg13g2_buf_2 2.95 sg13g2_buf_4 1.44 sg13g2_buf_8 0.74 sg13g2_buf_16 0.37}
+set size_slew 0.12
+proc lib_pin_cap { iterm } {
+  global lib_pin_cap_of
+  set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+  if { ![info exists lib_pin_cap_of($key)] } {
+    set lib_pin [lindex [get_lib_pins */$key] 0]
+    if { $lib_pin eq "" } {
+      utl::error FLW 65 "no Liberty pin $key"
+    }
+    set lib_pin_cap_of($key) [get_property $lib_pin capacitance]
+  }
+  return $lib_pin_cap_of($key)
+}
+proc net_load { net } {
+  set pins 0.0
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      set pins [expr { $pins + [lib_pin_cap $iterm] }]
+    }
+    lassign [centroid [list $iterm]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set length [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { [llength $xs] > 3 } {
+    set length [expr { $length * 1.2 }]
+  }
+  return [expr { $pins + 0.18e-3 * 1.12 * $length }]
+}
+set sizing_cells {}
+array unset tree_height_of
+# only the clk_dac branches: clk_adc's tree keeps its sizes, since its skew
+# stands near its limit
+proc tree_cells_below { net } {
+  set cells {}
+  if { $net eq "NULL" } {
+    return $cells
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [is_tree_cell $inst] } {
+      lappend cells $inst
+      lappend cells {*}[tree_cells_below [[$inst findITerm X] getNet]]
+    }
+  }
+  return $cells
+}
+foreach name $branches {
+  if { [string match ungated_* $name] } {
+    set heads [list [$block findNet $branch($name,net)]]
+  } else {
+    set heads [list [[$branch($name,inst) findITerm GCLK] getNet]]
+  }
+  foreach head $heads {
+    foreach inst [tree_cells_below $head] {
+      if { [regexp {^(clkbuf|clksplit|clkspread)_} [$inst getName]] ||
+           [regexp {^tap_(.*)_(main|round_\d+|drive)$} [$inst getName]] } {
+        lappend sizing_cells [list $inst [tree_height $inst]]
+      }
+    }
+  }
+}
+
 # balance
-# The tree builder balances neither the branches against each other nor a
-# macro tree against the register tree beside it. Pad buffers go ahead of each
-# tree root, as many as its latest sink allows within the leaf window, and
-# then ahead of each subtree that is still early, one level deeper on every
-# round. Each round starts from a legal placement and fresh parasitics, since
+# Neither the regional trees nor the tree builder's balance the branches
+# against each other or an SRAM against the flops beside it. Pad buffers go
+# ahead of each subtree that is early, as many as its latest sink allows
+# within its window, and one level deeper where the latest allows none. Each round starts from a legal placement and fresh parasitics, since
 # a pad's delay is known only then. A pad takes 0.12 to 0.17 ns at the slow
 # corner, so a count is taken at 0.14 ns and room for it at 0.17 ns. The SRAM
 # trees are held about 0.2 ns ahead of the flops, which the read path from the
@@ -934,8 +1094,12 @@ lappend settled_cells {*}[settle_clock_cells [unsettled_tree_cells] 0]
 # 2.6 ns): run route-6's routed tree spread over 2.316 to 2.777 ns, the
 # interpolator and feedback flops up to 0.2 ns later than their estimate,
 # and the shift centres that spread in the 2.2 to 2.7 ns window.
+# The SRAM window starts 0.02 ns above the specification's 2.2 ns, since
+# the SRAM clock pins count in the clk_dac window: a trial of this stage on
+# release 1.1's placement left u_taps1's pin at 2.140 ns with a window from
+# 2.18 ns, after the repairs below.
 set leaf_window {2.36 2.51}
-set sram_window {2.18 2.31}
+set sram_window {2.22 2.33}
 # The ADC branch follows the rest of clk_adc: once the rest's tree is built,
 # the branch aims at 0.4 ns below the rest's latest flop, within 0.5 to
 # 0.72 ns, inside the plan's 0.45 to 0.75 ns. Since the wire model of run
@@ -967,19 +1131,38 @@ proc sink_range { iterm } {
 
 # Pads that a subtree needs, as a list of clock pins and counts. Nothing is
 # changed here, so that every figure of a round comes from one timing update.
-proc balance { iterm low high } {
+# A subtree's flops and SRAM clock pins each have a window; pads go ahead of
+# the subtree when its earliest pin of either kind is early and its latest of
+# either kind leaves room, else one level down. Each is reported with its
+# reason.
+proc balance { iterm flop_window macro_window } {
   global pad_delay pad_delay_max
-  set range [sink_range $iterm]
-  if { $range eq "" } {
+  set flops {}
+  set macros {}
+  foreach sink [tree_sinks_from $iterm] {
+    set arrival [dict get [clock_arrival $sink] slow]
+    if { [[[$sink getInst] getMaster] isBlock] } {
+      lappend macros $arrival
+    } else {
+      lappend flops $arrival
+    }
+  }
+  set early 0.0
+  set late 1e9
+  foreach {values window} [list $flops $flop_window $macros $macro_window] {
+    if { [llength $values] > 0 } {
+      set early [expr { max($early, [lindex $window 0] - [tcl::mathfunc::min {*}$values]) }]
+      set late [expr { min($late, [lindex $window 1] - [tcl::mathfunc::max {*}$values]) }]
+    }
+  }
+  if { $early <= 0.0 } {
     return {}
   }
-  lassign $range first last
-  if { $first >= $low } {
-    return {}
-  }
-  set room [expr { int(floor(($high - $last) / $pad_delay_max)) }]
-  set need [expr { int(ceil(($low - $first) / $pad_delay)) }]
+  set room [expr { int(floor($late / $pad_delay_max)) }]
+  set need [expr { int(ceil($early / $pad_delay)) }]
   if { min($room, $need) > 0 } {
+    utl::report [format "pads %d ahead of %s: %.3f ns early, room for %.3f ns" [expr { min($room, $need) }] \
+      [$iterm getName] $early $late]
     return [list [list $iterm [expr { min($room, $need) }]]]
   }
   set inst [$iterm getInst]
@@ -991,12 +1174,104 @@ proc balance { iterm low high } {
     if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
       foreach load [[$output getNet] getITerms] {
         if { [$load isInputSignal] } {
-          lappend pads {*}[balance $load $low $high]
+          lappend pads {*}[balance $load $flop_window $macro_window]
         }
       }
     }
   }
   return $pads
+}
+
+proc size_tree_cells {} {
+  global sizing_cells size_ladder size_slope size_slew db
+  set resized {}
+  foreach pair [lsort -integer -index 1 $sizing_cells] {
+    set inst [lindex $pair 0]
+    set original [[$inst getMaster] getName]
+    set limit [lsearch $size_ladder $original]
+    if { $limit < 0 } {
+      continue
+    }
+    set load [net_load [[$inst findITerm X] getNet]]
+    foreach size [lrange $size_ladder 0 $limit] {
+      if { 0.022 + [dict get $size_slope $size] * $load <= $size_slew } {
+        break
+      }
+    }
+    if { $size ne $original } {
+      $inst swapMaster [$db findMaster $size]
+    }
+    dict incr resized "$original to [[$inst getMaster] getName]"
+  }
+  dict for {change count} $resized {
+    utl::report "tree buffer sizes: $count $change"
+  }
+}
+
+# trunk delay
+# Sized for their loads, the regional trees reach their flops in well under
+# the plan's 2.2 ns, and the rest of the insertion goes where launch and
+# capture share it: a chain of small buffers at the clk_dac pin, ahead of the
+# whole trunk, so that every gate stands late in the insertion and its
+# branch is short. Its length is the most that every branch's latest sink
+# allows within its window, less 0.03 ns, and no more than the latest
+# branch needs. A branch that must be later still gets pads ahead of its
+# gate (or its tap), each reported; pads below a gate then only balance the
+# subtrees of one branch.
+set chain_cell sg13g2_buf_2
+set trunk_delay_count 0
+proc add_trunk_delay_stage {} {
+  global clock_net trunk_delay_count chain_cell core_right pin_y
+  incr trunk_delay_count
+  set loads {}
+  foreach iterm [$clock_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  set x [expr { $core_right - 24.0 - 6.0 * $trunk_delay_count }]
+  set output [add_buffer trunk_delay_$trunk_delay_count $chain_cell $x $pin_y $clock_net]
+  foreach iterm $loads {
+    move_sink $iterm $output
+  }
+}
+
+# How much later a whole branch must be to bring its earliest flop and SRAM
+# into their windows, and how much later it may be before its latest leaves
+# them, at the slow corner.
+proc branch_shift { name } {
+  global branch leaf_window sram_window
+  set flops {}
+  set srams {}
+  foreach sink [tree_sinks $branch($name,head)] {
+    set arrival [dict get [clock_arrival $sink] slow]
+    if { [[[$sink getInst] getMaster] isBlock] } {
+      lappend srams $arrival
+    } else {
+      lappend flops $arrival
+    }
+  }
+  set need -1e9
+  set room 1e9
+  foreach {values window} [list $flops $leaf_window $srams $sram_window] {
+    if { [llength $values] > 0 } {
+      set need [expr { max($need, [lindex $window 0] - [tcl::mathfunc::min {*}$values]) }]
+      set room [expr { min($room, [lindex $window 1] - [tcl::mathfunc::max {*}$values]) }]
+    }
+  }
+  return [list $need $room]
+}
+
+proc trunk_delay_target {} {
+  global branches
+  set need -1e9
+  set room 1e9
+  foreach name $branches {
+    lassign [branch_shift $name] branch_need branch_room
+    set need [expr { max($need, $branch_need) }]
+    set room [expr { min($room, $branch_room) }]
+  }
+  return [expr { min($need, $room - 0.03) }]
 }
 
 set_propagated_clock [all_clocks]
@@ -1007,36 +1282,104 @@ foreach name $branches {
     set branch($name,head) [[$branch($name,inst) findITerm GCLK] getNet]
   }
 }
-for { set round 1 } { $round <= 10 } { incr round } {
+# Balance runs in two phases. First each branch is balanced on its own: its
+# early subtrees get pads up to its latest flop, so that the branch spans at
+# most 0.13 ns with its SRAMs 0.18 to 0.31 ns ahead of that flop. Then the
+# trunk delay moves every branch as late as the latest of them allows, pads
+# ahead of a gate move a branch that is still early, and the last rounds
+# bring every subtree into the windows above.
+proc branch_last_flop { name } {
+  global branch
+  set last ""
+  foreach sink [tree_sinks $branch($name,head)] {
+    if { ![[[$sink getInst] getMaster] isBlock] } {
+      set arrival [dict get [clock_arrival $sink] slow]
+      if { $last eq "" || $arrival > $last } {
+        set last $arrival
+      }
+    }
+  }
+  return $last
+}
+set phase own
+set trunk_done 0
+for { set round 1 } { $round <= 14 } { incr round } {
   lappend settled_cells {*}[settle_clock_cells [unsettled_tree_cells] 0]
   detailed_placement
   estimate_parasitics -placement
   if { $round == 1 } {
+    size_tree_cells
+    estimate_parasitics -placement
     lassign [sink_range [[$block findInst tap_adc_rest] findITerm A]] rest_first rest_last
     set adc_low [expr { min(0.62, max(0.5, $rest_last - 0.4)) }]
     set adc_window [list $adc_low [expr { $adc_low + 0.1 }]]
     utl::report [format "clk_adc rest %.3f to %.3f ns, ADC input branch aimed at %.2f to %.2f ns" \
       $rest_first $rest_last {*}$adc_window]
   }
+  if { $phase eq "windows" && !$trunk_done } {
+    set trunk_done 1
+    # the trunk delay: one stage to measure, then the rest at once
+    foreach name $branches {
+      lassign [branch_shift $name] need room
+      utl::report [format "branch %-15s before the trunk delay: %.3f ns late enough for %.3f ns more" $name $need $room]
+    }
+    set target [trunk_delay_target]
+    if { $target > 0.05 } {
+      add_trunk_delay_stage
+      estimate_parasitics -placement
+      set stage_delay [expr { $target - [trunk_delay_target] }]
+      if { $stage_delay <= 0.01 } {
+        utl::error FLW 64 [format "a trunk delay stage took %.3f ns" $stage_delay]
+      }
+      set more [expr { int(round([trunk_delay_target] / $stage_delay)) }]
+      for { set index 0 } { $index < $more } { incr index } {
+        add_trunk_delay_stage
+      }
+      estimate_parasitics -placement
+      utl::report [format "trunk delay: %d stages of %s, %.3f ns aimed, %.3f ns a stage, %.3f ns left" \
+        $trunk_delay_count $chain_cell $target $stage_delay [trunk_delay_target]]
+    }
+  }
   set pads {}
+  # pads ahead of a gate move its whole branch
+  array unset headed
+  if { $phase eq "windows" } {
+    foreach name $branches {
+      lassign [branch_shift $name] need room
+      set count [expr { min(int(ceil($need / $pad_delay)), int(floor($room / $pad_delay_max))) }]
+      if { $count > 0 } {
+        lappend pads [list $branch($name,input) $count]
+        set headed($name) 1
+        utl::report [format "branch %-15s %d pad(s) ahead of its head: %.3f ns late enough for %.3f ns more" \
+          $name $count $need $room]
+      }
+    }
+  }
   foreach name $branches {
-    foreach iterm [$branch($name,head) getITerms] {
-      if { ![$iterm isInputSignal] } {
+    if { [info exists headed($name)] } {
+      continue
+    }
+    if { $phase eq "own" } {
+      set last [branch_last_flop $name]
+      if { $last eq "" } {
         continue
       }
-      set window $sram_window
-      foreach sink [tree_sinks_from $iterm] {
-        if { ![[[$sink getInst] getMaster] isBlock] } {
-          set window $leaf_window
-        }
+      set flop_window [list [expr { $last - 0.13 }] [expr { $last + 0.005 }]]
+      set macro_window [list [expr { $last - 0.31 }] [expr { $last - 0.18 }]]
+    } else {
+      set flop_window $leaf_window
+      set macro_window $sram_window
+    }
+    foreach iterm [$branch($name,head) getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend pads {*}[balance $iterm $flop_window $macro_window]
       }
-      lappend pads {*}[balance $iterm {*}$window]
     }
   }
   # A pad on the ADC branch's short wires takes about 0.10 ns (run route-7's
   # tree stage: 0.45 to 0.55 ns for one), so room is taken at 0.12 ns there.
   set pad_delay_max 0.12
-  lappend pads {*}[balance [[$block findInst tap_adc_inputs] findITerm A] {*}$adc_window]
+  lappend pads {*}[balance [[$block findInst tap_adc_inputs] findITerm A] $adc_window $adc_window]
   set pad_delay_max 0.17
   set added 0
   foreach pad $pads {
@@ -1046,9 +1389,15 @@ for { set round 1 } { $round <= 10 } { incr round } {
     }
     incr added $count
   }
-  utl::report "balance round $round: $added pad buffers"
+  utl::report "balance round $round ($phase): $added pad buffers"
   if { $added == 0 } {
-    break
+    if { $phase eq "own" } {
+      set phase windows
+      continue
+    }
+    if { $trunk_done } {
+      break
+    }
   }
 }
 
