@@ -723,7 +723,9 @@ if { $final_pass && $changed == 0 } {
   check_supplies
   close $stream
   write_stage $eco_out
-  return
+  # the stage ends here (a return at the top of a script is an error:
+  # run route-17's last pass stopped on it, with nothing to change)
+  exit
 }
 
 # detailed route
