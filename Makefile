@@ -66,7 +66,7 @@ test:
 	scripts/test.sh
 
 .PHONY: test flow synth floorplan scan pdn place cts route extract eco extract_eco eco2 extract_eco2 eco3 finish gds views clock_report handoff signoff \
-  check_floorplan check_floorplan_bad flop_report clock_report_bad handoff_bad figures clean_flow \
+  check_floorplan check_floorplan_bad flop_report clock_power clock_report_bad handoff_bad figures clean_flow \
   run_synth run_floorplan run_scan run_pdn run_place run_cts run_route run_extract run_eco run_extract_eco run_eco2 run_extract_eco2 run_eco3 run_finish run_gds \
   run_views run_clock_report
 
@@ -276,6 +276,18 @@ check_floorplan_bad: place
 	@! CHECK_DB=$(abspath $(BUILD))/5_place.odb CHECK_EDIT=tests/cases/bad_floorplan/edit.tcl $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(BUILD)/logs/check_floorplan_bad.log 2>&1
 	@grep FAIL $(BUILD)/logs/check_floorplan_bad.log
+
+# Clock network estimate (scripts/clock_power.tcl) of the tree stage's
+# database on the placement estimate, and of the final database on the
+# views' extraction (typical: the patterns rules at nominal; slow).
+clock_power: cts views
+	@mkdir -p $(BUILD)/reports
+	SDC_FILES="$(SDC_FILES)" CLOCK_DB=$(abspath $(BUILD))/6_cts.odb \
+	  $(OPENROAD) scripts/clock_power.tcl > $(BUILD)/reports/clock_power_cts.txt 2>&1
+	SDC_FILES="$(SDC_FILES)" CLOCK_DB=$(abspath $(BUILD))/8_final.odb \
+	  CLOCK_SPEF_TYP=$(abspath $(BUILD))/views/inbound_tx.spef CLOCK_SPEF_SLOW=$(abspath $(BUILD))/views/inbound_tx_slow.spef \
+	  $(OPENROAD) scripts/clock_power.tcl > $(BUILD)/reports/clock_power_final.txt 2>&1
+	@grep "^clock network power" $(BUILD)/reports/clock_power_cts.txt $(BUILD)/reports/clock_power_final.txt
 
 flop_report: synth
 	$(call stage,flop_report,$(OPENROAD) scripts/flop_report.tcl)

@@ -5,8 +5,9 @@
 # counts is sign-off's clock_power_mw on the final netlist.
 #
 # Environment: CLOCK_DB (database), SDC_FILES, FLOW_DIR; optional
-# CLOCK_SPEF (extracted parasitics, a pattern with CORNER for typ and slow, else the
-# placement estimate with the flow's calibrated wire model) and CLOCK_DUTY
+# CLOCK_SPEF_TYP and CLOCK_SPEF_SLOW (extracted parasitics of each corner,
+# else the placement estimate with the flow's calibrated wire model) and
+# CLOCK_DUTY
 # (a file of lines "region factor": the share of clock edges that reach each
 # region under the workload, which scales that region's power below its
 # gate; without it every gate is taken as always on).
@@ -49,16 +50,15 @@ foreach {corner scale} {typ 1.0 slow 1.12} {
   set_wire_rc -clock -corner $corner -resistance 0.8e-3 -capacitance [expr { 0.18e-3 * $scale }]
 }
 set_propagated_clock [all_clocks]
-if { [info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne "" } {
-  # a pattern in which CORNER stands for typ and slow
+if { [info exists ::env(CLOCK_SPEF_TYP)] && $::env(CLOCK_SPEF_TYP) ne "" } {
   foreach corner {typ slow} {
-    set files [glob -nocomplain -- [string map [list CORNER $corner] $::env(CLOCK_SPEF)]]
-    if { [llength $files] != 1 } {
-      utl::error FLW 92 "[llength $files] SPEF files for the $corner corner, expected one"
+    set file $::env(CLOCK_SPEF_[string toupper $corner])
+    if { ![file readable $file] } {
+      utl::error FLW 92 "no SPEF $file for the $corner corner"
     }
-    read_spef -corner $corner [lindex $files 0]
+    read_spef -corner $corner $file
   }
-  set parasitics "extracted"
+  set parasitics "extracted: typical [file tail $::env(CLOCK_SPEF_TYP)], slow [file tail $::env(CLOCK_SPEF_SLOW)]"
 } else {
   estimate_parasitics -placement
   set parasitics "placement estimate, clock wire 0.8 ohm and 0.18 fF a um (typical)"
@@ -165,12 +165,14 @@ foreach entry $tree_cells {
   }
 }
 
-# clock wire: routed length where the net has wires, else the half perimeter
-# of its pins
+# clock wire: routed length where the net has wires (the router's own
+# report, in one call), else the half perimeter of its pins
 set dbu_per_um [expr { double([[ord::get_db_tech] getDbUnitsPerMicron]) }]
 set routed 0.0
 set estimated 0.0
 set clock_nets 0
+set routed_nets {}
+set unmeasured {}
 foreach entry $tree_cells {
   lassign $entry inst
   foreach output [$inst getITerms] {
@@ -179,9 +181,8 @@ foreach entry $tree_cells {
     }
     set net [$output getNet]
     incr clock_nets
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      set routed [expr { $routed + [$wire getLength] / $dbu_per_um }]
+    if { [$net getWire] ne "NULL" } {
+      lappend routed_nets [$net getName]
     } else {
       set xs {}
       set ys {}
@@ -199,6 +200,80 @@ foreach entry $tree_cells {
     }
   }
 }
+if { [llength $routed_nets] > 0 } {
+  set length_file [file join [file dirname $::env(CLOCK_DB)] clock_power_wires.csv]
+  file delete $length_file
+  report_wire_length -net $routed_nets -detailed_route -file $length_file
+  set stream [open $length_file]
+  set lines [split [string trim [read $stream]] "\n"]
+  close $stream
+  if { [lindex $lines 0 2] ne "total_wl" } {
+    utl::error FLW 97 "$length_file: unread header [lindex $lines 0]"
+  }
+  set length_of {}
+  foreach line [lrange $lines 1 end] {
+    dict set length_of [string map {\\ ""} [lindex [split $line] 1]] [lindex [split $line] 2]
+  }
+  foreach original [lsort -unique $routed_nets] {
+    set name [string map {\\ ""} $original]
+    if { ![dict exists $length_of $name] } {
+      # The router's report takes no escaped name, as those of the clock
+      # gates' outputs: such nets are named and left out of the figure.
+      lappend unmeasured $name
+      continue
+    }
+    set routed [expr { $routed + [dict get $length_of $name] }]
+  }
+}
+
+# Against sign-off's own per-instance power (power/instances.tsv of a
+# sign-off run on this database), each region's workload share: the ratio of
+# sign-off's power of its tree cells to this estimate's with every gate open.
+# CLOCK_DUTY_OUT receives them as a CLOCK_DUTY file for trial databases.
+set measured {}
+if { [info exists ::env(CLOCK_INSTANCE_POWER)] && $::env(CLOCK_INSTANCE_POWER) ne "" } {
+  set signoff_power {}
+  set stream [open $::env(CLOCK_INSTANCE_POWER)]
+  gets $stream header
+  if { [lrange [split $header "\t"] 0 5] ne {instance cell internal_w switching_w leakage_w total_w} } {
+    utl::error FLW 95 "unread header in $::env(CLOCK_INSTANCE_POWER): $header"
+  }
+  while { [gets $stream line] >= 0 } {
+    set fields [split $line "\t"]
+    dict set signoff_power [lindex $fields 0] [lindex $fields 5]
+  }
+  close $stream
+  set full {}
+  foreach entry $tree_cells {
+    lassign $entry inst region below
+    set name [string map {\\ ""} [$inst getName]]
+    if { ![dict exists $signoff_power $name] } {
+      utl::error FLW 96 "tree cell $name is not in $::env(CLOCK_INSTANCE_POWER)"
+    }
+    lassign [sta::instance_power [sta::find_instance [$inst getName]] [sta::find_scene typ]] internal switching leakage
+    dict set full $below [expr { [expr { [dict exists $full $below] ? [dict get $full $below] : 0.0 }] + $internal + $switching + $leakage }]
+    dict set measured $below [expr { [expr { [dict exists $measured $below] ? [dict get $measured $below] : 0.0 }] + [dict get $signoff_power $name] }]
+  }
+  set total_measured 0.0
+  if { [info exists ::env(CLOCK_DUTY_OUT)] } {
+    set out [open $::env(CLOCK_DUTY_OUT) w]
+    puts $out "# region and sign-off's workload power of its tree cells over this estimate with every gate open"
+    puts $out "# (scripts/clock_power.tcl on [file tail $::env(CLOCK_DB)] against [file tail $::env(CLOCK_INSTANCE_POWER)])"
+  }
+  foreach region [lsort [dict keys $full]] {
+    set ratio [expr { [dict get $measured $region] / [dict get $full $region] }]
+    set total_measured [expr { $total_measured + [dict get $measured $region] }]
+    puts [format "workload share %-16s %.3f (sign-off %.3f mW, estimate %.3f mW)" $region $ratio \
+      [expr { [dict get $measured $region] * 1e3 }] [expr { [dict get $full $region] * 1e3 }]]
+    if { [info exists out] } {
+      puts $out [format "%s %.4f" $region $ratio]
+    }
+  }
+  puts [format "sign-off's power of these tree cells: %.3f mW" [expr { $total_measured * 1e3 }]]
+  if { [info exists out] } {
+    close $out
+  }
+}
 
 puts "clock power estimate for [file tail $::env(CLOCK_DB)]"
 puts "parasitics $parasitics; $duty_source"
@@ -212,6 +287,9 @@ foreach size [lsort [dict keys $sizes]] {
 }
 puts [format "clock wire %.0f um routed, %.0f um half perimeter on unrouted nets, %d nets" \
   $routed $estimated $clock_nets]
+if { [llength $unmeasured] > 0 } {
+  puts "  routed length not read (the router's report takes no escaped name): [llength $unmeasured] nets, [join $unmeasured {, }]"
+}
 
 # enable slack at each gate: the setup check at its GATE pin, slow corner
 puts "enable setup slack at each clock gate, slow corner"
@@ -236,6 +314,10 @@ foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1
     set worst $endpoint
   }
 }
-if { $worst ne "" } {
-  report_checks -path_delay max -scenes slow -format full_clock_expanded -to $worst -digits 3
+# the worst clk_dac path with its clock reconvergence
+set path [lindex [find_timing_paths -path_group clk_dac -path_delay max -scenes slow] 0]
+if { $path eq "" } {
+  utl::error FLW 94 "no clk_dac setup path"
 }
+puts [format "worst clk_dac setup path: %.3f ns to %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+report_checks -path_group clk_dac -path_delay max -scenes slow -format full_clock_expanded -digits 3

@@ -1,0 +1,98 @@
+Run clock-power-1: trial trees for clock power
+==============================================
+
+Trials of the tree stage (flow/cts.tcl) on the placed database of the release 1.1 run (commit 76a5270, 8 threads, the placement of route-15 and route-16). Each trial ran flow/cts.tcl by hand with OpenROAD at 2 or 4 threads in a build folder of its own, and scripts/clock_power.tcl and scripts/clock_report.tcl then read its tree-stage database with the flow's calibrated placement estimate (clock wire 0.8 ohm and 0.18 fF a um, times 1.12 at the slow corner). No trial was routed; the chosen tree was routed in run route-17.
+
+The power figure of a trial is scripts/clock_power.tcl's: the clock network (every buffer and clock gate that drives a clock net, the flops' clock pins counted in the net that drives them) at the typical corner with every clock gate open, two transitions a cycle at the SDC's periods. It is not sign-off's figure, which runs the workload with its gating; it ranks trees on one placement. Release 1.1's sign-off gives clock_power_mw 11.06 of 22.36 mW (49%).
+
+Why the power went where it went
+--------------------------------
+
+On trial A, the tree stage of release 1.1 as it stands, the estimate is 29.30 mW. By cell kind (a one-off breakdown in the same session): the builder's inner buffers, 659 sg13g2_buf_16, take 17.2 mW; leaf buffers, 331 of them sg13g2_buf_16, 7.0 mW; 499 dummy loads 1.9 mW; 303 pads 1.8 mW. The builder's H-tree splits in two at each level, so a region of a thousand flops is eight levels of sg13g2_buf_16 deep below its gate: 1.6 to 1.9 ns of the insertion lay below the gates, which stood at 0.46 to 0.76 ns (slow corner estimate), and two levels of the tree drove only two loads each.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Tree below the clk_dac gates
+     - Clock estimate, gates open
+     - Tree cells (no dummy loads)
+     - Pads
+     - Decision
+   * - A
+     - release 1.1's stage: the builder's H-tree of sg13g2_buf_8 and buf_16, dummy loads, pads to the windows
+     - 29.30 mW
+     - 1,435: 1,057 buf_16, 78 buf_8, 386 buf_4, 42 buf_2 (and 499 dummy loads)
+     - 303
+     - reference
+   * - B
+     - A without dummy loads
+     - 26.75 mW
+     - 1,284: 1,048 buf_16
+     - 151
+     - kept: dummy loads only trim the builder's own balance
+   * - C
+     - B, each builder buffer resized to the smallest size whose edge at its loads OpenSTA reads within 0.15 ns
+     - not taken
+     - 944 buf_16 to buf_2 or buf_4
+     - 
+     - rejected: the branches spread to 2.3 to 4.2 ns. In that session OpenSTA read 0.035 to 0.036 ns at the loads of every inner buffer whatever its size, as if their nets had no wire; the same query on a saved tree-stage database read 0.63 ns for a buf_2 at the adaptation tree's root. The cause was not found. Sizing now goes by the Liberty's edge and the net's own wire (flow/cts.tcl, tree buffer sizes)
+   * - D
+     - B with the Liberty sizing (0.12 and 0.10 ns) on the builder's H-tree, and a shared trunk delay
+     - not taken
+     - 525 to buf_4, 340 to buf_2 (0.12 ns)
+     - 
+     - rejected: with eight levels of small buffers the framer, interpolator, adaptation and tap branches already reached the top of the window before any trunk delay (room 0.02 to 0.08 ns), so the gates could not move later
+   * - E
+     - trees of eight loads a buffer at every level, sized by the Liberty's edge at 0.12 ns (0.10 ns in a twin), trunk delay at the pin, pads ahead of gates
+     - 13.29 mW (13.75 mW at 0.10 ns)
+     - 1,066: 177 buf_16, 90 buf_8, 705 buf_4, 85 buf_2
+     - 261
+     - kept; the 0.10 ns twin costs 0.46 mW more for no gain in the windows
+   * - F
+     - E with each subtree's SRAMs held to their own window in the balance
+     - 13.14 mW
+     - 1,029: 177 buf_16, 89 buf_8, 687 buf_4, 67 buf_2
+     - 224
+     - routed as route-17, with the SRAM window moved from 2.18 to 2.22 ns (u_taps1's pin at 2.140 ns)
+
+Trial F against A in detail (slow and fast corner estimates on the tree-stage database, clock report of scripts/clock_report.tcl):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A (release 1.1's tree stage)
+     - F
+   * - Clock estimate, gates open
+     - 29.30 mW: clk_dac trunk 2.69, adapt 7.11, tap0 5.41, tap1 4.07, framer 2.45, interp 2.21, capture 1.64, fb 0.53, reg 0.47, clk_adc 1.76, clk_bb 0.96
+     - 13.14 mW: clk_dac trunk 1.37, adapt 2.74, tap0 2.13, tap1 1.41, framer 0.88, interp 1.02, capture 0.65, fb 0.18, reg 0.17, clk_adc 1.73, clk_bb 0.88
+   * - Clock wire, half perimeter of the clock nets
+     - 130.7 mm
+     - 112.4 mm
+   * - Gates (slow / fast)
+     - 0.46 to 0.76 / 0.20 to 0.33 ns
+     - 0.97 to 1.63 / 0.42 to 0.68 ns
+   * - clk_dac sinks (slow / fast)
+     - 2.213 to 2.495, skew 0.282 / 0.931 to 1.051, skew 0.120 ns
+     - 2.140 to 2.488, skew 0.349 / 0.875 to 1.071, skew 0.196 ns
+   * - SRAM clock pins against their region's flops (slow)
+     - u_taps1 2.386 within 2.324 to 2.412; tap0's 2.376 within 2.324 to 2.465
+     - u_taps1 2.140 against 2.329 to 2.449; tap0's 2.235 against 2.307 to 2.438
+   * - clk_adc / clk_bb skew (slow)
+     - 0.378 / 0.170 ns
+     - 0.375 / 0.178 ns
+   * - Enable setup slack at the gates (slow)
+     - 4.60 (tap1) to 5.18 ns (capture)
+     - 5.00 (tap1) to 6.08 ns (capture)
+   * - Worst clk_dac setup path before routing
+     - +0.023 ns at scan_out[5], no clock reconvergence (a port)
+     - -0.004 ns at u_adapt.acc[90], clock reconvergence 0.138 ns
+   * - Ten worst setup endpoints before routing
+     - the clk_adc MSB bounds (-0.034, -0.033 ns), scan_out[5] (+0.023), u_pd tap 0 ii_low[22] (+0.035) and adaptation accumulators
+     - the clk_adc MSB bounds (-0.030, -0.015 ns), u_adapt.acc[90] (-0.004), acc[89] (+0.009), scan_out[4] (+0.039), acc[91], u_pd tap 0 ii_low[22], acc[275], acc[273], ii_low[21]
+
+The MSB bounds are mended by the routed ECO in every run since route-13. Trial F's full outputs are excerpted in runs/reports/clock_power_trials.txt.
