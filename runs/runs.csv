@@ -30,3 +30,4 @@ route-13,b1aa329,sign-off,2,-0.033,-0.066,0.044,0,0,91332,823727,"twins for spre
 route-14,f3db8bb,sign-off,2,-0.001,-0.001,0.034,0,0,91332,823990,"route-13's tree and routes; ECO moves the MSB synchronizers' first stages to the MSB and pads early leaves; clocks, electrical, clock report and every project check pass; SIGNOFF FAIL on slack alone: -0.001 ns at u_taps1 A_DOUT[10] (SRAM clock 2.542 ns, level with its flops); power 22.37 mW; 4046 s"
 route-15,52d52d9,sign-off,2,0.022,0,0.041,0,0,91332,823467,"route-13's tree and routes; ECO removes the pad nearest u_taps1's clock pin (pad_87, 0.139 ns); SIGNOFF PASS: setup +0.022 ns at u_taps1 A_DOUT[25], hold +0.041 ns fast; clock report and every project check pass; power 22.36 mW; 4745 s"
 route-16,1fd0ad4,sign-off,2,0.022,0,0.041,0,0,91332,823467,"empty build folder, every stage run; SIGNOFF PASS with the figures of route-15 (runs/signoff.csv unchanged); 7149 s"
+release-1.1,76a5270,sign-off,2,0.022,0,0.041,0,0,91332,823467,"release 1.1: make signoff RUN=release-1.1 RELEASE=1.1 from an empty build folder at 8 threads, SIGNOFF PASS with the record compared (18 of 18), --release SIGNOFF PASS (503 s); figures of route-15; 6897 s"

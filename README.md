@@ -2,11 +2,51 @@
 
 inbound_tx is the inbound burst transmitter of a BeiDou two-way messaging terminal. It takes message words and outbound-epoch times of arrival from the receive baseband, spreads each message into QPSK chips at 4.08 Mcps, shapes them with a polyphase root-raised-cosine interpolator, corrects them with a memory-polynomial predistorter, and sends the burst to the DAC at 122.4 MHz, one complex sample per cycle, at the epoch plus the programmed response delay less the measured path delay, to a sixteenth of a sample. Between bursts an adaptation engine measures the loopback delay from captured reference and feedback samples and updates the predistorter's gain tables. The block is one level, implemented flat in IHP SG13G2 with seven SRAMs at PD_TAPS 2.
 
-![Routed layout, run route-15 (picture written by flow/finish.tcl)](doc/figures/route.png)
+![Routed layout of release 1.1, run release-1.1, commit 76a5270 (picture written by flow/finish.tcl; byte for byte that of route-15)](doc/figures/route.png)
 
 ## Status
 
-The design is signed off at its targets: `make signoff`, run route-15 (commit 52d52d9, one run in a fresh checkout beside the locked limits, reusing route-13's stages up to routing), ends SIGNOFF PASS at inbound_tx with the lock compared, 29 checks passed and none failed (runs/route-15.rst, runs/reports/signoff_route15.txt). Setup is met by +0.022 ns at the slow corner and hold by +0.041 ns at the fast corner. The per-region clock report meets every target, and every project check passes. signoff/pending is empty. Run route-16 (commit 1fd0ad4, the same flow) repeated it from an empty build folder in 7,149 s, with every stage run and the same recorded figures (runs/route-16.rst). The setup margin is thin: the ten worst endpoints are u_interp.u_taps1's read data, whose clock pin (2.421 ns) stands inside the span of its flops rather than the plan's 0.2 ns ahead (runs/route-15.rst, Weaknesses). Release 1.0 (tag v1.0 on commit 903a0ad, runs/release-1.0.rst) stays the build of run route-4; no release has been tagged on route-15.
+Release 1.1 is signed off. Its build, run release-1.1, was one `make signoff RUN=release-1.1 RELEASE=1.1` in a fresh checkout of commit 76a5270 beside the locked limits, with an empty build folder, at 8 threads (the Makefile's default, which every figure here needs: another count reruns the stages and may route differently). It ended SIGNOFF PASS at inbound_tx with 30 checks passed, the lock compared and sign-off's record check comparing the run with runs/signoff.csv (18 of 18 items), and every project check passed; `signoff run signoff/inbound_tx.toml --release` on the same build also ended SIGNOFF PASS (runs/release-1.1.rst, runs/reports/signoff_release11.txt and release_release11.txt). Its hand-off was collected and read back (READBACK PASS, 19 items read; runs/release-1.1.rst lists what the read-back does not read). Nothing is open at sign-off, and signoff/pending is empty. The figures below are from that run unless a row names another. Known weaknesses, from runs/route-15.rst, whose flow and figures release 1.1 repeats: the setup margin is +0.022 ns on u_taps1's read data, whose clock pin (2.421 ns) stands inside the span of its flops rather than the plan's 0.2 ns ahead, and the tree stage leaves the ECO to make the last clock moves.
+
+## Releases
+
+A fresh clone holds the main branch alone, so a release is found by its commit, not by a tag (tags v1.0 and v1.1 exist where the repository was made, and nothing depends on them). runs/releases.csv holds the same table.
+
+| Release | Commit | Run | make signoff | signoff --release | Open rows | Record |
+|---|---|---|---|---|---|---|
+| 1.0 | 903a0ad | route-4 | SIGNOFF OPEN (slack, clocks, electrical) | SIGNOFF FAIL (slack, clocks, electrical) | 4 | runs/release-1.0.rst |
+| 1.1 | 76a5270 | release-1.1 | SIGNOFF PASS, record compared | SIGNOFF PASS | 0 | runs/release-1.1.rst |
+
+To rebuild release 1.1: check out commit 76a5270 and type `make signoff RUN=release-1.1 RELEASE=1.1` (6,897 s from an empty build folder on 15 cores).
+
+## Targets
+
+Outline: die 1289.76 x 2056.32 um (2.652 mm2), core 1269.60 x 2033.64 um.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Setup, slow corner with 5% OCV, functional mode | slack >= 0 | +0.022 ns, sign-off (u_taps1 A_DOUT[25]) | release-1.1, 76a5270 |
+| Hold, slow and fast corners | slack >= 0 | +0.041 ns fast, +0.199 ns slow, sign-off | release-1.1, 76a5270 |
+| clk_dac insertion, SRAM clock pins included | 2.2 to 2.7 ns at the slow corner | 2.255 to 2.656 ns (every SRAM clock pin inside; u_taps1's at 2.421 ns, inside its flops' 2.380 to 2.467 ns rather than 0.2 ns ahead) | release-1.1, 76a5270 |
+| clk_dac skew, gated and ungated together | 0.6 ns, slow and fast | 0.400 / 0.243 ns | release-1.1, 76a5270 |
+| clk_adc skew / insertion | 0.5 ns / 2.7 ns | 0.446 ns / 0.973 ns | release-1.1, 76a5270 |
+| clk_bb skew / insertion | 0.5 ns / 2.7 ns | 0.164 / 0.875 ns | release-1.1, 76a5270 |
+| clk_dac flops behind clock gates | >= 90% | 92.3% (3,899 of 4,226) on the final database | release-1.1, 76a5270 |
+| Starting / final utilization | 53% | 52.9% / 57.8% without fill | place-3, 2ce628b; release-1.1, 76a5270 |
+| Static IR drop per rail | 2.5% | 0.116%, sign-off's ir at 22.36 mW | release-1.1, 76a5270 |
+| Interpolator output to DAC port | fixed, <= 11 cycles | 10 cycles (scripts/latency.sh) | release-1.1, 76a5270 |
+| Capture latency | 16 (S + 2) - FB_PHASE at every re-centre | all 16 clk_adc phases, 144 re-centres, 64 passes (scripts/capture_phase.sh) | 8cd7f8f |
+| Adaptation pass | <= 2,048 cycles | 1,540 (bench figure adapt_cycles) | release-1.1, 76a5270 |
+| Gaps inside a burst | 0 | 0 (bench figure burst_gap_cycles) | release-1.1, 76a5270 |
+| Routing | no violation, no antenna | sign-off's routing and antenna checks pass | release-1.1, 76a5270 |
+| DRC, LVS | clean | both pass (sign-off's drc and lvs) | release-1.1, 76a5270 |
+| Scan shift | every chain | 8 chains shift through (scripts/scan_shift.py on the final database) | release-1.1, 76a5270 |
+| Cells | about 32,000; ceiling 92,000 | 91,332 synthesized (43,753 without buffers) | release-1.1, 76a5270 |
+| Outline | die area at most 2,660,000 um2 | 2,652,159 um2 | release-1.1, 76a5270 |
+
+The cell count is above the plan because IHP SG13G2 has no full-adder cell, so each tap's complex multiplier takes about 7,000 cells (runs/synth-1.rst). PD_TAPS 2 was chosen as nearest 32,000. Coverage of the bench's ten runs is 100% of lines and 99.8% of branches, and the bench catches 27 of 30 drawn mutants and 16 of 20 in control logic (sign-off's coverage and mutant checks; no exclusion).
+
+## Runs to release 1.1
 
 | Run | Commit | Sign-off verdict | Setup / hold (sign-off) | Open at sign-off | Clock report |
 |---|---|---|---|---|---|
@@ -16,6 +56,7 @@ The design is signed off at its targets: `make signoff`, run route-15 (commit 52
 | route-13 | b1aa329 | SIGNOFF FAIL: clocks and electrical pass but their stale pending rows fail | -0.033 / +0.044 ns | setup on the MSB synchronizer bound | clk_dac 2.191 to 2.633 ns (missed by 0.009 ns) |
 | route-14 | f3db8bb | SIGNOFF FAIL on slack alone | -0.001 / +0.034 ns | setup at u_taps1 A_DOUT[10] | every target met: clk_dac 2.254 to 2.666 ns, skew 0.412 ns; clk_adc skew 0.445 ns |
 | route-15 | 52d52d9 | SIGNOFF PASS | +0.022 / +0.041 ns | nothing | every target met: clk_dac 2.255 to 2.656 ns, skew 0.400 ns; clk_adc skew 0.446 ns |
+| release-1.1 | 76a5270 | SIGNOFF PASS, record compared; --release SIGNOFF PASS | +0.022 / +0.041 ns | nothing | that of route-15, line for line |
 
 What closed since route-9 (runs/route-13.rst, runs/route-14.rst, runs/route-15.rst):
 
@@ -27,34 +68,9 @@ What closed since route-9 (runs/route-13.rst, runs/route-14.rst, runs/route-15.r
 
 Nothing stays open at sign-off. Known weaknesses, listed in runs/route-15.rst: the 0.022 ns setup margin on u_taps1's read data, the SRAM clock pin's missing lead over its flops, and a tree stage that still leaves the ECO to make the clock moves. Other runs: route-7 and route-10 to route-11 in runs/runs.csv.
 
-`make signoff` of run route-16 took 7,149 s with 8 threads from an empty build folder; of route-15, with its tree and routes reused, 4,745 s; of route-14, 4,046 s; of route-13, from its tree on, 5,260 s; of route-4, from an empty build, 4,716 s.
+`make signoff` of run release-1.1 took 6,897 s with 8 threads from an empty build folder; of route-16, 7,149 s with 8 threads from an empty build folder; of route-15, with its tree and routes reused, 4,745 s; of route-14, 4,046 s; of route-13, from its tree on, 5,260 s; of route-4, from an empty build, 4,716 s.
 
 RTL freeze: the RTL of commit 8cd7f8f, which carries the capture-phase change of the second review (doc/design_review.rst, R2-6 and P-1 to P-8). From here an RTL change needs a reason from a report, a review or a failing test.
-
-Outline: die 1289.76 x 2056.32 um (2.652 mm2), core 1269.60 x 2033.64 um.
-
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Setup, slow corner with 5% OCV, functional mode | slack >= 0 | +0.022 ns, sign-off (u_taps1 A_DOUT[25]) | route-15, 52d52d9 |
-| Hold, slow and fast corners | slack >= 0 | +0.041 ns fast, +0.199 ns slow, sign-off | route-15, 52d52d9 |
-| clk_dac insertion, SRAM clock pins included | 2.2 to 2.7 ns at the slow corner | 2.255 to 2.656 ns (every SRAM clock pin inside; u_taps1's at 2.421 ns, inside its flops' 2.380 to 2.467 ns rather than 0.2 ns ahead) | route-15, 52d52d9 |
-| clk_dac skew, gated and ungated together | 0.6 ns, slow and fast | 0.400 / 0.243 ns | route-15, 52d52d9 |
-| clk_adc skew / insertion | 0.5 ns / 2.7 ns | 0.446 ns / 0.973 ns | route-15, 52d52d9 |
-| clk_bb skew / insertion | 0.5 ns / 2.7 ns | 0.164 / 0.875 ns | route-15, 52d52d9 |
-| clk_dac flops behind clock gates | >= 90% | 92.3% (3,899 of 4,226) on the final database | route-15, 52d52d9 |
-| Starting / final utilization | 53% | 52.9% / 57.8% without fill | place-3, 2ce628b; route-15, 52d52d9 |
-| Static IR drop per rail | 2.5% | 0.116%, sign-off's ir at 22.36 mW | route-15, 52d52d9 |
-| Interpolator output to DAC port | fixed, <= 11 cycles | 10 cycles (scripts/latency.sh) | route-15, 52d52d9 |
-| Capture latency | 16 (S + 2) - FB_PHASE at every re-centre | all 16 clk_adc phases, 144 re-centres, 64 passes (scripts/capture_phase.sh) | 8cd7f8f |
-| Adaptation pass | <= 2,048 cycles | 1,540 (bench figure adapt_cycles) | route-15, 52d52d9 |
-| Gaps inside a burst | 0 | 0 (bench figure burst_gap_cycles) | route-15, 52d52d9 |
-| Routing | no violation, no antenna | sign-off's routing and antenna checks pass | route-15, 52d52d9 |
-| DRC, LVS | clean | both pass (sign-off's drc and lvs) | route-15, 52d52d9 |
-| Scan shift | every chain | 8 chains shift through (scripts/scan_shift.py on the final database) | route-15, 52d52d9 |
-| Cells | about 32,000; ceiling 92,000 | 91,332 synthesized (43,753 without buffers) | route-15, 52d52d9 |
-| Outline | die area at most 2,660,000 um2 | 2,652,159 um2 | route-15, 52d52d9 |
-
-The cell count is above the plan because IHP SG13G2 has no full-adder cell, so each tap's complex multiplier takes about 7,000 cells (runs/synth-1.rst). PD_TAPS 2 was chosen as nearest 32,000. Coverage of the bench's ten runs is 100% of lines and 99.8% of branches, and the bench catches 27 of 30 drawn mutants and 16 of 20 in control logic (sign-off's coverage and mutant checks; no exclusion).
 
 doc/integration.rst gives the hand-off of run route-15: pins, supply and IR drop, insertion per clock, constraints, resets, scan chains and the margins that sign-off left.
 
@@ -71,6 +87,7 @@ doc/integration.rst gives the hand-off of run route-15: pins, supply and IR drop
 | C7, build reuse | runs/build-reuse.rst |
 | Case 6, capture latency at every phase | doc/design_review.rst (R2-6, P-1 to P-8) |
 | Release 1.0 and its hand-off | runs/release-1.0.rst, runs/reports/readback_route4.txt; the stopped hand-off of route-5 in runs/handoff-route5.rst |
+| Release 1.1 and its hand-off | runs/release-1.1.rst, runs/reports/manifest_release11.txt, runs/reports/readback_release11.txt, runs/reports/signoff_release11.txt, runs/reports/release_release11.txt, runs/reports/clock_report_release11.txt |
 
 runs/runs.csv holds every run; runs/reports/worst_paths_route15.txt the worst paths of route-15 (worst_paths_route14.txt and worst_paths_route4.txt those of earlier runs); runs/signoff.csv the figures that route-15's sign-off recorded.
 
@@ -87,7 +104,8 @@ The project needs the machine's `signoff` command (the project's sign-off: only 
 | `make views` | Clock tree, routing, extraction, the routed ECO, fill, GDS and the views (LEF, SPEF at three corners, Liberty at three corners, SDC of both modes). |
 | `make clock_report` | The per-region clock report of the final database with its extraction at the slow and fast corners, into build/flow/handoff. |
 | `make handoff` | The hand-off folder build/flow/handoff (GDS, LEF, Liberty, netlist with supplies, SPEF, SDC, scan chains, clock report, manifest) and its read-back in KLayout and OpenSTA. `make handoff_bad` shows the read-back failing on broken views. |
-| `make signoff` | Everything to the hand-off, then the whole sign-off and the project's own checks (scripts/signoff.sh); only SIGNOFF PASS signs off. |
+| `make signoff` | Everything to the hand-off, then the whole sign-off and the project's own checks (scripts/signoff.sh); only SIGNOFF PASS signs off. RUN and RELEASE name the run and the release in the hand-off's manifest; SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv instead of comparing them. NUM_CORES defaults to 8, the count of every recorded run. |
+| `make clock_power` | The clock network's power estimate (scripts/clock_power.tcl) of the tree stage's database and of the final database: power with every gate open, or at the workload's share per region from a CLOCK_DUTY file, tree cells by size, pads, clock wire, enable slack at each gate, worst setup endpoints. |
 | `make flop_report` | Clock-gated flop share by region of the synthesized netlist. |
 | `scripts/capture_phase.sh` | Capture latency at all 16 clk_adc phases with a synchronizer model that resolves at random near its edge. |
 | `scripts/scan_shift.py` | Scan shift simulation through every chain of the placed or final database. |
