@@ -715,12 +715,14 @@ while { $orphans > 0 } {
 # Only the listed nets get a tree, so the trunk above the taps stays as built.
 # IHP's fanout limit of 8 holds for clock nets too. clk_bb and the rest of
 # clk_adc get the tree builder's H-tree.
-# Dummy loads only trim the builder's own balance, and took 1.9 of 29.3 mW
-# of the clock estimate (scripts/clock_power.tcl, every gate open; 499 of
-# them in a trial on release 1.1's placement): they are left out, and the
-# balance below pads the subtrees instead.
+# The builder's dummy loads trim its own balance. Without them run route-18's
+# routed clk_adc flops reached 1.046 ns against 0.973 ns in release 1.1, and
+# clk_adc's skew 0.514 ns, over its 0.5 ns: clk_bb and clk_adc keep them.
+# The clk_dac trees below have none (499 dummy loads took 1.9 of 29.3 mW of
+# the clock estimate with every gate open in a trial on release 1.1's
+# placement, scripts/clock_power.tcl).
 clock_tree_synthesis -clk_nets [join [list clk_bb {*}$rest_nets]] \
-  -buf_list [list $tap_cell $trunk_cell] -root_buf $trunk_cell -dont_use_dummy_load \
+  -buf_list [list $tap_cell $trunk_cell] -root_buf $trunk_cell \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 250 -repair_clock_nets
 
@@ -1094,12 +1096,17 @@ foreach name $branches {
 # 2.6 ns): run route-6's routed tree spread over 2.316 to 2.777 ns, the
 # interpolator and feedback flops up to 0.2 ns later than their estimate,
 # and the shift centres that spread in the 2.2 to 2.7 ns window.
-# The SRAM window starts 0.02 ns above the specification's 2.2 ns, since
-# the SRAM clock pins count in the clk_dac window: a trial of this stage on
-# release 1.1's placement left u_taps1's pin at 2.140 ns with a window from
-# 2.18 ns, after the repairs below.
-set leaf_window {2.36 2.51}
-set sram_window {2.22 2.33}
+# The SRAM window starts above the specification's 2.2 ns, since the SRAM
+# clock pins count in the clk_dac window: a trial of this stage on release
+# 1.1's placement left u_taps1's pin at 2.140 ns with a window from 2.18 ns,
+# after the repairs below. Both windows stand 0.05 ns above those of the
+# tree of large buffers: run route-18's routed tree of small ones came
+# earlier than its estimate in most regions (tap 0 flops from 2.263 ns, the
+# capture SRAMs at 2.198 ns, the ungated servo and configuration flops from
+# 2.190 ns, under the 2.2 ns floor) and later only in the framer (to
+# 2.544 ns), where the windows were 2.36 to 2.51 and 2.22 to 2.33 ns.
+set leaf_window {2.41 2.56}
+set sram_window {2.27 2.38}
 # The ADC branch follows the rest of clk_adc: once the rest's tree is built,
 # the branch aims at 0.4 ns below the rest's latest flop, within 0.5 to
 # 0.72 ns, inside the plan's 0.45 to 0.75 ns. Since the wire model of run

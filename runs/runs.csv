@@ -31,3 +31,4 @@ route-14,f3db8bb,sign-off,2,-0.001,-0.001,0.034,0,0,91332,823990,"route-13's tre
 route-15,52d52d9,sign-off,2,0.022,0,0.041,0,0,91332,823467,"route-13's tree and routes; ECO removes the pad nearest u_taps1's clock pin (pad_87, 0.139 ns); SIGNOFF PASS: setup +0.022 ns at u_taps1 A_DOUT[25], hold +0.041 ns fast; clock report and every project check pass; power 22.36 mW; 4745 s"
 route-16,1fd0ad4,sign-off,2,0.022,0,0.041,0,0,91332,823467,"empty build folder, every stage run; SIGNOFF PASS with the figures of route-15 (runs/signoff.csv unchanged); 7149 s"
 release-1.1,76a5270,sign-off,2,0.022,0,0.041,0,0,91332,823467,"release 1.1: make signoff RUN=release-1.1 RELEASE=1.1 from an empty build folder at 8 threads, SIGNOFF PASS with the record compared (18 of 18), --release SIGNOFF PASS (503 s); figures of route-15; 6897 s"
+route-17,05f9936,ECO,2,-0.129,,-0.017,0,,,,"low-power tree (own trees of eight loads a buffer, sized; trunk delay; no dummy loads); stopped in the third ECO pass on a return outside a procedure with nothing to change; first pass padded 66 leaves and removed pad_2 ahead of u_taps1; 4041 s"
