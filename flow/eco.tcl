@@ -143,9 +143,17 @@ proc pin_location { iterm } {
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
+# The timing report prints a name without the database's escapes: a
+# register bit such as u_interp.u_taps1.rdata[8]$_DFF_P_ is stored as
+# rdata\[8\]. Run route-18's last pass found twelve drivers over its
+# capacitance limit, eleven of them bits of a bus, and buffered none: its
+# rdata[8] read 305.3 fF at sign-off, over the 300 fF limit.
 proc violating_iterm { inst_name pin_name } {
   global block
   set inst [$block findInst $inst_name]
+  if { $inst eq "NULL" } {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
   if { $inst eq "NULL" } {
     return NULL
   }
