@@ -127,7 +127,7 @@ clk_dac is carried by a trunk that the flow builds before the regional trees. It
 
 Each clock gate drives one tap buffer beside it (a gate is a weak cell), sized with the regional tree below. Sinks that an SRAM hides from their gate, on both L-shaped ways, get a tap of their own at the SRAM's end, level with them, fed from a buffer beside the gate, so that the way round the SRAM is built and estimated at its length; in the routed design this serves the interpolator flops of the channel between u_taps0 and u_taps1, whose gate lies below u_taps1. The tree stage estimates clock wires at 0.8 ohm and 0.18 fF per um, the figures measured on extracted clock nets (run calib-1). The trunk buffers, the taps, the clock gates and the ADC branch are put on the nearest free site to their planned place and held there while the tree is built and balanced; left to legalisation among the logic, taps planned off the core's edge or on one another moved up to 414 um (run route-5). The tree's wiring rules are taken off before routing.
 
-Below each gate tap and ungated tap the flow grows its own regional tree (flow/cts.tcl, since commit 05f9936): the sinks are cut into groups of at most eight by halving along the longer side, each group gets a buffer at its centroid, and the buffers are grouped again until at most eight hang on the tap, so that a region of a thousand flops is three levels deep, where the tree builder's H-tree, which splits in two at each level, took eight levels of sg13g2_buf_16. The fanout limit of 8 holds on clock nets too. An SRAM's clock pin hangs on its tap, so that it leads the flops. Each tree buffer and tap then takes the smallest size whose output edge stays within 0.12 ns at the slow corner, from the Liberty's transition slope and the net's pin and wire capacitance, leaves first. clk_bb and the rest of clk_adc keep the tree builder's trees with its dummy loads (without them run route-18's clk_adc skew reached 0.514 ns). The branches are balanced in two phases with pad buffers (sg13g2_buf_4): first each branch on its own, its early subtrees up to its latest flop; then a chain of sg13g2_buf_2 at the clk_dac pin, ahead of the whole trunk, delays every branch as far as the latest branch allows (the insertion that launch and capture share), pads ahead of a gate move a branch that is still early, and the last rounds bring every subtree into its window. The flops are aimed at 2.41 to 2.56 ns and the SRAM clock pins at 2.27 to 2.38 ns at the slow corner's estimate: the SRAM pins count in the clk_dac window, and run route-18's routed tree of small buffers came up to 0.13 ns earlier than its estimate in most regions, under the specification's 2.2 ns floor at the capture SRAMs and the ungated flops. On release 1.1's placement this tree took the clock network's estimate from 29.30 to 13.14 mW with every gate open, and from 11.12 to 6.12 mW at the workload's share per region (runs/clock-power-1.rst). A leaf cluster that a pad would push past the window is slowed by a smaller leaf buffer instead, but not past 0.15 ns of slew at its flops on the estimate, since sign-off allows 150 ps of clock-pin slew at the typical corner.
+Below each gate tap and ungated tap the flow grows its own regional tree (flow/cts.tcl, since commit 05f9936): the sinks are cut into groups of at most eight by halving along the longer side, each group gets a buffer at its centroid, and the buffers are grouped again until at most eight hang on the tap, so that a region of a thousand flops is three levels deep, where the tree builder's H-tree, which splits in two at each level, took eight levels of sg13g2_buf_16. The fanout limit of 8 holds on clock nets too. An SRAM's clock pin hangs on its tap, so that it leads the flops. Each tree buffer and tap then takes the smallest size whose output edge stays within 0.12 ns at the slow corner, from the Liberty's transition slope and the net's pin and wire capacitance, leaves first. clk_bb and the rest of clk_adc keep the tree builder's trees with its dummy loads (without them run route-18's clk_adc skew reached 0.514 ns). The branches are balanced in two phases with pad buffers (sg13g2_buf_4): first each branch on its own, its early subtrees up to its latest flop; then a chain of sg13g2_buf_2 at the clk_dac pin, ahead of the whole trunk, delays every branch as far as the latest branch allows (the insertion that launch and capture share), pads ahead of a gate move a branch that is still early, and the last rounds bring every subtree into its window. The flops are aimed at 2.41 to 2.56 ns and the SRAM clock pins at 2.24 to 2.41 ns (a window as wide as the longest pad) at the slow corner's estimate: the SRAM pins count in the clk_dac window, and run route-18's routed tree of small buffers came up to 0.13 ns earlier than its estimate in most regions, under the specification's 2.2 ns floor at the capture SRAMs and the ungated flops. On release 1.1's placement this tree took the clock network's estimate from 29.30 to 13.14 mW with every gate open, and from 11.12 to 6.12 mW at the workload's share per region (runs/clock-power-1.rst). A leaf cluster that a pad would push past the window is slowed by a smaller leaf buffer instead, but not past 0.15 ns of slew at its flops on the estimate, since sign-off allows 150 ps of clock-pin slew at the typical corner.
 
 An enable register launches at full leaf latency, about 2.5 ns, and reaches a gate whose clock arrives at 0.3 to 0.9 ns, so the gating check has about 8.169 - 2.5 + 0.3 - 0.246 ns, less the wire and the gate's setup.
 

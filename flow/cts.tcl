@@ -1105,8 +1105,12 @@ foreach name $branches {
 # capture SRAMs at 2.198 ns, the ungated servo and configuration flops from
 # 2.190 ns, under the 2.2 ns floor) and later only in the framer (to
 # 2.544 ns), where the windows were 2.36 to 2.51 and 2.22 to 2.33 ns.
+# The SRAM window is as wide as the longest pad (0.17 ns), so that an SRAM
+# a little early always has room for one: in run route-19 the capture SRAMs
+# stood 0.045 ns under a window of 0.11 ns, took no pad, and routed to
+# 2.195 ns, under the 2.2 ns floor.
 set leaf_window {2.41 2.56}
-set sram_window {2.27 2.38}
+set sram_window {2.24 2.41}
 # The ADC branch follows the rest of clk_adc: once the rest's tree is built,
 # the branch aims at 0.4 ns below the rest's latest flop, within 0.5 to
 # 0.72 ns, inside the plan's 0.45 to 0.75 ns. Since the wire model of run

@@ -96,3 +96,12 @@ Trial F against A in detail (slow and fast corner estimates on the tree-stage da
      - the clk_adc MSB bounds (-0.030, -0.015 ns), u_adapt.acc[90] (-0.004), acc[89] (+0.009), scan_out[4] (+0.039), acc[91], u_pd tap 0 ii_low[22], acc[275], acc[273], ii_low[21]
 
 The MSB bounds are mended by the routed ECO in every run since route-13. Trial F's full outputs are excerpted in runs/reports/clock_power_trials.txt.
+
+Routed
+------
+
+Trial F was routed as route-17 (stopped in its last ECO pass, runs/route-17.rst) and taken to sign-off as route-18 (runs/route-18.rst): clock_power_mw 6.12 against release 1.1's 11.06 (-45%), power 17.33 against 22.36 mW, and scripts/clock_power.tcl's estimate at the workload's shares read 6.117 mW on route-18's final database against sign-off's 6.116 mW. On release 1.1's final database, with sign-off's typical extraction, the estimate with every gate open was 28.98 mW, and sign-off's power of the same 1,935 tree cells was 11.062 mW, its clock_power_mw to the last digit, so the tree cells that the script counts are sign-off's clock group. The workload's share per region (runs/reports/clock_duty_release11.txt) runs from 0.086 (adaptation) to 1.25 (feedback region) and 1.0 on the three trunks; trial A's tree-stage database at those shares read 11.12 mW.
+
+route-18 was not signed off (one bus bit at 305.3 fF that the ECO could not find by name, clk_adc skew 0.514 ns without the builder's dummy loads, clk_dac from 2.190 ns). Commits c7a2edf and 2d83093 mend the three at their causes, and run route-19 routes the tree again.
+
+Run route-19 (runs/route-19.rst) routed the tree with those fixes: SIGNOFF PASS at sign-off with clock_power_mw 5.99 of 17.24 mW (the estimate read 5.988 mW), but the project's clock report missed the 2.2 ns floor at the two capture SRAMs (2.195 and 2.196 ns), and hold at the fast corner (+0.039 ns) stands under release 1.1's +0.041 ns. The SRAM window is now as wide as the longest pad; that has not been routed.

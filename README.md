@@ -46,6 +46,10 @@ Outline: die 1289.76 x 2056.32 um (2.652 mm2), core 1269.60 x 2033.64 um.
 
 The cell count is above the plan because IHP SG13G2 has no full-adder cell, so each tap's complex multiplier takes about 7,000 cells (runs/synth-1.rst). PD_TAPS 2 was chosen as nearest 32,000. Coverage of the bench's ten runs is 100% of lines and 99.8% of branches, and the bench catches 27 of 30 drawn mutants and 16 of 20 in control logic (sign-off's coverage and mutant checks; no exclusion).
 
+## Clock power after release 1.1 (open)
+
+Release 1.1's clock network takes 11.06 of its 22.36 mW at sign-off's workload. The tree stage now builds the clk_dac branches as trees of eight loads a buffer sized for their load and wire, with a shared trunk delay at the pin and pads ahead of the gates instead of eight levels of sg13g2_buf_16 below each gate (doc/plan.rst, Clocks; trials in runs/clock-power-1.rst). Run route-18 (commit 0bb0aef) measured clock_power_mw 6.12 and power_mw 17.33 at sign-off, below the job's 8.30 mW, but was not signed off (runs/route-18.rst). Run route-19 (commit 2d83093) ended SIGNOFF PASS at sign-off with clock_power_mw 5.99 of 17.24 mW (release 1.1: 11.06 of 22.36 mW), setup +0.050 ns and hold +0.039 ns, but the project's clock report missed: the capture SRAMs' clock pins read 2.195 and 2.196 ns, under the specification's 2.2 ns, and hold stands under release 1.1's +0.041 ns (runs/route-19.rst). The tree stage's SRAM window has since been widened to the longest pad's delay, the cause of the miss; that change has not been routed. No build of the new tree is signed off or released: release 1.1 stays the signed-off build, runs/signoff.csv holds its figures, and release 1.2 has not been made.
+
 ## Runs to release 1.1
 
 | Run | Commit | Sign-off verdict | Setup / hold (sign-off) | Open at sign-off | Clock report |
@@ -87,6 +91,7 @@ doc/integration.rst gives the hand-off of run route-15: pins, supply and IR drop
 | C7, build reuse | runs/build-reuse.rst |
 | Case 6, capture latency at every phase | doc/design_review.rst (R2-6, P-1 to P-8) |
 | Release 1.0 and its hand-off | runs/release-1.0.rst, runs/reports/readback_route4.txt; the stopped hand-off of route-5 in runs/handoff-route5.rst |
+| Clock power after release 1.1 | runs/clock-power-1.rst, runs/route-17.rst, runs/route-18.rst, runs/route-19.rst, runs/reports/clock_power_trials.txt, clock_power_route18.txt, clock_power_route19.txt, clock_duty_release11.txt, signoff_route18.txt, signoff_route19.txt, clock_report_route18.txt, clock_report_route19.txt |
 | Release 1.1 and its hand-off | runs/release-1.1.rst, runs/reports/manifest_release11.txt, runs/reports/readback_release11.txt, runs/reports/signoff_release11.txt, runs/reports/release_release11.txt, runs/reports/clock_report_release11.txt |
 
 runs/runs.csv holds every run; runs/reports/worst_paths_route15.txt the worst paths of route-15 (worst_paths_route14.txt and worst_paths_route4.txt those of earlier runs); runs/signoff.csv the figures that route-15's sign-off recorded.
