@@ -6,7 +6,7 @@ inbound_tx is the inbound burst transmitter of a BeiDou two-way messaging termin
 
 ## Status
 
-Release 1.1 is signed off. Its build, run release-1.1, was one `make signoff RUN=release-1.1 RELEASE=1.1` in a fresh checkout of commit 76a5270 beside the locked limits, with an empty build folder, at 8 threads (the Makefile's default, which every figure here needs: another count reruns the stages and may route differently). It ended SIGNOFF PASS at inbound_tx with 30 checks passed, the lock compared and sign-off's record check comparing the run with runs/signoff.csv (18 of 18 items), and every project check passed; `signoff run signoff/inbound_tx.toml --release` on the same build also ended SIGNOFF PASS (runs/release-1.1.rst, runs/reports/signoff_release11.txt and release_release11.txt). Its hand-off was collected and read back (READBACK PASS, 19 items read; runs/release-1.1.rst lists what the read-back does not read). Nothing is open at sign-off, and signoff/pending is empty. The figures below are from that run unless a row names another. Known weaknesses, from runs/route-15.rst, whose flow and figures release 1.1 repeats: the setup margin is +0.022 ns on u_taps1's read data, whose clock pin (2.421 ns) stands inside the span of its flops rather than the plan's 0.2 ns ahead, and the tree stage leaves the ECO to make the last clock moves.
+Release 1.1 is signed off. Its build, run release-1.1, was one `make signoff RUN=release-1.1 RELEASE=1.1` in a fresh checkout of commit 76a5270 beside the locked limits, with an empty build folder, at 8 threads (the Makefile's default, which every figure here needs: another count reruns the stages and may route differently). It ended SIGNOFF PASS at inbound_tx with 30 checks passed, the lock compared and sign-off's record check comparing the run with runs/signoff.csv (18 of 18 items), and every project check passed; `signoff run signoff/inbound_tx.toml --release` on the same build also ended SIGNOFF PASS (runs/release-1.1.rst, runs/reports/signoff_release11.txt and release_release11.txt). Its hand-off was collected and read back (READBACK PASS, 19 items read; runs/release-1.1.rst lists what the read-back does not read). Nothing is open at sign-off, and signoff/pending is empty. The figures below are from that run unless a row names another. The main branch has moved on since: its tree stage is the low-power one of the next section, which is not signed off yet, so `make signoff` on main builds that tree, and release 1.1 is rebuilt from its own commit (Releases). Known weaknesses, from runs/route-15.rst, whose flow and figures release 1.1 repeats: the setup margin is +0.022 ns on u_taps1's read data, whose clock pin (2.421 ns) stands inside the span of its flops rather than the plan's 0.2 ns ahead, and the tree stage leaves the ECO to make the last clock moves.
 
 ## Releases
 
