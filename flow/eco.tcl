@@ -670,9 +670,14 @@ note "drivers and SRAM pins over the slew or capacitance limit given a buffer: $
 # and on a second pass it can stop on a net whose routes reach only some of
 # its pins (RSZ-0074, run route-5). The repair then keeps the moves made so
 # far, and the stage goes on to the hold repair.
-set timing_options {setup {-setup -setup_margin 0.02 -repair_tns 100} hold {-hold -hold_margin 0.03}}
+# Hold is repaired to 0.06 ns, and to 0.045 ns in the last pass, so that
+# sign-off keeps the +0.041 ns of release 1.1 at the fast corner: in run
+# route-19 a margin of 0.03 ns in the second pass read +0.035 ns after its
+# detailed route, the last pass's margin of 0.01 ns left that, and sign-off
+# measured +0.0386 ns (u_servo.start_time[16] to u_framer.resp_high[0]).
+set timing_options {setup {-setup -setup_margin 0.02 -repair_tns 100} hold {-hold -hold_margin 0.06}}
 if { $final_pass } {
-  set timing_options {setup {-setup -repair_tns 100} hold {-hold -hold_margin 0.01}}
+  set timing_options {setup {-setup -repair_tns 100} hold {-hold -hold_margin 0.045}}
 }
 foreach {side options} $timing_options {
   if { [catch { repair_timing {*}$options } message] } {
