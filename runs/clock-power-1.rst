@@ -105,3 +105,67 @@ Trial F was routed as route-17 (stopped in its last ECO pass, runs/route-17.rst)
 route-18 was not signed off (one bus bit at 305.3 fF that the ECO could not find by name, clk_adc skew 0.514 ns without the builder's dummy loads, clk_dac from 2.190 ns). Commits c7a2edf and 2d83093 mend the three at their causes, and run route-19 routes the tree again.
 
 Run route-19 (runs/route-19.rst) routed the tree with those fixes: SIGNOFF PASS at sign-off with clock_power_mw 5.99 of 17.24 mW (the estimate read 5.988 mW), but the project's clock report missed the 2.2 ns floor at the two capture SRAMs (2.195 and 2.196 ns), and hold at the fast corner (+0.039 ns) stands under release 1.1's +0.041 ns. The SRAM window is now as wide as the longest pad; that has not been routed.
+
+Run route-20 (runs/route-20.rst) routed the tree with the SRAM window of 2.24 to 2.41 ns and the ECO's hold margins of 0.06 and 0.045 ns: SIGNOFF PASS with every project check passing, and its figures are the record in runs/signoff.csv. It decides the job: clock_power_mw 5.98 mW against the 8.30 mW asked for.
+
+Before and after: release 1.1 against route-20
+----------------------------------------------
+
+Release 1.1's figures are those of run release-1.1 (runs/release-1.1.rst, runs/reports/clock_report_release11.txt, and the estimate on its final database above). Route-20's come from its sign-off (runs/reports/signoff_route20.txt, report.json), its clock report on sign-off's extraction (runs/reports/clock_report_route20.txt), and scripts/clock_power.tcl on its final database with the views' extraction at the workload's shares (runs/reports/clock_power_route20.txt, which read 5.979 mW against sign-off's 5.978 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - route-20
+   * - clock_power_mw (sign-off), share of power_mw
+     - 11.06 of 22.36 mW (49%)
+     - 5.98 of 17.23 mW (35%), -46%
+   * - sequential / combinational / macro power (sign-off)
+     - 8.69 / 2.33 / 0.28 mW
+     - 8.63 / 2.34 / 0.28 mW
+   * - Clock estimate per region at the workload's shares (mW)
+     - 11.06 in all
+     - 5.979: clk_dac trunk 1.186, tap0 0.698, tap1 0.405, adapt 0.226, fb 0.217, interp 0.171, capture 0.125, reg 0.125, framer 0.119, clk_adc 1.765, clk_bb 0.942
+   * - Tree cells: buf_16, buf_8, buf_4, buf_2; dummy loads
+     - 1,057, 78, 387, 42; 499
+     - 183, 91, 648, 75 (and 54 clock inverters, 8 gates); 64 (clk_bb and clk_adc only)
+   * - Pads
+     - 302
+     - 189
+   * - Routed clock wire
+     - 160.6 mm
+     - 145.2 mm (the two tap gates' output nets not measured: escaped names)
+   * - Gates (slow / fast)
+     - 0.44 to 0.73 / 0.20 to 0.33 ns
+     - 1.06 to 1.72 / 0.46 to 0.72 ns
+   * - Enable setup slack at the gates (slow)
+     - 4.63 (tap1) to 5.16 ns (capture)
+     - tap0 5.246, tap1 5.269, framer 5.478, interp 5.636, adapt 5.637, fb 5.678, capture 6.192, reg 6.235 ns
+   * - clk_dac sinks, slow / fast
+     - 2.255 to 2.656, skew 0.400 / 0.962 to 1.205, skew 0.243 ns
+     - 2.259 to 2.676, skew 0.417 / 0.949 to 1.137, skew 0.187 ns
+   * - Per region, slow (fast): earliest to latest sink
+     - framer 2.360-2.514 (1.015-1.082), interp 2.380-2.467 (0.993-1.071), tap0 2.255-2.418 (0.968-1.053), tap1 2.262-2.388 (0.967-1.028), capture 2.360-2.424 (0.997-1.034), adapt 2.302-2.383 (0.991-1.033), fb 2.278-2.656 (0.962-1.205), reg 2.389-2.411 (1.007-1.022)
+     - framer 2.384-2.676 (1.024-1.137), interp 2.392-2.572 (0.991-1.074), tap0 2.301-2.480 (0.971-1.057), tap1 2.325-2.451 (0.980-1.035), capture 2.331-2.496 (0.985-1.043), adapt 2.261-2.428 (0.990-1.055), fb 2.395-2.606 (0.949-1.079), reg 2.416-2.490 (1.011-1.036)
+   * - SRAM clock pins (slow) against their region's flops
+     - 2.290 to 2.421 ns; u_taps1 2.421 within its flops' 2.380 to 2.467
+     - 2.310 to 2.439 ns; u_taps1 2.392 ahead of its region's flops (from 2.499); framer 2.384 ahead of 2.529; capture 2.331 and 2.333 ahead of 2.373; u_taps0 2.439, 0.060 ahead of the same flops; tap0's 2.310 within its flops' 2.301 to 2.480
+   * - clk_adc / clk_bb skew (slow)
+     - 0.446 / 0.164 ns
+     - 0.423 / 0.157 ns
+   * - Clock-pin slew (sign-off's clock_slew_ps)
+     - 93.6 ps
+     - 102.5 ps
+   * - Setup / hold (sign-off)
+     - +0.022 / +0.041 ns
+     - +0.044 / +0.056 ns
+   * - Worst clk_dac setup path and its clock reconvergence
+     - u_taps1 A_DOUT[25] to rdata[25], +0.022 ns, reconvergence 0.173 ns (runs/reports/worst_paths_route15.txt)
+     - u_reg_port.acc_addr[0] to answer_rdata[29], +0.044 ns on the views' extraction, reconvergence 0.205 ns: the gate of the register region stands at 1.72 ns and launch and capture share the trunk and the gate
+   * - Ten worst setup endpoints (views' extraction)
+     - u_taps1 read data, +0.022 to +0.141 ns
+     - u_reg_port.answer_rdata[29] +0.044; u_taps1 rdata[24], [10], [1], [12], [15], [25], [13] at +0.058 to +0.135; the clk_adc MSB bounds at +0.156 and +0.170; rdata[4] +0.170 ns
+
+The worst path of route-20 runs through four sg13g2_buf_1 fanout buffers of the placement stage's repair (2.39 ns of its 7.4 ns of data path); it meets timing, and is listed as a weakness. The ECO still makes one kind of clock move: its first pass upsized two tap drivers from sg13g2_buf_8 to sg13g2_buf_16 (tap_ungated_centre and tap_framer_drive, read from 7_route.odb against 7_eco.odb), because their routed sinks' slew exceeded the ECO's 0.17 ns bound, which the tree stage's wire model did not foresee; it padded no early leaf and removed no pad (7_eco.txt: pad_2 ahead of u_taps1 kept, since the pin would fall under 2.25 ns without it).
