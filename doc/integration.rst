@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-inbound_tx is delivered to chip integration as one hard block in IHP SG13G2, with its own clock, reset and scan ports and its supply on TopMetal1. The outline is 1289.76 x 2056.32 um. This document gives what the top needs and cannot read from the views. This document gives the hand-off of release 1.1: run release-1.1, one make signoff of commit 76a5270 from an empty build folder at 8 threads, which ended SIGNOFF PASS with the record compared, and signoff --release, which ended SIGNOFF PASS as well (runs/release-1.1.rst). Its figures are line for line those of run route-15 (commit 52d52d9), whose flow it repeats. The hand-off folder's MANIFEST.txt names release 1.1, run release-1.1 and commit 76a5270 (runs/reports/manifest_release11.txt gives every file's sha256), and the read-back passed with 19 items read (runs/reports/readback_release11.txt). The pins, the abstract and the supply grid have not moved since run route-5: the LEF of route-15 is byte for byte that of route-14 and gives every pin at the place listed for route-5.
+inbound_tx is delivered to chip integration as one hard block in IHP SG13G2, with its own clock, reset and scan ports and its supply on TopMetal1. The outline is 1289.76 x 2056.32 um. This document gives what the top needs and cannot read from the views. This document gives the hand-off of release 1.2: run release-1.2, one make signoff of commit 401af09 from an empty build folder at 8 threads, which ended SIGNOFF PASS with the record compared, and signoff --release, which ended SIGNOFF PASS as well (runs/release-1.2.rst). Its figures are line for line those of run route-20 (commit b6d7e09), whose flow it repeats. Against release 1.1 it changes the clock tree alone: the same RTL, floorplan, pins and constraints, and a clk_dac tree that takes 5.98 mW at sign-off's workload instead of 11.06 mW. The hand-off folder's MANIFEST.txt names release 1.2, run release-1.2 and commit 401af09 (runs/reports/manifest_release12.txt gives every file's sha256), and the read-back passed with 19 items read (runs/reports/readback_release12.txt). The pins, the abstract and the supply grid have not moved since run route-5: the LEF of release 1.2 is byte for byte that of release 1.1 and gives every pin at the place listed for route-5.
 
 Hand-off views
 --------------
@@ -42,7 +42,7 @@ The port budgets in the SDC name the register nearest the mean clock arrival as 
 Pins
 ----
 
-Signal pins are 0.20 x 0.72 um, placed two tracks apart. Positions are the pin centres in um from the lower-left corner of the block (release 1.1).
+Signal pins are 0.20 x 0.72 um, placed two tracks apart. Positions are the pin centres in um from the lower-left corner of the block (release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -99,21 +99,21 @@ Signal pins are 0.20 x 0.72 um, placed two tracks apart. Positions are the pin c
      - 0
      -
 
-The three clock pins are 1.0 x 0.3 um, with their outer side on the west or east edge, so they reach 1.0 um into the block. No shape of the LEF or the GDS of release 1.1 lies outside the outline (GDS box 0, 0 to 1289.76, 2056.32 um).
+The three clock pins are 1.0 x 0.3 um, with their outer side on the west or east edge, so they reach 1.0 um into the block. No shape of the LEF or the GDS of release 1.2 lies outside the outline (GDS box 0, 0 to 1289.76, 2056.32 um).
 
 Supply
 ------
 
 VDD and VSS are the TopMetal1 straps of the block, 2.2 um wide and running to y = 2045.20 um from y = 11.12 um (10.71 um for eleven of the VSS straps). There are 17 of each, at a pitch of 75.6 um. VDD straps start at x = 60.38 um and VSS straps at x = 22.58 um (left edges). The top's TopMetal2 grid crosses them and connects through TopVia2. The SRAM supply pins (VDD!, VDDARRAY! and VSS!) are joined to VDD and VSS inside the block.
 
-Sign-off's static IR analysis of release 1.1 gives a drop inside the block of 0.116% (1.39 mV) on VSS and 0.108% (1.29 mV) on VDD at the workload's power of 22.36 mW, with ideal supplies at the TopMetal1 straps. The worse rail takes 4.6% of the specification's limit of 2.5% per rail. The drop of the chip's grid up to the straps adds to it.
+Sign-off's static IR analysis of release 1.2 gives a drop inside the block of 0.134% (1.60 mV) on VSS and 0.080% (0.96 mV) on VDD at the workload's power of 17.23 mW, with ideal supplies at the TopMetal1 straps. The worse rail takes 5.3% of the specification's limit of 2.5% per rail. The drop of the chip's grid up to the straps adds to it.
 
 Clocks
 ------
 
 The chip's clock unit drives clk_dac to this block, to the DAC neighbour and to the receive time base from one root. The top must balance the clock sinks of the neighbour and the time base to the block's sinks, so their latency from the root equals the top's delay to the clk_dac pin plus the block's insertion below. clk_adc comes back from the ADC with its data. clk_bb is asynchronous to both.
 
-.. list-table:: Insertion from the clock pin, midway between early and late arrival (release 1.1, routed, with the slow and fast SPEF of the hand-off)
+.. list-table:: Insertion from the clock pin, midway between early and late arrival (release 1.2, routed, with the slow and fast SPEF of the hand-off)
    :header-rows: 1
    :widths: 34 10 14 14 14 14
 
@@ -125,41 +125,41 @@ The chip's clock unit drives clk_dac to this block, to the DAC neighbour and to 
      - Skew fast
    * - clk_dac, every flop and SRAM clock pin
      - 4,233
-     - 2.255 to 2.656
-     - 0.400
-     - 0.962 to 1.205
-     - 0.243
+     - 2.259 to 2.676
+     - 0.417
+     - 0.949 to 1.137
+     - 0.187
    * - clk_dac, SRAM clock pins alone
      - 7
-     - 2.290 to 2.421
+     - 2.310 to 2.439
      -
-     - 0.987 to 1.048
+     - 0.985 to 1.026
      -
    * - clk_adc, ADC input registers
      - 25
-     - 0.528 to 0.556
-     - 0.028
-     - 0.225 to 0.237
-     - 0.012
+     - 0.535 to 0.558
+     - 0.023
+     - 0.227 to 0.236
+     - 0.010
    * - clk_adc, every sink
      - 226
-     - 0.528 to 0.973
-     - 0.446
-     - 0.225 to 0.463
-     - 0.238
+     - 0.535 to 0.958
+     - 0.423
+     - 0.227 to 0.414
+     - 0.188
    * - clk_bb, every sink
      - 388
-     - 0.711 to 0.875
-     - 0.164
-     - 0.285 to 0.369
-     - 0.083
+     - 0.693 to 0.850
+     - 0.157
+     - 0.280 to 0.355
+     - 0.075
 
-The specification holds clk_dac insertion to 2.2 to 2.7 ns at the slow corner. Release 1.1 meets it at every sink: the earliest are predistorter tap 0 flops (2.255 ns), the latest feedback flops (2.656 ns), and the seven SRAM clock pins lie at 2.290 to 2.421 ns. The per-region figures are in clock_report.txt of the hand-off. The top balances to that window. The ADC window counts from the clk_adc pin, so any skew that the top adds between clk_adc and adc_i, adc_q or adc_valid comes straight out of the 0.8 to 3.7 ns window below.
+The specification holds clk_dac insertion to 2.2 to 2.7 ns at the slow corner. Release 1.2 meets it at every sink: the earliest are ungated servo flops (2.259 ns), the latest framer flops (2.676 ns, 0.024 ns under the ceiling), and the seven SRAM clock pins lie at 2.310 to 2.439 ns. The clock gates stand 1.06 to 1.72 ns from the clk_dac pin at the slow corner, behind a shared chain of three small buffers at the pin, so most of the insertion is shared by every region. The per-region figures are in clock_report.txt of the hand-off. The top balances to that window. The ADC window counts from the clk_adc pin, so any skew that the top adds between clk_adc and adc_i, adc_q or adc_valid comes straight out of the 0.8 to 3.7 ns window below.
 
 Port budgets
 ------------
 
-Release 1.1 was built with the constraints below. They assume every input, the clocks included, is driven by sg13g2_buf_4 and every output carries 20 fF. Cells and nets are derated by 5% early and late. Budgets count from the mean clock arrival at the block's registers unless the table says otherwise. The clocks run at 8.169 ns (clk_dac, clk_adc) and 20 ns (clk_bb) in functional mode with setup uncertainty of 0.2451 and 0.6 ns, and all three at 40 ns with 1.2 ns in shift mode. Hold uncertainty is 0.05 ns in both.
+Release 1.2 was built with the constraints below, those of release 1.1. They assume every input, the clocks included, is driven by sg13g2_buf_4 and every output carries 20 fF. Cells and nets are derated by 5% early and late. Budgets count from the mean clock arrival at the block's registers unless the table says otherwise. The clocks run at 8.169 ns (clk_dac, clk_adc) and 20 ns (clk_bb) in functional mode with setup uncertainty of 0.2451 and 0.6 ns, and all three at 40 ns with 1.2 ns in shift mode. Hold uncertainty is 0.05 ns in both.
 
 .. list-table::
    :header-rows: 1
@@ -237,14 +237,14 @@ Feedback phase calibration
 
 The system must measure the phase of clk_adc against clk_dac at the block's pins and write it to FB_CTRL.FB_PHASE (bits 15:12) as the delay of each clk_adc edge after the preceding clk_dac edge, in sixteenths of a clk_dac cycle (0.51 ns). A phase just short of a whole cycle is written as 15, not 0. The capture latency is then 16 (S + 2) - FB_PHASE sixteenths at every phase, and it is the same at every re-centre while the actual phase lies within one sixteenth of FB_PHASE. The interface specification, section Feedback and capture, defines the field and the latency.
 
-The block does not track the phase. When the clk_adc phase at the pins moves by more than one sixteenth, or clk_adc restarts at another phase, FB_PHASE must be calibrated again and FB_EN cleared and set, because a new FB_PHASE takes effect only at the next re-centre. The top must therefore hold the phase at the pins that steady between calibrations. Release 1.1 contains this field.
+The block does not track the phase. When the clk_adc phase at the pins moves by more than one sixteenth, or clk_adc restarts at another phase, FB_PHASE must be calibrated again and FB_EN cleared and set, because a new FB_PHASE takes effect only at the next re-centre. The top must therefore hold the phase at the pins that steady between calibrations. Release 1.2 contains this field.
 
 Scan
 ----
 
 In shift mode test_mode and scan_en are 1, every clock gate is open, each reset port passes straight to its domain, and the resets are held released. Each chain shifts on its own clock port at 25 MHz, and no chain crosses clocks. Functional mode needs test_mode and scan_en at 0.
 
-.. list-table:: Chains traced from scan_out back to scan_in in the final database (release 1.1)
+.. list-table:: Chains traced from scan_out back to scan_in in the final database (release 1.2)
    :header-rows: 1
 
    * - Chain
@@ -263,7 +263,7 @@ In shift mode test_mode and scan_en are 1, every clock gate is open, each reset 
      - clk_bb
      - 388
 
-Chain n runs from scan_in[n] to scan_out[n]. The chains hold 4,839 flops in all (release 1.1), and scripts/scan_shift.py shifts a pattern through each of them on the final database. The first stage of the falling-edge synchronizer, u_adc_port.u_msb_fall.stage1, is left out. It samples on the falling clk_dac edge and would shorten the shift by one cycle inside a chain of rising-edge flops. Its scan data and scan enable inputs are tied low, so it keeps sampling the write pointer's MSB in shift mode and is neither loaded nor observed through the chains.
+Chain n runs from scan_in[n] to scan_out[n]. The chains hold 4,839 flops in all (release 1.2), and scripts/scan_shift.py shifts a pattern through each of them on the final database. The first stage of the falling-edge synchronizer, u_adc_port.u_msb_fall.stage1, is left out. It samples on the falling clk_dac edge and would shorten the shift by one cycle inside a chain of rising-edge flops. Its scan data and scan enable inputs are tied low, so it keeps sampling the write pointer's MSB in shift mode and is neither loaded nor observed through the chains.
 
 SRAM test pins
 --------------
@@ -292,9 +292,9 @@ The standard cell rows stop 10.08 um inside the west and east edges and 11.34 um
 Open items
 ----------
 
-The block is signed off: make signoff of run release-1.1 ended SIGNOFF PASS at inbound_tx with the locked limits and the recorded figures compared, signoff --release ended SIGNOFF PASS, and every check of the project passed (runs/release-1.1.rst, runs/reports/signoff_release11.txt, runs/reports/release_release11.txt). Sign-off's drc and lvs checks passed on the GDS of the final database.
+The block is signed off: make signoff of run release-1.2 ended SIGNOFF PASS at inbound_tx with the locked limits and the recorded figures compared, signoff --release ended SIGNOFF PASS, and every check of the project passed (runs/release-1.2.rst, runs/reports/signoff_release12.txt, runs/reports/release_release12.txt). Sign-off's drc and lvs checks passed on the GDS of the final database.
 
-.. list-table:: Margins of release 1.1 (sign-off of run release-1.1)
+.. list-table:: Margins of release 1.2 (sign-off of run release-1.2)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -302,21 +302,21 @@ The block is signed off: make signoff of run release-1.1 ended SIGNOFF PASS at i
      - Figure
      - Limit
    * - Setup, functional mode, slow corner
-     - +0.022 ns (u_interp.u_taps1 A_DOUT[25] to its read-data flop)
+     - +0.044 ns (u_reg_port.acc_addr[0] to u_reg_port.answer_rdata[29])
      - 0
    * - Hold, fast corner
-     - +0.041 ns (u_adc_port.locked to u_csr.irq_status[8])
+     - +0.056 ns (u_adapt.acc[525] to u_framer.u_buf.din_q[2])
      - 0
    * - clk_dac insertion, slow
-     - 2.255 to 2.656 ns
+     - 2.259 to 2.676 ns
      - 2.2 to 2.7 ns
    * - clk_adc skew, slow
-     - 0.446 ns
+     - 0.423 ns
      - at most 0.5 ns
    * - Clock-pin slew, typical
-     - 93.6 ps
+     - 102.5 ps
      - 150 ps
 
-The setup margin is thin on u_taps1's read data: the ten worst endpoints are its read-data flops, within 0.14 ns, and its clock pin (2.421 ns) stands inside the span of those flops (2.380 to 2.467 ns). Any change to the block's clock tree, placement or routing needs the whole sign-off again.
+The worst setup path runs from u_reg_port.acc_addr[0] through four sg13g2_buf_1 fanout buffers to the register read data; next come u_taps1's read-data flops, from +0.058 ns, whose SRAM clock pin (2.392 ns) stands 0.107 ns ahead of its region's flops. The latest framer flops stand 0.024 ns under the 2.7 ns ceiling. Any change to the block's clock tree, placement or routing needs the whole sign-off again.
 
-The read-back of release 1.1 read the manifest, the LEF, the GDS, the three Liberty views, the netlist, the six SPEF files and both SDC, and matched the ports of the LEF and of each Liberty view to the netlist's; it checks scan_chains.txt and clock_report.txt for presence and checksum only. The Liberty views cover functional mode only. No ATPG patterns were made, and the chains are shifted in simulation only.
+The read-back of release 1.2 read the manifest, the LEF, the GDS, the three Liberty views, the netlist, the six SPEF files and both SDC, and matched the ports of the LEF and of each Liberty view to the netlist's; it checks scan_chains.txt and clock_report.txt for presence and checksum only. The Liberty views cover functional mode only. No ATPG patterns were made, and the chains are shifted in simulation only.

@@ -104,7 +104,7 @@ Trial F was routed as route-17 (stopped in its last ECO pass, runs/route-17.rst)
 
 route-18 was not signed off (one bus bit at 305.3 fF that the ECO could not find by name, clk_adc skew 0.514 ns without the builder's dummy loads, clk_dac from 2.190 ns). Commits c7a2edf and 2d83093 mend the three at their causes, and run route-19 routes the tree again.
 
-Run route-19 (runs/route-19.rst) routed the tree with those fixes: SIGNOFF PASS at sign-off with clock_power_mw 5.99 of 17.24 mW (the estimate read 5.988 mW), but the project's clock report missed the 2.2 ns floor at the two capture SRAMs (2.195 and 2.196 ns), and hold at the fast corner (+0.039 ns) stands under release 1.1's +0.041 ns. The SRAM window is now as wide as the longest pad; that has not been routed.
+Run route-19 (runs/route-19.rst) routed the tree with those fixes: SIGNOFF PASS at sign-off with clock_power_mw 5.99 of 17.24 mW (the estimate read 5.988 mW), but the project's clock report missed the 2.2 ns floor at the two capture SRAMs (2.195 and 2.196 ns), and hold at the fast corner (+0.039 ns) stands under release 1.1's +0.041 ns. The SRAM window was then widened to the longest pad, which route-20 routed.
 
 Run route-20 (runs/route-20.rst) routed the tree with the SRAM window of 2.24 to 2.41 ns and the ECO's hold margins of 0.06 and 0.045 ns: SIGNOFF PASS with every project check passing, and its figures are the record in runs/signoff.csv. It decides the job: clock_power_mw 5.98 mW against the 8.30 mW asked for.
 

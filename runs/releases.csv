@@ -1,3 +1,4 @@
 release,commit,run,make signoff verdict,--release verdict,open rows,record
 1.0,903a0ad,route-4,SIGNOFF OPEN (slack; clocks; electrical),SIGNOFF FAIL (slack; clocks; electrical),4,runs/release-1.0.rst
 1.1,76a5270,release-1.1,SIGNOFF PASS (30 passed; record compared 18 of 18),SIGNOFF PASS (30 passed),0,runs/release-1.1.rst
+1.2,401af09,release-1.2,SIGNOFF PASS (30 passed; record compared 18 of 18),SIGNOFF PASS (30 passed),0,runs/release-1.2.rst

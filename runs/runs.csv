@@ -35,3 +35,4 @@ route-17,05f9936,ECO,2,-0.129,,-0.017,0,,,,"low-power tree (own trees of eight l
 route-18,0bb0aef,sign-off,2,0.050,0,0.040,0,0,91332,,"route-17 build from the ECO on; SIGNOFF FAIL on electrical only (u_taps1 rdata[8] 305.3 fF, bus bits not found by the ECO); clock report missed clk_adc skew 0.514 ns and clk_dac 2.190 ns; clock_power_mw 6.12 (release 1.1: 11.06), power 17.33 mW; 3494 s"
 route-19,2d83093,sign-off,2,0.050,0,0.039,0,0,91332,,"tree of route-18 with windows 0.05 ns later, clk_bb and clk_adc dummy loads back, ECO finds escaped names; SIGNOFF PASS (29 passed); clock report missed: capture SRAM pins 2.195 and 2.196 ns under 2.2 ns; hold +0.039 ns under release 1.1 +0.041; clock_power_mw 5.99 (release 1.1 11.06), power 17.24 mW; figures not recorded; 6398 s"
 route-20,b6d7e09,sign-off,2,0.044,0,0.056,0,0,91332,786967,"tree of route-19 with the SRAM window 2.24 to 2.41 ns, ECO hold margins 0.06 and 0.045 ns; SIGNOFF PASS (29 passed), figures recorded; every project check passed (clock report: clk_dac 2.259 to 2.676 ns, SRAM pins from 2.310 ns); clock_power_mw 5.98 (release 1.1 11.06), power 17.23 mW; setup +0.044, hold +0.056 ns; 7081 s"
+release-1.2,401af09,sign-off,2,0.044,0,0.056,0,0,91332,786967,"release 1.2: make signoff RUN=release-1.2 RELEASE=1.2 from an empty build folder at 8 threads; SIGNOFF PASS (30 passed, record compared 18 of 18), project checks 10 of 10, --release SIGNOFF PASS (534 s); figures and clock report line for line those of route-20; clock_power_mw 5.98, power 17.23 mW; 6670 s"

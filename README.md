@@ -2,22 +2,25 @@
 
 inbound_tx is the inbound burst transmitter of a BeiDou two-way messaging terminal. It takes message words and outbound-epoch times of arrival from the receive baseband, spreads each message into QPSK chips at 4.08 Mcps, shapes them with a polyphase root-raised-cosine interpolator, corrects them with a memory-polynomial predistorter, and sends the burst to the DAC at 122.4 MHz, one complex sample per cycle, at the epoch plus the programmed response delay less the measured path delay, to a sixteenth of a sample. Between bursts an adaptation engine measures the loopback delay from captured reference and feedback samples and updates the predistorter's gain tables. The block is one level, implemented flat in IHP SG13G2 with seven SRAMs at PD_TAPS 2.
 
-![Routed layout of release 1.1, run release-1.1, commit 76a5270 (picture written by flow/finish.tcl; byte for byte that of route-15)](doc/figures/route.png)
+![Routed layout of release 1.2, run release-1.2, commit 401af09 (picture written by flow/finish.tcl)](doc/figures/route.png)
 
 ## Status
 
-Release 1.1 is signed off. Its build, run release-1.1, was one `make signoff RUN=release-1.1 RELEASE=1.1` in a fresh checkout of commit 76a5270 beside the locked limits, with an empty build folder, at 8 threads (the Makefile's default, which every figure here needs: another count reruns the stages and may route differently). It ended SIGNOFF PASS at inbound_tx with 30 checks passed, the lock compared and sign-off's record check comparing the run with runs/signoff.csv (18 of 18 items), and every project check passed; `signoff run signoff/inbound_tx.toml --release` on the same build also ended SIGNOFF PASS (runs/release-1.1.rst, runs/reports/signoff_release11.txt and release_release11.txt). Its hand-off was collected and read back (READBACK PASS, 19 items read; runs/release-1.1.rst lists what the read-back does not read). Nothing is open at sign-off, and signoff/pending is empty. The figures below are from that run unless a row names another. The main branch has moved on since: its tree stage is the low-power one of the next section, which is not signed off yet, so `make signoff` on main builds that tree, and release 1.1 is rebuilt from its own commit (Releases). Known weaknesses, from runs/route-15.rst, whose flow and figures release 1.1 repeats: the setup margin is +0.022 ns on u_taps1's read data, whose clock pin (2.421 ns) stands inside the span of its flops rather than the plan's 0.2 ns ahead, and the tree stage leaves the ECO to make the last clock moves.
+Release 1.2 is signed off. Its build, run release-1.2, was one `make signoff RUN=release-1.2 RELEASE=1.2` in a fresh checkout of commit 401af09 beside the locked limits, with an empty build folder, at 8 threads (the Makefile's default, which every figure here needs: another count reruns the stages and may route differently). It ended SIGNOFF PASS at inbound_tx with 30 checks passed, the lock compared and sign-off's record check comparing the run with runs/signoff.csv (18 of 18 items, against the figures that run route-20 recorded), and every project check passed; `signoff run signoff/inbound_tx.toml --release` on the same build also ended SIGNOFF PASS (runs/release-1.2.rst, runs/reports/signoff_release12.txt and release_release12.txt). Its hand-off was collected and read back (READBACK PASS; runs/release-1.2.rst lists what the read-back does not read). Nothing is open at sign-off, and signoff/pending is empty. The figures below are from that run unless a row names another.
+
+Release 1.2 is release 1.1's design with a clock network that takes 46% less power: clock_power_mw 5.98 of 17.23 mW at sign-off's workload, against release 1.1's 11.06 of 22.36 mW (Clock power, below). Setup (+0.044 ns) and hold (+0.056 ns) at sign-off are above release 1.1's (+0.022 and +0.041 ns). Known weaknesses, from runs/route-20.rst and runs/clock-power-1.rst, whose flow and figures release 1.2 repeats: the worst setup path (+0.044 ns, u_reg_port.acc_addr[0] to answer_rdata[29]) runs through four sg13g2_buf_1 fanout buffers of the placement stage's repair; the SRAM clock pins lead their regions' flops by 0.04 to 0.15 ns rather than the plan's 0.2 ns, and the two gain SRAMs' pins stand inside their flops' span; the framer's latest flops reach 2.676 ns, 0.024 ns under the 2.7 ns ceiling; the ECO still upsizes two tap drivers for their routed slew and keeps one pad ahead of u_taps1; and the ECO's repair_timing works from other slack figures than the extraction that the stage reads (it warns EST-0027, wire-load models; route-20's repair started at +0.012 ns where the extraction read -0.223 ns), so route-20's first pass left a -0.223 ns path that the weak-driver step, which reads the extraction, mended in the second pass.
 
 ## Releases
 
-A fresh clone holds the main branch alone, so a release is found by its commit, not by a tag (tags v1.0 and v1.1 exist where the repository was made, and nothing depends on them). runs/releases.csv holds the same table.
+A fresh clone holds the main branch alone, so a release is found by its commit, not by a tag (tags v1.0, v1.1 and v1.2 exist where the repository was made, and nothing depends on them). runs/releases.csv holds the same table.
 
 | Release | Commit | Run | make signoff | signoff --release | Open rows | Record |
 |---|---|---|---|---|---|---|
 | 1.0 | 903a0ad | route-4 | SIGNOFF OPEN (slack, clocks, electrical) | SIGNOFF FAIL (slack, clocks, electrical) | 4 | runs/release-1.0.rst |
 | 1.1 | 76a5270 | release-1.1 | SIGNOFF PASS, record compared | SIGNOFF PASS | 0 | runs/release-1.1.rst |
+| 1.2 | 401af09 | release-1.2 | SIGNOFF PASS, record compared | SIGNOFF PASS | 0 | runs/release-1.2.rst |
 
-To rebuild release 1.1: check out commit 76a5270 and type `make signoff RUN=release-1.1 RELEASE=1.1` (6,897 s from an empty build folder on 15 cores).
+To rebuild release 1.2: check out commit 401af09 and type `make signoff RUN=release-1.2 RELEASE=1.2` (6,670 s from an empty build folder on 15 cores). Release 1.1 is rebuilt the same way from commit 76a5270 with RUN=release-1.1 RELEASE=1.1 (6,897 s).
 
 ## Targets
 
@@ -25,30 +28,42 @@ Outline: die 1289.76 x 2056.32 um (2.652 mm2), core 1269.60 x 2033.64 um.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, slow corner with 5% OCV, functional mode | slack >= 0 | +0.022 ns, sign-off (u_taps1 A_DOUT[25]) | release-1.1, 76a5270 |
-| Hold, slow and fast corners | slack >= 0 | +0.041 ns fast, +0.199 ns slow, sign-off | release-1.1, 76a5270 |
-| clk_dac insertion, SRAM clock pins included | 2.2 to 2.7 ns at the slow corner | 2.255 to 2.656 ns (every SRAM clock pin inside; u_taps1's at 2.421 ns, inside its flops' 2.380 to 2.467 ns rather than 0.2 ns ahead) | release-1.1, 76a5270 |
-| clk_dac skew, gated and ungated together | 0.6 ns, slow and fast | 0.400 / 0.243 ns | release-1.1, 76a5270 |
-| clk_adc skew / insertion | 0.5 ns / 2.7 ns | 0.446 ns / 0.973 ns | release-1.1, 76a5270 |
-| clk_bb skew / insertion | 0.5 ns / 2.7 ns | 0.164 / 0.875 ns | release-1.1, 76a5270 |
-| clk_dac flops behind clock gates | >= 90% | 92.3% (3,899 of 4,226) on the final database | release-1.1, 76a5270 |
-| Starting / final utilization | 53% | 52.9% / 57.8% without fill | place-3, 2ce628b; release-1.1, 76a5270 |
-| Static IR drop per rail | 2.5% | 0.116%, sign-off's ir at 22.36 mW | release-1.1, 76a5270 |
-| Interpolator output to DAC port | fixed, <= 11 cycles | 10 cycles (scripts/latency.sh) | release-1.1, 76a5270 |
+| Setup, slow corner with 5% OCV, functional mode | slack >= 0 | +0.044 ns, sign-off (u_reg_port.acc_addr[0] to answer_rdata[29]) | release-1.2, 401af09 |
+| Hold, slow and fast corners | slack >= 0 | +0.056 ns fast (u_adapt.acc[525] to u_framer.u_buf.din_q[2]), +0.187 ns slow, sign-off | release-1.2, 401af09 |
+| clk_dac insertion, SRAM clock pins included | 2.2 to 2.7 ns at the slow corner | 2.259 to 2.676 ns (the seven SRAM clock pins at 2.310 to 2.439 ns) | release-1.2, 401af09 |
+| clk_dac skew, gated and ungated together | 0.6 ns, slow and fast | 0.417 / 0.187 ns | release-1.2, 401af09 |
+| clk_adc skew / insertion | 0.5 ns / 2.7 ns | 0.423 ns / 0.958 ns | release-1.2, 401af09 |
+| clk_bb skew / insertion | 0.5 ns / 2.7 ns | 0.157 / 0.850 ns | release-1.2, 401af09 |
+| clk_dac flops behind clock gates | >= 90% | 92.3% (3,899 of 4,226) on the final database | release-1.2, 401af09 |
+| Clock network power at sign-off's workload | a quarter under release 1.1's 11.06 mW: at most 8.30 mW | 5.98 mW (clock_power_mw) of 17.23 mW | release-1.2, 401af09 |
+| Starting / final utilization | 53% | 52.9% / 56.4% without fill | place-3, 2ce628b; release-1.2, 401af09 |
+| Static IR drop per rail | 2.5% | 0.134%, sign-off's ir at 17.23 mW | release-1.2, 401af09 |
+| Interpolator output to DAC port | fixed, <= 11 cycles | 10 cycles (scripts/latency.sh) | release-1.2, 401af09 |
 | Capture latency | 16 (S + 2) - FB_PHASE at every re-centre | all 16 clk_adc phases, 144 re-centres, 64 passes (scripts/capture_phase.sh) | 8cd7f8f |
-| Adaptation pass | <= 2,048 cycles | 1,540 (bench figure adapt_cycles) | release-1.1, 76a5270 |
-| Gaps inside a burst | 0 | 0 (bench figure burst_gap_cycles) | release-1.1, 76a5270 |
-| Routing | no violation, no antenna | sign-off's routing and antenna checks pass | release-1.1, 76a5270 |
-| DRC, LVS | clean | both pass (sign-off's drc and lvs) | release-1.1, 76a5270 |
-| Scan shift | every chain | 8 chains shift through (scripts/scan_shift.py on the final database) | release-1.1, 76a5270 |
-| Cells | about 32,000; ceiling 92,000 | 91,332 synthesized (43,753 without buffers) | release-1.1, 76a5270 |
-| Outline | die area at most 2,660,000 um2 | 2,652,159 um2 | release-1.1, 76a5270 |
+| Adaptation pass | <= 2,048 cycles | 1,540 (bench figure adapt_cycles) | release-1.2, 401af09 |
+| Gaps inside a burst | 0 | 0 (bench figure burst_gap_cycles) | release-1.2, 401af09 |
+| Routing | no violation, no antenna | sign-off's routing and antenna checks pass | release-1.2, 401af09 |
+| DRC, LVS | clean | both pass (sign-off's drc and lvs) | release-1.2, 401af09 |
+| Scan shift | every chain | 8 chains shift through (scripts/scan_shift.py on the final database) | release-1.2, 401af09 |
+| Cells | about 32,000; ceiling 92,000 | 91,332 synthesized (43,753 without buffers) | release-1.2, 401af09 |
+| Outline | die area at most 2,660,000 um2 | 2,652,159 um2 | release-1.2, 401af09 |
 
 The cell count is above the plan because IHP SG13G2 has no full-adder cell, so each tap's complex multiplier takes about 7,000 cells (runs/synth-1.rst). PD_TAPS 2 was chosen as nearest 32,000. Coverage of the bench's ten runs is 100% of lines and 99.8% of branches, and the bench catches 27 of 30 drawn mutants and 16 of 20 in control logic (sign-off's coverage and mutant checks; no exclusion).
 
-## Clock power after release 1.1 (open)
+## Clock power
 
-Release 1.1's clock network takes 11.06 of its 22.36 mW at sign-off's workload. The tree stage now builds the clk_dac branches as trees of eight loads a buffer sized for their load and wire, with a shared trunk delay at the pin and pads ahead of the gates instead of eight levels of sg13g2_buf_16 below each gate (doc/plan.rst, Clocks; trials in runs/clock-power-1.rst). Run route-18 (commit 0bb0aef) measured clock_power_mw 6.12 and power_mw 17.33 at sign-off, below the job's 8.30 mW, but was not signed off (runs/route-18.rst). Run route-19 (commit 2d83093) ended SIGNOFF PASS at sign-off with clock_power_mw 5.99 of 17.24 mW (release 1.1: 11.06 of 22.36 mW), setup +0.050 ns and hold +0.039 ns, but the project's clock report missed: the capture SRAMs' clock pins read 2.195 and 2.196 ns, under the specification's 2.2 ns, and hold stands under release 1.1's +0.041 ns (runs/route-19.rst). The tree stage's SRAM window has since been widened to the longest pad's delay, the cause of the miss; that change has not been routed. No build of the new tree is signed off or released: release 1.1 stays the signed-off build, runs/signoff.csv holds its figures, and release 1.2 has not been made.
+Release 1.1's clock network took 11.06 of its 22.36 mW at sign-off's workload, with 1,057 sg13g2_buf_16 in its tree and up to eight levels of them below each gate (runs/clock-power-1.rst, trial A). The tree stage now builds each clk_dac branch as a tree of at most eight loads a buffer, each buffer sized for its load and wire by the Liberty's edge, puts the common insertion in a chain of small buffers at the clk_dac pin ahead of the trunk, and pads a branch ahead of its gate only where its window needs it, each pad with its reason in the stage's log (doc/plan.rst, Clocks; trials A to F in runs/clock-power-1.rst). The gates moved from 0.44 to 0.73 ns to 1.06 to 1.72 ns of the insertion, and the enable slack at the gates rose from 4.63 to 5.16 ns to 5.25 to 6.24 ns.
+
+| Run | Commit | Sign-off | clock_power_mw of power_mw | Setup / hold | Clock report |
+|---|---|---|---|---|---|
+| release-1.1 | 76a5270 | SIGNOFF PASS | 11.06 of 22.36 mW | +0.022 / +0.041 ns | met |
+| route-17 | 05f9936 | stopped in the third ECO pass (a script error) | | | |
+| route-18 | 0bb0aef | SIGNOFF FAIL (one bus bit at 305.3 fF) | 6.12 of 17.33 mW | +0.050 / +0.040 ns | clk_adc skew 0.514 ns, clk_dac from 2.190 ns |
+| route-19 | 2d83093 | SIGNOFF PASS, not recorded | 5.99 of 17.24 mW | +0.050 / +0.039 ns | capture SRAM pins 2.195 ns, under 2.2 |
+| route-20 | b6d7e09 | SIGNOFF PASS, figures recorded | 5.98 of 17.23 mW | +0.044 / +0.056 ns | every target met |
+| release-1.2 | 401af09 | SIGNOFF PASS, record compared | 5.98 of 17.23 mW | +0.044 / +0.056 ns | every target met |
+
+Route-20 took the SRAM window of the tree stage to the longest pad's width, so that the capture and gain SRAMs took a pad (route-19's capture SRAMs stood at 2.195 ns), and the ECO's hold margins to 0.06 and 0.045 ns (route-19's last pass left +0.035 ns). scripts/clock_power.tcl estimates clock power at the workload's share per region on a tree-stage or final database; on route-20's final database it read 5.979 mW against sign-off's 5.978 (runs/reports/clock_power_route20.txt), and runs/clock-power-1.rst gives release 1.1 against route-20 figure by figure.
 
 ## Runs to release 1.1
 
@@ -70,13 +85,13 @@ What closed since route-9 (runs/route-13.rst, runs/route-14.rst, runs/route-15.r
 * The 1.0 ns bound from the clk_adc write pointer's MSB to its synchronizers: the ECO moves their first stages to the MSB's flop.
 * The u_taps1 read path (-0.001 ns in route-14): the first ECO pass removes the pad nearest the clock pin of an SRAM whose read path keeps under 0.15 ns, which took u_taps1's pin from 2.542 to 2.421 ns and setup to +0.022 ns.
 
-Nothing stays open at sign-off. Known weaknesses, listed in runs/route-15.rst: the 0.022 ns setup margin on u_taps1's read data, the SRAM clock pin's missing lead over its flops, and a tree stage that still leaves the ECO to make the clock moves. Other runs: route-7 and route-10 to route-11 in runs/runs.csv.
+Release 1.1 left nothing open at sign-off. Its known weaknesses, listed in runs/route-15.rst: the 0.022 ns setup margin on u_taps1's read data, the SRAM clock pin's missing lead over its flops, and a tree stage that still leaves the ECO to make the clock moves. Other runs: route-7 and route-10 to route-11 in runs/runs.csv.
 
-`make signoff` of run release-1.1 took 6,897 s with 8 threads from an empty build folder; of route-16, 7,149 s with 8 threads from an empty build folder; of route-15, with its tree and routes reused, 4,745 s; of route-14, 4,046 s; of route-13, from its tree on, 5,260 s; of route-4, from an empty build, 4,716 s.
+`make signoff` of run release-1.2 took 6,670 s with 8 threads from an empty build folder; of route-20, from its tree on, 7,081 s; of release-1.1, 6,897 s from an empty build folder; of route-16, 7,149 s with 8 threads from an empty build folder; of route-15, with its tree and routes reused, 4,745 s; of route-14, 4,046 s; of route-13, from its tree on, 5,260 s; of route-4, from an empty build, 4,716 s.
 
 RTL freeze: the RTL of commit 8cd7f8f, which carries the capture-phase change of the second review (doc/design_review.rst, R2-6 and P-1 to P-8). From here an RTL change needs a reason from a report, a review or a failing test.
 
-doc/integration.rst gives the hand-off of run route-15: pins, supply and IR drop, insertion per clock, constraints, resets, scan chains and the margins that sign-off left.
+doc/integration.rst gives the hand-off of release 1.2: pins, supply and IR drop, insertion per clock, constraints, resets, scan chains and the margins that sign-off left.
 
 ## Runs
 
@@ -91,10 +106,11 @@ doc/integration.rst gives the hand-off of run route-15: pins, supply and IR drop
 | C7, build reuse | runs/build-reuse.rst |
 | Case 6, capture latency at every phase | doc/design_review.rst (R2-6, P-1 to P-8) |
 | Release 1.0 and its hand-off | runs/release-1.0.rst, runs/reports/readback_route4.txt; the stopped hand-off of route-5 in runs/handoff-route5.rst |
-| Clock power after release 1.1 | runs/clock-power-1.rst, runs/route-17.rst, runs/route-18.rst, runs/route-19.rst, runs/reports/clock_power_trials.txt, clock_power_route18.txt, clock_power_route19.txt, clock_duty_release11.txt, signoff_route18.txt, signoff_route19.txt, clock_report_route18.txt, clock_report_route19.txt |
+| Clock power after release 1.1 | runs/clock-power-1.rst, runs/route-17.rst, runs/route-18.rst, runs/route-19.rst, runs/route-20.rst, runs/reports/clock_power_route20.txt, signoff_route20.txt, clock_report_route20.txt, runs/reports/clock_power_trials.txt, clock_power_route18.txt, clock_power_route19.txt, clock_duty_release11.txt, signoff_route18.txt, signoff_route19.txt, clock_report_route18.txt, clock_report_route19.txt |
 | Release 1.1 and its hand-off | runs/release-1.1.rst, runs/reports/manifest_release11.txt, runs/reports/readback_release11.txt, runs/reports/signoff_release11.txt, runs/reports/release_release11.txt, runs/reports/clock_report_release11.txt |
+| Release 1.2 and its hand-off | runs/release-1.2.rst, runs/reports/manifest_release12.txt, runs/reports/readback_release12.txt, runs/reports/signoff_release12.txt, runs/reports/release_release12.txt, runs/reports/clock_report_release12.txt |
 
-runs/runs.csv holds every run; runs/reports/worst_paths_route15.txt the worst paths of route-15 (worst_paths_route14.txt and worst_paths_route4.txt those of earlier runs); runs/signoff.csv the figures that route-15's sign-off recorded.
+runs/runs.csv holds every run; runs/reports/worst_paths_route15.txt the worst paths of route-15 (worst_paths_route14.txt and worst_paths_route4.txt those of earlier runs); runs/signoff.csv the figures that route-20's sign-off recorded (release 1.1's were route-15's).
 
 ## Tools
 
