@@ -4,7 +4,27 @@ SHELL := /bin/bash
 # Every recorded figure comes from 8 threads: a different count reruns the
 # stages and may route differently.
 NUM_CORES ?= 8
+
+# The level built: inbound_tx at PD_TAPS 2 (build/flow), or its derivative
+# inbound_tx_pd3 at PD_TAPS 3 (build/pd3), from the same RTL, constraints,
+# bench and flow. The derivative's define reaches the package's guarded
+# override; inbound_tx passes none, so its recipes are unchanged.
+LEVEL ?= inbound_tx
+ifeq ($(LEVEL),inbound_tx)
 BUILD ?= build/flow
+DESIGN_JSON = design.json
+PD_TAPS = 2
+LEVEL_VARS =
+else ifeq ($(LEVEL),inbound_tx_pd3)
+BUILD ?= build/pd3
+DESIGN_JSON = design_pd3.json
+PD_TAPS = 3
+LEVEL_VARS = LEVEL=$(LEVEL) PD_TAPS=$(PD_TAPS)
+else
+$(error LEVEL is inbound_tx or inbound_tx_pd3, not $(LEVEL))
+endif
+export LEVEL DESIGN_JSON PD_TAPS
+SYNTH_DEFINES = $(if $(filter-out 2,$(PD_TAPS)),VERILOG_DEFINES="-D INBOUND_TX_PD_TAPS=$(PD_TAPS)")
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FILES ?= constraints/func.sdc
 SHIFT_SDC_FILES ?= constraints/shift.sdc
@@ -57,7 +77,7 @@ ORFS_SYNTH = $(wildcard $(FLOW_HOME)/scripts/synth*.tcl $(FLOW_HOME)/scripts/yos
 SDC_SOURCES = $(shell sed -n 's/^source  *//p' $(SDC_FILES) $(SHIFT_SDC_FILES) | sort -u)
 CONSTRAINTS = $(SDC_FILES) $(SDC_SOURCES)
 COMMON = flow/common.tcl $(PLATFORM_DIR)/setRC.tcl $(KIT_LEF) $(KIT_SLOW) $(KIT_FAST)
-OPENROAD_VARS = NUM_CORES=$(NUM_CORES) "openroad=$(shell openroad -version 2>&1)"
+OPENROAD_VARS = NUM_CORES=$(NUM_CORES) "openroad=$(shell openroad -version 2>&1)" $(LEVEL_VARS)
 
 .DEFAULT_GOAL := flow
 
@@ -65,7 +85,7 @@ OPENROAD_VARS = NUM_CORES=$(NUM_CORES) "openroad=$(shell openroad -version 2>&1)
 test:
 	scripts/test.sh
 
-.PHONY: test flow synth floorplan scan pdn place cts route extract eco extract_eco eco2 extract_eco2 eco3 finish gds views clock_report handoff signoff \
+.PHONY: test flow pd3 signoff_pd3 synth floorplan scan pdn place cts route extract eco extract_eco eco2 extract_eco2 eco3 finish gds views clock_report handoff signoff \
   check_floorplan check_floorplan_bad flop_report clock_power clock_report_bad handoff_bad figures clean_flow \
   run_synth run_floorplan run_scan run_pdn run_place run_cts run_route run_extract run_eco run_extract_eco run_eco2 run_extract_eco2 run_eco3 run_finish run_gds \
   run_views run_clock_report
@@ -75,14 +95,14 @@ flow: place check_floorplan
 # synthesis
 synth:
 	@$(STAGE) synth --in $(RTL_FILES) flow/config.mk $(firstword $(SDC_FILES)) $(SDC_SOURCES) $(KIT_LEF) $(KIT_SLOW) $(ORFS_SYNTH) \
-	  --var NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) "yosys=$(shell yosys -V 2>&1)" \
+	  --var NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) "yosys=$(shell yosys -V 2>&1)" $(LEVEL_VARS) \
 	  --out 1_synth.v reports/synth_stat.txt -- $(MAKE) --no-print-directory run_synth
 
 # The ORFS makefile goes by file dates, so its work folder is cleared to make
 # it run whenever this stage does.
 ORFS_SYNTH_RUN = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(RTL_FILES))" \
-  SDC_FILE=$(abspath $(firstword $(SDC_FILES))) synth
+  SDC_FILE=$(abspath $(firstword $(SDC_FILES))) $(SYNTH_DEFINES) synth
 
 run_synth:
 	rm -rf $(ORFS_WORK)
@@ -266,6 +286,14 @@ handoff_bad: handoff
 # project's own checks
 signoff: views clock_report handoff
 	scripts/signoff.sh $(BUILD)
+
+# the derivative inbound_tx_pd3 in build/pd3: through placement with its
+# floorplan check, or through the whole sign-off with the project's checks
+pd3:
+	$(MAKE) --no-print-directory LEVEL=inbound_tx_pd3 flow
+
+signoff_pd3:
+	$(MAKE) --no-print-directory LEVEL=inbound_tx_pd3 signoff
 
 # checks on the placed database
 check_floorplan: place

@@ -1,7 +1,12 @@
 package inbound_tx_pkg;
 
-  // predistorter memory depth, 2 to 4
+  // predistorter memory depth, 2 to 4: 2 unless the build defines
+  // INBOUND_TX_PD_TAPS (inbound_tx_pd3 gives 3)
+`ifdef INBOUND_TX_PD_TAPS
+  parameter int PD_TAPS = `INBOUND_TX_PD_TAPS;
+`else
   parameter int PD_TAPS = 2;
+`endif
 
   parameter int SCAN_CHAINS = 8;
 

@@ -42,7 +42,7 @@ files=$(python3 - "$rtl" <<'EOF'
 import json, os, sys
 rtl = sys.argv[1]
 names = []
-for name in json.load(open("design.json"))["files"]:
+for name in json.load(open(os.environ.get("DESIGN_JSON", "design.json")))["files"]:
     if name == "rtl/sync_cell.sv":
         name = "tb/sync_cell_model.sv"
     elif name.startswith("rtl/"):
@@ -63,14 +63,17 @@ for model in $models; do
   [ -r "$model" ] || { echo "CAPTURE PHASE FAIL: kit model $model not found"; exit 1; }
 done
 
-# one object folder for each RTL folder, so that switching between them does not rebuild
+# the level's defines (DESIGN_JSON, design.json by default)
+defines=$(python3 -c 'import json, os; print(" ".join("-D%s=%s" % item for item in (json.load(open(os.environ.get("DESIGN_JSON", "design.json"))).get("defines") or {}).items()))')
+
+# one object folder for each RTL folder and set of defines, so that switching between them does not rebuild
 out=build/capture_phase
-tag=$(realpath "$rtl" | md5sum | cut -c1-8)
+tag=$(echo "$(realpath "$rtl") $defines" | md5sum | cut -c1-8)
 objects=$out/obj_$tag
 mkdir -p "$objects"
 start=$(date +%s)
 OBJCACHE= timeout 1800 verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  -DFUNCTIONAL --top-module capture_phase_tb --Mdir "$objects" -o capture_phase_sim \
+  -DFUNCTIONAL $defines --top-module capture_phase_tb --Mdir "$objects" -o capture_phase_sim \
   $models $files tb/capture_phase_tb.sv > "$out/build_$tag.log" 2>&1
 status=$?
 if [ $status -ne 0 ] || [ ! -x "$objects/capture_phase_sim" ]; then

@@ -86,6 +86,17 @@ foreach inst $macros {
 foreach role {framer taps0 taps1 capture_ref capture_fb} {
   result [info exists macro($role)] "macro $role present"
 }
+
+# the gain macros that the level names: one for each of its PD_TAPS taps
+# (PD_TAPS from the make target, 2 for inbound_tx), and none beyond
+set level_taps [expr { [info exists ::env(PD_TAPS)] ? $::env(PD_TAPS) : 2 }]
+for { set m 0 } { $m < 4 } { incr m } {
+  if { $m < $level_taps } {
+    result [info exists macro(gain$m)] "gain macro of tap $m present (PD_TAPS $level_taps)"
+  } else {
+    result [expr { ![info exists macro(gain$m)] }] "no gain macro for tap $m (PD_TAPS $level_taps)"
+  }
+}
 if { $failures > 0 } {
   puts "floorplan check: $failures failure(s)"
   exit 1

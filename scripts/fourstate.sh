@@ -7,8 +7,12 @@ out=${1:-build/fourstate}
 mkdir -p "$out"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-iverilog -g2012 -DFUNCTIONAL -s fourstate_tb -o "$out/fourstate.vvp" \
+# the level's design description (DESIGN_JSON, design.json by default): its
+# files and defines
+design=${DESIGN_JSON:-design.json}
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+defines=$(python3 -c 'import json, sys; print(" ".join("-D%s=%s" % item for item in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' "$design")
+iverilog -g2012 -DFUNCTIONAL $defines -s fourstate_tb -o "$out/fourstate.vvp" \
   $files tb/fourstate_tb.sv $cells \
   $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
   $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \

@@ -1,11 +1,13 @@
 #!/bin/bash
-# make signoff: the whole sign-off run on the final database and GDS, then
-# the project's own checks on the same build. SIGNOFF_ARGS adds options to
+# make signoff: the whole sign-off run of the level (LEVEL, inbound_tx by
+# default) on the final database and GDS, then the project's own checks on
+# the same build. SIGNOFF_ARGS adds options to
 # the sign-off run, such as --record. Each check's log is under
 # BUILD/checks; the last line counts the checks passed and failed.
 set -u
 cd "$(dirname "$0")/.."
 build=${1:-build/flow}
+level=${LEVEL:-inbound_tx}
 out=$build/checks
 mkdir -p "$out"
 start_all=$(date +%s)
@@ -51,17 +53,17 @@ check_fails() {
 
 # only SIGNOFF PASS counts as signed off
 signoff_whole() {
-  signoff run signoff/inbound_tx.toml --out build/signoff/inbound_tx ${SIGNOFF_ARGS:-} | tee "$out/signoff.full"
+  signoff run signoff/$level.toml --out build/signoff/$level ${SIGNOFF_ARGS:-} | tee "$out/signoff.full"
   grep -q "^SIGNOFF PASS" "$out/signoff.full"
 }
 
 check signoff signoff_whole
 # the clock report reads sign-off's own extraction at each corner
 check clock_report env SDC_FILES="${SDC_FILES:-constraints/func.sdc}" CLOCK_DB=$PWD/$build/8_final.odb \
-  CLOCK_SPEF="$PWD/build/signoff/inbound_tx/parasitics/CORNER_*.spef" \
+  CLOCK_SPEF="$PWD/build/signoff/$level/parasitics/CORNER_*.spef" \
   FLOW_DIR=$PWD/$build openroad -exit -no_init -threads ${NUM_CORES:-8} scripts/clock_report.tcl
 check_fails clock_report_bad "^MISS u_cg_interp" env SDC_FILES="${SDC_FILES:-constraints/func.sdc}" \
-  CLOCK_DB=$PWD/$build/8_final.odb CLOCK_SPEF="$PWD/build/signoff/inbound_tx/parasitics/CORNER_*.spef" \
+  CLOCK_DB=$PWD/$build/8_final.odb CLOCK_SPEF="$PWD/build/signoff/$level/parasitics/CORNER_*.spef" \
   CLOCK_EDIT=tests/cases/clock_report_bad/edit.tcl FLOW_DIR=$PWD/$build openroad -exit -no_init -threads ${NUM_CORES:-8} scripts/clock_report.tcl
 check gated_share env FLOP_DB=$PWD/$build/8_final.odb FLOP_REPORT=$PWD/$out/flops_final.txt \
   FLOW_DIR=$PWD/$build openroad -exit -no_init -threads ${NUM_CORES:-8} scripts/flop_report.tcl
@@ -73,6 +75,11 @@ check_fails floorplan_final_bad "FAIL  no signal wire above" env CHECK_DB=$PWD/$
   CHECK_EDIT=tests/cases/route_layer_bad/edit.tcl FLOW_DIR=$PWD/$build \
   openroad -exit -no_init -threads ${NUM_CORES:-8} scripts/check_floorplan.tcl
 check scan_shift scripts/scan_shift.py --odb $build/8_final.odb --report $build/reports/scan_chains.txt --out $out/scan_shift
+# the derivative is as many taps deep as its level names: SRAMs in its
+# synthesized netlist and PD_TAPS in its bench logs (scripts/check_taps.sh)
+if [ "$level" != inbound_tx ]; then
+  check taps scripts/check_taps.sh "${PD_TAPS:-}" $build/1_synth.v build/signoff/$level/bench
+fi
 check latency scripts/latency.sh $out/latency
 check fourstate scripts/fourstate.sh $out/fourstate
 
