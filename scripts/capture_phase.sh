@@ -66,6 +66,8 @@ done
 # the level's defines (DESIGN_JSON, design.json by default)
 defines=$(python3 -c 'import json, os; print(" ".join("-D%s=%s" % item for item in (json.load(open(os.environ.get("DESIGN_JSON", "design.json"))).get("defines") or {}).items()))')
 
+echo "design ${DESIGN_JSON:-design.json}, defines: ${defines:-none}"
+
 # one object folder for each RTL folder and set of defines, so that switching between them does not rebuild
 out=build/capture_phase
 tag=$(echo "$(realpath "$rtl") $defines" | md5sum | cut -c1-8)

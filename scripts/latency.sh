@@ -13,6 +13,7 @@ cells="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v $PDK_RO
 design=${DESIGN_JSON:-design.json}
 files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 defines=$(python3 -c 'import json, sys; print(" ".join("-D%s=%s" % item for item in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' "$design")
+echo "design $design, defines: ${defines:-none}"
 iverilog -g2012 -DFUNCTIONAL $defines -s latency_tb -o "$out/latency.vvp" \
   $files tb/latency_tb.sv $cells \
   $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v \

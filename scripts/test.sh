@@ -1,6 +1,8 @@
 #!/bin/bash
 # The project's test command: sign-off's function checks, the flow through
-# placement with its own checks, and the short simulations. Each step's log
+# placement with its own checks, and the short simulations; for the
+# derivative inbound_tx_pd3, its design and bench checks, its synthesis and
+# its tap-depth check, which a two-tap build must fail. Each step's log
 # is under build/test; the last line counts the steps passed and failed.
 set -u
 cd "$(dirname "$0")/.."
@@ -51,7 +53,12 @@ step_fails() {
 signoff_verdict() {
   local log=$1
   shift
-  signoff run signoff/inbound_tx.toml "$@" > "$log.full" 2>&1
+  local config=signoff/inbound_tx.toml
+  if [ "$1" = "--config" ]; then
+    config=$2
+    shift 2
+  fi
+  signoff run $config "$@" > "$log.full" 2>&1
   local status=$?
   cat "$log.full"
   [ $status -eq 0 ] && ! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" "$log.full"
@@ -60,6 +67,14 @@ signoff_verdict() {
 # sign-off's function checks run beside the flow
 (signoff_verdict "$out/function" --only lock,design,bench,coverage,mutants --out build/test/signoff_function > "$out/function.log" 2>&1; echo $? > "$out/function.status") &
 function_job=$!
+
+# the derivative inbound_tx_pd3: its design and bench checks, and its
+# synthesis for the tap-depth check
+(signoff_verdict "$out/function_pd3" --config signoff/inbound_tx_pd3.toml --only design,bench --out build/test/signoff_pd3 \
+  > "$out/function_pd3.log" 2>&1; echo $? > "$out/function_pd3.status") &
+function_pd3_job=$!
+(make synth LEVEL=inbound_tx_pd3 BUILD=build/pd3 NUM_CORES=$NUM_CORES > "$out/synth_pd3.log" 2>&1; echo $? > "$out/synth_pd3.status") &
+synth_pd3_job=$!
 
 step model python3 model/inbound_tx_model.py --selftest
 step fourstate scripts/fourstate.sh build/test/fourstate
@@ -77,7 +92,26 @@ step_fails gated_bad "GATED SHARE FAIL" env FLOP_EDIT=tests/cases/gated_bad/edit
 step scan_shift scripts/scan_shift.py --out build/test/scan_shift
 step_fails scan_shift_bad "SCAN SHIFT FAIL" scripts/scan_shift.py --edit tests/cases/scan_bad/edit.tcl --out build/test/scan_bad
 
+# inbound_tx's netlist is release 1.2's, whatever the checkout's folder
+step netlist_release12 scripts/netlist_sum.sh build/flow/1_synth.v 3329f67e8a21e2d533e1aa7824f1ff36b225331a80fc69946e517af2f1ef512a
+# a two-tap build fails the checks that show the derivative's three taps
+step_fails floorplan_taps_bad "FAIL  gain macro of tap 2 present" env CHECK_DB=$PWD/build/flow/5_place.odb FLOW_DIR=$PWD/build/flow PD_TAPS=3 \
+  openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+
 wait $function_job
+step_fails taps_bad "TAPS FAIL" scripts/check_taps.sh 3 build/flow/1_synth.v build/test/signoff_function/bench
+wait $function_pd3_job $synth_pd3_job
+step synth_pd3 test "$(cat "$out/synth_pd3.status" 2>/dev/null)" = 0
+step taps_pd3 scripts/check_taps.sh 3 build/pd3/1_synth.v build/test/signoff_pd3/bench
+if [ "$(cat "$out/function_pd3.status" 2>/dev/null)" = "0" ]; then
+  passed=$((passed + 1))
+  echo "PASS signoff function inbound_tx_pd3"
+else
+  failed=$((failed + 1))
+  failures="$failures signoff_function_pd3"
+  echo "FAIL signoff function inbound_tx_pd3"
+fi
+grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" "$out/function_pd3.log" | sed 's/^/    /'
 if [ "$(cat "$out/function.status" 2>/dev/null)" = "0" ]; then
   passed=$((passed + 1))
   echo "PASS signoff function"
