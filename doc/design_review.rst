@@ -213,3 +213,38 @@ The misses of run route-3 were taken by class, each at its cause. The table says
      - low
      - Each stage is judged on the content of all its inputs, settings and upstream stages (scripts/stage.sh). Closed.
      - runs/build-reuse.rst; route-5 (a fresh checkout reused every stage up to extraction)
+
+Derivative review (inbound_tx_pd3)
+----------------------------------
+
+The derivative inbound_tx_pd3 (PD_TAPS 3, eight SRAMs) was reviewed against the plan before its first full pass. Its runs are runs/pd3-synth-1.rst, runs/pd3-place-1.rst and runs/pd3-route-1.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - What was done
+     - Covered by
+   * - DR-11
+     - A latency stage added on the index or sum path moves the latency to 11 cycles, while csr's loop-delay offset, the model and the bench hold 10: every adaptation pass then writes LOOP_DELAY one sample too large.
+     - high
+     - No stage was added at PD_TAPS 3: the RTL is inbound_tx's with the package's PD_TAPS at 3, and PD_LATENCY stays the one package constant of the servo and csr. The latency check at PD_TAPS 3 reads 10 cycles at f = 0, 5 and 12, and the full bench at PD_TAPS 3 passes, its loop-delay runs among them. Closed for the first pass.
+     - scripts/latency.sh with DESIGN_JSON=design_pd3.json (LATENCY PASS 10 cycles); sign-off's bench check of signoff/inbound_tx_pd3.toml (15 of 15, runs test=adapt and test=feedback among them); runs pd3-synth-1 and pd3-route-1
+   * - DR-12
+     - The tap multipliers are the paths that failed at PD_TAPS 3 (place-1: -0.320 ns on 42 endpoints).
+     - high
+     - Placed timing at the slow corner lists the multiplier endpoints of each tap (runs/pd3-place-1.rst): the first stage misses by -0.027 ns (tap 0) and -0.017 ns (tap 2), 1.9 ns of it in the registered select's fanout and 5.6 ns in the 16 x 9 partial product, with +0.33 to +0.75 ns left in the second stage. The routed sign-off reads them again in runs/pd3-route-1.rst.
+     - scripts/path_report.tcl on the placed database (runs/reports/named_paths_pd3_place1.txt); sign-off's slack check in run pd3-route-1
+   * - DR-13
+     - The register read path, release 1.2's worst (+0.044 ns), loses its margin on a wider die.
+     - medium
+     - Read at the first placement at PD_TAPS 3 (+0.910 ns, release 1.2's placement +0.986 ns on the same estimate) and at the routed sign-off (runs/pd3-route-1.rst). No shared RTL or flow change was made for it in the first pass, so inbound_tx's netlist and flow are release 1.2's; run keep-1 signs inbound_tx off again on this commit.
+     - scripts/path_report.tcl in both levels (runs/reports/named_paths_pd3_place1.txt); sign-off's slack check in runs pd3-route-1 and keep-1
+   * - DR-14
+     - Nothing shows that the derivative is three taps: if the override does not take, it signs off as a copy of release 1.2.
+     - medium
+     - A guarded override in the package (INBOUND_TX_PD_TAPS, default 2) given by design_pd3.json and by make's LEVEL=inbound_tx_pd3. scripts/check_taps.sh checks the synthesized netlist for eight SRAM instances with a gain SRAM for each tap and every bench log for "PD_TAPS 3"; scripts/check_floorplan.tcl expects one gain macro for each of the level's taps and none beyond. Each fails on a two-tap build (test steps taps_bad and floorplan_taps_bad). The die area is not yet bounded in the derivative's limits: the first pass gives its outline (runs/pd3-place-1.rst) for a later bound.
+     - make signoff_pd3 (check taps, check floorplan); the test command's steps taps_pd3, taps_bad and floorplan_taps_bad

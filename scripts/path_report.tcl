@@ -3,7 +3,8 @@
 # multiplier registers, the index path to each gain SRAM's address pins and
 # the product path from each tap back to the tap sum, and the register read
 # path from u_reg_port.acc_addr to answer_rdata. Reads FLOW_DIR/5_place.odb
-# (PATH_DB for another stage, with STAGE set for a built tree) and writes
+# (PATH_DB for another stage, with STAGE set for a built tree, and PATH_SPEF
+# for the slow corner's extraction in place of the estimate) and writes
 # named_paths.txt and named_paths_full.txt to FLOW_DIR/reports (PATH_OUT for
 # another folder). A group that finds no path fails.
 source [file dirname [info script]]/../flow/common.tcl
@@ -16,7 +17,15 @@ if { [info exists ::env(STAGE)] } {
   set ::clock_tree_built 1
 }
 load_stage $stage_db
-estimate_parasitics -placement
+# PATH_SPEF: an extraction of the slow corner (sign-off's) in place of the
+# placement estimate, for a routed database
+set parasitics "placement estimate"
+if { [info exists ::env(PATH_SPEF)] } {
+  read_spef -corner slow $::env(PATH_SPEF)
+  set parasitics "extraction [file tail $::env(PATH_SPEF)]"
+} else {
+  estimate_parasitics -placement
+}
 
 if { [info exists ::env(PATH_OUT)] } {
   set report_dir $::env(PATH_OUT)
@@ -54,7 +63,7 @@ proc worst { args } {
     -slack_max 1e30 {*}$args]
 }
 
-puts $out "named paths at the slow corner, [file tail $stage_db], placement estimate"
+puts $out "named paths at the slow corner, [file tail $stage_db], $parasitics"
 puts $out ""
 puts $out "ten worst clk_dac endpoints"
 flush $out

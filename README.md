@@ -20,7 +20,7 @@ A fresh clone holds the main branch alone, so a release is found by its commit, 
 | 1.1 | 76a5270 | release-1.1 | SIGNOFF PASS, record compared | SIGNOFF PASS | 0 | runs/release-1.1.rst |
 | 1.2 | 401af09 | release-1.2 | SIGNOFF PASS, record compared | SIGNOFF PASS | 0 | runs/release-1.2.rst |
 
-To rebuild release 1.2: check out commit 401af09 and type `make signoff RUN=release-1.2 RELEASE=1.2` (6,670 s from an empty build folder on 15 cores). Release 1.1 is rebuilt the same way from commit 76a5270 with RUN=release-1.1 RELEASE=1.1 (6,897 s).
+To rebuild release 1.2: check out commit 401af09 and type `make signoff RUN=release-1.2 RELEASE=1.2` (6,670 s from an empty build folder on 15 cores). Release 1.1 is rebuilt the same way from commit 76a5270 with RUN=release-1.1 RELEASE=1.1 (6,897 s). A release rebuilds from its own commit beside the locked limits of its time: those of releases 1.1 and 1.2 did not yet hold the derivative's limits file (signoff/inbound_tx_pd3.limits.toml), and beside today's lock `signoff lock` in a checkout of 401af09 ends LOCK FAIL on that one file ("1 of 8 locked files are missing or changed: signoff/inbound_tx_pd3.limits.toml"; run here on 2026-12-24). Rebuild a release beside the lock of its commit's time.
 
 ## Targets
 
