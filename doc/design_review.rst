@@ -236,12 +236,12 @@ The derivative inbound_tx_pd3 (PD_TAPS 3, eight SRAMs) was reviewed against the 
    * - DR-12
      - The tap multipliers are the paths that failed at PD_TAPS 3 (place-1: -0.320 ns on 42 endpoints).
      - high
-     - Placed timing at the slow corner lists the multiplier endpoints of each tap (runs/pd3-place-1.rst): the first stage misses by -0.027 ns (tap 0) and -0.017 ns (tap 2), 1.9 ns of it in the registered select's fanout and 5.6 ns in the 16 x 9 partial product, with +0.33 to +0.75 ns left in the second stage. The routed sign-off reads them again in runs/pd3-route-1.rst.
+     - Placed timing at the slow corner lists the multiplier endpoints of each tap (runs/pd3-place-1.rst): the first stage misses by -0.027 ns (tap 0) and -0.017 ns (tap 2), 1.9 ns of it in the registered select's fanout and 5.6 ns in the 16 x 9 partial product, with +0.33 to +0.75 ns left in the second stage. Routed and extracted, tap 0's first stage read -0.756 ns before the ECO and +0.004 ns at sign-off after its three passes (run pd3-route-1), the binding clk_dac path, while the second stage keeps +0.76 ns and taps 1 and 2 +0.41 ns and more. The miss is the same in taps 0 and 2 and in inbound_tx's tap 0, so it comes from the first stage's depth: the first placement decides for balancing the partial products between the stages, an RTL change left to the derivative's closure (with a run of inbound_tx, whose netlist it moves). Open: +0.004 ns holds only through the ECO.
      - scripts/path_report.tcl on the placed database (runs/reports/named_paths_pd3_place1.txt); sign-off's slack check in run pd3-route-1
    * - DR-13
      - The register read path, release 1.2's worst (+0.044 ns), loses its margin on a wider die.
      - medium
-     - Read at the first placement at PD_TAPS 3 (+0.910 ns, release 1.2's placement +0.986 ns on the same estimate) and at the routed sign-off (runs/pd3-route-1.rst). No shared RTL or flow change was made for it in the first pass, so inbound_tx's netlist and flow are release 1.2's; run keep-1 signs inbound_tx off again on this commit.
+     - Read at the first placement at PD_TAPS 3 (+0.910 ns, release 1.2's placement +0.986 ns on the same estimate) and at the routed sign-off: +0.324 ns on sign-off's extraction (run pd3-route-1), against release 1.2's +0.044 ns, so the wider die did not cost the margin and the path is no longer the worst. No shared RTL or flow change was made for it, so inbound_tx's netlist and flow are release 1.2's, and run keep-1 signs inbound_tx off again on this commit (SIGNOFF PASS, record compared). Closed for the first pass.
      - scripts/path_report.tcl in both levels (runs/reports/named_paths_pd3_place1.txt); sign-off's slack check in runs pd3-route-1 and keep-1
    * - DR-14
      - Nothing shows that the derivative is three taps: if the override does not take, it signs off as a copy of release 1.2.

@@ -3,6 +3,8 @@ Integration notes
 
 inbound_tx is delivered to chip integration as one hard block in IHP SG13G2, with its own clock, reset and scan ports and its supply on TopMetal1. The outline is 1289.76 x 2056.32 um. This document gives what the top needs and cannot read from the views. This document gives the hand-off of release 1.2: run release-1.2, one make signoff of commit 401af09 from an empty build folder at 8 threads, which ended SIGNOFF PASS with the record compared, and signoff --release, which ended SIGNOFF PASS as well (runs/release-1.2.rst). Its figures are line for line those of run route-20 (commit b6d7e09), whose flow it repeats. Against release 1.1 it changes the clock tree alone: the same RTL, floorplan, pins and constraints, and a clk_dac tree that takes 5.98 mW at sign-off's workload instead of 11.06 mW. The hand-off folder's MANIFEST.txt names release 1.2, run release-1.2 and commit 401af09 (runs/reports/manifest_release12.txt gives every file's sha256), and the read-back passed with 19 items read (runs/reports/readback_release12.txt). The pins, the abstract and the supply grid have not moved since run route-5: the LEF of release 1.2 is byte for byte that of release 1.1 and gives every pin at the place listed for route-5.
 
+The derivative inbound_tx_pd3 (PD_TAPS 3, eight SRAMs) is not delivered: its first full pass (run pd3-route-1, commit d4bdf29) is not signed off, and its hand-off folder (build/pd3/handoff, read back with READBACK PASS) is a working build only. Its outline, 1,388.16 x 2,211.30 um, is larger than inbound_tx's, and its pins are placed by the same rules on the same edges, at other positions (not compared pin by pin). Nothing in this document applies to it.
+
 Hand-off views
 --------------
 

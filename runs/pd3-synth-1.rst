@@ -106,3 +106,5 @@ The project's own checks at PD_TAPS 3, each with DESIGN_JSON=design_pd3.json (th
 - scripts/capture_phase.sh: CAPTURE PHASE PASS, 16 phases, 144 re-centres, 64 passes, 0 failed.
 
 The scan shift check runs on the final netlist in the routed run (runs/pd3-route-1.rst).
+
+Not checked here: gate-level simulation, equivalence and the rest of sign-off (run in pd3-route-1); the netlist was not compared with the plan's first synthesis of PD_TAPS 3 (synth-1, an older RTL), only counted.

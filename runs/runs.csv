@@ -36,3 +36,7 @@ route-18,0bb0aef,sign-off,2,0.050,0,0.040,0,0,91332,,"route-17 build from the EC
 route-19,2d83093,sign-off,2,0.050,0,0.039,0,0,91332,,"tree of route-18 with windows 0.05 ns later, clk_bb and clk_adc dummy loads back, ECO finds escaped names; SIGNOFF PASS (29 passed); clock report missed: capture SRAM pins 2.195 and 2.196 ns under 2.2 ns; hold +0.039 ns under release 1.1 +0.041; clock_power_mw 5.99 (release 1.1 11.06), power 17.24 mW; figures not recorded; 6398 s"
 route-20,b6d7e09,sign-off,2,0.044,0,0.056,0,0,91332,786967,"tree of route-19 with the SRAM window 2.24 to 2.41 ns, ECO hold margins 0.06 and 0.045 ns; SIGNOFF PASS (29 passed), figures recorded; every project check passed (clock report: clk_dac 2.259 to 2.676 ns, SRAM pins from 2.310 ns); clock_power_mw 5.98 (release 1.1 11.06), power 17.23 mW; setup +0.044, hold +0.056 ns; 7081 s"
 release-1.2,401af09,sign-off,2,0.044,0,0.056,0,0,91332,786967,"release 1.2: make signoff RUN=release-1.2 RELEASE=1.2 from an empty build folder at 8 threads; SIGNOFF PASS (30 passed, record compared 18 of 18), project checks 10 of 10, --release SIGNOFF PASS (534 s); figures and clock report line for line those of route-20; clock_power_mw 5.98, power 17.23 mW; 6670 s"
+pd3-synth-1,d4bdf29,synthesis,3,,,,,,111722,,"inbound_tx_pd3: 53,776 cells without buffers (planned about 54,000), 8 SRAMs, 5,547 flops, 93.4% of clk_dac flops gated; function at PD_TAPS 3 passes (design, bench, coverage, mutants, latency 10 cycles, four-state, capture phase)"
+pd3-place-1,d4bdf29,placement,3,-0.027,-0.044,,0,,65804,914938,"inbound_tx_pd3: die 1388.16 x 2211.30 um (3.07 mm2) from 53% starting utilization, utilization binding; worst endpoints in the tap multipliers' first stage; shift WNS 18.130 ns; floorplan check passes with three gain macros"
+keep-1,d4bdf29,sign-off,2,0.044,0,0.056,0,0,91332,786967,"inbound_tx beside the derivative's configuration, from an empty build folder at 8 threads; netlist equal to release 1.2's without source locations; SIGNOFF PASS (30 passed, record compared 18 of 18), project checks 10 of 10; figures those of release 1.2; 7195 s"
+pd3-route-1,d4bdf29,sign-off,3,0.004,0,0.059,0,0,111714,968971,"inbound_tx_pd3 first full pass from the tree stage at 8 threads: SIGNOFF FAIL then OPEN (slack: recovery -0.186 ns at u_adc_port.u_msb_fall.stage1; clocks: 213.8 ps slew at u_msb.stage1; record); clock report 4 targets missed (framer SRAM 2.171 ns, clk_adc skew 0.670 ns); power 18.30 mW, clock 6.34 mW; project checks 9 of 11; 7815 s"

@@ -1,6 +1,6 @@
 # inbound_tx
 
-inbound_tx is the inbound burst transmitter of a BeiDou two-way messaging terminal. It takes message words and outbound-epoch times of arrival from the receive baseband, spreads each message into QPSK chips at 4.08 Mcps, shapes them with a polyphase root-raised-cosine interpolator, corrects them with a memory-polynomial predistorter, and sends the burst to the DAC at 122.4 MHz, one complex sample per cycle, at the epoch plus the programmed response delay less the measured path delay, to a sixteenth of a sample. Between bursts an adaptation engine measures the loopback delay from captured reference and feedback samples and updates the predistorter's gain tables. The block is one level, implemented flat in IHP SG13G2 with seven SRAMs at PD_TAPS 2.
+inbound_tx is the inbound burst transmitter of a BeiDou two-way messaging terminal. It takes message words and outbound-epoch times of arrival from the receive baseband, spreads each message into QPSK chips at 4.08 Mcps, shapes them with a polyphase root-raised-cosine interpolator, corrects them with a memory-polynomial predistorter, and sends the burst to the DAC at 122.4 MHz, one complex sample per cycle, at the epoch plus the programmed response delay less the measured path delay, to a sixteenth of a sample. Between bursts an adaptation engine measures the loopback delay from captured reference and feedback samples and updates the predistorter's gain tables. The block is one level, implemented flat in IHP SG13G2 with seven SRAMs at PD_TAPS 2; its derivative inbound_tx_pd3, at PD_TAPS 3 with eight SRAMs, is through its first full pass (inbound_tx_pd3, below).
 
 ![Routed layout of release 1.2, run release-1.2, commit 401af09 (picture written by flow/finish.tcl)](doc/figures/route.png)
 
@@ -9,6 +9,32 @@ inbound_tx is the inbound burst transmitter of a BeiDou two-way messaging termin
 Release 1.2 is signed off. Its build, run release-1.2, was one `make signoff RUN=release-1.2 RELEASE=1.2` in a fresh checkout of commit 401af09 beside the locked limits, with an empty build folder, at 8 threads (the Makefile's default, which every figure here needs: another count reruns the stages and may route differently). It ended SIGNOFF PASS at inbound_tx with 30 checks passed, the lock compared and sign-off's record check comparing the run with runs/signoff.csv (18 of 18 items, against the figures that run route-20 recorded), and every project check passed; `signoff run signoff/inbound_tx.toml --release` on the same build also ended SIGNOFF PASS (runs/release-1.2.rst, runs/reports/signoff_release12.txt and release_release12.txt). Its hand-off was collected and read back (READBACK PASS; runs/release-1.2.rst lists what the read-back does not read). Nothing is open at sign-off, and signoff/pending is empty. The figures below are from that run unless a row names another.
 
 Release 1.2 is release 1.1's design with a clock network that takes 46% less power: clock_power_mw 5.98 of 17.23 mW at sign-off's workload, against release 1.1's 11.06 of 22.36 mW (Clock power, below). Setup (+0.044 ns) and hold (+0.056 ns) at sign-off are above release 1.1's (+0.022 and +0.041 ns). Known weaknesses, from runs/route-20.rst and runs/clock-power-1.rst, whose flow and figures release 1.2 repeats: the worst setup path (+0.044 ns, u_reg_port.acc_addr[0] to answer_rdata[29]) runs through four sg13g2_buf_1 fanout buffers of the placement stage's repair; the SRAM clock pins lead their regions' flops by 0.04 to 0.15 ns rather than the plan's 0.2 ns, and the two gain SRAMs' pins stand inside their flops' span; the framer's latest flops reach 2.676 ns, 0.024 ns under the 2.7 ns ceiling; the ECO still upsizes two tap drivers for their routed slew and keeps one pad ahead of u_taps1; and the ECO's repair_timing works from other slack figures than the extraction that the stage reads (it warns EST-0027, wire-load models; route-20's repair started at +0.012 ns where the extraction read -0.223 ns), so route-20's first pass left a -0.223 ns path that the weak-driver step, which reads the extraction, mended in the second pass.
+
+## inbound_tx_pd3
+
+inbound_tx_pd3 is the same block at PD_TAPS 3: three gain-table SRAMs whose complex products converge on one sum, eight SRAMs in all, with inbound_tx's RTL, ports, clocks, modes, constraints, bench and flow. Its configuration is signoff/inbound_tx_pd3.toml beside the locked signoff/inbound_tx_pd3.limits.toml, and its design description design_pd3.json, which gives the define INBOUND_TX_PD_TAPS=3 to the package's guarded override (default 2). `make pd3` builds it through placement into build/pd3, and `make signoff_pd3` through the whole sign-off and the project's checks, with its hand-off in build/pd3/handoff (any target takes LEVEL=inbound_tx_pd3). `make signoff` alone still builds and signs off inbound_tx in build/flow.
+
+It is through its first full pass and **not signed off**. The figures below come from runs pd3-synth-1, pd3-place-1 and pd3-route-1, all of commit d4bdf29 at 8 threads (runs/pd3-synth-1.rst, runs/pd3-place-1.rst, runs/pd3-route-1.rst).
+
+| Item | inbound_tx_pd3 | Run |
+|---|---|---|
+| Synthesis | 111,722 cells, 53,776 without buffers (planned about 54,000), 8 SRAMs, 5,547 flops | pd3-synth-1 |
+| clk_dac flops behind gates | 93.4% at synthesis and on the final database | pd3-synth-1, pd3-route-1 |
+| Outline from 53% starting utilization, 1.6 times as tall as wide | die 1,388.16 x 2,211.30 um (3,069,638 um2), core 1,368.00 x 2,188.62 um; utilization binds | pd3-place-1 |
+| Placed timing, slow, scan, gates, 5% OCV and uncertainty (within -0.41 ns) | func clk_dac -0.027 ns (2 endpoints, tap multipliers), shift +18.130 ns; global route 0 overflow | pd3-place-1 |
+| Function at PD_TAPS 3 | design, bench (every log reports PD_TAPS 3), coverage, mutants pass; latency 10 cycles; four-state and capture phase pass | pd3-synth-1 |
+| Whole sign-off | SIGNOFF FAIL (27 passed; slack, clocks, record) as make signoff_pd3 ran it; run again with the three rows of inbound_tx_pd3 in signoff/pending: SIGNOFF OPEN, 27 passed, open: slack, clocks, record | pd3-route-1 |
+| clk_dac setup / hold at sign-off | +0.004 ns (tap 0's multiplier) / +0.059 ns | pd3-route-1 |
+| Open at sign-off | recovery -0.186 ns and 213.8 ps clock slew at the MSB synchronizers' first stages, moved with the write pointer 820 um south of the ADC pins; no recorded figures | pd3-route-1 |
+| Clock report | 4 of its targets missed: the framer SRAM pin at 2.171 ns (2.2 to 2.7), clk_adc skew 0.670 ns (0.5), the rest of clk_adc to 1.203 ns (plan 1.05); clk_dac skew 0.414 / 0.157 ns met | pd3-route-1 |
+| Power / clock power / IR drop | 18.30 / 6.34 mW / 0.167% | pd3-route-1 |
+| Project checks | 9 of 11: the tap-depth check, scan shift through every chain, floorplan, gated share, latency and four-state pass; the sign-off run and the clock report fail | pd3-route-1 |
+
+The checks that show three taps (DR-14) are in its make target: scripts/check_taps.sh (eight SRAM instances and a gain SRAM for each tap in the synthesized netlist; PD_TAPS 3 in every bench log) and the floorplan check's gain macros for PD_TAPS 3. Each fails on inbound_tx's two-tap build in the test command (steps taps_bad and floorplan_taps_bad).
+
+What the first pass showed must change to close (runs/pd3-route-1.rst): u_adc_port's clk_adc side held in the capture channel beside the ADC pins (the recovery, slew and clk_adc rows), the tap multipliers' partial products balanced between their two stages (tap 0's first stage signs off at +0.004 ns only through the ECO), placement regions for each tap's multiplier in front of its SRAM and for adapt, and a pad for the framer SRAM's branch. The derivative's die area is not yet bounded in its limits.
+
+inbound_tx still signs off as at release 1.2 beside these changes: run keep-1 (commit d4bdf29, empty build folder) ended SIGNOFF PASS with its record compared (18 of 18) and every project check passed, its netlist equal to release 1.2's without source locations (runs/keep-1.rst).
 
 ## Releases
 
@@ -109,6 +135,7 @@ doc/integration.rst gives the hand-off of release 1.2: pins, supply and IR drop,
 | Clock power after release 1.1 | runs/clock-power-1.rst, runs/route-17.rst, runs/route-18.rst, runs/route-19.rst, runs/route-20.rst, runs/reports/clock_power_route20.txt, signoff_route20.txt, clock_report_route20.txt, runs/reports/clock_power_trials.txt, clock_power_route18.txt, clock_power_route19.txt, clock_duty_release11.txt, signoff_route18.txt, signoff_route19.txt, clock_report_route18.txt, clock_report_route19.txt |
 | Release 1.1 and its hand-off | runs/release-1.1.rst, runs/reports/manifest_release11.txt, runs/reports/readback_release11.txt, runs/reports/signoff_release11.txt, runs/reports/release_release11.txt, runs/reports/clock_report_release11.txt |
 | Release 1.2 and its hand-off | runs/release-1.2.rst, runs/reports/manifest_release12.txt, runs/reports/readback_release12.txt, runs/reports/signoff_release12.txt, runs/reports/release_release12.txt, runs/reports/clock_report_release12.txt |
+| inbound_tx_pd3, first full pass | runs/pd3-synth-1.rst, runs/pd3-place-1.rst, runs/pd3-route-1.rst, runs/keep-1.rst; runs/reports/*_pd3_synth1.txt, *_pd3_place1.txt, *_pd3_route1.txt, make_signoff_keep1.txt; doc/figures/pd3_floorplan.png, pd3_place.png, pd3_route.png |
 
 runs/runs.csv holds every run; runs/reports/worst_paths_route15.txt the worst paths of route-15 (worst_paths_route14.txt and worst_paths_route4.txt those of earlier runs); runs/signoff.csv the figures that route-20's sign-off recorded (release 1.1's were route-15's).
 
@@ -120,8 +147,9 @@ The project needs the machine's `signoff` command (the project's sign-off: only 
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the early sign-off on the placed database, the floorplan, gated-share, scan-shift, latency and capture-phase checks with their bad inputs, the model selftest and the four-state reset check. `.ci/run` calls it. |
+| `make test` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the early sign-off on the placed database, the floorplan, gated-share, scan-shift, latency and capture-phase checks with their bad inputs, the model selftest and the four-state reset check; for inbound_tx_pd3 its design and bench checks, its synthesis and tap-depth check, and the two-tap build failing that check and the floorplan's; inbound_tx's netlist checksum against release 1.2's. `.ci/run` calls it. |
 | `make flow` | Synthesis, floorplan, scan, power grid and placement into build/flow, with the floorplan check. |
+| `make pd3`, `make signoff_pd3` | The same for the derivative inbound_tx_pd3 (LEVEL=inbound_tx_pd3) into build/pd3: through placement with the floorplan check, or through the whole sign-off, the project's checks and the tap-depth check. |
 | `make views` | Clock tree, routing, extraction, the routed ECO, fill, GDS and the views (LEF, SPEF at three corners, Liberty at three corners, SDC of both modes). |
 | `make clock_report` | The per-region clock report of the final database with its extraction at the slow and fast corners, into build/flow/handoff. |
 | `make handoff` | The hand-off folder build/flow/handoff (GDS, LEF, Liberty, netlist with supplies, SPEF, SDC, scan chains, clock report, manifest) and its read-back in KLayout and OpenSTA. `make handoff_bad` shows the read-back failing on broken views. |
@@ -130,6 +158,8 @@ The project needs the machine's `signoff` command (the project's sign-off: only 
 | `make flop_report` | Clock-gated flop share by region of the synthesized netlist. |
 | `scripts/capture_phase.sh` | Capture latency at all 16 clk_adc phases with a synchronizer model that resolves at random near its edge. |
 | `scripts/scan_shift.py` | Scan shift simulation through every chain of the placed or final database. |
+| `scripts/path_report.tcl` | Named paths of a placed or final database at the slow corner: the ten worst clk_dac endpoints, each tap's multiplier stages, index and product paths, and the register read path (PATH_SPEF reads an extraction). |
+| `scripts/netlist_sum.sh` | A synthesized netlist's checksum without source-location attributes, to compare netlists of two checkouts. |
 | `scripts/fourstate.sh` | Four-state Icarus simulation: no control output unknown after reset. |
 | `python3 model/gen_vectors.py` | Regenerates the test vectors in tests/cases from the reference model. |
 
