@@ -64,6 +64,22 @@ signoff_verdict() {
   [ $status -eq 0 ] && ! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" "$log.full"
 }
 
+# the verdict of a check run in the background: NAME.status holds its exit
+# status and NAME.log its output
+background_verdict() {
+  local name=$1
+  local title=$2
+  if [ "$(cat "$out/$name.status" 2>/dev/null)" = "0" ]; then
+    passed=$((passed + 1))
+    echo "PASS $title"
+  else
+    failed=$((failed + 1))
+    failures="$failures ${title// /_}"
+    echo "FAIL $title"
+  fi
+  grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" "$out/$name.log" | sed 's/^/    /'
+}
+
 # sign-off's function checks run beside the flow
 (signoff_verdict "$out/function" --only lock,design,bench,coverage,mutants --out build/test/signoff_function > "$out/function.log" 2>&1; echo $? > "$out/function.status") &
 function_job=$!
@@ -103,24 +119,8 @@ step_fails taps_bad "TAPS FAIL" scripts/check_taps.sh 3 build/flow/1_synth.v bui
 wait $function_pd3_job $synth_pd3_job
 step synth_pd3 test "$(cat "$out/synth_pd3.status" 2>/dev/null)" = 0
 step taps_pd3 scripts/check_taps.sh 3 build/pd3/1_synth.v build/test/signoff_pd3/bench
-if [ "$(cat "$out/function_pd3.status" 2>/dev/null)" = "0" ]; then
-  passed=$((passed + 1))
-  echo "PASS signoff function inbound_tx_pd3"
-else
-  failed=$((failed + 1))
-  failures="$failures signoff_function_pd3"
-  echo "FAIL signoff function inbound_tx_pd3"
-fi
-grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" "$out/function_pd3.log" | sed 's/^/    /'
-if [ "$(cat "$out/function.status" 2>/dev/null)" = "0" ]; then
-  passed=$((passed + 1))
-  echo "PASS signoff function"
-else
-  failed=$((failed + 1))
-  failures="$failures signoff_function"
-  echo "FAIL signoff function"
-fi
-grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" "$out/function.log" | sed 's/^/    /'
+background_verdict function_pd3 "signoff function inbound_tx_pd3"
+background_verdict function "signoff function"
 
 [ -n "$failures" ] && echo "failed:$failures"
 echo "$passed passed, $failed failed"
