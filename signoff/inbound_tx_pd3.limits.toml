@@ -71,3 +71,12 @@ max = 2048
 [[goal]]
 figure = "bench_burst_gap_cycles"
 max = 0
+
+# outline of the three-tap derivative after its first full pass: die
+# 1388.16 x 2211.30 um (3,069,638 um2) from 53% starting utilization; the
+# ceiling leaves 2% for the tap multipliers' re-balanced pipeline registers,
+# and the floor is above any two-tap outline (2,652,159 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 2900000
+max = 3130000
