@@ -15,6 +15,7 @@
     "rtl/servo.sv",
     "rtl/framer.sv",
     "rtl/interp.sv",
+    "rtl/pd_mul.sv",
     "rtl/pd_tap.sv",
     "rtl/pd.sv",
     "rtl/dac_port.sv",

@@ -103,59 +103,90 @@ module pd_tap (
   assign b_q[7:0] = burst_low_q ? rdata[7:0] : ref_conj[7:0];
   assign b_q[15:8] = pass_high_q ? ref_conj[15:8] : rdata[15:8];
 
-  // partial products against the low and high byte of b
-  logic signed [23:0] ii_low;
-  logic signed [23:0] ii_high;
-  logic signed [23:0] qq_low;
-  logic signed [23:0] qq_high;
-  logic signed [23:0] iq_low;
-  logic signed [23:0] iq_high;
-  logic signed [23:0] qi_low;
-  logic signed [23:0] qi_high;
+  // partial products
+  logic [31:0] ii_sum;
+  logic [31:0] ii_carry;
+  logic [31:0] qq_sum;
+  logic [31:0] qq_carry;
+  logic [31:0] iq_sum;
+  logic [31:0] iq_carry;
+  logic [31:0] qi_sum;
+  logic [31:0] qi_carry;
+
+  pd_mul u_mul_ii (.a(a_i), .b(b_i), .sum(ii_sum), .carry(ii_carry));
+  pd_mul u_mul_qq (.a(a_q), .b(b_q), .sum(qq_sum), .carry(qq_carry));
+  pd_mul u_mul_iq (.a(a_i), .b(b_q), .sum(iq_sum), .carry(iq_carry));
+  pd_mul u_mul_qi (.a(a_q), .b(b_i), .sum(qi_sum), .carry(qi_carry));
+
+  // each product stays in carry-save form across the first register, so the
+  // carry-propagate adds all fall in the second stage
+  logic [31:0] ii_sum_reg;
+  logic [31:0] ii_carry_reg;
+  logic [31:0] qq_sum_reg;
+  logic [31:0] qq_carry_reg;
+  logic [31:0] iq_sum_reg;
+  logic [31:0] iq_carry_reg;
+  logic [31:0] qi_sum_reg;
+  logic [31:0] qi_carry_reg;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ii_low <= '0;
+      ii_sum_reg <= '0;
+      ii_carry_reg <= '0;
+      qq_sum_reg <= '0;
+      qq_carry_reg <= '0;
+      iq_sum_reg <= '0;
+      iq_carry_reg <= '0;
+      qi_sum_reg <= '0;
+      qi_carry_reg <= '0;
+    end else begin
+      ii_sum_reg <= ii_sum;
+      ii_carry_reg <= ii_carry;
+      qq_sum_reg <= qq_sum;
+      qq_carry_reg <= qq_carry;
+      iq_sum_reg <= iq_sum;
+      iq_carry_reg <= iq_carry;
+      qi_sum_reg <= qi_sum;
+      qi_carry_reg <= qi_carry;
+    end
+  end
+
+  // products as a high half and a low half with its carry out. The high half
+  // takes no carry in, so each product is high * 2^16 + low exactly.
+  logic signed [15:0] ii_high;
+  logic signed [15:0] qq_high;
+  logic signed [15:0] iq_high;
+  logic signed [15:0] qi_high;
+  logic [16:0] ii_low;
+  logic [16:0] qq_low;
+  logic [16:0] iq_low;
+  logic [16:0] qi_low;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       ii_high <= '0;
-      qq_low <= '0;
       qq_high <= '0;
-      iq_low <= '0;
       iq_high <= '0;
-      qi_low <= '0;
       qi_high <= '0;
+      ii_low <= '0;
+      qq_low <= '0;
+      iq_low <= '0;
+      qi_low <= '0;
     end else begin
-      ii_low <= 24'(a_i * $signed({1'b0, b_i[7:0]}));
-      ii_high <= 24'(a_i * $signed(b_i[15:8]));
-      qq_low <= 24'(a_q * $signed({1'b0, b_q[7:0]}));
-      qq_high <= 24'(a_q * $signed(b_q[15:8]));
-      iq_low <= 24'(a_i * $signed({1'b0, b_q[7:0]}));
-      iq_high <= 24'(a_i * $signed(b_q[15:8]));
-      qi_low <= 24'(a_q * $signed({1'b0, b_i[7:0]}));
-      qi_high <= 24'(a_q * $signed(b_i[15:8]));
+      ii_high <= ii_sum_reg[31:16] + ii_carry_reg[31:16];
+      qq_high <= qq_sum_reg[31:16] + qq_carry_reg[31:16];
+      iq_high <= iq_sum_reg[31:16] + iq_carry_reg[31:16];
+      qi_high <= qi_sum_reg[31:16] + qi_carry_reg[31:16];
+      ii_low <= {1'b0, ii_sum_reg[15:0]} + {1'b0, ii_carry_reg[15:0]};
+      qq_low <= {1'b0, qq_sum_reg[15:0]} + {1'b0, qq_carry_reg[15:0]};
+      iq_low <= {1'b0, iq_sum_reg[15:0]} + {1'b0, iq_carry_reg[15:0]};
+      qi_low <= {1'b0, qi_sum_reg[15:0]} + {1'b0, qi_carry_reg[15:0]};
     end
   end
 
-  // products
-  logic signed [31:0] prod_ii;
-  logic signed [31:0] prod_qq;
-  logic signed [31:0] prod_iq;
-  logic signed [31:0] prod_qi;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      prod_ii <= '0;
-      prod_qq <= '0;
-      prod_iq <= '0;
-      prod_qi <= '0;
-    end else begin
-      prod_ii <= {ii_high + 24'($signed(ii_low[23:8])), ii_low[7:0]};
-      prod_qq <= {qq_high + 24'($signed(qq_low[23:8])), qq_low[7:0]};
-      prod_iq <= {iq_high + 24'($signed(iq_low[23:8])), iq_low[7:0]};
-      prod_qi <= {qi_high + 24'($signed(qi_low[23:8])), qi_low[7:0]};
-    end
-  end
-
-  // complex combine, high and low halves kept apart to keep the adders short
+  // complex combine, high and low halves kept apart to keep the adders short.
+  // The q low half is biased by -2^17 (its top bit inverted) so that it fits
+  // 18 signed bits, and the high half takes the +2 that restores it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prod_i_high <= '0;
@@ -163,10 +194,10 @@ module pd_tap (
       prod_q_high <= '0;
       prod_q_low <= '0;
     end else begin
-      prod_i_high <= 17'($signed(prod_ii[31:16])) - 17'($signed(prod_qq[31:16]));
-      prod_i_low <= {2'b00, prod_ii[15:0]} - {2'b00, prod_qq[15:0]};
-      prod_q_high <= 17'($signed(prod_iq[31:16])) + 17'($signed(prod_qi[31:16]));
-      prod_q_low <= {2'b00, prod_iq[15:0]} + {2'b00, prod_qi[15:0]};
+      prod_i_high <= 17'(ii_high) - 17'(qq_high);
+      prod_i_low <= {1'b0, ii_low} - {1'b0, qq_low};
+      prod_q_high <= 17'(iq_high) + 17'(qi_high) + 17'd2;
+      prod_q_low <= ({1'b0, iq_low} + {1'b0, qi_low}) ^ 18'h20000;
     end
   end
 

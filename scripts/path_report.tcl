@@ -82,9 +82,10 @@ puts $out ""
 for { set m 0 } { $m < $taps } { incr m } {
   # a bracket in a name matches as a one-character wildcard
   set tap "u_pd.tap?$m?.u_tap"
-  set mult [worst -to [pins_of "$tap.ii_*/D $tap.qq_*/D $tap.iq_*/D $tap.qi_*/D"]]
+  set mult [worst -to [pins_of "$tap.*_sum_reg*/D $tap.*_carry_reg*/D"]]
   summary "tap $m multiplier, first stage" $mult
-  set second [worst -to [pins_of "$tap.prod_ii*/D $tap.prod_qq*/D $tap.prod_iq*/D $tap.prod_qi*/D"]]
+  set second [worst -to [pins_of "$tap.ii_high*/D $tap.qq_high*/D $tap.iq_high*/D $tap.qi_high*/D \
+    $tap.ii_low*/D $tap.qq_low*/D $tap.iq_low*/D $tap.qi_low*/D"]]
   summary "tap $m multiplier, second stage" $second
   set index [worst -from [pins_of "u_pd.mag_*/CLK u_pd.line_index*/CLK"] -to [pins_of "$tap.u_gain.addr_q*/D"]]
   summary "tap $m index to its gain SRAM" $index
