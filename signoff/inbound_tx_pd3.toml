@@ -113,3 +113,9 @@ reason = "fifo entries, read S entries behind the write pointer as the tracked m
 
 [power]
 workload = "test=workload"
+
+# runs beside the locked bench
+[[extra_bench]]
+top = "inbound_tx_survivor_tb"
+files = ["tests/survivor_tb.sv"]
+plusargs = ["+test=gain_tables", "+test=access_after_dac_reset", "+test=access_after_bb_reset", "+test=pass_at_burst_window", "+test=capture_after_adc_reset"]

@@ -1,0 +1,684 @@
+module inbound_tx_survivor_tb;
+
+  import inbound_tx_pkg::PD_TAPS;
+
+  // register map
+  localparam logic [13:0] ADDR_ID = 14'h000;
+  localparam logic [13:0] ADDR_CTRL = 14'h001;
+  localparam logic [13:0] ADDR_STATUS = 14'h002;
+  localparam logic [13:0] ADDR_IRQ_STATUS = 14'h003;
+  localparam logic [13:0] ADDR_RESP_DELAY = 14'h006;
+  localparam logic [13:0] ADDR_FB_CTRL = 14'h00B;
+  localparam logic [13:0] ADDR_CAP_OFFSET = 14'h00C;
+  localparam logic [13:0] ADDR_COMMAND = 14'h00F;
+  localparam logic [13:0] ADDR_TAPS = 14'h1000;
+  localparam logic [13:0] ADDR_GAIN = 14'h2000;
+  localparam logic [13:0] ADDR_CAPTURE_FB = 14'h3200;
+
+  localparam logic [31:0] ID_BASE = 32'h5458_0100;
+
+  localparam int STATUS_ARMED = 1;
+  localparam int STATUS_ADAPT_BUSY = 3;
+  localparam int STATUS_LOOP_VALID = 4;
+  localparam int STATUS_FB_LOCKED = 5;
+  localparam int IRQ_ADAPT_DONE = 6;
+
+  localparam logic [1:0] KIND_START = 2'd1;
+  localparam logic [1:0] KIND_LAST = 2'd2;
+  localparam logic [1:0] KIND_EPOCH = 2'd3;
+
+  // two words at one chip a bit give 64 chips and (64 + 7) x 30 samples
+  localparam int BURST_SAMPLES = 2130;
+
+  // ports
+  logic        clk_dac = 1'b0;
+  logic        clk_adc = 1'b0;
+  logic        clk_bb = 1'b0;
+  logic        rst_dac_n = 1'b0;
+  logic        rst_adc_n = 1'b0;
+  logic        rst_bb_n = 1'b0;
+  logic        time_sync = 1'b0;
+  logic [13:0] dac_i;
+  logic [13:0] dac_q;
+  logic        dac_valid;
+  logic [11:0] adc_i = '0;
+  logic [11:0] adc_q = '0;
+  logic        adc_valid = 1'b0;
+  logic [31:0] bb_data = '0;
+  logic [1:0]  bb_kind = '0;
+  logic        bb_valid = 1'b0;
+  logic        bb_ready;
+  logic        reg_req = 1'b0;
+  logic        reg_write = 1'b0;
+  logic [13:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic        reg_ack;
+  logic        reg_error;
+  logic [31:0] reg_rdata;
+  logic        reg_irq;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  inbound_tx dut (
+    .clk_dac   (clk_dac),
+    .rst_dac_n (rst_dac_n),
+    .time_sync (time_sync),
+    .dac_i     (dac_i),
+    .dac_q     (dac_q),
+    .dac_valid (dac_valid),
+    .clk_adc   (clk_adc),
+    .rst_adc_n (rst_adc_n),
+    .adc_i     (adc_i),
+    .adc_q     (adc_q),
+    .adc_valid (adc_valid),
+    .clk_bb    (clk_bb),
+    .rst_bb_n  (rst_bb_n),
+    .bb_data   (bb_data),
+    .bb_kind   (bb_kind),
+    .bb_valid  (bb_valid),
+    .bb_ready  (bb_ready),
+    .reg_req   (reg_req),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_error (reg_error),
+    .reg_rdata (reg_rdata),
+    .reg_irq   (reg_irq),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // checking
+  string test_name = "";
+  int errors = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR %0.1f ns: %s", $realtime, text);
+    end
+  endfunction
+
+  function automatic void note(string text);
+    $display("INFO  %0.1f ns: %s", $realtime, text);
+  endfunction
+
+  // clocks
+  real dac_period = 8.169;
+  real adc_delay = 3.1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", dac_period));
+    forever begin
+      #(dac_period / 2.0);
+      clk_dac = ~clk_dac;
+    end
+  end
+
+  initial begin
+    @(posedge clk_dac);
+    #(adc_delay);
+    forever begin
+      clk_adc = 1'b1;
+      #(dac_period / 2.0);
+      clk_adc = 1'b0;
+      #(dac_period / 2.0);
+    end
+  end
+
+  initial begin
+    forever begin
+      #10.0;
+      clk_bb = ~clk_bb;
+    end
+  end
+
+  // time base, counted from the edge that samples time_sync
+  longint dac_edges = 0;
+  longint sync_edge = 0;
+
+  always @(posedge clk_dac) begin
+    dac_edges = dac_edges + 1;
+    if (time_sync) begin
+      sync_edge = dac_edges;
+    end
+  end
+
+  function automatic longint time_now();
+    return dac_edges - sync_edge;
+  endfunction
+
+  task automatic wait_dac(input int cycles);
+    repeat (cycles) @(negedge clk_dac);
+  endtask
+
+  task automatic wait_bb(input int cycles);
+    repeat (cycles) @(negedge clk_bb);
+  endtask
+
+  task automatic pulse_time_sync();
+    @(negedge clk_dac);
+    time_sync = 1'b1;
+    @(negedge clk_dac);
+    time_sync = 1'b0;
+  endtask
+
+  // feedback samples, never zero, with the history of the port
+  localparam int HISTORY = 1 << 16;
+  logic [23:0] adc_history [HISTORY];
+  int adc_count = 0;
+
+  always @(posedge clk_adc) begin
+    adc_history[int'(dac_edges % HISTORY)] = adc_valid ? {adc_i, adc_q} : 24'h0;
+  end
+
+  always @(negedge clk_adc) begin
+    adc_count++;
+    adc_valid <= 1'b1;
+    adc_i <= 12'(adc_count * 37) | 12'h001;
+    adc_q <= 12'(adc_count * 113 + 2048) | 12'h001;
+  end
+
+  // register port
+  int reg_timeout = 4000;
+  bit reg_cut = 1'b0;
+
+  task automatic reg_cycle(input bit write, input logic [13:0] addr, input logic [31:0] wdata,
+                           output logic [31:0] rdata, output logic error);
+    int waited;
+    reg_cut = 1'b0;
+    rdata = '0;
+    error = 1'b0;
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    waited = 0;
+    do begin
+      @(negedge clk_bb);
+      waited++;
+      if (!rst_bb_n) begin
+        reg_cut = 1'b1;
+        reg_req = 1'b0;
+        return;
+      end
+      if (waited > reg_timeout) begin
+        fail($sformatf("no reg_ack for the %s of 0x%h", write ? "write" : "read", addr));
+        reg_req = 1'b0;
+        return;
+      end
+    end while (!reg_ack);
+    rdata = reg_rdata;
+    error = reg_error;
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(negedge clk_bb);
+      waited++;
+      if (!rst_bb_n) begin
+        return;
+      end
+      if (waited > 100) begin
+        fail("reg_ack stays high after reg_req fell");
+        return;
+      end
+    end while (reg_ack);
+  endtask
+
+  task automatic write_reg(input logic [13:0] addr, input logic [31:0] data);
+    logic [31:0] rdata;
+    logic error;
+    @(negedge clk_bb);
+    reg_cycle(1'b1, addr, data, rdata, error);
+    if (!reg_cut && (error || rdata != 0)) begin
+      fail($sformatf("write of %h to 0x%h answered with error %b, data %h", data, addr, error, rdata));
+    end
+  endtask
+
+  task automatic read_reg(input logic [13:0] addr, output logic [31:0] data);
+    logic error;
+    @(negedge clk_bb);
+    reg_cycle(1'b0, addr, 32'h0, data, error);
+    if (!reg_cut && error) begin
+      fail($sformatf("read of 0x%h answered with reg_error", addr));
+    end
+  endtask
+
+  task automatic check_reg(input logic [13:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    read_reg(addr, data);
+    if (data !== expected) begin
+      fail($sformatf("%s: 0x%h reads %h, expected %h", what, addr, data, expected));
+    end
+  endtask
+
+  task automatic wait_status(input int index, input bit level, input int tries, input string what);
+    logic [31:0] data;
+    for (int n = 0; n < tries; n++) begin
+      read_reg(ADDR_STATUS, data);
+      if (data[index] == level) begin
+        return;
+      end
+    end
+    fail($sformatf("STATUS bit %0d never became %b (%s)", index, level, what));
+  endtask
+
+  // stream port
+  task automatic send_word(input logic [1:0] kind, input logic [31:0] data);
+    bit taken;
+    int waited;
+    @(negedge clk_bb);
+    bb_valid = 1'b1;
+    bb_kind = kind;
+    bb_data = data;
+    waited = 0;
+    do begin
+      taken = bb_ready;
+      @(negedge clk_bb);
+      waited++;
+      if (waited > 2000) begin
+        fail("bb_ready stays low");
+        break;
+      end
+    end while (!taken);
+    bb_valid = 1'b0;
+  endtask
+
+  task automatic send_message(input int pattern);
+    send_word(KIND_START, 32'hA5C3_0F00 ^ 32'(pattern));
+    send_word(KIND_LAST, 32'h3C5A_F0F0 + 32'(pattern * 977));
+  endtask
+
+  // epoch for first sample t1 at phase 0, with RESP_DELAY and the path delay at 0
+  task automatic send_epoch(input longint t1);
+    send_word(KIND_EPOCH, {28'(t1 + 120), 4'h0});
+    wait_dac(30);
+  endtask
+
+  task automatic reset_all();
+    rst_dac_n = 1'b0;
+    rst_adc_n = 1'b0;
+    rst_bb_n = 1'b0;
+    wait_bb(6);
+    rst_dac_n = 1'b1;
+    @(negedge clk_adc);
+    rst_adc_n = 1'b1;
+    @(negedge clk_bb);
+    rst_bb_n = 1'b1;
+    wait_bb(10);
+  endtask
+
+  task automatic start_up();
+    reset_all();
+    check_reg(ADDR_ID, ID_BASE + 32'(PD_TAPS), "ID");
+    note($sformatf("PD_TAPS %0d", PD_TAPS));
+  endtask
+
+  function automatic logic [31:0] gain_word(int tap, int index, int round);
+    return 32'h1357_2468 ^ 32'(tap * 32'h0101_0000) ^ 32'(index * 32'h0001_0203) ^ 32'(round * 32'h4321_1234);
+  endfunction
+
+  // gain tables, each write reaching its own tap alone
+  bit sync_every_20 = 1'b0;
+
+  initial begin
+    forever begin
+      wait (sync_every_20);
+      @(negedge clk_dac);
+      time_sync = 1'b1;
+      @(negedge clk_dac);
+      time_sync = 1'b0;
+      wait_dac(18);
+    end
+  end
+
+  task automatic run_gain_tables();
+    int indices [8] = '{0, 1, 63, 64, 200, 311, 510, 511};
+    logic [31:0] expected [4][8];
+    logic [31:0] data;
+    logic error;
+    start_up();
+    write_reg(ADDR_CTRL, 32'h1);
+    send_message(1);
+    wait_dac(40);
+
+    // t1 is 88 and time_sync comes every 20 cycles, so the burst stays armed and never
+    // opens. Each access then waits for a time_sync and runs as the burst's 64-cycle
+    // window begins, with every tap region open for the burst.
+    sync_every_20 = 1'b1;
+    wait_dac(30);
+    send_epoch(88);
+    read_reg(ADDR_STATUS, data);
+    if (!data[STATUS_ARMED]) begin
+      fail($sformatf("STATUS %h: burst not armed", data));
+    end
+
+    for (int m = 0; m < PD_TAPS; m++) begin
+      for (int k = 0; k < 8; k++) begin
+        expected[m][k] = gain_word(m, indices[k], 0);
+        write_reg(ADDR_GAIN + 14'(512 * m + indices[k]), expected[m][k]);
+      end
+    end
+    for (int m = 0; m < PD_TAPS; m++) begin
+      for (int k = 0; k < 8; k++) begin
+        expected[m][k] = gain_word(m, indices[k], 1);
+        write_reg(ADDR_GAIN + 14'(512 * m + indices[k]), expected[m][k]);
+      end
+      for (int other = 0; other < PD_TAPS; other++) begin
+        for (int k = 0; k < 8; k++) begin
+          check_reg(ADDR_GAIN + 14'(512 * other + indices[k]), expected[other][k],
+                    $sformatf("G_%0d[%0d] after writes to tap %0d", other, indices[k], m));
+        end
+      end
+    end
+
+    // the tap above PD_TAPS is unmapped
+    if (PD_TAPS < 4) begin
+      @(negedge clk_bb);
+      reg_cycle(1'b1, ADDR_GAIN + 14'(512 * PD_TAPS + 5), 32'h1111_2222, data, error);
+      if (!error) begin
+        fail($sformatf("no reg_error on a write to gain tap %0d", PD_TAPS));
+      end
+    end
+    read_reg(ADDR_STATUS, data);
+    if (!data[STATUS_ARMED]) begin
+      fail($sformatf("STATUS %h: armed burst lost", data));
+    end
+    sync_every_20 = 1'b0;
+  endtask
+
+  // access in the first cycles after rst_dac_n ends
+  task automatic run_access_after_dac_reset();
+    logic [31:0] data;
+    logic error;
+    logic [31:0] value;
+    int trial;
+    start_up();
+    trial = 0;
+    for (int offset = 0; offset < 40; offset++) begin
+      for (int delay = 1; delay <= 8; delay++) begin
+        // the request fields change only as reg_req rises, and the release of
+        // rst_dac_n moves across the clk_bb cycle in steps of 0.5 ns
+        @(negedge clk_bb);
+        reg_write = 1'b0;
+        reg_addr = 14'h3FFF;
+        reg_wdata = 32'hFFFF_FFFF;
+        rst_dac_n = 1'b0;
+        wait_dac(3);
+        @(posedge clk_bb);
+        #(0.5 * real'(offset));
+        rst_dac_n = 1'b1;
+        wait_bb(delay);
+        value = 32'h6000_0000 + 32'(trial * 32'h0001_0011);
+        if (trial % 2 == 0) begin
+          reg_cycle(1'b0, ADDR_ID, 32'h0, data, error);
+          if (error || data !== ID_BASE + 32'(PD_TAPS)) begin
+            fail($sformatf("read of ID %0d clk_bb cycles after rst_dac_n: %h, error %b", delay, data, error));
+          end
+        end else begin
+          reg_cycle(1'b1, ADDR_RESP_DELAY, value, data, error);
+          if (error || data !== 32'h0) begin
+            fail($sformatf("write %0d clk_bb cycles after rst_dac_n: data %h, error %b", delay, data, error));
+          end
+          check_reg(ADDR_RESP_DELAY, value,
+                    $sformatf("RESP_DELAY written %0d clk_bb cycles after rst_dac_n", delay));
+        end
+        trial++;
+      end
+    end
+  endtask
+
+  // rst_bb_n while a table write waits behind a pass
+  int cut_done = 0;
+  logic [31:0] cut_value;
+
+  task automatic cut_write();
+    logic [31:0] rdata;
+    logic error;
+    @(negedge clk_bb);
+    reg_cycle(1'b1, ADDR_TAPS + 14'd77, cut_value, rdata, error);
+    cut_done++;
+  endtask
+
+  task automatic run_access_after_bb_reset();
+    logic [31:0] data;
+    logic error;
+    logic [31:0] previous;
+    start_up();
+    previous = 32'h0BAD_0000;
+    write_reg(ADDR_TAPS + 14'd77, previous);
+    for (int trial = 0; trial < 6; trial++) begin
+      cut_value = 32'h7000_0000 + 32'(trial);
+      write_reg(ADDR_COMMAND, 32'h1);
+      cut_done = 0;
+      fork
+        cut_write();
+      join_none
+      wait_bb(12 + 7 * trial);
+      #3.0;
+      rst_bb_n = 1'b0;
+      bb_valid = 1'b0;
+      wait (cut_done == 1);
+      wait_bb(1 + trial % 3);
+      if (reg_ack !== 1'b0 || reg_rdata !== 32'h0) begin
+        fail("reg_ack or reg_rdata not cleared by rst_bb_n");
+      end
+      rst_bb_n = 1'b1;
+      @(negedge clk_bb);
+      reg_cycle(1'b0, ADDR_ID, 32'h0, data, error);
+      if (error || data !== ID_BASE + 32'(PD_TAPS)) begin
+        fail($sformatf("first read after rst_bb_n (trial %0d): ID %h, error %b", trial, data, error));
+      end
+      read_reg(ADDR_TAPS + 14'd77, data);
+      if (data !== cut_value && data !== previous) begin
+        fail($sformatf("INTERP_TAPS word %h after a write cut by rst_bb_n, expected %h or %h", data, cut_value,
+                       previous));
+      end
+      previous = data;
+      wait_status(STATUS_ADAPT_BUSY, 1'b0, 100, "pass end");
+    end
+  endtask
+
+  // burst monitor
+  longint burst_first [$];
+  bit watch_bursts = 1'b0;
+  int bursts_seen = 0;
+  bit in_burst = 1'b0;
+  longint run_start = 0;
+  int run_length = 0;
+
+  always @(negedge clk_dac) begin
+    if (watch_bursts) begin
+      if (dac_valid && !in_burst) begin
+        in_burst = 1'b1;
+        run_start = time_now();
+        run_length = 0;
+      end
+      if (dac_valid) begin
+        run_length++;
+      end
+      if (!dac_valid && in_burst) begin
+        in_burst = 1'b0;
+        if (bursts_seen >= burst_first.size()) begin
+          fail($sformatf("unexpected burst of %0d samples at time %0d", run_length, run_start));
+        end else if (run_start != burst_first[bursts_seen] || run_length != BURST_SAMPLES) begin
+          fail($sformatf("burst %0d: %0d samples from time %0d, expected %0d from %0d", bursts_seen, run_length,
+                         run_start, BURST_SAMPLES, burst_first[bursts_seen]));
+        end
+        bursts_seen++;
+      end
+    end
+  end
+
+  // the gap after each burst grows by one cycle, so that in one of them the pass
+  // that is due starts in the cycle in which the next burst comes within 64 cycles
+  task automatic run_pass_at_burst_window();
+    localparam int FIRST_GAP = 82;
+    localparam int LAST_GAP = 100;
+    logic [31:0] data;
+    longint t1;
+    int bursts;
+    int waited;
+    start_up();
+    bursts = LAST_GAP - FIRST_GAP + 2;
+    write_reg(ADDR_CTRL, 32'h1);
+    pulse_time_sync();
+    watch_bursts = 1'b1;
+    send_message(0);
+    send_message(1);
+    wait_dac(40);
+    t1 = time_now() + 300;
+    burst_first.push_back(t1);
+    send_epoch(t1);
+    for (int k = 0; k < bursts; k++) begin
+      waited = 0;
+      while (!in_burst && waited < 20000) begin
+        @(negedge clk_dac);
+        waited++;
+      end
+      if (!in_burst) begin
+        fail($sformatf("burst %0d did not start", k));
+        break;
+      end
+      write_reg(ADDR_COMMAND, 32'h1);
+      read_reg(ADDR_IRQ_STATUS, data);
+      if (data[IRQ_ADAPT_DONE]) begin
+        fail($sformatf("IRQ_STATUS %h in burst %0d: a pass completed between bursts too close for it", data, k));
+      end
+      write_reg(ADDR_IRQ_STATUS, data);
+      if (k + 1 < bursts) begin
+        t1 = burst_first[k] + BURST_SAMPLES + FIRST_GAP + k;
+        burst_first.push_back(t1);
+        send_epoch(t1);
+      end
+      waited = 0;
+      while (in_burst && waited < 20000) begin
+        @(negedge clk_dac);
+        waited++;
+      end
+      if (k + 2 < bursts) begin
+        wait_dac(4);
+        send_message(k + 2);
+      end
+    end
+    wait_dac(100);
+    read_reg(ADDR_STATUS, data);
+    if (data[STATUS_LOOP_VALID]) begin
+      fail($sformatf("STATUS %h: a pass found a lag between bursts", data));
+    end
+    wait_status(STATUS_ADAPT_BUSY, 1'b0, 200, "last pass");
+    read_reg(ADDR_IRQ_STATUS, data);
+    if (!data[IRQ_ADAPT_DONE]) begin
+      fail($sformatf("IRQ_STATUS %h: the pass after the last burst did not complete", data));
+    end
+    if (bursts_seen != bursts) begin
+      fail($sformatf("%0d bursts seen, %0d expected", bursts_seen, bursts));
+    end
+    watch_bursts = 1'b0;
+  endtask
+
+  // capture across rst_adc_n, each feedback sample zero or the port's sample at the capture latency
+  task automatic run_capture_after_adc_reset();
+    localparam int WINDOW_FIRST = 160;
+    localparam int WINDOW_LAST = 300;
+    logic [31:0] data;
+    logic [31:0] stored [512];
+    logic [23:0] sample;
+    longint t1;
+    longint edge_of;
+    int separation;
+    int zeros;
+    int phase;
+    bit zero_run_ended;
+    start_up();
+    separation = 5;
+    phase = $rtoi(16.0 * adc_delay / dac_period + 0.5);
+    write_reg(ADDR_FB_CTRL, 32'h0000_0420 | 32'(separation) | 32'(phase << 12));
+    write_reg(ADDR_CAP_OFFSET, 32'h0);
+    write_reg(ADDR_CTRL, 32'h7);
+    pulse_time_sync();
+    wait_status(STATUS_FB_LOCKED, 1'b1, 20, "feedback lock");
+    for (int trial = 0; trial < 8; trial++) begin
+      send_message(trial);
+      wait_dac(40);
+      t1 = time_now() + 300;
+      send_epoch(t1);
+      while (time_now() < t1 + 200 + trial) begin
+        @(negedge clk_dac);
+      end
+      @(negedge clk_adc);
+      rst_adc_n = 1'b0;
+      repeat (2 + trial % 3) @(negedge clk_adc);
+      rst_adc_n = 1'b1;
+      while (time_now() < t1 + BURST_SAMPLES + 10) begin
+        @(negedge clk_dac);
+      end
+      wait_status(STATUS_FB_LOCKED, 1'b1, 20, "lock after rst_adc_n");
+      for (int n = WINDOW_FIRST; n <= WINDOW_LAST; n++) begin
+        read_reg(ADDR_CAPTURE_FB + 14'(n), stored[n]);
+      end
+      zeros = 0;
+      zero_run_ended = 1'b0;
+      for (int n = WINDOW_FIRST; n <= WINDOW_LAST; n++) begin
+        // sample n reaches the interpolator output register at edge t1 + n - 10, with
+        // the feedback that clk_adc sampled just after edge t1 + n - 10 - (S + 2)
+        edge_of = sync_edge + t1 + n - 10 - (separation + 2);
+        sample = adc_history[int'(edge_of % HISTORY)];
+        if (stored[n] == 32'h0) begin
+          zeros++;
+          if (zero_run_ended) begin
+            fail($sformatf("trial %0d: CAPTURE_FB[%0d] zero after the feedback returned", trial, n));
+          end
+        end else begin
+          if (zeros > 0) begin
+            zero_run_ended = 1'b1;
+          end
+          if (stored[n] !== {{4{sample[23]}}, sample[23:12], {4{sample[11]}}, sample[11:0]}) begin
+            fail($sformatf("trial %0d: CAPTURE_FB[%0d] %h, expected 0 or the ADC sample %h", trial, n, stored[n],
+                           sample));
+          end
+        end
+      end
+      note($sformatf("trial %0d: %0d zero feedback samples around rst_adc_n", trial, zeros));
+      if (zeros == 0 || !zero_run_ended) begin
+        fail($sformatf("trial %0d: no gap and return of the feedback in the window", trial));
+      end
+    end
+  endtask
+
+  // watchdog
+  initial begin
+    longint limit_ns;
+    limit_ns = 3_000_000;
+    void'($value$plusargs("limit_ns=%d", limit_ns));
+    #(real'(limit_ns));
+    fail("watchdog: the run did not end");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "gain_tables": run_gain_tables();
+      "access_after_dac_reset": run_access_after_dac_reset();
+      "access_after_bb_reset": run_access_after_bb_reset();
+      "pass_at_burst_window": run_pass_at_burst_window();
+      "capture_after_adc_reset": run_capture_after_adc_reset();
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    wait_dac(20);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+endmodule
