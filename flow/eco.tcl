@@ -53,6 +53,13 @@ foreach corner $corners {
 }
 slack_summary before
 
+# The resizer keeps the extraction for every net it leaves alone, and
+# estimates a net that it or this stage changes from its placement. With no
+# source named it warned EST-0027 and gave such nets wire-load models, so
+# that route-20's repair started from +0.012 ns on a path that the
+# extraction of its routes read at -0.223 ns.
+est::set_parasitics_src placement
+
 # repair
 # Slew and capacitance first, since a long routed net shows as one slow gate,
 # then setup and hold at both corners. Only new and resized cells move, each
@@ -328,6 +335,39 @@ if { $eco_out eq "7_eco" } {
 }
 note "early clk_dac leaves given a pad: $early_pads"
 
+# SRAM clock pins ahead of the clk_dac window
+# In run pd3-route-1 the framer SRAM, 700 um west of its gate, read 2.171 ns
+# routed against the window's 2.20 ns: the tree stage's estimate of its
+# branch was long. A pin before 2.24 ns on the extraction gets a buf_4 pad
+# beside it, worth 0.10 to 0.14 ns at the slow corner, when its read path
+# keeps 0.3 ns of setup slack for the later clock.
+set sram_pads_added 0
+if { $eco_out eq "7_eco" } {
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] || [$inst findITerm A_CLK] eq "NULL" } {
+      continue
+    }
+    set name [$inst getName]
+    set clock_pin [sta::find_pin "$name/A_CLK"]
+    set clock_at [clock_mid $clock_pin]
+    if { $clock_at >= 2.24 } {
+      continue
+    }
+    set read_setup [get_property [lindex [find_timing_paths -from $clock_pin -path_delay max -scenes slow -group_path_count 1] 0] slack]
+    set line [format "early SRAM %s: clock %.3f ns, read setup %.3f ns" $name $clock_at $read_setup]
+    if { $read_setup < 0.3 } {
+      note "$line: kept"
+      continue
+    }
+    incr sram_pads_added
+    try_insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $clock_pin \
+      -location [pin_location [$inst findITerm A_CLK]] \
+      -buffer_name clkpad_sram_${eco_out}_$sram_pads_added -net_name clkpad_sram_${eco_out}_${sram_pads_added}_net
+    note "$line: padded"
+  }
+}
+note "early SRAM clock pins given a pad: $sram_pads_added"
+
 # SRAM clock pins behind their read data's flops
 # The plan puts each SRAM's clock pin about 0.2 ns ahead of the flops that
 # take its read data, since the read access (6.9 ns at the slow corner)
@@ -490,12 +530,34 @@ foreach pattern $stage_patterns {
       lappend chain $clock_driver
     }
     lassign [$source getLocation] x y
+    lassign [$inst getLocation] old_x old_y
+    set distance [ord::dbu_to_microns [expr { abs($x - $old_x) + abs($y - $old_y) }]]
     foreach member $chain {
       $member setPlacementStatus PLACED
       $member setLocation $x $y
     }
     incr moved_stages
-    note "[$inst getName] and [expr { [llength $chain] - 1 }] buffers or clock inverters moved to [$source getName]"
+    note [format "%s and %d buffers or clock inverters moved %.0f um to %s" [$inst getName] \
+      [expr { [llength $chain] - 1 }] $distance [$source getName]]
+    # A long move leaves the stage at the far end of its clock leaf and its
+    # reset wire: in run pd3-route-1 a move of 1,000 um gave 214 ps of clock
+    # slew and a reset slew of 1.43 ns. Such a stage gets a buffer of its
+    # own on each, beside it.
+    if { $distance > 150.0 } {
+      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      set clock_load [lindex $chain end]
+      if { ![string match sg13g2_inv_* [[$clock_load getMaster] getName]] } {
+        set clock_load $inst
+        set clock_pin CLK
+      } else {
+        set clock_pin A
+      }
+      try_insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [sta::find_pin "[$clock_load getName]/$clock_pin"] \
+        -location $location -buffer_name leaf_msb_$moved_stages -net_name leaf_msb_${moved_stages}_net
+      try_insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [sta::find_pin "[$inst getName]/RESET_B"] \
+        -location $location -buffer_name reset_msb_$moved_stages -net_name reset_msb_${moved_stages}_net
+      note "[$inst getName]: clock and reset buffers beside it"
+    }
   }
 }
 note "first stages of the MSB's synchronizers moved to its flop: $moved_stages"
@@ -679,6 +741,26 @@ set timing_options {setup {-setup -setup_margin 0.02 -repair_tns 100} hold {-hol
 if { $final_pass } {
   set timing_options {setup {-setup -repair_tns 100} hold {-hold -hold_margin 0.045}}
 }
+# the nets that this stage changed so far, estimated where they stand
+set estimated 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set name [$net getName]
+  # a resized cell leaves its wires as they are
+  if { ![dict exists $before $name]
+    || [regsub -all {:[^ \}]*} [dict get $before $name] ""] ne [regsub -all {:[^ \}]*} [net_pins $net] ""] } {
+    set sta_net [get_nets -quiet [$net getName]]
+    if { [llength $sta_net] != 1 } {
+      utl::error FLW 87 "no timing net for [$net getName]"
+    }
+    est::estimate_parasitic_net $sta_net
+    incr estimated
+  }
+}
+note "nets changed ahead of the timing repair, estimated from their placement: $estimated"
+slack_summary repair
 foreach {side options} $timing_options {
   if { [catch { repair_timing {*}$options } message] } {
     note "$side repair stopped: [lindex [split $message \n] 0]"
