@@ -40,3 +40,5 @@ pd3-synth-1,d4bdf29,synthesis,3,,,,,,111722,,"inbound_tx_pd3: 53,776 cells witho
 pd3-place-1,d4bdf29,placement,3,-0.027,-0.044,,0,,65804,914938,"inbound_tx_pd3: die 1388.16 x 2211.30 um (3.07 mm2) from 53% starting utilization, utilization binding; worst endpoints in the tap multipliers' first stage; shift WNS 18.130 ns; floorplan check passes with three gain macros"
 keep-1,d4bdf29,sign-off,2,0.044,0,0.056,0,0,91332,786967,"inbound_tx beside the derivative's configuration, from an empty build folder at 8 threads; netlist equal to release 1.2's without source locations; SIGNOFF PASS (30 passed, record compared 18 of 18), project checks 10 of 10; figures those of release 1.2; 7195 s"
 pd3-route-1,d4bdf29,sign-off,3,0.004,0,0.059,0,0,111714,968971,"inbound_tx_pd3 first full pass from the tree stage at 8 threads: SIGNOFF FAIL then OPEN (slack: recovery -0.186 ns at u_adc_port.u_msb_fall.stage1; clocks: 213.8 ps slew at u_msb.stage1; record); clock report 4 targets missed (framer SRAM 2.171 ns, clk_adc skew 0.670 ns); power 18.30 mW, clock 6.34 mW; project checks 9 of 11; 7815 s"
+place-4,2fd5c12,global route estimate,2,-0.052,-0.074,,0,,91511,,"carry-save tap multipliers: taps first stage +0.982/+0.984 ns, second +1.166/+1.183 ns placed; die 1284.48 x 2048.76 um; fences, anchors and an ADC FIFO anchor tried in a working copy of flow/place.tcl and dropped (stalled placer or 2,021 to 3,106 global-route overflow)"
+place-4,2fd5c12,global route estimate,3,0.399,0.000,,,,113250,,"inbound_tx_pd3 with carry-save tap multipliers: taps first stage +1.043/+0.967/+1.245 ns, second +1.508/+1.600/+1.753 ns placed; die 1382.40 x 2203.74 um (3,046,450 um2); overflow not read before the file was overwritten"

@@ -147,7 +147,7 @@ The project needs the machine's `signoff` command (the project's sign-off: only 
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the early sign-off on the placed database, the floorplan, gated-share, scan-shift, latency and capture-phase checks with their bad inputs, the model selftest and the four-state reset check; for inbound_tx_pd3 its design and bench checks, its synthesis and tap-depth check, and the two-tap build failing that check and the floorplan's; inbound_tx's netlist checksum against release 1.2's. `.ci/run` calls it. |
+| `make test` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the early sign-off on the placed database, the floorplan, gated-share, scan-shift, latency and capture-phase checks with their bad inputs, the model selftest and the four-state reset check; for inbound_tx_pd3 its design and bench checks, its synthesis and tap-depth check, and the two-tap build failing that check and the floorplan's; inbound_tx's netlist checksum against that of the recorded figures. `.ci/run` calls it. |
 | `make flow` | Synthesis, floorplan, scan, power grid and placement into build/flow, with the floorplan check. |
 | `make pd3`, `make signoff_pd3` | The same for the derivative inbound_tx_pd3 (LEVEL=inbound_tx_pd3) into build/pd3: through placement with the floorplan check, or through the whole sign-off, the project's checks and the tap-depth check. |
 | `make views` | Clock tree, routing, extraction, the routed ECO, fill, GDS and the views (LEF, SPEF at three corners, Liberty at three corners, SDC of both modes). |
