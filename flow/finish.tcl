@@ -74,6 +74,37 @@ if { $markers == 0 && [string trim $report] ne "" } {
   utl::error FLW 64 "unread lines in final_drc.rpt"
 }
 note "router check after fill: $markers markers"
+
+# A marker that the last routing pass did not report is routed again: in
+# run tx-route-1 the filled database showed one Metal2 spacing marker on a
+# single net after a clean last pass. The nets that the markers name lose
+# their wires and take new ones over their guides.
+if { $markers > 0 && $markers <= 20 } {
+  routing_layers
+  global_route -start_incremental
+  set rerouted {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+    set net [$block findNet $name]
+    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} || $name in $rerouted } {
+      continue
+    }
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted $name
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/final_reroute_drc.rpt -verbose 1
+  drt::check_drc -output_file $report_dir/final_drc.rpt
+  set file [open $report_dir/final_drc.rpt]
+  set report [read $file]
+  close $file
+  set markers [regexp -all -line {^\s*violation type:} $report]
+  if { $markers == 0 && [string trim $report] ne "" } {
+    utl::error FLW 65 "unread lines in final_drc.rpt"
+  }
+  note "nets routed again for the markers: [join $rerouted {, }]; router check: $markers markers"
+}
 set antennas [check_antennas -report_file $report_dir/final_antennas.rpt]
 note "antenna check: $antennas nets"
 if { $markers > 0 || $antennas > 0 } {
