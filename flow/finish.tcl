@@ -11,6 +11,38 @@ proc note { text } {
   puts $stream $text
 }
 
+# cells left without a signal net
+# In run pd3-route-2 the first ECO pass left place18123, the buffer between
+# the MSB's flop and its synchronizers' first stages, on no net at all
+# after the timing repair, and sign-off's structure check failed on its
+# undriven input. Such a cell is taken out before the rows are filled.
+set orphans {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master getType] ne "CORE" } {
+    continue
+  }
+  set signals 0
+  set connected 0
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
+      continue
+    }
+    incr signals
+    if { [$iterm getNet] ne "NULL" } {
+      incr connected
+    }
+  }
+  if { $signals > 0 && $connected == 0 } {
+    lappend orphans $inst
+  }
+}
+foreach inst $orphans {
+  note "cell on no signal net removed: [$inst getName] ([[$inst getMaster] getName])"
+  odb::dbInst_destroy $inst
+}
+note "cells on no signal net removed: [llength $orphans]"
+
 # fill
 # The kit's decap cells break the Metal1 spacing rule M1.b against routed
 # wires, so only the plain spacer cells fill the rows.
