@@ -42,3 +42,5 @@ keep-1,d4bdf29,sign-off,2,0.044,0,0.056,0,0,91332,786967,"inbound_tx beside the 
 pd3-route-1,d4bdf29,sign-off,3,0.004,0,0.059,0,0,111714,968971,"inbound_tx_pd3 first full pass from the tree stage at 8 threads: SIGNOFF FAIL then OPEN (slack: recovery -0.186 ns at u_adc_port.u_msb_fall.stage1; clocks: 213.8 ps slew at u_msb.stage1; record); clock report 4 targets missed (framer SRAM 2.171 ns, clk_adc skew 0.670 ns); power 18.30 mW, clock 6.34 mW; project checks 9 of 11; 7815 s"
 place-4,2fd5c12,global route estimate,2,-0.052,-0.074,,0,,91511,,"carry-save tap multipliers: taps first stage +0.982/+0.984 ns, second +1.166/+1.183 ns placed; die 1284.48 x 2048.76 um; fences, anchors and an ADC FIFO anchor tried in a working copy of flow/place.tcl and dropped (stalled placer or 2,021 to 3,106 global-route overflow)"
 place-4,2fd5c12,global route estimate,3,0.399,0.000,,,,113250,,"inbound_tx_pd3 with carry-save tap multipliers: taps first stage +1.043/+0.967/+1.245 ns, second +1.508/+1.600/+1.753 ns placed; die 1382.40 x 2203.74 um (3,046,450 um2); overflow not read before the file was overwritten"
+tx-route-1,f56f21d,sign-off,2,0.085,0,0.062,0,0,91504,768658,"carry-save tap multipliers, fresh checkout at 8 threads (finish onwards again on f56f21d after one router marker on the filled database); SIGNOFF PASS (29 passed, 16 figures recorded); project checks 9 of 10, clock report misses clk_adc skew 0.681 ns and insertion to 1.337 ns (FIFO spread over u_fb); power 17.63 mW, clock 6.30 mW; die 2,631,591 um2"
+pd3-route-2,f972ddb,sign-off,3,0.137,0,0.048,0,0,113242,919298,"inbound_tx_pd3 with carry-save tap multipliers, fresh checkout at 8 threads on 6e745c7, finish onwards again on f972ddb (a buffer the first ECO pass left on no net); SIGNOFF PASS (29 passed, 16 figures recorded); project checks 10 of 11, clock report misses clk_adc skew 0.617 ns and insertion to 1.167 ns; recovery +0.371 ns, clock slew 98.7 ps; power 18.27 mW, clock 6.52 mW; die 3,046,450 um2"

@@ -2,16 +2,32 @@ name,figure,value
 inbound_tx,bench_adapt_cycles,1540
 inbound_tx,bench_burst_gap_cycles,0
 inbound_tx,bench_cycles,114463
-inbound_tx,cell_area_um2,786967
-inbound_tx,core_area_um2,2.58191e+06
-inbound_tx,die_area_um2,2.65216e+06
+inbound_tx,cell_area_um2,768658
+inbound_tx,core_area_um2,2.56161e+06
+inbound_tx,die_area_um2,2.63159e+06
 inbound_tx,excepted_endpoints,650
 inbound_tx,exceptions,51
-inbound_tx,hold_slack_ns,0.056392
+inbound_tx,hold_slack_ns,0.062488
 inbound_tx,max_delays_ns,9.169
 inbound_tx,period_ns,8.169
-inbound_tx,power_mw,17.2276
-inbound_tx,setup_slack_ns,0.043793
-inbound_tx,synth_cells,91332
-inbound_tx,timed_endpoints,23653
-inbound_tx,wire_length_um,3.05666e+06
+inbound_tx,power_mw,17.6289
+inbound_tx,setup_slack_ns,0.084595
+inbound_tx,synth_cells,91504
+inbound_tx,timed_endpoints,24049
+inbound_tx,wire_length_um,3.04054e+06
+inbound_tx_pd3,bench_adapt_cycles,1572
+inbound_tx_pd3,bench_burst_gap_cycles,0
+inbound_tx_pd3,bench_cycles,142475
+inbound_tx_pd3,cell_area_um2,919298
+inbound_tx_pd3,core_area_um2,2.97113e+06
+inbound_tx_pd3,die_area_um2,3.04645e+06
+inbound_tx_pd3,excepted_endpoints,650
+inbound_tx_pd3,exceptions,51
+inbound_tx_pd3,hold_slack_ns,0.048165
+inbound_tx_pd3,max_delays_ns,9.169
+inbound_tx_pd3,period_ns,8.169
+inbound_tx_pd3,power_mw,18.2742
+inbound_tx_pd3,setup_slack_ns,0.136622
+inbound_tx_pd3,synth_cells,113242
+inbound_tx_pd3,timed_endpoints,27789
+inbound_tx_pd3,wire_length_um,3.5793e+06

@@ -1,6 +1,6 @@
 # inbound_tx
 
-inbound_tx is the inbound burst transmitter of a BeiDou two-way messaging terminal. It takes message words and outbound-epoch times of arrival from the receive baseband, spreads each message into QPSK chips at 4.08 Mcps, shapes them with a polyphase root-raised-cosine interpolator, corrects them with a memory-polynomial predistorter, and sends the burst to the DAC at 122.4 MHz, one complex sample per cycle, at the epoch plus the programmed response delay less the measured path delay, to a sixteenth of a sample. Between bursts an adaptation engine measures the loopback delay from captured reference and feedback samples and updates the predistorter's gain tables. The block is one level, implemented flat in IHP SG13G2 with seven SRAMs at PD_TAPS 2; its derivative inbound_tx_pd3, at PD_TAPS 3 with eight SRAMs, is through its first full pass (inbound_tx_pd3, below).
+inbound_tx is the inbound burst transmitter of a BeiDou two-way messaging terminal. It takes message words and outbound-epoch times of arrival from the receive baseband, spreads each message into QPSK chips at 4.08 Mcps, shapes them with a polyphase root-raised-cosine interpolator, corrects them with a memory-polynomial predistorter, and sends the burst to the DAC at 122.4 MHz, one complex sample per cycle, at the epoch plus the programmed response delay less the measured path delay, to a sixteenth of a sample. Between bursts an adaptation engine measures the loopback delay from captured reference and feedback samples and updates the predistorter's gain tables. The block is one level, implemented flat in IHP SG13G2 with seven SRAMs at PD_TAPS 2; its derivative inbound_tx_pd3, at PD_TAPS 3 with eight SRAMs, passes sign-off in its second full pass but is not yet released (inbound_tx_pd3, below).
 
 ![Routed layout of release 1.2, run release-1.2, commit 401af09 (picture written by flow/finish.tcl)](doc/figures/route.png)
 
@@ -10,31 +10,32 @@ Release 1.2 is signed off. Its build, run release-1.2, was one `make signoff RUN
 
 Release 1.2 is release 1.1's design with a clock network that takes 46% less power: clock_power_mw 5.98 of 17.23 mW at sign-off's workload, against release 1.1's 11.06 of 22.36 mW (Clock power, below). Setup (+0.044 ns) and hold (+0.056 ns) at sign-off are above release 1.1's (+0.022 and +0.041 ns). Known weaknesses, from runs/route-20.rst and runs/clock-power-1.rst, whose flow and figures release 1.2 repeats: the worst setup path (+0.044 ns, u_reg_port.acc_addr[0] to answer_rdata[29]) runs through four sg13g2_buf_1 fanout buffers of the placement stage's repair; the SRAM clock pins lead their regions' flops by 0.04 to 0.15 ns rather than the plan's 0.2 ns, and the two gain SRAMs' pins stand inside their flops' span; the framer's latest flops reach 2.676 ns, 0.024 ns under the 2.7 ns ceiling; the ECO still upsizes two tap drivers for their routed slew and keeps one pad ahead of u_taps1; and the ECO's repair_timing works from other slack figures than the extraction that the stage reads (it warns EST-0027, wire-load models; route-20's repair started at +0.012 ns where the extraction read -0.223 ns), so route-20's first pass left a -0.223 ns path that the weak-driver step, which reads the extraction, mended in the second pass.
 
+### Since release 1.2
+
+The tap multipliers now keep each product in carry-save form across their first register (rtl/pd_mul.sv, commit 2fd5c12), because the derivative's first pass read tap 0's first stage at -0.751 ns routed. The change moves inbound_tx's netlist, so inbound_tx was signed off again with a new record (run tx-route-1, commit f56f21d, fresh checkout, 8 threads): **SIGNOFF PASS**, 29 passed, its 16 figures written to runs/signoff.csv in place of release 1.2's. Setup +0.085 ns and hold +0.062 ns at sign-off (release 1.2: +0.044 and +0.056 ns), power 17.63 mW of which clock 6.30 mW (17.23 and 5.98), die 2,631,591 um2. The project's checks passed 9 of 10: the clock report misses clk_adc skew (0.681 ns against 0.50 ns) and the rest of clk_adc's insertion (to 1.337 ns against the plan's 1.17 ns), because placement spreads half of the u_adc_port FIFO over u_capture.u_fb into the gain channel; this stands as the row clock_report in signoff/pending. runs/tx-route-1.rst compares every figure with release 1.2's and gives the causes of the two that are worse (clk_adc skew and clock power). Release 1.2 stays the signed-off release until release 2.0 is built from one commit.
+
+The ECO's resizer now works from the extraction, with placement estimates for the nets it changes (no EST-0027: tx-route-1's first setup repair started at -0.052 ns, the extraction's figure), pads an SRAM clock pin that the routed tree leaves before 2.24 ns, and buffers the clock and reset of an MSB first stage that it moves over 150 um. The finish stage routes again a net that the router's check names on the filled database, and removes a cell left on no net.
+
 ## inbound_tx_pd3
 
 inbound_tx_pd3 is the same block at PD_TAPS 3: three gain-table SRAMs whose complex products converge on one sum, eight SRAMs in all, with inbound_tx's RTL, ports, clocks, modes, constraints, bench and flow. Its configuration is signoff/inbound_tx_pd3.toml beside the locked signoff/inbound_tx_pd3.limits.toml, and its design description design_pd3.json, which gives the define INBOUND_TX_PD_TAPS=3 to the package's guarded override (default 2). `make pd3` builds it through placement into build/pd3, and `make signoff_pd3` through the whole sign-off and the project's checks, with its hand-off in build/pd3/handoff (any target takes LEVEL=inbound_tx_pd3). `make signoff` alone still builds and signs off inbound_tx in build/flow.
 
-It is through its first full pass and **not signed off**. The figures below come from runs pd3-synth-1, pd3-place-1 and pd3-route-1, all of commit d4bdf29 at 8 threads (runs/pd3-synth-1.rst, runs/pd3-place-1.rst, runs/pd3-route-1.rst).
+Its second full pass, run pd3-route-2 (commit f972ddb, fresh checkout, 8 threads; runs/pd3-route-2.rst), ended **SIGNOFF PASS** at inbound_tx_pd3 with 29 checks passed and its 16 figures written to runs/signoff.csv, and the three open rows of its first pass are closed: the recovery at the MSB synchronizers' first stages reads +0.371 ns at the worst endpoint, the worst clock-pin slew 98.7 ps, and the figures are recorded. It is **not yet released**: the project's clock report misses two clk_adc targets (row clock_report_pd3 in signoff/pending), as at inbound_tx, and release 2.0 is still to be built from one commit.
 
 | Item | inbound_tx_pd3 | Run |
 |---|---|---|
-| Synthesis | 111,722 cells, 53,776 without buffers (planned about 54,000), 8 SRAMs, 5,547 flops | pd3-synth-1 |
-| clk_dac flops behind gates | 93.4% at synthesis and on the final database | pd3-synth-1, pd3-route-1 |
-| Outline from 53% starting utilization, 1.6 times as tall as wide | die 1,388.16 x 2,211.30 um (3,069,638 um2), core 1,368.00 x 2,188.62 um; utilization binds | pd3-place-1 |
-| Placed timing, slow, scan, gates, 5% OCV and uncertainty (within -0.41 ns) | func clk_dac -0.027 ns (2 endpoints, tap multipliers), shift +18.130 ns; global route 0 overflow | pd3-place-1 |
-| Function at PD_TAPS 3 | design, bench (every log reports PD_TAPS 3), coverage, mutants pass; latency 10 cycles; four-state and capture phase pass | pd3-synth-1 |
-| Whole sign-off | SIGNOFF FAIL (27 passed; slack, clocks, record) as make signoff_pd3 ran it; run again with the three rows of inbound_tx_pd3 in signoff/pending: SIGNOFF OPEN, 27 passed, open: slack, clocks, record | pd3-route-1 |
-| clk_dac setup / hold at sign-off | +0.004 ns (tap 0's multiplier) / +0.059 ns | pd3-route-1 |
-| Open at sign-off | recovery -0.186 ns and 213.8 ps clock slew at the MSB synchronizers' first stages, moved with the write pointer 820 um south of the ADC pins; no recorded figures | pd3-route-1 |
-| Clock report | 4 of its targets missed: the framer SRAM pin at 2.171 ns (2.2 to 2.7), clk_adc skew 0.670 ns (0.5), the rest of clk_adc to 1.203 ns (plan 1.05); clk_dac skew 0.414 / 0.157 ns met | pd3-route-1 |
-| Power / clock power / IR drop | 18.30 / 6.34 mW / 0.167% | pd3-route-1 |
-| Project checks | 9 of 11: the tap-depth check, scan shift through every chain, floorplan, gated share, latency and four-state pass; the sign-off run and the clock report fail | pd3-route-1 |
+| Synthesis | 113,250 cells, 8 SRAMs, 5,666 flops | pd3-route-2 |
+| clk_dac flops behind gates | 93.5% (4,724 of 5,052) on the final database | pd3-route-2 |
+| Outline from 53% starting utilization, 1.6 times as tall as wide | die 1,382.40 x 2,203.74 um (3,046,450 um2; goal 2,900,000 to 3,130,000 um2) | pd3-route-2 |
+| Tap multipliers, routed, before the ECO | first stage +1.171 / +1.276 / +1.405 ns, second +1.495 / +1.654 / +2.154 ns (pd3-route-1: tap 0's first stage -0.751 ns) | pd3-route-2 |
+| Clock report | clk_dac 2.273 to 2.690 ns, skew 0.417 / 0.199 ns, every SRAM pin in its window (framer 2.345 ns); clk_adc skew 0.617 ns (0.50) and its other flops to 1.167 ns (plan 1.11) missed | pd3-route-2 |
+| Sign-off | SIGNOFF PASS, 29 passed, figures recorded; setup +0.137 ns (u_interp.u_taps1's read data), hold +0.048 ns | pd3-route-2 |
+| Power / clock power / IR drop / utilization | 18.27 / 6.52 mW / 0.128% / 56.1% | pd3-route-2 |
+| u_adc_port's MSB synchronizers | first stages moved 1,171 and 1,175 um by the ECO, each with its own clock and reset buffer; recovery -0.186 ns and 213.8 ps of clock slew in pd3-route-1 closed | pd3-route-2 |
+| Function | design, bench (every log reports PD_TAPS 3), coverage (100% of lines, 99.8% of branches), mutants (27 of 30, 18 of 20 in control logic with the extra bench), gate-level simulation; latency 10 cycles, four-state and scan shift through all eight chains pass | pd3-route-2 |
+| Project checks | 10 of 11: the clock report fails | pd3-route-2 |
 
 The checks that show three taps (DR-14) are in its make target: scripts/check_taps.sh (eight SRAM instances and a gain SRAM for each tap in the synthesized netlist; PD_TAPS 3 in every bench log) and the floorplan check's gain macros for PD_TAPS 3. Each fails on inbound_tx's two-tap build in the test command (steps taps_bad and floorplan_taps_bad).
-
-What the first pass showed must change to close (runs/pd3-route-1.rst): u_adc_port's clk_adc side held in the capture channel beside the ADC pins (the recovery, slew and clk_adc rows), the tap multipliers' partial products balanced between their two stages (tap 0's first stage signs off at +0.004 ns only through the ECO), placement regions for each tap's multiplier in front of its SRAM and for adapt, and a pad for the framer SRAM's branch. The derivative's die area is not yet bounded in its limits.
-
-inbound_tx still signs off as at release 1.2 beside these changes: run keep-1 (commit d4bdf29, empty build folder) ended SIGNOFF PASS with its record compared (18 of 18) and every project check passed, its netlist equal to release 1.2's without source locations (runs/keep-1.rst).
 
 ## Releases
 
@@ -49,6 +50,8 @@ A fresh clone holds the main branch alone, so a release is found by its commit, 
 To rebuild release 1.2: check out commit 401af09 and type `make signoff RUN=release-1.2 RELEASE=1.2` (6,670 s from an empty build folder on 15 cores). Release 1.1 is rebuilt the same way from commit 76a5270 with RUN=release-1.1 RELEASE=1.1 (6,897 s). A release rebuilds from its own commit beside the locked limits of its time: those of releases 1.1 and 1.2 did not yet hold the derivative's limits file (signoff/inbound_tx_pd3.limits.toml), and beside today's lock `signoff lock` in a checkout of 401af09 ends LOCK FAIL on that one file ("1 of 8 locked files are missing or changed: signoff/inbound_tx_pd3.limits.toml"; run here on 2026-12-24). Rebuild a release beside the lock of its commit's time.
 
 ## Targets
+
+The figures of this table are release 1.2's. Run tx-route-1's, from the carry-save multipliers, are in runs/tx-route-1.rst against these.
 
 Outline: die 1289.76 x 2056.32 um (2.652 mm2), core 1269.60 x 2033.64 um.
 
@@ -75,6 +78,8 @@ Outline: die 1289.76 x 2056.32 um (2.652 mm2), core 1269.60 x 2033.64 um.
 | Outline | die area at most 2,660,000 um2 | 2,652,159 um2 | release-1.2, 401af09 |
 
 The cell count is above the plan because IHP SG13G2 has no full-adder cell, so each tap's complex multiplier takes about 7,000 cells (runs/synth-1.rst). PD_TAPS 2 was chosen as nearest 32,000. Coverage of the bench's ten runs is 100% of lines and 99.8% of branches, and the bench catches 27 of 30 drawn mutants and 16 of 20 in control logic (sign-off's coverage and mutant checks; no exclusion).
+
+A second bench of the same top, tests/survivor_tb.sv, is sign-off's extra bench at both levels: five short port-level runs (gain_tables, access_after_dac_reset, access_after_bb_reset, pass_at_burst_window, capture_after_adc_reset), about 1.2 s together. It catches the survivors 4, 96 and 109 and, at PD_TAPS 3, 97 (the tap decode of tap 2's table request). With it, sign-off's mutant check catches 28 of 30 and 18 of 20 at inbound_tx (tx-route-1) and 27 of 30 and 18 of 20 at inbound_tx_pd3 (pd3-route-2); the locked bench alone, which binds at a release, 27 of 30 and 16 of 20 at inbound_tx. These survive, and no short test at the ports reaches them: the release of the clk_adc reset one edge early (u_rst_adc.stage1 stuck at 1), which moves the FIFO's write and read sides together; the write pointer's restart after rst_adc_n alone (two mutants of '!dac_up_adc'), which the read side's re-centring absorbs, so that only the moment of re-lock moves, which the specification leaves open; u_msb_fall.q never reset (inbound_tx_pd3), which the feedback region's free-running clock during rst_dac_n makes equivalent; and adapt_update stuck at 1 in adapt's step enable, equivalent because pd's error_step register reaches the multipliers only in cycles without a tap step. That register and its multiplexer (32 flops) are therefore redundant, a weakness of the RTL that is listed here and left as it is.
 
 ## Clock power
 
@@ -136,8 +141,9 @@ doc/integration.rst gives the hand-off of release 1.2: pins, supply and IR drop,
 | Release 1.1 and its hand-off | runs/release-1.1.rst, runs/reports/manifest_release11.txt, runs/reports/readback_release11.txt, runs/reports/signoff_release11.txt, runs/reports/release_release11.txt, runs/reports/clock_report_release11.txt |
 | Release 1.2 and its hand-off | runs/release-1.2.rst, runs/reports/manifest_release12.txt, runs/reports/readback_release12.txt, runs/reports/signoff_release12.txt, runs/reports/release_release12.txt, runs/reports/clock_report_release12.txt |
 | inbound_tx_pd3, first full pass | runs/pd3-synth-1.rst, runs/pd3-place-1.rst, runs/pd3-route-1.rst, runs/keep-1.rst; runs/reports/*_pd3_synth1.txt, *_pd3_place1.txt, *_pd3_route1.txt, make_signoff_keep1.txt; doc/figures/pd3_floorplan.png, pd3_place.png, pd3_route.png |
+| Carry-save multipliers, closure of both levels | runs/place-4.rst, runs/tx-route-1.rst, runs/pd3-route-2.rst; runs/reports/*_tx_route1*.txt, *_pd3_route2*.txt |
 
-runs/runs.csv holds every run; runs/reports/worst_paths_route15.txt the worst paths of route-15 (worst_paths_route14.txt and worst_paths_route4.txt those of earlier runs); runs/signoff.csv the figures that route-20's sign-off recorded (release 1.1's were route-15's).
+runs/runs.csv holds every run; runs/reports/worst_paths_route15.txt the worst paths of route-15 (worst_paths_route14.txt and worst_paths_route4.txt those of earlier runs); runs/signoff.csv the figures that tx-route-1's sign-off recorded for inbound_tx (release 1.2's were route-20's, release 1.1's route-15's) and pd3-route-2's for inbound_tx_pd3.
 
 ## Tools
 
@@ -173,7 +179,7 @@ A stage reruns only when the content of one of its inputs, its settings or an ea
 | rtl/ | SystemVerilog, one module a file |
 | tb/ | top-level testbench, capture-phase bench with its synchronizer model, four-state and scan-shift benches |
 | model/ | bit-exact reference model and vector generator |
-| tests/cases/ | vectors and bad inputs written by the project |
+| tests/ | survivor_tb.sv, the extra bench; cases/: vectors and bad inputs written by the project |
 | constraints/ | func.sdc and shift.sdc |
 | flow/ | ORFS synthesis configuration and the Tcl stages |
 | scripts/ | the project's own checks, the hand-off and its read-back, the wire calibration |
