@@ -134,7 +134,11 @@ if [ -n "$(GIT_OPTIONAL_LOCKS=0 git -C "$repo" status --porcelain 2> /dev/null)"
 fi
 files=$(cd "$out" && find . -type f ! -name MANIFEST.txt ! -name readback.txt | sed 's|^\./||' | sort)
 {
-  echo "inbound_tx hand-off"
+  if [ "${LEVEL:-inbound_tx}" = inbound_tx ]; then
+    echo "inbound_tx hand-off"
+  else
+    echo "${LEVEL} hand-off (top module inbound_tx, PD_TAPS ${PD_TAPS:-2})"
+  fi
   echo "release        $release"
   echo "run            $run"
   echo "commit         $commit"
