@@ -44,3 +44,5 @@ place-4,2fd5c12,global route estimate,2,-0.052,-0.074,,0,,91511,,"carry-save tap
 place-4,2fd5c12,global route estimate,3,0.399,0.000,,,,113250,,"inbound_tx_pd3 with carry-save tap multipliers: taps first stage +1.043/+0.967/+1.245 ns, second +1.508/+1.600/+1.753 ns placed; die 1382.40 x 2203.74 um (3,046,450 um2); overflow not read before the file was overwritten"
 tx-route-1,f56f21d,sign-off,2,0.085,0,0.062,0,0,91504,768658,"carry-save tap multipliers, fresh checkout at 8 threads (finish onwards again on f56f21d after one router marker on the filled database); SIGNOFF PASS (29 passed, 16 figures recorded); project checks 9 of 10, clock report misses clk_adc skew 0.681 ns and insertion to 1.337 ns (FIFO spread over u_fb); power 17.63 mW, clock 6.30 mW; die 2,631,591 um2"
 pd3-route-2,f972ddb,sign-off,3,0.137,0,0.048,0,0,113242,919298,"inbound_tx_pd3 with carry-save tap multipliers, fresh checkout at 8 threads on 6e745c7, finish onwards again on f972ddb (a buffer the first ECO pass left on no net); SIGNOFF PASS (29 passed, 16 figures recorded); project checks 10 of 11, clock report misses clk_adc skew 0.617 ns and insertion to 1.167 ns; recovery +0.371 ns, clock slew 98.7 ps; power 18.27 mW, clock 6.52 mW; die 3,046,450 um2"
+place-5,ef1b782,global route estimate,2,0.198,0.000,,0,,91504,726644,"capture channel sized for the ports' logic over the capture macros' width (210.6 um) and u_adc_port's FIFO held in it through global placement: FIFO median 253 um from the ADC pins (779 in tx-route-1); 26.57% of routing capacity; trials A to C (wider channel alone, unheld start, gain-channel blockage) in runs/place-5.rst"
+place-5,ef1b782,global route estimate,3,-0.019,-0.024,,0,,113242,877457,"inbound_tx_pd3, same change (channel 218.8 um): FIFO median 251 um from the ADC pins (789 in pd3-route-2); 26.67% of routing capacity; the wider channel alone left half of the FIFO's bit columns in the gain channel"
