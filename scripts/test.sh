@@ -93,6 +93,8 @@ function_pd3_job=$!
 synth_pd3_job=$!
 
 step model python3 model/inbound_tx_model.py --selftest
+step pin_table python3 scripts/pin_table.py tests/cases/pin_table/good.lef
+step_fails pin_table_bad "touches no edge" python3 scripts/pin_table.py tests/cases/pin_table/bad.lef
 step fourstate scripts/fourstate.sh build/test/fourstate
 step latency scripts/latency.sh build/test/latency
 step_fails latency_bad "LATENCY FAIL" scripts/latency.sh build/test/latency_bad +limit=9

@@ -153,7 +153,7 @@ The project needs the machine's `signoff` command (the project's sign-off: only 
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the early sign-off on the placed database, the floorplan, gated-share, scan-shift, latency and capture-phase checks with their bad inputs, the model selftest and the four-state reset check; for inbound_tx_pd3 its design and bench checks, its synthesis and tap-depth check, and the two-tap build failing that check and the floorplan's; inbound_tx's netlist checksum against that of the recorded figures. `.ci/run` calls it. |
+| `make test` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the early sign-off on the placed database, the floorplan, gated-share, scan-shift, latency and capture-phase checks with their bad inputs, the model selftest, the pin-table script on a good and a bad LEF, and the four-state reset check; for inbound_tx_pd3 its design and bench checks, its synthesis and tap-depth check, and the two-tap build failing that check and the floorplan's; inbound_tx's netlist checksum against that of the recorded figures. `.ci/run` calls it. |
 | `make flow` | Synthesis, floorplan, scan, power grid and placement into build/flow, with the floorplan check. |
 | `make pd3`, `make signoff_pd3` | The same for the derivative inbound_tx_pd3 (LEVEL=inbound_tx_pd3) into build/pd3: through placement with the floorplan check, or through the whole sign-off, the project's checks and the tap-depth check. |
 | `make views` | Clock tree, routing, extraction, the routed ECO, fill, GDS and the views (LEF, SPEF at three corners, Liberty at three corners, SDC of both modes). |
@@ -165,6 +165,7 @@ The project needs the machine's `signoff` command (the project's sign-off: only 
 | `scripts/capture_phase.sh` | Capture latency at all 16 clk_adc phases with a synchronizer model that resolves at random near its edge. |
 | `scripts/scan_shift.py` | Scan shift simulation through every chain of the placed or final database. |
 | `scripts/path_report.tcl` | Named paths of a placed or final database at the slow corner: the ten worst clk_dac endpoints, each tap's multiplier stages, index and product paths, and the register read path (PATH_SPEF reads an extraction). |
+| `scripts/pin_table.py LEF [RELEASE]` | The pin table of a hand-off LEF by side and port group, as reStructuredText (the tables of doc/integration.rst); stops on a pin that touches no edge or fits no group. |
 | `scripts/netlist_sum.sh` | A synthesized netlist's checksum without source-location attributes, to compare netlists of two checkouts. |
 | `scripts/fourstate.sh` | Four-state Icarus simulation: no control output unknown after reset. |
 | `python3 model/gen_vectors.py` | Regenerates the test vectors in tests/cases from the reference model. |
