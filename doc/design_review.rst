@@ -231,20 +231,20 @@ The derivative inbound_tx_pd3 (PD_TAPS 3, eight SRAMs) was reviewed against the 
    * - DR-11
      - A latency stage added on the index or sum path moves the latency to 11 cycles, while csr's loop-delay offset, the model and the bench hold 10: every adaptation pass then writes LOOP_DELAY one sample too large.
      - high
-     - No stage was added at PD_TAPS 3: the RTL is inbound_tx's with the package's PD_TAPS at 3, and PD_LATENCY stays the one package constant of the servo and csr. The latency check at PD_TAPS 3 reads 10 cycles at f = 0, 5 and 12, and the full bench at PD_TAPS 3 passes, its loop-delay runs among them. Closed for the first pass. The carry-save multipliers of commit 2fd5c12 add no stage: the latency check reads 10 cycles at both levels in runs tx-route-1 and pd3-route-2, and the four-state and capture-phase checks pass at both.
+     - No stage was added at PD_TAPS 3: the RTL is inbound_tx's with the package's PD_TAPS at 3, and PD_LATENCY stays the one package constant of the servo and csr. The latency check at PD_TAPS 3 reads 10 cycles at f = 0, 5 and 12, and the full bench at PD_TAPS 3 passes, its loop-delay runs among them. Closed for the first pass. The carry-save multipliers of commit 2fd5c12 add no stage: the latency check reads 10 cycles at both levels in runs tx-route-1 and pd3-route-2, and the four-state and capture-phase checks pass at both. Release 2.0 (commit 8c6be0e, runs release-2.0 and release-2.0-pd3): the latency check reads 10 cycles and the four-state check passes at both levels, and the bench's adaptation pass takes 1,540 cycles at inbound_tx and 1,572 at inbound_tx_pd3, with the loop-delay runs passing.
      - scripts/latency.sh with DESIGN_JSON=design_pd3.json (LATENCY PASS 10 cycles); sign-off's bench check of signoff/inbound_tx_pd3.toml (15 of 15, runs test=adapt and test=feedback among them); runs pd3-synth-1 and pd3-route-1
    * - DR-12
      - The tap multipliers are the paths that failed at PD_TAPS 3 (place-1: -0.320 ns on 42 endpoints).
      - high
-     - Run pd3-route-1 read tap 0's first stage at -0.751 ns routed before the ECO (+0.004 ns at sign-off only through the ECO's three passes), with both stages of each multiplier ending in a carry chain. Commit 2fd5c12 keeps each product in carry-save form across the first register (rtl/pd_mul.sv: sixteen signed partial products and their sign constant to a sum and a carry vector in six 3:2 levels), and the second stage adds each 16-bit half on its own; no stage is added. Routed and extracted before the ECO, the first stage reads +1.171 / +1.276 / +1.405 ns for taps 0 / 1 / 2 at PD_TAPS 3 (pd3-route-2, against -0.751 / +0.811 / +0.359 ns in pd3-route-1) and +0.754 / +0.850 ns at PD_TAPS 2 (tx-route-1, against +0.234 / +0.585 ns on release 1.2's RTL); the second stage +1.495 / +1.654 / +2.154 ns and +1.564 / +1.660 ns. The multipliers are no longer among the worst paths at either level. Placement guides for each tap's multiplier in front of its own SRAM were tried and not kept (run place-4): the two stacked gain SRAMs' multipliers need about twice the channel in front of them, fences stalled the placer and held registers overflowed global routing. Closed.
+     - Run pd3-route-1 read tap 0's first stage at -0.751 ns routed before the ECO (+0.004 ns at sign-off only through the ECO's three passes), with both stages of each multiplier ending in a carry chain. Commit 2fd5c12 keeps each product in carry-save form across the first register (rtl/pd_mul.sv: sixteen signed partial products and their sign constant to a sum and a carry vector in six 3:2 levels), and the second stage adds each 16-bit half on its own; no stage is added. Routed and extracted before the ECO, the first stage reads +1.171 / +1.276 / +1.405 ns for taps 0 / 1 / 2 at PD_TAPS 3 (pd3-route-2, against -0.751 / +0.811 / +0.359 ns in pd3-route-1) and +0.754 / +0.850 ns at PD_TAPS 2 (tx-route-1, against +0.234 / +0.585 ns on release 1.2's RTL); the second stage +1.495 / +1.654 / +2.154 ns and +1.564 / +1.660 ns. The multipliers are no longer among the worst paths at either level. Placement guides for each tap's multiplier in front of its own SRAM were tried and not kept (run place-4): the two stacked gain SRAMs' multipliers need about twice the channel in front of them, fences stalled the placer and held registers overflowed global routing. Closed. Release 2.0 repeats those databases. At sign-off, the first and second stages read +0.801 / +1.145 ns and +1.530 / +1.680 ns for taps 0 / 1 at inbound_tx, and +1.123 / +1.249 / +1.437 ns and +1.277 / +1.638 / +2.169 ns for taps 0 / 1 / 2 at inbound_tx_pd3 (runs/reports/named_paths_release20_signoff.txt and named_paths_release20_pd3_signoff.txt). No tap path is among the ten worst endpoints at either level.
      - scripts/path_report.tcl on the placed, routed and final databases (runs/place-4.rst, runs/reports/named_paths_*_before_eco.txt, named_paths_tx_route1_signoff.txt); the bench at both levels; sign-off's slack check in runs tx-route-1 and pd3-route-2
    * - DR-13
      - The register read path, release 1.2's worst (+0.044 ns), loses its margin on a wider die.
      - medium
-     - Read at the first placement at PD_TAPS 3 (+0.910 ns, release 1.2's placement +0.986 ns on the same estimate) and at the routed sign-off: +0.324 ns on sign-off's extraction (run pd3-route-1), against release 1.2's +0.044 ns, so the wider die did not cost the margin and the path is no longer the worst. No shared RTL or flow change was made for it, so inbound_tx's netlist and flow are release 1.2's, and run keep-1 signs inbound_tx off again on this commit (SIGNOFF PASS, record compared). Closed for the first pass. With the carry-save multipliers the path reads +1.201 ns routed before the ECO and +0.812 ns at sign-off at inbound_tx (tx-route-1), and +1.542 ns before the ECO at inbound_tx_pd3 (pd3-route-2).
+     - Read at the first placement at PD_TAPS 3 (+0.910 ns, release 1.2's placement +0.986 ns on the same estimate) and at the routed sign-off: +0.324 ns on sign-off's extraction (run pd3-route-1), against release 1.2's +0.044 ns, so the wider die did not cost the margin and the path is no longer the worst. No shared RTL or flow change was made for it, so inbound_tx's netlist and flow are release 1.2's, and run keep-1 signs inbound_tx off again on this commit (SIGNOFF PASS, record compared). Closed for the first pass. With the carry-save multipliers the path reads +1.201 ns routed before the ECO and +0.812 ns at sign-off at inbound_tx (tx-route-1), and +1.542 ns before the ECO at inbound_tx_pd3 (pd3-route-2). Release 2.0: +0.812 ns at inbound_tx and +1.587 ns at inbound_tx_pd3 at sign-off; the worst path at both levels is u_taps1's read data (+0.085 and +0.137 ns).
      - scripts/path_report.tcl in both levels (runs/reports/named_paths_pd3_place1.txt); sign-off's slack check in runs pd3-route-1 and keep-1
    * - DR-14
      - Nothing shows that the derivative is three taps: if the override does not take, it signs off as a copy of release 1.2.
      - medium
-     - A guarded override in the package (INBOUND_TX_PD_TAPS, default 2) given by design_pd3.json and by make's LEVEL=inbound_tx_pd3. scripts/check_taps.sh checks the synthesized netlist for eight SRAM instances with a gain SRAM for each tap and every bench log for "PD_TAPS 3"; scripts/check_floorplan.tcl expects one gain macro for each of the level's taps and none beyond. Each fails on a two-tap build (test steps taps_bad and floorplan_taps_bad). The derivative's limits now bound its die area to 2,900,000 to 3,130,000 um2; with the carry-save multipliers its outline is 1,382.40 x 2,203.74 um (3,046,450 um2, run pd3-route-2).
+     - A guarded override in the package (INBOUND_TX_PD_TAPS, default 2) given by design_pd3.json and by make's LEVEL=inbound_tx_pd3. scripts/check_taps.sh checks the synthesized netlist for eight SRAM instances with a gain SRAM for each tap and every bench log for "PD_TAPS 3"; scripts/check_floorplan.tcl expects one gain macro for each of the level's taps and none beyond. Each fails on a two-tap build (test steps taps_bad and floorplan_taps_bad). The derivative's limits now bound its die area to 2,900,000 to 3,130,000 um2; with the carry-save multipliers its outline is 1,382.40 x 2,203.74 um (3,046,450 um2, run pd3-route-2). Release 2.0 of inbound_tx_pd3 (run release-2.0-pd3): the tap check passes (eight SRAMs, PD_TAPS 3 in every bench log), the floorplan check finds the three gain macros, the read-back links eight SRAMs in the hand-off netlist, and the die is 3,046,450 um2 inside its goal.
      - make signoff_pd3 (check taps, check floorplan); the test command's steps taps_pd3, taps_bad and floorplan_taps_bad

@@ -46,3 +46,5 @@ tx-route-1,f56f21d,sign-off,2,0.085,0,0.062,0,0,91504,768658,"carry-save tap mul
 pd3-route-2,f972ddb,sign-off,3,0.137,0,0.048,0,0,113242,919298,"inbound_tx_pd3 with carry-save tap multipliers, fresh checkout at 8 threads on 6e745c7, finish onwards again on f972ddb (a buffer the first ECO pass left on no net); SIGNOFF PASS (29 passed, 16 figures recorded); project checks 10 of 11, clock report misses clk_adc skew 0.617 ns and insertion to 1.167 ns; recovery +0.371 ns, clock slew 98.7 ps; power 18.27 mW, clock 6.52 mW; die 3,046,450 um2"
 place-5,ef1b782,global route estimate,2,0.198,0.000,,0,,91504,726644,"capture channel sized for the ports' logic over the capture macros' width (210.6 um) and u_adc_port's FIFO held in it through global placement: FIFO median 253 um from the ADC pins (779 in tx-route-1); 26.57% of routing capacity; trials A to C (wider channel alone, unheld start, gain-channel blockage) in runs/place-5.rst"
 place-5,ef1b782,global route estimate,3,-0.019,-0.024,,0,,113242,877457,"inbound_tx_pd3, same change (channel 218.8 um): FIFO median 251 um from the ADC pins (789 in pd3-route-2); 26.67% of routing capacity; the wider channel alone left half of the FIFO's bit columns in the gain channel"
+release-2.0,8c6be0e,sign-off,2,0.085,0,0.062,0,0,91504,768658,"release 2.0 of inbound_tx: fresh checkout, empty build, 8 threads; SIGNOFF PASS (30 passed, record compared 18 of 18), --release SIGNOFF PASS; figures equal tx-route-1's; project checks 9 of 10 (clock report: clk_adc skew 0.681 ns); READBACK PASS; 7311 s"
+release-2.0-pd3,8c6be0e,sign-off,3,0.137,0,0.048,0,0,113242,919298,"release 2.0 of inbound_tx_pd3: fresh checkout, empty build, 8 threads; SIGNOFF PASS (30 passed, record compared 18 of 18), --release SIGNOFF PASS; figures equal pd3-route-2's; project checks 10 of 11 (clock report: clk_adc skew 0.617 ns); READBACK PASS; 10067 s"

@@ -1,81 +1,127 @@
 # inbound_tx
 
-inbound_tx is the inbound burst transmitter of a BeiDou two-way messaging terminal. It takes message words and outbound-epoch times of arrival from the receive baseband, spreads each message into QPSK chips at 4.08 Mcps, shapes them with a polyphase root-raised-cosine interpolator, corrects them with a memory-polynomial predistorter, and sends the burst to the DAC at 122.4 MHz, one complex sample per cycle, at the epoch plus the programmed response delay less the measured path delay, to a sixteenth of a sample. Between bursts an adaptation engine measures the loopback delay from captured reference and feedback samples and updates the predistorter's gain tables. The block is one level, implemented flat in IHP SG13G2 with seven SRAMs at PD_TAPS 2; its derivative inbound_tx_pd3, at PD_TAPS 3 with eight SRAMs, passes sign-off in its second full pass but is not yet released (inbound_tx_pd3, below).
+inbound_tx is the inbound burst transmitter of a BeiDou two-way messaging terminal. It takes message words and outbound-epoch times of arrival from the receive baseband, spreads each message into QPSK chips at 4.08 Mcps, shapes them with a polyphase root-raised-cosine interpolator, corrects them with a memory-polynomial predistorter, and sends the burst to the DAC at 122.4 MHz, one complex sample per cycle, at the epoch plus the programmed response delay less the measured path delay, to a sixteenth of a sample. Between bursts an adaptation engine measures the loopback delay from captured reference and feedback samples and updates the predistorter's gain tables. The block is one level, implemented flat in IHP SG13G2 with seven SRAMs at PD_TAPS 2; its derivative inbound_tx_pd3, at PD_TAPS 3 with eight SRAMs, is released with it in release 2.0 (inbound_tx_pd3, below).
 
-![Routed layout of release 1.2, run release-1.2, commit 401af09 (picture written by flow/finish.tcl)](doc/figures/route.png)
+![Routed layout of inbound_tx in release 2.0, run release-2.0, commit 8c6be0e (picture written by flow/finish.tcl)](doc/figures/route.png)
 
 ## Status
 
-Release 1.2 is signed off. Its build, run release-1.2, was one `make signoff RUN=release-1.2 RELEASE=1.2` in a fresh checkout of commit 401af09 beside the locked limits, with an empty build folder, at 8 threads (the Makefile's default, which every figure here needs: another count reruns the stages and may route differently). It ended SIGNOFF PASS at inbound_tx with 30 checks passed, the lock compared and sign-off's record check comparing the run with runs/signoff.csv (18 of 18 items, against the figures that run route-20 recorded), and every project check passed; `signoff run signoff/inbound_tx.toml --release` on the same build also ended SIGNOFF PASS (runs/release-1.2.rst, runs/reports/signoff_release12.txt and release_release12.txt). Its hand-off was collected and read back (READBACK PASS; runs/release-1.2.rst lists what the read-back does not read). Nothing is open at sign-off, and signoff/pending is empty. The figures below are from that run unless a row names another.
+Release 2.0 is signed off at both levels. It was built from commit 8c6be0e in two fresh checkouts beside the locked limits, each with an empty build folder, at 8 threads (the Makefile's default; every figure here needs it, since another count reruns the stages and may route differently):
 
-Release 1.2 is release 1.1's design with a clock network that takes 46% less power: clock_power_mw 5.98 of 17.23 mW at sign-off's workload, against release 1.1's 11.06 of 22.36 mW (Clock power, below). Setup (+0.044 ns) and hold (+0.056 ns) at sign-off are above release 1.1's (+0.022 and +0.041 ns). Known weaknesses, from runs/route-20.rst and runs/clock-power-1.rst, whose flow and figures release 1.2 repeats: the worst setup path (+0.044 ns, u_reg_port.acc_addr[0] to answer_rdata[29]) runs through four sg13g2_buf_1 fanout buffers of the placement stage's repair; the SRAM clock pins lead their regions' flops by 0.04 to 0.15 ns rather than the plan's 0.2 ns, and the two gain SRAMs' pins stand inside their flops' span; the framer's latest flops reach 2.676 ns, 0.024 ns under the 2.7 ns ceiling; the ECO still upsizes two tap drivers for their routed slew and keeps one pad ahead of u_taps1; and the ECO's repair_timing works from other slack figures than the extraction that the stage reads (it warns EST-0027, wire-load models; route-20's repair started at +0.012 ns where the extraction read -0.223 ns), so route-20's first pass left a -0.223 ns path that the weak-driver step, which reads the extraction, mended in the second pass.
+- inbound_tx, run release-2.0: `make signoff RUN=release-2.0 RELEASE=2.0`;
+- inbound_tx_pd3, run release-2.0-pd3: `make signoff_pd3 RUN=release-2.0-pd3 RELEASE=2.0`.
 
-### Since release 1.2
+| Level | make signoff | signoff --release | Setup / hold | Power / clock | Die | Project checks |
+|---|---|---|---|---|---|---|
+| inbound_tx | **SIGNOFF PASS**, 30 passed, record compared 18 of 18 (tx-route-1's figures) | **SIGNOFF PASS**, 30 passed | +0.085 / +0.062 ns | 17.63 / 6.30 mW | 2,631,591 um2 | 9 of 10: clock report |
+| inbound_tx_pd3 | **SIGNOFF PASS**, 30 passed, record compared 18 of 18 (pd3-route-2's figures) | **SIGNOFF PASS**, 30 passed | +0.137 / +0.048 ns | 18.27 / 6.52 mW | 3,046,450 um2 | 10 of 11: clock report |
 
-The tap multipliers now keep each product in carry-save form across their first register (rtl/pd_mul.sv, commit 2fd5c12), because the derivative's first pass read tap 0's first stage at -0.751 ns routed. The change moves inbound_tx's netlist, so inbound_tx was signed off again with a new record (run tx-route-1, commit f56f21d, fresh checkout, 8 threads): **SIGNOFF PASS**, 29 passed, its 16 figures written to runs/signoff.csv in place of release 1.2's. Setup +0.085 ns and hold +0.062 ns at sign-off (release 1.2: +0.044 and +0.056 ns), power 17.63 mW of which clock 6.30 mW (17.23 and 5.98), die 2,631,591 um2. The project's checks passed 9 of 10: the clock report misses clk_adc skew (0.681 ns against 0.50 ns) and the rest of clk_adc's insertion (to 1.337 ns against the plan's 1.17 ns), because placement spreads half of the u_adc_port FIFO over u_capture.u_fb into the gain channel; this stands as the row clock_report in signoff/pending. runs/tx-route-1.rst compares every figure with release 1.2's and gives the causes of the two that are worse (clk_adc skew and clock power). Release 1.2 stays the signed-off release until release 2.0 is built from one commit.
+Both hand-offs were collected and read back (READBACK PASS, 19 items each). runs/release-2.0.rst gives the verdicts, the figures against release 1.2, the worst ten endpoints of each level and what the read-back does not read. The figures in this README are release 2.0's unless a row names another run.
 
-The ECO's resizer now works from the extraction, with placement estimates for the nets it changes (no EST-0027: tx-route-1's first setup repair started at -0.052 ns, the extraction's figure), pads an SRAM clock pin that the routed tree leaves before 2.24 ns, and buffers the clock and reset of an MSB first stage that it moves over 150 um. The finish stage routes again a net that the router's check names on the filled database, and removes a cell left on no net.
+Against release 1.2, release 2.0 changes the following:
+
+- The tap multipliers keep each product in carry-save form across their first register (rtl/pd_mul.sv, commit 2fd5c12). The derivative's first pass read tap 0's first stage at -0.751 ns routed; with the change it reads +1.123 ns at sign-off.
+- The ECO's resizer works from the extraction (no EST-0027).
+- The ECO pads an SRAM clock pin that the routed tree leaves before 2.24 ns.
+- The ECO buffers the clock and reset of an MSB first stage that it moves over 150 um.
+- The finish stage routes again a net named by a router marker and removes a cell left on no net.
+- The derivative inbound_tx_pd3 is new.
+
+inbound_tx's netlist moved with the multipliers, so its figures are those of run tx-route-1, recorded before the release and compared by it.
+
+**Open at release 2.0.** The project's per-region clock report misses two clk_adc targets at each level. They stand as the project rows clock_report and clock_report_pd3 in signoff/pending; sign-off's own checks all pass.
+
+- clk_adc skew at the slow corner is 0.681 ns at inbound_tx and 0.617 ns at inbound_tx_pd3, against at most 0.50 ns.
+- The clk_adc flops beyond the ADC input registers reach 1.337 and 1.167 ns, against the plan's 1.17 and 1.11 ns.
+
+The cause is that placement pushes whole bit columns of u_adc_port's FIFO south over u_capture.u_fb into the gain channel. Three ways of keeping the FIFO together failed before this release:
+
+- exclusive fences stalled the placer (route-6a, place-4);
+- drawing the flops together after placement overflowed global routing (route-6a);
+- holding them in the narrow capture channel overflowed global routing too (place-4).
+
+The row therefore stays with these best figures.
+
+**Known weaknesses** (runs/release-2.0.rst):
+
+- Each level's worst setup path is u_interp.u_taps1's read data.
+- Clock power is 6.30 mW at inbound_tx, against release 1.2's 5.98 mW (runs/tx-route-1.rst gives the cause).
+- The tap sum stands 983 um from the DAC pins at inbound_tx_pd3, and the tap multipliers are not all in front of their own gain SRAMs (runs/place-4.rst).
+- pd's error_step register is redundant.
+
+### Since release 2.0
+
+Commit ef1b782 changes the floorplan and placement for the clk_adc rows (run place-5).
+
+- The capture channel also holds the ADC and DAC ports' logic over the capture macros' width. It grows from 129.2 to 210.6 um at inbound_tx and from 125.7 to 218.8 um at inbound_tx_pd3, north of the mid-point, and the die is unchanged.
+- u_adc_port's 195 FIFO registers are held in the channel in front of the ADC pins through global placement.
+
+At placement the FIFO's median moved from 779 to 253 um from the ADC pins at inbound_tx, and from 789 to 251 um at inbound_tx_pd3, with no global-route overflow. Runs tx-route-2 and pd3-route-3 take the change through sign-off with --record; the figures below name the run that made them. The change is not in release 2.0.
+
+The two runs were still going when this was written: no figure of them is given here yet.
 
 ## inbound_tx_pd3
 
 inbound_tx_pd3 is the same block at PD_TAPS 3: three gain-table SRAMs whose complex products converge on one sum, eight SRAMs in all, with inbound_tx's RTL, ports, clocks, modes, constraints, bench and flow. Its configuration is signoff/inbound_tx_pd3.toml beside the locked signoff/inbound_tx_pd3.limits.toml, and its design description design_pd3.json, which gives the define INBOUND_TX_PD_TAPS=3 to the package's guarded override (default 2). `make pd3` builds it through placement into build/pd3, and `make signoff_pd3` through the whole sign-off and the project's checks, with its hand-off in build/pd3/handoff (any target takes LEVEL=inbound_tx_pd3). `make signoff` alone still builds and signs off inbound_tx in build/flow.
 
-Its second full pass, run pd3-route-2 (commit f972ddb, fresh checkout, 8 threads; runs/pd3-route-2.rst), ended **SIGNOFF PASS** at inbound_tx_pd3 with 29 checks passed and its 16 figures written to runs/signoff.csv, and the three open rows of its first pass are closed: the recovery at the MSB synchronizers' first stages reads +0.371 ns at the worst endpoint, the worst clock-pin slew 98.7 ps, and the figures are recorded. It is **not yet released**: the project's clock report misses two clk_adc targets (row clock_report_pd3 in signoff/pending), as at inbound_tx, and release 2.0 is still to be built from one commit.
+Its second full pass, run pd3-route-2 (commit f972ddb; runs/pd3-route-2.rst), ended **SIGNOFF PASS** with its figures recorded, closing the recovery, clock-slew and record rows of its first pass. Release 2.0 repeats it from commit 8c6be0e (run release-2.0-pd3): **SIGNOFF PASS** with the record compared (18 of 18) and signoff --release SIGNOFF PASS (30 passed). The clock report misses the same two clk_adc targets as inbound_tx's (row clock_report_pd3). Its integration notes are the section inbound_tx_pd3 of doc/integration.rst, and the pictures doc/figures/pd3_place.png and pd3_route.png are from run release-2.0-pd3.
 
-| Item | inbound_tx_pd3 | Run |
+| Item | inbound_tx_pd3 (release 2.0) | Run |
 |---|---|---|
-| Synthesis | 113,250 cells, 8 SRAMs, 5,666 flops | pd3-route-2 |
-| clk_dac flops behind gates | 93.5% (4,724 of 5,052) on the final database | pd3-route-2 |
-| Outline from 53% starting utilization, 1.6 times as tall as wide | die 1,382.40 x 2,203.74 um (3,046,450 um2; goal 2,900,000 to 3,130,000 um2) | pd3-route-2 |
-| Tap multipliers, routed, before the ECO | first stage +1.171 / +1.276 / +1.405 ns, second +1.495 / +1.654 / +2.154 ns (pd3-route-1: tap 0's first stage -0.751 ns) | pd3-route-2 |
-| Clock report | clk_dac 2.273 to 2.690 ns, skew 0.417 / 0.199 ns, every SRAM pin in its window (framer 2.345 ns); clk_adc skew 0.617 ns (0.50) and its other flops to 1.167 ns (plan 1.11) missed | pd3-route-2 |
-| Sign-off | SIGNOFF PASS, 29 passed, figures recorded; setup +0.137 ns (u_interp.u_taps1's read data), hold +0.048 ns | pd3-route-2 |
-| Power / clock power / IR drop / utilization | 18.27 / 6.52 mW / 0.128% / 56.1% | pd3-route-2 |
-| u_adc_port's MSB synchronizers | first stages moved 1,171 and 1,175 um by the ECO, each with its own clock and reset buffer; recovery -0.186 ns and 213.8 ps of clock slew in pd3-route-1 closed | pd3-route-2 |
-| Function | design, bench (every log reports PD_TAPS 3), coverage (100% of lines, 99.8% of branches), mutants (27 of 30, 18 of 20 in control logic with the extra bench), gate-level simulation; latency 10 cycles, four-state and scan shift through all eight chains pass | pd3-route-2 |
-| Project checks | 10 of 11: the clock report fails | pd3-route-2 |
+| Synthesis | 113,242 cells (sign-off's count), 8 SRAMs, 5,666 flops | pd3-route-2, release-2.0-pd3 |
+| clk_dac flops behind gates | 93.5% (4,724 of 5,052) on the final database | pd3-route-2, release-2.0-pd3 |
+| Outline from 53% starting utilization, 1.6 times as tall as wide | die 1,382.40 x 2,203.74 um (3,046,450 um2; goal 2,900,000 to 3,130,000 um2) | pd3-route-2, release-2.0-pd3 |
+| Tap multipliers, routed, before the ECO | first stage +1.171 / +1.276 / +1.405 ns, second +1.495 / +1.654 / +2.154 ns (pd3-route-1: tap 0's first stage -0.751 ns) | pd3-route-2, release-2.0-pd3 |
+| Clock report | clk_dac 2.273 to 2.690 ns, skew 0.417 / 0.199 ns, every SRAM pin in its window (framer 2.345 ns); clk_adc skew 0.617 ns (0.50) and its other flops to 1.167 ns (plan 1.11) missed | pd3-route-2, release-2.0-pd3 |
+| Sign-off | SIGNOFF PASS, figures recorded (pd3-route-2) and compared (release-2.0-pd3, 30 passed); setup +0.137 ns (u_interp.u_taps1's read data), hold +0.048 ns | pd3-route-2, release-2.0-pd3 |
+| Power / clock power / IR drop / utilization | 18.27 / 6.52 mW / 0.128% / 56.1% | pd3-route-2, release-2.0-pd3 |
+| u_adc_port's MSB synchronizers | first stages moved 1,171 and 1,175 um by the ECO, each with its own clock and reset buffer; recovery -0.186 ns and 213.8 ps of clock slew in pd3-route-1 closed | pd3-route-2, release-2.0-pd3 |
+| Function | design, bench (every log reports PD_TAPS 3), coverage (100% of lines, 99.8% of branches), mutants (27 of 30, 18 of 20 in control logic with the extra bench), gate-level simulation; latency 10 cycles, four-state and scan shift through all eight chains pass | pd3-route-2, release-2.0-pd3 |
+| Project checks | 10 of 11: the clock report fails | pd3-route-2, release-2.0-pd3 |
 
 The checks that show three taps (DR-14) are in its make target: scripts/check_taps.sh (eight SRAM instances and a gain SRAM for each tap in the synthesized netlist; PD_TAPS 3 in every bench log) and the floorplan check's gain macros for PD_TAPS 3. Each fails on inbound_tx's two-tap build in the test command (steps taps_bad and floorplan_taps_bad).
 
 ## Releases
 
-A fresh clone holds the main branch alone, so a release is found by its commit, not by a tag (tags v1.0, v1.1 and v1.2 exist where the repository was made, and nothing depends on them). runs/releases.csv holds the same table.
+A fresh clone holds the main branch alone, so a release is found by its commit, not by a tag (tags v1.0, v1.1 and v1.2 exist where the repository was made, and nothing depends on them; release 2.0 has no tag). runs/releases.csv holds the same table.
 
 | Release | Commit | Run | make signoff | signoff --release | Open rows | Record |
 |---|---|---|---|---|---|---|
 | 1.0 | 903a0ad | route-4 | SIGNOFF OPEN (slack, clocks, electrical) | SIGNOFF FAIL (slack, clocks, electrical) | 4 | runs/release-1.0.rst |
 | 1.1 | 76a5270 | release-1.1 | SIGNOFF PASS, record compared | SIGNOFF PASS | 0 | runs/release-1.1.rst |
 | 1.2 | 401af09 | release-1.2 | SIGNOFF PASS, record compared | SIGNOFF PASS | 0 | runs/release-1.2.rst |
+| 2.0, inbound_tx | 8c6be0e | release-2.0 | SIGNOFF PASS, record compared | SIGNOFF PASS | 1 project row (clock_report) | runs/release-2.0.rst |
+| 2.0, inbound_tx_pd3 | 8c6be0e | release-2.0-pd3 | SIGNOFF PASS, record compared | SIGNOFF PASS | 1 project row (clock_report_pd3) | runs/release-2.0.rst |
 
-To rebuild release 1.2: check out commit 401af09 and type `make signoff RUN=release-1.2 RELEASE=1.2` (6,670 s from an empty build folder on 15 cores). Release 1.1 is rebuilt the same way from commit 76a5270 with RUN=release-1.1 RELEASE=1.1 (6,897 s). A release rebuilds from its own commit beside the locked limits of its time: those of releases 1.1 and 1.2 did not yet hold the derivative's limits file (signoff/inbound_tx_pd3.limits.toml), and beside today's lock `signoff lock` in a checkout of 401af09 ends LOCK FAIL on that one file ("1 of 8 locked files are missing or changed: signoff/inbound_tx_pd3.limits.toml"; run here on 2026-12-24). Rebuild a release beside the lock of its commit's time.
+To rebuild release 2.0: check out commit 8c6be0e beside the locked limits of its time (those of today), link build/ to an empty folder, and type `make signoff RUN=release-2.0 RELEASE=2.0` for inbound_tx (7,311 s on 15 cores, beside the derivative's run) and `make signoff_pd3 RUN=release-2.0-pd3 RELEASE=2.0` for inbound_tx_pd3 (10,067 s), then `signoff run signoff/inbound_tx.toml --release --out build/signoff/release` and the same with signoff/inbound_tx_pd3.toml. To rebuild release 1.2: check out commit 401af09 and type `make signoff RUN=release-1.2 RELEASE=1.2` (6,670 s from an empty build folder on 15 cores). Release 1.1 is rebuilt the same way from commit 76a5270 with RUN=release-1.1 RELEASE=1.1 (6,897 s). A release rebuilds from its own commit beside the locked limits of its time: those of releases 1.1 and 1.2 did not yet hold the derivative's limits file (signoff/inbound_tx_pd3.limits.toml), and beside today's lock `signoff lock` in a checkout of 401af09 ends LOCK FAIL on that one file ("1 of 8 locked files are missing or changed: signoff/inbound_tx_pd3.limits.toml"; run here on 2026-12-24). Rebuild a release beside the lock of its commit's time.
 
 ## Targets
 
-The figures of this table are release 1.2's. Run tx-route-1's, from the carry-save multipliers, are in runs/tx-route-1.rst against these.
+inbound_tx's figures in release 2.0 (run release-2.0, commit 8c6be0e, equal to tx-route-1's). runs/release-2.0.rst gives release 1.2's beside them and the derivative's.
 
-Outline: die 1289.76 x 2056.32 um (2.652 mm2), core 1269.60 x 2033.64 um.
+Outline: die 1284.48 x 2048.76 um (2.632 mm2), core 1264.32 x 2026.08 um.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, slow corner with 5% OCV, functional mode | slack >= 0 | +0.044 ns, sign-off (u_reg_port.acc_addr[0] to answer_rdata[29]) | release-1.2, 401af09 |
-| Hold, slow and fast corners | slack >= 0 | +0.056 ns fast (u_adapt.acc[525] to u_framer.u_buf.din_q[2]), +0.187 ns slow, sign-off | release-1.2, 401af09 |
-| clk_dac insertion, SRAM clock pins included | 2.2 to 2.7 ns at the slow corner | 2.259 to 2.676 ns (the seven SRAM clock pins at 2.310 to 2.439 ns) | release-1.2, 401af09 |
-| clk_dac skew, gated and ungated together | 0.6 ns, slow and fast | 0.417 / 0.187 ns | release-1.2, 401af09 |
-| clk_adc skew / insertion | 0.5 ns / 2.7 ns | 0.423 ns / 0.958 ns | release-1.2, 401af09 |
-| clk_bb skew / insertion | 0.5 ns / 2.7 ns | 0.157 / 0.850 ns | release-1.2, 401af09 |
-| clk_dac flops behind clock gates | >= 90% | 92.3% (3,899 of 4,226) on the final database | release-1.2, 401af09 |
-| Clock network power at sign-off's workload | a quarter under release 1.1's 11.06 mW: at most 8.30 mW | 5.98 mW (clock_power_mw) of 17.23 mW | release-1.2, 401af09 |
-| Starting / final utilization | 53% | 52.9% / 56.4% without fill | place-3, 2ce628b; release-1.2, 401af09 |
-| Static IR drop per rail | 2.5% | 0.134%, sign-off's ir at 17.23 mW | release-1.2, 401af09 |
-| Interpolator output to DAC port | fixed, <= 11 cycles | 10 cycles (scripts/latency.sh) | release-1.2, 401af09 |
-| Capture latency | 16 (S + 2) - FB_PHASE at every re-centre | all 16 clk_adc phases, 144 re-centres, 64 passes (scripts/capture_phase.sh) | 8cd7f8f |
-| Adaptation pass | <= 2,048 cycles | 1,540 (bench figure adapt_cycles) | release-1.2, 401af09 |
-| Gaps inside a burst | 0 | 0 (bench figure burst_gap_cycles) | release-1.2, 401af09 |
-| Routing | no violation, no antenna | sign-off's routing and antenna checks pass | release-1.2, 401af09 |
-| DRC, LVS | clean | both pass (sign-off's drc and lvs) | release-1.2, 401af09 |
-| Scan shift | every chain | 8 chains shift through (scripts/scan_shift.py on the final database) | release-1.2, 401af09 |
-| Cells | about 32,000; ceiling 92,000 | 91,332 synthesized (43,753 without buffers) | release-1.2, 401af09 |
-| Outline | die area at most 2,660,000 um2 | 2,652,159 um2 | release-1.2, 401af09 |
+| Setup, slow corner with 5% OCV, functional mode | slack >= 0 | +0.085 ns, sign-off (u_interp.u_taps1 A_DOUT[22] to rdata[22]) | release-2.0, 8c6be0e |
+| Hold, slow and fast corners | slack >= 0 | +0.062 ns fast (u_servo.pass_count[1] to u_adapt.state[2]), +0.223 ns slow, sign-off | release-2.0, 8c6be0e |
+| clk_dac insertion, SRAM clock pins included | 2.2 to 2.7 ns at the slow corner | 2.271 to 2.644 ns (the seven SRAM clock pins at 2.271 to 2.443 ns) | release-2.0, 8c6be0e |
+| clk_dac skew, gated and ungated together | 0.6 ns, slow and fast | 0.373 / 0.201 ns | release-2.0, 8c6be0e |
+| clk_adc skew / insertion | 0.5 ns / 2.7 ns | **0.681 ns, missed** (open row clock_report) / 1.337 ns | release-2.0, 8c6be0e |
+| clk_bb skew / insertion | 0.5 ns / 2.7 ns | 0.136 / 0.719 ns | release-2.0, 8c6be0e |
+| clk_dac flops behind clock gates | >= 90% | 92.4% (3,979 of 4,306) on the final database | release-2.0, 8c6be0e |
+| Clock network power at sign-off's workload | a quarter under release 1.1's 11.06 mW: at most 8.30 mW | 6.30 mW (clock_power_mw) of 17.63 mW | release-2.0, 8c6be0e |
+| Starting / final utilization | 53% | 52.9% / 56.1% without fill | release-2.0, 8c6be0e |
+| Static IR drop per rail | 2.5% | 0.121% (VSS; VDD 0.114%), sign-off's ir at 17.63 mW | release-2.0, 8c6be0e |
+| Interpolator output to DAC port | fixed, <= 11 cycles | 10 cycles (scripts/latency.sh) | release-2.0, 8c6be0e |
+| Capture latency | 16 (S + 2) - FB_PHASE at every re-centre | all 16 clk_adc phases, 144 re-centres, 64 passes (scripts/capture_phase.sh) | 8cd7f8f; and the test command's step capture_phase, which CI runs on each landing commit |
+| Adaptation pass | <= 2,048 cycles | 1,540 (bench figure adapt_cycles) | release-2.0, 8c6be0e |
+| Gaps inside a burst | 0 | 0 (bench figure burst_gap_cycles) | release-2.0, 8c6be0e |
+| Routing | no violation, no antenna | sign-off's routing and antenna checks pass | release-2.0, 8c6be0e |
+| DRC, LVS | clean | both pass (sign-off's drc and lvs) | release-2.0, 8c6be0e |
+| Scan shift | every chain | 8 chains, 4,919 flops, shift through (scripts/scan_shift.py on the final database) | release-2.0, 8c6be0e |
+| Cells | about 32,000; ceiling 92,000 | 91,504 synthesized (43,792 without buffers) | release-2.0, 8c6be0e |
+| Outline | die area at most 2,660,000 um2 | 2,631,591 um2 | release-2.0, 8c6be0e |
 
 The cell count is above the plan because IHP SG13G2 has no full-adder cell, so each tap's complex multiplier takes about 7,000 cells (runs/synth-1.rst). PD_TAPS 2 was chosen as nearest 32,000. Coverage of the bench's ten runs is 100% of lines and 99.8% of branches, and the bench catches 27 of 30 drawn mutants and 16 of 20 in control logic (sign-off's coverage and mutant checks; no exclusion).
 
@@ -93,6 +139,8 @@ Release 1.1's clock network took 11.06 of its 22.36 mW at sign-off's workload, w
 | route-19 | 2d83093 | SIGNOFF PASS, not recorded | 5.99 of 17.24 mW | +0.050 / +0.039 ns | capture SRAM pins 2.195 ns, under 2.2 |
 | route-20 | b6d7e09 | SIGNOFF PASS, figures recorded | 5.98 of 17.23 mW | +0.044 / +0.056 ns | every target met |
 | release-1.2 | 401af09 | SIGNOFF PASS, record compared | 5.98 of 17.23 mW | +0.044 / +0.056 ns | every target met |
+| tx-route-1 | f56f21d | SIGNOFF PASS, figures recorded | 6.30 of 17.63 mW | +0.085 / +0.062 ns | clk_adc skew 0.681 ns missed |
+| release-2.0 | 8c6be0e | SIGNOFF PASS, record compared | 6.30 of 17.63 mW | +0.085 / +0.062 ns | clk_adc skew 0.681 ns missed |
 
 Route-20 took the SRAM window of the tree stage to the longest pad's width, so that the capture and gain SRAMs took a pad (route-19's capture SRAMs stood at 2.195 ns), and the ECO's hold margins to 0.06 and 0.045 ns (route-19's last pass left +0.035 ns). scripts/clock_power.tcl estimates clock power at the workload's share per region on a tree-stage or final database; on route-20's final database it read 5.979 mW against sign-off's 5.978 (runs/reports/clock_power_route20.txt), and runs/clock-power-1.rst gives release 1.1 against route-20 figure by figure.
 
@@ -122,7 +170,7 @@ Release 1.1 left nothing open at sign-off. Its known weaknesses, listed in runs/
 
 RTL freeze: the RTL of commit 8cd7f8f, which carries the capture-phase change of the second review (doc/design_review.rst, R2-6 and P-1 to P-8). From here an RTL change needs a reason from a report, a review or a failing test.
 
-doc/integration.rst gives the hand-off of release 1.2: pins, supply and IR drop, insertion per clock, constraints, resets, scan chains and the margins that sign-off left.
+doc/integration.rst gives the hand-off of release 2.0 for both levels: pins, supply and IR drop, insertion per clock, constraints, resets, scan chains and the margins that sign-off left.
 
 ## Runs
 
@@ -142,6 +190,8 @@ doc/integration.rst gives the hand-off of release 1.2: pins, supply and IR drop,
 | Release 1.2 and its hand-off | runs/release-1.2.rst, runs/reports/manifest_release12.txt, runs/reports/readback_release12.txt, runs/reports/signoff_release12.txt, runs/reports/release_release12.txt, runs/reports/clock_report_release12.txt |
 | inbound_tx_pd3, first full pass | runs/pd3-synth-1.rst, runs/pd3-place-1.rst, runs/pd3-route-1.rst, runs/keep-1.rst; runs/reports/*_pd3_synth1.txt, *_pd3_place1.txt, *_pd3_route1.txt, make_signoff_keep1.txt; doc/figures/pd3_floorplan.png, pd3_place.png, pd3_route.png |
 | Carry-save multipliers, closure of both levels | runs/place-4.rst, runs/tx-route-1.rst, runs/pd3-route-2.rst; runs/reports/*_tx_route1*.txt, *_pd3_route2*.txt |
+| Release 2.0 of both levels and their hand-offs | runs/release-2.0.rst; runs/reports/make_signoff_release20*.txt, release_release20*.txt, manifest_release20*.txt, readback_release20*.txt, clock_report_release20*.txt, named_paths_release20*_signoff.txt; doc/figures/route.png, place.png, pd3_place.png, pd3_route.png |
+| ADC FIFO placement after release 2.0 | runs/place-5.rst |
 
 runs/runs.csv holds every run; runs/reports/worst_paths_route15.txt the worst paths of route-15 (worst_paths_route14.txt and worst_paths_route4.txt those of earlier runs); runs/signoff.csv the figures that tx-route-1's sign-off recorded for inbound_tx (release 1.2's were route-20's, release 1.1's route-15's) and pd3-route-2's for inbound_tx_pd3.
 
