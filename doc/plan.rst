@@ -583,8 +583,6 @@ Every macro has a keep-out of 10 um, and facing pin edges are at least 80 um apa
      - 180,052 um2
      - 278.8 um
 
-The table gives the floorplan of release 1.2. Since commit ef1b782 the capture channel also holds the ADC and DAC ports' logic spread over the capture macros' own width (416.6 um), since those registers stand at the channel's east end between the two macros, which are open only to the west. That makes it 210.6 um at inbound_tx and 218.8 um at inbound_tx_pd3 (the ports' 43,679 and 45,548 um2 at 55%, plus both keep-outs). The feedback macro keeps its place below the mid-point, and the channel grows north into the room that the east column has to spare, so the die is unchanged (run place-5).
-
 .. list-table:: Macro placement (lower-left corner in die coordinates)
    :header-rows: 1
 
@@ -627,7 +625,7 @@ The pins are placed by edge. On the west edge (Metal3) clk_bb is at the mid-poin
 
 The DAC output and ADC input registers are held beside their east pins through global placement, so that the port paths and their clock wires stay short. Every port that switches meets a buffer of its own beside its pin (sg13g2_buf_2), put in before global placement and, for the scan ports, after stitching; the net between pin and buffer is held untouched, so that no repair takes the buffer out. The clock ports feed their trees' first buffers.
 
-The global placer sees a net as a straight line, but no wire crosses an SRAM. Two gaps in the east column have no pin on either facing edge: between u_pd.tap[0].u_tap.u_gain and u_capture.u_fb, and between u_capture.u_ref and u_interp.u_taps1. Logic placed there reaches its SRAM and its neighbours only round a macro's west end; in run route-5 the worst setup path ran from the gain channel into the first of them and back, and the clk_adc FIFO spread into both. These two pockets are blocked for standard cells. The rest of the logic is placed freely. The rate-matching FIFO's write side (the write pointer and the eight entries, 195 registers) is held through global placement in the capture channel's east end below the mid-point, in front of the ADC pins, and freed before scan stitching. Placed freely, whole bit columns of it were pushed south over u_capture.u_fb into the gain channel, and the clk_adc tree reached them late. Earlier ways of keeping it together failed: an exclusive fence stopped the global placer (GPL-0305), drawing the flops together after placement left 2,912 global-route overflows (runs/route-6a.rst), and holding them in the narrower channel of release 1.2 overflowed too (runs/place-4.rst). The wider channel takes them with no overflow (runs/place-5.rst). Some interpolator adder stages still land south of u_taps1 while their inputs lie in the channel north of it, and their nets run round its west end. Four ways of keeping them north failed (runs route-4a to route-4d), and the repairs at global route and in the routed ECO buffer the long nets that remain.
+The global placer sees a net as a straight line, but no wire crosses an SRAM. Two gaps in the east column have no pin on either facing edge: between u_pd.tap[0].u_tap.u_gain and u_capture.u_fb, and between u_capture.u_ref and u_interp.u_taps1. Logic placed there reaches its SRAM and its neighbours only round a macro's west end; in run route-5 the worst setup path ran from the gain channel into the first of them and back, and the clk_adc FIFO spread into both. These two pockets are blocked for standard cells. The rest of the logic is placed freely. The rate-matching FIFO's write-side flops stay where the placer puts them, beside the read logic that they feed across the east of the core: an exclusive fence for them stopped the global placer (GPL-0305), and drawing them together after placement left 2,912 global-route overflows (runs/route-6a.rst). Some interpolator adder stages still land south of u_taps1 while their inputs lie in the channel north of it, and their nets run round its west end. Four ways of keeping them north failed (runs route-4a to route-4d), and the repairs at global route and in the routed ECO buffer the long nets that remain.
 
 Power grid
 ----------

@@ -168,23 +168,9 @@ note [format "interpolator channel: %.0f um2 of logic, channel %.1f um" $interp_
 set east_pins [llength [get_ports {dac_* adc_* time_sync clk_dac clk_adc rst_dac_n rst_adc_n}]]
 set pin_span [expr { $east_pins * 2 * $track_pitch_y }]
 set capture_area [unit_area {^u_(capture|dac_port|adc_port)\.}]
-set capture_lower [expr { max([channel_for $capture_area], $pin_span + 2 * $macro_halo) / 2 }]
-note [format "capture channel: %d east pins over %.1f um, %.0f um2 of logic, %.1f um each side of the mid-point" \
-  $east_pins $pin_span $capture_area $capture_lower]
-
-# The ADC and DAC ports' registers (the ADC FIFO's 195 among them) and their
-# logic stand at the channel's east end between the two capture macros, which
-# are open only to the west. Sized over the whole core width, the channel left
-# them no room there, and placement pushed the ADC FIFO south over the
-# feedback macro into the gain channel, 650 to 800 um from its pins (runs
-# tx-route-1 and pd3-route-2). The channel therefore also holds the ports'
-# logic over the macros' own width, and grows north of the mid-point, where
-# the east column has room to spare.
-set port_area [unit_area {^u_(adc_port|dac_port)\.}]
-set port_channel [expr { $port_area / ([width_of capture_ref] * $channel_density) + 2 * $macro_halo }]
-set capture_channel [expr { max(2 * $capture_lower, $port_channel) }]
-note [format "capture channel: ports' %.0f um2 of logic over the capture macros' %.1f um, channel %.1f um, %.1f um above the mid-point" \
-  $port_area [width_of capture_ref] $capture_channel [expr { $capture_channel - $capture_lower }]]
+set capture_channel [expr { max([channel_for $capture_area], $pin_span + 2 * $macro_halo) }]
+note [format "capture channel: %d east pins over %.1f um, %.0f um2 of logic, channel %.1f um" \
+  $east_pins $pin_span $capture_area $capture_channel]
 
 set upper_gains [lrange $gains 0 [expr { $taps / 2 - 1 }]]
 set lower_gains [lrange $gains [expr { $taps / 2 }] end]
@@ -273,14 +259,14 @@ place framer 0 [expr { $core_height - [height_of framer] }] R0
 
 # centre band, around the east pin channel
 set middle [expr { $core_height / 2 }]
-place capture_ref [expr { $core_width - [width_of capture_ref] }] [expr { $middle - $capture_lower + $capture_channel }] R0
+place capture_ref [expr { $core_width - [width_of capture_ref] }] [expr { $middle + $capture_channel / 2 }] R0
 place capture_fb [expr { $core_width - [width_of capture_fb] }] \
-  [expr { $middle - $capture_lower - [height_of capture_fb] }] MX
+  [expr { $middle - $capture_channel / 2 - [height_of capture_fb] }] MX
 
 # The capture pair stays on the east mid-point, so the tap channel gives way
 # where the gain band would come within one channel of it. Tap logic beyond
 # the channel spreads west of the lower gain row.
-set gain_room [expr { $middle - $capture_lower - [height_of capture_fb] - $min_channel - 2 * $gain_height }]
+set gain_room [expr { $middle - $capture_channel / 2 - [height_of capture_fb] - $min_channel - 2 * $gain_height }]
 if { $gain_channel > $gain_room } {
   note [format "gain channel cut from %.1f to %.1f um to keep %.0f um below the capture pair" \
     $gain_channel $gain_room $min_channel]
@@ -290,7 +276,7 @@ if { $gain_channel < $min_channel } {
   utl::error FLW 13 "no room for the gain channel below the capture pair"
 }
 set interp_room [expr { $core_height - [height_of taps0] - $interp_channel - [height_of taps1] \
-  - ($middle - $capture_lower + $capture_channel + [height_of capture_ref]) }]
+  - ($middle + $capture_channel / 2 + [height_of capture_ref]) }]
 if { $interp_room < $min_channel } {
   utl::error FLW 14 "interpolator pair within one channel of the capture pair"
 }
@@ -336,7 +322,7 @@ set_io_pin_constraint -pin_names [get_ports {reg_*}] \
   -region left:[expr { $die_middle_y - $span }]-[expr { $die_middle_y - 5 }]
 
 # dac above the east clocks, adc below them, both inside the capture channel
-set channel_half [expr { $capture_lower - $macro_halo }]
+set channel_half [expr { $capture_channel / 2 - $macro_halo }]
 set_io_pin_constraint -pin_names [concat [get_ports {dac_*}] [get_ports {time_sync rst_dac_n}]] \
   -region right:[expr { $die_middle_y + 4 }]-[expr { $die_middle_y + $channel_half }]
 set_io_pin_constraint -pin_names [concat [get_ports {adc_*}] [get_ports rst_adc_n]] \
