@@ -38,4 +38,4 @@ Trial C was dropped because it moves tap 0's multiplier away from the SRAM that 
 What this run does not show
 ---------------------------
 
-The clk_adc skew and insertion are read only on a routed database with the tree: runs tx-route-2 and pd3-route-3 take trial D through sign-off. The MSB synchronizers' first stages are clk_dac and clk_fb flops, not part of the anchor; they still place about 650 um west of the ADC pins, and the ECO's move with its own clock and reset buffers handles them as in pd3-route-2. Trial A's clk_dac slack was not kept, because trial B's run overwrote its reports in the same working folder.
+The clk_adc skew and insertion are read only on a routed database with the tree. Runs tx-route-2 and pd3-route-3 took trial D through sign-off. The clk_adc targets were met at both levels (skew 0.195 and 0.180 ns), but setup into u_interp.pair_i[3] failed (-1.701 and -0.130 ns), and commit 7acbb9b took the change back (runs/tx-route-2.rst, runs/pd3-route-3.rst). The interpolator's setup at placement (clk_dac +0.198 and -0.019 ns) did not show this. The MSB synchronizers' first stages are clk_dac and clk_fb flops, not part of the anchor; they still place about 650 um west of the ADC pins, and the ECO's move with its own clock and reset buffers handles them as in pd3-route-2. Trial A's clk_dac slack was not kept, because trial B's run overwrote its reports in the same working folder.

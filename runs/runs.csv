@@ -48,3 +48,5 @@ place-5,ef1b782,global route estimate,2,0.198,0.000,,0,,91504,726644,"capture ch
 place-5,ef1b782,global route estimate,3,-0.019,-0.024,,0,,113242,877457,"inbound_tx_pd3, same change (channel 218.8 um): FIFO median 251 um from the ADC pins (789 in pd3-route-2); 26.67% of routing capacity; the wider channel alone left half of the FIFO's bit columns in the gain channel"
 release-2.0,8c6be0e,sign-off,2,0.085,0,0.062,0,0,91504,768658,"release 2.0 of inbound_tx: fresh checkout, empty build, 8 threads; SIGNOFF PASS (30 passed, record compared 18 of 18), --release SIGNOFF PASS; figures equal tx-route-1's; project checks 9 of 10 (clock report: clk_adc skew 0.681 ns); READBACK PASS; 7311 s"
 release-2.0-pd3,8c6be0e,sign-off,3,0.137,0,0.048,0,0,113242,919298,"release 2.0 of inbound_tx_pd3: fresh checkout, empty build, 8 threads; SIGNOFF PASS (30 passed, record compared 18 of 18), --release SIGNOFF PASS; figures equal pd3-route-2's; project checks 10 of 11 (clock report: clk_adc skew 0.617 ns); READBACK PASS; 10067 s"
+tx-route-2,010d6a4,sign-off,2,-1.701,,0.058,0,0,91504,770472,"wider capture channel with the ADC FIFO held in it (flow of ef1b782), fresh checkout, 8 threads: SIGNOFF FAIL (slack: 9 endpoints, u_interp.pair_i[3] from window_neg_i[7] through buf_1/buf_2 fanout buffers south of u_taps1; electrical: fanout17421 at 316.6 fF); clock report: clk_adc skew 0.195 ns met, clk_dac ceiling missed (feedback flops 2.730 ns); figures not recorded; change taken back in 7acbb9b"
+pd3-route-3,ef1b782,sign-off,3,-0.130,,0.062,0,0,113242,924098,"inbound_tx_pd3 with the same change, fresh checkout, 8 threads: SIGNOFF FAIL (slack: one endpoint, u_interp.pair_i[3][15] from u_taps1.rdata[48] through an inv_1 at 1.292 ns round u_taps1); clock report PASS, clk_adc skew 0.180 ns; recovery +0.694 ns; figures not recorded; change taken back in 7acbb9b"

@@ -51,14 +51,21 @@ The row therefore stays with these best figures.
 
 ### Since release 2.0
 
-Commit ef1b782 changes the floorplan and placement for the clk_adc rows (run place-5).
+The main branch's flow is release 2.0's. One further attempt at the clk_adc rows was built, routed and signed off, then taken back.
 
-- The capture channel also holds the ADC and DAC ports' logic over the capture macros' width. It grows from 129.2 to 210.6 um at inbound_tx and from 125.7 to 218.8 um at inbound_tx_pd3, north of the mid-point, and the die is unchanged.
+Commit ef1b782 (run place-5) changed two things:
+
+- the capture channel also holds the ADC and DAC ports' logic over the capture macros' width: 210.6 um at inbound_tx and 218.8 um at inbound_tx_pd3, against 129.2 and 125.7 um, with the die unchanged;
 - u_adc_port's 195 FIFO registers are held in the channel in front of the ADC pins through global placement.
 
-At placement the FIFO's median moved from 779 to 253 um from the ADC pins at inbound_tx, and from 789 to 251 um at inbound_tx_pd3, with no global-route overflow. Runs tx-route-2 and pd3-route-3 take the change through sign-off with --record; the figures below name the run that made them. The change is not in release 2.0.
+At placement, the FIFO stood 253 and 251 um from the ADC pins, against 779 and 789 um, with no global-route overflow. Routed, it closed the clk_adc targets at both levels, but neither level signed off with it:
 
-The two runs were still going when this was written: no figure of them is given here yet.
+| Run (commit ef1b782, 8 threads) | Sign-off | clk_adc skew, slow | What failed |
+|---|---|---|---|
+| tx-route-2, inbound_tx | SIGNOFF FAIL: slack and electrical (one buffer at 316.6 fF on the failing path) | 0.195 ns | setup -1.701 ns at u_interp.pair_i[3][16] (9 endpoints, 8 of them pair_i[3]); the clock report's clk_dac ceiling, with the feedback region's flops at 2.730 ns |
+| pd3-route-3, inbound_tx_pd3 | SIGNOFF FAIL: slack, one endpoint | 0.180 ns, every clock target met | setup -0.130 ns at u_interp.pair_i[3][15] |
+
+At both levels the misses are interpolator pair cones that run round u_interp.u_taps1 through single-strength drivers. The ECO passes read them as mended on their own estimates, and the routes that each pass laid again brought them back. The last pass, which leaves out the weak-driver step, could not mend them. Commit 7acbb9b takes the floorplan and placement back. The records are runs/place-5.rst, runs/tx-route-2.rst and runs/pd3-route-3.rst, and neither run's figures were recorded. The next attempt needs, beside ef1b782, a way to keep the interpolator's pair cones on one side of u_taps1, and a last ECO pass that strengthens weak drivers on failing paths.
 
 ## inbound_tx_pd3
 
@@ -191,7 +198,7 @@ doc/integration.rst gives the hand-off of release 2.0 for both levels: pins, sup
 | inbound_tx_pd3, first full pass | runs/pd3-synth-1.rst, runs/pd3-place-1.rst, runs/pd3-route-1.rst, runs/keep-1.rst; runs/reports/*_pd3_synth1.txt, *_pd3_place1.txt, *_pd3_route1.txt, make_signoff_keep1.txt; doc/figures/pd3_floorplan.png, pd3_place.png, pd3_route.png |
 | Carry-save multipliers, closure of both levels | runs/place-4.rst, runs/tx-route-1.rst, runs/pd3-route-2.rst; runs/reports/*_tx_route1*.txt, *_pd3_route2*.txt |
 | Release 2.0 of both levels and their hand-offs | runs/release-2.0.rst; runs/reports/make_signoff_release20*.txt, release_release20*.txt, manifest_release20*.txt, readback_release20*.txt, clock_report_release20*.txt, named_paths_release20*_signoff.txt; doc/figures/route.png, place.png, pd3_place.png, pd3_route.png |
-| ADC FIFO placement after release 2.0 | runs/place-5.rst |
+| ADC FIFO placement after release 2.0 | runs/place-5.rst, runs/tx-route-2.rst, runs/pd3-route-3.rst; runs/reports/*_tx_route2.txt, *_pd3_route3.txt |
 
 runs/runs.csv holds every run; runs/reports/worst_paths_route15.txt the worst paths of route-15 (worst_paths_route14.txt and worst_paths_route4.txt those of earlier runs); runs/signoff.csv the figures that tx-route-1's sign-off recorded for inbound_tx (release 1.2's were route-20's, release 1.1's route-15's) and pd3-route-2's for inbound_tx_pd3.
 
