@@ -98,6 +98,6 @@ What follows
 Commit 7acbb9b takes the floorplan and placement back to those of release 2.0. The flow on the main branch is then again the one that release 2.0 signed off. ef1b782 stays in the history for the next attempt, which needs two things beside it:
 
 - a way to keep the interpolator's pair cones on one side of u_taps1;
-- a last ECO pass that strengthens a weak driver on a failing path.
+- a last ECO pass that strengthens a weak driver on a failing path. The present weak-driver step, let into the last pass at inbound_tx, found none (runs/tx-route-2.rst).
 
 Not checked here: the ECO with the two swaps, routed and signed off; the cause of the tap multipliers' lost margin.

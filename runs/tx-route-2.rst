@@ -89,4 +89,8 @@ Named paths at sign-off are in runs/reports/named_paths_tx_route2_signoff.txt:
 What follows
 ------------
 
-Commit 7acbb9b takes the floorplan and placement back to release 2.0's, with the change kept in the history (ef1b782). Not checked here: whether a last ECO pass with the weak-driver step mends these paths; where the pair cones land with the channel grown the other way.
+Commit 7acbb9b takes the floorplan and placement back to release 2.0's, with the change kept in the history (ef1b782).
+
+The last pass was run again once on this run's second-pass database, in a scratch copy of the flow with the weak-driver step let into the last pass. It read -2.701 ns before its repair, as the stage had, and reported "weak drivers on failing setup paths: 0". That step as written therefore does not reach these paths at that point. The pass was stopped before its detailed route, and why the step found no driver was not traced.
+
+Not checked here: a last ECO pass that strengthens these drivers by name, routed; where the pair cones land with the channel grown the other way.

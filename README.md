@@ -65,7 +65,7 @@ At placement, the FIFO stood 253 and 251 um from the ADC pins, against 779 and 7
 | tx-route-2, inbound_tx | SIGNOFF FAIL: slack and electrical (one buffer at 316.6 fF on the failing path) | 0.195 ns | setup -1.701 ns at u_interp.pair_i[3][16] (9 endpoints, 8 of them pair_i[3]); the clock report's clk_dac ceiling, with the feedback region's flops at 2.730 ns |
 | pd3-route-3, inbound_tx_pd3 | SIGNOFF FAIL: slack, one endpoint | 0.180 ns, every clock target met | setup -0.130 ns at u_interp.pair_i[3][15] |
 
-At both levels the misses are interpolator pair cones that run round u_interp.u_taps1 through single-strength drivers. The ECO passes read them as mended on their own estimates, and the routes that each pass laid again brought them back. The last pass, which leaves out the weak-driver step, could not mend them. Commit 7acbb9b takes the floorplan and placement back. The records are runs/place-5.rst, runs/tx-route-2.rst and runs/pd3-route-3.rst, and neither run's figures were recorded. The next attempt needs, beside ef1b782, a way to keep the interpolator's pair cones on one side of u_taps1, and a last ECO pass that strengthens weak drivers on failing paths.
+At both levels the misses are interpolator pair cones that run round u_interp.u_taps1 through single-strength drivers. The ECO passes read them as mended on their own estimates, and the routes that each pass laid again brought them back. The last pass, which leaves out the weak-driver step, could not mend them. Commit 7acbb9b takes the floorplan and placement back. The records are runs/place-5.rst, runs/tx-route-2.rst and runs/pd3-route-3.rst, and neither run's figures were recorded. The next attempt needs, beside ef1b782, a way to keep the interpolator's pair cones on one side of u_taps1, and a last ECO pass that strengthens weak drivers on failing paths. The present weak-driver step, let into the last pass on tx-route-2's database in a scratch copy, found none (runs/tx-route-2.rst).
 
 ## inbound_tx_pd3
 
