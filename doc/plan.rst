@@ -565,7 +565,7 @@ The floorplan is sized from the synthesis at PD_TAPS 2 (run place-2 in runs/).
 
 At the starting utilization of 53% the core needs 2,560,053 um2, and with a height 1.6 times the width the core is 1264.9 um wide. The widest macro row is the framer SRAM beside interpolator SRAM 0, 416.64 + 20 + 784.48 = 1221.1 um. The east macro column (capture pair and gain SRAMs with their channels) is 1849.0 um tall, which needs 1155.6 um of width at the same aspect ratio. Utilization therefore binds. The core is 1265.28 x 2026.08 um on the site and row grid, and the die is 1285.44 x 2048.76 um with a 10 um margin.
 
-Every macro has a keep-out of 10 um, and facing pin edges are at least 80 um apart, because the 49 um slot of the first plan was too narrow for the north-south wiring. A channel is the logic it holds spread over the channel's length at 55% density, plus both keep-outs.
+Every macro has a keep-out of 10 um, and facing pin edges are at least 80 um apart, because the 49 um slot of the first plan was too narrow for the north-south wiring. A channel is the logic it holds spread over the channel's length at 55% density, plus both keep-outs. The table gives the channels of release 1.2, which the later floorplans widen as described below.
 
 .. list-table::
    :header-rows: 1
@@ -619,13 +619,37 @@ Every macro has a keep-out of 10 um, and facing pin edges are at least 80 um apa
      - 858.72
      - 11.34
 
+The table gives release 1.2's floorplan. The current floorplan keeps the die and moves three macros, as the following paragraphs give.
+
+.. list-table:: Current macro placement where it differs (lower-left corner in die coordinates, run place-6)
+   :header-rows: 1
+
+   * - Instance
+     - inbound_tx x, y (um)
+     - inbound_tx_pd3 x, y (um)
+   * - u_interp.u_taps1
+     - 489.60, 1379.70
+     - 587.52, 1466.64
+   * - u_capture.u_ref
+     - 857.76, 1168.02
+     - 955.68, 1254.96
+   * - u_pd.tap[0].u_tap.u_gain
+     - 857.76, 555.66
+     - 955.68, 635.04
+
+The capture channel also holds the ADC and DAC ports' logic spread over the capture macros' own width (416.6 um), since those registers stand at the channel's east end between the two macros, which are open only to the west. That makes it 210.6 um at inbound_tx and 218.8 um at inbound_tx_pd3 (the ports' 43,679 and 45,548 um2 at 55%, plus both keep-outs). The feedback macro keeps its place below the mid-point, and the channel grows north (run place-5).
+
+The kit's SRAMs carry their signal pins along one long edge, which faces down in R0 and up in MX. Two gaps of the east column therefore have no pin on either facing edge: between the upper gain row and u_capture.u_fb, and between u_capture.u_ref and u_interp.u_taps1. No wire crosses such a gap and no logic can use it, so the macros stand there at their two keep-outs, 20 um apart, and the height goes to the channels. u_taps1 stands one gap above u_capture.u_ref, and the interpolator channel takes the rest of the north band: 273.6 um at inbound_tx and 341.6 um at inbound_tx_pd3, against the 130.0 and 126.5 um that its logic needs spread over the core width. The interpolator's logic stands over the tap SRAMs' width (774.7 um) only, where it needs about 200 um. The gain channel takes the room down from u_capture.u_fb: 353.3 um at inbound_tx and 432.7 um at inbound_tx_pd3 (287.5 and 408.6 um for its logic, where release 2.0 cut the derivative's to 373.7 um).
+
 Every SRAM faces its pin edge to a logic channel, no pin edge faces another macro, and every macro is flush with the core edge. The framer SRAM sits alone at the north-west corner with the framer below it and about 470 um of open logic between it and the interpolator pair. The macros are found by master name and instance path, so the same script places two to four gain SRAMs.
 
 The pins are placed by edge. On the west edge (Metal3) clk_bb is at the mid-point, with the stream port and rst_bb_n above it and the register port below it. On the east edge (Metal3) clk_dac and clk_adc are at the mid-point, with the DAC port, time_sync and rst_dac_n above them and the ADC port and rst_adc_n below, all inside the capture channel. On the south edge (Metal2) are test_mode, scan_en and the scan ports, west of the gain SRAMs. Signals route on Metal2 to Metal5, and Metal1 carries only cell pins and rails.
 
 The DAC output and ADC input registers are held beside their east pins through global placement, so that the port paths and their clock wires stay short. Every port that switches meets a buffer of its own beside its pin (sg13g2_buf_2), put in before global placement and, for the scan ports, after stitching; the net between pin and buffer is held untouched, so that no repair takes the buffer out. The clock ports feed their trees' first buffers.
 
-The global placer sees a net as a straight line, but no wire crosses an SRAM. Two gaps in the east column have no pin on either facing edge: between u_pd.tap[0].u_tap.u_gain and u_capture.u_fb, and between u_capture.u_ref and u_interp.u_taps1. Logic placed there reaches its SRAM and its neighbours only round a macro's west end; in run route-5 the worst setup path ran from the gain channel into the first of them and back, and the clk_adc FIFO spread into both. These two pockets are blocked for standard cells. The rest of the logic is placed freely. The rate-matching FIFO's write-side flops stay where the placer puts them, beside the read logic that they feed across the east of the core: an exclusive fence for them stopped the global placer (GPL-0305), and drawing them together after placement left 2,912 global-route overflows (runs/route-6a.rst). Some interpolator adder stages still land south of u_taps1 while their inputs lie in the channel north of it, and their nets run round its west end. Four ways of keeping them north failed (runs route-4a to route-4d), and the repairs at global route and in the routed ECO buffer the long nets that remain.
+The global placer sees a net as a straight line, but no wire crosses an SRAM. Logic placed in a gap without pins reaches its SRAM and its neighbours only round a macro's west end. In run route-5 the worst setup path ran from the gain channel into such a gap and back, and the clk_adc FIFO spread into both gaps. The two gaps are blocked for standard cells. The rest of the logic is placed freely, except the rate-matching FIFO's write side (the write pointer and the eight entries, 195 registers). It is held through global placement in the capture channel's east end below the mid-point, in front of the ADC pins, and freed before scan stitching. Placed freely, whole bit columns of it were pushed south over u_capture.u_fb into the gain channel, and the clk_adc tree reached them late. Earlier ways of keeping it together failed: an exclusive fence stopped the global placer (GPL-0305), drawing the flops together after placement left 2,912 global-route overflows (runs/route-6a.rst), and holding them in the narrower channel of release 1.2 overflowed too (runs/place-4.rst).
+
+With a 130 um interpolator channel, about 290 of the interpolator's 550 registers and their adder stages were placed south of u_taps1 while their inputs lay in the channel north of it, and their nets ran round its west end (runs route-4a to route-4d, tx-route-2). In the current floorplan 24 registers at inbound_tx and 7 at inbound_tx_pd3 lie south of it, and no cell (12 at inbound_tx_pd3) lies south of it on a cone between registers north of it (run place-6, scripts/place_report.tcl).
 
 Power grid
 ----------

@@ -168,9 +168,23 @@ note [format "interpolator channel: %.0f um2 of logic, channel %.1f um" $interp_
 set east_pins [llength [get_ports {dac_* adc_* time_sync clk_dac clk_adc rst_dac_n rst_adc_n}]]
 set pin_span [expr { $east_pins * 2 * $track_pitch_y }]
 set capture_area [unit_area {^u_(capture|dac_port|adc_port)\.}]
-set capture_channel [expr { max([channel_for $capture_area], $pin_span + 2 * $macro_halo) }]
-note [format "capture channel: %d east pins over %.1f um, %.0f um2 of logic, channel %.1f um" \
-  $east_pins $pin_span $capture_area $capture_channel]
+set capture_lower [expr { max([channel_for $capture_area], $pin_span + 2 * $macro_halo) / 2 }]
+note [format "capture channel: %d east pins over %.1f um, %.0f um2 of logic, %.1f um each side of the mid-point" \
+  $east_pins $pin_span $capture_area $capture_lower]
+
+# The ADC and DAC ports' registers (the ADC FIFO's 195 among them) and their
+# logic stand at the channel's east end between the two capture macros, which
+# are open only to the west. Sized over the whole core width, the channel left
+# them no room there, and placement pushed the ADC FIFO south over the
+# feedback macro into the gain channel, 650 to 800 um from its pins (runs
+# tx-route-1 and pd3-route-2). The channel therefore also holds the ports'
+# logic over the macros' own width, and grows north of the mid-point, where
+# the east column has room to spare.
+set port_area [unit_area {^u_(adc_port|dac_port)\.}]
+set port_channel [expr { $port_area / ([width_of capture_ref] * $channel_density) + 2 * $macro_halo }]
+set capture_channel [expr { max(2 * $capture_lower, $port_channel) }]
+note [format "capture channel: ports' %.0f um2 of logic over the capture macros' %.1f um, channel %.1f um, %.1f um above the mid-point" \
+  $port_area [width_of capture_ref] $capture_channel [expr { $capture_channel - $capture_lower }]]
 
 set upper_gains [lrange $gains 0 [expr { $taps / 2 - 1 }]]
 set lower_gains [lrange $gains [expr { $taps / 2 }] end]
@@ -189,10 +203,56 @@ set north_row [expr { [width_of framer] + 2 * $macro_halo + [width_of taps0] }]
 set south_row $gain_row
 set width_rows [expr { max($north_row, $south_row) }]
 
-# east column from the south edge: gain rows, adapt logic, capture pair,
-# open logic, interpolator pair
-set east_stack [expr { 2 * $gain_height + $gain_channel + $min_channel \
-  + [height_of capture_fb] + $capture_channel + [height_of capture_ref] + $min_channel \
+# gaps without pins
+# The kit's SRAMs carry their signal pins along one long edge, which faces
+# down in R0 and up in MX. Two gaps of the east column, between the upper gain
+# row and u_capture.u_fb and between u_capture.u_ref and u_interp.u_taps1,
+# then have no pin on either facing edge. No wire crosses such a gap and
+# placement blocks it, so the macros stand at their keep-outs there and the
+# height goes to the channels: in run tx-route-2 the gap above u_ref was 165
+# um of blocked core while the interpolator's adder stages, short of room in
+# their 130 um channel, were placed south of u_taps1 and ran round its west
+# end.
+proc pins_on_bottom { role orient } {
+  global macro
+  set master [$macro($role) getMaster]
+  set low 0
+  set high 0
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if { [$box yMin] + [$box yMax] < [$master getHeight] } {
+          incr low
+        } else {
+          incr high
+        }
+      }
+    }
+  }
+  set bottom [expr { $low > $high }]
+  if { $orient eq "MX" } {
+    set bottom [expr { !$bottom }]
+  }
+  return $bottom
+}
+proc facing_gap { lower lower_orient upper upper_orient } {
+  global min_channel macro_halo
+  if { [pins_on_bottom $lower $lower_orient] && ![pins_on_bottom $upper $upper_orient] } {
+    return [expr { 2 * $macro_halo }]
+  }
+  return $min_channel
+}
+set gain_gap [facing_gap [lindex $upper_gains 0] R0 capture_fb MX]
+set interp_gap [facing_gap capture_ref R0 taps1 MX]
+note [format "gaps without pins: %.1f um above the gain rows, %.1f um above the capture pair" $gain_gap $interp_gap]
+
+# east column from the south edge: gain rows, gap, capture pair, gap,
+# interpolator pair
+set east_stack [expr { 2 * $gain_height + $gain_channel + $gain_gap \
+  + [height_of capture_fb] + $capture_channel + [height_of capture_ref] + $interp_gap \
   + [height_of taps1] + $interp_channel + [height_of taps0] }]
 set width_stack [expr { $east_stack / $aspect_ratio }]
 
@@ -251,34 +311,53 @@ proc place { role x y orient } {
     [expr { $left + $x }] [expr { $bottom + $y }]]
 }
 
-# north band
-place taps0 [expr { $core_width - [width_of taps0] }] [expr { $core_height - [height_of taps0] }] R0
-place taps1 [expr { $core_width - [width_of taps1] }] \
-  [expr { $core_height - [height_of taps0] - $interp_channel - [height_of taps1] }] MX
-place framer 0 [expr { $core_height - [height_of framer] }] R0
+proc top_of { role } {
+  global macro bottom
+  return [expr { [microns [[$macro($role) getBBox] yMax]] - $bottom }]
+}
+proc bottom_of { role } {
+  global macro bottom
+  return [expr { [microns [[$macro($role) getBBox] yMin]] - $bottom }]
+}
 
 # centre band, around the east pin channel
 set middle [expr { $core_height / 2 }]
-place capture_ref [expr { $core_width - [width_of capture_ref] }] [expr { $middle + $capture_channel / 2 }] R0
+place capture_ref [expr { $core_width - [width_of capture_ref] }] [expr { $middle - $capture_lower + $capture_channel }] R0
 place capture_fb [expr { $core_width - [width_of capture_fb] }] \
-  [expr { $middle - $capture_channel / 2 - [height_of capture_fb] }] MX
+  [expr { $middle - $capture_lower - [height_of capture_fb] }] MX
 
-# The capture pair stays on the east mid-point, so the tap channel gives way
-# where the gain band would come within one channel of it. Tap logic beyond
-# the channel spreads west of the lower gain row.
-set gain_room [expr { $middle - $capture_channel / 2 - [height_of capture_fb] - $min_channel - 2 * $gain_height }]
-if { $gain_channel > $gain_room } {
+# north band
+# With no pin between them, u_taps1 stands one gap above u_capture.u_ref and
+# the interpolator channel takes the rest of the column.
+place taps0 [expr { $core_width - [width_of taps0] }] [expr { $core_height - [height_of taps0] }] R0
+if { $interp_gap < $min_channel } {
+  set taps1_y [expr { ceil(([top_of capture_ref] + $interp_gap) / $row_height - 1e-6) * $row_height }]
+} else {
+  set taps1_y [expr { $core_height - [height_of taps0] - $interp_channel - [height_of taps1] }]
+}
+place taps1 [expr { $core_width - [width_of taps1] }] $taps1_y MX
+place framer 0 [expr { $core_height - [height_of framer] }] R0
+set interp_room [expr { [bottom_of taps0] - [top_of taps1] }]
+note [format "interpolator channel %.1f um, %.1f um for its logic" $interp_room $interp_channel]
+if { $interp_room < $interp_channel || [bottom_of taps1] - [top_of capture_ref] < $interp_gap } {
+  utl::error FLW 14 "no room for the interpolator channel above the capture pair"
+}
+
+# The capture pair stays on the east mid-point, so the tap channel takes the
+# room below it down to the gain rows: a gap without pins at the keep-outs,
+# else one channel. Tap logic beyond the channel spreads west of the lower
+# gain row.
+set gain_room [expr { [bottom_of capture_fb] - $gain_gap - 2 * $gain_height }]
+if { $gain_gap < $min_channel } {
+  note [format "gain channel %.1f um, %.1f um for its logic" $gain_room $gain_channel]
+  set gain_channel $gain_room
+} elseif { $gain_channel > $gain_room } {
   note [format "gain channel cut from %.1f to %.1f um to keep %.0f um below the capture pair" \
     $gain_channel $gain_room $min_channel]
   set gain_channel $gain_room
 }
 if { $gain_channel < $min_channel } {
   utl::error FLW 13 "no room for the gain channel below the capture pair"
-}
-set interp_room [expr { $core_height - [height_of taps0] - $interp_channel - [height_of taps1] \
-  - ($middle + $capture_channel / 2 + [height_of capture_ref]) }]
-if { $interp_room < $min_channel } {
-  utl::error FLW 14 "interpolator pair within one channel of the capture pair"
 }
 
 # south-east band, both rows facing the tap channel
@@ -322,7 +401,7 @@ set_io_pin_constraint -pin_names [get_ports {reg_*}] \
   -region left:[expr { $die_middle_y - $span }]-[expr { $die_middle_y - 5 }]
 
 # dac above the east clocks, adc below them, both inside the capture channel
-set channel_half [expr { $capture_channel / 2 - $macro_halo }]
+set channel_half [expr { $capture_lower - $macro_halo }]
 set_io_pin_constraint -pin_names [concat [get_ports {dac_*}] [get_ports {time_sync rst_dac_n}]] \
   -region right:[expr { $die_middle_y + 4 }]-[expr { $die_middle_y + $channel_half }]
 set_io_pin_constraint -pin_names [concat [get_ports {adc_*}] [get_ports rst_adc_n]] \

@@ -180,8 +180,52 @@ puts "pockets without pins blocked: $pockets"
 # Timing-driven placement runs with the scan flops' test pins still open,
 # because the chains are stitched by location once the flops have a position.
 set place_density 0.55
+
+# ADC FIFO anchor
+# u_adc_port's FIFO (the write pointer and the eight entries, 195 registers)
+# is tied to its pins only through the held ADC input registers, one net a
+# bit. Placed freely, whole bit columns of it (eight entries and their read
+# multiplexer) were pushed south over the feedback macro into the gain
+# channel, 650 to 800 um from the ADC pins, and the clk_adc tree reached them
+# late (runs tx-route-1 and pd3-route-2: clk_adc skew 0.681 and 0.617 ns).
+# The same registers started in the capture channel but not held still went
+# there at inbound_tx_pd3 (run place-5). They are therefore held in the
+# capture channel below the mid-point, in front of the ADC pins, through
+# global placement, and freed before scan stitching, so that legalisation
+# and the later stages treat them as any other cell. Held in the narrower
+# channel of release 1.2's floorplan, they overflowed global routing (run
+# place-4); the floorplan now sizes the channel for the ports' logic.
+set fb_box [[$block findInst u_capture.u_fb.u_macro] getBBox]
+set anchor_x1 [expr { [$fb_box xMin] + [ord::microns_to_dbu $macro_halo] }]
+set anchor_x2 [expr { [$core xMax] - [ord::microns_to_dbu 20.0] }]
+set anchor_y1 [expr { [$fb_box yMax] + [ord::microns_to_dbu $macro_halo] }]
+set anchor_y2 [expr { ([$core yMin] + [$core yMax]) / 2 }]
+set anchors {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isSequential] && [regexp {^u_adc_port\.(entry|wr_ptr)} [string map {\\ ""} [$inst getName]]] } {
+    lappend anchors $inst
+  }
+}
+set anchor_rows [expr { max(1, ($anchor_y2 - $anchor_y1) / $row_height) }]
+set anchor_columns [expr { int(ceil(double([llength $anchors]) / $anchor_rows)) }]
+set index 0
+foreach inst $anchors {
+  set x [expr { $anchor_x1 + ($index / $anchor_rows) * ($anchor_x2 - $anchor_x1) / max(1, $anchor_columns) }]
+  set y [expr { $anchor_y1 + ($index % $anchor_rows) * $row_height }]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  incr index
+}
+puts [format "ADC FIFO anchor: %d registers over %.1f to %.1f um across, %.1f to %.1f um up" [llength $anchors] \
+  [ord::dbu_to_microns $anchor_x1] [ord::dbu_to_microns $anchor_x2] [ord::dbu_to_microns $anchor_y1] [ord::dbu_to_microns $anchor_y2]]
+if { [llength $anchors] < 195 } {
+  utl::error FLW 41 "ADC FIFO anchor: [llength $anchors] registers found, expected at least 195"
+}
 global_placement -density $place_density -timing_driven -routability_driven \
   -pad_left 1 -pad_right 1
+foreach inst $anchors {
+  $inst setPlacementStatus PLACED
+}
 
 foreach pair $pin_registers {
   [lindex $pair 1] setPlacementStatus PLACED

@@ -188,11 +188,23 @@ if { [llength $lower_y] > 0 && [llength $upper_y] > 0 } {
   result [expr { $gap >= $channel }] [format "gain channel %.1f um" [um $gap]]
 }
 
-# bands one channel apart on the east edge
+# bands on the east edge
+# Pins face down in R0 and up in MX. Edges that face each other without a pin
+# stand at least their two keep-outs apart, others one channel.
+proc band_gap { lower_orient upper_orient } {
+  global channel halo
+  if { $lower_orient eq "R0" && $upper_orient eq "MX" } {
+    return [expr { 2 * $halo }]
+  }
+  return $channel
+}
+set upper_gain_orient [expr { [llength $upper_y] > 0 ? "R0" : "MX" }]
 set gap [expr { [$fb yMin] - [tcl::mathfunc::max {*}$upper_y] - $gain_height_dbu }]
-result [expr { $gap >= $channel }] [format "gain band %.1f um below the capture pair" [um $gap]]
+set needed [band_gap $upper_gain_orient [orient capture_fb]]
+result [expr { $gap >= $needed }] [format "gain band %.1f um below the capture pair, at least %.1f um" [um $gap] [um $needed]]
 set gap [expr { [[$macro(taps1) getBBox] yMin] - [$ref yMax] }]
-result [expr { $gap >= $channel }] [format "interpolator pair %.1f um above the capture pair" [um $gap]]
+set needed [band_gap [orient capture_ref] [orient taps1]]
+result [expr { $gap >= $needed }] [format "interpolator pair %.1f um above the capture pair, at least %.1f um" [um $gap] [um $needed]]
 
 # pin edges
 # The pins are on the bottom edge in R0 and on the top edge in MX. The strip
