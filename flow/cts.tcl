@@ -83,6 +83,16 @@ proc tree_sinks_from { iterm } {
 # between the early and the late arrival.
 proc clock_arrival { iterm } {
   sta::find_timing
+  # An inverter counts at the flop that it clocks, from the falling edge.
+  set inst [$iterm getInst]
+  set output [$inst findITerm Y]
+  if { [string match sg13g2_inv_* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL" } {
+    foreach load [[$output getNet] getITerms] {
+      if { [$load isInputSignal] && [[[$load getInst] getMaster] isSequential] } {
+        set iterm $load
+      }
+    }
+  }
   set pin [sta::find_pin [$iterm getName]]
   set vertex [lindex [$pin vertices] 0]
   set times {}
@@ -90,8 +100,9 @@ proc clock_arrival { iterm } {
     set paths [$vertex path_iterator rise $side]
     while { [$paths has_next] } {
       set path [$paths next]
-      if { [regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> corner] } {
-        dict lappend times $corner [$path arrival]
+      if { [regexp {^\S+ (\S+) \S+ (\S+) ([\^v]) \(clock prop\)} [$path tag] -> corner clock edge] } {
+        set edge_time [lindex [[lindex [get_clocks $clock] 0] waveform] [expr { $edge eq "v" }]]
+        dict lappend times $corner [expr { [$path arrival] - $edge_time }]
       }
     }
     $paths finish
@@ -120,6 +131,62 @@ set centre_x [expr { ($core_left + $core_right) / 2 }]
 set pin_box [[$block findBTerm clk_dac] getBBox]
 set pin_y [microns [$pin_box yCenter]]
 set clock_net [$block findNet clk_dac]
+
+# msb first stages at the write pointer
+# The MSB's first stages, any buffer ahead of them and the inverter that
+# clocks the falling one stand at the MSB's flop before the tree is built, so
+# that the balance sees them there. Moved by the routed ECO instead, each got
+# a buf_4 below its balanced leaf, and u_msb.stage1 reached 2.730 ns at the
+# slow corner in run tx-route-2, past the 2.7 ns ceiling.
+foreach cell [get_cells {u_adc_port.u_msb.stage1* u_adc_port.u_msb_fall.stage1*}] {
+  set inst [sta::sta_to_db_inst $cell]
+  if { [$inst findITerm D] eq "NULL" } {
+    continue
+  }
+  set chain [list $inst]
+  set iterm [$inst findITerm D]
+  set source ""
+  for { set depth 0 } { $depth < 4 && $source eq "" } { incr depth } {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver [$other getInst]
+      }
+    }
+    if { $driver eq "" } {
+      break
+    }
+    if { [string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+      lappend chain $driver
+      set iterm [$driver findITerm A]
+    } else {
+      set source $driver
+    }
+  }
+  if { $source eq "" } {
+    utl::error FLW 66 "no flop found ahead of [$inst getName]"
+  }
+  set clock_loads {}
+  set clock_driver ""
+  foreach other [[[$inst findITerm CLK] getNet] getITerms] {
+    if { [$other isOutputSignal] } {
+      set clock_driver [$other getInst]
+    } elseif { [$other isInputSignal] } {
+      lappend clock_loads $other
+    }
+  }
+  if { $clock_driver ne "" && [llength $clock_loads] == 1 && [string match sg13g2_inv_* [[$clock_driver getMaster] getName]] } {
+    lappend chain $clock_driver
+  }
+  lassign [$source getLocation] x y
+  lassign [$inst getLocation] old_x old_y
+  foreach member $chain {
+    $member setLocation $x $y
+    $member setPlacementStatus PLACED
+  }
+  utl::report [format "%s and %d other cells moved %.0f um to %s" [$inst getName] [expr { [llength $chain] - 1 }] \
+    [microns [expr { abs($x - $old_x) + abs($y - $old_y) }]] [$source getName]]
+}
 
 # branches
 # Each clock gate heads one branch, found by master. The ungated sinks are

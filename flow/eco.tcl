@@ -18,6 +18,11 @@ routing_layers
 set block [ord::get_db_block]
 set stream [open $report_dir/$eco_out.txt w]
 
+# The clock pads, the pad removals and the MSB stage moves below are made
+# once, by the first pass that a database meets. A pass whose routes are
+# handed back (at the end) leaves them to the next, which finds no mark.
+set first_pass [expr { [odb::dbBoolProperty_find $block eco_first_pass] eq "NULL" }]
+
 proc note { text } {
   global stream
   puts $text
@@ -35,23 +40,66 @@ proc worst_slack { name corner side } {
   return [get_property [lindex $paths 0] slack]
 }
 
+# Returns the worst setup and hold slack over every clock and corner.
 proc slack_summary { tag } {
   global corners
+  set worst_setup 1e30
+  set worst_hold 1e30
   foreach clock [all_clocks] {
     set name [get_name $clock]
     foreach corner $corners {
       set setup [worst_slack $name $corner max]
       set hold [worst_slack $name $corner min]
-      note [format "%-6s %-8s %-5s setup %8.3f ns  hold %8.3f ns" $tag $name $corner $setup $hold]
+      note [format "%-8s %-8s %-5s setup %8.3f ns  hold %8.3f ns" $tag $name $corner $setup $hold]
+      if { $setup ne "nan" } {
+        set worst_setup [expr { min($worst_setup, $setup) }]
+      }
+      if { $hold ne "nan" } {
+        set worst_hold [expr { min($worst_hold, $hold) }]
+      }
     }
   }
+  return [list $worst_setup $worst_hold]
 }
 
 # the extraction of the routed database at each corner (extract.tcl)
 foreach corner $corners {
   read_spef -corner $corner $flow_dir/${eco_in}_$corner.spef
 }
-slack_summary before
+lassign [slack_summary before] before_setup before_hold
+
+# weak drivers on failing paths
+# A single-strength gate that drives a long routed net shows as one slow
+# stage: in run route-5 an xor2_1 on u_pd.tap[0]'s worst path drove 76 fF
+# with 1.0 ns of slew and took 0.84 ns, and the resizer could not buffer the
+# net (RSZ-0075). Such drivers are found here, on the routed extraction,
+# before any repair: once the repair has buffered a net, the net is timed on
+# its placement estimate, which takes the straight way across an SRAM. In
+# run tx-route-2 the step ran after the repair and found none, while
+# fanout17421 (buf_1) drove 0.31 pF round u_taps1 with 1.95 ns of slew on
+# the failing path. Every pass takes part, the last one too.
+set weak_drivers {}
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.35 } {
+      continue
+    }
+    set name [get_full_name $pin]
+    if { $name ni $weak_drivers } {
+      lappend weak_drivers $name
+      note [format "weak driver %s: %.3f ns slew, %s" $name [get_property $pin slew_max] \
+        [get_property [get_cells -of_objects $pin] ref_name]]
+    }
+  }
+}
+note "weak drivers on failing setup paths: [llength $weak_drivers]"
+
+# A buffer that the repair picks on the placement estimate can meet a wire
+# three times as long once routed: repair_design's fanout17638 (buf_1) in
+# run tx-route-2 drove 0.40 pF round u_taps1. The routed repair adds no
+# single-strength buffer.
+set_dont_use sg13g2_buf_1
 
 # The resizer keeps the extraction for every net it leaves alone, and
 # estimates a net that it or this stage changes from its placement. With no
@@ -275,7 +323,7 @@ proc clock_mid { pin } {
   return [expr { ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 * 1e9 }]
 }
 set early_pads 0
-if { $eco_out eq "7_eco" } {
+if { $first_pass } {
   set early_leaves {}
   foreach net [$block getNets] {
     if { [$net getSigType] ne "CLOCK" } {
@@ -342,7 +390,7 @@ note "early clk_dac leaves given a pad: $early_pads"
 # beside it, worth 0.10 to 0.14 ns at the slow corner, when its read path
 # keeps 0.3 ns of setup slack for the later clock.
 set sram_pads_added 0
-if { $eco_out eq "7_eco" } {
+if { $first_pass } {
   foreach inst [$block getInsts] {
     if { ![[$inst getMaster] isBlock] || [$inst findITerm A_CLK] eq "NULL" } {
       continue
@@ -384,7 +432,7 @@ note "early SRAM clock pins given a pad: $sram_pads_added"
 # pin stays at 2.25 ns or later, inside the clk_dac window. Only the first
 # pass removes pads.
 set sram_pads_removed 0
-if { $eco_out eq "7_eco" } {
+if { $first_pass } {
   set late_srams {}
   foreach inst [$block getInsts] {
     if { ![[$inst getMaster] isBlock] || [$inst findITerm A_CLK] eq "NULL" } {
@@ -477,10 +525,12 @@ note "pads removed ahead of late SRAM clock pins: $sram_pads_removed"
 # 0.033 ns. Each first stage, any buffer between it and the MSB's flop, and
 # the inverter that clocks the falling-edge stage, move to that flop, and
 # the stage's own output, half or a whole clk_dac period to the second
-# stage, takes the long wire instead.
+# stage, takes the long wire instead. The tree stage moves them there first,
+# so that its balance sees them (cts.tcl), and this move takes up what
+# legalisation left.
 set moved_stages 0
 set stage_patterns {}
-if { $eco_out eq "7_eco" } {
+if { $first_pass } {
   set stage_patterns {u_adc_port.u_msb.stage1* u_adc_port.u_msb_fall.stage1*}
 }
 foreach pattern $stage_patterns {
@@ -561,6 +611,9 @@ foreach pattern $stage_patterns {
   }
 }
 note "first stages of the MSB's synchronizers moved to its flop: $moved_stages"
+if { $first_pass } {
+  odb::dbBoolProperty_create $block eco_first_pass 1
+}
 
 # Every cell of the kit has a 300 fF limit, and route-6's second pass left
 # one driver at 301.5 fF after its reroute, so drivers from 270 fF on are
@@ -673,53 +726,39 @@ foreach pin [violators -max_slew $report_dir/${eco_out}_slew.txt] {
       -buffer_name slew_${eco_out}_$slew_drivers -net_name slew_${eco_out}_${slew_drivers}_net
   }
 }
-# weak drivers on failing paths
-# A single-strength gate that drives a long routed net shows as one slow
-# stage: in run route-5 an xor2_1 on u_pd.tap[0]'s worst path drove 76 fF
-# with 1.0 ns of slew and took 0.84 ns, and the resizer could not buffer the
-# net (RSZ-0075). Each driver on a failing setup path whose output slew at
-# the slow corner passes 0.35 ns is strengthened: a small buffer becomes a
-# buf_8, and any other gate gets a buf_8 beside it that takes its net.
+# The weak drivers found on the routed extraction are strengthened: a small
+# buffer becomes a buf_8, even where its net was buffered above, and any other
+# gate gets a buf_8 beside it that takes its net.
 set strong_buffer [[ord::get_db] findMaster sg13g2_buf_8]
-set weak_drivers {}
-set failing_paths {}
-if { !$final_pass } {
-  set failing_paths [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0]
-}
-foreach path $failing_paths {
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if { [get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.35 } {
-      continue
-    }
-    set name [get_full_name $pin]
-    if { $name ni $weak_drivers } {
-      lappend weak_drivers $name
-    }
-  }
-}
 set upsized 0
 set weak_buffered 0
 foreach name $weak_drivers {
   set slash [string last / $name]
   set iterm [violating_iterm [string range $name 0 [expr { $slash - 1 }]] [string range $name [expr { $slash + 1 }] end]]
-  if { $iterm eq "NULL" || [[$iterm getNet] getName] in $handled_nets || ![touchable [$iterm getNet]] } {
+  if { $iterm eq "NULL" || ![touchable [$iterm getNet]] } {
+    note "weak driver $name: left, untouchable"
     continue
   }
   set inst [$iterm getInst]
   set master [[$inst getMaster] getName]
-  if { [regexp {^(trunk|tap|leaf|pad)_} [$inst getName]] || [[$iterm getNet] getSigType] eq "CLOCK" } {
+  if { [regexp {^(trunk|tap|leaf|pad)_} [$inst getName]] } {
+    note "weak driver $name: left, a clock tree cell"
     continue
   }
-  lappend handled_nets [[$iterm getNet] getName]
   if { $master in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} } {
     $inst swapMaster $strong_buffer
     incr upsized
+    lappend handled_nets [[$iterm getNet] getName]
+    note "weak driver $name: $master made sg13g2_buf_8"
+  } elseif { [[$iterm getNet] getName] in $handled_nets } {
+    note "weak driver $name: left, its net was buffered above"
   } else {
     incr weak_buffered
+    lappend handled_nets [[$iterm getNet] getName]
     set location [pin_location $iterm]
     try_insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[$iterm getNet] getName]] -location $location \
       -buffer_name drive_${eco_out}_$weak_buffered -net_name drive_${eco_out}_${weak_buffered}_net
+    note "weak driver $name: given a sg13g2_buf_8"
   }
 }
 note "weak drivers on failing setup paths: [llength $weak_drivers], $upsized buffers upsized, $weak_buffered gates given a buf_8"
@@ -766,6 +805,7 @@ foreach {side options} $timing_options {
     note "$side repair stopped: [lindex [split $message \n] 0]"
   }
 }
+slack_summary estimate
 
 # A cell that the repair resized keeps its place and its lock, so a larger
 # one overlaps its neighbour. In run route-3 and on the first try of this
@@ -815,6 +855,7 @@ global_route -end_incremental
 note "repair: $changed nets changed, [expr { [clock seconds] - $start }] s"
 if { $final_pass && $changed == 0 } {
   note "nothing changed: the routes stand as they are"
+  slack_summary routed
   check_supplies
   close $stream
   write_stage $eco_out
@@ -868,12 +909,43 @@ while { $antennas > 0 && $round < 3 } {
   note "antenna violations after detailed route $round: $antennas nets"
 }
 check_supplies
-close $stream
 
 # the ECO database replaces the routed one only when it is clean
 if { $violations != 0 || $antennas != 0 } {
+  close $stream
   write_stage ${eco_out}_partial
   utl::error FLW 80 "ECO left $violations route violations and $antennas antenna nets"
 }
-write_stage $eco_out
 file delete $flow_dir/${eco_out}_partial.odb
+
+# routed judgement
+# The estimate takes the straight way across an SRAM, and in run tx-route-2
+# a pass that read -0.036 ns on it left -2.701 ns once routed. So each pass
+# is timed on the extraction of its own routes, made in a session of its own
+# as for the next stage, and is handed on only when its setup is no worse
+# than at its start and it adds no hold miss. Otherwise its input is handed
+# on unchanged.
+write_stage ${eco_out}_routed
+set ::env(STAGE) ${eco_out}_routed
+exec openroad -exit -no_init -threads [ord::thread_count] [file dirname [info script]]/extract.tcl \
+  > $flow_dir/logs/${eco_out}_routed_extract.log 2>@1
+foreach corner $corners {
+  read_spef -corner $corner $flow_dir/${eco_out}_routed_$corner.spef
+}
+lassign [slack_summary routed] routed_setup routed_hold
+set setup_kept [expr { round($routed_setup * 1000) >= round($before_setup * 1000) }]
+set hold_kept [expr { $routed_hold >= 0 || round($routed_hold * 1000) >= round($before_hold * 1000) }]
+if { $setup_kept && $hold_kept } {
+  file rename -force $flow_dir/${eco_out}_routed.odb $flow_dir/$eco_out.odb
+  note [format "handed on: routed setup %.3f ns from %.3f ns at the start, hold %.3f ns from %.3f ns" \
+    $routed_setup $before_setup $routed_hold $before_hold]
+} else {
+  file copy -force $flow_dir/$eco_in.odb $flow_dir/$eco_out.odb
+  file delete $flow_dir/${eco_out}_routed.odb
+  note [format "input handed on: routed setup %.3f ns from %.3f ns at the start, hold %.3f ns from %.3f ns" \
+    $routed_setup $before_setup $routed_hold $before_hold]
+}
+foreach suffix {"" _slow _fast} {
+  file delete $flow_dir/${eco_out}_routed$suffix.spef
+}
+close $stream

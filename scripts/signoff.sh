@@ -74,6 +74,8 @@ check floorplan_final env CHECK_DB=$PWD/$build/8_final.odb FLOW_DIR=$PWD/$build 
 check_fails floorplan_final_bad "FAIL  no signal wire above" env CHECK_DB=$PWD/$build/8_final.odb \
   CHECK_EDIT=tests/cases/route_layer_bad/edit.tcl FLOW_DIR=$PWD/$build \
   openroad -exit -no_init -threads ${NUM_CORES:-8} scripts/check_floorplan.tcl
+# each routed ECO pass handed on no routes worse than its start
+check eco_passes python3 scripts/eco_passes.py $build/reports
 check scan_shift scripts/scan_shift.py --odb $build/8_final.odb --report $build/reports/scan_chains.txt --out $out/scan_shift
 # the derivative is as many taps deep as its level names: SRAMs in its
 # synthesized netlist and PD_TAPS in its bench logs (scripts/check_taps.sh)
