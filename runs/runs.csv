@@ -50,3 +50,6 @@ release-2.0,8c6be0e,sign-off,2,0.085,0,0.062,0,0,91504,768658,"release 2.0 of in
 release-2.0-pd3,8c6be0e,sign-off,3,0.137,0,0.048,0,0,113242,919298,"release 2.0 of inbound_tx_pd3: fresh checkout, empty build, 8 threads; SIGNOFF PASS (30 passed, record compared 18 of 18), --release SIGNOFF PASS; figures equal pd3-route-2's; project checks 10 of 11 (clock report: clk_adc skew 0.617 ns); READBACK PASS; 10067 s"
 tx-route-2,010d6a4,sign-off,2,-1.701,,0.058,0,0,91504,770472,"wider capture channel with the ADC FIFO held in it (flow of ef1b782), fresh checkout, 8 threads: SIGNOFF FAIL (slack: 9 endpoints, u_interp.pair_i[3] from window_neg_i[7] through buf_1/buf_2 fanout buffers south of u_taps1; electrical: fanout17421 at 316.6 fF); clock report: clk_adc skew 0.195 ns met, clk_dac ceiling missed (feedback flops 2.730 ns); figures not recorded; change taken back in 7acbb9b"
 pd3-route-3,ef1b782,sign-off,3,-0.130,,0.062,0,0,113242,924098,"inbound_tx_pd3 with the same change, fresh checkout, 8 threads: SIGNOFF FAIL (slack: one endpoint, u_interp.pair_i[3][15] from u_taps1.rdata[48] through an inv_1 at 1.292 ns round u_taps1); clock report PASS, clk_adc skew 0.180 ns; recovery +0.694 ns; figures not recorded; change taken back in 7acbb9b"
+place-6,e0063eb,global route estimate,2,0.035,0.000,,0,,,,"pinless gaps at the macros' keep-outs: interpolator channel 273.6 um, gain channel 353.3 um; interpolator registers south of u_taps1 24 (294 in trial D), cells south of it on cones between registers north of it 0 (203); pair_i +1.406 ns; ADC FIFO median 254 um from its pins; 25.37% of routing capacity; 4 threads (tx-route-3 at 8 threads placed the same figures)"
+place-6,e0063eb,global route estimate,3,0.222,0.000,,0,,,,"inbound_tx_pd3, same change: interpolator channel 341.6 um, gain channel 432.7 um (373.7 um cut in release 2.0); registers south of u_taps1 7 (294), cells on such cones 12 (293); pair_i +1.806 ns; FIFO median 253 um; 27.50%; 4 threads (pd3-route-4 at 8 threads placed the same figures)"
+eco-4,d182fd4,ECO last pass (scratch),2,0.017,,0.053,,0,,,"last pass of the new flow/eco.tcl on tx-route-2's second-pass database, 4 threads: weak drivers place14991, fanout17421, fanout17638 and _088098_ named and strengthened; -2.701 ns at the start, +0.035 ns on its estimate, +0.017 ns routed on its own extraction; not taken to sign-off"

@@ -65,6 +65,13 @@ check clock_report env SDC_FILES="${SDC_FILES:-constraints/func.sdc}" CLOCK_DB=$
 check_fails clock_report_bad "^MISS u_cg_interp" env SDC_FILES="${SDC_FILES:-constraints/func.sdc}" \
   CLOCK_DB=$PWD/$build/8_final.odb CLOCK_SPEF="$PWD/build/signoff/$level/parasitics/CORNER_*.spef" \
   CLOCK_EDIT=tests/cases/clock_report_bad/edit.tcl FLOW_DIR=$PWD/$build openroad -exit -no_init -threads ${NUM_CORES:-8} scripts/clock_report.tcl
+# the MSB toggle's offset at the synchronizers keeps two sixteenths at every FB_PHASE
+check msb_offset env SDC_FILES="${SDC_FILES:-constraints/func.sdc}" MSB_DB=$PWD/$build/8_final.odb \
+  MSB_SPEF="$PWD/build/signoff/$level/parasitics/CORNER_*.spef" \
+  FLOW_DIR=$PWD/$build openroad -exit -no_init -threads ${NUM_CORES:-8} scripts/msb_offset.tcl
+check_fails msb_offset_bad "MSB OFFSET FAIL" env SDC_FILES="${SDC_FILES:-constraints/func.sdc}" MSB_DB=$PWD/$build/8_final.odb \
+  MSB_SPEF="$PWD/build/signoff/$level/parasitics/CORNER_*.spef" MSB_EDIT=tests/cases/msb_offset_bad/edit.tcl \
+  FLOW_DIR=$PWD/$build openroad -exit -no_init -threads ${NUM_CORES:-8} scripts/msb_offset.tcl
 check gated_share env FLOP_DB=$PWD/$build/8_final.odb FLOP_REPORT=$PWD/$out/flops_final.txt \
   FLOW_DIR=$PWD/$build openroad -exit -no_init -threads ${NUM_CORES:-8} scripts/flop_report.tcl
 check floorplan env CHECK_DB=$PWD/$build/5_place.odb FLOW_DIR=$PWD/$build \
