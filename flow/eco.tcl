@@ -301,8 +301,9 @@ note "clock buffers split for fanout: $clock_split, upsized for slew: $clock_ups
 # leaves room for a pad (0.15 ns below 2.68 ns), gets a pad buffer ahead of
 # it, as the tree stage's balance does. Only the first pass pads, so that
 # the later passes repair what the pads move.
-# the rising edge's arrival at a clock pin at the slow corner, midway
-# between early and late, in ns, as the clock report takes it
+# the arrival at a clock pin at the slow corner from the edge that its rising
+# edge stands for, midway between early and late, in ns, as the clock report
+# takes it
 proc clock_mid { pin } {
   sta::find_timing
   set vertex [lindex [$pin vertices] 0]
@@ -311,8 +312,9 @@ proc clock_mid { pin } {
     set paths [$vertex path_iterator rise $side]
     while { [$paths has_next] } {
       set path [$paths next]
-      if { [regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> corner] && $corner eq "slow" } {
-        lappend times [$path arrival]
+      if { [regexp {^\S+ (\S+) \S+ (\S+) ([\^v]) \(clock prop\)} [$path tag] -> corner clock edge] && $corner eq "slow" } {
+        set edge_time [lindex [[lindex [get_clocks $clock] 0] waveform] [expr { $edge eq "v" }]]
+        lappend times [expr { [$path arrival] - $edge_time }]
       }
     }
     $paths finish
@@ -357,6 +359,18 @@ if { $first_pass } {
     set last -1e9
     set domain ""
     foreach iterm $flops {
+      # An inverter's flop counts from the falling edge, as the clock report
+      # takes it: in run tx-route-3's tree the falling MSB stage read 0.16
+      # ns earlier than the leaf's input edge.
+      set inst [$iterm getInst]
+      set output [$inst findITerm Y]
+      if { [string match sg13g2_inv_* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL" } {
+        foreach load [[$output getNet] getITerms] {
+          if { [$load isInputSignal] && [[[$load getInst] getMaster] isSequential] } {
+            set iterm $load
+          }
+        }
+      }
       set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       set clocks [get_property $pin clocks]
       if { [llength $clocks] > 0 } {
