@@ -125,7 +125,7 @@ Clock tree
 
 clk_dac is carried by a trunk that the flow builds before the regional trees. It runs from the clk_dac pin at the middle of the east edge along the pin's row to the centre of the core, and from there north and south along a spine on the core's centre line as far as the farthest region. Trunk buffers (sg13g2_buf_16) stand at most 500 um apart. Where the spine would cross an SRAM between two buffers (u_taps1), it goes round the SRAM's west end through two more, so that the tree is balanced on the wire that the router lays. Each clock gate is connected to the trunk buffer nearest to the centroid of its region's flops. The ungated flops are split at the middle of the east arm: the DAC port and reset synchronizer flops hang on a tap near the pin, and the servo, configuration and synchronizer flops on a tap of the spine.
 
-Each clock gate drives one tap buffer beside it (a gate is a weak cell), sized with the regional tree below. Sinks that an SRAM hides from their gate, on both L-shaped ways, get a tap of their own at the SRAM's end, level with them, fed from a buffer beside the gate, so that the way round the SRAM is built and estimated at its length; in the routed design this serves the interpolator flops of the channel between u_taps0 and u_taps1, whose gate lies below u_taps1. The tree stage estimates clock wires at 0.8 ohm and 0.18 fF per um, the figures measured on extracted clock nets (run calib-1). The trunk buffers, the taps, the clock gates and the ADC branch are put on the nearest free site to their planned place and held there while the tree is built and balanced; left to legalisation among the logic, taps planned off the core's edge or on one another moved up to 414 um (run route-5). The tree's wiring rules are taken off before routing.
+Each clock gate drives one tap buffer beside it (a gate is a weak cell), sized with the regional tree below. Sinks that an SRAM hides from their gate, on both L-shaped ways, get a tap of their own at the SRAM's end, level with them, fed from a buffer beside the gate, so that the way round the SRAM is built and estimated at its length; in release 2.0 this served the interpolator flops of the channel between u_taps0 and u_taps1, whose gate lies below u_taps1. The tree stage estimates clock wires at 0.8 ohm and 0.18 fF per um, the figures measured on extracted clock nets (run calib-1). The trunk buffers, the taps, the clock gates and the ADC branch are put on the nearest free site to their planned place and held there while the tree is built and balanced; left to legalisation among the logic, taps planned off the core's edge or on one another moved up to 414 um (run route-5). The tree's wiring rules are taken off before routing.
 
 Below each gate tap and ungated tap the flow grows its own regional tree (flow/cts.tcl, since commit 05f9936): the sinks are cut into groups of at most eight by halving along the longer side, each group gets a buffer at its centroid, and the buffers are grouped again until at most eight hang on the tap, so that a region of a thousand flops is three levels deep, where the tree builder's H-tree, which splits in two at each level, took eight levels of sg13g2_buf_16. The fanout limit of 8 holds on clock nets too. An SRAM's clock pin hangs on its tap, so that it leads the flops. Each tree buffer and tap then takes the smallest size whose output edge stays within 0.12 ns at the slow corner, from the Liberty's transition slope and the net's pin and wire capacitance, leaves first. clk_bb and the rest of clk_adc keep the tree builder's trees with its dummy loads (without them run route-18's clk_adc skew reached 0.514 ns). The branches are balanced in two phases with pad buffers (sg13g2_buf_4): first each branch on its own, its early subtrees up to its latest flop; then a chain of sg13g2_buf_2 at the clk_dac pin, ahead of the whole trunk, delays every branch as far as the latest branch allows (the insertion that launch and capture share), pads ahead of a gate move a branch that is still early, and the last rounds bring every subtree into its window. The flops are aimed at 2.41 to 2.56 ns and the SRAM clock pins at 2.24 to 2.41 ns (a window as wide as the longest pad) at the slow corner's estimate: the SRAM pins count in the clk_dac window, and run route-18's routed tree of small buffers came up to 0.13 ns earlier than its estimate in most regions, under the specification's 2.2 ns floor at the capture SRAMs and the ungated flops. On release 1.1's placement this tree took the clock network's estimate from 29.30 to 13.14 mW with every gate open, and from 11.12 to 6.12 mW at the workload's share per region (runs/clock-power-1.rst). A leaf cluster that a pad would push past the window is slowed by a smaller leaf buffer instead, but not past 0.15 ns of slew at its flops on the estimate, since sign-off allows 150 ps of clock-pin slew at the typical corner.
 
@@ -519,7 +519,7 @@ The block is timed in two modes. In functional mode clk_dac and clk_adc have a p
 
 Cells and nets are derated by 5% early and late. Every input is driven by sg13g2_buf_4 and every output carries 20 fF. Port budgets count from the mean clock arrival at the registers, except the ADC port: its data arrives with clk_adc, so its 0.8 to 3.7 ns window counts from the clk_adc pin in functional mode. Scan chains 0 to 5 shift on clk_dac, chain 6 on clk_adc and chain 7 on clk_bb, and the tester takes 40% of the chain's period on each side (16 ns in shift mode).
 
-Every crossing is bounded to one clk_dac period with no hold check. That covers the synchronizer first stages, the stream FIFO words, the register port's held request and answer, and the rate-matching FIFO entries. Each reset port is bounded in the same way to its own synchronizer. There are no clock groups, no multicycle paths and no false paths other than the hold checks of these bounded crossings. In the flow scan_en is left free, so that hold repair also covers the shift paths, and sign-off holds it by case analysis in each mode.
+Every crossing is bounded to one clk_dac period with no hold check. That covers the synchronizer first stages, the stream FIFO words, the register port's held request and answer, and the rate-matching FIFO entries. The one tighter bound is the write pointer MSB's path to its two first stages, 1.0 ns with no hold check, since the copy selection counts on the toggle reaching them soon after the clk_adc edge (Crossings). Each reset port is bounded in the same way to its own synchronizer. There are no clock groups, no multicycle paths and no false paths other than the hold checks of these bounded crossings. In the flow scan_en is left free, so that hold repair also covers the shift paths, and sign-off holds it by case analysis in each mode.
 
 Budgets
 -------
@@ -543,6 +543,8 @@ The main paths are sized at the slow corner with the 5% derate and the clk_dac s
      - 9 ns in and 10 ns out leave 10.4 ns and 9.4 ns for the logic at each end after 0.6 ns of uncertainty
    * - Crossings and reset inputs
      - at most one clk_dac period, 8.169 ns, with no hold check
+   * - Write pointer MSB to its two synchronizer first stages
+     - at most 1.0 ns, with no hold check
 
 Floorplan
 ---------
@@ -639,15 +641,15 @@ The table gives release 1.2's floorplan. The current floorplan keeps the die and
 
 The capture channel also holds the ADC and DAC ports' logic spread over the capture macros' own width (416.6 um), since those registers stand at the channel's east end between the two macros, which are open only to the west. That makes it 210.6 um at inbound_tx and 218.8 um at inbound_tx_pd3 (the ports' 43,679 and 45,548 um2 at 55%, plus both keep-outs). The feedback macro keeps its place below the mid-point, and the channel grows north (run place-5).
 
-The kit's SRAMs carry their signal pins along one long edge, which faces down in R0 and up in MX. Two gaps of the east column therefore have no pin on either facing edge: between the upper gain row and u_capture.u_fb, and between u_capture.u_ref and u_interp.u_taps1. No wire crosses such a gap and no logic can use it, so the macros stand there at their two keep-outs, 20 um apart, and the height goes to the channels. u_taps1 stands one gap above u_capture.u_ref, and the interpolator channel takes the rest of the north band: 273.6 um at inbound_tx and 341.6 um at inbound_tx_pd3, against the 130.0 and 126.5 um that its logic needs spread over the core width. The interpolator's logic stands over the tap SRAMs' width (774.7 um) only, where it needs about 200 um. The gain channel takes the room down from u_capture.u_fb: 353.3 um at inbound_tx and 432.7 um at inbound_tx_pd3 (287.5 and 408.6 um for its logic, where release 2.0 cut the derivative's to 373.7 um).
+The kit's SRAMs carry their signal pins along one long edge, which faces down in R0 and up in MX. Two gaps of the east column therefore have no pin on either facing edge: between the upper gain row and u_capture.u_fb, and between u_capture.u_ref and u_interp.u_taps1. No wire crosses such a gap and no logic can use it, so the macros stand there at their two keep-outs, 20 um apart, and the height goes to the channels. u_taps1 stands one gap above u_capture.u_ref, and the interpolator channel takes the rest of the north band: 273.6 um at inbound_tx and 341.6 um at inbound_tx_pd3, against the 130.0 and 126.5 um that its logic needs spread over the core width. The interpolator's logic stands over the tap SRAMs' width (784.48 um) only, where it needs about 197 um. The gain channel takes the room down from u_capture.u_fb: 353.3 um at inbound_tx and 432.7 um at inbound_tx_pd3 (287.5 and 408.6 um for its logic, where release 2.0 cut the derivative's to 373.7 um).
 
-Every SRAM faces its pin edge to a logic channel, no pin edge faces another macro, and every macro is flush with the core edge. The framer SRAM sits alone at the north-west corner with the framer below it and about 470 um of open logic between it and the interpolator pair. The macros are found by master name and instance path, so the same script places two to four gain SRAMs.
+Every SRAM faces its pin edge to a logic channel, no pin edge faces another macro, and every macro is flush with the core edge to within one site or row of the placement grid. The framer SRAM sits alone at the north-west corner with the framer below it and about 470 um of open logic between it and the interpolator pair. The macros are found by master name and instance path, so the same script places two to four gain SRAMs.
 
 The pins are placed by edge. On the west edge (Metal3) clk_bb is at the mid-point, with the stream port and rst_bb_n above it and the register port below it. On the east edge (Metal3) clk_dac and clk_adc are at the mid-point, with the DAC port, time_sync and rst_dac_n above them and the ADC port and rst_adc_n below, all inside the capture channel. On the south edge (Metal2) are test_mode, scan_en and the scan ports, west of the gain SRAMs. Signals route on Metal2 to Metal5, and Metal1 carries only cell pins and rails.
 
 The DAC output and ADC input registers are held beside their east pins through global placement, so that the port paths and their clock wires stay short. Every port that switches meets a buffer of its own beside its pin (sg13g2_buf_2), put in before global placement and, for the scan ports, after stitching; the net between pin and buffer is held untouched, so that no repair takes the buffer out. The clock ports feed their trees' first buffers.
 
-The global placer sees a net as a straight line, but no wire crosses an SRAM. Logic placed in a gap without pins reaches its SRAM and its neighbours only round a macro's west end. In run route-5 the worst setup path ran from the gain channel into such a gap and back, and the clk_adc FIFO spread into both gaps. The two gaps are blocked for standard cells. The rest of the logic is placed freely, except the rate-matching FIFO's write side (the write pointer and the eight entries, 195 registers). It is held through global placement in the capture channel's east end below the mid-point, in front of the ADC pins, and freed before scan stitching. Placed freely, whole bit columns of it were pushed south over u_capture.u_fb into the gain channel, and the clk_adc tree reached them late. Earlier ways of keeping it together failed: an exclusive fence stopped the global placer (GPL-0305), drawing the flops together after placement left 2,912 global-route overflows (runs/route-6a.rst), and holding them in the narrower channel of release 1.2 overflowed too (runs/place-4.rst).
+The global placer sees a net as a straight line, but no wire crosses an SRAM north to south, since the macros block Metal1 to Metal4 and Metal5 runs east to west. Logic placed in a gap without pins reaches its SRAM and its neighbours only round a macro's west end. In run route-5 the worst setup path ran from the gain channel into such a gap and back, and the clk_adc FIFO spread into both gaps. The two gaps are blocked for standard cells. The rest of the logic is placed freely, except the rate-matching FIFO's write side (the write pointer and the eight entries, 195 registers). It is held through global placement in the capture channel's east end below the mid-point, in front of the ADC pins, and freed before scan stitching. Placed freely, whole bit columns of it were pushed south over u_capture.u_fb into the gain channel, and the clk_adc tree reached them late. Earlier ways of keeping it together failed: an exclusive fence stopped the global placer (GPL-0305), drawing the flops together after placement left 2,912 global-route overflows (runs/route-6a.rst), and holding them in the narrower channel of release 1.2 overflowed too (runs/place-4.rst).
 
 With a 130 um interpolator channel, about 290 of the interpolator's 550 registers and their adder stages were placed south of u_taps1 while their inputs lay in the channel north of it, and their nets ran round its west end (runs route-4a to route-4d, tx-route-2). In the current floorplan 24 registers at inbound_tx and 7 at inbound_tx_pd3 lie south of it, and no cell (12 at inbound_tx_pd3) lies south of it on a cone between registers north of it (run place-6, scripts/place_report.tcl).
 
