@@ -936,9 +936,11 @@ file delete $flow_dir/${eco_out}_partial.odb
 # The estimate takes the straight way across an SRAM, and in run tx-route-2
 # a pass that read -0.036 ns on it left -2.701 ns once routed. So each pass
 # is timed on the extraction of its own routes, made in a session of its own
-# as for the next stage, and is handed on only when its setup is no worse
-# than at its start and it adds no hold miss. Otherwise its input is handed
-# on unchanged.
+# as for the next stage, and is handed on only when it leaves no larger setup
+# miss than at its start and adds no hold miss. Otherwise its input is handed
+# on unchanged. Setup that stays met counts as no miss: run tx-route-3's
+# first pass went from +0.186 to +0.113 ns while it mended hold from -0.023
+# ns, and a rule on the slack itself handed its input on with the hold miss.
 write_stage ${eco_out}_routed
 set ::env(STAGE) ${eco_out}_routed
 exec openroad -exit -no_init -threads [ord::thread_count] [file dirname [info script]]/extract.tcl \
@@ -947,7 +949,7 @@ foreach corner $corners {
   read_spef -corner $corner $flow_dir/${eco_out}_routed_$corner.spef
 }
 lassign [slack_summary routed] routed_setup routed_hold
-set setup_kept [expr { round($routed_setup * 1000) >= round($before_setup * 1000) }]
+set setup_kept [expr { round($routed_setup * 1000) >= round(min($before_setup, 0.0) * 1000) }]
 set hold_kept [expr { $routed_hold >= 0 || round($routed_hold * 1000) >= round($before_hold * 1000) }]
 if { $setup_kept && $hold_kept } {
   file rename -force $flow_dir/${eco_out}_routed.odb $flow_dir/$eco_out.odb

@@ -3,8 +3,8 @@
 
 Reads the pass reports (7_eco.txt, 7_eco2.txt, 7_eco3.txt) of a build's
 report folder, prints a table and fails when a report lacks one of the three
-readings, when a line cannot be read, or when a pass handed on routes whose
-worst setup is below its start's or that add a hold miss.
+readings, when a line cannot be read, or when a pass handed on routes that
+leave a larger setup miss than its start's or add a hold miss.
 """
 import argparse
 import re
@@ -98,8 +98,8 @@ def main():
                 failures += 1
         print(f"{name:8} {start_setup:8.3f} {estimate_setup:9.3f} {routed_setup:8.3f} {routed_hold:8.3f}  {result}")
         if kept:
-            if millis(routed_setup) < millis(start_setup):
-                print(f"FAIL  {name}: handed on routed setup {routed_setup:.3f} ns, below its start's {start_setup:.3f} ns")
+            if millis(routed_setup) < millis(min(start_setup, 0.0)):
+                print(f"FAIL  {name}: handed on routed setup {routed_setup:.3f} ns, a larger miss than its start's {start_setup:.3f} ns")
                 failures += 1
             if routed_hold < 0 and millis(routed_hold) < millis(start_hold):
                 print(f"FAIL  {name}: handed on routed hold {routed_hold:.3f} ns, below its start's {start_hold:.3f} ns")

@@ -96,7 +96,7 @@ step model python3 model/inbound_tx_model.py --selftest
 step pin_table python3 scripts/pin_table.py tests/cases/pin_table/good.lef
 step_fails pin_table_bad "touches no edge" python3 scripts/pin_table.py tests/cases/pin_table/bad.lef
 step eco_passes python3 scripts/eco_passes.py tests/cases/eco_passes/good
-step_fails eco_passes_bad "handed on routed setup" python3 scripts/eco_passes.py tests/cases/eco_passes/bad
+step_fails eco_passes_bad "a larger miss than its start" python3 scripts/eco_passes.py tests/cases/eco_passes/bad
 step fourstate scripts/fourstate.sh build/test/fourstate
 step latency scripts/latency.sh build/test/latency
 step_fails latency_bad "LATENCY FAIL" scripts/latency.sh build/test/latency_bad +limit=9
