@@ -248,3 +248,43 @@ The derivative inbound_tx_pd3 (PD_TAPS 3, eight SRAMs) was reviewed against the 
      - medium
      - A guarded override in the package (INBOUND_TX_PD_TAPS, default 2) given by design_pd3.json and by make's LEVEL=inbound_tx_pd3. scripts/check_taps.sh checks the synthesized netlist for eight SRAM instances with a gain SRAM for each tap and every bench log for "PD_TAPS 3"; scripts/check_floorplan.tcl expects one gain macro for each of the level's taps and none beyond. Each fails on a two-tap build (test steps taps_bad and floorplan_taps_bad). The derivative's limits now bound its die area to 2,900,000 to 3,130,000 um2; with the carry-save multipliers its outline is 1,382.40 x 2,203.74 um (3,046,450 um2, run pd3-route-2). Release 2.0 of inbound_tx_pd3 (run release-2.0-pd3): the tap check passes (eight SRAMs, PD_TAPS 3 in every bench log), the floorplan check finds the three gain macros, the read-back links eight SRAMs in the hand-off netlist, and the die is 3,046,450 um2 inside its goal.
      - make signoff_pd3 (check taps, check floorplan); the test command's steps taps_pd3, taps_bad and floorplan_taps_bad
+
+Review of the east-column floorplan (release 2.1)
+-------------------------------------------------
+
+The floorplan that closes the two gaps without pins (run place-6) and the copy selection's offset range were reviewed as the plan was, by a review that had no part in the change and worked from the requirements and the plan alone. Its five findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - What was done
+     - Covered by
+   * - DR-15
+     - The capture channel holds the 195 FIFO registers below the mid-point, the 25 ADC input registers and u_fb's wrapper registers: counted at 16.8 um a flop on the 14 rows between u_fb's keep-out and the mid-point, the flops take 85% of the rows and, with the entry multiplexers and port buffers, more than the rows hold. The channel formula leaves out both capture macros' wrapper registers.
+     - high (as shown)
+     - Not a fault as placed. The FIFO is held there through global placement only and legalised with the rest, so its registers and the wrapper registers spread over the whole channel. Runs place-5 and place-6 legalise every cell with no global-route overflow (25.37% and 27.50% of capacity), the FIFO at a median 254 and 253 um from its pins (52 to 471 um), and run tx-route-2 routed the same channel with no violation. The channel stands at 209.3 um on the site grid (216.9 um at inbound_tx_pd3), against the 210.6 and 218.8 um of its formula.
+     - runs place-6, tx-route-3 and pd3-route-4 (scripts/place_report.tcl, the stage's global-route estimate, sign-off's routing check)
+   * - DR-16
+     - The plan bounded every crossing to one clk_dac period and named no tighter exception, while the copy selection counts on the MSB reaching its first stages within 1.0 ns. A flow built from the plan alone lets the offset grow by up to 7 ns.
+     - medium
+     - The constraints have always carried the 1.0 ns bound (constraints/func.sdc, msb_to_dac). The plan now states it among the crossings and the budgets.
+     - sign-off's slack and exceptions checks on constraints/func.sdc
+   * - DR-17
+     - The offset range of the copy selection came from run route-3's trees, whose clk_adc branch stood outside today's window; recomputed from the plan's own targets it lies between -3.8 and +0.1 sixteenths, and the margin at FB_PHASE 6 and 14 is near the 2-sixteenth rule. The inverter ahead of the falling stage was left out.
+     - low
+     - scripts/msb_offset.tcl reads the offset at both first stages from the routed trees and sign-off's extraction, the falling stage from its own edge behind the inverter, and fails under two sixteenths. It read 1.89 sixteenths on run tx-route-2's database and 1.95 on release 2.0's inbound_tx, both at the rising copy with its first stage late (2.730 and 2.642 ns). The tree stage now moves the first stages to the MSB flop before it balances the tree. The plan's range is taken from runs tx-route-3 and pd3-route-4.
+     - make signoff (checks msb_offset and msb_offset_bad); runs tx-route-3, pd3-route-4
+   * - DR-18
+     - The plan's hidden-sink sentence still placed the interpolator's gate below u_taps1 with its flops behind the macro, which the new floorplan no longer has.
+     - low
+     - The sentence is set in release 2.0. In the new floorplan 24 of the 550 interpolator registers stand south of u_taps1 (7 at inbound_tx_pd3).
+     - run place-6
+   * - DR-19
+     - Figures: the tap SRAMs are 784.48 um wide, not 774.7 um; the macros are not all flush with the core's east edge; Metal5 crosses an SRAM east to west.
+     - low
+     - Corrected in the plan. The floorplan script snaps each macro down to the site grid, so u_taps0 and u_taps1 stand 0.32 um (less than one site) short of the east edge at inbound_tx, which the floorplan check allows; u_capture.u_ref, u_capture.u_fb and the gain SRAMs end on it (floorplan report of run place-6).
+     - the floorplan check (runs place-6, tx-route-3, pd3-route-4)
