@@ -400,9 +400,9 @@ note "early clk_dac leaves given a pad: $early_pads"
 # SRAM clock pins ahead of the clk_dac window
 # In run pd3-route-1 the framer SRAM, 700 um west of its gate, read 2.171 ns
 # routed against the window's 2.20 ns: the tree stage's estimate of its
-# branch was long. A pin before 2.24 ns on the extraction gets a buf_4 pad
-# beside it, worth 0.10 to 0.14 ns at the slow corner, when its read path
-# keeps 0.3 ns of setup slack for the later clock.
+# branch was long. A pin before 2.24 ns on the extraction gets buf_4 pads
+# beside it, each worth 0.10 to 0.14 ns at the slow corner, when its read
+# path keeps the setup slack for the later clock.
 set sram_pads_added 0
 if { $first_pass } {
   foreach inst [$block getInsts] {
@@ -417,15 +417,21 @@ if { $first_pass } {
     }
     set read_setup [get_property [lindex [find_timing_paths -from $clock_pin -path_delay max -scenes slow -group_path_count 1] 0] slack]
     set line [format "early SRAM %s: clock %.3f ns, read setup %.3f ns" $name $clock_at $read_setup]
-    if { $read_setup < 0.3 } {
+    # As many pads as bring the pin to 2.26 ns at 0.12 ns each, while the read
+    # path keeps 0.16 ns after 0.14 ns a pad: one pad left run tx-route-3's
+    # u_capture.u_fb at 2.191 ns from 2.080 ns.
+    set count [expr { min(int(ceil((2.26 - $clock_at) / 0.12)), int(floor(($read_setup - 0.16) / 0.14))) }]
+    if { $count < 1 } {
       note "$line: kept"
       continue
     }
-    incr sram_pads_added
-    try_insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $clock_pin \
-      -location [pin_location [$inst findITerm A_CLK]] \
-      -buffer_name clkpad_sram_${eco_out}_$sram_pads_added -net_name clkpad_sram_${eco_out}_${sram_pads_added}_net
-    note "$line: padded"
+    for { set index 0 } { $index < $count } { incr index } {
+      incr sram_pads_added
+      try_insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $clock_pin \
+        -location [pin_location [$inst findITerm A_CLK]] \
+        -buffer_name clkpad_sram_${eco_out}_$sram_pads_added -net_name clkpad_sram_${eco_out}_${sram_pads_added}_net
+    }
+    note "$line: $count pads"
   }
 }
 note "early SRAM clock pins given a pad: $sram_pads_added"
@@ -625,6 +631,99 @@ foreach pattern $stage_patterns {
   }
 }
 note "first stages of the MSB's synchronizers moved to its flop: $moved_stages"
+
+# SRAM read registers at their pins
+# The read path leaves 0.85 ns for the wire and the clock offset, so each
+# SRAM data output has its register beside the pin. In run pd3-route-4 the
+# placer drew u_capture.u_ref's read registers after u_adapt into the north
+# band, up to 540 um from the pins across u_taps1, and the read path missed
+# setup by 0.35 ns routed. A read register whose path from its SRAM keeps
+# under 0.1 ns of setup slack and that stands over 100 um from its pin moves
+# beside it with the buffers between them, and gets a clock buffer of its own
+# there; its own output, a whole period to its loads, takes the long wire.
+# Every pass looks, since a later pass's buffers can push another such path
+# under the margin.
+set moved_reads 0
+set read_moves {}
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && [$inst findITerm A_CLK] ne "NULL" } {
+    lappend sram_clocks [sta::find_pin "[$inst getName]/A_CLK"]
+  }
+}
+foreach path [find_timing_paths -from $sram_clocks -path_delay max -scenes slow -group_path_count 5000 \
+  -endpoint_path_count 1 -slack_max 0.1] {
+  set read_pin [get_property [lindex [get_property $path points] 0] pin]
+  set macro [sta::sta_to_db_inst [get_cells -of_objects $read_pin]]
+  if { ![[$macro getMaster] isBlock] } {
+    continue
+  }
+  set output [get_full_name $read_pin]
+  set end [get_full_name [get_property $path endpoint]]
+  set slash [string last / $end]
+  set register [violating_iterm [string range $end 0 [expr { $slash - 1 }]] [string range $end [expr { $slash + 1 }] end]]
+  set slash [string last / $output]
+  set pin [violating_iterm [string range $output 0 [expr { $slash - 1 }]] [string range $output [expr { $slash + 1 }] end]]
+  if { $register eq "NULL" || $pin eq "NULL" || [[$register getMTerm] getName] ne "D" } {
+    continue
+  }
+  lappend read_moves [list $register $pin $macro]
+}
+foreach move $read_moves {
+  lassign $move register pin macro
+  set inst [$register getInst]
+  set chain [list $inst]
+  set iterm $register
+  set reached 0
+  for { set depth 0 } { $depth < 8 } { incr depth } {
+    set driver ""
+    set loads 0
+    foreach other [[$iterm getNet] getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver $other
+      } elseif { [$other isInputSignal] } {
+        incr loads
+      }
+    }
+    if { $driver eq "" || $loads != 1 } {
+      break
+    }
+    if { [$driver getInst] eq $macro } {
+      set reached 1
+      break
+    }
+    set driver_inst [$driver getInst]
+    if { ![string match sg13g2_buf_* [[$driver_inst getMaster] getName]] } {
+      break
+    }
+    lappend chain $driver_inst
+    set iterm [$driver_inst findITerm A]
+  }
+  lassign [pin_location $pin] pin_x pin_y
+  lassign [pin_location [$inst findITerm D]] old_x old_y
+  set distance [expr { abs($pin_x - $old_x) + abs($pin_y - $old_y) }]
+  if { !$reached || $distance <= 100.0 } {
+    continue
+  }
+  # beside the pin, outside the macro's keep-out on the pin's edge
+  set box [$macro getBBox]
+  set halo [expr { $macro_halo + 2.0 }]
+  if { $pin_y < ([ord::dbu_to_microns [$box yMin]] + [ord::dbu_to_microns [$box yMax]]) / 2 } {
+    set y [expr { [ord::dbu_to_microns [$box yMin]] - $halo - 4.0 }]
+  } else {
+    set y [expr { [ord::dbu_to_microns [$box yMax]] + $halo }]
+  }
+  foreach member $chain {
+    $member setPlacementStatus PLACED
+    $member setLocation [ord::microns_to_dbu $pin_x] [ord::microns_to_dbu $y]
+  }
+  incr moved_reads
+  try_insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [sta::find_pin "[$inst getName]/CLK"] \
+    -location [list $pin_x $y] -buffer_name leaf_read_${eco_out}_$moved_reads -net_name leaf_read_${eco_out}_${moved_reads}_net
+  note [format "%s and %d buffers moved %.0f um to %s, with a clock buffer" [$inst getName] \
+    [expr { [llength $chain] - 1 }] $distance [$pin getName]]
+}
+note "SRAM read registers moved to their pins: $moved_reads"
 if { $first_pass } {
   odb::dbBoolProperty_create $block eco_first_pass 1
 }
