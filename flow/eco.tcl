@@ -40,13 +40,15 @@ proc worst_slack { name corner side } {
   return [get_property [lindex $paths 0] slack]
 }
 
-# Returns the worst setup and hold slack over every clock and corner.
+# Returns the worst setup and hold slack over every clock and corner. The
+# reset group (recovery and removal) counts too: in run tx-route-3 the first
+# pass's fanout buffers on the clk_dac reset took recovery from +0.908 to
+# +0.057 ns unseen, and the last pass's routes to -0.103 ns.
 proc slack_summary { tag } {
   global corners
   set worst_setup 1e30
   set worst_hold 1e30
-  foreach clock [all_clocks] {
-    set name [get_name $clock]
+  foreach name [concat [lmap clock [all_clocks] { get_name $clock }] asynchronous] {
     foreach corner $corners {
       set setup [worst_slack $name $corner max]
       set hold [worst_slack $name $corner min]
