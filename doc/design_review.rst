@@ -276,7 +276,7 @@ The floorplan that closes the two gaps without pins (run place-6) and the copy s
    * - DR-17
      - The offset range of the copy selection came from run route-3's trees, whose clk_adc branch stood outside today's window; recomputed from the plan's own targets it lies between -3.8 and +0.1 sixteenths, and the margin at FB_PHASE 6 and 14 is near the 2-sixteenth rule. The inverter ahead of the falling stage was left out.
      - low
-     - scripts/msb_offset.tcl reads the offset at both first stages from the routed trees and sign-off's extraction, the falling stage from its own edge behind the inverter, and fails under two sixteenths. It read 1.89 sixteenths on run tx-route-2's database and 1.95 on release 2.0's inbound_tx, both at the rising copy with its first stage late (2.730 and 2.642 ns). The tree stage now moves the first stages to the MSB flop before it balances the tree. The plan's range is taken from runs tx-route-3 and pd3-route-4.
+     - scripts/msb_offset.tcl reads the offset at both first stages from the routed trees and sign-off's extraction, the falling stage from its own edge behind the inverter, and fails under two sixteenths. It read 1.89 sixteenths on run tx-route-2's database and 1.95 on release 2.0's inbound_tx, both at the rising copy with its first stage late (2.730 and 2.642 ns). The tree stage now moves the first stages to the MSB flop before it balances the tree. The plan's range is taken from run tx-route-3 (2.40 sixteenths at the least).
      - make signoff (checks msb_offset and msb_offset_bad); runs tx-route-3, pd3-route-4
    * - DR-18
      - The plan's hidden-sink sentence still placed the interpolator's gate below u_taps1 with its flops behind the macro, which the new floorplan no longer has.

@@ -2,19 +2,19 @@ name,figure,value
 inbound_tx,bench_adapt_cycles,1540
 inbound_tx,bench_burst_gap_cycles,0
 inbound_tx,bench_cycles,114463
-inbound_tx,cell_area_um2,768658
+inbound_tx,cell_area_um2,765733
 inbound_tx,core_area_um2,2.56161e+06
 inbound_tx,die_area_um2,2.63159e+06
 inbound_tx,excepted_endpoints,650
 inbound_tx,exceptions,51
-inbound_tx,hold_slack_ns,0.062488
+inbound_tx,hold_slack_ns,0.065337
 inbound_tx,max_delays_ns,9.169
 inbound_tx,period_ns,8.169
-inbound_tx,power_mw,17.6289
-inbound_tx,setup_slack_ns,0.084595
+inbound_tx,power_mw,17.4669
+inbound_tx,setup_slack_ns,0.014754
 inbound_tx,synth_cells,91504
 inbound_tx,timed_endpoints,24049
-inbound_tx,wire_length_um,3.04054e+06
+inbound_tx,wire_length_um,3.01818e+06
 inbound_tx_pd3,bench_adapt_cycles,1572
 inbound_tx_pd3,bench_burst_gap_cycles,0
 inbound_tx_pd3,bench_cycles,142475

@@ -51,21 +51,22 @@ The row therefore stays with these best figures.
 
 ### Since release 2.0
 
-The main branch's flow is release 2.0's. One further attempt at the clk_adc rows was built, routed and signed off, then taken back.
+The main branch has moved on from release 2.0 in its floorplan, tree stage and ECO. No release has been built from it yet. Its figures come from runs tx-route-3 and pd3-route-4, both at commit 2c31f1c, in fresh checkouts at 8 threads. Their stages before the ECO ran at commit d182fd4, whose inputs to those stages are the same, and the ECO stage ran again at each later commit of the ECO.
 
-Commit ef1b782 (run place-5) changed two things:
+- **Floorplan** (run place-6). The capture channel holds the ADC and DAC ports' logic over the capture macros' width, and u_adc_port's 195 FIFO registers are held in it through global placement. The east column's two gaps with no pin on either facing edge close to the macros' keep-outs, and the interpolator and gain channels take that height. Placed, 24 interpolator registers stand south of u_taps1 against 294 in the trial before (7 against 294 at inbound_tx_pd3). The FIFO stands 254 um from the ADC pins, and global routing has no overflow.
+- **ECO** (run eco-4). Each pass finds the weak drivers of its failing paths on the routed extraction before it repairs, in every pass. It adds no buf_1, pads an early SRAM clock pin as often as it needs, and moves an SRAM read register that stands far from its pin back to it. Each pass is timed on its own routes, the reset group included, and hands them on only when they leave no larger setup miss than at its start and add no hold miss. scripts/eco_passes.py checks the three readings of each pass.
+- **Tree stage.** The MSB synchronizers' first stages move to the MSB flop before the tree is built, and scripts/msb_offset.tcl checks the copy selection's two-sixteenth margin on the routed design.
 
-- the capture channel also holds the ADC and DAC ports' logic over the capture macros' width: 210.6 um at inbound_tx and 218.8 um at inbound_tx_pd3, against 129.2 and 125.7 um, with the die unchanged;
-- u_adc_port's 195 FIFO registers are held in the channel in front of the ADC pins through global placement.
+| Run (commit 2c31f1c, 8 threads) | Sign-off | Setup / hold | clk_adc skew, slow / fast | Clock report | Power / clock |
+|---|---|---|---|---|---|
+| tx-route-3, inbound_tx | **SIGNOFF PASS**, 29 passed, figures recorded; project checks 13 of 13 | +0.015 ns (recovery; clk_dac data paths +0.130 ns) / +0.065 ns | 0.184 / 0.097 ns | every target met | 17.47 / 6.41 mW |
+| pd3-route-4, inbound_tx_pd3 | SIGNOFF FAIL on electrical alone (9 slew, 10 capacitance pins); figures not recorded | +0.014 / +0.045 ns on the flow's extraction | 0.202 / 0.100 ns | clk_dac ceiling missed (2.821 ns) | |
 
-At placement, the FIFO stood 253 and 251 um from the ADC pins, against 779 and 789 um, with no global-route overflow. Routed, it closed the clk_adc targets at both levels, but neither level signed off with it:
+inbound_tx closes its clock report on the main branch, with the figures recorded for release 2.1. Two of its figures are worse than release 2.0's, and runs/tx-route-3.rst gives the causes: clock power (6.41 against 6.30 mW, from more balance and ECO pads) and recovery (+0.015 ns, a chain of thirteen buf_1 on the clk_dac reset to the tap registers).
 
-| Run (commit ef1b782, 8 threads) | Sign-off | clk_adc skew, slow | What failed |
-|---|---|---|---|
-| tx-route-2, inbound_tx | SIGNOFF FAIL: slack and electrical (one buffer at 316.6 fF on the failing path) | 0.195 ns | setup -1.701 ns at u_interp.pair_i[3][16] (9 endpoints, 8 of them pair_i[3]); the clock report's clk_dac ceiling, with the feedback region's flops at 2.730 ns |
-| pd3-route-3, inbound_tx_pd3 | SIGNOFF FAIL: slack, one endpoint | 0.180 ns, every clock target met | setup -0.130 ns at u_interp.pair_i[3][15] |
+inbound_tx_pd3 is open (rows signoff_pd3 and clock_report_pd3). Its wider north band draws u_adapt across u_taps1. The ECO's second and last passes read -0.300 and -0.184 ns on their routes and handed their inputs back, so the first pass's database, with its electrical misses, went to sign-off. runs/pd3-route-4.rst lists what the next attempt needs. Release 2.1 of both levels, from one commit, waits on it.
 
-At both levels the misses are interpolator pair cones that run round u_interp.u_taps1 through single-strength drivers. The ECO passes read them as mended on their own estimates, and the routes that each pass laid again brought them back. The last pass, which leaves out the weak-driver step, could not mend them. Commit 7acbb9b takes the floorplan and placement back. The records are runs/place-5.rst, runs/tx-route-2.rst and runs/pd3-route-3.rst, and neither run's figures were recorded. The next attempt needs, beside ef1b782, a way to keep the interpolator's pair cones on one side of u_taps1, and a last ECO pass that strengthens weak drivers on failing paths. The present weak-driver step, let into the last pass on tx-route-2's database in a scratch copy, found none (runs/tx-route-2.rst).
+Release 2.0's inbound_tx keeps 1.95 sixteenths in the MSB copy selection, against the plan's two (row msb_offset). Run tx-route-3 keeps 2.40.
 
 ## inbound_tx_pd3
 
@@ -199,8 +200,9 @@ doc/integration.rst gives the hand-off of release 2.0 for both levels: pins, sup
 | Carry-save multipliers, closure of both levels | runs/place-4.rst, runs/tx-route-1.rst, runs/pd3-route-2.rst; runs/reports/*_tx_route1*.txt, *_pd3_route2*.txt |
 | Release 2.0 of both levels and their hand-offs | runs/release-2.0.rst; runs/reports/make_signoff_release20*.txt, release_release20*.txt, manifest_release20*.txt, readback_release20*.txt, clock_report_release20*.txt, named_paths_release20*_signoff.txt; doc/figures/route.png, place.png, pd3_place.png, pd3_route.png |
 | ADC FIFO placement after release 2.0 | runs/place-5.rst, runs/tx-route-2.rst, runs/pd3-route-3.rst; runs/reports/*_tx_route2.txt, *_pd3_route3.txt |
+| Pinless gaps closed and the judged ECO | runs/place-6.rst, runs/eco-4.rst, runs/tx-route-3.rst, runs/pd3-route-4.rst; runs/reports/*place6*.txt, eco_eco4.txt, *_tx_route3*.txt, *_pd3_route4*.txt, msb_offset_*.txt, place_report_*.txt |
 
-runs/runs.csv holds every run; runs/reports/worst_paths_route15.txt the worst paths of route-15 (worst_paths_route14.txt and worst_paths_route4.txt those of earlier runs); runs/signoff.csv the figures that tx-route-1's sign-off recorded for inbound_tx (release 1.2's were route-20's, release 1.1's route-15's) and pd3-route-2's for inbound_tx_pd3.
+runs/runs.csv holds every run; runs/reports/worst_paths_route15.txt the worst paths of route-15 (worst_paths_route14.txt and worst_paths_route4.txt those of earlier runs); runs/signoff.csv the figures that tx-route-3's sign-off recorded for inbound_tx (release 2.0's were tx-route-1's, release 1.2's route-20's, release 1.1's route-15's) and pd3-route-2's for inbound_tx_pd3.
 
 ## Tools
 
@@ -210,7 +212,7 @@ The project needs the machine's `signoff` command (the project's sign-off: only 
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the early sign-off on the placed database, the floorplan, gated-share, scan-shift, latency and capture-phase checks with their bad inputs, the model selftest, the pin-table script on a good and a bad LEF, and the four-state reset check; for inbound_tx_pd3 its design and bench checks, its synthesis and tap-depth check, and the two-tap build failing that check and the floorplan's; inbound_tx's netlist checksum against that of the recorded figures. `.ci/run` calls it. |
+| `make test` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the early sign-off on the placed database, the floorplan, gated-share, scan-shift, latency and capture-phase checks with their bad inputs, the model selftest, the pin-table script on a good and a bad LEF, the ECO-pass check on a good and a bad case, and the four-state reset check; for inbound_tx_pd3 its design and bench checks, its synthesis and tap-depth check, and the two-tap build failing that check and the floorplan's; inbound_tx's netlist checksum against that of the recorded figures. `.ci/run` calls it. |
 | `make flow` | Synthesis, floorplan, scan, power grid and placement into build/flow, with the floorplan check. |
 | `make pd3`, `make signoff_pd3` | The same for the derivative inbound_tx_pd3 (LEVEL=inbound_tx_pd3) into build/pd3: through placement with the floorplan check, or through the whole sign-off, the project's checks and the tap-depth check. |
 | `make views` | Clock tree, routing, extraction, the routed ECO, fill, GDS and the views (LEF, SPEF at three corners, Liberty at three corners, SDC of both modes). |
@@ -222,6 +224,9 @@ The project needs the machine's `signoff` command (the project's sign-off: only 
 | `scripts/capture_phase.sh` | Capture latency at all 16 clk_adc phases with a synchronizer model that resolves at random near its edge. |
 | `scripts/scan_shift.py` | Scan shift simulation through every chain of the placed or final database. |
 | `scripts/path_report.tcl` | Named paths of a placed or final database at the slow corner: the ten worst clk_dac endpoints, each tap's multiplier stages, index and product paths, and the register read path (PATH_SPEF reads an extraction). |
+| `scripts/place_report.tcl` | Interpolator registers and cone cells south of u_taps1, the worst setup into each pair bank and the ADC FIFO's distance from its pins, on a placed database or an extraction (PLACE_DB, PLACE_SPEF). |
+| `scripts/eco_passes.py REPORTS` | Each routed ECO pass's slack at its start, on its estimate and routed, and its verdict; fails when a pass handed on a larger setup miss or a new hold miss. |
+| `scripts/msb_offset.tcl` | The MSB toggle's offset at both synchronizer first stages in sixteenths, from the final database and sign-off's extraction (MSB_DB, MSB_SPEF); fails under two sixteenths of margin. |
 | `scripts/pin_table.py LEF [RELEASE]` | The pin table of a hand-off LEF by side and port group, as reStructuredText (the tables of doc/integration.rst); stops on a pin that touches no edge or fits no group. |
 | `scripts/netlist_sum.sh` | A synthesized netlist's checksum without source-location attributes, to compare netlists of two checkouts. |
 | `scripts/fourstate.sh` | Four-state Icarus simulation: no control output unknown after reset. |
