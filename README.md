@@ -60,7 +60,7 @@ The main branch has moved on from release 2.0 in its floorplan, tree stage and E
 | Run (commit 2c31f1c, 8 threads) | Sign-off | Setup / hold | clk_adc skew, slow / fast | Clock report | Power / clock |
 |---|---|---|---|---|---|
 | tx-route-3, inbound_tx | **SIGNOFF PASS**, 29 passed, figures recorded; project checks 13 of 13 | +0.015 ns (recovery; clk_dac data paths +0.130 ns) / +0.065 ns | 0.184 / 0.097 ns | every target met | 17.47 / 6.41 mW |
-| pd3-route-4, inbound_tx_pd3 | SIGNOFF FAIL on electrical alone (9 slew, 10 capacitance pins); figures not recorded | +0.014 / +0.045 ns on the flow's extraction | 0.202 / 0.100 ns | clk_dac ceiling missed (2.821 ns) | |
+| pd3-route-4, inbound_tx_pd3 | SIGNOFF FAIL on electrical alone (9 slew, 10 capacitance pins), 28 passed; figures not recorded; project checks 12 of 14 | +0.014 / +0.045 ns | 0.202 / 0.100 ns | clk_dac ceiling missed (2.821 ns) | 18.08 / 6.25 mW |
 
 inbound_tx closes its clock report on the main branch, with the figures recorded for release 2.1. Two of its figures are worse than release 2.0's, and runs/tx-route-3.rst gives the causes: clock power (6.41 against 6.30 mW, from more balance and ECO pads) and recovery (+0.015 ns, a chain of thirteen buf_1 on the clk_dac reset to the tap registers).
 
