@@ -321,7 +321,26 @@ proc bottom_of { role } {
 }
 
 # centre band, around the east pin channel
+# The column's spare height goes to the interpolator channel, up to
+# interp_spare_max beyond its logic's channel; the rest raises the capture
+# pair's upper macro, and u_taps1 with it, so that the capture channel grows
+# north of the mid-point. u_adapt reads both capture macros. With 215 um
+# spare in the interpolator channel (inbound_tx_pd3, run pd3-route-4), 198 of
+# u_adapt's registers were placed in it east of u_taps1's west end, against
+# 55 at 143.6 um spare (inbound_tx, run tx-route-3), and its cones crossed
+# the macro.
+set interp_spare_max 150.0
 set middle [expr { $core_height / 2 }]
+if { $interp_gap < $min_channel } {
+  set interp_open [expr { $core_height - [height_of taps0] - [height_of taps1] - $interp_gap \
+    - ($middle - $capture_lower + $capture_channel + [height_of capture_ref]) }]
+  set capture_raise [expr { max(0.0, $interp_open - $interp_channel - $interp_spare_max) }]
+  if { $capture_raise > 0 } {
+    note [format "capture channel raised %.1f um north of the mid-point: the interpolator channel's spare %.1f um is over %.1f um" \
+      $capture_raise [expr { $interp_open - $interp_channel }] $interp_spare_max]
+    set capture_channel [expr { $capture_channel + $capture_raise }]
+  }
+}
 place capture_ref [expr { $core_width - [width_of capture_ref] }] [expr { $middle - $capture_lower + $capture_channel }] R0
 place capture_fb [expr { $core_width - [width_of capture_fb] }] \
   [expr { $middle - $capture_lower - [height_of capture_fb] }] MX
