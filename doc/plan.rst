@@ -631,17 +631,17 @@ The table gives release 1.2's floorplan. The current floorplan keeps the die and
      - inbound_tx_pd3 x, y (um)
    * - u_interp.u_taps1
      - 489.60, 1379.70
-     - 587.52, 1466.64
+     - 587.52, 1530.90
    * - u_capture.u_ref
      - 857.76, 1168.02
-     - 955.68, 1254.96
+     - 955.68, 1319.22
    * - u_pd.tap[0].u_tap.u_gain
      - 857.76, 555.66
      - 955.68, 635.04
 
 The capture channel also holds the ADC and DAC ports' logic spread over the capture macros' own width (416.6 um), since those registers stand at the channel's east end between the two macros, which are open only to the west. That makes it 210.6 um at inbound_tx and 218.8 um at inbound_tx_pd3 (the ports' 43,679 and 45,548 um2 at 55%, plus both keep-outs). The feedback macro keeps its place below the mid-point, and the channel grows north (run place-5).
 
-The kit's SRAMs carry their signal pins along one long edge, which faces down in R0 and up in MX. Two gaps of the east column therefore have no pin on either facing edge: between the upper gain row and u_capture.u_fb, and between u_capture.u_ref and u_interp.u_taps1. No wire crosses such a gap and no logic can use it, so the macros stand there at their two keep-outs, 20 um apart, and the height goes to the channels. u_taps1 stands one gap above u_capture.u_ref, and the interpolator channel takes the rest of the north band: 273.6 um at inbound_tx and 341.6 um at inbound_tx_pd3, against the 130.0 and 126.5 um that its logic needs spread over the core width. The interpolator's logic stands over the tap SRAMs' width (784.48 um) only, where it needs about 197 um. The gain channel takes the room down from u_capture.u_fb: 353.3 um at inbound_tx and 432.7 um at inbound_tx_pd3 (287.5 and 408.6 um for its logic, where release 2.0 cut the derivative's to 373.7 um).
+The kit's SRAMs carry their signal pins along one long edge, which faces down in R0 and up in MX. Two gaps of the east column therefore have no pin on either facing edge: between the upper gain row and u_capture.u_fb, and between u_capture.u_ref and u_interp.u_taps1. No wire crosses such a gap and no logic can use it, so the macros stand there at their two keep-outs, 20 um apart, and the height goes to the channels. u_taps1 stands one gap above u_capture.u_ref, and the interpolator channel takes the rest of the north band up to 150 um beyond the channel that its logic needs spread over the core width (130.0 um at inbound_tx, 126.5 um at inbound_tx_pd3). The interpolator's logic stands over the tap SRAMs' width (784.48 um) only, where it needs about 197 um. Height beyond that raises u_capture.u_ref, and u_taps1 with it, so that the capture channel grows north of the mid-point. At inbound_tx the channel's spare is 143.6 um and nothing moves: the interpolator channel is 273.6 um and the capture channel 209.3 um. At inbound_tx_pd3 the spare was 215 um, and with the whole of it in the interpolator channel (341.6 um, run pd3-route-4) placement drew 198 of u_adapt's registers and 48 of u_pd's into the channel east of u_taps1's west end; u_adapt's cones then crossed the macro, and the routed setup slack moved by 0.3 ns from one ECO pass to the next. The capture pair's upper macro is now raised 64.1 um, the capture channel is 281.2 um and the interpolator channel 277.4 um, and those counts fall to 118 and 0 (run place-7). u_adapt reads both capture macros, so the extra capture channel lies beside its sources. The gain channel takes the room down from u_capture.u_fb: 353.3 um at inbound_tx and 432.7 um at inbound_tx_pd3 (287.5 and 408.6 um for its logic, where release 2.0 cut the derivative's to 373.7 um).
 
 Every SRAM faces its pin edge to a logic channel, no pin edge faces another macro, and every macro is flush with the core edge to within one site or row of the placement grid. The framer SRAM sits alone at the north-west corner with the framer below it and about 470 um of open logic between it and the interpolator pair. The macros are found by master name and instance path, so the same script places two to four gain SRAMs.
 
