@@ -142,6 +142,32 @@ foreach inst [$block getInsts] {
   dict set master_before [$inst getName] [[$inst getMaster] getName]
 }
 
+proc violators { check file } {
+  report_check_types $check -violators -scenes slow > $file
+  set stream [open $file]
+  set report [read $stream]
+  close $stream
+  set pins {}
+  foreach line [split $report \n] {
+    if { [regexp {^(\S+)/(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> inst_name pin_name] } {
+      lappend pins [list $inst_name $pin_name]
+    }
+  }
+  return $pins
+}
+
+# slew on the routes
+# repair_design times each net that it looks at on its placement estimate,
+# so a pin that misses its slew limit only through the detour of its route
+# is gone from the slew step below. In run pd3-route-5 hold20649
+# (dlygate4sd3_1) drove u_capture.u_fb's A_DIN[16] through 100 fF of routed
+# wire, 0.87 ns of slew against the SRAM's 0.595 ns, from the routing to
+# sign-off, and no pass saw it. The pins over the limit on the routed
+# extraction are therefore read here, before any repair, and mended with
+# those of the slew step.
+set routed_slew [violators -max_slew $report_dir/${eco_out}_slew_routed.txt]
+note "pins over the slew limit on the routed extraction: [llength $routed_slew]"
+
 global_route -start_incremental
 if { $final_pass } {
   repair_design
@@ -158,19 +184,6 @@ if { $final_pass } {
 # not buffer the nets that run round the west end of u_taps1 (RSZ-0075), and
 # their single-strength drivers kept 3.8 to 5.6 ns of slew into the
 # interpolator's adder stages.
-proc violators { check file } {
-  report_check_types $check -violators -scenes slow > $file
-  set stream [open $file]
-  set report [read $stream]
-  close $stream
-  set pins {}
-  foreach line [split $report \n] {
-    if { [regexp {^(\S+)/(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> inst_name pin_name] } {
-      lappend pins [list $inst_name $pin_name]
-    }
-  }
-  return $pins
-}
 
 # The net between a port and its buffer is held untouched, and so is every
 # clock net: its buffers are the tree's, balanced at the tree stage. In run
@@ -815,7 +828,7 @@ foreach pin [violators -max_capacitance $report_dir/${eco_out}_capacitance.txt] 
 note "nets over the capacitance limit with loads spread into groups: $cap_spread"
 note "drivers over the capacitance limit given a buffer halfway to their loads: $cap_drivers"
 
-foreach pin [violators -max_slew $report_dir/${eco_out}_slew.txt] {
+foreach pin [lsort -unique [concat $routed_slew [violators -max_slew $report_dir/${eco_out}_slew.txt]]] {
   lassign $pin inst_name pin_name
   set iterm [violating_iterm {*}$pin]
   if { $iterm eq "NULL" || [[$iterm getNet] getName] in $handled_nets || ![touchable [$iterm getNet]] } {
