@@ -56,3 +56,4 @@ eco-4,d182fd4,ECO last pass (scratch),2,0.017,,0.053,,0,,,"last pass of the new 
 tx-route-3,2c31f1c,sign-off,2,0.015,0,0.065,0,0,91504,765733,"pinless gaps closed (place-6), judged ECO passes with the weak-driver step on the routed extraction, tree-stage MSB move; fresh checkout, 8 threads, ECO stage rerun at 9de2997, ed2c6d5, b64c3d0 and 2c31f1c (earlier stages reused, same inputs): SIGNOFF PASS (29 passed, figures recorded); project checks 13 of 13, clock report met (clk_adc skew 0.184 / 0.097 ns); worst setup is recovery +0.015 ns, clk_dac data paths +0.130 ns; 17.47 / 6.41 mW; MSB offset margin 2.40 sixteenths"
 pd3-route-4,2c31f1c,sign-off,3,0.014,,0.045,0,0,113242,,"inbound_tx_pd3 beside tx-route-3, same restarts: SIGNOFF FAIL on electrical alone (9 slew pins, u_ref.rdata[16] SCE 2.675 ns; 10 capacitance pins, place19128 at 368 fF) left by the first ECO pass, whose database signed off since passes 2 and 3 read -0.300 and -0.184 ns routed and were handed back; slack passes; clock report misses the clk_dac ceiling (capture flops 2.821 ns, the moved read register); clk_adc skew 0.202 ns met; figures not recorded; 18.08 / 6.25 mW"
 place-7,aad266a,global route estimate,3,0.305,0.000,,0,,,,"inbound_tx_pd3, interpolator channel's spare at most 150 um, the rest raising the capture channel 64.1 um (interpolator channel 277.4 um): u_adapt registers north-east of u_taps1 118 (198), u_pd's 0 (48); interpolator registers south of u_taps1 15; pair_i +1.469 ns; FIFO median 253 um; 26.28%; 8 threads; a trial at 100 um (228.2 um channel) missed clk_dac setup at placement (-0.053 ns) with 82 interpolator registers south of u_taps1"
+pd3-route-5,aad266a,sign-off,3,0.089,,0.061,0,0,113242,922782,"inbound_tx_pd3, capture channel raised 64.1 um (place-7), 8 threads, stages to placement from place-7's trial: SIGNOFF FAIL on electrical alone, one pin (u_capture.u_fb A_DIN[16], 0.884 ns slew against 0.595 ns, driven by hold20649 over a routed detour that no ECO pass saw); routed before the ECO +0.301 ns (pd3-route-4: -0.396 ns); ECO passes +0.298, +0.304, +0.286 ns routed, all handed on; clock report met (clk_adc skew 0.182 ns); 18.06 / 6.32 mW; MSB 2.32 sixteenths; figures not recorded"
