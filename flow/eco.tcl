@@ -981,7 +981,13 @@ foreach net [$block getNets] {
 }
 global_route -end_incremental
 note "repair: $changed nets changed, [expr { [clock seconds] - $start }] s"
-if { $final_pass && $changed == 0 } {
+# The hold repair can take a net's wire away and leave its pins as they
+# were. In run release-2.1-pd3 the last pass counted no change, kept the
+# routes and handed on u_interp.u_taps0.din_q[16] without a wire, which the
+# finish stage then found unrouted. Such a pass routes again.
+if { $final_pass && $changed == 0 && ![design_is_routed -verbose] } {
+  note "nets left without a wire by the repair: the routes are made again"
+} elseif { $final_pass && $changed == 0 } {
   note "nothing changed: the routes stand as they are"
   slack_summary routed
   check_supplies
