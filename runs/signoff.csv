@@ -18,16 +18,16 @@ inbound_tx,wire_length_um,3.01818e+06
 inbound_tx_pd3,bench_adapt_cycles,1572
 inbound_tx_pd3,bench_burst_gap_cycles,0
 inbound_tx_pd3,bench_cycles,142475
-inbound_tx_pd3,cell_area_um2,919298
+inbound_tx_pd3,cell_area_um2,922882
 inbound_tx_pd3,core_area_um2,2.97113e+06
 inbound_tx_pd3,die_area_um2,3.04645e+06
 inbound_tx_pd3,excepted_endpoints,650
 inbound_tx_pd3,exceptions,51
-inbound_tx_pd3,hold_slack_ns,0.048165
+inbound_tx_pd3,hold_slack_ns,0.054334
 inbound_tx_pd3,max_delays_ns,9.169
 inbound_tx_pd3,period_ns,8.169
-inbound_tx_pd3,power_mw,18.2742
-inbound_tx_pd3,setup_slack_ns,0.136622
+inbound_tx_pd3,power_mw,18.0626
+inbound_tx_pd3,setup_slack_ns,0.087661
 inbound_tx_pd3,synth_cells,113242
 inbound_tx_pd3,timed_endpoints,27789
-inbound_tx_pd3,wire_length_um,3.5793e+06
+inbound_tx_pd3,wire_length_um,3.64004e+06
