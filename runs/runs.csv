@@ -57,3 +57,6 @@ tx-route-3,2c31f1c,sign-off,2,0.015,0,0.065,0,0,91504,765733,"pinless gaps close
 pd3-route-4,2c31f1c,sign-off,3,0.014,,0.045,0,0,113242,,"inbound_tx_pd3 beside tx-route-3, same restarts: SIGNOFF FAIL on electrical alone (9 slew pins, u_ref.rdata[16] SCE 2.675 ns; 10 capacitance pins, place19128 at 368 fF) left by the first ECO pass, whose database signed off since passes 2 and 3 read -0.300 and -0.184 ns routed and were handed back; slack passes; clock report misses the clk_dac ceiling (capture flops 2.821 ns, the moved read register); clk_adc skew 0.202 ns met; figures not recorded; 18.08 / 6.25 mW"
 place-7,aad266a,global route estimate,3,0.305,0.000,,0,,,,"inbound_tx_pd3, interpolator channel's spare at most 150 um, the rest raising the capture channel 64.1 um (interpolator channel 277.4 um): u_adapt registers north-east of u_taps1 118 (198), u_pd's 0 (48); interpolator registers south of u_taps1 15; pair_i +1.469 ns; FIFO median 253 um; 26.28%; 8 threads; a trial at 100 um (228.2 um channel) missed clk_dac setup at placement (-0.053 ns) with 82 interpolator registers south of u_taps1"
 pd3-route-5,aad266a,sign-off,3,0.089,,0.061,0,0,113242,922782,"inbound_tx_pd3, capture channel raised 64.1 um (place-7), 8 threads, stages to placement from place-7's trial: SIGNOFF FAIL on electrical alone, one pin (u_capture.u_fb A_DIN[16], 0.884 ns slew against 0.595 ns, driven by hold20649 over a routed detour that no ECO pass saw); routed before the ECO +0.301 ns (pd3-route-4: -0.396 ns); ECO passes +0.298, +0.304, +0.286 ns routed, all handed on; clock report met (clk_adc skew 0.182 ns); 18.06 / 6.32 mW; MSB 2.32 sixteenths; figures not recorded"
+release-2.1 (89d99f6),89d99f6,sign-off,2,0.015,0,0.065,0,0,91504,765733,"first build of release 2.1, inbound_tx alone: fresh checkout, empty build, 8 threads; SIGNOFF PASS (30 passed, record compared 18 of 18), project checks 13 of 13, 7632 s; the machine was shut down during its --release run and the build folder was lost; not part of the release"
+release-2.1,547b22d,sign-off,2,0.015,0,0.065,0,0,91504,765733,"release 2.1 of inbound_tx: fresh checkout of 09e5c29, empty build, 8 threads; ECO and later stages again at b9f10fa, hand-off and sign-off again at 547b22d, earlier stages reused by content; SIGNOFF PASS (30 passed, record compared 18 of 18 with tx-route-3's figures), --release SIGNOFF PASS (30 passed); project checks 13 of 13, clock report met (clk_adc skew 0.184 / 0.097 ns); figures equal tx-route-3's; 17.47 / 6.41 mW; READBACK PASS"
+release-2.1-pd3,547b22d,sign-off,3,0.088,0,0.054,0,0,113242,922882,"release 2.1 of inbound_tx_pd3: fresh checkout of 09e5c29, empty build, 8 threads; finish stopped on a net left without a wire by the ECO's last pass (FLW-0062); ECO and later stages again at b9f10fa with --record (SIGNOFF PASS, 29 passed, project checks 14 of 14), hand-off and sign-off again at 547b22d: SIGNOFF PASS (30 passed, record compared 18 of 18), --release SIGNOFF PASS (30 passed); clock report met (clk_adc skew 0.183 / 0.094 ns); setup +0.088 ns (MSB path), clk_dac data paths +0.293 ns; 18.06 / 6.32 mW; MSB 2.25 sixteenths; READBACK PASS"
