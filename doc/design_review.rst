@@ -267,7 +267,7 @@ The floorplan that closes the two gaps without pins (run place-6) and the copy s
      - The capture channel holds the 195 FIFO registers below the mid-point, the 25 ADC input registers and u_fb's wrapper registers: counted at 16.8 um a flop on the 14 rows between u_fb's keep-out and the mid-point, the flops take 85% of the rows and, with the entry multiplexers and port buffers, more than the rows hold. The channel formula leaves out both capture macros' wrapper registers.
      - high (as shown)
      - Not a fault as placed. The FIFO is held there through global placement only and legalised with the rest, so its registers and the wrapper registers spread over the whole channel. Runs place-5 and place-6 legalise every cell with no global-route overflow (25.37% and 27.50% of capacity), the FIFO at a median 254 and 253 um from its pins (52 to 471 um), and run tx-route-2 routed the same channel with no violation. The channel stands at 209.3 um on the site grid (216.9 um at inbound_tx_pd3), against the 210.6 and 218.8 um of its formula.
-     - runs place-6, tx-route-3 and pd3-route-4 (scripts/place_report.tcl, the stage's global-route estimate, sign-off's routing check)
+     - runs place-6, tx-route-3, pd3-route-4, release-2.1 and release-2.1-pd3 (scripts/place_report.tcl, the stage's global-route estimate, sign-off's routing check)
    * - DR-16
      - The plan bounded every crossing to one clk_dac period and named no tighter exception, while the copy selection counts on the MSB reaching its first stages within 1.0 ns. A flow built from the plan alone lets the offset grow by up to 7 ns.
      - medium
@@ -276,8 +276,8 @@ The floorplan that closes the two gaps without pins (run place-6) and the copy s
    * - DR-17
      - The offset range of the copy selection came from run route-3's trees, whose clk_adc branch stood outside today's window; recomputed from the plan's own targets it lies between -3.8 and +0.1 sixteenths, and the margin at FB_PHASE 6 and 14 is near the 2-sixteenth rule. The inverter ahead of the falling stage was left out.
      - low
-     - scripts/msb_offset.tcl reads the offset at both first stages from the routed trees and sign-off's extraction, the falling stage from its own edge behind the inverter, and fails under two sixteenths. It read 1.89 sixteenths on run tx-route-2's database and 1.95 on release 2.0's inbound_tx, both at the rising copy with its first stage late (2.730 and 2.642 ns). The tree stage now moves the first stages to the MSB flop before it balances the tree. The plan's range is taken from run tx-route-3 (2.40 sixteenths at the least).
-     - make signoff (checks msb_offset and msb_offset_bad); runs tx-route-3, pd3-route-4
+     - scripts/msb_offset.tcl reads the offset at both first stages from the routed trees and sign-off's extraction, the falling stage from its own edge behind the inverter, and fails under two sixteenths. It read 1.89 sixteenths on run tx-route-2's database and 1.95 on release 2.0's inbound_tx, both at the rising copy with its first stage late (2.730 and 2.642 ns). The tree stage now moves the first stages to the MSB flop before it balances the tree. The plan's range is taken from the routed trees of release 2.1: 2.40 sixteenths at the least at inbound_tx (the same as run tx-route-3) and 2.25 at inbound_tx_pd3.
+     - make signoff (checks msb_offset and msb_offset_bad); runs tx-route-3, pd3-route-4, release-2.1 and release-2.1-pd3
    * - DR-18
      - The plan's hidden-sink sentence still placed the interpolator's gate below u_taps1 with its flops behind the macro, which the new floorplan no longer has.
      - low
