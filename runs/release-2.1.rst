@@ -177,7 +177,23 @@ Sign-off's figures, with the clock figures from the project's clock report on th
      - 2.25 sixteenths
      - not measured
 
-The clk_adc targets close at both levels, since the ADC FIFO stands in the capture channel in front of its pins. The rest of clk_adc now ends 0.145 ns after the input branch at inbound_tx (runs/tx-route-3.rst gives each band's tap and insertion) and 0.143 ns after it at inbound_tx_pd3.
+The clk_adc targets close at both levels, since the ADC FIFO stands in the capture channel in front of its pins. The rest of clk_adc hangs on three band taps that one buf_16 beside the pin (tap_adc_rest) drives. It ends 0.145 ns after the input branch at inbound_tx and 0.143 ns after it at inbound_tx_pd3, against the 0.5 ns that skew allows, so that buffer gives the rest the drive it needs. scripts/adc_bands.tcl reads each tap on the final database with the views' extraction (runs/reports/adc_bands_release21.txt and adc_bands_release21_pd3.txt; distances are Manhattan, from the tap buffer's lower-left corner):
+
+.. code-block:: text
+
+   inbound_tx       at (um)           from the pin  flops  slow (ns)       fast (ns)
+   tap_adc_inputs   1232.2, 1005.5     69.5 um        25   0.537 - 0.576   0.227 - 0.243
+   tap_adc_rest_0   1078.6,  979.0    249.5 um        67   0.702 - 0.721   0.308 - 0.323
+   tap_adc_rest_1   1045.0,  994.1    268.0 um        67   0.695 - 0.715   0.302 - 0.316
+   tap_adc_rest_2   1045.0, 1016.8    245.3 um        67   0.612 - 0.637   0.269 - 0.280
+
+   inbound_tx_pd3
+   tap_adc_inputs   1333.0, 1084.9     64.7 um        25   0.533 - 0.572   0.226 - 0.243
+   tap_adc_rest_0   1176.5, 1054.6    251.4 um        67   0.697 - 0.715   0.305 - 0.320
+   tap_adc_rest_1   1142.9, 1077.3    262.3 um        67   0.690 - 0.714   0.301 - 0.319
+   tap_adc_rest_2   1164.5, 1100.0    218.1 um        67   0.597 - 0.643   0.260 - 0.289
+
+With the constraints and their 0.8 ns minimum input delay unchanged, sign-off's hold check passes at both corners on every path, the ADC input registers' included. Their own hold margin was read at inbound_tx in run tx-route-3 (+0.48 ns) and not separately at inbound_tx_pd3.
 
 Two figures of inbound_tx are worse than release 2.0's, and runs/tx-route-3.rst gives their causes:
 

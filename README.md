@@ -211,6 +211,7 @@ The project needs the machine's `signoff` command (the project's sign-off: only 
 | `scripts/capture_phase.sh` | Capture latency at all 16 clk_adc phases with a synchronizer model that resolves at random near its edge. |
 | `scripts/scan_shift.py` | Scan shift simulation through every chain of the placed or final database. |
 | `scripts/path_report.tcl` | Named paths of a placed or final database at the slow corner: the ten worst clk_dac endpoints, each tap's multiplier stages, index and product paths, and the register read path (PATH_SPEF reads an extraction). |
+| `scripts/adc_bands.tcl` | Each clk_adc tap of a final database: place, distance from the clk_adc pin, flops behind it and their insertion at both corners (BAND_DB, BAND_SPEF); fails on a missing tap or one that clocks no flop. |
 | `scripts/unit_bands.tcl` | Registers of each unit by band around u_taps1 on a placed or final database; fails on a database without placement. |
 | `scripts/place_report.tcl` | Interpolator registers and cone cells south of u_taps1, the worst setup into each pair bank and the ADC FIFO's distance from its pins, on a placed database or an extraction (PLACE_DB, PLACE_SPEF). |
 | `scripts/eco_passes.py REPORTS` | Each routed ECO pass's slack at its start, on its estimate and routed, and its verdict; fails when a pass handed on a larger setup miss or a new hold miss. |
