@@ -29,7 +29,7 @@ Ports
    * - dac_i[13:0], dac_q[13:0]
      - out
      - clk_dac
-     - Burst samples, two's complement. Zero while dac_valid is low.
+     - Burst samples, two's complement. dac_i carries the I part and dac_q the Q part, and the two are exchanged in a burst sent with CTRL.IQ_SWAP at 1. Zero while dac_valid is low.
    * - dac_valid
      - out
      - clk_dac
@@ -190,6 +190,8 @@ While rst_bb_n is asserted reg_ack, reg_error, reg_rdata and reg_irq are 0. A re
 Registers
 ---------
 
+This is the register map of release 2.2. Releases up to 2.1 do not have CTRL bit 4 (IQ_SWAP), and there CTRL bits 31:4 read as 0.
+
 Addresses are word addresses on reg_addr. All registers are in the clk_dac domain and are cleared by rst_dac_n. Every register resets to 0 except ID and FB_CTRL. Unused bits read as 0 and are ignored on write.
 
 .. list-table::
@@ -207,7 +209,7 @@ Addresses are word addresses on reg_addr. All registers are in the clk_dac domai
    * - 0x001
      - CTRL
      - RW
-     - Bit 0 TX_EN: bursts are scheduled. Bit 1 FB_EN: the feedback path runs. Bit 2 CAP_EN: each burst is captured. Bit 3 ADAPT_AUTO: a pass starts after each burst whose capture is complete.
+     - Bit 0 TX_EN: bursts are scheduled. Bit 1 FB_EN: the feedback path runs. Bit 2 CAP_EN: each burst is captured. Bit 3 ADAPT_AUTO: a pass starts after each burst whose capture is complete. Bit 4 IQ_SWAP: bursts are sent with dac_i and dac_q exchanged (see burst waveform). Bits 31:5 read as 0 and are ignored on write.
    * - 0x002
      - STATUS
      - RO
@@ -356,6 +358,10 @@ The predistorter forms, for each j,
 as an exact complex product sum, and the DAC port shows dac(j) = sat14((acc(j) + 2^15) >> 16) on each rail at time t1 + j. The gain index is idx(x) = min(511, floor(mag / 64)) with mag = max(|x_I|, |x_Q|) + floor(min(|x_I|, |x_Q|) / 2), where |-32768| is 32768. The gains are read at the time of use, so a gain stands for 1.0 at 16384.
 
 CODE_SEED, SPREAD and CAP_OFFSET are sampled when the burst opens and hold for the whole burst. The fixed latency from the interpolator output to the DAC port is 10 cycles.
+
+A burst sent with CTRL.IQ_SWAP at 1 leaves the block with the rails exchanged. dac_i carries the Q part of dac(j) and dac_q its I part. dac_valid, the zero outputs between bursts, the 10-cycle latency, capture and adaptation are the same as with IQ_SWAP at 0. The capture reference is taken ahead of the predistorter, and the feedback is the modulated signal returned by the board. A board that wires the DAC's I output to the modulator's Q input and the Q output to the I input therefore gives, with IQ_SWAP set, the same reference and feedback as a board wired without the exchange.
+
+IQ_SWAP is held for a whole burst. The DAC port keeps a copy of it, which loads in every clk_dac cycle in which no burst sample reaches the DAC port. A write during a burst changes nothing in that burst and takes effect at the next one. Every burst whose first sample leaves the block after the write's reg_ack has risen uses the new value. A burst whose first sample left before the write's reg_req rose uses the old value throughout. A burst whose first sample leaves in between uses either value, the same one for all its samples. After rst_dac_n, IQ_SWAP is 0 and the next burst is sent without the exchange.
 
 Feedback and capture
 --------------------
