@@ -359,7 +359,7 @@ iq_swap_synth: iq_swap_src
 # record compared (make signoff), and from that very database.
 iq_swap_check_start:
 	@grep -q "^SIGNOFF PASS" $(BUILD)/checks/signoff.full || { echo "no SIGNOFF PASS of release 2.1 in $(BUILD)/checks/signoff.full"; exit 1; }
-	@grep -q "PASS record" $(BUILD)/checks/signoff.full || { echo "release 2.1's sign-off did not compare its record"; exit 1; }
+	@grep -q "^PASS  record" $(BUILD)/checks/signoff.full || { echo "release 2.1's sign-off did not compare its record"; exit 1; }
 	@[ $(BUILD)/checks/signoff.full -nt $(BUILD)/8_final.odb ] || { echo "$(BUILD)/8_final.odb is newer than its sign-off"; exit 1; }
 
 iq_swap: iq_swap_synth iq_swap_check_start
