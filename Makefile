@@ -346,11 +346,13 @@ ECO_COPIED = $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py) tests/survi
 
 .PHONY: iq_swap_src iq_swap_synth iq_swap iq_swap_views iq_swap_handoff iq_swap_signoff iq_swap_pd3 iq_swap_signoff_pd3 iq_swap_check_start
 
+# The copy is made beside the last one and replaces it only when it differs,
+# so that a level's run can make it while the other level's reads it.
 iq_swap_src:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp --parents $(ECO_COPIED) $(ECO_SRC)/
-	patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch < eco/iq_swap.patch
+	rm -rf $(ECO_SRC).$$$$ && mkdir -p $(ECO_SRC).$$$$ && cp --parents $(ECO_COPIED) $(ECO_SRC).$$$$/ && \
+	patch -p1 -d $(ECO_SRC).$$$$ --no-backup-if-mismatch < eco/iq_swap.patch && \
+	if diff -r -q $(ECO_SRC).$$$$ $(ECO_SRC) > /dev/null 2>&1; then rm -rf $(ECO_SRC).$$$$; \
+	else rm -rf $(ECO_SRC) && mv $(ECO_SRC).$$$$ $(ECO_SRC); fi
 
 iq_swap_synth: iq_swap_src
 	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_FILES="$$(ls $(ECO_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
