@@ -372,6 +372,21 @@ proc distance { net x y } {
   return [expr { abs($dx - $x) + abs($dy - $y) }]
 }
 
+# A clock gate is sequential too, and its clock net is a trunk: only scan
+# flops count, and a net qualifies only when scan flops are all it drives.
+proc is_scan_flop { inst } {
+  return [expr { [is_sequential $inst] && [$inst findITerm SCD] ne "NULL" }]
+}
+
+proc flops_only { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && ![is_scan_flop [$iterm getInst]] } {
+      return 0
+    }
+  }
+  return [expr { [llength [$net getBTerms]] == 0 }]
+}
+
 # the nearest net on the given pin of any flop that comes from the same
 # source as the reference flop's, has fewer than eight sinks, and (for a
 # clock) passes no clock gate
@@ -384,7 +399,7 @@ proc nearest_net { reference pin x y } {
   set best ""
   set best_distance 1e30
   foreach inst [$block getInsts] {
-    if { ![is_sequential $inst] || [[$inst getMaster] isBlock] } {
+    if { ![is_scan_flop $inst] } {
       continue
     }
     set iterm [$inst findITerm $pin]
@@ -396,7 +411,7 @@ proc nearest_net { reference pin x y } {
     if { ![info exists source_cache($name)] } {
       set source_cache($name) [source_of $net]
     }
-    if { $source_cache($name) ne $wanted || [sink_count $net] >= 8 } {
+    if { $source_cache($name) ne $wanted || [sink_count $net] >= 8 || ![flops_only $net] } {
       continue
     }
     set d [distance $net $x $y]
@@ -462,6 +477,9 @@ proc add_cell { master_name name x y } {
   lappend new_cells $inst
   return $inst
 }
+# A net takes its driver's name with _out: a Verilog module holds cells and
+# nets in one name space, and a net named as its cell left the driver's load
+# unannotated when the hand-off's netlist and SPEF were read back.
 proc add_net { name } {
   global block
   set net [odb::dbNet_create $block $name]
@@ -566,7 +584,7 @@ lassign [$ctrl3 getLocation] x y
 set iq_swap [add_net cfg_iq_swap]
 set ctrl4 [add_flop "u_csr.ctrl\\\[4\\\]\$_DFFE_PN0P_" $ctrl3 $iq_swap $x $y]
 set write [add_cell sg13g2_mux2_1 eco_iq_swap_write $x $y]
-attach $write X [add_net eco_iq_swap_write]
+attach $write X [add_net eco_iq_swap_write_out]
 attach $ctrl4 D [[$write findITerm X] getNet]
 set write_bit [[[dict get $write_data 4] findITerm Q] getNet]
 attach $write S $strobe
@@ -581,7 +599,7 @@ $read_load disconnect
 attach $read B1 $read_bit
 attach $read A1 $select
 attach $read A2 $iq_swap
-set read_net [add_net eco_iq_swap_read]
+set read_net [add_net eco_iq_swap_read_out]
 attach $read X $read_net
 $read_load connect $read_net
 note "read data bit 4: [$read getName] adds CTRL bit 4 under [$select getName] to [$read_bit getName] ahead of [pin_name $read_load]"
@@ -602,7 +620,7 @@ set dac_reference [dict get $dac i 0]
 set burst_swap [add_net u_dac_port.burst_swap]
 set burst [add_flop "u_dac_port.burst_swap\$_DFFE_PN0N_" $dac_reference $burst_swap $port_x $port_y]
 set load [add_cell sg13g2_mux2_1 eco_iq_swap_burst $port_x $port_y]
-attach $load X [add_net eco_iq_swap_burst]
+attach $load X [add_net eco_iq_swap_burst_out]
 attach $burst D [[$load findITerm X] getNet]
 set y_valid [nearest_copy [[$y_valid_flop findITerm Q] getNet] $port_x $port_y]
 attach $load S $y_valid
@@ -637,7 +655,7 @@ foreach group [lsort -integer [array names members]] {
   set count [llength $members($group)]
   set buffer [add_cell sg13g2_buf_2 eco_iq_swap_select_$group [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
   attach $buffer A $burst_swap
-  set select_net [add_net eco_iq_swap_select_$group]
+  set select_net [add_net eco_iq_swap_select_${group}_out]
   attach $buffer X $select_net
   foreach member $members($group) {
     lassign $member y x rail index flop
@@ -646,7 +664,7 @@ foreach group [lsort -integer [array names members]] {
     attach $mux A0 [dict get $dac_next $rail $index]
     attach $mux A1 [dict get $dac_next $other $index]
     attach $mux S $select_net
-    set out [add_net eco_iq_swap_dac_${rail}_$index]
+    set out [add_net eco_iq_swap_dac_${rail}_${index}_out]
     attach $mux X $out
     attach $flop D $out
   }
