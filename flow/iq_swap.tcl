@@ -390,7 +390,7 @@ proc flops_only { net } {
 # the nearest net on the given pin of any flop that comes from the same
 # source as the reference flop's, has fewer than eight sinks, and (for a
 # clock) passes no clock gate
-proc nearest_net { reference pin x y } {
+proc nearest_net { reference pin x y { reach 1e30 } } {
   global block source_cache
   set wanted [source_of [[$reference findITerm $pin] getNet]]
   if { $pin eq "CLK" && [lindex $wanted 1] != 0 } {
@@ -415,15 +415,40 @@ proc nearest_net { reference pin x y } {
       continue
     }
     set d [distance $net $x $y]
-    if { $d < $best_distance } {
+    if { $d < $best_distance && $d <= $reach } {
       set best $net
       set best_distance $d
     }
   }
-  if { $best eq "" } {
+  if { $best eq "" && $reach == 1e30 } {
     fail "no $pin net from [lindex $wanted 0] with fewer than eight sinks"
   }
   return $best
+}
+
+# Every ungated clk_dac leaf but one at the DAC port holds eight sinks. A
+# flop with no leaf of room within 200 um gets a leaf of its own: a buffer
+# of the reference leaf's kind on that leaf's parent net, which must have
+# room, so that the new leaf stands at the same depth as its neighbour.
+proc clock_leaf { reference x y } {
+  set leaf [nearest_net $reference CLK $x $y [ord::microns_to_dbu 200]]
+  if { $leaf ne "" } {
+    return $leaf
+  }
+  set neighbour [[[$reference findITerm CLK] getNet] getName]
+  set driver [driver_of [[$reference findITerm CLK] getNet]]
+  set parent [[[$driver getInst] findITerm A] getNet]
+  if { [sink_count $parent] >= 8 } {
+    fail "no clk_dac leaf with room near [$reference getName], and its leaf's parent [$parent getName] is full"
+  }
+  lassign [[$driver getInst] getLocation] bx by
+  set buffer [add_cell [[[$driver getInst] getMaster] getName] eco_iq_swap_clock $bx $by]
+  attach $buffer A $parent
+  set leaf [add_net eco_iq_swap_clock_out]
+  $leaf setSigType CLOCK
+  attach $buffer X $leaf
+  note "new clk_dac leaf [$buffer getName] ([[$buffer getMaster] getName]) on [$parent getName], beside $neighbour"
+  return $leaf
 }
 
 # edit
@@ -502,7 +527,7 @@ set chain_flops {}
 proc add_flop { name reference q_net x y } {
   global block chain_flops new_cells
   set flop [add_cell [[$reference getMaster] getName] $name $x $y]
-  attach $flop CLK [nearest_net $reference CLK $x $y]
+  attach $flop CLK [clock_leaf $reference $x $y]
   attach $flop RESET_B [nearest_net $reference RESET_B $x $y]
   attach $flop SCE [nearest_net $reference SCE $x $y]
   attach $flop Q $q_net

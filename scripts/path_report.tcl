@@ -1,8 +1,10 @@
 # Named paths of the placed database at the slow corner, on the placement
 # estimate: the ten worst clk_dac endpoints, the worst path into each tap's
 # multiplier registers, the index path to each gain SRAM's address pins and
-# the product path from each tap back to the tap sum, and the register read
-# path from u_reg_port.acc_addr to answer_rdata. Reads FLOW_DIR/5_place.odb
+# the product path from each tap back to the tap sum, the register read
+# path from u_reg_port.acc_addr to answer_rdata and to its bit 4, the DAC
+# port's registers and outputs, and the ECO iq_swap's flops where the design
+# has them. Reads FLOW_DIR/5_place.odb
 # (PATH_DB for another stage, with STAGE set for a built tree, and PATH_SPEF
 # for the slow corner's extraction in place of the estimate) and writes
 # named_paths.txt and named_paths_full.txt to FLOW_DIR/reports (PATH_OUT for
@@ -94,6 +96,23 @@ for { set m 0 } { $m < $taps } { incr m } {
 }
 set read [worst -from [pins_of "u_reg_port.acc_addr*/CLK"] -to [pins_of "u_reg_port.answer_rdata*/D"]]
 summary "register read, acc_addr to answer_rdata" $read
+set read4 [worst -from [pins_of "u_reg_port.acc_addr*/CLK"] -to [pins_of "u_reg_port.answer_rdata?4?*/D"]]
+summary "register read of bit 4" $read4
+set dac [worst -to [pins_of "u_dac_port.dac_i*/D u_dac_port.dac_q*/D"]]
+summary "DAC port registers" $dac
+set dac_out [worst -to [get_ports "dac_i* dac_q* dac_valid"]]
+summary "DAC port outputs" $dac_out
+
+# the ECO iq_swap's new flops, where the design has them
+foreach {title pattern} {"CTRL bit 4 (IQ_SWAP)" "u_csr.ctrl?4?*" "DAC port burst copy" "u_dac_port.burst_swap*"} {
+  set flops [get_cells -quiet $pattern]
+  if { [llength $flops] == 0 } {
+    puts $out [format "%-44s not in this design" $title]
+    continue
+  }
+  summary "$title, into it" [worst -to [get_pins -of_objects $flops -filter "direction == input && name == D"]]
+  summary "$title, from it" [worst -from [get_pins -of_objects $flops -filter "name == CLK"]]
+}
 close $out
 
 # each named path in full
@@ -104,7 +123,12 @@ foreach item $details {
   set stream [open $report_dir/named_paths_full.txt a]
   puts $stream "\n=== $title"
   close $stream
-  report_checks -path_delay max -scenes slow -from [get_pins $start] -to [get_pins $end] \
+  # an output path ends on a port
+  set to [get_pins -quiet $end]
+  if { [llength $to] == 0 } {
+    set to [get_ports $end]
+  }
+  report_checks -path_delay max -scenes slow -from [get_pins $start] -to $to \
     -fields {slew cap fanout} -digits 3 >> $report_dir/named_paths_full.txt
 }
 if { $missing > 0 } {
