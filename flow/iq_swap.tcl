@@ -428,27 +428,48 @@ proc nearest_net { reference pin x y { reach 1e30 } } {
 
 # Every ungated clk_dac leaf but one at the DAC port holds eight sinks. A
 # flop with no leaf of room within 200 um gets a leaf of its own: a buffer
-# of the reference leaf's kind on that leaf's parent net, which must have
-# room, so that the new leaf stands at the same depth as its neighbour.
+# of its neighbour's kind on the parent net of the nearest leaf whose parent
+# has room, so that the new leaf stands at the same depth as that leaf.
 proc clock_leaf { reference x y } {
+  global block source_cache
   set leaf [nearest_net $reference CLK $x $y [ord::microns_to_dbu 200]]
   if { $leaf ne "" } {
     return $leaf
   }
-  set neighbour [[[$reference findITerm CLK] getNet] getName]
-  set driver [driver_of [[$reference findITerm CLK] getNet]]
-  set parent [[[$driver getInst] findITerm A] getNet]
-  if { [sink_count $parent] >= 8 } {
-    fail "no clk_dac leaf with room near [$reference getName], and its leaf's parent [$parent getName] is full"
+  set wanted [source_of [[$reference findITerm CLK] getNet]]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if { ![is_scan_flop $inst] || [[$inst findITerm CLK] getNet] eq "NULL" } {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set name [$net getName]
+    if { ![info exists source_cache($name)] } {
+      set source_cache($name) [source_of $net]
+    }
+    if { $source_cache($name) eq $wanted && [flops_only $net] && [driver_of $net] ne "" } {
+      dict set leaves $name [list [distance $net $x $y] $net]
+    }
   }
-  lassign [[$driver getInst] getLocation] bx by
-  set buffer [add_cell [[[$driver getInst] getMaster] getName] eco_iq_swap_clock $bx $by]
-  attach $buffer A $parent
-  set leaf [add_net eco_iq_swap_clock_out]
-  $leaf setSigType CLOCK
-  attach $buffer X $leaf
-  note "new clk_dac leaf [$buffer getName] ([[$buffer getMaster] getName]) on [$parent getName], beside $neighbour"
-  return $leaf
+  foreach item [lsort -real -index 0 [dict values $leaves]] {
+    lassign $item reach net
+    set driver [driver_of $net]
+    set input [[$driver getInst] findITerm A]
+    if { $input eq "NULL" || [sink_count [$input getNet]] >= 8 } {
+      continue
+    }
+    set parent [$input getNet]
+    lassign [[$driver getInst] getLocation] bx by
+    set buffer [add_cell [[[$driver getInst] getMaster] getName] eco_iq_swap_clock $bx $by]
+    attach $buffer A $parent
+    set leaf [add_net eco_iq_swap_clock_out]
+    $leaf setSigType CLOCK
+    attach $buffer X $leaf
+    note [format "new clk_dac leaf %s (%s) on %s, beside %s, %.0f um from the flop" [$buffer getName] \
+      [[$buffer getMaster] getName] [$parent getName] [$net getName] [ord::dbu_to_microns $reach]]
+    return $leaf
+  }
+  fail "no clk_dac leaf with room, and no leaf's parent with room, for [$reference getName]"
 }
 
 # edit
