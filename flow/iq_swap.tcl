@@ -460,9 +460,10 @@ proc clock_leaf { reference x y } {
     }
     set parent [$input getNet]
     lassign [[$driver getInst] getLocation] bx by
-    set buffer [add_cell [[[$driver getInst] getMaster] getName] eco_iq_swap_clock $bx $by]
+    set name eco_iq_swap_clock_[incr ::clock_leaves]
+    set buffer [add_cell [[[$driver getInst] getMaster] getName] $name $bx $by]
     attach $buffer A $parent
-    set leaf [add_net eco_iq_swap_clock_out]
+    set leaf [add_net ${name}_out]
     $leaf setSigType CLOCK
     attach $buffer X $leaf
     note [format "new clk_dac leaf %s (%s) on %s, beside %s, %.0f um from the flop" [$buffer getName] \

@@ -124,8 +124,8 @@ plusargs = ["+test=gain_tables", "+test=access_after_dac_reset", "+test=access_a
 [frozen]
 start = "build/flow/8_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "u_csr.ctrl[4]*", "u_dac_port.burst_swap*", "eco_iq_swap_clock"]
-reason = "fill is taken out only in the windows that the new cells need and put back around them with the same fill cells, the two new flops are sinks added to clk_dac leaves, and eco_iq_swap_clock is a new leaf for CTRL bit 4, since every ungated clk_dac leaf near the registers holds eight sinks"
+except = ["FILLER_*", "u_csr.ctrl[4]*", "u_dac_port.burst_swap*", "eco_iq_swap_clock_*"]
+reason = "fill is taken out only in the windows that the new cells need and put back around them with the same fill cells, the two new flops are sinks added to clk_dac leaves, and each eco_iq_swap_clock_N is a new clk_dac leaf for a new flop that has no leaf of room within 200 um, since every ungated clk_dac leaf but the DAC port's holds eight sinks"
 
 # the ECO's own targets, from the planned edit (doc/plan.rst, ECO iq_swap)
 [[goal]]
