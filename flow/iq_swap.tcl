@@ -333,34 +333,41 @@ if { $find_only } {
 }
 
 # clock, reset and scan enable nets
-# A leaf is taken by its root port and the clock gates on its way, a reset
-# or scan enable net by the flop or port behind its buffers.
+# A net is taken by its source (a port, a flop or a gate), the clock gates
+# on its way and the parity of its inverters.
 proc source_of { net } {
   set gates 0
+  set inverted 0
   while { $net ne "NULL" } {
     if { [llength [$net getBTerms]] > 0 } {
-      return [list [[lindex [$net getBTerms] 0] getName] $gates]
+      return [list [[lindex [$net getBTerms] 0] getName] $gates $inverted]
     }
     set driver [driver_of $net]
     if { $driver eq "" } {
-      return [list "" $gates]
+      return [list "" $gates $inverted]
     }
     set inst [$driver getInst]
     if { [is_sequential $inst] } {
-      return [list [$inst getName] $gates]
+      return [list [$inst getName] $gates $inverted]
     }
     if { [string match *lgcp* [[$inst getMaster] getName]] } {
       incr gates
       set net [[$inst findITerm CLK] getNet]
       continue
     }
+    # A gate of several inputs or none (a tie cell) is the source itself:
+    # the clk_dac reset reaches the DAC port through a gate and an inverter,
+    # and the first cut took a tie cell's net for burst_swap's reset.
     set inputs [lmap iterm [$inst getITerms] { expr { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue] } }]
     if { [llength $inputs] != 1 } {
-      return [list "" $gates]
+      return [list [$inst getName] $gates $inverted]
+    }
+    if { [string match *inv* [[$inst getMaster] getName]] } {
+      set inverted [expr { 1 - $inverted }]
     }
     set net [[lindex $inputs 0] getNet]
   }
-  return [list "" $gates]
+  return [list "" $gates $inverted]
 }
 
 proc distance { net x y } {
@@ -385,6 +392,20 @@ proc flops_only { net } {
     }
   }
   return [expr { [llength [$net getBTerms]] == 0 }]
+}
+
+# A leaf that clocks a reset synchronizer sets the launch of the reset's
+# recovery paths. At inbound_tx those paths keep 0.015 ns, and burst_swap on
+# the DAC port's leaf, which clocks u_rst_dac.stage2, took 0.014 ns more
+# at that leaf and left recovery at -0.011 ns (run eco-iq-swap-2). Such a
+# leaf takes no new flop.
+proc clocks_reset { net } {
+  foreach iterm [$net getITerms] {
+    if { [string match u_rst_* [[$iterm getInst] getName]] } {
+      return 1
+    }
+  }
+  return 0
 }
 
 # the nearest net on the given pin of any flop that comes from the same
@@ -412,6 +433,9 @@ proc nearest_net { reference pin x y { reach 1e30 } } {
       set source_cache($name) [source_of $net]
     }
     if { $source_cache($name) ne $wanted || [sink_count $net] >= 8 || ![flops_only $net] } {
+      continue
+    }
+    if { $pin eq "CLK" && [clocks_reset $net] } {
       continue
     }
     set d [distance $net $x $y]

@@ -120,12 +120,15 @@ top = "inbound_tx_survivor_tb"
 files = ["build/iq_swap/src/tests/survivor_tb.sv"]
 plusargs = ["+test=gain_tables", "+test=access_after_dac_reset", "+test=access_after_bb_reset", "+test=pass_at_burst_window", "+test=capture_after_adc_reset"]
 
-# the ECO against the release 2.1 database that it starts from
+# the ECO against the release 2.1 database that it starts from; fill is
+# taken out only in the windows that the new cells need and put back with
+# the same fill cells, and the placement comparison leaves fill out, so it
+# needs no entry
 [frozen]
 start = "build/flow/8_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "u_csr.ctrl[4]*", "u_dac_port.burst_swap*", "eco_iq_swap_clock_*"]
-reason = "fill is taken out only in the windows that the new cells need and put back around them with the same fill cells, the two new flops are sinks added to clk_dac leaves, and each eco_iq_swap_clock_N is a new clk_dac leaf for a new flop that has no leaf of room within 200 um, since every ungated clk_dac leaf but the DAC port's holds eight sinks"
+except = ["u_csr.ctrl[4]*", "u_dac_port.burst_swap*", "eco_iq_swap_clock_*"]
+reason = "the two new flops are sinks added to clk_dac leaves, and each eco_iq_swap_clock_N is a new clk_dac leaf for a new flop that has no leaf of room within 200 um, since every ungated clk_dac leaf holds eight sinks but the DAC port's, which clocks the clk_dac reset synchronizer"
 
 # the ECO's own targets, from the planned edit (doc/plan.rst, ECO iq_swap)
 [[goal]]
