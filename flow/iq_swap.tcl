@@ -453,7 +453,12 @@ proc nearest_net { reference pin x y { reach 1e30 } } {
 # Every ungated clk_dac leaf but one at the DAC port holds eight sinks. A
 # flop with no leaf of room within 200 um gets a leaf of its own: a buffer
 # of its neighbour's kind on the parent net of the nearest leaf whose parent
-# has room, so that the new leaf stands at the same depth as that leaf.
+# has room, so that the new leaf stands at the same depth as that leaf. The
+# buffer stands beside the parent's driver, so that the parent gains a pin
+# and the new leaf carries the wire: at inbound_tx the parent of the DAC
+# port's leaves also clocks u_rst_dac.stage2, and a buffer beside the
+# neighbour leaf added 13.8 fF to it and took recovery to -0.0004 ns (run
+# eco-iq-swap-3).
 proc clock_leaf { reference x y } {
   global block source_cache
   set leaf [nearest_net $reference CLK $x $y [ord::microns_to_dbu 200]]
@@ -483,7 +488,7 @@ proc clock_leaf { reference x y } {
       continue
     }
     set parent [$input getNet]
-    lassign [[$driver getInst] getLocation] bx by
+    lassign [[[driver_of $parent] getInst] getLocation] bx by
     set name eco_iq_swap_clock_[incr ::clock_leaves]
     set buffer [add_cell [[[$driver getInst] getMaster] getName] $name $bx $by]
     attach $buffer A $parent
