@@ -118,7 +118,7 @@ workload = "test=workload"
 [[extra_bench]]
 top = "inbound_tx_survivor_tb"
 files = ["build/iq_swap/src/tests/survivor_tb.sv"]
-plusargs = ["+test=gain_tables", "+test=access_after_dac_reset", "+test=access_after_bb_reset", "+test=pass_at_burst_window", "+test=capture_after_adc_reset"]
+plusargs = ["+test=gain_tables", "+test=access_after_dac_reset", "+test=access_after_bb_reset", "+test=pass_at_burst_window", "+test=capture_after_adc_reset", "+test=iq_swap_after_dac_reset"]
 
 # the ECO against the release 2.1 database that it starts from; fill is
 # taken out only in the windows that the new cells need and put back with
