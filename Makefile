@@ -342,7 +342,7 @@ doc/figures/place.png: place
 ECO_SRC = build/iq_swap/src
 ECO_BUILD = build/iq_swap/$(notdir $(BUILD))
 ECO_NAME = $(LEVEL)_iq_swap
-ECO_COPIED = $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py) tests/survivor_tb.sv
+ECO_COPIED = $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py) model/README.rst tests/survivor_tb.sv
 
 .PHONY: iq_swap_src iq_swap_synth iq_swap iq_swap_views iq_swap_handoff iq_swap_signoff iq_swap_pd3 iq_swap_signoff_pd3 iq_swap_check_start
 

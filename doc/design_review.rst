@@ -316,7 +316,7 @@ The plan of the ECO iq_swap was reviewed against the requirements, the plan and 
    * - E-3
      - IQ_SWAP drives 28 multiplexer selects and the read gate over about 630 um, fanout 29 against the limit of 8, and a new flop on a full leaf of the DAC port's branch gives it nine sinks.
      - high
-     - burst_swap drives four buf_2, each to seven multiplexers. CTRL bit 4 drives four loads, and the electrical repair buffers its long net. Each new flop takes a clk_dac leaf, reset net and scan-enable net with fewer than eight loads.
+     - burst_swap drives four buf_2, each to seven multiplexers. CTRL bit 4 drives four loads, and the electrical repair buffers its long net. Each new flop takes reset and scan-enable nets with fewer than eight loads. Only one ungated clk_dac leaf has room (seven sinks at the DAC port), and it clocks u_rst_dac.stage2, which sets the recovery margin, so each new flop gets a leaf buffer of its own on a parent net with room.
      - sign-off's electrical and clocks checks; the clock report on the ECO database
    * - E-4
      - An IQ_SWAP write in mid-burst exchanges the rails of the burst's second half, so the message is lost and the adaptation drives the gain tables toward the clamp on rail-swapped feedback.

@@ -1,3 +1,15 @@
+diff -ruN a/model/README.rst b/model/README.rst
+--- a/model/README.rst	2026-12-25 21:09:41.333105102 +0000
++++ b/model/README.rst	2026-12-25 21:09:41.627268246 +0000
+@@ -27,6 +27,8 @@
+      - x(j) for every burst sample
+    * - predistort
+      - dac(j) for every burst sample at a given PD_TAPS
++   * - ctrl_iq_swap, dac_port
++     - IQ_SWAP from a CTRL value, and the DAC port's samples with the rails exchanged when it is set (release 2.2)
+    * - adapt_pass
+      - Correlation values, lag, peak, validity and the gain tables after one pass
+    * - fb_separation, fb_phase
 diff -ruN a/model/inbound_tx_model.py b/model/inbound_tx_model.py
 --- a/model/inbound_tx_model.py	2026-12-25 18:58:30.589488449 +0000
 +++ b/model/inbound_tx_model.py	2026-12-25 19:05:11.774582990 +0000
