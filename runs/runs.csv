@@ -60,3 +60,10 @@ pd3-route-5,aad266a,sign-off,3,0.089,,0.061,0,0,113242,922782,"inbound_tx_pd3, c
 release-2.1 (89d99f6),89d99f6,sign-off,2,0.015,0,0.065,0,0,91504,765733,"first build of release 2.1, inbound_tx alone: fresh checkout, empty build, 8 threads; SIGNOFF PASS (30 passed, record compared 18 of 18), project checks 13 of 13, 7632 s; the machine was shut down during its --release run and the build folder was lost; not part of the release"
 release-2.1,547b22d,sign-off,2,0.015,0,0.065,0,0,91504,765733,"release 2.1 of inbound_tx: fresh checkout of 09e5c29, empty build, 8 threads; ECO and later stages again at b9f10fa, hand-off and sign-off again at 547b22d, earlier stages reused by content; SIGNOFF PASS (30 passed, record compared 18 of 18 with tx-route-3's figures), --release SIGNOFF PASS (30 passed); project checks 13 of 13, clock report met (clk_adc skew 0.184 / 0.097 ns); figures equal tx-route-3's; 17.47 / 6.41 mW; READBACK PASS"
 release-2.1-pd3,547b22d,sign-off,3,0.088,0,0.054,0,0,113242,922882,"release 2.1 of inbound_tx_pd3: fresh checkout of 09e5c29, empty build, 8 threads; finish stopped on a net left without a wire by the ECO's last pass (FLW-0062); ECO and later stages again at b9f10fa with --record (SIGNOFF PASS, 29 passed, project checks 14 of 14), hand-off and sign-off again at 547b22d: SIGNOFF PASS (30 passed, record compared 18 of 18), --release SIGNOFF PASS (30 passed); clock report met (clk_adc skew 0.183 / 0.094 ns); setup +0.088 ns (MSB path), clk_dac data paths +0.293 ns; 18.06 / 6.32 mW; MSB 2.25 sixteenths; READBACK PASS"
+eco-iq-swap-1,e2fdcd6,ECO hand-off,2,,,,0,0,,,"ECO iq_swap on release-2.1's database, 6 threads: 38 cells added, 79 nets with changed pins, routed clean in 206 s; hand-off read-back failed (28 drivers partly unannotated: nets named as their cells); runs/eco-iq-swap.rst"
+eco-iq-swap-1-pd3,e2fdcd6,ECO clock report,3,,,,0,0,,,"ECO iq_swap on release-2.1-pd3's database, 6 threads: 39 cells added, 81 nets, routed clean in 254 s; clock report missed clk_dac (burst_swap on u_cg_capture's trunk at 1.506 ns)"
+eco-iq-swap-2,4ff5f5d,sign-off,2,-0.011,,0.065,0,0,,,"recovery -0.011 ns (burst_swap on u_rst_dac.stage2's leaf); equiv and rtl failed on burst_swap's reset (a tie cell's net); bench run registers failed (RTL-only patch); cells_added 39, nets_rerouted 126"
+eco-iq-swap-2-pd3,4ab67de,ECO,3,,,,0,0,,,"CTRL bit 4 and burst_swap each on a new clk_dac leaf; stopped for the reset-source fault found at inbound_tx"
+eco-iq-swap-3,e15a61e,sign-off,2,-0.0004,,,0,0,,,"recovery -0.0004 ns: the new leaf's wire added 13.8 fF to tap_ungated_east_clk; equiv, rtl and frozen passed; bench run registers failed (RTL-only patch)"
+eco-iq-swap-3-pd3,e15a61e,sign-off,3,,,,0,0,,,"every check but bench, coverage, mutants, gatesim (run registers, RTL-only patch) and record passed; project checks 15 of 16"
+eco-iq-swap-4,4114246,sign-off,2,0.0136,,,0,0,,,"leaf buffer beside its parent's driver: recovery +0.0136 ns; slack, equiv and frozen passed; stopped for the record run"
