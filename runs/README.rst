@@ -211,6 +211,12 @@ Records
    * - release-2.1.rst
      - release-2.1, release-2.1-pd3
      - Release 2.1 of both levels
+   * - eco-iq-swap.rst
+     - eco-iq-swap-1 to eco-iq-swap-4
+     - ECO iq_swap on release 2.1's databases: the faults found and fixed
+   * - eco-iq-swap-record.rst
+     - eco-iq-swap-record, eco-iq-swap-record-pd3
+     - ECO iq_swap recorded at both levels, against release 2.1
 
 Records by subject
 ------------------

@@ -67,3 +67,5 @@ eco-iq-swap-2-pd3,4ab67de,ECO,3,,,,0,0,,,"CTRL bit 4 and burst_swap each on a ne
 eco-iq-swap-3,e15a61e,sign-off,2,-0.0004,,,0,0,,,"recovery -0.0004 ns: the new leaf's wire added 13.8 fF to tap_ungated_east_clk; equiv, rtl and frozen passed; bench run registers failed (RTL-only patch)"
 eco-iq-swap-3-pd3,e15a61e,sign-off,3,,,,0,0,,,"every check but bench, coverage, mutants, gatesim (run registers, RTL-only patch) and record passed; project checks 15 of 16"
 eco-iq-swap-4,4114246,sign-off,2,0.0136,,,0,0,,,"leaf buffer beside its parent's driver: recovery +0.0136 ns; slack, equiv and frozen passed; stopped for the record run"
+eco-iq-swap-record,a99a4b3,sign-off,2,0.0136,0,0.065,0,0,92514,766511,"ECO iq_swap on release-2.1's database, 8 threads, --record: SIGNOFF PASS (30 passed), project checks 15 of 15, READBACK PASS; recovery +0.0136 ns (release 2.1 +0.0148), data setup +0.083 ns; 17.50 / 6.42 mW; cells_added 40, nets_rerouted 137; mutants 27 of 30; runs/eco-iq-swap-record.rst"
+eco-iq-swap-record-pd3,a99a4b3,sign-off,3,0.0846,0,0.054,0,0,113165,923646,"ECO iq_swap on release-2.1-pd3's database, 8 threads, --record: SIGNOFF PASS (30 passed), project checks 16 of 16, READBACK PASS; setup +0.085 ns (MSB path), recovery +0.836 ns; 18.09 / 6.34 mW; cells_added 41, nets_rerouted 130; mutants 28 of 30"

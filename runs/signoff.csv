@@ -15,6 +15,22 @@ inbound_tx,setup_slack_ns,0.014754
 inbound_tx,synth_cells,91504
 inbound_tx,timed_endpoints,24049
 inbound_tx,wire_length_um,3.01818e+06
+inbound_tx_iq_swap,bench_adapt_cycles,1540
+inbound_tx_iq_swap,bench_burst_gap_cycles,0
+inbound_tx_iq_swap,bench_cycles,114463
+inbound_tx_iq_swap,cell_area_um2,766511
+inbound_tx_iq_swap,core_area_um2,2.56161e+06
+inbound_tx_iq_swap,die_area_um2,2.63159e+06
+inbound_tx_iq_swap,excepted_endpoints,650
+inbound_tx_iq_swap,exceptions,51
+inbound_tx_iq_swap,hold_slack_ns,0.065239
+inbound_tx_iq_swap,max_delays_ns,9.169
+inbound_tx_iq_swap,period_ns,8.169
+inbound_tx_iq_swap,power_mw,17.498
+inbound_tx_iq_swap,setup_slack_ns,0.013615
+inbound_tx_iq_swap,synth_cells,92514
+inbound_tx_iq_swap,timed_endpoints,24059
+inbound_tx_iq_swap,wire_length_um,3.02381e+06
 inbound_tx_pd3,bench_adapt_cycles,1572
 inbound_tx_pd3,bench_burst_gap_cycles,0
 inbound_tx_pd3,bench_cycles,142475
@@ -31,3 +47,19 @@ inbound_tx_pd3,setup_slack_ns,0.087661
 inbound_tx_pd3,synth_cells,113242
 inbound_tx_pd3,timed_endpoints,27789
 inbound_tx_pd3,wire_length_um,3.64004e+06
+inbound_tx_pd3_iq_swap,bench_adapt_cycles,1572
+inbound_tx_pd3_iq_swap,bench_burst_gap_cycles,0
+inbound_tx_pd3_iq_swap,bench_cycles,142475
+inbound_tx_pd3_iq_swap,cell_area_um2,923646
+inbound_tx_pd3_iq_swap,core_area_um2,2.97113e+06
+inbound_tx_pd3_iq_swap,die_area_um2,3.04645e+06
+inbound_tx_pd3_iq_swap,excepted_endpoints,650
+inbound_tx_pd3_iq_swap,exceptions,51
+inbound_tx_pd3_iq_swap,hold_slack_ns,0.054298
+inbound_tx_pd3_iq_swap,max_delays_ns,9.169
+inbound_tx_pd3_iq_swap,period_ns,8.169
+inbound_tx_pd3_iq_swap,power_mw,18.0948
+inbound_tx_pd3_iq_swap,setup_slack_ns,0.084626
+inbound_tx_pd3_iq_swap,synth_cells,113165
+inbound_tx_pd3_iq_swap,timed_endpoints,27799
+inbound_tx_pd3_iq_swap,wire_length_um,3.64253e+06
