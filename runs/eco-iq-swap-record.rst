@@ -11,6 +11,8 @@ Runs eco-iq-swap-record and eco-iq-swap-record-pd3 took the ECO iq_swap at commi
    16 passed, 0 failed   (project checks, inbound_tx_pd3, with taps)
    READBACK PASS: 19 read   (each level's ECO hand-off, scan_chains.txt traced from the ECO database)
 
+With the figures recorded, ``signoff run signoff/inbound_tx_iq_swap.toml --release`` and the same for inbound_tx_pd3_iq_swap ran on the same builds, with runs/signoff.csv holding the new rows and signoff/pending empty, and both ended SIGNOFF PASS, 31 passed, the record compared 18 of 18 (runs/reports/release_check_eco_iq_swap*.txt). The mutant row was added to signoff/pending after them.
+
 The outputs are in runs/reports: make_signoff_eco_iq_swap*.txt (sign-off and project checks), iq_swap_eco_iq_swap*.txt (the edit's own report, with every added cell and the neighbours that the router moved), clock_report_eco_iq_swap*.txt, readback_eco_iq_swap*.txt, manifest_eco_iq_swap*.txt and named_paths_eco_iq_swap*.txt. The named paths of release 2.1's databases with the same groups are in named_paths_release21*_eco_groups.txt.
 
 The edit
