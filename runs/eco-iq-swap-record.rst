@@ -156,9 +156,28 @@ Mutants
 
 Sign-off's mutant check passed at both levels. At inbound_tx it caught 27 of 30 drawn mutants against release 2.1's 28 of 30, and 18 of 20 in control logic as before. The mutant that moved is the same in both draws, ``u_adc_port.u_msb_fall.q is never reset``: release 2.1's draw set it aside, and the patched design's draw leaves it a survivor. At inbound_tx_pd3 the same mutant went the other way (a survivor in release 2.1's draw, set aside in the ECO's), so that level caught 28 of 30 against 27 of 30. No test was added for it, and the fall at inbound_tx is listed in signoff/pending. The one mutant of the new logic in the draw (a bit of the dac_q multiplexer) was caught, and 12 of 14 mutants of the new logic made by hand in a scratch copy were caught by the patched bench; the two left are burst_swap's reset value and its lost reset, which its reload in the first idle cycle after reset hides at the ports, and sign-off's equivalence and rtl checks compare that reset.
 
+Stricter antenna deck
+---------------------
+
+Sign-off's antenna check passed at both levels. The stricter copy of the kit's antenna deck that sign-off's notes on closing give for ihp-sg13g2 was run in KLayout on the ECO's GDS and on release 2.1's. It counts cumulative ratios over the limit of 200 at these gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - release 2.1
+     - ECO
+   * - inbound_tx
+     - 6 gates: two at 249.8 (1071.1, 917 to 920 um) and four at 211.5 to 211.9 (886.9, 1525 to 1890 um)
+     - the same 6, and 4 more at 200.7 to 201.7 (1262.7 to 1263.6, 1006 to 1009 um), the inputs of eco_iq_swap_clock_2 on tap_ungated_east_clk
+   * - inbound_tx_pd3
+     - 2 gates at 202.6 (786.3, 195 um)
+     - the same 2
+
+The ECO's four stand under the ratio of 220 that those notes let stand. Release 2.1's two gates at 249.8 at inbound_tx stand above it; they were not known before this run and are not the ECO's. A diode on tap_ungated_east_clk would load the parent of u_rst_dac.stage2's leaf again, so none was added.
+
 Not checked
 -----------
 
 - The ECO ran on release 2.1's databases from an earlier build, not on a database built from empty folders with the ECO's commit; that is release 2.2's sequence.
-- The kit's stricter antenna deck was not run on the ECO's GDS.
 - The ECO database's hand-off views were read back, but no top has read them.
