@@ -8,7 +8,7 @@ inbound_tx is the inbound burst transmitter of a BeiDou two-way messaging termin
 
 Release 2.1 is signed off at both levels from commit 547b22d. Run release-2.1 (inbound_tx) and run release-2.1-pd3 (inbound_tx_pd3) each ended **SIGNOFF PASS** in make's sign-off with the record compared (18 of 18) and in `signoff run --release` (30 passed), with every project check passing (13 of 13 and 14 of 14) and the hand-off read back (READBACK PASS, 19 items). Both ran at 8 threads, the Makefile's default, which every figure here needs, since another count reruns the stages and may route differently.
 
-The ECO iq_swap (CTRL bit 4, which exchanges dac_i and dac_q for a burst; doc/interface.rst) is made on each level's release 2.1 database by flow/iq_swap.tcl. On release 2.1's databases, runs eco-iq-swap-record and eco-iq-swap-record-pd3 (commit a99a4b3, 8 threads) ended **SIGNOFF PASS** with their figures recorded, every project check passing (15 of 15 and 16 of 16) and the hand-offs read back: setup +0.083 and +0.085 ns, recovery +0.0136 and +0.836 ns, hold +0.065 and +0.054 ns, clock power 6.42 and 6.34 mW, 40 and 41 cells added, 137 and 130 nets rerouted (runs/eco-iq-swap-record.rst). Release 2.2, the ECO built from empty folders in one sequence, is not cut yet. signoff/pending holds one row: inbound_tx's patched design caught 27 of 30 drawn mutants against release 2.1's 28.
+The ECO iq_swap (CTRL bit 4, which exchanges dac_i and dac_q for a burst; doc/interface.rst) is made on each level's release 2.1 database by flow/iq_swap.tcl. On release 2.1's databases, runs eco-iq-swap-record and eco-iq-swap-record-pd3 (commit a99a4b3, 8 threads) ended **SIGNOFF PASS** with their figures recorded, every project check passing (15 of 15 and 16 of 16) and the hand-offs read back: setup +0.083 and +0.085 ns, recovery +0.0136 and +0.836 ns, hold +0.065 and +0.054 ns, clock power 6.42 and 6.34 mW, 40 and 41 cells added, 137 and 130 nets rerouted (runs/eco-iq-swap-record.rst). Release 2.2, the ECO built from empty folders in one sequence, is not cut yet. signoff/pending holds one row: inbound_tx's patched design caught 27 of 30 drawn mutants against release 2.1's 28. The kit's stricter antenna deck, run for the first time, finds two gates at a ratio of 249.8 in release 2.1's inbound_tx (doc/integration.rst, Open items).
 
 The figures below are release 2.1's unless a cell names another run. inbound_tx's equal those of run tx-route-3 line for line. [runs/README.rst](runs/README.rst) holds the run history, the release tables and the known weaknesses, and runs/release-2.1.rst the build sequence and what went unchecked.
 
