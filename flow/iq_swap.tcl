@@ -1,8 +1,6 @@
 source [file dirname [info script]]/common.tcl
 
-# ECO iq_swap on the final database of release 2.1 (ECO_START). Every object
-# of the release is found by query, and each logic net that the edit taps is
-# checked by constant propagation before it is used.
+# the release database (ECO_START)
 set ::clock_tree_built 1
 set start_db $::env(ECO_START)
 set start_dir [file dirname $start_db]
