@@ -718,7 +718,7 @@ The patched copy synthesized with release 2.1's settings is the reference netlis
      - burst_swap to seven multiplexers each, grouped by place
      - u_dac_port.burst_swap
 
-Each new flop goes on an ungated clk_dac leaf with fewer than eight sinks. Release 2.1's ungated leaves all hold eight sinks except one at the DAC port, and that one clocks u_rst_dac.stage2, whose launch sets the clk_dac reset's recovery margin (+0.015 ns at inbound_tx), so it takes no new flop. A flop with no leaf of room within 200 um gets a leaf of its own: a buffer of its neighbour leaf's kind (eco_iq_swap_clock_N) on the parent net of the nearest leaf whose parent has room, placed beside the parent's driver so that the parent gains only a pin and the new leaf carries the wire. Each new flop takes the nearest reset and scan-enable nets with fewer than eight loads that come from the same source as its neighbour's (the port, flop or gate behind their buffers, with the parity of their inverters), and goes into the nearest clk_dac chain ahead of the flop nearest it. The chain report (reports/scan_chains.txt) is traced again from the ECO database and must count each chain's release length plus its new flops. The start cells are locked, the fill is taken out in windows of 12 um each side and two rows above and below each new cell, the new cells are legalized alone, and the fill is put back with the same fill cells after routing. The electrical repair runs with sign-off's extraction on every net that the edit leaves alone and the placement estimate on the rest, and the hold repair runs only where the edit leaves less than 0.02 ns. Routing is incremental: only the nets whose pins changed lose their wires, and the script counts the other nets whose wires the detailed router changed.
+Each new flop goes on an ungated clk_dac leaf with fewer than eight sinks. Release 2.1's ungated leaves all hold eight sinks except one at the DAC port, and that one clocks u_rst_dac.stage2, whose launch sets the clk_dac reset's recovery margin (+0.015 ns at inbound_tx), so it takes no new flop. A flop with no leaf of room within 200 um gets a leaf of its own: a buffer of its neighbour leaf's kind (eco_iq_swap_clock_N) on the parent net of the nearest leaf whose parent has room, placed beside the parent's driver so that the parent gains only a pin and the new leaf carries the wire. Each new flop takes the nearest reset and scan-enable nets with fewer than eight loads that come from the same source as its neighbour's (the port, flop or gate behind their buffers, with the parity of their inverters), and goes into the nearest clk_dac chain ahead of the flop nearest it. The chain report (reports/scan_chains.txt) is traced again from the ECO database and must count each chain's release length plus its new flops. The start cells are locked, the fill is taken out in windows of 12 um each side and two rows above and below each new cell, the new cells are legalized alone, and the fill is put back with the same fill cells after routing. The electrical repair runs with the release's own extraction (its slow and fast SPEF views) on every net that the edit leaves alone and the placement estimate on the rest, and the hold repair runs only where the edit leaves less than 0.02 ns. Routing is incremental: only the nets whose pins changed lose their wires, and the script counts the other nets whose wires the detailed router changed.
 
 The ECO's targets stand in signoff/inbound_tx_iq_swap.toml and signoff/inbound_tx_pd3_iq_swap.toml and were set from this plan before the first run.
 

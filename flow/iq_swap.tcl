@@ -30,7 +30,7 @@ proc fail { text } {
   utl::error FLW 120 $text
 }
 
-# sign-off's extraction of the release at each corner, for every net that
+# the release's own extraction at each corner (its hand-off views), for every net that
 # the edit leaves alone
 foreach corner $corners {
   read_spef -corner $corner $start_dir/views/inbound_tx_$corner.spef
@@ -748,7 +748,7 @@ note "cells added by the edit: [llength $new_cells]"
 global_connect
 
 # electrical repair and hold on the new nets
-# The release's own nets keep sign-off's extraction and meet every limit,
+# The release's own nets keep their extraction and meet every limit,
 # so whatever the repair finds lies on the nets that the edit made or
 # loaded. Hold is mended only where the edit left a miss.
 repair_design
