@@ -176,6 +176,11 @@ Sign-off's antenna check passed at both levels. The stricter copy of the kit's a
 
 The ECO's four stand under the ratio of 220 that those notes let stand. Release 2.1's two gates at 249.8 at inbound_tx stand above it; they were not known before this run and are not the ECO's. A diode on tap_ungated_east_clk would load the parent of u_rst_dac.stage2's leaf again, so none was added.
 
+Release 2.1 unchanged
+---------------------
+
+At commit ae34648, in the same checkout, ``make -n clock_report`` and ``make -n LEVEL=inbound_tx_pd3 clock_report`` find every stage of release 2.1 from synthesis to the clock report (17 at each level) unchanged by content and reused, so the ECO's commits leave release 2.1's build as it was. ``make -n iq_swap_views`` runs the ECO's edit again, since flow/iq_swap.tcl's comments changed after a99a4b3.
+
 Not checked
 -----------
 
