@@ -307,29 +307,29 @@ The plan of the ECO iq_swap was reviewed against the requirements, the plan and 
      - A cone-by-cone diff against a fresh synthesis re-creates the 28 DAC registers as plain flops without their chain connections, and strips the release's repair and hold buffers from the register read path (the level's worst hold path, u_reg_port.en_reg to answer_rdata[2], +0.065 ns).
      - high
      - The netlist edit is written by hand (flow/iq_swap.tcl) and adds only the new cells. Each tapped net is found by query and checked by constant propagation, and the patched RTL's synthesis is only the reference netlist for sign-off's equivalence.
-     - sign-off's equiv, rtl and frozen checks on the ECO database; the check eco_find and its bad case eco_find_bad in make iq_swap_signoff; the register read path in runs/eco-iq-swap-record.rst (runs eco-iq-swap-record and eco-iq-swap-record-pd3)
+     - sign-off's equiv, rtl and frozen checks on the ECO database; the check eco_find and its bad case eco_find_bad in make iq_swap_signoff; the register read path in runs/eco-iq-swap-record.rst (runs eco-iq-swap-record and eco-iq-swap-record-pd3, and release 2.2's runs release-2.2 and release-2.2-pd3)
    * - E-2
      - Every empty site of the release database holds fill, so the new cells cannot be legalized with the start cells locked, and taking all fill out counts thousands of removed cells.
      - high
      - Fill is taken out only in windows of 12 um and two rows around each new cell, and put back with the same fill cells after routing. Fill is a [frozen] exception and is left out of the cell targets.
-     - the ECO's [frozen] figures against its targets and sign-off's placement and routing checks (runs eco-iq-swap-record and eco-iq-swap-record-pd3)
+     - the ECO's [frozen] figures against its targets and sign-off's placement and routing checks (runs eco-iq-swap-record and eco-iq-swap-record-pd3, and release 2.2's runs release-2.2 and release-2.2-pd3)
    * - E-3
      - IQ_SWAP drives 28 multiplexer selects and the read gate over about 630 um, fanout 29 against the limit of 8, and a new flop on a full leaf of the DAC port's branch gives it nine sinks.
      - high
      - burst_swap drives four buf_2, each to seven multiplexers. CTRL bit 4 drives four loads, and the electrical repair buffers its long net. Each new flop takes reset and scan-enable nets with fewer than eight loads. Only one ungated clk_dac leaf has room (seven sinks at the DAC port), and it clocks u_rst_dac.stage2, which sets the recovery margin, so each new flop gets a leaf buffer of its own on a parent net with room.
-     - sign-off's electrical and clocks checks and the clock report on the ECO database (runs eco-iq-swap-record and eco-iq-swap-record-pd3)
+     - sign-off's electrical and clocks checks and the clock report on the ECO database (runs eco-iq-swap-record and eco-iq-swap-record-pd3, and release 2.2's runs release-2.2 and release-2.2-pd3)
    * - E-4
      - An IQ_SWAP write in mid-burst exchanges the rails of the burst's second half, so the message is lost and the adaptation drives the gain tables toward the clamp on rail-swapped feedback.
      - medium
      - IQ_SWAP is held for the whole burst: the DAC port's copy loads only while y_valid is low.
-     - the patched bench's run iq_swap (writes inside a burst, and an edge sweep of 48 bursts), in CI and at sign-off on RTL and both netlists
+     - the patched bench's run iq_swap (writes inside a burst, and an edge sweep of 48 bursts), in CI and at sign-off on RTL and both netlists (runs release-2.2 and release-2.2-pd3)
    * - E-5
      - A new scan flop lengthens a clk_dac chain by one, while the read-back checks scan_chains.txt only for presence and checksum, so release 2.1's file would pass.
      - low
      - The ECO traces the chains again from its database and fails unless each chain counts its release length plus its new flops. The hand-off writes scan_chains.txt from the ECO database, and the scan shift check shifts each traced length.
-     - scan_shift in make iq_swap_signoff and the read-back of the ECO's hand-off (runs eco-iq-swap-record and eco-iq-swap-record-pd3)
+     - scan_shift in make iq_swap_signoff and the read-back of the ECO's hand-off (runs eco-iq-swap-record and eco-iq-swap-record-pd3, and release 2.2's runs release-2.2 and release-2.2-pd3)
    * - E-6
      - The locked bench writes all ones to every read-write register and expects CTRL to read 0xF; the ECO design reads 0x1F and keeps IQ_SWAP set for later bursts.
      - medium
      - The patched bench expects 0x1F and its model follows IQ_SWAP. The locked bench stays as release 2.1's bench, and every run of it is kept in the patched bench.
-     - the patched bench at both levels on RTL and on the ECO netlist; the locked bench on release 2.1's build
+     - the patched bench at both levels on RTL and on the ECO netlist, and the locked bench on release 2.1's build, both in runs release-2.2 and release-2.2-pd3

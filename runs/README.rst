@@ -1,7 +1,7 @@
 Runs
 ====
 
-This folder keeps the runs of inbound_tx and of its derivative inbound_tx_pd3, from the first synthesis to release 2.1: a table of every run, the table of releases, the sign-off figures that make compares, a record of each run that decided something, failed runs included, and the tool output that those records quote.
+This folder keeps the runs of inbound_tx and of its derivative inbound_tx_pd3, from the first synthesis to release 2.2: a table of every run, the table of releases, the sign-off figures that make compares, a record of each run that decided something, failed runs included, and the tool output that those records quote.
 
 Files
 -----
@@ -19,7 +19,7 @@ Files
    * - signoff.csv
      - The figures that make signoff compares with its own (name, figure, value), written by ``make signoff SIGNOFF_ARGS=--record``. They are the figures that tx-route-3's sign-off recorded for inbound_tx and release-2.1-pd3's at commit b9f10fa for inbound_tx_pd3, both compared by release 2.1 (release 2.0's were tx-route-1's and pd3-route-2's, release 1.2's route-20's, release 1.1's route-15's).
    * - NAME.rst
-     - The record of one run or trial, listed under Records. A record gives what was run, the tool's own lines, the diagnosis, the fix that followed, the figures before and after, and what failed or went unchecked. A release record (release-1.0.rst to release-2.1.rst) gives the build, the verdicts, the figures against earlier releases, the hand-off and the known weaknesses of that release.
+     - The record of one run or trial, listed under Records. A record gives what was run, the tool's own lines, the diagnosis, the fix that followed, the figures before and after, and what failed or went unchecked. A release record (release-1.0.rst to release-2.2.rst) gives the build, the verdicts, the figures against earlier releases, the hand-off and the known weaknesses of that release.
    * - reports/
      - Tool output copied from the builds, named by report and run, for example signoff_route15.txt (the sign-off lines of run route-15) or clock_report_release21_pd3.txt (the clock report of run release-2.1-pd3). The kinds are listed under Reports.
 
@@ -217,6 +217,9 @@ Records
    * - eco-iq-swap-record.rst
      - eco-iq-swap-record, eco-iq-swap-record-pd3
      - ECO iq_swap recorded at both levels, against release 2.1
+   * - release-2.2.rst
+     - release-2.2, release-2.2-pd3
+     - Release 2.2 of both levels: release 2.1 and the ECO iq_swap from empty folders
 
 Records by subject
 ------------------
@@ -264,6 +267,8 @@ Records by subject
      - runs/place-7.rst, runs/pd3-route-5.rst; ``runs/reports/*_pd3_place7_*.txt``, ``*_pd3_route5*.txt``
    * - Release 2.1 of both levels and their hand-offs
      - runs/release-2.1.rst; ``runs/reports/make_signoff_release21*.txt``, ``release_release21*.txt``, ``manifest_release21*.txt``, ``readback_release21*.txt``, ``clock_report_release21*.txt``, ``eco_passes_release21*.txt``, ``msb_offset_release21*.txt``, ``named_paths_release21*_signoff.txt``; doc/figures/route.png, place.png, pd3_place.png, pd3_route.png
+   * - Release 2.2 of both levels, the ECO iq_swap, and their hand-offs
+     - runs/release-2.2.rst, runs/eco-iq-swap-record.rst; ``runs/reports/make_signoff_release22*.txt``, ``release_release22*.txt``, ``manifest_release22*.txt``, ``readback_release22*.txt``, ``clock_report_release22*.txt``, ``iq_swap_release22*.txt``, ``named_paths_release22*.txt``, ``worst_paths_release22*.txt``, ``scan_chains_release22*.txt``; doc/figures/route.png, place.png, pd3_place.png, pd3_route.png
 
 runs/runs.csv holds every run; runs/reports/worst_paths_route15.txt the worst paths of route-15 (worst_paths_route14.txt and worst_paths_route4.txt those of earlier runs); runs/signoff.csv the figures that tx-route-3's sign-off recorded for inbound_tx and release-2.1-pd3's at commit b9f10fa for inbound_tx_pd3, both compared by release 2.1 (release 2.0's were tx-route-1's and pd3-route-2's, release 1.2's route-20's, release 1.1's route-15's).
 
@@ -331,10 +336,29 @@ A fresh clone holds the main branch alone, so a release is found by its commit, 
      - SIGNOFF PASS
      - 0
      - runs/release-2.1.rst
+   * - 2.2, inbound_tx
+     - 2ffed6f
+     - release-2.2
+     - SIGNOFF PASS, record compared (release 2.1, then the ECO iq_swap)
+     - SIGNOFF PASS (signoff/inbound_tx_iq_swap.toml)
+     - 1 project row (iq_swap_mutant_count)
+     - runs/release-2.2.rst
+   * - 2.2, inbound_tx_pd3
+     - 2ffed6f
+     - release-2.2-pd3
+     - SIGNOFF PASS, record compared (release 2.1, then the ECO iq_swap)
+     - SIGNOFF PASS (signoff/inbound_tx_pd3_iq_swap.toml)
+     - the same row, which concerns inbound_tx
+     - runs/release-2.2.rst
 
-To rebuild release 2.1: check out commit 547b22d beside the locked limits of its time (those of today), link build/ to an empty folder, and type ``make signoff RUN=release-2.1 RELEASE=2.1`` for inbound_tx and ``make signoff_pd3 RUN=release-2.1-pd3 RELEASE=2.1`` for inbound_tx_pd3, then ``signoff run signoff/inbound_tx.toml --release --out build/signoff/release`` and the same with signoff/inbound_tx_pd3.toml. The release itself reached that state through commits 09e5c29 and b9f10fa, with stages reused by content (runs/release-2.1.rst); its stages to the hand-off took 5,172 s at inbound_tx and 5,575 s at inbound_tx_pd3 (those to the routes' extraction at 09e5c29, the rest at b9f10fa), and make's sign-off with the project's checks 1,406 and 1,700 s, side by side on 15 cores. To rebuild release 2.0: check out commit 8c6be0e beside the locked limits of its time (those of today), link build/ to an empty folder, and type ``make signoff RUN=release-2.0 RELEASE=2.0`` for inbound_tx (7,311 s on 15 cores, beside the derivative's run) and ``make signoff_pd3 RUN=release-2.0-pd3 RELEASE=2.0`` for inbound_tx_pd3 (10,067 s), then ``signoff run signoff/inbound_tx.toml --release --out build/signoff/release`` and the same with signoff/inbound_tx_pd3.toml. To rebuild release 1.2: check out commit 401af09 and type ``make signoff RUN=release-1.2 RELEASE=1.2`` (6,670 s from an empty build folder on 15 cores). Release 1.1 is rebuilt the same way from commit 76a5270 with RUN=release-1.1 RELEASE=1.1 (6,897 s). A release rebuilds from its own commit beside the locked limits of its time: those of releases 1.1 and 1.2 did not yet hold the derivative's limits file (signoff/inbound_tx_pd3.limits.toml), and beside today's lock ``signoff lock`` in a checkout of 401af09 ends LOCK FAIL on that one file ("1 of 8 locked files are missing or changed: signoff/inbound_tx_pd3.limits.toml"; run here on 2026-12-24). Rebuild a release beside the lock of its commit's time.
+To rebuild release 2.2: check out commit 2ffed6f beside the locked limits of its time (those of today), link build/ to an empty folder, and type ``make signoff RUN=release-2.2 RELEASE=2.1`` and then ``make iq_swap_signoff RUN=release-2.2 RELEASE=2.2`` for inbound_tx, or ``make signoff_pd3`` and ``make iq_swap_signoff_pd3`` with RUN=release-2.2-pd3 for inbound_tx_pd3, then ``signoff run signoff/inbound_tx_iq_swap.toml --release --out build/signoff/release_iq_swap`` or the same with signoff/inbound_tx_pd3_iq_swap.toml. At 8 threads, side by side on 15 cores, inbound_tx took 6,229 s to release 2.1's sign-off and 2,691 s more for the ECO, and inbound_tx_pd3 7,004 and 3,004 s (runs/release-2.2.rst). To rebuild release 2.1: check out commit 547b22d beside the locked limits of its time (those of today), link build/ to an empty folder, and type ``make signoff RUN=release-2.1 RELEASE=2.1`` for inbound_tx and ``make signoff_pd3 RUN=release-2.1-pd3 RELEASE=2.1`` for inbound_tx_pd3, then ``signoff run signoff/inbound_tx.toml --release --out build/signoff/release`` and the same with signoff/inbound_tx_pd3.toml. The release itself reached that state through commits 09e5c29 and b9f10fa, with stages reused by content (runs/release-2.1.rst); its stages to the hand-off took 5,172 s at inbound_tx and 5,575 s at inbound_tx_pd3 (those to the routes' extraction at 09e5c29, the rest at b9f10fa), and make's sign-off with the project's checks 1,406 and 1,700 s, side by side on 15 cores. To rebuild release 2.0: check out commit 8c6be0e beside the locked limits of its time (those of today), link build/ to an empty folder, and type ``make signoff RUN=release-2.0 RELEASE=2.0`` for inbound_tx (7,311 s on 15 cores, beside the derivative's run) and ``make signoff_pd3 RUN=release-2.0-pd3 RELEASE=2.0`` for inbound_tx_pd3 (10,067 s), then ``signoff run signoff/inbound_tx.toml --release --out build/signoff/release`` and the same with signoff/inbound_tx_pd3.toml. To rebuild release 1.2: check out commit 401af09 and type ``make signoff RUN=release-1.2 RELEASE=1.2`` (6,670 s from an empty build folder on 15 cores). Release 1.1 is rebuilt the same way from commit 76a5270 with RUN=release-1.1 RELEASE=1.1 (6,897 s). A release rebuilds from its own commit beside the locked limits of its time: those of releases 1.1 and 1.2 did not yet hold the derivative's limits file (signoff/inbound_tx_pd3.limits.toml), and beside today's lock ``signoff lock`` in a checkout of 401af09 ends LOCK FAIL on that one file ("1 of 8 locked files are missing or changed: signoff/inbound_tx_pd3.limits.toml"; run here on 2026-12-24). Rebuild a release beside the lock of its commit's time.
 
 ``make signoff`` of run release-1.2 took 6,670 s with 8 threads from an empty build folder; of route-20, from its tree on, 7,081 s; of release-1.1, 6,897 s from an empty build folder; of route-16, 7,149 s with 8 threads from an empty build folder; of route-15, with its tree and routes reused, 4,745 s; of route-14, 4,046 s; of route-13, from its tree on, 5,260 s; of route-4, from an empty build, 4,716 s.
+
+Release 2.2
+-----------
+
+Release 2.2 adds the ECO iq_swap (CTRL bit 4, IQ_SWAP) to release 2.1 at both levels. Runs release-2.2 and release-2.2-pd3 built release 2.1 from empty folders at commit 2ffed6f and 8 threads, signed it off against its record, made the ECO on its final database and signed that off against the ECO's record, then ran ``--release`` on the ECO's configuration. Every step ended SIGNOFF PASS, with 15 of 15 and 16 of 16 project checks on the ECO databases. The edit and every figure equal those of runs eco-iq-swap-record and eco-iq-swap-record-pd3. runs/release-2.2.rst gives the verdicts, the figures against release 2.1, the worst ten endpoints of each level and the open row.
 
 Release 2.1
 -----------
@@ -728,6 +752,8 @@ The make targets and scripts below write most of the reports that the records qu
      - Scan shift simulation through every chain of the placed or final database.
    * - ``scripts/path_report.tcl``
      - Named paths of a placed or final database at the slow corner: the ten worst clk_dac endpoints, each tap's multiplier stages, index and product paths, and the register read path (PATH_SPEF reads an extraction).
+   * - ``scripts/worst_endpoints.sh``
+     - The ten worst setup and recovery endpoints at the slow corner and the ten worst hold and removal endpoints at the fast corner, in functional mode, from the slack rows of a sign-off run's timing reports. It stops with WORST ENDPOINTS FAIL on a missing sta.tsv or one without slack rows, which was tried on both when it was written.
    * - ``scripts/adc_bands.tcl``
      - Each clk_adc tap of a final database: place, distance from the clk_adc pin, flops behind it and their insertion at both corners (BAND_DB, BAND_SPEF); fails on a missing tap or one that clocks no flop.
    * - ``scripts/unit_bands.tcl``

@@ -69,3 +69,5 @@ eco-iq-swap-3-pd3,e15a61e,sign-off,3,,,,0,0,,,"every check but bench, coverage, 
 eco-iq-swap-4,4114246,sign-off,2,0.0136,,,0,0,,,"leaf buffer beside its parent's driver: recovery +0.0136 ns; slack, equiv and frozen passed; stopped for the record run"
 eco-iq-swap-record,a99a4b3,sign-off,2,0.0136,0,0.065,0,0,92514,766511,"ECO iq_swap on release-2.1's database, 8 threads, --record: SIGNOFF PASS (30 passed), project checks 15 of 15, READBACK PASS; recovery +0.0136 ns (release 2.1 +0.0148), data setup +0.083 ns; 17.50 / 6.42 mW; cells_added 40, nets_rerouted 137; mutants 27 of 30; runs/eco-iq-swap-record.rst"
 eco-iq-swap-record-pd3,a99a4b3,sign-off,3,0.0846,0,0.054,0,0,113165,923646,"ECO iq_swap on release-2.1-pd3's database, 8 threads, --record: SIGNOFF PASS (30 passed), project checks 16 of 16, READBACK PASS; setup +0.085 ns (MSB path), recovery +0.836 ns; 18.09 / 6.34 mW; cells_added 41, nets_rerouted 130; mutants 28 of 30"
+release-2.2,2ffed6f,sign-off,2,0.0136,0,0.065,0,0,92514,766511,"release 2.2 from an empty folder, 8 threads: release 2.1 SIGNOFF PASS (record 18 of 18, project checks 13 of 13), then ECO iq_swap SIGNOFF PASS (31 passed, record 18 of 18, project checks 15 of 15), READBACK PASS, --release SIGNOFF PASS (31 passed); recovery +0.0136 ns; 17.50 / 6.42 mW; cells_added 40, nets_rerouted 137; runs/release-2.2.rst"
+release-2.2-pd3,2ffed6f,sign-off,3,0.0846,0,0.054,0,0,113165,923646,"release 2.2 from an empty folder, 8 threads: release 2.1 SIGNOFF PASS (record 18 of 18, project checks 14 of 14), then ECO iq_swap SIGNOFF PASS (31 passed, record 18 of 18, project checks 16 of 16), READBACK PASS, --release SIGNOFF PASS (31 passed); setup +0.085 ns (MSB path), recovery +0.836 ns; 18.09 / 6.34 mW; cells_added 41, nets_rerouted 130; runs/release-2.2.rst"
