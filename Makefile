@@ -88,7 +88,7 @@ test:
 .PHONY: test flow pd3 signoff_pd3 synth floorplan scan pdn place cts route extract eco extract_eco eco2 extract_eco2 eco3 finish gds views clock_report handoff signoff \
   check_floorplan check_floorplan_bad flop_report clock_power clock_report_bad handoff_bad figures clean_flow \
   run_synth run_floorplan run_scan run_pdn run_place run_cts run_route run_extract run_eco run_extract_eco run_eco2 run_extract_eco2 run_eco3 run_finish run_gds \
-  run_views run_clock_report run_handoff run_iq_swap
+  run_views run_clock_report run_handoff
 
 flow: place check_floorplan
 
@@ -334,73 +334,6 @@ doc/figures/place.png: place
 	@mkdir -p doc/figures
 	convert $(BUILD)/place.png -resize 50% -colors 64 $@
 
-# ECO iq_swap on release 2.1's final database of the level. The patch in
-# eco/ applies to a copy of the RTL, the model and the benches in
-# build/iq_swap/src; the copy synthesized with the release's settings is
-# the reference netlist in ECO_BUILD, and flow/iq_swap.tcl edits the final
-# database by hand. Release 2.1's own stages and files stay as they are.
-ECO_SRC = build/iq_swap/src
-ECO_BUILD = build/iq_swap/$(notdir $(BUILD))
-ECO_NAME = $(LEVEL)_iq_swap
-ECO_COPIED = $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py) model/README.rst tests/survivor_tb.sv
-
-.PHONY: iq_swap_src iq_swap_synth iq_swap iq_swap_views iq_swap_handoff iq_swap_signoff iq_swap_pd3 iq_swap_signoff_pd3 iq_swap_check_start
-
-# The copy is made beside the last one and replaces it only when it differs,
-# so that a level's run can make it while the other level's reads it.
-iq_swap_src:
-	rm -rf $(ECO_SRC).$$$$ && mkdir -p $(ECO_SRC).$$$$ && cp --parents $(ECO_COPIED) $(ECO_SRC).$$$$/ && \
-	patch -p1 -d $(ECO_SRC).$$$$ --no-backup-if-mismatch < eco/iq_swap.patch && \
-	if diff -r -q $(ECO_SRC).$$$$ $(ECO_SRC) > /dev/null 2>&1; then rm -rf $(ECO_SRC).$$$$; \
-	else rm -rf $(ECO_SRC) && mv $(ECO_SRC).$$$$ $(ECO_SRC); fi
-
-iq_swap_synth: iq_swap_src
-	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_FILES="$$(ls $(ECO_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
-
-# The ECO starts only from a release database whose sign-off passed with its
-# record compared (make signoff), and from that very database.
-iq_swap_check_start:
-	@grep -q "^SIGNOFF PASS" $(BUILD)/checks/signoff.full || { echo "no SIGNOFF PASS of release 2.1 in $(BUILD)/checks/signoff.full"; exit 1; }
-	@grep -q "^PASS  record" $(BUILD)/checks/signoff.full || { echo "release 2.1's sign-off did not compare its record"; exit 1; }
-	@[ $(BUILD)/checks/signoff.full -nt $(BUILD)/8_final.odb ] || { echo "$(BUILD)/8_final.odb is newer than its sign-off"; exit 1; }
-
-iq_swap: iq_swap_synth iq_swap_check_start
-	@scripts/stage.sh $(ECO_BUILD) iq_swap --in flow/iq_swap.tcl $(COMMON) $(CONSTRAINTS) $(BUILD)/8_final.odb \
-	  $(BUILD)/views/inbound_tx_slow.spef $(BUILD)/views/inbound_tx_fast.spef $(BUILD)/reports/scan_chains.txt \
-	  --var $(OPENROAD_VARS) --out 8_final.odb 8_final.def 8_final.v reports/scan_chains.txt -- \
-	  $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ECO_START=$(abspath $(BUILD))/8_final.odb run_iq_swap
-
-run_iq_swap:
-	$(call stage,iq_swap,ECO_START=$(ECO_START) $(OPENROAD) flow/iq_swap.tcl)
-
-# GDS, views, clock report and hand-off of the ECO database, by the
-# release's own recipes
-iq_swap_views: iq_swap
-	@scripts/stage.sh $(ECO_BUILD) iq_swap_gds --after iq_swap --in flow/gds.py $(KIT_GDS) $(KIT_LEF) $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
-	  --var "klayout=$(shell klayout -v 2>&1)" --out 8_final.gds -- $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) run_gds
-	@scripts/stage.sh $(ECO_BUILD) iq_swap_views --after iq_swap --in flow/views.tcl $(COMMON) $(KIT_TYP) $(RCX_RULES) $(CONSTRAINTS) $(SHIFT_SDC_FILES) \
-	  --var $(OPENROAD_VARS) --out $(addprefix views/,$(VIEW_FILES)) -- $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) run_views
-	@scripts/stage.sh $(ECO_BUILD) iq_swap_clock_report --after iq_swap_views --in scripts/clock_report.tcl $(COMMON) $(CONSTRAINTS) \
-	  --var $(OPENROAD_VARS) --out reports/clock_report.txt -- $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) run_clock_report
-	@mkdir -p $(ECO_BUILD)/handoff
-	cp $(ECO_BUILD)/reports/clock_report.txt $(ECO_BUILD)/handoff/clock_report.txt
-	@grep "^MISS\|^CLOCK REPORT" $(ECO_BUILD)/reports/clock_report.txt
-
-iq_swap_handoff: iq_swap_views
-	@$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ECO=iq_swap run_handoff
-
 run_handoff:
 	$(call stage,handoff,RUN="$(RUN)" RELEASE="$(RELEASE)" NUM_CORES=$(NUM_CORES) SHIFT_SDC_FILES="$(SHIFT_SDC_FILES)" scripts/handoff.sh $(BUILD) $(BUILD)/handoff)
 	$(call stage,handoff_read,NUM_CORES=$(NUM_CORES) scripts/handoff_read.sh $(BUILD)/handoff)
-
-# sign-off of the ECO database with the project's checks, which take the
-# patched design and the release build for the stages before the ECO
-iq_swap_signoff: iq_swap_handoff
-	ECO=iq_swap ECO_START_BUILD=$(BUILD) DESIGN_JSON=eco/$(ECO_NAME).json LEVEL=$(ECO_NAME) BASE_LEVEL=$(LEVEL) \
-	  scripts/signoff.sh $(ECO_BUILD)
-
-iq_swap_pd3:
-	$(MAKE) --no-print-directory LEVEL=inbound_tx_pd3 iq_swap
-
-iq_swap_signoff_pd3:
-	$(MAKE) --no-print-directory LEVEL=inbound_tx_pd3 iq_swap_signoff

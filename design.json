@@ -51,7 +51,8 @@
       "+test=feedback",
       "+test=reset_dac",
       "+test=reset_bb",
-      "+test=reset_adc"
+      "+test=reset_adc",
+      "+test=iq_swap"
     ]
   },
   "spec": "doc/interface.rst",

@@ -18,6 +18,7 @@ CAPTURE_DEPTH = 512
 LAG_RANGE = 32
 PD_LATENCY = 10
 FB_CTRL_RESET = 0x00000424
+CTRL_IQ_SWAP = 1 << 4
 
 CODE_TAPS_I = (10, 9, 8, 7, 6, 0)
 CODE_TAPS_Q = (10, 8, 7, 4, 3, 2, 1, 0)
@@ -190,10 +191,22 @@ def predistort(samples, gain_words, pd_taps):
     return output
 
 
-def burst(words, spread, code_seed, tap_words, phase_offset, gain_words, pd_taps):
+# DAC port
+
+def ctrl_iq_swap(ctrl):
+    return bool(ctrl & CTRL_IQ_SWAP)
+
+
+def dac_port(output, iq_swap=False):
+    if iq_swap:
+        return [(d_q, d_i) for d_i, d_q in output]
+    return list(output)
+
+
+def burst(words, spread, code_seed, tap_words, phase_offset, gain_words, pd_taps, iq_swap=False):
     chips_i, chips_q = chips(words, spread, code_seed)
     samples = interpolate(chips_i, chips_q, tap_words, phase_offset)
-    return samples, predistort(samples, gain_words, pd_taps)
+    return samples, dac_port(predistort(samples, gain_words, pd_taps), iq_swap)
 
 
 # adaptation pass
@@ -563,6 +576,18 @@ def selftest():
     check("pd: gain 16384 gives x/4 rounded half up",
           predistort([(4, -4), (2, -2), (-6, 6), (32767, -32768)], unity, 2)
           == [(1, -1), (1, 0), (-1, 2), (8192 - 1, -8192)])
+
+    # IQ_SWAP exchanges the rails at the DAC port and nothing before it
+    words = [0x9E3779B9, 0x7F4A7C15]
+    tap_words = rrc_taps()
+    gain_words = [0x9E3779B9 * (k + 1) & 0xFFFFFFFF for k in range(MAX_PD_TAPS * GAIN_DEPTH)]
+    samples, dac = burst(words, 1, 0x01230456, tap_words, 5, gain_words, 3)
+    swapped_samples, swapped = burst(words, 1, 0x01230456, tap_words, 5, gain_words, 3, iq_swap=True)
+    check("dac port: IQ_SWAP exchanges dac_i and dac_q and leaves x",
+          swapped_samples == samples and swapped == [(d_q, d_i) for d_i, d_q in dac]
+          and any(d_i != d_q for d_i, d_q in dac) and dac_port(swapped, True) == dac)
+    check("dac port: IQ_SWAP is CTRL bit 4",
+          [ctrl_iq_swap(ctrl) for ctrl in (0x10, 0x1F, 0xF, 0xFFFFFFEF)] == [True, True, False, False])
 
     # first chip centre lands at A/16 for each f
     good = True

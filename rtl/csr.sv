@@ -36,6 +36,7 @@ module csr
   output logic               cfg_fb_en,
   output logic               cfg_cap_en,
   output logic               cfg_adapt_auto,
+  output logic               cfg_iq_swap,
   output logic               cmd_adapt,
   output logic [31:0]        cfg_resp_delay,
   output logic [15:0]        cfg_path_trim,
@@ -111,7 +112,7 @@ module csr
   localparam logic [4:0] ADDR_ADAPT_PEAK   = 5'h12;
   localparam logic [4:0] ADDR_ADAPT_CYCLES = 5'h13;
 
-  logic [3:0]  ctrl;
+  logic [4:0]  ctrl;
   logic [11:0] irq_status;
   logic [11:0] irq_enable;
   logic [11:0] irq_events;
@@ -197,7 +198,7 @@ module csr
     reg_rdata = '0;
     case (reg_addr)
       ADDR_ID:           reg_rdata = ID_VALUE;
-      ADDR_CTRL:         reg_rdata[3:0] = ctrl;
+      ADDR_CTRL:         reg_rdata[4:0] = ctrl;
       ADDR_STATUS:       reg_rdata[10:0] = {msg_open, full_halves, tbl_wait, cap_valid, fb_locked, loop_valid, adapt_active, burst_active, armed, time_valid};
       ADDR_IRQ_STATUS:   reg_rdata[11:0] = irq_status;
       ADDR_IRQ_ENABLE:   reg_rdata[11:0] = irq_enable;
@@ -239,7 +240,7 @@ module csr
       cfg_clamp <= '0;
     end else if (reg_write) begin
       case (reg_addr)
-        ADDR_CTRL:        ctrl <= acc_wdata[3:0];
+        ADDR_CTRL:        ctrl <= acc_wdata[4:0];
         ADDR_IRQ_ENABLE:  irq_enable <= acc_wdata[11:0];
         ADDR_RESP_DELAY:  cfg_resp_delay <= acc_wdata;
         ADDR_PATH_TRIM:   cfg_path_trim <= acc_wdata[15:0];
@@ -269,6 +270,7 @@ module csr
   assign cfg_fb_en = ctrl[1];
   assign cfg_cap_en = ctrl[2];
   assign cfg_adapt_auto = ctrl[3];
+  assign cfg_iq_swap = ctrl[4];
   assign cmd_adapt = reg_write && reg_addr == ADDR_COMMAND && acc_wdata[0];
 
   // loopback delay, 16 (lag - 10) - L with the latency kept with the capture

@@ -198,6 +198,7 @@ module inbound_tx
   logic        cfg_fb_en;
   logic        cfg_cap_en;
   logic        cfg_adapt_auto;
+  logic        cfg_iq_swap;
   logic        cmd_adapt;
   logic [31:0] cfg_resp_delay;
   logic [15:0] cfg_path_trim;
@@ -324,6 +325,7 @@ module inbound_tx
     .cfg_fb_en           (cfg_fb_en),
     .cfg_cap_en          (cfg_cap_en),
     .cfg_adapt_auto      (cfg_adapt_auto),
+    .cfg_iq_swap         (cfg_iq_swap),
     .cmd_adapt           (cmd_adapt),
     .cfg_resp_delay      (cfg_resp_delay),
     .cfg_path_trim       (cfg_path_trim),
@@ -493,6 +495,7 @@ module inbound_tx
   dac_port u_dac_port (
     .clk       (clk_dac),
     .rst_n     (rst_dac_sync_n),
+    .iq_swap   (cfg_iq_swap),
     .y_valid   (y_valid),
     .y_i       (y_i),
     .y_q       (y_q),

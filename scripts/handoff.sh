@@ -135,9 +135,9 @@ fi
 files=$(cd "$out" && find . -type f ! -name MANIFEST.txt ! -name readback.txt | sed 's|^\./||' | sort)
 {
   if [ "${LEVEL:-inbound_tx}" = inbound_tx ]; then
-    echo "inbound_tx hand-off${ECO:+, ECO $ECO}"
+    echo "inbound_tx hand-off"
   else
-    echo "${LEVEL} hand-off${ECO:+, ECO $ECO} (top module inbound_tx, PD_TAPS ${PD_TAPS:-2})"
+    echo "${LEVEL} hand-off (top module inbound_tx, PD_TAPS ${PD_TAPS:-2})"
   fi
   echo "release        $release"
   echo "run            $run"

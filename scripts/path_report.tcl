@@ -3,8 +3,7 @@
 # multiplier registers, the index path to each gain SRAM's address pins and
 # the product path from each tap back to the tap sum, the register read
 # path from u_reg_port.acc_addr to answer_rdata and to its bit 4, the DAC
-# port's registers and outputs, and the ECO iq_swap's flops where the design
-# has them. Reads FLOW_DIR/5_place.odb
+# port's registers and outputs, and the IQ_SWAP flops. Reads FLOW_DIR/5_place.odb
 # (PATH_DB for another stage, with STAGE set for a built tree, and PATH_SPEF
 # for the slow corner's extraction in place of the estimate) and writes
 # named_paths.txt and named_paths_full.txt to FLOW_DIR/reports (PATH_OUT for
@@ -103,7 +102,7 @@ summary "DAC port registers" $dac
 set dac_out [worst -to [get_ports "dac_i* dac_q* dac_valid"]]
 summary "DAC port outputs" $dac_out
 
-# the ECO iq_swap's new flops, where the design has them
+# IQ_SWAP flops
 foreach {title pattern} {"CTRL bit 4 (IQ_SWAP)" "u_csr.ctrl?4?*" "DAC port burst copy" "u_dac_port.burst_swap*"} {
   set flops [get_cells -quiet $pattern]
   if { [llength $flops] == 0 } {

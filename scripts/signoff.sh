@@ -8,10 +8,6 @@ set -u
 cd "$(dirname "$0")/.."
 build=${1:-build/flow}
 level=${LEVEL:-inbound_tx}
-# An ECO's build (ECO_START_BUILD the release build it started from) takes
-# the release's placement and flow passes, and its level's tap depth.
-base_level=${BASE_LEVEL:-$level}
-start_build=${ECO_START_BUILD:-$build}
 out=$build/checks
 mkdir -p "$out"
 start_all=$(date +%s)
@@ -78,7 +74,7 @@ check_fails msb_offset_bad "MSB OFFSET FAIL" env SDC_FILES="${SDC_FILES:-constra
   FLOW_DIR=$PWD/$build openroad -exit -no_init -threads ${NUM_CORES:-8} scripts/msb_offset.tcl
 check gated_share env FLOP_DB=$PWD/$build/8_final.odb FLOP_REPORT=$PWD/$out/flops_final.txt \
   FLOW_DIR=$PWD/$build openroad -exit -no_init -threads ${NUM_CORES:-8} scripts/flop_report.tcl
-check floorplan env CHECK_DB=$PWD/$start_build/5_place.odb FLOW_DIR=$PWD/$build \
+check floorplan env CHECK_DB=$PWD/$build/5_place.odb FLOW_DIR=$PWD/$build \
   openroad -exit -no_init -threads ${NUM_CORES:-8} scripts/check_floorplan.tcl
 check floorplan_final env CHECK_DB=$PWD/$build/8_final.odb FLOW_DIR=$PWD/$build \
   openroad -exit -no_init -threads ${NUM_CORES:-8} scripts/check_floorplan.tcl
@@ -86,21 +82,12 @@ check_fails floorplan_final_bad "FAIL  no signal wire above" env CHECK_DB=$PWD/$
   CHECK_EDIT=tests/cases/route_layer_bad/edit.tcl FLOW_DIR=$PWD/$build \
   openroad -exit -no_init -threads ${NUM_CORES:-8} scripts/check_floorplan.tcl
 # each routed ECO pass handed on no routes worse than its start
-check eco_passes python3 scripts/eco_passes.py $start_build/reports
+check eco_passes python3 scripts/eco_passes.py $build/reports
 check scan_shift scripts/scan_shift.py --odb $build/8_final.odb --report $build/reports/scan_chains.txt --out $out/scan_shift
 # the derivative is as many taps deep as its level names: SRAMs in its
 # synthesized netlist and PD_TAPS in its bench logs (scripts/check_taps.sh)
-if [ "$base_level" != inbound_tx ]; then
+if [ "$level" != inbound_tx ]; then
   check taps scripts/check_taps.sh "${PD_TAPS:-}" $build/1_synth.v build/signoff/$level/bench
-fi
-# an ECO's queries find every object on its start database, and find no
-# write strobe on a start database whose CTRL bit 2 never loads
-if [ -n "${ECO:-}" ]; then
-  check eco_find env ECO_FIND_ONLY=1 ECO_START=$PWD/$start_build/8_final.odb FLOW_DIR=$PWD/$out/eco_find \
-    SDC_FILES="${SDC_FILES:-constraints/func.sdc}" openroad -exit -no_init -threads ${NUM_CORES:-8} flow/$ECO.tcl
-  check_fails eco_find_bad "no CTRL write strobe" env ECO_FIND_ONLY=1 ECO_START=$PWD/$start_build/8_final.odb \
-    ECO_EDIT=tests/cases/${ECO}_bad/edit.tcl FLOW_DIR=$PWD/$out/eco_find_bad SDC_FILES="${SDC_FILES:-constraints/func.sdc}" \
-    openroad -exit -no_init -threads ${NUM_CORES:-8} flow/$ECO.tcl
 fi
 check latency scripts/latency.sh $out/latency
 check fourstate scripts/fourstate.sh $out/fourstate

@@ -1,8 +1,9 @@
 #!/bin/bash
 # The project's test command: sign-off's function checks, the flow through
 # placement with its own checks, and the short simulations; for the
-# derivative inbound_tx_pd3, its design and bench checks, its synthesis and
-# its tap-depth check, which a two-tap build must fail. Each step's log
+# derivative inbound_tx_pd3, its design and bench checks, its synthesis,
+# its tap-depth check, which a two-tap build must fail, and the early
+# sign-off on its synthesized netlist. Each step's log
 # is under build/test; the last line counts the steps passed and failed.
 set -u
 cd "$(dirname "$0")/.."
@@ -92,16 +93,6 @@ function_pd3_job=$!
 (make synth LEVEL=inbound_tx_pd3 BUILD=build/pd3 NUM_CORES=$NUM_CORES > "$out/synth_pd3.log" 2>&1; echo $? > "$out/synth_pd3.status") &
 synth_pd3_job=$!
 
-# ECO iq_swap: the patched copy, then its design, bench and mutant checks
-# at inbound_tx and its design and bench checks at inbound_tx_pd3
-step iq_swap_src make iq_swap_src
-(signoff_verdict "$out/function_iq_swap" --config signoff/inbound_tx_iq_swap.toml --only design,bench,mutants \
-  --out build/test/signoff_iq_swap > "$out/function_iq_swap.log" 2>&1; echo $? > "$out/function_iq_swap.status") &
-function_iq_swap_job=$!
-(signoff_verdict "$out/function_iq_swap_pd3" --config signoff/inbound_tx_pd3_iq_swap.toml --only design,bench \
-  --out build/test/signoff_iq_swap_pd3 > "$out/function_iq_swap_pd3.log" 2>&1; echo $? > "$out/function_iq_swap_pd3.status") &
-function_iq_swap_pd3_job=$!
-
 step model python3 model/inbound_tx_model.py --selftest
 step pin_table python3 scripts/pin_table.py tests/cases/pin_table/good.lef
 step_fails pin_table_bad "touches no edge" python3 scripts/pin_table.py tests/cases/pin_table/bad.lef
@@ -135,10 +126,9 @@ step_fails taps_bad "TAPS FAIL" scripts/check_taps.sh 3 build/flow/1_synth.v bui
 wait $function_pd3_job $synth_pd3_job
 step synth_pd3 test "$(cat "$out/synth_pd3.status" 2>/dev/null)" = 0
 step taps_pd3 scripts/check_taps.sh 3 build/pd3/1_synth.v build/test/signoff_pd3/bench
+step early_pd3 signoff_verdict "$out/early_pd3" --config signoff/inbound_tx_pd3.toml --early build/pd3/1_synth.v \
+  --out build/test/signoff_early_pd3
 background_verdict function_pd3 "signoff function inbound_tx_pd3"
-wait $function_iq_swap_job $function_iq_swap_pd3_job
-background_verdict function_iq_swap "signoff function inbound_tx_iq_swap"
-background_verdict function_iq_swap_pd3 "signoff function inbound_tx_pd3_iq_swap"
 background_verdict function "signoff function"
 
 [ -n "$failures" ] && echo "failed:$failures"

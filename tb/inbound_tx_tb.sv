@@ -252,6 +252,13 @@ module inbound_tx_tb;
   bit fb_locked = 1'b0;
   bit capture_valid = 1'b0;
 
+  // IQ_SWAP after the last acknowledged CTRL write, the value before it, and a CTRL write in flight
+  bit     swap_value = 1'b0;
+  bit     swap_before = 1'b0;
+  longint swap_ack_cycle = -1;
+  bit     swap_write_open = 1'b0;
+  bit     swap_write_value = 1'b0;
+
   // S and FB_PHASE in effect from the last re-centre, and those kept with the last capture
   int active_separation = 4;
   int active_fb_phase = 0;
@@ -260,7 +267,7 @@ module inbound_tx_tb;
 
   function automatic logic [31:0] reg_mask(logic [13:0] addr);
     case (addr)
-      A_CTRL: return 32'h0000_000F;
+      A_CTRL: return 32'h0000_001F;
       A_IRQ_EN: return 32'h0000_0FFF;
       A_RESP: return 32'hFFFF_FFFF;
       A_TRIM: return 32'h0000_FFFF;
@@ -289,6 +296,9 @@ module inbound_tx_tb;
     for (int a = 0; a < 20; a++) begin
       shadow[a] = 32'h0;
     end
+    swap_value = 1'b0;
+    swap_before = 1'b0;
+    swap_ack_cycle = -1;
     shadow[A_FB_CTRL] = 32'h0000_0424;
     loop_valid = 1'b0;
     capture_valid = 1'b0;
@@ -376,6 +386,8 @@ module inbound_tx_tb;
   logic [27:0] seen_dac [MAX_SAMPLES];
   int          cur_len = 0;
   longint      cur_first = 0;
+  bit          cur_swap = 1'b0;
+  bit          cur_swap_open = 1'b0;
   int          cur_cap_offset = 0;
   bit          cur_cap_en = 1'b0;
   bit          cur_deferred = 1'b0;
@@ -494,6 +506,11 @@ module inbound_tx_tb;
     end
   endfunction
 
+  // predistorter sample as the DAC port shows it
+  function automatic logic [27:0] port_order(logic [27:0] sample, bit swap);
+    return swap ? {sample[13:0], sample[27:14]} : sample;
+  endfunction
+
   function automatic int burst_samples(int id);
     return (32 * msg_len[id] * (int'(shadow[A_SPREAD][7:0]) + 1) + 7) * 30;
   endfunction
@@ -515,7 +532,7 @@ module inbound_tx_tb;
     for (int l = 0; l < 32; l++) begin
       corr[l] = 0;
       for (int n = 0; n < 512; n++) begin
-        if (n - l >= 0 && n + base <= 511) begin
+        if (n >= 31 && n + base <= 511) begin
           ri = hi16(cap_ref[n - l]);
           rq = lo16(cap_ref[n - l]);
           zi = fb_re(cap_fb[n + base]);
@@ -617,6 +634,12 @@ module inbound_tx_tb;
     make_dac(cur_len);
     cur_first = b.first;
     cur_cap_offset = int'(shadow[A_CAP_OFF][15:0]);
+
+    // a CTRL write that changes IQ_SWAP between its request and its acknowledge may or may not
+    // reach this burst, so the first sample that tells them apart decides for the whole burst
+    cur_swap = swap_value;
+    cur_swap_open = (swap_write_open && swap_write_value != swap_value) ||
+                    (swap_ack_cycle >= cur_first && swap_before != swap_value);
     cur_cap_en = shadow[A_CTRL][2];
     cur_deferred = b.deferred;
     for (int q = 0; q < framer_queue.size(); q++) begin
@@ -706,7 +729,14 @@ module inbound_tx_tb;
           burst_begin();
         end
         exp_valid = 1'b1;
-        expected = exp_dac[j];
+        if (cur_swap_open && dac_valid && dac_cycle > dac_grace_until &&
+            port_order(exp_dac[j], 1'b0) != port_order(exp_dac[j], 1'b1)) begin
+          if (seen == port_order(exp_dac[j], !cur_swap)) begin
+            cur_swap = !cur_swap;
+          end
+          cur_swap_open = 1'b0;
+        end
+        expected = port_order(exp_dac[j], cur_swap);
         seen_dac[j] = seen;
         if (!dac_valid) begin
           gap_cycles++;
@@ -749,6 +779,7 @@ module inbound_tx_tb;
 
   // ADC port: loopback of the DAC samples and history of what the port shows
   bit loopback = 1'b0;
+  bit board_swap = 1'b0;
   bit valid_drops = 1'b0;
   int adc_edges = 0;
   int loop_cycles = 3;
@@ -768,7 +799,7 @@ module inbound_tx_tb;
     loop_pipe[0] = dac_hist[int'((dac_cycle - 1) % HIST)];
     adc_edges++;
     if (loopback) begin
-      d = loop_pipe[loop_cycles];
+      d = port_order(loop_pipe[loop_cycles], board_swap);
       adc_i = d[27:16];
       adc_q = d[13:2];
       adc_valid = !(valid_drops && adc_edges % 37 == 5);
@@ -886,6 +917,10 @@ module inbound_tx_tb;
     reg_wdata = wdata;
     reg_aborted = 1'b0;
     acc_start_cycle = dac_cycle;
+    if (write && addr == A_CTRL) begin
+      swap_write_open = 1'b1;
+      swap_write_value = wdata[4];
+    end
     waited = 0;
     rdata = 32'h0;
     error = 1'b0;
@@ -895,6 +930,7 @@ module inbound_tx_tb;
       if (!rst_bb_n) begin
         reg_aborted = 1'b1;
         reg_req = 1'b0;
+        swap_write_open = 1'b0;
         return;
       end
       if (waited > reg_timeout) begin
@@ -906,6 +942,12 @@ module inbound_tx_tb;
     rdata = reg_rdata;
     error = reg_error;
     reg_req = 1'b0;
+    if (swap_write_open && !error) begin
+      swap_before = swap_value;
+      swap_value = swap_write_value;
+      swap_ack_cycle = acc_end_cycle;
+    end
+    swap_write_open = 1'b0;
     waited = 0;
     do begin
       @(negedge clk_bb);
@@ -1649,6 +1691,7 @@ module inbound_tx_tb;
     int n;
     int len;
     longint d;
+    logic [27:0] sample;
     logic [31:0] a;
     logic [31:0] taps_saved [2048];
     bit known_saved [2048];
@@ -1667,9 +1710,10 @@ module inbound_tx_tb;
       make_dac(len);
       err[f] = 0.0;
       for (int j = 0; j < len; j++) begin
-        d = longint'($signed(seen_dac[j][27:14])) - longint'($signed(exp_dac[j][27:14]));
+        sample = port_order(exp_dac[j], cur_swap);
+        d = longint'($signed(seen_dac[j][27:14])) - longint'($signed(sample[27:14]));
         err[f] += real'(d * d);
-        d = longint'($signed(seen_dac[j][13:0])) - longint'($signed(exp_dac[j][13:0]));
+        d = longint'($signed(seen_dac[j][13:0])) - longint'($signed(sample[13:0]));
         err[f] += real'(d * d);
       end
     end
@@ -2101,8 +2145,16 @@ module inbound_tx_tb;
       rd_check(rw[r], (32'h5A5A_A5A5 ^ 32'(rw[r])) & reg_mask(rw[r]), "pattern");
     end
     wr(A_CTRL, 32'hFFFF_FFF4);
+    rd_check(A_CTRL, 32'h14, "CAP_EN and IQ_SWAP");
+    wr(A_CTRL, 32'hFFFF_FFE4);
     rd_check(A_CTRL, 32'h4, "CAP_EN only");
+
+    // FB_EN set for a moment can re-centre the FIFO, so FB_RECENTRE is left out
+    wr(A_CTRL, 32'hFFFF_FFFF);
+    rd_check(A_CTRL, 32'h1F, "all ones");
     wr(A_CTRL, 32'h0);
+    wait_cycles(20);
+    check_irq(12'(1 << I_FB_RECENTRE));
     wr(A_IRQ_EN, 32'hFFFF_F555);
     rd_check(A_IRQ_EN, 32'h555, "IRQ_ENABLE");
     wr(A_IRQ_EN, 32'h0000_0FFF);
@@ -2506,8 +2558,9 @@ module inbound_tx_tb;
     // the burst against the tables it used
     make_dac(cur_len);
     for (int j = 0; j < cur_len; j++) begin
-      if (seen_dac[j] !== exp_dac[j]) begin
-        fail($sformatf("burst during the cut pass, sample %0d: %h, expected %h", j, seen_dac[j], exp_dac[j]));
+      if (seen_dac[j] !== port_order(exp_dac[j], cur_swap)) begin
+        fail($sformatf("burst during the cut pass, sample %0d: %h, expected %h", j, seen_dac[j],
+                       port_order(exp_dac[j], cur_swap)));
         break;
       end
     end
@@ -3244,6 +3297,235 @@ module inbound_tx_tb;
     check_irq();
   endtask
 
+  // the last burst against the bench model with the rails in the given order
+  function automatic void check_orientation(bit swap, string what);
+    int differ;
+    differ = 0;
+    for (int j = 0; j < cur_len; j++) begin
+      if (seen_dac[j] !== port_order(exp_dac[j], swap)) begin
+        fail($sformatf("%s: burst sample %0d %h, expected %h with IQ_SWAP %0d", what, j, seen_dac[j],
+                       port_order(exp_dac[j], swap), swap));
+        return;
+      end
+      if (exp_dac[j][27:14] != exp_dac[j][13:0]) begin
+        differ++;
+      end
+    end
+    if (differ == 0) begin
+      fail($sformatf("bench: %s has no sample with dac_i and dac_q apart", what));
+    end
+  endfunction
+
+  // IQ_SWAP on the DAC port, held for a whole burst, and cleared by rst_dac_n
+  task automatic run_iq_swap();
+    int id;
+    int next;
+    int f;
+    int len;
+    int open_bursts;
+    longint first;
+    longint request;
+    longint acknowledge;
+    logic [31:0] written;
+    logic [27:0] swapped;
+    logic [31:0] data;
+    start_up();
+    setup_case("burst_a");
+    f = int'(v_params[7]);
+    len = int'(v_params[8]);
+
+    // the case's burst with the rails exchanged, its capture as without IQ_SWAP
+    wr(A_CTRL, 32'h15);
+    rd_check(A_CTRL, 32'h15, "TX_EN, CAP_EN and IQ_SWAP");
+    board_swap = 1'b1;
+    do_time_sync();
+    feedback_on();
+    check_irq();
+    id = case_message();
+    send_message(id);
+    burst_after(300, f);
+    wait_bursts_done();
+    for (int j = 0; j < len; j++) begin
+      swapped = {v_dac[j][13:0], v_dac[j][27:14]};
+      if (seen_dac[j] !== swapped) begin
+        fail($sformatf("case %s with IQ_SWAP, sample %0d: dac_i %0d dac_q %0d, expected %0d %0d", case_name, j,
+                       $signed(seen_dac[j][27:14]), $signed(seen_dac[j][13:0]), $signed(swapped[27:14]),
+                       $signed(swapped[13:0])));
+        break;
+      end
+    end
+    find_latency();
+    check_status();
+    check_irq();
+
+    // feedback off for the bursts that follow
+    wr(A_CTRL, 32'h11);
+    fb_steady = 1'b0;
+    wait_cycles(50);
+    check_status();
+    check_irq();
+
+    // written inside a burst, IQ_SWAP leaves that burst alone and reaches the next
+    for (int k = 0; k < 2; k++) begin
+      id = case_message();
+      send_message(id);
+      burst_after(300, f);
+      first = sched[0].first;
+      while (dac_cycle < first + 900) begin
+        @(negedge clk_bb);
+      end
+      wr(A_CTRL, k == 0 ? 32'h1 : 32'h11);
+      if (acc_start_cycle <= first || acc_end_cycle >= first + len - 1) begin
+        fail($sformatf("bench: CTRL write from cycle %0d to %0d, burst from %0d to %0d", acc_start_cycle,
+                       acc_end_cycle, first, first + len - 1));
+      end
+      wait_bursts_done();
+      check_orientation(k == 0, "burst with IQ_SWAP written inside it");
+      id = case_message();
+      send_message(id);
+      burst_after(300, f);
+      wait_bursts_done();
+      check_orientation(k == 1, "burst after IQ_SWAP was written");
+    end
+    check_status();
+    check_irq();
+
+    // Two writes in each burst, their requests one cycle nearer to its first and to its last
+    // sample from one burst to the next. A burst that opens between request and acknowledge may
+    // take either value. The requests rise on clk_bb edges, so the burst moves by up to two
+    // clk_dac cycles against them to reach every cycle of the write.
+    // The Q code seed 0x402 starts and ends the case's message with opposite I and Q chips, so
+    // that the first and last three samples show the order of the rails.
+    wr(A_SEED, {16'h0402, v_params[2][15:0]});
+    open_bursts = 0;
+    for (int k = 0; k < 48; k++) begin
+      id = case_message();
+      send_message(id);
+      wait_cycles(k % 3);
+      burst_after(300, f);
+      first = sched[0].first;
+      while (dac_cycle < first - 15 + k / 3) begin
+        @(negedge clk_bb);
+      end
+      written = swap_value ? 32'h1 : 32'h11;
+      wr(A_CTRL, written, 1'b1);
+      request = acc_start_cycle;
+      acknowledge = acc_end_cycle;
+      while (dac_cycle < first + len - 16 + k / 3) begin
+        @(negedge clk_bb);
+      end
+      wr(A_CTRL, swap_value ? 32'h1 : 32'h11, 1'b1);
+      wait_bursts_done();
+      if (k == 0) begin
+        for (int j = 0; j < 3; j++) begin
+          if (port_order(exp_dac[j], 1'b1) == exp_dac[j] ||
+              port_order(exp_dac[len - 1 - j], 1'b1) == exp_dac[len - 1 - j]) begin
+            fail($sformatf("bench: burst sample %0d or %0d has dac_i equal to dac_q", j, len - 1 - j));
+          end
+        end
+      end
+      if (request <= first && acknowledge >= first) begin
+        open_bursts++;
+        note($sformatf("burst opened in cycle %0d of a CTRL write lasting %0d: %s IQ_SWAP", first - request,
+                       acknowledge - request, cur_swap == written[4] ? "new" : "old"));
+      end
+    end
+    note($sformatf("%0d of 48 bursts opened while IQ_SWAP was being written", open_bursts));
+    id = case_message();
+    send_message(id);
+    burst_after(300, f);
+    wait_bursts_done();
+    check_orientation(swap_value, "burst after the last write");
+    wr(A_SEED, v_params[2]);
+    check_status();
+    check_irq();
+
+    // a board that exchanges the rails again gives the automatic pass the loopback of any board
+    wr(A_CTRL, 32'h1D);
+    feedback_on();
+    check_irq();
+    id = case_message();
+    send_message(id);
+    burst_after(300, f);
+    wait_bursts_done();
+    check_orientation(1'b1, "captured burst with IQ_SWAP");
+    wait_pass();
+    check_pass_registers();
+    if (!pass_lag[31]) begin
+      fail($sformatf("ADAPT_LAG %h: no valid lag on a board that exchanges the rails", pass_lag));
+    end
+    check_status();
+    check_irq();
+    wr(A_CTRL, 32'h11);
+    fb_steady = 1'b0;
+    board_swap = 1'b0;
+    wait_cycles(50);
+    check_status();
+    check_irq();
+
+    // rst_dac_n inside a burst sent with IQ_SWAP, with the next burst armed
+    if (!swap_value) begin
+      wr(A_CTRL, 32'h11);
+    end
+    id = case_message();
+    next = case_message();
+    send_message(id);
+    send_message(next);
+    burst_after(300, f);
+    first = sched[0].first;
+    while (dac_cycle < first + 20) begin
+      @(negedge clk_dac);
+    end
+    send_epoch(epoch_for(first + len + 300, f));
+    while (dac_cycle < first + 700) begin
+      @(negedge clk_dac);
+    end
+    dac_reset(4);
+
+    // the first access after the reset finds IQ_SWAP cleared
+    @(negedge clk_bb);
+    rd(A_CTRL, data, 1'b1);
+    if (data !== 32'h0) begin
+      fail($sformatf("CTRL %h in the first read after rst_dac_n, IQ_SWAP set before it", data));
+    end
+    foreach (shadow[r]) begin
+      if (reg_is_rw(14'(r))) begin
+        rd_check(14'(r), shadow[r], "after rst_dac_n");
+      end
+    end
+    check_result_registers_clear();
+    check_status();
+    check_irq();
+    write_case_registers();
+    wr(A_IRQ_EN, 32'h0000_0FFF);
+    wr(A_CTRL, 32'h1);
+    do_time_sync();
+    id = case_message();
+    send_message(id);
+    burst_after(300, f);
+    wait_bursts_done();
+    check_orientation(1'b0, "first burst after rst_dac_n");
+    check_status();
+    check_irq();
+
+    // a CTRL write in the first cycle after rst_dac_n is kept, and the next burst takes it
+    wr(A_CTRL, 32'h10);
+    dac_reset(4);
+    @(negedge clk_bb);
+    wr(A_CTRL, 32'h11, 1'b1);
+    rd_check(A_CTRL, 32'h11, "written in the first cycle after rst_dac_n");
+    write_case_registers();
+    wr(A_IRQ_EN, 32'h0000_0FFF);
+    do_time_sync();
+    id = case_message();
+    send_message(id);
+    burst_after(300, f);
+    wait_bursts_done();
+    check_orientation(1'b1, "burst after a CTRL write in the first cycle after rst_dac_n");
+    check_status();
+    check_irq();
+  endtask
+
   // sustained bursts with automatic passes on the loopback
   task automatic run_workload();
     int ids [2];
@@ -3355,6 +3637,7 @@ module inbound_tx_tb;
       "reset_bb": run_reset_bb();
       "reset_adc": run_reset_adc();
       "workload": run_workload();
+      "iq_swap": run_iq_swap();
       "model": run_model();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -433,6 +433,39 @@ module inbound_tx_survivor_tb;
     end
   endtask
 
+  // IQ_SWAP cleared by rst_dac_n, and CTRL read or written in the first cycle after the reset
+  task automatic run_iq_swap_after_dac_reset();
+    logic [31:0] data;
+    logic error;
+    start_up();
+    for (int offset = 0; offset < 40; offset++) begin
+      write_reg(ADDR_CTRL, 32'h10);
+      check_reg(ADDR_CTRL, 32'h10, "CTRL with IQ_SWAP set");
+      @(negedge clk_bb);
+      reg_write = 1'b0;
+      reg_addr = 14'h3FFF;
+      reg_wdata = 32'hFFFF_FFFF;
+      rst_dac_n = 1'b0;
+      wait_dac(3);
+      @(posedge clk_bb);
+      #(0.5 * real'(offset));
+      rst_dac_n = 1'b1;
+      wait_bb(1);
+      if (offset % 2 == 0) begin
+        reg_cycle(1'b0, ADDR_CTRL, 32'h0, data, error);
+        if (error || data !== 32'h0) begin
+          fail($sformatf("CTRL read in the first cycle after rst_dac_n: %h, error %b", data, error));
+        end
+      end else begin
+        reg_cycle(1'b1, ADDR_CTRL, 32'h10, data, error);
+        if (error || data !== 32'h0) begin
+          fail($sformatf("CTRL write in the first cycle after rst_dac_n: data %h, error %b", data, error));
+        end
+        check_reg(ADDR_CTRL, 32'h10, "IQ_SWAP written in the first cycle after rst_dac_n");
+      end
+    end
+  endtask
+
   // rst_bb_n while a table write waits behind a pass
   int cut_done = 0;
   logic [31:0] cut_value;
@@ -670,6 +703,7 @@ module inbound_tx_survivor_tb;
       "access_after_bb_reset": run_access_after_bb_reset();
       "pass_at_burst_window": run_pass_at_burst_window();
       "capture_after_adc_reset": run_capture_after_adc_reset();
+      "iq_swap_after_dac_reset": run_iq_swap_after_dac_reset();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     wait_dac(20);
