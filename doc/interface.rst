@@ -21,7 +21,7 @@ Ports
    * - rst_dac_n
      - in
      -
-     - Active-low reset of the clk_dac domain. Assertion and release both take effect on clk_dac edges.
+     - Active-low reset of the clk_dac domain. Assertion and release both take effect on clk_dac edges. The domain enters reset after the second edge at which rst_dac_n is sampled low, and leaves it after the second edge at which it is sampled high, so a time_sync is taken from the third such edge.
    * - time_sync
      - in
      - clk_dac
@@ -166,7 +166,7 @@ Message errors are handled as follows. Each sets IRQ_STATUS.MSG_ERROR unless sta
    * - Case
      - Outcome
    * - A start word while a message is being written
-     - The partial message is dropped. The new message is written in its place.
+     - The partial message is dropped. The new message is written in its place. A start word never counts as a 129th data word.
    * - A 129th data word of any kind, a last word included
      - The partial message is dropped. Words up to the next start word are discarded without a further error.
    * - A message or last word outside a message
@@ -174,9 +174,9 @@ Message errors are handled as follows. Each sets IRQ_STATUS.MSG_ERROR unless sta
    * - rst_bb_n asserted while a message is being written
      - The partial message is dropped.
    * - A start word while both halves hold complete messages
-     - The whole new message is discarded up to its last word, and IRQ_STATUS.MSG_DISCARDED is set instead of MSG_ERROR. Epoch words in between are still taken.
+     - The whole new message is discarded up to its last word, and IRQ_STATUS.MSG_DISCARDED is set instead of MSG_ERROR, whatever the length of the discarded message. Epoch words in between are still taken.
 
-A start word that arrives while words are being discarded is judged afresh, without an error, and an rst_bb_n assertion ends any discarding. An epoch word is never held behind a message: the stream keeps being read while both halves are full, so an epoch always reaches the timing servo.
+A start word that arrives while words are being discarded is judged afresh, without an error, and an rst_bb_n assertion ends any discarding. A start word that reaches the framer as a half is freed is either written or discarded, and the order is free. An epoch word is never held behind a message: the stream keeps being read while both halves are full, so an epoch always reaches the timing servo.
 
 bb_ready is low while rst_bb_n is asserted, while the clk_dac domain is in reset, and for a few cycles after either reset ends. It can stay high for up to 4 clk_bb cycles after rst_dac_n is asserted, and words taken in that window are discarded. It is also low while the 8-word input FIFO is full. The words of the input FIFO that are not yet taken by the framer are discarded when either domain is reset.
 
@@ -225,7 +225,7 @@ Addresses are word addresses on reg_addr. All registers are in the clk_dac domai
    * - 0x005
      - TIME
      - RO
-     - The time base in whole cycles.
+     - The time base in whole cycles. Not defined while TIME_VALID is 0.
    * - 0x006
      - RESP_DELAY
      - RW
@@ -269,7 +269,7 @@ Addresses are word addresses on reg_addr. All registers are in the clk_dac domai
    * - 0x010
      - BURST_START
      - RO
-     - The scheduled first-sample time t1 of the armed or last burst (bits 27:0) and its phase offset f (bits 31:28).
+     - The scheduled first-sample time t1 of the burst armed last, whether it was sent or cancelled (bits 27:0) and its phase offset f (bits 31:28).
    * - 0x011
      - ADAPT_LAG
      - RO
@@ -320,6 +320,8 @@ An epoch word E is paired with the oldest complete message that is neither armed
 
 all in sixteenths. P is the exact sum of the two signed 16-bit values, sign-extended to 32 bits. The first sample of the burst is at time t1 = ceil(A / 16) - 120, taken modulo 2^28, and the interpolator phase offset is f = 16 ceil(A / 16) - A, from 0 to 15. A is computed when the epoch is taken, from the register values at that moment. The epoch is late when t1 - T, as a signed 28-bit number, is below 64, where T is the cycle in which the epoch is taken.
 
+The first row of the table below that applies gives the outcome.
+
 .. list-table:: Epoch outcomes
    :header-rows: 1
 
@@ -336,7 +338,9 @@ all in sixteenths. P is the exact sum of the two signed 16-bit values, sign-exte
    * - An armed burst falls due (at time t1 - 20) while the previous burst is still active
      - The armed burst is cancelled and BURST_OVERLAP is set. Its message stays queued.
 
-The epoch is taken within 24 cycles of its transfer on the stream port when the input FIFO holds no other word, and EPOCH_LATE or EPOCH_DROPPED is set 2 cycles after it is taken. One burst can be armed while another is being sent. Clearing TX_EN does not cancel an armed burst. Two cycles after the last DAC sample of a burst its half of the buffer is freed, STATUS.BURST_ACTIVE falls and BURST_DONE is set. A burst counts as active until then. A time_sync while a burst is armed leaves t1 as it is, counted on the restarted time base.
+An epoch taken in the cycle in which the armed burst falls due is either armed or dropped with EPOCH_DROPPED, and the order is free.
+
+The epoch is taken within 24 cycles of its transfer on the stream port when the input FIFO holds no other word, and EPOCH_LATE or EPOCH_DROPPED is set 2 cycles after it is taken. One burst can be armed while another is being sent. Clearing TX_EN does not cancel an armed burst. Two cycles after the last DAC sample of a burst its half of the buffer is freed, STATUS.BURST_ACTIVE falls and BURST_DONE is set. A burst counts as active until the cycle in which BURST_ACTIVE falls, and a burst that falls due in that cycle is sent. A time_sync while a burst is armed leaves t1 as it is, counted on the restarted time base. A time_sync after the burst has fallen due leaves it as it is, and its first sample comes 20 cycles after it fell due.
 
 Burst waveform
 --------------
@@ -357,7 +361,7 @@ The predistorter forms, for each j,
 
 as an exact complex product sum, and the DAC port shows dac(j) = sat14((acc(j) + 2^15) >> 16) on each rail at time t1 + j. The gain index is idx(x) = min(511, floor(mag / 64)) with mag = max(|x_I|, |x_Q|) + floor(min(|x_I|, |x_Q|) / 2), where |-32768| is 32768. The gains are read at the time of use, so a gain stands for 1.0 at 16384.
 
-CODE_SEED, SPREAD and CAP_OFFSET are sampled when the burst opens and hold for the whole burst. The fixed latency from the interpolator output to the DAC port is 10 cycles.
+CODE_SEED, SPREAD, CAP_OFFSET and CTRL.CAP_EN are sampled when the burst opens and hold for the whole burst. The fixed latency from the interpolator output to the DAC port is 10 cycles.
 
 A burst sent with CTRL.IQ_SWAP at 1 leaves the block with the rails exchanged. dac_i carries the Q part of dac(j) and dac_q its I part. dac_valid, the zero outputs between bursts, the 10-cycle latency, capture and adaptation are the same as with IQ_SWAP at 0. The capture reference is taken ahead of the predistorter, and the feedback is the modulated signal returned by the board. A board that wires the DAC's I output to the modulator's Q input and the Q output to the I input therefore gives, with IQ_SWAP set, the same reference and feedback as a board wired without the exchange.
 
@@ -374,14 +378,14 @@ The capture latency L is counted from the clk_adc edge at the block's pin that s
 
 L is the same at every re-centre as long as the actual phase lies within one sixteenth of FB_PHASE. The block does not track the phase: when the clk_adc phase moves by more than one sixteenth, or clk_adc restarts at another phase, FB_PHASE must be calibrated again and FB_EN cleared and set. A new S or FB_PHASE takes effect at the next re-centre (a one-entry correction is not one), so both hold while FB_LOCKED is 1. FB_CTRL reads back the written values, not those in effect. The values in effect while a capture runs are kept with it when its 512th pair is stored, and a pass computes L from those of the last complete capture, which are S = 4 and FB_PHASE = 0 after rst_dac_n. The distance to FB_PHASE is taken without wrapping: an actual phase of 15.5 sixteenths is programmed as 15, not 0.
 
-When CAP_EN is 1 the capture unit stores burst samples CAP_OFFSET to CAP_OFFSET + 511 of x in CAPTURE_REF, and the feedback sample of the same cycle in CAPTURE_FB. The capture is complete (CAPTURE_DONE, STATUS.CAPTURE_VALID) when all 512 pairs were stored with FB_LOCKED high throughout. A burst that ends first leaves STATUS.CAPTURE_VALID at 0. Register writes to the capture tables do not change STATUS.CAPTURE_VALID.
+When CAP_EN is 1 the capture unit stores burst samples CAP_OFFSET to CAP_OFFSET + 511 of x in CAPTURE_REF, and the feedback sample of the same cycle in CAPTURE_FB. The capture is complete (CAPTURE_DONE, STATUS.CAPTURE_VALID) when all 512 pairs were stored with FB_LOCKED high throughout. A burst that ends first leaves STATUS.CAPTURE_VALID at 0. CAPTURE_VALID is cleared when a burst opens with CAP_EN at 1, and a burst with CAP_EN at 0 leaves it as it is. Register writes to the capture tables do not change STATUS.CAPTURE_VALID.
 
 The loopback lag seen between a reference sample and its feedback is the 10-cycle predistorter latency, plus the external path, plus the capture latency. LOOP_DELAY is written as 16 (lag - 10) - L, so the servo's path delay covers the external path only. The lag is a whole number of samples, so LOOP_DELAY is within 8 sixteenths of the external path.
 
 Adaptation pass
 ---------------
 
-A pass starts on a COMMAND write, or with ADAPT_AUTO after a burst during which CAPTURE_DONE was set. A COMMAND write during a pass is kept and starts the next pass, and one during a burst starts a pass after the burst. A pass that is due waits while a burst is active or an armed burst opens within 64 cycles, and STATUS.ADAPT_BUSY is 1 from the moment a pass is due until it ends. It reads the captured pairs r(n) = CAPTURE_REF[n] and z(n) = CAPTURE_FB[n], n from 0 to 511. The parts of z are bits 27:16 and 11:0 of the CAPTURE_FB word, as 12-bit signed numbers.
+A pass starts on a COMMAND write, or with ADAPT_AUTO after a burst during which CAPTURE_DONE was set. Any number of COMMAND writes during a pass start one more pass, and writes while a pass is due start no other. A COMMAND write during a burst starts a pass after the burst. ADAPT_AUTO is sampled when the burst ends. A pass that is due waits while a burst is active or an armed burst opens within 64 cycles, and STATUS.ADAPT_BUSY is 1 from the moment a pass is due until it ends. ADAPT_CTRL and ADAPT_CLAMP must not be written while STATUS.ADAPT_BUSY is 1. A pass reads the captured pairs r(n) = CAPTURE_REF[n] and z(n) = CAPTURE_FB[n], n from 0 to 511. The parts of z are bits 27:16 and 11:0 of the CAPTURE_FB word, as 12-bit signed numbers.
 
 The correlation step computes, for l from 0 to 31,
 
@@ -395,7 +399,7 @@ With a valid lag L the update step visits n from 0 to 511 in order, and for each
 - q = e b as an exact complex product, and d = (q + 2^(13 + MU)) >> (14 + MU) on each rail.
 - G_m[i] becomes the sum G_m[i] + d limited to -C to C on each rail, with i = idx(r(n - m)).
 
-The tables end exactly as if every update were applied one after another. A pass takes fewer than 1,700 cycles at any PD_TAPS. A pass ends with ADAPT_DONE set. If a burst opens during a pass, the pass stops at the end of the update of a pair (every tap of it), before the burst's first sample reaches the predistorter, and sets ADAPT_INCOMPLETE instead of ADAPT_DONE. The gain tables then hold the updates of the pairs visited so far. A pass does not start while a burst is active or a table access waits.
+The tables end exactly as if every update were applied one after another. A pass takes fewer than 1,700 cycles at any PD_TAPS. A pass ends with ADAPT_DONE set. If an armed burst comes within 64 cycles of opening while the pass still has pairs to update, the pass stops at the end of the update of a pair (every tap of it), before the burst's first sample reaches the predistorter, and sets ADAPT_INCOMPLETE instead of ADAPT_DONE. The gain tables then hold the updates of the pairs visited so far. A pass whose last update has been issued ends with ADAPT_DONE. A pass does not start while a burst is active or a table access waits.
 
 Resets
 ------

@@ -55,6 +55,10 @@ def unpack(word):
     return signed(word >> 16, 16), signed(word, 16)
 
 
+def unpack_feedback(word):
+    return signed(word >> 16, 12), signed(word, 12)
+
+
 # times
 
 def time_parts(word):
@@ -256,7 +260,7 @@ def update_tables(ref, fb, lag, gains, pd_taps, mu, clamp):
 
 def adapt_pass(ref_words, fb_words, gain_words, pd_taps, adapt_ctrl, adapt_clamp):
     ref = [unpack(word) for word in ref_words]
-    fb = [unpack(word) for word in fb_words]
+    fb = [unpack_feedback(word) for word in fb_words]
     mu = adapt_ctrl & 0xF
     base = adapt_ctrl >> 8 & 0xFF
     clamp = adapt_clamp & 0x7FFF
