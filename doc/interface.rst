@@ -178,14 +178,14 @@ Message errors are handled as follows. Each sets IRQ_STATUS.MSG_ERROR unless sta
 
 A start word that arrives while words are being discarded is judged afresh, without an error, and an rst_bb_n assertion ends any discarding. An epoch word is never held behind a message: the stream keeps being read while both halves are full, so an epoch always reaches the timing servo.
 
-bb_ready is low while rst_bb_n is asserted, while the clk_dac domain is in reset, and for a few cycles after either reset ends. It can stay high for up to 4 clk_bb cycles after rst_dac_n is asserted, and words taken in that window are discarded. It is also low while the 8-word input FIFO is full. The words of the input FIFO that are not yet taken by the framer are discarded when either domain is reset.
+bb_ready is low while rst_bb_n is asserted and for a few cycles after it ends. It falls when the clk_dac domain enters reset, at the second clk_dac edge at which rst_dac_n is low, without waiting for a clk_bb edge. It stays low until the stream can be written again, at most 8 clk_bb cycles after rst_dac_n is released. A word offered at the clk_bb edge at which bb_ready falls may or may not be taken, and if it is taken it is discarded with the input FIFO. A word taken at any later edge is not discarded by that reset. bb_ready is also low while the 8-word input FIFO is full. The words of the input FIFO that are not yet taken by the framer are discarded when either domain is reset.
 
 Register port
 -------------
 
-The register port uses a four-phase handshake on clk_bb. The host raises reg_req with reg_write, reg_addr and reg_wdata, and holds them. The block performs the access and raises reg_ack with reg_rdata and reg_error. The host then lowers reg_req, and the block lowers reg_ack. reg_rdata and reg_error are 0 whenever reg_ack is low. The host raises reg_req again only after it has seen reg_ack low. A register access takes about 10 clk_bb cycles. A table access can wait longer, as described under table access.
+The register port uses a four-phase handshake on clk_bb. The host raises reg_req with reg_write, reg_addr and reg_wdata, and holds them. The block performs the access and raises reg_ack with reg_rdata and reg_error. The host then lowers reg_req, and the block lowers reg_ack. reg_rdata and reg_error are 0 whenever reg_ack is low. The host raises reg_req again only after it has seen reg_ack low. A register access takes about 10 clk_bb cycles. The first access after rst_bb_n ends waits for the port's crossing to come back up, and a request raised in the first clk_bb cycle after the release is answered within 24 clk_bb cycles of the release. A table access can wait longer, as described under table access.
 
-While rst_bb_n is asserted reg_ack, reg_error, reg_rdata and reg_irq are 0. A request that is held while the clk_dac domain is in reset is not performed until that reset ends. If rst_bb_n is asserted during an access, the access either completes or does not take place, and the host starts it again after the reset.
+While rst_bb_n is asserted reg_ack, reg_error, reg_rdata and reg_irq are 0. A request that is held while the clk_dac domain is in reset is not performed until that reset ends. If rst_bb_n is asserted during an access, the access either completes or does not take place, and the host starts it again after the reset. A table access that is still waiting when rst_bb_n is asserted does not take place. After rst_bb_n the host may make any access first, and it is not held up by an access that the reset cut.
 
 Registers
 ---------
@@ -304,7 +304,9 @@ Any other address gives reg_error = 1 with no effect, and so does a write to a r
 Table access
 ------------
 
-A table access (INTERP_TAPS, GAIN, CAPTURE_REF, CAPTURE_FB) is performed only while no burst is active, no adaptation pass is running, and no armed burst opens within the next 64 cycles. Otherwise it waits, and STATUS.TABLE_BUSY is 1 while it waits or runs. The register port performs one access at a time, so the host itself always reads this bit as 0. The access itself takes fewer than 16 clk_dac cycles. A waiting table access goes ahead of an adaptation pass that is due to start. Register accesses other than table accesses never wait. Each access is atomic with respect to bursts and passes: a burst never reads a table half-written by the register port, and a pass never overwrites a value written by the register port during the pass.
+A table access (INTERP_TAPS, GAIN, CAPTURE_REF, CAPTURE_FB) is performed only while no burst is active, no adaptation pass is running, and no armed burst opens within the next 64 cycles. Otherwise it waits, and STATUS.TABLE_BUSY is 1 while it waits or runs. The register port performs one access at a time, so the host itself always reads this bit as 0. The access itself takes fewer than 16 clk_dac cycles. A waiting table access goes ahead of an adaptation pass that is due to start, and an epoch taken while it waits is dropped (see burst timing), so no burst is armed behind it.
+
+The wait is therefore bounded by the burst being sent, a pass that is running, and the one burst that was armed before the access arrived. A waiting table access is performed within 16 clk_dac cycles after STATUS.BURST_ACTIVE falls at the end of the first burst that opens after the request, or after the burst or pass in progress when no burst opens. The longest burst, a 128-word message at SF 256, has 31,457,490 samples and is active for at most 31,457,512 cycles. Two such bursts and the register port's own latency bound every table access: reg_ack rises at most 62,916,000 clk_dac cycles (0.514 s) after reg_req. Register accesses other than table accesses never wait. Each access is atomic with respect to bursts and passes: a burst never reads a table half-written by the register port, and a pass never overwrites a value written by the register port during the pass.
 
 Time base and time_sync
 -----------------------
@@ -329,8 +331,8 @@ all in sixteenths. P is the exact sum of the two signed 16-bit values, sign-exte
      - The epoch is dropped and EPOCH_LATE is set.
    * - Late: t1 less than 64 cycles after the cycle in which the epoch is taken, or in the past
      - The epoch is dropped and EPOCH_LATE is set. The message stays queued.
-   * - No complete message is waiting, or a burst is already armed
-     - The epoch is dropped and EPOCH_DROPPED is set.
+   * - No complete message is waiting, a burst is already armed, or a table access waits (STATUS.TABLE_BUSY)
+     - The epoch is dropped and EPOCH_DROPPED is set. A waiting message stays queued.
    * - Otherwise
      - The burst is armed (STATUS.ARMED, BURST_START).
    * - An armed burst falls due (at time t1 - 20) while the previous burst is still active
@@ -408,9 +410,9 @@ Each domain is reset on its own. The other domains keep running, and the crossin
    * - Reset
      - Effect
    * - rst_dac_n
-     - All registers return to their reset values, the time base becomes invalid, any armed or active burst and any pass stop, dac_valid falls within three clk_dac edges of the assertion, and both halves of the message buffer are freed. Unread words in the input FIFO are discarded. The register port does not answer until the reset ends. Table contents are kept, and a table write in progress either completes or does not take place.
+     - All registers return to their reset values, the time base becomes invalid, any armed or active burst and any pass stop, dac_valid falls within three clk_dac edges of the assertion, and both halves of the message buffer are freed. Unread words in the input FIFO are discarded, and bb_ready falls as the domain enters reset (see stream port). A register request raised shortly before the assertion, up to 3 clk_bb cycles before it, is performed either before the reset or after it, and the order is free. If it is performed before, its answer can come while the reset is asserted, and a write is then cleared by the reset. Requests raised later wait until the reset ends. Table contents are kept, and a table write in progress either completes or does not take place.
    * - rst_bb_n
-     - The stream port and the register port stop. bb_ready and reg_ack fall. A message being written is dropped (MSG_ERROR), unread FIFO words are discarded, and complete messages and the schedule are kept.
+     - The stream port and the register port stop. bb_ready and reg_ack fall. A message being written is dropped (MSG_ERROR), unread FIFO words are discarded, and complete messages and the schedule are kept. A table access that is still waiting is dropped.
    * - rst_adc_n
      - Feedback stops. FB_LOCKED falls and FB_LOST and, on restart, FB_RECENTRE are set. A capture in progress is not complete.
 
