@@ -126,7 +126,8 @@ module servo
   assign ev_overlap = due && burst_active;
 
   // the epoch is taken in the cycle of epoch_valid and acted on one cycle
-  // later, while the framer holds epoch_start
+  // later, while the framer holds epoch_start. no burst is armed while a table
+  // access waits, so the access waits for at most the active and armed bursts
   assign late = !cfg_tx_en || !time_valid || $signed(epoch_lead) < $signed(28'(TX_LEAD));
   assign message_waiting = full_halves > {1'b0, burst_active};
 
@@ -137,8 +138,8 @@ module servo
       arm <= 1'b0;
     end else begin
       ev_epoch_late <= epoch_valid && late;
-      ev_epoch_dropped <= epoch_valid && !late && (armed || !message_waiting);
-      arm <= epoch_valid && !late && !armed && message_waiting;
+      ev_epoch_dropped <= epoch_valid && !late && (armed || !message_waiting || tbl_wait);
+      arm <= epoch_valid && !late && !armed && message_waiting && !tbl_wait;
     end
   end
 
