@@ -86,6 +86,12 @@ set_false_path -hold -from [get_clocks clk_bb] -to $bb_to_dac
 set dac_to_bb [get_cells {u_bb_rx.g_rd_gray_bb*.u_sync.stage1* u_bb_rx.u_rd_up_bb.stage1* u_bb_rx.u_rd_echo_bb.stage1*}]
 set_max_delay 8.169 -ignore_clock_latency -from [get_clocks clk_dac] -to $dac_to_bb
 set_false_path -hold -from [get_clocks clk_dac] -to $dac_to_bb
+# the clk_dac reset clears both stages of the clk_bb copy of the read side's up
+# flag. their data is 0 whenever that reset is released, so recovery is bounded
+# like the data and removal is not checked
+set dac_reset_to_bb [get_cells u_bb_rx.u_rd_up_bb.q*]
+set_max_delay 8.169 -ignore_clock_latency -from [get_cells u_rst_dac.stage2*] -to $dac_reset_to_bb
+set_false_path -hold -from [get_cells u_rst_dac.stage2*] -to $dac_reset_to_bb
 # a fifo word is read only after the synchronized write pointer shows it, so
 # its path is bounded like the pointer's and has no hold check
 set bb_words [get_cells u_bb_rx.store*]

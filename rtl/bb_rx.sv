@@ -43,6 +43,7 @@ module bb_rx (
   logic        rd_up_bb;
   logic        rd_echo_bb;
   logic        bb_released;
+  logic        ready;
   logic        push;
   logic        full_next;
   logic        clear;
@@ -69,9 +70,12 @@ module bb_rx (
     );
   end
 
+  // the clk_dac reset clears this copy at once, so bb_ready falls as that
+  // domain enters reset. rd_up is low when the reset is released and stays low
+  // until the handshake, so the release cannot change the copy
   sync_cell u_rd_up_bb (
     .clk   (clk_bb),
-    .rst_n (1'b1),
+    .rst_n (rst_dac_n),
     .d     (rd_up),
     .q     (rd_up_bb)
   );
@@ -91,6 +95,7 @@ module bb_rx (
   );
 
   // write side
+  assign bb_ready = ready && rd_up_bb;
   assign push = bb_valid && bb_ready;
   assign wr_bin = gray_to_bin(wr_gray);
   assign wr_gray_next = push ? bin_to_gray(wr_bin + 4'd1) : wr_gray;
@@ -116,18 +121,20 @@ module bb_rx (
     end
   end
 
-  // the echo falls only once no word can still be pushed and the pointer is final
+  // the echo falls only once no word can still be pushed and the pointer is
+  // final. ready keeps it up one cycle after a push that the clk_dac reset
+  // cut close to the edge
   always_ff @(posedge clk_bb) begin
-    wr_echo <= rd_up_bb || bb_ready || clear_pending;
+    wr_echo <= rd_up_bb || ready || clear_pending;
   end
 
   always_ff @(posedge clk_bb or negedge rst_bb_n) begin
     if (!rst_bb_n) begin
       wr_up <= 1'b0;
-      bb_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
       wr_up <= wr_up || (!rd_echo_bb && bb_released);
-      bb_ready <= wr_up && rd_echo_bb && rd_up_bb && !full_next;
+      ready <= wr_up && rd_echo_bb && rd_up_bb && !full_next;
     end
   end
 

@@ -77,7 +77,8 @@ reason = "gray write and read pointers of the stream fifo, one bit changes per w
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bb_rx.wr_up*", "u_bb_rx.wr_echo*", "u_bb_rx.rd_up*", "u_bb_rx.rd_echo*"]
-reason = "link levels of the stream fifo and their echoes, where the clk_dac copy of wr_up gives bb_side_reset"
+gated_by = ["u_rst_dac.stage2"]
+reason = "link levels of the stream fifo and their echoes, where the clk_dac copy of wr_up gives bb_side_reset. The clk_dac reset clears the clk_bb copy of rd_up at once, and rd_up stays low from then until the handshake, so the release leaves that copy at 0"
 
 [[crossing]]
 scheme = "qualified"
