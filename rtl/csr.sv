@@ -9,6 +9,7 @@ module csr
   input  logic               acc_write,
   input  logic [13:0]        acc_addr,
   input  logic [31:0]        acc_wdata,
+  input  logic               acc_cancel,
   output logic               acc_done,
   output logic [31:0]        acc_rdata,
   output logic               acc_error,
@@ -125,6 +126,7 @@ module csr
   logic        access_error;
   logic        reg_write;
   logic        reg_done;
+  logic        tbl_finish;
   logic [31:0] reg_rdata;
   logic [31:0] table_rdata;
   logic [4:0]  reg_addr;
@@ -157,7 +159,9 @@ module csr
       tbl_wait <= 1'b0;
     end else begin
       reg_done <= acc_req && !(table_hit && !access_error);
-      if (acc_req && table_hit) begin
+      if (acc_cancel) begin
+        tbl_wait <= 1'b0;
+      end else if (acc_req && table_hit) begin
         tbl_wait <= 1'b1;
       end else if (tbl_done) begin
         tbl_wait <= 1'b0;
@@ -165,7 +169,10 @@ module csr
     end
   end
 
-  assign tbl_req = tbl_start;
+  // a cancel can meet a grant that the servo has already counted, so the
+  // table strobe and the answer follow tbl_wait rather than the count alone
+  assign tbl_req = tbl_start && tbl_wait;
+  assign tbl_finish = tbl_done && tbl_wait;
   assign tbl_write = acc_write;
   assign tbl_addr = acc_addr;
   assign tbl_wdata = acc_wdata;
@@ -179,13 +186,13 @@ module csr
     end
   end
 
-  assign acc_done = reg_done || tbl_done;
+  assign acc_done = reg_done || tbl_finish;
   assign acc_error = reg_done && access_error;
 
   always_comb begin
     acc_rdata = '0;
     if (!acc_write) begin
-      if (tbl_done) begin
+      if (tbl_finish) begin
         acc_rdata = table_rdata;
       end else if (reg_done && !access_error) begin
         acc_rdata = reg_rdata;

@@ -160,6 +160,7 @@ module inbound_tx
 
   // register port
   logic        acc_req;
+  logic        acc_cancel;
   logic        acc_write;
   logic [13:0] acc_addr;
   logic [31:0] acc_wdata;
@@ -169,28 +170,29 @@ module inbound_tx
   logic        irq_level;
 
   reg_port u_reg_port (
-    .clk_bb    (clk_bb),
-    .rst_bb_n  (rst_bb_sync_n),
-    .reg_req   (reg_req),
-    .reg_write (reg_write),
-    .reg_addr  (reg_addr),
-    .reg_wdata (reg_wdata),
-    .reg_ack   (reg_ack),
-    .reg_error (reg_error),
-    .reg_rdata (reg_rdata),
-    .reg_irq   (reg_irq),
-    .clk_dac   (clk_dac),
-    .clk_reg   (clk_reg),
-    .rst_dac_n (rst_dac_sync_n),
-    .en_reg    (en_reg),
-    .acc_req   (acc_req),
-    .acc_write (acc_write),
-    .acc_addr  (acc_addr),
-    .acc_wdata (acc_wdata),
-    .acc_done  (acc_done),
-    .acc_rdata (acc_rdata),
-    .acc_error (acc_error),
-    .irq_level (irq_level)
+    .clk_bb     (clk_bb),
+    .rst_bb_n   (rst_bb_sync_n),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_error  (reg_error),
+    .reg_rdata  (reg_rdata),
+    .reg_irq    (reg_irq),
+    .clk_dac    (clk_dac),
+    .clk_reg    (clk_reg),
+    .rst_dac_n  (rst_dac_sync_n),
+    .en_reg     (en_reg),
+    .acc_req    (acc_req),
+    .acc_cancel (acc_cancel),
+    .acc_write  (acc_write),
+    .acc_addr   (acc_addr),
+    .acc_wdata  (acc_wdata),
+    .acc_done   (acc_done),
+    .acc_rdata  (acc_rdata),
+    .acc_error  (acc_error),
+    .irq_level  (irq_level)
   );
 
   // settings
@@ -301,6 +303,7 @@ module inbound_tx
     .clk                 (clk_dac),
     .rst_n               (rst_dac_sync_n),
     .acc_req             (acc_req),
+    .acc_cancel          (acc_cancel),
     .acc_write           (acc_write),
     .acc_addr            (acc_addr),
     .acc_wdata           (acc_wdata),

@@ -17,6 +17,7 @@ module reg_port (
   input  logic        rst_dac_n,
   output logic        en_reg,
   output logic        acc_req,
+  output logic        acc_cancel,
   output logic        acc_write,
   output logic [13:0] acc_addr,
   output logic [31:0] acc_wdata,
@@ -152,6 +153,10 @@ module reg_port (
   // access side
   assign accept = req_dac && bb_up_dac && dac_up && !busy && !ack;
 
+  // an access that the host side's reset cut is dropped, so that this side's
+  // echo can fall and the host side can come back up without waiting for it
+  assign acc_cancel = busy && !bb_up_dac;
+
   always_ff @(posedge clk_reg or negedge rst_dac_n) begin
     if (!rst_dac_n) begin
       dac_up <= 1'b0;
@@ -163,7 +168,7 @@ module reg_port (
       acc_req <= accept;
       if (accept) begin
         busy <= 1'b1;
-      end else if (acc_done) begin
+      end else if (acc_done || acc_cancel) begin
         busy <= 1'b0;
       end
       if (busy && acc_done) begin
