@@ -183,7 +183,7 @@ bb_ready is low while rst_bb_n is asserted and for a few cycles after it ends. I
 Register port
 -------------
 
-The register port uses a four-phase handshake on clk_bb. The host raises reg_req with reg_write, reg_addr and reg_wdata, and holds them. The block performs the access and raises reg_ack with reg_rdata and reg_error. The host then lowers reg_req, and the block lowers reg_ack. reg_rdata and reg_error are 0 whenever reg_ack is low. The host raises reg_req again only after it has seen reg_ack low. A register access takes about 10 clk_bb cycles. The first access after rst_bb_n ends waits for the port's crossing to come back up, and a request raised in the first clk_bb cycle after the release is answered within 24 clk_bb cycles of the release. A table access can wait longer, as described under table access.
+The register port uses a four-phase handshake on clk_bb. The host raises reg_req with reg_write, reg_addr and reg_wdata, and holds them. The block performs the access and raises reg_ack with reg_rdata and reg_error. The host then lowers reg_req, and the block lowers reg_ack. reg_rdata and reg_error are 0 whenever reg_ack is low. The host raises reg_req again only after it has seen reg_ack low. A register access takes about 10 clk_bb cycles. The first access after rst_bb_n ends waits for the port's crossing to come back up, and a request raised in the first clk_bb cycle after the release is answered within 20 clk_bb cycles of the release. A table access can wait longer, as described under table access.
 
 While rst_bb_n is asserted reg_ack, reg_error, reg_rdata and reg_irq are 0. A request that is held while the clk_dac domain is in reset is not performed until that reset ends. If rst_bb_n is asserted during an access, the access either completes or does not take place, and the host starts it again after the reset. A table access that is still waiting when rst_bb_n is asserted does not take place. After rst_bb_n the host may make any access first, and it is not held up by an access that the reset cut.
 
@@ -410,7 +410,7 @@ Each domain is reset on its own. The other domains keep running, and the crossin
    * - Reset
      - Effect
    * - rst_dac_n
-     - All registers return to their reset values, the time base becomes invalid, any armed or active burst and any pass stop, dac_valid falls within three clk_dac edges of the assertion, and both halves of the message buffer are freed. Unread words in the input FIFO are discarded, and bb_ready falls as the domain enters reset (see stream port). A register request raised shortly before the assertion, up to 3 clk_bb cycles before it, is performed either before the reset or after it, and the order is free. If it is performed before, its answer can come while the reset is asserted, and a write is then cleared by the reset. Requests raised later wait until the reset ends. Table contents are kept, and a table write in progress either completes or does not take place.
+     - All registers return to their reset values, the time base becomes invalid, any armed or active burst and any pass stop, dac_valid falls within three clk_dac edges of the assertion, and both halves of the message buffer are freed. Unread words in the input FIFO are discarded, and bb_ready falls as the domain enters reset (see stream port). A register request raised shortly before the assertion, up to 4 clk_bb cycles before it, is performed either before the reset or after it, and the order is free. A request performed before the reset can be answered while the reset is asserted, and a write is then cleared by the reset. Requests raised later wait until the reset ends. Table contents are kept, and a table write in progress either completes or does not take place.
    * - rst_bb_n
      - The stream port and the register port stop. bb_ready and reg_ack fall. A message being written is dropped (MSG_ERROR), unread FIFO words are discarded, and complete messages and the schedule are kept. A table access that is still waiting is dropped.
    * - rst_adc_n
