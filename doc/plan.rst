@@ -152,7 +152,7 @@ The insertion window is held at the slow corner, the corner at which setup is si
 Crossings
 ---------
 
-Every crossing unit synchronizes the far side's state with sync_cell. Each side raises an up flag once it is out of reset, and echoes the far side's flag. A side comes up only after the far side has echoed its down state. The far side echoes it only when it can no longer transfer: the stream side has stopped pushing and its pointer is final, or the access side is idle. While either side is down, bb_rx sets its read pointer to the synchronized write pointer on every clk_rd edge, so unread words are discarded and no Gray pointer ever jumps while the other side reads it. The write pointer is cleared only while the clk_bb side has been in reset for a cycle and the read side is down. rd_not_empty, bb_side_reset and en_reg keep their regions open until both handshakes have settled. The register request fields and the answer are held registers, loaded when the synchronized request or acknowledge is seen.
+Every crossing unit synchronizes the far side's state with sync_cell. Each side raises an up flag once it is out of reset, and echoes the far side's flag. A side comes up only after the far side has echoed its down state. The far side echoes it only when it can no longer transfer: the stream side has stopped pushing and its pointer is final, or the access side is idle. While either side is down, bb_rx sets its read pointer to the synchronized write pointer on every clk_rd edge, so unread words are discarded and no Gray pointer ever jumps while the other side reads it. The write pointer is cleared only while the clk_bb side has been in reset for a cycle and the read side is down. rd_not_empty, bb_side_reset and en_reg keep their regions open until both handshakes have settled. The register request fields and the answer are held registers, loaded when the synchronized request or acknowledge is seen. The clk_dac domain's reset also clears both stages of bb_rx's clk_bb copy of rd_up at once, and bb_ready is the write side's ready flag gated by that copy, so it falls as the domain enters reset. rd_up is low when that reset is released and stays low until the handshake, so the release never changes the copy. A table access that is still waiting when rst_bb_n cuts it is dropped by csr, so the host's next access is not held behind it.
 
 The rate-matching FIFO's write pointer advances on every clk_adc edge and holds while the clk_adc side is in reset. Its MSB is synchronized on clk_fb twice, once from the rising and once from the falling clk_dac edge, and FB_PHASE selects the copy whose sampling edge lies further from the toggle. The selection is loaded only while the read side is not locked, so a copy never changes while it is locked. The falling edge of the selected MSB marks a wrap. At a wrap the read pointer is expected at F + 1 - S, so that each entry is read S clk_adc cycles after it is written. This places every S from 2 to 6 at least one cycle clear of both the write and the overwrite of an entry, even after one slip. The first wrap seen after start, clock restart or loss of lock sets the read pointer in one step. After that, n same-sign checks within a window of m move it by one entry (repeat or skip), never while a capture runs. The falling copy sees a toggle in the first half of a clk_dac cycle one edge earlier than the rising copy would, which is the case for FB_PHASE from 0 to 5. Its expected read pointer at a wrap is then one entry lower, so that every entry is read S + 2 clk_dac edges after the clk_adc edge that sampled it for every FB_PHASE, and the capture latency is 16 (S + 2) - FB_PHASE sixteenths. S and the copy in effect are loaded while the read side is not locked, so the wrap that centres it is already seen on the new copy, and the S and FB_PHASE in effect are kept with each capture for the pass that uses it.
 
@@ -519,7 +519,7 @@ The block is timed in two modes. In functional mode clk_dac and clk_adc have a p
 
 Cells and nets are derated by 5% early and late. Every input is driven by sg13g2_buf_4 and every output carries 20 fF. Port budgets count from the mean clock arrival at the registers, except the ADC port: its data arrives with clk_adc, so its 0.8 to 3.7 ns window counts from the clk_adc pin in functional mode. Scan chains 0 to 5 shift on clk_dac, chain 6 on clk_adc and chain 7 on clk_bb, and the tester takes 40% of the chain's period on each side (16 ns in shift mode).
 
-Every crossing is bounded to one clk_dac period with no hold check. That covers the synchronizer first stages, the stream FIFO words, the register port's held request and answer, and the rate-matching FIFO entries. The one tighter bound is the write pointer MSB's path to its two first stages, 1.0 ns with no hold check, since the copy selection counts on the toggle reaching them soon after the clk_adc edge (Crossings). Each reset port is bounded in the same way to its own synchronizer. There are no clock groups, no multicycle paths and no false paths other than the hold checks of these bounded crossings. In the flow scan_en is left free, so that hold repair also covers the shift paths, and sign-off holds it by case analysis in each mode.
+Every crossing is bounded to one clk_dac period with no hold check. That covers the synchronizer first stages, the stream FIFO words, the register port's held request and answer, and the rate-matching FIFO entries. The one tighter bound is the write pointer MSB's path to its two first stages, 1.0 ns with no hold check, since the copy selection counts on the toggle reaching them soon after the clk_adc edge (Crossings). Each reset port is bounded in the same way to its own synchronizer. The clk_dac reset's clear of the clk_bb copy of rd_up is bounded to one clk_dac period with no removal check, since the copy's data is 0 whenever that reset is released. There are no clock groups, no multicycle paths and no false paths other than the hold checks of these bounded crossings. In the flow scan_en is left free, so that hold repair also covers the shift paths, and sign-off holds it by case analysis in each mode.
 
 Budgets
 -------
