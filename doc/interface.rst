@@ -385,9 +385,9 @@ A pass starts on a COMMAND write, or with ADAPT_AUTO after a burst during which 
 
 The correlation step computes, for l from 0 to 31,
 
-  corr(l) = sum over n of sgn(r_I(n - l)) z_I(n + B) + sgn(r_Q(n - l)) z_Q(n + B),
+  corr(l) = sum over n from 31 to 511 - B of sgn(r_I(n - l)) z_I(n + B) + sgn(r_Q(n - l)) z_Q(n + B),
 
-over n with n - l at least 0 and n + B at most 511, where sgn is -1, 0 or +1. The lag is B + l for the lowest l with the largest corr(l). It is valid if that corr is above 0. Every pass that completes its correlation writes the lag and its validity to ADAPT_LAG and the correlation value to ADAPT_PEAK. A valid lag also writes LOOP_DELAY and sets STATUS.LOOP_VALID. An invalid lag changes neither.
+where sgn is -1, 0 or +1. Every lag is summed over the same 481 - B feedback samples, z(31 + B) to z(511). The lag is B + l for the lowest l with the largest corr(l). It is valid if that corr is above 0. Every pass that completes its correlation writes the lag and its validity to ADAPT_LAG and the correlation value to ADAPT_PEAK. A valid lag also writes LOOP_DELAY and sets STATUS.LOOP_VALID. An invalid lag changes neither.
 
 With a valid lag L the update step visits n from 0 to 511 in order, and for each n every tap m with n - m at least 0 and n + L at most 511:
 

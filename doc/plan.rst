@@ -486,7 +486,7 @@ In the update each tap reads its gain on the step cycle and multiplies e by conj
    * - c + 5
      - write-back presented, array updated at the end of c + 6
 
-An adaptation pass runs a fixed sequence: 512 - B pair reads for the correlation, 4 cycles to drain, 32 cycles of search that shift the sums towards lag 0 and clear them, one result cycle, then one pair read every two cycles for 512 - L steps and 12 cycles of drain. A pass therefore takes (512 - B) + 2 (512 - L) + 48 cycles with a valid lag and (512 - B) + 39 without one, 1,584 at most. After an abort in the correlation or the search the next pass first spends 32 cycles clearing the sums. adapt_busy falls 2 cycles after the last gain write has landed, which leaves the servo's registered enable time to keep the tap regions clocked. After adapt_abort no further step is issued, and adapt_busy falls within 9 cycles.
+An adaptation pass runs a fixed sequence: 512 - B pair reads for the correlation, 4 cycles to drain, 32 cycles of search that shift the sums towards lag 0 and clear them, one result cycle, then one pair read every two cycles for 512 - L steps and 12 cycles of drain. Pairs 0 to 30 only fill the sign history, and every lag accumulates from pair 31 to the last, so that all 32 sums have 481 - B terms. A pass therefore takes (512 - B) + 2 (512 - L) + 48 cycles with a valid lag and (512 - B) + 39 without one, 1,584 at most. After an abort in the correlation or the search the next pass first spends 32 cycles clearing the sums. adapt_busy falls 2 cycles after the last gain write has landed, which leaves the servo's registered enable time to keep the tap regions clocked. After adapt_abort no further step is issued, and adapt_busy falls within 9 cycles.
 
 Memories
 --------

@@ -230,15 +230,18 @@ def adapt_noise_case(folder, case, seed, mu, base, clamp, gains, ties):
     rng = random.Random(seed)
     ref = [flat_sample(rng, rng.randrange(1, 512)) if rng.random() < 0.9 else (0, 0)
            for _ in range(model.CAPTURE_DEPTH)]
-    ref[0] = (-23000, 0)
+    first, second = ties
+    handle = model.FIRST_PAIR + second
+    ref[handle - second] = (0, 0)
+    ref[handle - first] = (-23000, 0)
     signs = np.sign(np.array(ref, np.int64))
     noise = np.array([[rng.gauss(0, 300), rng.gauss(0, 300)] for _ in range(model.CAPTURE_DEPTH)])
 
     # pull every correlation onto its target so that the largest is negative and tied
     matrix = np.zeros((model.LAG_RANGE, model.CAPTURE_DEPTH, 2))
+    end = model.CAPTURE_DEPTH - base
     for offset in range(model.LAG_RANGE):
-        length = model.CAPTURE_DEPTH - base - offset
-        matrix[offset, offset + base:, :] = signs[:length]
+        matrix[offset, model.FIRST_PAIR + base:, :] = signs[model.FIRST_PAIR - offset:end - offset]
     flat = matrix.reshape(model.LAG_RANGE, -1)
     target = np.array([-60.0 if offset in ties else -250.0 - 7 * (offset * 7 % 13)
                        for offset in range(model.LAG_RANGE)])
@@ -246,11 +249,10 @@ def adapt_noise_case(folder, case, seed, mu, base, clamp, gains, ties):
     vector = vector - flat.T @ np.linalg.solve(flat @ flat.T, flat @ vector - target)
     fb = [[max(-2048, min(2047, math.floor(value + 0.5))) for value in pair] for pair in vector.reshape(-1, 2)]
 
-    # rounding leaves small misses, so the tie is made exact through z_I(B + first),
-    # which moves corr(first) by one per step and no lag above it
-    first, second = ties
+    # rounding leaves small misses, so the tie is made exact through z_I(n + B) at
+    # n = 31 + second, which meets r(n - first) = -23000 and the zero r(n - second)
     correlation = model.correlate(ref, fb, base)
-    fb[base + first][0] += (correlation[second] - correlation[first]) * int(signs[0, 0])
+    fb[base + handle][0] -= correlation[second] - correlation[first]
     fb = [tuple(pair) for pair in fb]
     correlation = model.correlate(ref, fb, base)
     peak = max(correlation)

@@ -16,6 +16,7 @@ CENTRE_SAMPLE = 120
 LATE_CYCLES = 64
 CAPTURE_DEPTH = 512
 LAG_RANGE = 32
+FIRST_PAIR = LAG_RANGE - 1
 PD_LATENCY = 10
 FB_CTRL_RESET = 0x00000424
 CTRL_IQ_SWAP = 1 << 4
@@ -215,7 +216,7 @@ def correlate(ref, fb, base):
     result = []
     for offset in range(LAG_RANGE):
         total = 0
-        for n in range(offset, CAPTURE_DEPTH - base):
+        for n in range(FIRST_PAIR, CAPTURE_DEPTH - base):
             r_i, r_q = ref[n - offset]
             z_i, z_q = fb[n + base]
             total += sign(r_i) * z_i + sign(r_q) * z_q
@@ -430,9 +431,9 @@ def correlate_numpy(ref, fb, base):
     fb = np.array(fb, np.int64)
     signs = np.sign(ref)
     result = []
+    end = CAPTURE_DEPTH - base
     for offset in range(LAG_RANGE):
-        length = CAPTURE_DEPTH - base - offset
-        result.append(int(np.sum(signs[:length] * fb[offset + base:offset + base + length])))
+        result.append(int(np.sum(signs[FIRST_PAIR - offset:end - offset] * fb[FIRST_PAIR + base:])))
     return result
 
 
@@ -629,6 +630,26 @@ def selftest():
             good &= sequential == update_grouped(ref, fb, lag, gains, pd_taps, mu, clamp)
             clamped += sum(abs(part) == clamp for table in sequential for entry in table for part in entry)
     check(f"adapt: loops equal numpy and grouped update ({clamped} entries at the clamp)", good and clamped > 0)
+
+    # mid-burst captures of shaped chips, on which a sum from n = l favours
+    # the lower lag by its one extra term
+    good = True
+    early = 0
+    chip_rng = random.Random(17)
+    for trial in range(8):
+        words = [chip_rng.randrange(1 << 32) for _ in range(3)]
+        x, dac = burst(words, 0, chip_rng.randrange(1 << 32), rrc_taps(), chip_rng.randrange(16), unity, 2)
+        start = chip_rng.randrange(300, 1400)
+        base = chip_rng.choice((0, 4, 8))
+        lag = base + chip_rng.randrange(1, LAG_RANGE)
+        ref = x[start:start + CAPTURE_DEPTH]
+        fb = [(r_i // 16, r_q // 16) for r_i, r_q in x[start - lag:start - lag + CAPTURE_DEPTH]]
+        good &= find_lag(correlate(ref, fb, base), base)[0] == lag
+        uneven = [sum(sign(ref[n - offset][0]) * fb[n + base][0] + sign(ref[n - offset][1]) * fb[n + base][1]
+                      for n in range(offset, CAPTURE_DEPTH - base)) for offset in range(LAG_RANGE)]
+        early += find_lag(uneven, base)[0] == lag - 1
+    check(f"adapt: mid-burst capture gives the true lag, a sum from n = l gives one less in {early} of 8",
+          good and early > 0)
 
     good = True
     ref = random_complex(rng, CAPTURE_DEPTH, 4096)

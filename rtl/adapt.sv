@@ -69,6 +69,7 @@ module adapt (
   logic        shifting;
   logic        last_read;
   logic        stop;
+  logic        in_window;
 
   // pair reads: r(n) and z(n + B) in the correlation, r(n) and z(n + L) in the update
   assign adapt_read = state == CORRELATE || (state == UPDATE && !phase);
@@ -248,6 +249,19 @@ module adapt (
     end
   end
 
+  // every lag sums over pairs 31 to 511 - B, so that all sums have the same
+  // length. Pair 31 reaches the accumulators four cycles after its read, in
+  // the cycle with count 35, and the window stays open to the last pair.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_window <= 1'b0;
+    end else if (state == IDLE || shifting) begin
+      in_window <= 1'b0;
+    end else if (state == CORRELATE && count == 9'(LAGS + 2)) begin
+      in_window <= 1'b1;
+    end
+  end
+
   // sign history: entry k holds sgn(r(n-1-k)) while r(n) is accumulated
   logic [3:0]  history [LAGS-1];
   logic [3:0]  view [LAGS];
@@ -307,7 +321,7 @@ module adapt (
         acc[l] <= '0;
       end else if (shifting) begin
         acc[l] <= l == LAGS - 1 ? 23'sd0 : acc[(l+1)%LAGS];
-      end else if (sign_valid) begin
+      end else if (sign_valid && in_window) begin
         acc[l] <= total[23:1];
       end
     end
