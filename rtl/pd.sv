@@ -84,7 +84,12 @@ module pd
 
   // the line moves every cycle in a burst and once per step in a pass
   assign line_shift = !adapt_update || front_valid;
-  assign line_clear = burst_open || (adapt_update && !update_seen);
+
+  // The line is also cleared on the first edge after adapt_update falls, which
+  // the servo's registered enable still lets through. A valid bit left in the
+  // line would make its tap read the table again on each edge of a later table
+  // access, which opens that tap's region alone.
+  assign line_clear = burst_open || adapt_update != update_seen;
   assign tap_valid = {line_valid, front_valid};
 
   always_comb begin
