@@ -8,21 +8,31 @@ module inbound_tx_survivor_tb;
   localparam logic [13:0] ADDR_STATUS = 14'h002;
   localparam logic [13:0] ADDR_IRQ_STATUS = 14'h003;
   localparam logic [13:0] ADDR_RESP_DELAY = 14'h006;
+  localparam logic [13:0] ADDR_LOOP_DELAY = 14'h008;
   localparam logic [13:0] ADDR_FB_CTRL = 14'h00B;
   localparam logic [13:0] ADDR_CAP_OFFSET = 14'h00C;
+  localparam logic [13:0] ADDR_ADAPT_CTRL = 14'h00D;
+  localparam logic [13:0] ADDR_ADAPT_CLAMP = 14'h00E;
   localparam logic [13:0] ADDR_COMMAND = 14'h00F;
+  localparam logic [13:0] ADDR_ADAPT_LAG = 14'h011;
   localparam logic [13:0] ADDR_TAPS = 14'h1000;
   localparam logic [13:0] ADDR_GAIN = 14'h2000;
+  localparam logic [13:0] ADDR_CAPTURE_REF = 14'h3000;
   localparam logic [13:0] ADDR_CAPTURE_FB = 14'h3200;
 
   localparam logic [31:0] ID_BASE = 32'h5458_0100;
 
   localparam int STATUS_ARMED = 1;
+  localparam int STATUS_BURST_ACTIVE = 2;
   localparam int STATUS_ADAPT_BUSY = 3;
   localparam int STATUS_LOOP_VALID = 4;
   localparam int STATUS_FB_LOCKED = 5;
+  localparam int IRQ_BURST_OVERLAP = 3;
+  localparam int IRQ_MSG_ERROR = 4;
+  localparam int IRQ_MSG_DISCARDED = 5;
   localparam int IRQ_ADAPT_DONE = 6;
 
+  localparam logic [1:0] KIND_MESSAGE = 2'd0;
   localparam logic [1:0] KIND_START = 2'd1;
   localparam logic [1:0] KIND_LAST = 2'd2;
   localparam logic [1:0] KIND_EPOCH = 2'd3;
@@ -177,16 +187,34 @@ module inbound_tx_survivor_tb;
     adc_history[int'(dac_edges % HISTORY)] = adc_valid ? {adc_i, adc_q} : 24'h0;
   end
 
+  // loopback board, DAC output over 4 seven cycles later
+  localparam int BOARD_CYCLES = 7;
+  bit loopback = 1'b0;
+  logic [27:0] dac_history [HISTORY];
+
+  always @(negedge clk_dac) begin
+    dac_history[int'(dac_edges % HISTORY)] = {dac_i, dac_q};
+  end
+
   always @(negedge clk_adc) begin
+    logic [27:0] sample;
     adc_count++;
     adc_valid <= 1'b1;
-    adc_i <= 12'(adc_count * 37) | 12'h001;
-    adc_q <= 12'(adc_count * 113 + 2048) | 12'h001;
+    if (loopback) begin
+      // the clk_adc edge after clk_dac edge e samples what this drives, the DAC sample of edge e - 7
+      sample = dac_history[int'((dac_edges + 1 - BOARD_CYCLES) % HISTORY)];
+      adc_i <= 12'($signed(sample[27:14]) >>> 2);
+      adc_q <= 12'($signed(sample[13:0]) >>> 2);
+    end else begin
+      adc_i <= 12'(adc_count * 37) | 12'h001;
+      adc_q <= 12'(adc_count * 113 + 2048) | 12'h001;
+    end
   end
 
   // register port
   int reg_timeout = 4000;
   bit reg_cut = 1'b0;
+  int reg_cycles = 0;
 
   task automatic reg_cycle(input bit write, input logic [13:0] addr, input logic [31:0] wdata,
                            output logic [31:0] rdata, output logic error);
@@ -213,6 +241,7 @@ module inbound_tx_survivor_tb;
         return;
       end
     end while (!reg_ack);
+    reg_cycles = waited;
     rdata = reg_rdata;
     error = reg_error;
     reg_req = 1'b0;
@@ -684,6 +713,174 @@ module inbound_tx_survivor_tb;
     end
   endtask
 
+  task automatic wait_irq(input int index, input int tries, input string what);
+    logic [31:0] data;
+    for (int n = 0; n < tries; n++) begin
+      read_reg(ADDR_IRQ_STATUS, data);
+      if (data[index]) begin
+        return;
+      end
+      wait_bb(10);
+    end
+    fail($sformatf("IRQ_STATUS bit %0d never set (%s)", index, what));
+  endtask
+
+  // burst_a's root-raised-cosine taps, the phases of one offset f
+  task automatic load_pulse_taps(input int f);
+    logic [31:0] taps [2048];
+    $readmemh("tests/cases/burst_a/interp_taps.hex", taps);
+    for (int p = f; p < 480; p += 16) begin
+      for (int w = 0; w < 4; w++) begin
+        write_reg(ADDR_TAPS + 14'(4 * p + w), taps[4 * p + w]);
+      end
+    end
+  endtask
+
+  // loopback lag and LOOP_DELAY from captures inside the burst
+  task automatic run_loopback_lag();
+    localparam int SEPARATION = 4;
+    localparam int FB_PHASE = 5;
+    localparam int LAG = 10 + BOARD_CYCLES + SEPARATION + 2;
+    int offsets [2] = '{920, 487};
+    logic [31:0] data;
+    logic [31:0] stored;
+    logic [27:0] sample;
+    logic [15:0] loop_delay;
+    real external;
+    longint t1;
+    longint edge_of;
+
+    // the clk_adc phase is set before the clock starts, 4.9 sixteenths
+    adc_delay = 2.5;
+    start_up();
+    external = 16.0 * (real'(BOARD_CYCLES) + adc_delay / dac_period);
+    load_pulse_taps(0);
+
+    // unity on tap 0 alone, so the DAC shows x / 4 with no added delay
+    for (int m = 0; m < PD_TAPS; m++) begin
+      for (int i = 0; i < 512; i++) begin
+        write_reg(ADDR_GAIN + 14'(512 * m + i), m == 0 ? 32'h4000_0000 : 32'h0);
+      end
+    end
+    write_reg(ADDR_FB_CTRL, 32'h0000_0420 | 32'(SEPARATION) | 32'(FB_PHASE << 12));
+    write_reg(ADDR_ADAPT_CTRL, 32'h0000_0706);
+    write_reg(ADDR_ADAPT_CLAMP, 32'd24576);
+    loopback = 1'b1;
+    write_reg(ADDR_CTRL, 32'hF);
+    pulse_time_sync();
+    wait_status(STATUS_FB_LOCKED, 1'b1, 20, "feedback lock");
+
+    loop_delay = 16'h0;
+    foreach (offsets[k]) begin
+      write_reg(ADDR_CAP_OFFSET, 32'(offsets[k]));
+      write_reg(ADDR_IRQ_STATUS, 32'hFFF);
+      send_message(k);
+      wait_dac(40);
+
+      // the epoch carries the path delay that the last pass set, so f stays 0
+      t1 = time_now() + 300;
+      send_word(KIND_EPOCH, {28'(t1 + 120), 4'h0} + 32'($signed(loop_delay)));
+      wait_irq(IRQ_ADAPT_DONE, 100, "pass after the burst");
+
+      // the board as the capture saw it
+      for (int n = 0; n < 512; n += 73) begin
+        read_reg(ADDR_CAPTURE_FB + 14'(n), stored);
+        edge_of = sync_edge + t1 + offsets[k] + n - LAG;
+        sample = dac_history[int'(edge_of % HISTORY)];
+        data = {{4{sample[27]}}, sample[27:16], {4{sample[13]}}, sample[13:2]};
+        if (stored !== data) begin
+          fail($sformatf("CAP_OFFSET %0d: CAPTURE_FB[%0d] %h, the board returned %h", offsets[k], n, stored, data));
+        end
+      end
+
+      check_reg(ADDR_ADAPT_LAG, 32'h8000_0000 | 32'(LAG), $sformatf("ADAPT_LAG at CAP_OFFSET %0d", offsets[k]));
+      read_reg(ADDR_LOOP_DELAY, data);
+      note($sformatf("CAP_OFFSET %0d: LOOP_DELAY %0d, external path %0.1f sixteenths", offsets[k],
+                     $signed(data[15:0]), external));
+      if (real'($signed(data[15:0])) < external - 8.0 || real'($signed(data[15:0])) > external + 8.0) begin
+        fail($sformatf("CAP_OFFSET %0d: LOOP_DELAY %0d, external path %0.1f sixteenths", offsets[k],
+                       $signed(data[15:0]), external));
+      end
+      loop_delay = data[15:0];
+    end
+  endtask
+
+  // gain tables read and written at the top tap and tap 1 after a pass
+  task automatic run_gain_reads_after_pass();
+    string folder = "tests/cases/adapt_runs/";
+    logic [31:0] params [16];
+    logic [31:0] result [3];
+    logic [31:0] gain_in [2048];
+    logic [31:0] gain_out [2048];
+    logic [31:0] reference [512];
+    logic [31:0] feedback [512];
+    int taps [$];
+    int kept [$];
+    int written [16];
+    int index;
+    logic [31:0] data;
+    $readmemh({folder, "params.hex"}, params);
+    $readmemh({folder, $sformatf("adapt_pd%0d.hex", PD_TAPS)}, result);
+    $readmemh({folder, "gain_in.hex"}, gain_in);
+    $readmemh({folder, $sformatf("gain_out_pd%0d.hex", PD_TAPS)}, gain_out);
+    $readmemh({folder, "cap_ref.hex"}, reference);
+    $readmemh({folder, "cap_fb.hex"}, feedback);
+    start_up();
+
+    for (int m = 0; m < PD_TAPS; m++) begin
+      for (int i = 0; i < 512; i++) begin
+        write_reg(ADDR_GAIN + 14'(512 * m + i), gain_in[512 * m + i]);
+      end
+    end
+    for (int n = 0; n < 512; n++) begin
+      write_reg(ADDR_CAPTURE_REF + 14'(n), reference[n]);
+      write_reg(ADDR_CAPTURE_FB + 14'(n), feedback[n]);
+    end
+    write_reg(ADDR_ADAPT_CTRL, params[10]);
+    write_reg(ADDR_ADAPT_CLAMP, params[11]);
+    write_reg(ADDR_IRQ_STATUS, 32'hFFF);
+    write_reg(ADDR_COMMAND, 32'h1);
+    wait_irq(IRQ_ADAPT_DONE, 100, "pass");
+    check_reg(ADDR_ADAPT_LAG, result[0], "lag of the pass");
+
+    // no access to another table comes between the pass and the first read
+    taps.push_back(PD_TAPS - 1);
+    if (PD_TAPS > 2) begin
+      taps.push_back(1);
+    end
+    foreach (taps[t]) begin
+      kept.delete();
+      for (int i = 0; i < 512 && kept.size() < 8; i++) begin
+        if (gain_out[512 * taps[t] + i] != gain_in[512 * taps[t] + i] && i % 32 != 9 && i % 32 != 25) begin
+          kept.push_back(i);
+        end
+      end
+      for (int k = 0; k < 8; k++) begin
+        kept.push_back(32 * k + 25);
+      end
+      for (int k = 0; k < 16; k++) begin
+        written[k] = 32 * k + 9;
+      end
+
+      foreach (kept[k]) begin
+        index = 512 * taps[t] + kept[k];
+        check_reg(ADDR_GAIN + 14'(index), gain_out[index], $sformatf("G_%0d[%0d] after the pass", taps[t], kept[k]));
+      end
+      foreach (written[k]) begin
+        write_reg(ADDR_GAIN + 14'(512 * taps[t] + written[k]), gain_word(taps[t], written[k], 2));
+      end
+      foreach (written[k]) begin
+        check_reg(ADDR_GAIN + 14'(512 * taps[t] + written[k]), gain_word(taps[t], written[k], 2),
+                  $sformatf("G_%0d[%0d] written after the pass", taps[t], written[k]));
+      end
+      foreach (kept[k]) begin
+        index = 512 * taps[t] + kept[k];
+        check_reg(ADDR_GAIN + 14'(index), gain_out[index],
+                  $sformatf("G_%0d[%0d] beside the writes", taps[t], kept[k]));
+      end
+    end
+  endtask
+
   // watchdog
   initial begin
     longint limit_ns;
@@ -704,6 +901,8 @@ module inbound_tx_survivor_tb;
       "pass_at_burst_window": run_pass_at_burst_window();
       "capture_after_adc_reset": run_capture_after_adc_reset();
       "iq_swap_after_dac_reset": run_iq_swap_after_dac_reset();
+      "loopback_lag": run_loopback_lag();
+      "gain_reads_after_pass": run_gain_reads_after_pass();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     wait_dac(20);
