@@ -27,6 +27,7 @@ module inbound_tx_survivor_tb;
   localparam int STATUS_ADAPT_BUSY = 3;
   localparam int STATUS_LOOP_VALID = 4;
   localparam int STATUS_FB_LOCKED = 5;
+  localparam int IRQ_EPOCH_DROPPED = 2;
   localparam int IRQ_BURST_OVERLAP = 3;
   localparam int IRQ_MSG_ERROR = 4;
   localparam int IRQ_MSG_DISCARDED = 5;
@@ -214,12 +215,14 @@ module inbound_tx_survivor_tb;
   // register port
   int reg_timeout = 4000;
   bit reg_cut = 1'b0;
+  bit reg_late = 1'b0;
   int reg_cycles = 0;
 
   task automatic reg_cycle(input bit write, input logic [13:0] addr, input logic [31:0] wdata,
                            output logic [31:0] rdata, output logic error);
     int waited;
     reg_cut = 1'b0;
+    reg_late = 1'b0;
     rdata = '0;
     error = 1'b0;
     reg_req = 1'b1;
@@ -236,7 +239,9 @@ module inbound_tx_survivor_tb;
         return;
       end
       if (waited > reg_timeout) begin
-        fail($sformatf("no reg_ack for the %s of 0x%h", write ? "write" : "read", addr));
+        fail($sformatf("no reg_ack for the %0s of 0x%h in %0d clk_bb cycles", write ? "write" : "read", addr,
+                       reg_timeout));
+        reg_late = 1'b1;
         reg_req = 1'b0;
         return;
       end
@@ -881,6 +886,380 @@ module inbound_tx_survivor_tb;
     end
   endtask
 
+  // table read behind back-to-back bursts, each armed while the one before is sent
+  bit chain_stop = 1'b0;
+  bit chain_done = 1'b0;
+
+  task automatic burst_chain(input int gap);
+    longint t1;
+    for (int k = 0; !chain_stop; k++) begin
+      while (!in_burst && time_now() < burst_first[k] + 100) begin
+        @(negedge clk_dac);
+      end
+      if (!in_burst) begin
+        break;
+      end
+
+      // BURST_ACTIVE falls two cycles after the last sample, and the next burst falls due at t1 - 20
+      t1 = burst_first[k] + BURST_SAMPLES + 1 + gap + 20;
+      burst_first.push_back(t1);
+      send_epoch(t1);
+      while (in_burst) begin
+        @(negedge clk_dac);
+      end
+      wait_dac(4);
+      send_message(k + 2);
+    end
+    chain_done = 1'b1;
+  endtask
+
+  task automatic run_access_behind_bursts();
+    localparam int GAP = 30;
+    localparam int PORT_BB = 10;
+    logic [31:0] data;
+    longint t1;
+    longint deadline;
+    start_up();
+    write_reg(ADDR_TAPS + 14'd3, 32'h5A5A_1234);
+    write_reg(ADDR_CTRL, 32'h1);
+    pulse_time_sync();
+    watch_bursts = 1'b1;
+    send_message(0);
+    send_message(1);
+    wait_dac(40);
+    t1 = time_now() + 300;
+    burst_first.push_back(t1);
+    send_epoch(t1);
+    fork
+      burst_chain(GAP);
+    join_none
+
+    // the read goes in during the second burst, once the third is armed
+    while (!(bursts_seen == 1 && in_burst) && time_now() < t1 + 3 * BURST_SAMPLES) begin
+      @(negedge clk_dac);
+    end
+    wait_dac(300);
+    read_reg(ADDR_STATUS, data);
+    if (!data[STATUS_BURST_ACTIVE] || !data[STATUS_ARMED] || bursts_seen != 1) begin
+      fail($sformatf("STATUS %h after %0d bursts: the second burst is not active with the third armed", data,
+                     bursts_seen));
+    end
+
+    // performed within 16 cycles of the third burst's end, and answered through the port
+    deadline = burst_first[2] + BURST_SAMPLES + 1 + 16 + longint'($ceil(real'(PORT_BB) * 20.0 / dac_period));
+    reg_timeout = int'(real'(deadline - time_now()) * dac_period / 20.0) + 2;
+    read_reg(ADDR_TAPS + 14'd3, data);
+    reg_timeout = 4000;
+    if (reg_late) begin
+      note($sformatf("INTERP_TAPS read still waiting at time %0d, bound %0d, after %0d bursts", time_now(), deadline,
+                     bursts_seen));
+      chain_stop = 1'b1;
+      wait (chain_done);
+      watch_bursts = 1'b0;
+      return;
+    end
+    note($sformatf("INTERP_TAPS read answered at time %0d, bound %0d", time_now(), deadline));
+    if (time_now() > deadline) begin
+      fail($sformatf("INTERP_TAPS read answered at time %0d, bound %0d", time_now(), deadline));
+    end
+    if (data !== 32'h5A5A_1234) begin
+      fail($sformatf("INTERP_TAPS 0x1003 reads %h behind the bursts, expected 5a5a1234", data));
+    end
+    write_reg(ADDR_CTRL, 32'h0);
+    if (reg_cycles > PORT_BB + 4) begin
+      fail($sformatf("CTRL write after the table read took %0d clk_bb cycles", reg_cycles));
+    end
+    chain_stop = 1'b1;
+    while (!chain_done && time_now() < deadline + 4 * BURST_SAMPLES) begin
+      @(negedge clk_dac);
+    end
+    wait_dac(100);
+
+    // the epoch sent while the read waited is dropped, and no burst overlaps
+    read_reg(ADDR_IRQ_STATUS, data);
+    if (data[IRQ_BURST_OVERLAP] || !data[IRQ_EPOCH_DROPPED]) begin
+      fail($sformatf("IRQ_STATUS %h: BURST_OVERLAP set or no epoch dropped behind the table read", data));
+    end
+    if (bursts_seen != 3) begin
+      fail($sformatf("%0d bursts sent, expected 3 with the fourth epoch dropped", bursts_seen));
+    end
+    watch_bursts = 1'b0;
+  endtask
+
+  // clk_dac domain reset, entered and left at the second edge that samples rst_dac_n
+  logic [1:0] dac_reset_stages = 2'b00;
+  bit dac_domain_up = 1'b0;
+
+  always @(posedge clk_dac) begin
+    dac_reset_stages = {dac_reset_stages[0], rst_dac_n};
+    dac_domain_up = dac_reset_stages[1];
+  end
+
+  // stream across rst_dac_n at full rate
+  bit stream_on = 1'b0;
+  bit stream_taken = 1'b0;
+  int stream_total = 0;
+  int stream_stop_at = 0;
+  int stream_in_reset = 0;
+  realtime stream_last_time = 0.0;
+  event last_taken;
+
+  always @(posedge clk_bb) begin
+    if (stream_on && bb_valid && bb_ready) begin
+      stream_taken = 1'b1;
+      stream_total++;
+      stream_last_time = $realtime;
+      if (!dac_domain_up) begin
+        stream_in_reset++;
+      end
+      if (bb_kind == KIND_LAST) begin
+        -> last_taken;
+      end
+    end
+  end
+
+  // two-word messages, a new word at every edge that takes one
+  task automatic stream_words();
+    bb_kind = KIND_START;
+    bb_data = 32'h5EED_0000;
+    while (stream_on) begin
+      bb_valid = stream_total < stream_stop_at;
+      @(negedge clk_bb);
+      if (stream_taken) begin
+        stream_taken = 1'b0;
+        bb_kind = stream_total % 2 == 0 ? KIND_START : KIND_LAST;
+        bb_data = 32'h5EED_0000 + 32'(stream_total);
+      end
+    end
+    bb_valid = 1'b0;
+  endtask
+
+  task automatic run_stream_across_dac_reset();
+    logic [31:0] data;
+    int cycles;
+    int boundary;
+    int in_reset_before;
+    realtime delay;
+    realtime released;
+    start_up();
+    stream_on = 1'b1;
+    stream_stop_at = 1 << 30;
+    fork
+      stream_words();
+    join_none
+
+    for (int trial = 0; trial < 16; trial++) begin
+      cycles = trial < 8 ? 12 : 3;
+      delay = 0.2 + 0.4 * real'(trial % 8);
+      stream_stop_at = 1 << 30;
+      wait_bb(20);
+
+      // the reset starts just after a last word, so every word after it is a whole message
+      @(last_taken);
+      #(delay);
+      boundary = stream_total;
+      stream_stop_at = boundary + 4;
+      in_reset_before = stream_in_reset;
+      rst_dac_n = 1'b0;
+      repeat (cycles) @(posedge clk_dac);
+      @(negedge clk_dac);
+      rst_dac_n = 1'b1;
+      released = $realtime;
+
+      while (stream_total < stream_stop_at && $realtime < released + 2000.0) begin
+        @(negedge clk_bb);
+      end
+      if (stream_in_reset != in_reset_before) begin
+        fail($sformatf("trial %0d, %0d-cycle reset: %0d words taken while the clk_dac domain was in reset", trial,
+                       cycles, stream_in_reset - in_reset_before));
+      end
+      if (stream_total < stream_stop_at) begin
+        fail($sformatf("trial %0d: bb_ready low for 2 us after rst_dac_n", trial));
+      end else if (stream_in_reset == in_reset_before && stream_last_time > released + 13.0 * 20.0) begin
+        fail($sformatf("trial %0d: the four words after rst_dac_n taken by %0.1f ns after its release", trial,
+                       stream_last_time - released));
+      end
+
+      // both messages taken after the reset are framed
+      wait_bb(20);
+      read_reg(ADDR_STATUS, data);
+      if (data[9:8] != 2'd2 || data[10]) begin
+        fail($sformatf("trial %0d, %0d-cycle reset: STATUS %h, %0d full halves after two whole messages", trial,
+                       cycles, data, data[9:8]));
+      end
+      read_reg(ADDR_IRQ_STATUS, data);
+      if (data[IRQ_MSG_ERROR] || data[IRQ_MSG_DISCARDED]) begin
+        fail($sformatf("trial %0d, %0d-cycle reset: IRQ_STATUS %h after two whole messages", trial, cycles, data));
+      end
+    end
+    note($sformatf("%0d words streamed, %0d taken while the clk_dac domain was in reset", stream_total,
+                   stream_in_reset));
+    stream_on = 1'b0;
+    wait_bb(2);
+  endtask
+
+  // rst_bb_n while a table access waits for a burst
+  localparam int LONG_BURST_SAMPLES = 3090;
+
+  task automatic send_long_message(input int pattern);
+    send_word(KIND_START, 32'hA5C3_0F00 ^ 32'(pattern));
+    send_word(KIND_MESSAGE, 32'h0F1E_2D3C + 32'(pattern * 331));
+    send_word(KIND_LAST, 32'h3C5A_F0F0 + 32'(pattern * 977));
+  endtask
+
+  task automatic cut_access(input bit write, input logic [13:0] addr, input logic [31:0] value);
+    logic [31:0] rdata;
+    logic error;
+    @(negedge clk_bb);
+    reg_cycle(write, addr, value, rdata, error);
+    if (!reg_cut) begin
+      fail($sformatf("table %s of 0x%h answered during the burst", write ? "write" : "read", addr));
+    end
+    cut_done++;
+  endtask
+
+  // rst_bb_n for 3 cycles, taken by the access waiting in cut_access
+  task automatic cut_by_bb_reset();
+    wait_bb(6);
+    #3.0;
+    rst_bb_n = 1'b0;
+    bb_valid = 1'b0;
+    wait (cut_done == 1);
+    wait_bb(2);
+    rst_bb_n = 1'b1;
+  endtask
+
+  task automatic run_access_after_cut_table_read();
+    localparam int FIRST_BB = 20;
+    localparam int PORT_BB = 10;
+    string folder = "tests/cases/adapt_runs/";
+    logic [13:0] addresses [2] = '{ADDR_TAPS + 14'h105, ADDR_GAIN + 14'd300};
+    logic [13:0] follow [3] = '{ADDR_STATUS, ADDR_ID, ADDR_IRQ_STATUS};
+    logic [31:0] params [16];
+    logic [31:0] result [3];
+    logic [31:0] gain_in [2048];
+    logic [31:0] gain_out [2048];
+    logic [31:0] reference [512];
+    logic [31:0] feedback [512];
+    logic [31:0] held [2];
+    logic [31:0] data;
+    logic error;
+    logic [13:0] addr;
+    int entries [$];
+    int delay;
+    longint t1;
+    longint deadline;
+    $readmemh({folder, "params.hex"}, params);
+    $readmemh({folder, $sformatf("adapt_pd%0d.hex", PD_TAPS)}, result);
+    $readmemh({folder, "gain_in.hex"}, gain_in);
+    $readmemh({folder, $sformatf("gain_out_pd%0d.hex", PD_TAPS)}, gain_out);
+    $readmemh({folder, "cap_ref.hex"}, reference);
+    $readmemh({folder, "cap_fb.hex"}, feedback);
+    start_up();
+    held = '{32'h1357_9BDF, 32'h2468_ACE0};
+    foreach (addresses[k]) begin
+      write_reg(addresses[k], held[k]);
+    end
+    write_reg(ADDR_CTRL, 32'h1);
+    pulse_time_sync();
+
+    // table access cut, then registers at once while the burst goes on
+    for (int trial = 0; trial < 4; trial++) begin
+      addr = addresses[trial % 2];
+      delay = 100 + 800 * trial / 3;
+      send_long_message(trial);
+      wait_dac(40);
+      t1 = time_now() + 300;
+      send_epoch(t1);
+      while (time_now() < t1 + delay) begin
+        @(negedge clk_dac);
+      end
+      cut_done = 0;
+      fork
+        cut_access(trial >= 2, addr, 32'hC0DE_0000 + 32'(trial));
+      join_none
+      cut_by_bb_reset();
+
+      for (int k = 0; k < 3; k++) begin
+        if (k > 0) begin
+          @(negedge clk_bb);
+        end
+        reg_cycle(1'b0, follow[(trial + k) % 3], 32'h0, data, error);
+        if (error || reg_cut) begin
+          fail($sformatf("trial %0d: read of 0x%h after rst_bb_n gave an error", trial, follow[(trial + k) % 3]));
+        end
+        if (k == 0) begin
+          note($sformatf("trial %0d: first read after rst_bb_n answered after %0d clk_bb cycles", trial, reg_cycles));
+        end
+        if (reg_cycles > (k == 0 ? FIRST_BB : PORT_BB + 4)) begin
+          fail($sformatf("trial %0d: read of 0x%h, access %0d after rst_bb_n, answered after %0d clk_bb cycles",
+                         trial, follow[(trial + k) % 3], k + 1, reg_cycles));
+        end
+      end
+      if (time_now() >= t1 + LONG_BURST_SAMPLES) begin
+        fail($sformatf("trial %0d: register reads after rst_bb_n ended at time %0d, after the burst", trial,
+                       time_now()));
+      end
+      while (time_now() < t1 + LONG_BURST_SAMPLES + 20) begin
+        @(negedge clk_dac);
+      end
+
+      // a cut write does not take place
+      check_reg(addr, held[trial % 2], $sformatf("trial %0d: table word after a cut %s", trial,
+                                                 trial >= 2 ? "write" : "read"));
+    end
+
+    // a pass due at the burst's end, and the table read started again after rst_bb_n
+    for (int i = 0; i < 512 && entries.size() < 2; i++) begin
+      if (gain_out[i] != gain_in[i] && i != 300) begin
+        entries.push_back(i);
+      end
+    end
+    for (int n = 0; n < 512; n++) begin
+      write_reg(ADDR_CAPTURE_REF + 14'(n), reference[n]);
+      write_reg(ADDR_CAPTURE_FB + 14'(n), feedback[n]);
+    end
+    write_reg(ADDR_ADAPT_CTRL, params[10]);
+    write_reg(ADDR_ADAPT_CLAMP, params[11]);
+    foreach (entries[trial]) begin
+      addr = ADDR_GAIN + 14'(entries[trial]);
+      write_reg(addr, gain_in[entries[trial]]);
+      write_reg(ADDR_IRQ_STATUS, 32'hFFF);
+      delay = 100 + 800 * trial;
+      send_long_message(4 + trial);
+      wait_dac(40);
+      t1 = time_now() + 300;
+      send_epoch(t1);
+      while (time_now() < t1 + delay) begin
+        @(negedge clk_dac);
+      end
+      write_reg(ADDR_COMMAND, 32'h1);
+      cut_done = 0;
+      fork
+        cut_access(1'b0, addr, 32'h0);
+      join_none
+      cut_by_bb_reset();
+
+      // the read goes ahead of the pass, within 16 cycles of BURST_ACTIVE falling
+      deadline = t1 + LONG_BURST_SAMPLES + 1 + 16 + longint'($ceil(real'(PORT_BB) * 20.0 / dac_period));
+      reg_cycle(1'b0, addr, 32'h0, data, error);
+      note($sformatf("pass trial %0d: G_0[%0d] read answered %0d cycles after the burst's last sample", trial,
+                     entries[trial], time_now() - (t1 + LONG_BURST_SAMPLES - 1)));
+      if (error || reg_cut || time_now() > deadline) begin
+        fail($sformatf("pass trial %0d: G_0[%0d] read answered at time %0d, bound %0d", trial, entries[trial],
+                       time_now(), deadline));
+      end
+      if (data !== gain_in[entries[trial]]) begin
+        fail($sformatf("pass trial %0d: G_0[%0d] reads %h, expected %h from before the pass", trial, entries[trial],
+                       data, gain_in[entries[trial]]));
+      end
+      wait_irq(IRQ_ADAPT_DONE, 100, "pass after the burst");
+      check_reg(ADDR_ADAPT_LAG, result[0], $sformatf("pass trial %0d: lag", trial));
+      check_reg(addr, gain_out[entries[trial]], $sformatf("pass trial %0d: G_0[%0d] after the pass", trial,
+                                                         entries[trial]));
+    end
+  endtask
+
   // watchdog
   initial begin
     longint limit_ns;
@@ -903,6 +1282,9 @@ module inbound_tx_survivor_tb;
       "iq_swap_after_dac_reset": run_iq_swap_after_dac_reset();
       "loopback_lag": run_loopback_lag();
       "gain_reads_after_pass": run_gain_reads_after_pass();
+      "access_behind_bursts": run_access_behind_bursts();
+      "stream_across_dac_reset": run_stream_across_dac_reset();
+      "access_after_cut_table_read": run_access_after_cut_table_read();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     wait_dac(20);
