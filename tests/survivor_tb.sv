@@ -188,7 +188,7 @@ module inbound_tx_survivor_tb;
     adc_history[int'(dac_edges % HISTORY)] = adc_valid ? {adc_i, adc_q} : 24'h0;
   end
 
-  // loopback board, DAC output over 4 seven cycles later
+  // loopback board, a quarter of the DAC output seven cycles later
   localparam int BOARD_CYCLES = 7;
   bit loopback = 1'b0;
   logic [27:0] dac_history [HISTORY];
@@ -755,13 +755,13 @@ module inbound_tx_survivor_tb;
     longint t1;
     longint edge_of;
 
-    // the clk_adc phase is set before the clock starts, 4.9 sixteenths
+    // the clk_adc phase takes effect only if set before the clock starts. 2.5 ns is 4.9 sixteenths
     adc_delay = 2.5;
     start_up();
     external = 16.0 * (real'(BOARD_CYCLES) + adc_delay / dac_period);
     load_pulse_taps(0);
 
-    // unity on tap 0 alone, so the DAC shows x / 4 with no added delay
+    // unity on tap 0 alone, since unity on each memory tap would delay the DAC output by half a sample
     for (int m = 0; m < PD_TAPS; m++) begin
       for (int i = 0; i < 512; i++) begin
         write_reg(ADDR_GAIN + 14'(512 * m + i), m == 0 ? 32'h4000_0000 : 32'h0);
@@ -1054,7 +1054,8 @@ module inbound_tx_survivor_tb;
       stream_stop_at = 1 << 30;
       wait_bb(20);
 
-      // the reset starts just after a last word, so every word after it is a whole message
+      // the reset starts at most 3 ns after the edge that takes a last word, so the domain enters reset
+      // before the next clk_bb edge and every word taken after it belongs to a whole message
       @(last_taken);
       #(delay);
       boundary = stream_total;
