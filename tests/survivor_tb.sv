@@ -8,21 +8,32 @@ module inbound_tx_survivor_tb;
   localparam logic [13:0] ADDR_STATUS = 14'h002;
   localparam logic [13:0] ADDR_IRQ_STATUS = 14'h003;
   localparam logic [13:0] ADDR_RESP_DELAY = 14'h006;
+  localparam logic [13:0] ADDR_LOOP_DELAY = 14'h008;
   localparam logic [13:0] ADDR_FB_CTRL = 14'h00B;
   localparam logic [13:0] ADDR_CAP_OFFSET = 14'h00C;
+  localparam logic [13:0] ADDR_ADAPT_CTRL = 14'h00D;
+  localparam logic [13:0] ADDR_ADAPT_CLAMP = 14'h00E;
   localparam logic [13:0] ADDR_COMMAND = 14'h00F;
+  localparam logic [13:0] ADDR_ADAPT_LAG = 14'h011;
   localparam logic [13:0] ADDR_TAPS = 14'h1000;
   localparam logic [13:0] ADDR_GAIN = 14'h2000;
+  localparam logic [13:0] ADDR_CAPTURE_REF = 14'h3000;
   localparam logic [13:0] ADDR_CAPTURE_FB = 14'h3200;
 
   localparam logic [31:0] ID_BASE = 32'h5458_0100;
 
   localparam int STATUS_ARMED = 1;
+  localparam int STATUS_BURST_ACTIVE = 2;
   localparam int STATUS_ADAPT_BUSY = 3;
   localparam int STATUS_LOOP_VALID = 4;
   localparam int STATUS_FB_LOCKED = 5;
+  localparam int IRQ_EPOCH_DROPPED = 2;
+  localparam int IRQ_BURST_OVERLAP = 3;
+  localparam int IRQ_MSG_ERROR = 4;
+  localparam int IRQ_MSG_DISCARDED = 5;
   localparam int IRQ_ADAPT_DONE = 6;
 
+  localparam logic [1:0] KIND_MESSAGE = 2'd0;
   localparam logic [1:0] KIND_START = 2'd1;
   localparam logic [1:0] KIND_LAST = 2'd2;
   localparam logic [1:0] KIND_EPOCH = 2'd3;
@@ -177,21 +188,41 @@ module inbound_tx_survivor_tb;
     adc_history[int'(dac_edges % HISTORY)] = adc_valid ? {adc_i, adc_q} : 24'h0;
   end
 
+  // loopback board, a quarter of the DAC output seven cycles later
+  localparam int BOARD_CYCLES = 7;
+  bit loopback = 1'b0;
+  logic [27:0] dac_history [HISTORY];
+
+  always @(negedge clk_dac) begin
+    dac_history[int'(dac_edges % HISTORY)] = {dac_i, dac_q};
+  end
+
   always @(negedge clk_adc) begin
+    logic [27:0] sample;
     adc_count++;
     adc_valid <= 1'b1;
-    adc_i <= 12'(adc_count * 37) | 12'h001;
-    adc_q <= 12'(adc_count * 113 + 2048) | 12'h001;
+    if (loopback) begin
+      // the clk_adc edge after clk_dac edge e samples what this drives, the DAC sample of edge e - 7
+      sample = dac_history[int'((dac_edges + 1 - BOARD_CYCLES) % HISTORY)];
+      adc_i <= 12'($signed(sample[27:14]) >>> 2);
+      adc_q <= 12'($signed(sample[13:0]) >>> 2);
+    end else begin
+      adc_i <= 12'(adc_count * 37) | 12'h001;
+      adc_q <= 12'(adc_count * 113 + 2048) | 12'h001;
+    end
   end
 
   // register port
   int reg_timeout = 4000;
   bit reg_cut = 1'b0;
+  bit reg_late = 1'b0;
+  int reg_cycles = 0;
 
   task automatic reg_cycle(input bit write, input logic [13:0] addr, input logic [31:0] wdata,
                            output logic [31:0] rdata, output logic error);
     int waited;
     reg_cut = 1'b0;
+    reg_late = 1'b0;
     rdata = '0;
     error = 1'b0;
     reg_req = 1'b1;
@@ -208,11 +239,14 @@ module inbound_tx_survivor_tb;
         return;
       end
       if (waited > reg_timeout) begin
-        fail($sformatf("no reg_ack for the %s of 0x%h", write ? "write" : "read", addr));
+        fail($sformatf("no reg_ack for the %0s of 0x%h in %0d clk_bb cycles", write ? "write" : "read", addr,
+                       reg_timeout));
+        reg_late = 1'b1;
         reg_req = 1'b0;
         return;
       end
     end while (!reg_ack);
+    reg_cycles = waited;
     rdata = reg_rdata;
     error = reg_error;
     reg_req = 1'b0;
@@ -684,6 +718,549 @@ module inbound_tx_survivor_tb;
     end
   endtask
 
+  task automatic wait_irq(input int index, input int tries, input string what);
+    logic [31:0] data;
+    for (int n = 0; n < tries; n++) begin
+      read_reg(ADDR_IRQ_STATUS, data);
+      if (data[index]) begin
+        return;
+      end
+      wait_bb(10);
+    end
+    fail($sformatf("IRQ_STATUS bit %0d never set (%s)", index, what));
+  endtask
+
+  // burst_a's root-raised-cosine taps, the phases of one offset f
+  task automatic load_pulse_taps(input int f);
+    logic [31:0] taps [2048];
+    $readmemh("tests/cases/burst_a/interp_taps.hex", taps);
+    for (int p = f; p < 480; p += 16) begin
+      for (int w = 0; w < 4; w++) begin
+        write_reg(ADDR_TAPS + 14'(4 * p + w), taps[4 * p + w]);
+      end
+    end
+  endtask
+
+  // loopback lag and LOOP_DELAY from captures inside the burst
+  task automatic run_loopback_lag();
+    localparam int SEPARATION = 4;
+    localparam int FB_PHASE = 5;
+    localparam int LAG = 10 + BOARD_CYCLES + SEPARATION + 2;
+    int offsets [2] = '{920, 487};
+    logic [31:0] data;
+    logic [31:0] stored;
+    logic [27:0] sample;
+    logic [15:0] loop_delay;
+    real external;
+    longint t1;
+    longint edge_of;
+
+    // the clk_adc phase takes effect only if set before the clock starts. 2.5 ns is 4.9 sixteenths
+    adc_delay = 2.5;
+    start_up();
+    external = 16.0 * (real'(BOARD_CYCLES) + adc_delay / dac_period);
+    load_pulse_taps(0);
+
+    // unity on tap 0 alone, since unity on each memory tap would delay the DAC output by half a sample
+    for (int m = 0; m < PD_TAPS; m++) begin
+      for (int i = 0; i < 512; i++) begin
+        write_reg(ADDR_GAIN + 14'(512 * m + i), m == 0 ? 32'h4000_0000 : 32'h0);
+      end
+    end
+    write_reg(ADDR_FB_CTRL, 32'h0000_0420 | 32'(SEPARATION) | 32'(FB_PHASE << 12));
+    write_reg(ADDR_ADAPT_CTRL, 32'h0000_0706);
+    write_reg(ADDR_ADAPT_CLAMP, 32'd24576);
+    loopback = 1'b1;
+    write_reg(ADDR_CTRL, 32'hF);
+    pulse_time_sync();
+    wait_status(STATUS_FB_LOCKED, 1'b1, 20, "feedback lock");
+
+    loop_delay = 16'h0;
+    foreach (offsets[k]) begin
+      write_reg(ADDR_CAP_OFFSET, 32'(offsets[k]));
+      write_reg(ADDR_IRQ_STATUS, 32'hFFF);
+      send_message(k);
+      wait_dac(40);
+
+      // the epoch carries the path delay that the last pass set, so f stays 0
+      t1 = time_now() + 300;
+      send_word(KIND_EPOCH, {28'(t1 + 120), 4'h0} + 32'($signed(loop_delay)));
+      wait_irq(IRQ_ADAPT_DONE, 100, "pass after the burst");
+
+      // the board as the capture saw it
+      for (int n = 0; n < 512; n += 73) begin
+        read_reg(ADDR_CAPTURE_FB + 14'(n), stored);
+        edge_of = sync_edge + t1 + offsets[k] + n - LAG;
+        sample = dac_history[int'(edge_of % HISTORY)];
+        data = {{4{sample[27]}}, sample[27:16], {4{sample[13]}}, sample[13:2]};
+        if (stored !== data) begin
+          fail($sformatf("CAP_OFFSET %0d: CAPTURE_FB[%0d] %h, the board returned %h", offsets[k], n, stored, data));
+        end
+      end
+
+      check_reg(ADDR_ADAPT_LAG, 32'h8000_0000 | 32'(LAG), $sformatf("ADAPT_LAG at CAP_OFFSET %0d", offsets[k]));
+      read_reg(ADDR_LOOP_DELAY, data);
+      note($sformatf("CAP_OFFSET %0d: LOOP_DELAY %0d, external path %0.1f sixteenths", offsets[k],
+                     $signed(data[15:0]), external));
+      if (real'($signed(data[15:0])) < external - 8.0 || real'($signed(data[15:0])) > external + 8.0) begin
+        fail($sformatf("CAP_OFFSET %0d: LOOP_DELAY %0d, external path %0.1f sixteenths", offsets[k],
+                       $signed(data[15:0]), external));
+      end
+      loop_delay = data[15:0];
+    end
+  endtask
+
+  // gain tables read and written at the top tap and tap 1 after a pass
+  task automatic run_gain_reads_after_pass();
+    string folder = "tests/cases/adapt_runs/";
+    logic [31:0] params [16];
+    logic [31:0] result [3];
+    logic [31:0] gain_in [2048];
+    logic [31:0] gain_out [2048];
+    logic [31:0] reference [512];
+    logic [31:0] feedback [512];
+    int taps [$];
+    int kept [$];
+    int written [16];
+    int index;
+    logic [31:0] data;
+    $readmemh({folder, "params.hex"}, params);
+    $readmemh({folder, $sformatf("adapt_pd%0d.hex", PD_TAPS)}, result);
+    $readmemh({folder, "gain_in.hex"}, gain_in);
+    $readmemh({folder, $sformatf("gain_out_pd%0d.hex", PD_TAPS)}, gain_out);
+    $readmemh({folder, "cap_ref.hex"}, reference);
+    $readmemh({folder, "cap_fb.hex"}, feedback);
+    start_up();
+
+    for (int m = 0; m < PD_TAPS; m++) begin
+      for (int i = 0; i < 512; i++) begin
+        write_reg(ADDR_GAIN + 14'(512 * m + i), gain_in[512 * m + i]);
+      end
+    end
+    for (int n = 0; n < 512; n++) begin
+      write_reg(ADDR_CAPTURE_REF + 14'(n), reference[n]);
+      write_reg(ADDR_CAPTURE_FB + 14'(n), feedback[n]);
+    end
+    write_reg(ADDR_ADAPT_CTRL, params[10]);
+    write_reg(ADDR_ADAPT_CLAMP, params[11]);
+    write_reg(ADDR_IRQ_STATUS, 32'hFFF);
+    write_reg(ADDR_COMMAND, 32'h1);
+    wait_irq(IRQ_ADAPT_DONE, 100, "pass");
+    check_reg(ADDR_ADAPT_LAG, result[0], "lag of the pass");
+
+    // no access to another table comes between the pass and the first read
+    taps.push_back(PD_TAPS - 1);
+    if (PD_TAPS > 2) begin
+      taps.push_back(1);
+    end
+    foreach (taps[t]) begin
+      kept.delete();
+      for (int i = 0; i < 512 && kept.size() < 8; i++) begin
+        if (gain_out[512 * taps[t] + i] != gain_in[512 * taps[t] + i] && i % 32 != 9 && i % 32 != 25) begin
+          kept.push_back(i);
+        end
+      end
+      for (int k = 0; k < 8; k++) begin
+        kept.push_back(32 * k + 25);
+      end
+      for (int k = 0; k < 16; k++) begin
+        written[k] = 32 * k + 9;
+      end
+
+      foreach (kept[k]) begin
+        index = 512 * taps[t] + kept[k];
+        check_reg(ADDR_GAIN + 14'(index), gain_out[index], $sformatf("G_%0d[%0d] after the pass", taps[t], kept[k]));
+      end
+      foreach (written[k]) begin
+        write_reg(ADDR_GAIN + 14'(512 * taps[t] + written[k]), gain_word(taps[t], written[k], 2));
+      end
+      foreach (written[k]) begin
+        check_reg(ADDR_GAIN + 14'(512 * taps[t] + written[k]), gain_word(taps[t], written[k], 2),
+                  $sformatf("G_%0d[%0d] written after the pass", taps[t], written[k]));
+      end
+      foreach (kept[k]) begin
+        index = 512 * taps[t] + kept[k];
+        check_reg(ADDR_GAIN + 14'(index), gain_out[index],
+                  $sformatf("G_%0d[%0d] beside the writes", taps[t], kept[k]));
+      end
+    end
+  endtask
+
+  // table read behind back-to-back bursts, each armed while the one before is sent
+  bit chain_stop = 1'b0;
+  bit chain_done = 1'b0;
+
+  task automatic burst_chain(input int gap);
+    longint t1;
+    for (int k = 0; !chain_stop; k++) begin
+      while (!in_burst && time_now() < burst_first[k] + 100) begin
+        @(negedge clk_dac);
+      end
+      if (!in_burst) begin
+        break;
+      end
+
+      // BURST_ACTIVE falls two cycles after the last sample, and the next burst falls due at t1 - 20
+      t1 = burst_first[k] + BURST_SAMPLES + 1 + gap + 20;
+      burst_first.push_back(t1);
+      send_epoch(t1);
+      while (in_burst) begin
+        @(negedge clk_dac);
+      end
+      wait_dac(4);
+      send_message(k + 2);
+    end
+    chain_done = 1'b1;
+  endtask
+
+  task automatic run_access_behind_bursts();
+    localparam int GAP = 30;
+    localparam int PORT_BB = 10;
+    logic [31:0] data;
+    longint t1;
+    longint deadline;
+    start_up();
+    write_reg(ADDR_TAPS + 14'd3, 32'h5A5A_1234);
+    write_reg(ADDR_CTRL, 32'h1);
+    pulse_time_sync();
+    watch_bursts = 1'b1;
+    send_message(0);
+    send_message(1);
+    wait_dac(40);
+    t1 = time_now() + 300;
+    burst_first.push_back(t1);
+    send_epoch(t1);
+    fork
+      burst_chain(GAP);
+    join_none
+
+    // the read goes in during the second burst, once the third is armed
+    while (!(bursts_seen == 1 && in_burst) && time_now() < t1 + 3 * BURST_SAMPLES) begin
+      @(negedge clk_dac);
+    end
+    wait_dac(300);
+    read_reg(ADDR_STATUS, data);
+    if (!data[STATUS_BURST_ACTIVE] || !data[STATUS_ARMED] || bursts_seen != 1) begin
+      fail($sformatf("STATUS %h after %0d bursts: the second burst is not active with the third armed", data,
+                     bursts_seen));
+    end
+
+    // performed within 16 cycles of the third burst's end, and answered through the port
+    deadline = burst_first[2] + BURST_SAMPLES + 1 + 16 + longint'($ceil(real'(PORT_BB) * 20.0 / dac_period));
+    reg_timeout = int'(real'(deadline - time_now()) * dac_period / 20.0) + 2;
+    read_reg(ADDR_TAPS + 14'd3, data);
+    reg_timeout = 4000;
+    if (reg_late) begin
+      note($sformatf("INTERP_TAPS read still waiting at time %0d, bound %0d, after %0d bursts", time_now(), deadline,
+                     bursts_seen));
+      chain_stop = 1'b1;
+      wait (chain_done);
+      watch_bursts = 1'b0;
+      return;
+    end
+    note($sformatf("INTERP_TAPS read answered at time %0d, bound %0d", time_now(), deadline));
+    if (time_now() > deadline) begin
+      fail($sformatf("INTERP_TAPS read answered at time %0d, bound %0d", time_now(), deadline));
+    end
+    if (data !== 32'h5A5A_1234) begin
+      fail($sformatf("INTERP_TAPS 0x1003 reads %h behind the bursts, expected 5a5a1234", data));
+    end
+    write_reg(ADDR_CTRL, 32'h0);
+    if (reg_cycles > PORT_BB + 4) begin
+      fail($sformatf("CTRL write after the table read took %0d clk_bb cycles", reg_cycles));
+    end
+    chain_stop = 1'b1;
+    while (!chain_done && time_now() < deadline + 4 * BURST_SAMPLES) begin
+      @(negedge clk_dac);
+    end
+    wait_dac(100);
+
+    // the epoch sent while the read waited is dropped, and no burst overlaps
+    read_reg(ADDR_IRQ_STATUS, data);
+    if (data[IRQ_BURST_OVERLAP] || !data[IRQ_EPOCH_DROPPED]) begin
+      fail($sformatf("IRQ_STATUS %h: BURST_OVERLAP set or no epoch dropped behind the table read", data));
+    end
+    if (bursts_seen != 3) begin
+      fail($sformatf("%0d bursts sent, expected 3 with the fourth epoch dropped", bursts_seen));
+    end
+    watch_bursts = 1'b0;
+  endtask
+
+  // clk_dac domain reset, entered and left at the second edge that samples rst_dac_n
+  logic [1:0] dac_reset_stages = 2'b00;
+  bit dac_domain_up = 1'b0;
+
+  always @(posedge clk_dac) begin
+    dac_reset_stages = {dac_reset_stages[0], rst_dac_n};
+    dac_domain_up = dac_reset_stages[1];
+  end
+
+  // stream across rst_dac_n at full rate
+  bit stream_on = 1'b0;
+  bit stream_taken = 1'b0;
+  int stream_total = 0;
+  int stream_stop_at = 0;
+  int stream_in_reset = 0;
+  realtime stream_last_time = 0.0;
+  event last_taken;
+
+  always @(posedge clk_bb) begin
+    if (stream_on && bb_valid && bb_ready) begin
+      stream_taken = 1'b1;
+      stream_total++;
+      stream_last_time = $realtime;
+      if (!dac_domain_up) begin
+        stream_in_reset++;
+      end
+      if (bb_kind == KIND_LAST) begin
+        -> last_taken;
+      end
+    end
+  end
+
+  // two-word messages, a new word at every edge that takes one
+  task automatic stream_words();
+    bb_kind = KIND_START;
+    bb_data = 32'h5EED_0000;
+    while (stream_on) begin
+      bb_valid = stream_total < stream_stop_at;
+      @(negedge clk_bb);
+      if (stream_taken) begin
+        stream_taken = 1'b0;
+        bb_kind = stream_total % 2 == 0 ? KIND_START : KIND_LAST;
+        bb_data = 32'h5EED_0000 + 32'(stream_total);
+      end
+    end
+    bb_valid = 1'b0;
+  endtask
+
+  task automatic run_stream_across_dac_reset();
+    logic [31:0] data;
+    int cycles;
+    int boundary;
+    int in_reset_before;
+    realtime delay;
+    realtime released;
+    start_up();
+    stream_on = 1'b1;
+    stream_stop_at = 1 << 30;
+    fork
+      stream_words();
+    join_none
+
+    for (int trial = 0; trial < 16; trial++) begin
+      cycles = trial < 8 ? 12 : 3;
+      delay = 0.2 + 0.4 * real'(trial % 8);
+      stream_stop_at = 1 << 30;
+      wait_bb(20);
+
+      // the reset starts at most 3 ns after the edge that takes a last word, so the domain enters reset
+      // before the next clk_bb edge and every word taken after it belongs to a whole message
+      @(last_taken);
+      #(delay);
+      boundary = stream_total;
+      stream_stop_at = boundary + 4;
+      in_reset_before = stream_in_reset;
+      rst_dac_n = 1'b0;
+      repeat (cycles) @(posedge clk_dac);
+      @(negedge clk_dac);
+      rst_dac_n = 1'b1;
+      released = $realtime;
+
+      while (stream_total < stream_stop_at && $realtime < released + 2000.0) begin
+        @(negedge clk_bb);
+      end
+      if (stream_in_reset != in_reset_before) begin
+        fail($sformatf("trial %0d, %0d-cycle reset: %0d words taken while the clk_dac domain was in reset", trial,
+                       cycles, stream_in_reset - in_reset_before));
+      end
+      if (stream_total < stream_stop_at) begin
+        fail($sformatf("trial %0d: bb_ready low for 2 us after rst_dac_n", trial));
+      end else if (stream_in_reset == in_reset_before && stream_last_time > released + 13.0 * 20.0) begin
+        fail($sformatf("trial %0d: the four words after rst_dac_n taken by %0.1f ns after its release", trial,
+                       stream_last_time - released));
+      end
+
+      // both messages taken after the reset are framed
+      wait_bb(20);
+      read_reg(ADDR_STATUS, data);
+      if (data[9:8] != 2'd2 || data[10]) begin
+        fail($sformatf("trial %0d, %0d-cycle reset: STATUS %h, %0d full halves after two whole messages", trial,
+                       cycles, data, data[9:8]));
+      end
+      read_reg(ADDR_IRQ_STATUS, data);
+      if (data[IRQ_MSG_ERROR] || data[IRQ_MSG_DISCARDED]) begin
+        fail($sformatf("trial %0d, %0d-cycle reset: IRQ_STATUS %h after two whole messages", trial, cycles, data));
+      end
+    end
+    note($sformatf("%0d words streamed, %0d taken while the clk_dac domain was in reset", stream_total,
+                   stream_in_reset));
+    stream_on = 1'b0;
+    wait_bb(2);
+  endtask
+
+  // rst_bb_n while a table access waits for a burst
+  localparam int LONG_BURST_SAMPLES = 3090;
+
+  task automatic send_long_message(input int pattern);
+    send_word(KIND_START, 32'hA5C3_0F00 ^ 32'(pattern));
+    send_word(KIND_MESSAGE, 32'h0F1E_2D3C + 32'(pattern * 331));
+    send_word(KIND_LAST, 32'h3C5A_F0F0 + 32'(pattern * 977));
+  endtask
+
+  task automatic cut_access(input bit write, input logic [13:0] addr, input logic [31:0] value);
+    logic [31:0] rdata;
+    logic error;
+    @(negedge clk_bb);
+    reg_cycle(write, addr, value, rdata, error);
+    if (!reg_cut) begin
+      fail($sformatf("table %s of 0x%h answered during the burst", write ? "write" : "read", addr));
+    end
+    cut_done++;
+  endtask
+
+  // rst_bb_n for 3 cycles, taken by the access waiting in cut_access
+  task automatic cut_by_bb_reset();
+    wait_bb(6);
+    #3.0;
+    rst_bb_n = 1'b0;
+    bb_valid = 1'b0;
+    wait (cut_done == 1);
+    wait_bb(2);
+    rst_bb_n = 1'b1;
+  endtask
+
+  task automatic run_access_after_cut_table_read();
+    localparam int FIRST_BB = 20;
+    localparam int PORT_BB = 10;
+    string folder = "tests/cases/adapt_runs/";
+    logic [13:0] addresses [2] = '{ADDR_TAPS + 14'h105, ADDR_GAIN + 14'd300};
+    logic [13:0] follow [3] = '{ADDR_STATUS, ADDR_ID, ADDR_IRQ_STATUS};
+    logic [31:0] params [16];
+    logic [31:0] result [3];
+    logic [31:0] gain_in [2048];
+    logic [31:0] gain_out [2048];
+    logic [31:0] reference [512];
+    logic [31:0] feedback [512];
+    logic [31:0] held [2];
+    logic [31:0] data;
+    logic error;
+    logic [13:0] addr;
+    int entries [$];
+    int delay;
+    longint t1;
+    longint deadline;
+    $readmemh({folder, "params.hex"}, params);
+    $readmemh({folder, $sformatf("adapt_pd%0d.hex", PD_TAPS)}, result);
+    $readmemh({folder, "gain_in.hex"}, gain_in);
+    $readmemh({folder, $sformatf("gain_out_pd%0d.hex", PD_TAPS)}, gain_out);
+    $readmemh({folder, "cap_ref.hex"}, reference);
+    $readmemh({folder, "cap_fb.hex"}, feedback);
+    start_up();
+    held = '{32'h1357_9BDF, 32'h2468_ACE0};
+    foreach (addresses[k]) begin
+      write_reg(addresses[k], held[k]);
+    end
+    write_reg(ADDR_CTRL, 32'h1);
+    pulse_time_sync();
+
+    // table access cut, then registers at once while the burst goes on
+    for (int trial = 0; trial < 4; trial++) begin
+      addr = addresses[trial % 2];
+      delay = 100 + 800 * trial / 3;
+      send_long_message(trial);
+      wait_dac(40);
+      t1 = time_now() + 300;
+      send_epoch(t1);
+      while (time_now() < t1 + delay) begin
+        @(negedge clk_dac);
+      end
+      cut_done = 0;
+      fork
+        cut_access(trial >= 2, addr, 32'hC0DE_0000 + 32'(trial));
+      join_none
+      cut_by_bb_reset();
+
+      for (int k = 0; k < 3; k++) begin
+        if (k > 0) begin
+          @(negedge clk_bb);
+        end
+        reg_cycle(1'b0, follow[(trial + k) % 3], 32'h0, data, error);
+        if (error || reg_cut) begin
+          fail($sformatf("trial %0d: read of 0x%h after rst_bb_n gave an error", trial, follow[(trial + k) % 3]));
+        end
+        if (k == 0) begin
+          note($sformatf("trial %0d: first read after rst_bb_n answered after %0d clk_bb cycles", trial, reg_cycles));
+        end
+        if (reg_cycles > (k == 0 ? FIRST_BB : PORT_BB + 4)) begin
+          fail($sformatf("trial %0d: read of 0x%h, access %0d after rst_bb_n, answered after %0d clk_bb cycles",
+                         trial, follow[(trial + k) % 3], k + 1, reg_cycles));
+        end
+      end
+      if (time_now() >= t1 + LONG_BURST_SAMPLES) begin
+        fail($sformatf("trial %0d: register reads after rst_bb_n ended at time %0d, after the burst", trial,
+                       time_now()));
+      end
+      while (time_now() < t1 + LONG_BURST_SAMPLES + 20) begin
+        @(negedge clk_dac);
+      end
+
+      // a cut write does not take place
+      check_reg(addr, held[trial % 2], $sformatf("trial %0d: table word after a cut %s", trial,
+                                                 trial >= 2 ? "write" : "read"));
+    end
+
+    // a pass due at the burst's end, and the table read started again after rst_bb_n
+    for (int i = 0; i < 512 && entries.size() < 2; i++) begin
+      if (gain_out[i] != gain_in[i] && i != 300) begin
+        entries.push_back(i);
+      end
+    end
+    for (int n = 0; n < 512; n++) begin
+      write_reg(ADDR_CAPTURE_REF + 14'(n), reference[n]);
+      write_reg(ADDR_CAPTURE_FB + 14'(n), feedback[n]);
+    end
+    write_reg(ADDR_ADAPT_CTRL, params[10]);
+    write_reg(ADDR_ADAPT_CLAMP, params[11]);
+    foreach (entries[trial]) begin
+      addr = ADDR_GAIN + 14'(entries[trial]);
+      write_reg(addr, gain_in[entries[trial]]);
+      write_reg(ADDR_IRQ_STATUS, 32'hFFF);
+      delay = 100 + 800 * trial;
+      send_long_message(4 + trial);
+      wait_dac(40);
+      t1 = time_now() + 300;
+      send_epoch(t1);
+      while (time_now() < t1 + delay) begin
+        @(negedge clk_dac);
+      end
+      write_reg(ADDR_COMMAND, 32'h1);
+      cut_done = 0;
+      fork
+        cut_access(1'b0, addr, 32'h0);
+      join_none
+      cut_by_bb_reset();
+
+      // the read goes ahead of the pass, within 16 cycles of BURST_ACTIVE falling
+      deadline = t1 + LONG_BURST_SAMPLES + 1 + 16 + longint'($ceil(real'(PORT_BB) * 20.0 / dac_period));
+      reg_cycle(1'b0, addr, 32'h0, data, error);
+      note($sformatf("pass trial %0d: G_0[%0d] read answered %0d cycles after the burst's last sample", trial,
+                     entries[trial], time_now() - (t1 + LONG_BURST_SAMPLES - 1)));
+      if (error || reg_cut || time_now() > deadline) begin
+        fail($sformatf("pass trial %0d: G_0[%0d] read answered at time %0d, bound %0d", trial, entries[trial],
+                       time_now(), deadline));
+      end
+      if (data !== gain_in[entries[trial]]) begin
+        fail($sformatf("pass trial %0d: G_0[%0d] reads %h, expected %h from before the pass", trial, entries[trial],
+                       data, gain_in[entries[trial]]));
+      end
+      wait_irq(IRQ_ADAPT_DONE, 100, "pass after the burst");
+      check_reg(ADDR_ADAPT_LAG, result[0], $sformatf("pass trial %0d: lag", trial));
+      check_reg(addr, gain_out[entries[trial]], $sformatf("pass trial %0d: G_0[%0d] after the pass", trial,
+                                                         entries[trial]));
+    end
+  endtask
+
   // watchdog
   initial begin
     longint limit_ns;
@@ -704,6 +1281,11 @@ module inbound_tx_survivor_tb;
       "pass_at_burst_window": run_pass_at_burst_window();
       "capture_after_adc_reset": run_capture_after_adc_reset();
       "iq_swap_after_dac_reset": run_iq_swap_after_dac_reset();
+      "loopback_lag": run_loopback_lag();
+      "gain_reads_after_pass": run_gain_reads_after_pass();
+      "access_behind_bursts": run_access_behind_bursts();
+      "stream_across_dac_reset": run_stream_across_dac_reset();
+      "access_after_cut_table_read": run_access_after_cut_table_read();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     wait_dac(20);
