@@ -464,7 +464,7 @@ A table access is granted in cycle g when no burst is active or opening within 6
 Predistorter and adaptation pipeline
 ------------------------------------
 
-pd computes the magnitude index once and keeps a line of samples, indices and valid bits. Tap m takes entry m of the line for its gain read. Its multiplier operand a is a register in pd, loaded with the sample that enters entry m + 3 in a burst and with the step's error in a pass, so the mode select lies ahead of that register and every tap product reaches the sum on edge 8. The line holds PD_TAPS + 2 entries. Operand b is the gain read data in a burst and conj(r) from entry m in a pass, selected by four mode registers in the tap, one for each byte of b, so that no select drives more than eight multiplexers. The line moves every cycle in a burst and is cleared by burst_open. In a pass it moves once per step and is cleared when the update starts. Each product leaves the tap as separate high and low halves, which keeps every adder in the tap sum and the rounding under 21 bits. The multiplier (rtl/pd_mul.sv) reduces the sixteen signed partial products of each real product and the constant of their sign terms to a sum and a carry vector through six levels of 3:2 compressors, with no carry-propagate add before its register. The next stage adds the two vectors' low halves to a 17-bit result and their high halves to a 16-bit result without the low half's carry, so each product is high x 2^16 + low exactly, and the complex combine adds the halves apart. The q low half is biased by -2^17 (its top bit inverted) so that it fits 18 signed bits, and its high half takes +2 in return. This split replaced two byte-wide partial products per product, whose first stage ended in a 24-bit carry chain and missed by 0.756 ns routed at PD_TAPS 3 (run pd3-route-1).
+pd computes the magnitude index once and keeps a line of samples, indices and valid bits. Tap m takes entry m of the line for its gain read. Its multiplier operand a is a register in pd, loaded with the sample that enters entry m + 3 in a burst and with the step's error in a pass, so the mode select lies ahead of that register and every tap product reaches the sum on edge 8. The line holds PD_TAPS + 2 entries. Operand b is the gain read data in a burst and conj(r) from entry m in a pass, selected by four mode registers in the tap, one for each byte of b, so that no select drives more than eight multiplexers. The line moves every cycle in a burst and is cleared by burst_open. In a pass it moves once per step and is cleared when the update starts and again at the first edge after the update ends, which the tap region's registered enable still passes. A valid bit left in the line would make its tap read the table again on every edge of a later table access that opens that tap's region alone. Each product leaves the tap as separate high and low halves, which keeps every adder in the tap sum and the rounding under 21 bits. The multiplier (rtl/pd_mul.sv) reduces the sixteen signed partial products of each real product and the constant of their sign terms to a sum and a carry vector through six levels of 3:2 compressors, with no carry-propagate add before its register. The next stage adds the two vectors' low halves to a 17-bit result and their high halves to a 16-bit result without the low half's carry, so each product is high x 2^16 + low exactly, and the complex combine adds the halves apart. The q low half is biased by -2^17 (its top bit inverted) so that it fits 18 signed bits, and its high half takes +2 in return. This split replaced two byte-wide partial products per product, whose first stage ended in a 24-bit carry chain and missed by 0.756 ns routed at PD_TAPS 3 (run pd3-route-1).
 
 In the update each tap reads its gain on the step cycle and multiplies e by conj(r) at the same time, because neither operand comes from the SRAM. The step d and the clamp follow on the fourth cycle, and the write-back goes in the odd cycle between two reads. Steps are issued every two cycles with no gap, so the reads of the next two steps are issued before a write lands. A step whose index equals that of one of those two earlier steps takes that step's new gain instead of the SRAM data. The latest step wins, so the tables end as if every update were applied one after another.
 
