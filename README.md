@@ -41,14 +41,13 @@ The cell count is above the plan because IHP SG13G2 has no full-adder cell, so e
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command, which `.ci/run` calls: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the early sign-off on the placed database, the floorplan, gated-share, scan-shift, latency and capture-phase checks with their bad inputs, the model selftest, the pin-table script on a good and a bad LEF, the ECO-pass check on a good and a bad case, and the four-state reset check; for inbound_tx_pd3 its design and bench checks, its synthesis and tap-depth check, and the two-tap build failing that check and the floorplan's; inbound_tx's netlist checksum against that of the recorded figures. |
+| `make test` | The test command, which `.ci/run` calls: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the early sign-off on the placed database, the floorplan, gated-share, scan-shift, latency and capture-phase checks with their bad inputs, the model selftest, the pin-table script on a good and a bad LEF, the ECO-pass check on a good and a bad case, and the four-state reset check; for inbound_tx_pd3 its design and bench checks, its synthesis and tap-depth check, `signoff run signoff/inbound_tx_pd3.toml --early` on its synthesized netlist, and the two-tap build failing the tap-depth check and the floorplan's; inbound_tx's netlist checksum against that of the recorded figures. |
 | `make flow` | Synthesis, floorplan, scan, power grid and placement into build/flow, with the floorplan check. |
 | `make views` | Clock tree, routing, extraction, the routed ECO, fill, GDS and the views (LEF, SPEF at three corners, Liberty at three corners, SDC of both modes). |
 | `make clock_report` | The per-region clock report of the final database with its extraction at the slow and fast corners, into build/flow/handoff. |
 | `make handoff` | The hand-off folder build/flow/handoff (GDS, LEF, Liberty, netlist with supplies, SPEF, SDC, scan chains, clock report, manifest) and its read-back in KLayout and OpenSTA. `make handoff_bad` shows the read-back failing on broken views. |
 | `make signoff` | Everything to the hand-off, then the whole sign-off and the project's own checks (scripts/signoff.sh); only SIGNOFF PASS signs off. RUN and RELEASE name the run and the release in the hand-off's manifest; SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv instead of comparing them. NUM_CORES defaults to 8, the count of every recorded run. |
 | `make pd3`, `make signoff_pd3` | The same for the derivative inbound_tx_pd3 (LEVEL=inbound_tx_pd3) into build/pd3: through placement with the floorplan check, or through the whole sign-off, the project's checks and the tap-depth check. |
-| `make iq_swap_signoff`, `make iq_swap_signoff_pd3` | The ECO iq_swap on the level's final database of release 2.1, once that database has passed its sign-off with the record compared: the patched copy of the RTL, model and benches (eco/iq_swap.patch) in build/iq_swap/src, its synthesis as the reference netlist, the hand edit of the database (flow/iq_swap.tcl), GDS, views, clock report and hand-off in build/iq_swap/flow or build/iq_swap/pd3, then sign-off with signoff/inbound_tx_iq_swap.toml or signoff/inbound_tx_pd3_iq_swap.toml and the project's checks. |
 
 inbound_tx_pd3 is configured by signoff/inbound_tx_pd3.toml beside the locked signoff/inbound_tx_pd3.limits.toml and by design_pd3.json, which gives the define INBOUND_TX_PD_TAPS=3 to the package's guarded override (default 2). Any target takes LEVEL=inbound_tx_pd3. A stage reruns only when the content of one of its inputs, its settings or an earlier stage changes (scripts/stage.sh), so a fresh checkout beside an earlier build folder reuses every stage that is unchanged (runs/build-reuse.rst). runs/README.rst, section Scripts, lists the project's report scripts.
 
