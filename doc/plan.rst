@@ -689,57 +689,9 @@ A timing ECO on the routed database (flow/eco.tcl) repairs slew, capacitance, se
    * - views/inbound_tx_func.sdc, _shift.sdc
      - constraints of each mode as read
 
-ECO iq_swap
------------
+IQ_SWAP
+-------
 
-CTRL bit 4 (IQ_SWAP) is added as a functional ECO on each level's final database of release 2.1, so that release 2.1 stays buildable from the same commit and its layout moves only where the change needs it. The register map is in doc/interface.rst. eco/iq_swap.patch changes the RTL, the model and both benches, and make applies it to a copy in build/iq_swap/src. In the RTL, csr's CTRL register gains bit 4 and its read-back, and the DAC port gains burst_swap, a copy of IQ_SWAP that loads only while y_valid is low, which selects the predistorter's Q sample for dac_i and its I sample for dac_q.
+CTRL bit 4 (IQ_SWAP) exchanges the DAC port's rails for a burst (register map in doc/interface.rst). csr's CTRL register holds the bit and its read-back. The DAC port keeps burst_swap, a copy of IQ_SWAP that loads only while y_valid is low, and burst_swap selects the predistorter's Q sample for dac_i and its I sample for dac_q ahead of the DAC registers, so the 10-cycle latency is unchanged.
 
-The patched copy synthesized with release 2.1's settings is the reference netlist, which sign-off's equivalence compares with the ECO database. The database itself is edited by hand (flow/iq_swap.tcl), because a fresh synthesis would drop the release's repair and hold buffers from the register read path and build the DAC registers without their scan connections. The script finds every object of the release by query. It takes the CTRL write strobe as the net in every CTRL bit's next-state cone that, with the bit's write-data flop and its own flop held, alone decides between them for all four bits. The CTRL read select is the net beside each CTRL bit in its read-data cone that is 1 exactly at address 0x001 of address bits 4:0 (all 32 values tried). Read data bit 4's register terms are the net of one load nearest the register that is 0 at address 0x001 and undecided at 0x004. Each is found by constant propagation in OpenSTA, and the script stops when one is missing.
-
-.. list-table:: ECO iq_swap, the edit
-   :header-rows: 1
-
-   * - Cells
-     - Function
-     - Inputs
-   * - u_csr.ctrl[4] (sdfrbpq_1), eco_iq_swap_write (mux2_1)
-     - CTRL bit 4, loaded on the write strobe
-     - write-data bit 4 of the register port
-   * - eco_iq_swap_read (a21o_1)
-     - read data bit 4 ORed with CTRL bit 4 under the read select
-     - ahead of the gate that qualifies read data bit 4 for u_reg_port.answer_rdata[4]
-   * - u_dac_port.burst_swap (sdfrbpq_1), eco_iq_swap_burst (mux2_1)
-     - the burst's copy, loaded while y_valid is low
-     - the nearest buffered copy of u_pd.y_valid with room
-   * - eco_iq_swap_dac_i_k, eco_iq_swap_dac_q_k (28 mux2_1)
-     - each DAC register takes its own rail's or the other rail's next value
-     - the existing D nets of the 28 DAC registers
-   * - eco_iq_swap_select_0 to _3 (buf_2)
-     - burst_swap to seven multiplexers each, grouped by place
-     - u_dac_port.burst_swap
-
-Each new flop goes on an ungated clk_dac leaf with fewer than eight sinks. Release 2.1's ungated leaves all hold eight sinks except one at the DAC port, and that one clocks u_rst_dac.stage2, whose launch sets the clk_dac reset's recovery margin (+0.015 ns at inbound_tx), so it takes no new flop. A flop with no leaf of room within 200 um gets a leaf of its own: a buffer of its neighbour leaf's kind (eco_iq_swap_clock_N) on the parent net of the nearest leaf whose parent has room, placed beside the parent's driver so that the parent gains only a pin and the new leaf carries the wire. Each new flop takes the nearest reset and scan-enable nets with fewer than eight loads that come from the same source as its neighbour's (the port, flop or gate behind their buffers, with the parity of their inverters), and goes into the nearest clk_dac chain ahead of the flop nearest it. The chain report (reports/scan_chains.txt) is traced again from the ECO database and must count each chain's release length plus its new flops. The start cells are locked, the fill is taken out in windows of 12 um each side and two rows above and below each new cell, the new cells are legalized alone, and the fill is put back with the same fill cells after routing. The electrical repair runs with the release's own extraction (its slow and fast SPEF views) on every net that the edit leaves alone and the placement estimate on the rest, and the hold repair runs only where the edit leaves less than 0.02 ns. Routing is incremental: only the nets whose pins changed lose their wires, and the script counts the other nets whose wires the detailed router changed.
-
-The ECO's targets stand in signoff/inbound_tx_iq_swap.toml and signoff/inbound_tx_pd3_iq_swap.toml and were set from this plan before the first run.
-
-.. list-table:: ECO iq_swap, targets
-   :header-rows: 1
-
-   * - Figure
-     - Target
-     - Derivation
-   * - cells_added
-     - at most 44
-     - the 37 cells of the edit and a new clock leaf buffer for each of the two flops, up to two repeaters on cfg_iq_swap (about 630 um from csr to the DAC port), and up to three antenna diodes or repair buffers on the new long nets
-   * - cells_removed
-     - 0
-     - no start cell is removed; fill is a listed exception
-   * - cells_resized
-     - 0
-     - every tapped net keeps its driver, and the new flops take clock, reset and scan-enable nets that have room
-   * - cells_moved
-     - 0
-     - start cells are locked during legalization
-   * - nets_rerouted
-     - at most 160
-     - about 80 nets whose pins change (the 37 new nets and two clock leaves, the 28 DAC register inputs, the strobe, write-data bit 4, the read select and read data bit 4, the y_valid copy, two clock leaves, two reset and two scan-enable nets, the two scan nets and up to three repair nets), and as many neighbours that the detailed router may move
+Release 2.2 added these cells to release 2.1's routed databases by a functional ECO. eco/iq_swap.patch, flow/iq_swap.tcl, eco/*.json and signoff/inbound_tx_iq_swap.toml with signoff/inbound_tx_pd3_iq_swap.toml hold that ECO with its targets and run at commit 2ffed6f, beside the make targets of that commit (runs/release-2.2.rst). They are not part of the present build, which synthesizes IQ_SWAP from the RTL.
