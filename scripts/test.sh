@@ -1,7 +1,7 @@
 #!/bin/bash
 # The project's test command: sign-off's function checks, the flow through
 # placement with its own checks, and the short simulations; for the
-# derivative inbound_tx_pd3, its design and bench checks, its synthesis,
+# derivative inbound_tx_pd3, its design, bench and coverage checks, its synthesis,
 # its tap-depth check, which a two-tap build must fail, and the early
 # sign-off on its synthesized netlist. Each step's log
 # is under build/test; the last line counts the steps passed and failed.
@@ -85,9 +85,10 @@ background_verdict() {
 (signoff_verdict "$out/function" --only lock,design,bench,coverage,mutants --out build/test/signoff_function > "$out/function.log" 2>&1; echo $? > "$out/function.status") &
 function_job=$!
 
-# the derivative inbound_tx_pd3: its design and bench checks, and its
+# the derivative inbound_tx_pd3: its design, bench and coverage checks (the
+# coverage runs take the extra bench at PD_TAPS 3), and its
 # synthesis for the tap-depth check
-(signoff_verdict "$out/function_pd3" --config signoff/inbound_tx_pd3.toml --only design,bench --out build/test/signoff_pd3 \
+(signoff_verdict "$out/function_pd3" --config signoff/inbound_tx_pd3.toml --only design,bench,coverage --out build/test/signoff_pd3 \
   > "$out/function_pd3.log" 2>&1; echo $? > "$out/function_pd3.status") &
 function_pd3_job=$!
 (make synth LEVEL=inbound_tx_pd3 BUILD=build/pd3 NUM_CORES=$NUM_CORES > "$out/synth_pd3.log" 2>&1; echo $? > "$out/synth_pd3.status") &

@@ -41,7 +41,7 @@ The cell count is above the plan because IHP SG13G2 has no full-adder cell, so e
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command, which `.ci/run` calls: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the early sign-off on the placed database, the floorplan, gated-share, scan-shift, latency and capture-phase checks with their bad inputs, the model selftest, the pin-table script on a good and a bad LEF, the ECO-pass check on a good and a bad case, and the four-state reset check; for inbound_tx_pd3 its design and bench checks, its synthesis and tap-depth check, `signoff run signoff/inbound_tx_pd3.toml --early` on its synthesized netlist, and the two-tap build failing the tap-depth check and the floorplan's; inbound_tx's netlist checksum against that of the recorded figures. |
+| `make test` | The test command, which `.ci/run` calls: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the early sign-off on the placed database, the floorplan, gated-share, scan-shift, latency and capture-phase checks with their bad inputs, the model selftest, the pin-table script on a good and a bad LEF, the ECO-pass check on a good and a bad case, and the four-state reset check; for inbound_tx_pd3 its design, bench and coverage checks (the last with the extra bench), its synthesis and tap-depth check, `signoff run signoff/inbound_tx_pd3.toml --early` on its synthesized netlist, and the two-tap build failing the tap-depth check and the floorplan's; inbound_tx's netlist checksum against that of the recorded figures. |
 | `make flow` | Synthesis, floorplan, scan, power grid and placement into build/flow, with the floorplan check. |
 | `make views` | Clock tree, routing, extraction, the routed ECO, fill, GDS and the views (LEF, SPEF at three corners, Liberty at three corners, SDC of both modes). |
 | `make clock_report` | The per-region clock report of the final database with its extraction at the slow and fast corners, into build/flow/handoff. |
