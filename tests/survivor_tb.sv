@@ -27,6 +27,7 @@ module inbound_tx_survivor_tb;
   localparam int STATUS_ADAPT_BUSY = 3;
   localparam int STATUS_LOOP_VALID = 4;
   localparam int STATUS_FB_LOCKED = 5;
+  localparam int IRQ_EPOCH_LATE = 1;
   localparam int IRQ_EPOCH_DROPPED = 2;
   localparam int IRQ_BURST_OVERLAP = 3;
   localparam int IRQ_MSG_ERROR = 4;
@@ -1099,6 +1100,80 @@ module inbound_tx_survivor_tb;
     wait_bb(2);
   endtask
 
+  // back-to-back stream words
+  task automatic stream_back_to_back(input logic [1:0] kind, input logic [31:0] data);
+    bit taken;
+    int waited;
+    bb_valid = 1'b1;
+    bb_kind = kind;
+    bb_data = data;
+    waited = 0;
+    do begin
+      taken = bb_ready;
+      @(negedge clk_bb);
+      waited++;
+      if (waited > 2000) begin
+        fail("bb_ready stays low");
+        break;
+      end
+    end while (!taken);
+  endtask
+
+  // queued words discarded by rst_dac_n
+  task automatic run_queue_across_dac_reset();
+    localparam int EPOCHS = 40;
+    logic [31:0] data;
+    int cycles;
+    realtime delay;
+    realtime released;
+    start_up();
+    for (int trial = 0; trial < 8; trial++) begin
+      cycles = 2 + trial % 3;
+      delay = 1.0 + 2.0 * real'(trial);
+
+      // the framer takes an epoch every third clk_dac cycle, so epochs at the full stream rate fill
+      // the input fifo, and the start word waits several words deep when rst_dac_n is asserted
+      @(negedge clk_bb);
+      for (int k = 0; k < EPOCHS; k++) begin
+        stream_back_to_back(KIND_EPOCH, 32'h0010_0000 + 32'(k << 4));
+      end
+      stream_back_to_back(KIND_START, 32'h5A17_0000 + 32'(trial));
+      bb_valid = 1'b0;
+
+      // no word is offered again until bb_ready is back up, so none meets the edge at which it falls
+      #(delay);
+      rst_dac_n = 1'b0;
+      repeat (cycles) @(posedge clk_dac);
+      @(negedge clk_dac);
+      rst_dac_n = 1'b1;
+      released = $realtime;
+
+      while (!bb_ready && $realtime < released + 8.0 * 20.0) begin
+        #1.0;
+      end
+      if (!bb_ready) begin
+        fail($sformatf("trial %0d: bb_ready still low 8 clk_bb cycles after rst_dac_n", trial));
+      end
+
+      // the rest of the message, now outside one
+      @(negedge clk_bb);
+      stream_back_to_back(KIND_MESSAGE, 32'h0F1E_2D3C + 32'(trial));
+      stream_back_to_back(KIND_LAST, 32'h3C5A_F0F0 + 32'(trial));
+      bb_valid = 1'b0;
+      wait_bb(20);
+      read_reg(ADDR_STATUS, data);
+      if (data[9:8] != 2'd0 || data[10]) begin
+        fail($sformatf("trial %0d, %0d-cycle reset %0.1f ns after the start word: STATUS %h, %0d full halves",
+                       trial, cycles, delay + 10.0, data, data[9:8]));
+      end
+      read_reg(ADDR_IRQ_STATUS, data);
+      if (!data[IRQ_MSG_ERROR] || data[IRQ_MSG_DISCARDED] || data[IRQ_EPOCH_LATE] || data[IRQ_EPOCH_DROPPED]) begin
+        fail($sformatf("trial %0d, %0d-cycle reset %0.1f ns after the start word: IRQ_STATUS %h", trial, cycles,
+                       delay + 10.0, data));
+      end
+    end
+  endtask
+
   // rst_bb_n while a table access waits for a burst
   localparam int LONG_BURST_SAMPLES = 3090;
 
@@ -1285,6 +1360,7 @@ module inbound_tx_survivor_tb;
       "gain_reads_after_pass": run_gain_reads_after_pass();
       "access_behind_bursts": run_access_behind_bursts();
       "stream_across_dac_reset": run_stream_across_dac_reset();
+      "queue_across_dac_reset": run_queue_across_dac_reset();
       "access_after_cut_table_read": run_access_after_cut_table_read();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
