@@ -34,18 +34,74 @@ foreach net [$block getNets] {
 note "clock nets taken off their wiring rule: $ndr_nets"
 
 # global route
-# Without -allow_congestion the router stops on any overflow left after its
-# congestion iterations.
+proc global_route_overflow { tag } {
+  global report_dir
+  utl::teeStringBegin
+  global_route -congestion_iterations 100 -verbose -allow_congestion \
+    -congestion_report_file $report_dir/route_congestion_$tag.rpt
+  set messages [utl::teeStringEnd]
+  if { ![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $messages -> overflow horizontal vertical] } {
+    utl::error FLW 50 "no overflow total in the global route report"
+  }
+  return [list $overflow $horizontal $vertical $messages]
+}
+
 set start [clock seconds]
 pin_access
-utl::teeStringBegin
-global_route -congestion_iterations 100 -verbose \
-  -congestion_report_file $report_dir/route_congestion.rpt
-set messages [utl::teeStringEnd]
-if { ![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $messages -> overflow horizontal vertical] } {
-  utl::error FLW 50 "no overflow total in the global route report"
-}
+lassign [global_route_overflow first] overflow horizontal vertical messages
 note "global route: overflow $overflow ($horizontal horizontal, $vertical vertical), [elapsed $start] s"
+
+# A repair buffer that placement put beside a load on the far side of a
+# macro column from its own load leaves a two-pin net across the column,
+# whose search box the router cannot widen to the way round (run
+# relayout-1-pd3: three such nets across u_ref and u_taps1). Each buffer on a
+# net still over capacity moves beside its input's driver, and the design is
+# routed again.
+if { $overflow > 0 } {
+  set stream_in [open $report_dir/route_congestion_first.rpt]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $stream_in]]]
+  close $stream_in
+  set moved 0
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] || [$driver getPlacementStatus] in {FIRM LOCKED COVER} } {
+      continue
+    }
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] } {
+        set input [$iterm getNet]
+      }
+    }
+    set source ""
+    foreach iterm [$input getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set source [$iterm getInst]
+      }
+    }
+    if { $source eq "" } {
+      continue
+    }
+    lassign [$source getLocation] x y
+    note "  [$driver getName] moved from [join [$driver getLocation] {, }] to $x, $y beside [$source getName]"
+    $driver setLocation $x $y
+    incr moved
+  }
+  note "buffers moved beside their drivers: $moved"
+  detailed_placement
+  set start [clock seconds]
+  lassign [global_route_overflow second] overflow horizontal vertical messages
+  note "global route again: overflow $overflow ($horizontal horizontal, $vertical vertical), [elapsed $start] s"
+}
 if { $overflow > 0 } {
   utl::error FLW 51 "global route left $overflow overflow"
 }
