@@ -40,7 +40,7 @@ proc global_route_overflow { tag } {
   global_route -congestion_iterations 100 -verbose -allow_congestion \
     -congestion_report_file $report_dir/route_congestion_$tag.rpt
   set messages [utl::teeStringEnd]
-  if { ![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $messages -> overflow horizontal vertical] } {
+  if { ![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $messages -> horizontal vertical overflow] } {
     utl::error FLW 50 "no overflow total in the global route report"
   }
   return [list $overflow $horizontal $vertical $messages]
@@ -49,7 +49,7 @@ proc global_route_overflow { tag } {
 set start [clock seconds]
 pin_access
 lassign [global_route_overflow first] overflow horizontal vertical messages
-note "global route: overflow $overflow ($horizontal horizontal, $vertical vertical), [elapsed $start] s"
+note "global route: overflow $overflow (most in a cell $horizontal horizontal, $vertical vertical), [elapsed $start] s"
 
 # A repair buffer that placement put beside a load on the far side of a
 # macro column from its own load leaves a two-pin net across the column,
@@ -100,7 +100,7 @@ if { $overflow > 0 } {
   detailed_placement
   set start [clock seconds]
   lassign [global_route_overflow second] overflow horizontal vertical messages
-  note "global route again: overflow $overflow ($horizontal horizontal, $vertical vertical), [elapsed $start] s"
+  note "global route again: overflow $overflow (most in a cell $horizontal horizontal, $vertical vertical), [elapsed $start] s"
 }
 if { $overflow > 0 } {
   utl::error FLW 51 "global route left $overflow overflow"
