@@ -82,6 +82,9 @@ if { $overflow > 0 } {
         set input [$iterm getNet]
       }
     }
+    if { $input eq "" || $input eq "NULL" } {
+      continue
+    }
     set source ""
     foreach iterm [$input getITerms] {
       if { [$iterm isOutputSignal] } {
