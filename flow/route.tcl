@@ -52,38 +52,71 @@ lassign [global_route_overflow first] overflow horizontal vertical messages
 note "global route: overflow $overflow (most in a cell $horizontal horizontal, $vertical vertical), [elapsed $start] s"
 
 # A repair buffer that placement put beside a load on the far side of a
-# macro column from its own load leaves a two-pin net across the column,
-# whose search box the router cannot widen to the way round (run
-# relayout-1-pd3: three such nets across u_ref and u_taps1). Each buffer on a
-# net still over capacity moves beside its input's driver, and the design is
-# routed again.
+# macro column from its own loads leaves a net across the column whose
+# search box the router cannot widen to the way round (run relayout-1-pd3:
+# three such nets across u_ref and u_taps1; moving only those three left
+# two others of the same kind over capacity in run relayout-2-pd3). When the
+# first global route leaves overflow, every buffer whose loads each lie
+# behind a macro on both L-shaped ways moves beside its input's driver,
+# where it has a free way to them, and the design is routed again.
+proc macro_between { x0 y0 x1 y1 } {
+  global macro_boxes
+  set left [expr { min($x0, $x1) }]
+  set right [expr { max($x0, $x1) }]
+  set bottom [expr { min($y0, $y1) }]
+  set top [expr { max($y0, $y1) }]
+  foreach box $macro_boxes {
+    lassign $box mx0 my0 mx1 my1
+    if { $right > $mx0 && $left < $mx1 && $top > $my0 && $bottom < $my1 } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc cut_off { from to } {
+  lassign $from xd yd
+  lassign $to xs ys
+  set vertical_first [expr { [macro_between $xd $yd $xd $ys] || [macro_between $xd $ys $xs $ys] }]
+  set horizontal_first [expr { [macro_between $xd $yd $xs $yd] || [macro_between $xs $yd $xs $ys] }]
+  return [expr { $vertical_first && $horizontal_first }]
+}
+
+proc centre { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
 if { $overflow > 0 } {
-  set stream_in [open $report_dir/route_congestion_first.rpt]
-  set names [lsort -unique [regexp -all -inline {net:\S+} [read $stream_in]]]
-  close $stream_in
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
   set moved 0
-  foreach name $names {
-    set net [$block findNet [string range $name 4 end]]
-    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
-      continue
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [$iterm getInst]
-      }
-    }
-    if { $driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] || [$driver getPlacementStatus] in {FIRM LOCKED COVER} } {
+  foreach driver [$block getInsts] {
+    if { ![string match sg13g2_buf_* [[$driver getMaster] getName]] || [$driver getPlacementStatus] in {FIRM LOCKED COVER} } {
       continue
     }
     set input ""
+    set output ""
     foreach iterm [$driver getITerms] {
       if { [$iterm isInputSignal] } {
         set input [$iterm getNet]
+      } elseif { [$iterm isOutputSignal] } {
+        set output [$iterm getNet]
       }
     }
-    if { $input eq "" || $input eq "NULL" } {
+    if { $input eq "" || $input eq "NULL" || $output eq "" || $output eq "NULL" || [$output getSigType] ne "SIGNAL" } {
       continue
+    }
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads [centre [$iterm getInst]]
+      }
     }
     set source ""
     foreach iterm [$input getITerms] {
@@ -91,7 +124,18 @@ if { $overflow > 0 } {
         set source [$iterm getInst]
       }
     }
-    if { $source eq "" } {
+    if { [llength $loads] == 0 || $source eq "" || [[$source getMaster] isBlock] } {
+      continue
+    }
+    set here [centre $driver]
+    set there [centre $source]
+    set blocked_here 1
+    set blocked_there 0
+    foreach load $loads {
+      set blocked_here [expr { $blocked_here && [cut_off $here $load] }]
+      set blocked_there [expr { $blocked_there || [cut_off $there $load] }]
+    }
+    if { !$blocked_here || $blocked_there } {
       continue
     }
     lassign [$source getLocation] x y
