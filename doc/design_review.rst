@@ -322,7 +322,7 @@ The plan of the ECO iq_swap was reviewed against the requirements, the plan and 
      - An IQ_SWAP write in mid-burst exchanges the rails of the burst's second half, so the message is lost and the adaptation drives the gain tables toward the clamp on rail-swapped feedback.
      - medium
      - IQ_SWAP is held for the whole burst: the DAC port's copy loads only while y_valid is low.
-     - the patched bench's run iq_swap (writes inside a burst, and an edge sweep of 48 bursts), in CI and at sign-off on RTL and both netlists (runs release-2.2 and release-2.2-pd3)
+     - the bench's run iq_swap (writes inside a burst, and an edge sweep of 48 bursts), in CI and at sign-off on RTL and both netlists (runs release-2.2 and release-2.2-pd3 with the patched bench, and runs relayout-2 and relayout-3-pd3, where IQ_SWAP is synthesized from the RTL)
    * - E-5
      - A new scan flop lengthens a clk_dac chain by one, while the read-back checks scan_chains.txt only for presence and checksum, so release 2.1's file would pass.
      - low
@@ -332,4 +332,4 @@ The plan of the ECO iq_swap was reviewed against the requirements, the plan and 
      - The locked bench writes all ones to every read-write register and expects CTRL to read 0xF; the ECO design reads 0x1F and keeps IQ_SWAP set for later bursts.
      - medium
      - The patched bench expects 0x1F and its model follows IQ_SWAP. The locked bench stays as release 2.1's bench, and every run of it is kept in the patched bench.
-     - the patched bench at both levels on RTL and on the ECO netlist, and the locked bench on release 2.1's build, both in runs release-2.2 and release-2.2-pd3
+     - the patched bench at both levels on RTL and on the ECO netlist, and the locked bench on release 2.1's build, both in runs release-2.2 and release-2.2-pd3. The locked bench now expects 0x1F and is the design's bench in runs relayout-2 and relayout-3-pd3
