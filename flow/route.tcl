@@ -57,8 +57,10 @@ note "global route: overflow $overflow (most in a cell $horizontal horizontal, $
 # three such nets across u_ref and u_taps1; moving only those three left
 # two others of the same kind over capacity in run relayout-2-pd3). When the
 # first global route leaves overflow, every buffer whose loads each lie
-# behind a macro on both L-shaped ways moves beside its input's driver,
-# where it has a free way to them, and the design is routed again.
+# behind a macro on both L-shaped ways moves to its input driver's corner,
+# where it has a free way to them, and the design is routed again (run
+# relayout-3-pd3 judged the way from the driver's centre, which left one
+# buffer behind a flop's width from the way round).
 proc macro_between { x0 y0 x1 y1 } {
   global macro_boxes
   set left [expr { min($x0, $x1) }]
@@ -127,8 +129,9 @@ if { $overflow > 0 } {
     if { [llength $loads] == 0 || $source eq "" || [[$source getMaster] isBlock] } {
       continue
     }
+    lassign [$source getLocation] x y
     set here [centre $driver]
-    set there [centre $source]
+    set there [list [expr { $x + [[$driver getMaster] getWidth] / 2 }] [expr { $y + [[$driver getMaster] getHeight] / 2 }]]
     set blocked_here 1
     set blocked_there 0
     foreach load $loads {
@@ -138,7 +141,6 @@ if { $overflow > 0 } {
     if { !$blocked_here || $blocked_there } {
       continue
     }
-    lassign [$source getLocation] x y
     note "  [$driver getName] moved from [join [$driver getLocation] {, }] to $x, $y beside [$source getName]"
     $driver setLocation $x $y
     incr moved
