@@ -64,6 +64,12 @@ modes = ["func"]
 reason = "each reset port is sampled only by its domain's two-flop reset synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_rst_dac.stage2"]
+to = ["u_bb_rx.u_rd_up_bb.*"]
+reason = "the clk_dac reset level clears both stages of the clk_bb copy of rd_up, whose data is 0 whenever that reset is released, so bb_ready falls as the clk_dac domain enters reset"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_rst_dac.stage2*", "u_rst_adc.stage2*"]
 reason = "the clk_dac and clk_adc reset levels, each sampled by the other side of the rate-matching fifo, which gives adc_side_reset on clk_dac"
