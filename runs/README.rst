@@ -1,7 +1,7 @@
 Runs
 ====
 
-This folder keeps the runs of inbound_tx and of its derivative inbound_tx_pd3, from the first synthesis to release 2.2: a table of every run, the table of releases, the sign-off figures that make compares, a record of each run that decided something, failed runs included, and the tool output that those records quote.
+This folder keeps the runs of inbound_tx and of its derivative inbound_tx_pd3, from the first synthesis to release 2.2 and the relayout from RTL after it: a table of every run, the table of releases, the sign-off figures that make compares, a record of each run that decided something, failed runs included, and the tool output that those records quote.
 
 Files
 -----
@@ -17,7 +17,7 @@ Files
    * - releases.csv
      - One row for each release and level: commit, run, the verdicts of make signoff and of ``signoff run --release``, the rows left open in signoff/pending, and the release record. The README's Releases section and the section Releases below give the same table.
    * - signoff.csv
-     - The figures that make signoff compares with its own (name, figure, value), written by ``make signoff SIGNOFF_ARGS=--record``. They are the figures that tx-route-3's sign-off recorded for inbound_tx and release-2.1-pd3's at commit b9f10fa for inbound_tx_pd3, both compared by release 2.1 (release 2.0's were tx-route-1's and pd3-route-2's, release 1.2's route-20's, release 1.1's route-15's).
+     - The figures that make signoff compares with its own (name, figure, value), written by ``make signoff SIGNOFF_ARGS=--record``. They are the figures that tx-route-3's sign-off recorded for inbound_tx and release-2.1-pd3's at commit b9f10fa for inbound_tx_pd3, both compared by release 2.1 (release 2.0's were tx-route-1's and pd3-route-2's, release 1.2's route-20's, release 1.1's route-15's). inbound_tx's rows are now those of run relayout-2, written by its sign-off with --record, which ended SIGNOFF FAIL on the test_mode net's slew and an unlisted crossing (runs/relayout-2.rst).
    * - NAME.rst
      - The record of one run or trial, listed under Records. A record gives what was run, the tool's own lines, the diagnosis, the fix that followed, the figures before and after, and what failed or went unchecked. A release record (release-1.0.rst to release-2.2.rst) gives the build, the verdicts, the figures against earlier releases, the hand-off and the known weaknesses of that release.
    * - reports/
@@ -227,6 +227,9 @@ Records by subject
 .. list-table::
    :header-rows: 1
 
+   * - relayout-2.rst
+     - relayout-1, relayout-1-pd3 to relayout-4-pd3, relayout-2
+     - Five faults at the ports mended with a test each, IQ_SWAP in the RTL, both levels laid out again: routing across a macro column at inbound_tx_pd3, inbound_tx's sign-off missed on one net's slew
    * - Class
      - Record
    * - C1, estimate against extraction
@@ -269,6 +272,8 @@ Records by subject
      - runs/release-2.1.rst; ``runs/reports/make_signoff_release21*.txt``, ``release_release21*.txt``, ``manifest_release21*.txt``, ``readback_release21*.txt``, ``clock_report_release21*.txt``, ``eco_passes_release21*.txt``, ``msb_offset_release21*.txt``, ``named_paths_release21*_signoff.txt``; doc/figures/route.png, place.png, pd3_place.png, pd3_route.png
    * - Release 2.2 of both levels, the ECO iq_swap, and their hand-offs
      - runs/release-2.2.rst, runs/eco-iq-swap-record.rst; ``runs/reports/make_signoff_release22*.txt``, ``release_release22*.txt``, ``manifest_release22*.txt``, ``readback_release22*.txt``, ``clock_report_release22*.txt``, ``iq_swap_release22*.txt``, ``named_paths_release22*.txt``, ``worst_paths_release22*.txt``, ``scan_chains_release22*.txt``; doc/figures/route.png, place.png, pd3_place.png, pd3_route.png
+   * - Relayout from RTL after release 2.2
+     - runs/relayout-2.rst; ``runs/reports/*relayout2*.txt``, ``route_relayout4_pd3.txt``, ``eco_relayout4_pd3.txt``, ``route_congestion_relayout1_pd3.txt``; doc/figures/route.png, place.png
 
 runs/runs.csv holds every run; runs/reports/worst_paths_route15.txt the worst paths of route-15 (worst_paths_route14.txt and worst_paths_route4.txt those of earlier runs); runs/signoff.csv the figures that tx-route-3's sign-off recorded for inbound_tx and release-2.1-pd3's at commit b9f10fa for inbound_tx_pd3, both compared by release 2.1 (release 2.0's were tx-route-1's and pd3-route-2's, release 1.2's route-20's, release 1.1's route-15's).
 
@@ -354,6 +359,11 @@ A fresh clone holds the main branch alone, so a release is found by its commit, 
 To rebuild release 2.2: check out commit 2ffed6f beside the locked limits of its time (those of today), link build/ to an empty folder, and type ``make signoff RUN=release-2.2 RELEASE=2.1`` and then ``make iq_swap_signoff RUN=release-2.2 RELEASE=2.2`` for inbound_tx, or ``make signoff_pd3`` and ``make iq_swap_signoff_pd3`` with RUN=release-2.2-pd3 for inbound_tx_pd3, then ``signoff run signoff/inbound_tx_iq_swap.toml --release --out build/signoff/release_iq_swap`` or the same with signoff/inbound_tx_pd3_iq_swap.toml. At 8 threads, side by side on 15 cores, inbound_tx took 6,229 s to release 2.1's sign-off and 2,691 s more for the ECO, and inbound_tx_pd3 7,004 and 3,004 s (runs/release-2.2.rst). To rebuild release 2.1: check out commit 547b22d beside the locked limits of its time (those of today), link build/ to an empty folder, and type ``make signoff RUN=release-2.1 RELEASE=2.1`` for inbound_tx and ``make signoff_pd3 RUN=release-2.1-pd3 RELEASE=2.1`` for inbound_tx_pd3, then ``signoff run signoff/inbound_tx.toml --release --out build/signoff/release`` and the same with signoff/inbound_tx_pd3.toml. The release itself reached that state through commits 09e5c29 and b9f10fa, with stages reused by content (runs/release-2.1.rst); its stages to the hand-off took 5,172 s at inbound_tx and 5,575 s at inbound_tx_pd3 (those to the routes' extraction at 09e5c29, the rest at b9f10fa), and make's sign-off with the project's checks 1,406 and 1,700 s, side by side on 15 cores. To rebuild release 2.0: check out commit 8c6be0e beside the locked limits of its time (those of today), link build/ to an empty folder, and type ``make signoff RUN=release-2.0 RELEASE=2.0`` for inbound_tx (7,311 s on 15 cores, beside the derivative's run) and ``make signoff_pd3 RUN=release-2.0-pd3 RELEASE=2.0`` for inbound_tx_pd3 (10,067 s), then ``signoff run signoff/inbound_tx.toml --release --out build/signoff/release`` and the same with signoff/inbound_tx_pd3.toml. To rebuild release 1.2: check out commit 401af09 and type ``make signoff RUN=release-1.2 RELEASE=1.2`` (6,670 s from an empty build folder on 15 cores). Release 1.1 is rebuilt the same way from commit 76a5270 with RUN=release-1.1 RELEASE=1.1 (6,897 s). A release rebuilds from its own commit beside the locked limits of its time: those of releases 1.1 and 1.2 did not yet hold the derivative's limits file (signoff/inbound_tx_pd3.limits.toml), and beside today's lock ``signoff lock`` in a checkout of 401af09 ends LOCK FAIL on that one file ("1 of 8 locked files are missing or changed: signoff/inbound_tx_pd3.limits.toml"; run here on 2026-12-24). Rebuild a release beside the lock of its commit's time.
 
 ``make signoff`` of run release-1.2 took 6,670 s with 8 threads from an empty build folder; of route-20, from its tree on, 7,081 s; of release-1.1, 6,897 s from an empty build folder; of route-16, 7,149 s with 8 threads from an empty build folder; of route-15, with its tree and routes reused, 4,745 s; of route-14, 4,046 s; of route-13, from its tree on, 5,260 s; of route-4, from an empty build, 4,716 s.
+
+Relayout after release 2.2
+--------------------------
+
+Five faults at the ports of release 2.2 are mended in the RTL, each with a test in tests/survivor_tb.sv that failed before its mend, and IQ_SWAP is synthesized from the RTL. Both levels were laid out again from synthesis at 8 threads. inbound_tx's run relayout-2 (commit c4692aa) ended make signoff with SIGNOFF FAIL: 13 loads of the test_mode net miss the slow corner's slew limit by up to 0.168 ns, and the stream port's new reset clear was unlisted as a crossing, which the configuration now lists. Every other check, setup and hold included, and all 12 project checks passed. inbound_tx_pd3's routing stopped on nets across a macro column until flow/route.tcl moved their buffers (runs relayout-1-pd3 to relayout-4-pd3), and its first ECO pass then stopped on congestion in its incremental global route. Release 2.2 stays the signed-off hand-off of both levels. runs/relayout-2.rst gives the tests, the runs and what stays open.
 
 Release 2.2
 -----------

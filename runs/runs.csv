@@ -71,3 +71,9 @@ eco-iq-swap-record,a99a4b3,sign-off,2,0.0136,0,0.065,0,0,92514,766511,"ECO iq_sw
 eco-iq-swap-record-pd3,a99a4b3,sign-off,3,0.0846,0,0.054,0,0,113165,923646,"ECO iq_swap on release-2.1-pd3's database, 8 threads, --record: SIGNOFF PASS (30 passed), project checks 16 of 16, READBACK PASS; setup +0.085 ns (MSB path), recovery +0.836 ns; 18.09 / 6.34 mW; cells_added 41, nets_rerouted 130; mutants 28 of 30"
 release-2.2,2ffed6f,sign-off,2,0.0136,0,0.065,0,0,92514,766511,"release 2.2 from an empty folder, 8 threads: release 2.1 SIGNOFF PASS (record 18 of 18, project checks 13 of 13), then ECO iq_swap SIGNOFF PASS (31 passed, record 18 of 18, project checks 15 of 15), READBACK PASS, --release SIGNOFF PASS (31 passed); recovery +0.0136 ns; 17.50 / 6.42 mW; cells_added 40, nets_rerouted 137; runs/release-2.2.rst"
 release-2.2-pd3,2ffed6f,sign-off,3,0.0846,0,0.054,0,0,113165,923646,"release 2.2 from an empty folder, 8 threads: release 2.1 SIGNOFF PASS (record 18 of 18, project checks 14 of 14), then ECO iq_swap SIGNOFF PASS (31 passed, record 18 of 18, project checks 16 of 16), READBACK PASS, --release SIGNOFF PASS (31 passed); setup +0.085 ns (MSB path), recovery +0.836 ns; 18.09 / 6.34 mW; cells_added 41, nets_rerouted 130; runs/release-2.2.rst"
+relayout-1,8c8efe3,eco3 (stopped),2,0.674,0,0.049,0,0,,,"from RTL with the five mends and IQ_SWAP, 8 threads; stopped when flow/route.tcl changed; its route report and ECO passes equal relayout-2's; runs/relayout-2.rst"
+relayout-1-pd3,8c8efe3,route,3,,,,81,,,,"global route stopped on 81 overflow: three two-pin nets from repair buffers across u_ref and u_taps1; runs/relayout-2.rst"
+relayout-2-pd3,c4692aa,route,3,,,,54,,,,"three buffers moved beside their drivers; two more nets of the same kind left over capacity; a first start at b6d1b90 read the per-cell maximum as overflow and was stopped"
+relayout-3-pd3,8d21825,route,3,,,,27,,,,"13 buffers moved, judged from the driver's centre; place17497 left behind"
+relayout-4-pd3,9145468,eco,3,-1.046,,,0,0,,,"14 buffers moved, global route 0 overflow, detailed route 0 violations; setup -1.046 ns after repair on the global routes (u_pd.mag_half); first ECO pass stopped on GRT-0232 in its incremental global route"
+relayout-2,c4692aa,sign-off,2,0.0804,0,0.0674,0,0,92645,770247,"make signoff --record: SIGNOFF FAIL (27 passed): slew on the test_mode net (13 pins, worst 2.675 ns against 2.507), and the new reset clear unlisted (since listed); project checks 12 of 12; routed clk_dac setup +0.674 ns; 17.48 / 6.37 mW; runs/relayout-2.rst"

@@ -1,20 +1,20 @@
 name,figure,value
 inbound_tx,bench_adapt_cycles,1540
 inbound_tx,bench_burst_gap_cycles,0
-inbound_tx,bench_cycles,114463
-inbound_tx,cell_area_um2,765733
-inbound_tx,core_area_um2,2.56161e+06
-inbound_tx,die_area_um2,2.63159e+06
-inbound_tx,excepted_endpoints,650
-inbound_tx,exceptions,51
-inbound_tx,hold_slack_ns,0.065337
+inbound_tx,bench_cycles,114421
+inbound_tx,cell_area_um2,770247
+inbound_tx,core_area_um2,2.56259e+06
+inbound_tx,die_area_um2,2.63257e+06
+inbound_tx,excepted_endpoints,654
+inbound_tx,exceptions,53
+inbound_tx,hold_slack_ns,0.067423
 inbound_tx,max_delays_ns,9.169
 inbound_tx,period_ns,8.169
-inbound_tx,power_mw,17.4669
-inbound_tx,setup_slack_ns,0.014754
-inbound_tx,synth_cells,91504
-inbound_tx,timed_endpoints,24049
-inbound_tx,wire_length_um,3.01818e+06
+inbound_tx,power_mw,17.4769
+inbound_tx,setup_slack_ns,0.080404
+inbound_tx,synth_cells,92645
+inbound_tx,timed_endpoints,24066
+inbound_tx,wire_length_um,3.03794e+06
 inbound_tx_iq_swap,bench_adapt_cycles,1540
 inbound_tx_iq_swap,bench_burst_gap_cycles,0
 inbound_tx_iq_swap,bench_cycles,114463

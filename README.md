@@ -2,40 +2,42 @@
 
 inbound_tx is the inbound burst transmitter of a BeiDou two-way messaging terminal. It takes message words and outbound-epoch times of arrival from the receive baseband, spreads each message into QPSK chips at 4.08 Mcps, shapes them with a polyphase root-raised-cosine interpolator, corrects them with a memory-polynomial predistorter, and sends the burst to the DAC at 122.4 MHz, one complex sample per cycle, at the epoch plus the programmed response delay less the measured path delay, to a sixteenth of a sample. Between bursts an adaptation engine measures the loopback delay from captured reference and feedback samples and updates the predistorter's gain tables. The block is implemented flat in IHP SG13G2 with seven SRAMs at PD_TAPS 2. Its derivative inbound_tx_pd3 is the same RTL at PD_TAPS 3, with eight SRAMs, and is released with it.
 
-![Routed layout of inbound_tx in release 2.2, run release-2.2, commit 2ffed6f (picture written by flow/iq_swap.tcl)](doc/figures/route.png)
+![Routed layout of inbound_tx from RTL, run relayout-2, commit c4692aa (picture written by flow/finish.tcl)](doc/figures/route.png)
 
 ## Status
 
-Release 2.2 is signed off at both levels from commit 2ffed6f. It is release 2.1 (commit 547b22d) with the ECO iq_swap: CTRL bit 4, IQ_SWAP, exchanges dac_i and dac_q for a burst (doc/interface.rst), and flow/iq_swap.tcl adds it to each level's routed database by hand. Runs release-2.2 (inbound_tx) and release-2.2-pd3 (inbound_tx_pd3) built each level from an empty folder in one sequence at 8 threads. Release 2.1's make signoff ended **SIGNOFF PASS** with the record compared (18 of 18). The ECO's sign-off then ended **SIGNOFF PASS** with its record compared (18 of 18), every project check passing (15 of 15 and 16 of 16) and the hand-off read back (READBACK PASS, 19 items), and `signoff run --release` ended **SIGNOFF PASS** (31 passed). Every figure needs 8 threads, the Makefile's default, since another count reruns the stages and may route differently.
+The RTL on main differs from release 2.2 in five mends at the ports, and IQ_SWAP (CTRL bit 4), which release 2.2 added to its routed databases by the ECO iq_swap, is synthesized from the RTL with them (runs/relayout-2.rst gives each fault and its test). Both levels were laid out again from synthesis at 8 threads. Neither new layout is signed off yet, so release 2.2 (commit 2ffed6f) stays the signed-off hand-off of both levels.
 
-signoff/pending holds one row: inbound_tx's patched design catches 27 of 30 drawn mutants against release 2.1's 28, and the mutant that moved is equivalent at the ports. The kit's stricter antenna deck finds two gates at a ratio of 249.8 that release 2.1's inbound_tx already held (doc/integration.rst, Open items).
+- inbound_tx, run relayout-2 at commit c4692aa: `make signoff` ended **SIGNOFF FAIL** (27 passed) on two checks. The electrical check finds 13 pins over the slow corner's slew limit, all on the test_mode net from its port buffer (worst 2.675 ns against 2.507 ns, u_cg_interp.u_cell/SCE), which the last ECO pass read at no violation on the routes before it and then gave two more antenna diodes (ANTENNA_189 and ANTENNA_190, 11 on the net in all). The crossings check found the clk_dac reset's new clear of the clk_bb copy of rd_up unlisted, and signoff/inbound_tx.toml now lists it as a reset crossing (the crossings check passes on the same build). Every other check passes, setup and hold at every corner included, and so do the project's checks.
+- inbound_tx_pd3: not laid out to the end. Its global routes ran across a macro column (runs relayout-1-pd3 to relayout-3-pd3), which flow/route.tcl now handles. Run relayout-4-pd3 (commit 9145468) then routed with no overflow and 0 violations, but its first timing ECO pass stopped on congestion in the incremental global route after the repair (GRT-0232).
 
-The figures below are release 2.2's from those runs, unless a cell names another run. [runs/README.rst](runs/README.rst) holds the run history, the release tables and the known weaknesses, and runs/release-2.2.rst the build sequence, the comparison with release 2.1 and what went unchecked.
+The test command passes on main (CI). signoff/pending is empty. The ECO iq_swap's files (eco/, flow/iq_swap.tcl, signoff/inbound_tx_iq_swap.toml and signoff/inbound_tx_pd3_iq_swap.toml) are no longer part of the build and run at commit 2ffed6f only.
 
 ## Targets
 
-| Target | Specification | inbound_tx, run release-2.2 | inbound_tx_pd3, run release-2.2-pd3 |
+| Target | Specification | inbound_tx, run relayout-2 (not signed off) | inbound_tx_pd3, release 2.2 (run release-2.2-pd3) |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, functional mode | slack >= 0 | +0.014 ns (recovery of the clk_dac reset), MSB path +0.083 ns under its 1.0 ns bound, clk_dac data paths +0.129 ns | +0.085 ns (MSB path under its 1.0 ns bound), clk_dac data paths +0.295 ns, recovery +0.836 ns |
-| Hold, fast / slow corner | slack >= 0 | +0.065 / +0.220 ns | +0.054 / +0.203 ns |
-| clk_dac insertion, SRAM clock pins included | 2.2 to 2.7 ns, slow corner | 2.265 to 2.567 ns | 2.251 to 2.578 ns |
-| clk_dac skew, gated and ungated, slow / fast | 0.6 ns | 0.301 / 0.186 ns | 0.327 / 0.138 ns |
-| clk_adc skew slow / fast, insertion | 0.5 ns, 2.7 ns | 0.185 / 0.097 ns, 0.721 ns | 0.183 / 0.094 ns, 0.716 ns |
-| clk_bb skew, insertion | 0.5 ns, 2.7 ns | 0.123 ns, 0.702 ns | 0.015 ns, 0.603 ns |
-| clk_dac flops behind clock gates | >= 90% | 92.4% (3,979 of 4,308) | 93.5% (4,724 of 5,054) |
-| Clock network power at sign-off's workload | at most 8.30 mW, a quarter under release 1.1's 11.06 mW | 6.42 of 17.50 mW | 6.34 of 18.09 mW |
-| Starting / final utilization | 53% | 52.9% / 56.0% without fill | set at 53% / 56.3% |
-| Static IR drop per rail | 2.5% | 0.126% (VSS; VDD 0.108%) | 0.128% (VDD) |
+| Setup, slow corner, 5% OCV, functional mode | slack >= 0 | +0.080 ns (MSB path under its 1.0 ns bound), clk_dac data paths +0.674 ns, recovery +0.935 ns (flow's last ECO pass) | +0.085 ns (MSB path under its 1.0 ns bound), clk_dac data paths +0.295 ns, recovery +0.836 ns |
+| Hold, fast / slow corner | slack >= 0 | +0.067 / +0.211 ns | +0.054 / +0.203 ns |
+| clk_dac insertion, SRAM clock pins included | 2.2 to 2.7 ns, slow corner | 2.280 to 2.605 ns | 2.251 to 2.578 ns |
+| clk_dac skew, gated and ungated, slow / fast | 0.6 ns | 0.326 / 0.190 ns | 0.327 / 0.138 ns |
+| clk_adc skew slow / fast, insertion | 0.5 ns, 2.7 ns | 0.205 / 0.102 ns, 0.736 ns | 0.183 / 0.094 ns, 0.716 ns |
+| clk_bb skew, insertion | 0.5 ns, 2.7 ns | 0.145 ns, 0.723 ns | 0.015 ns, 0.603 ns |
+| clk_dac flops behind clock gates | >= 90% | 92.4% (3,980 of 4,309) | 93.5% (4,724 of 5,054) |
+| Clock network power at sign-off's workload | at most 8.30 mW, a quarter under release 1.1's 11.06 mW | 6.37 of 17.48 mW | 6.34 of 18.09 mW |
+| Starting / final utilization | 53% | set at 53% / 56.1% without fill | set at 53% / 56.3% |
+| Static IR drop per rail | 2.5% | 0.138% (VSS; VDD 0.109%) | 0.128% (VDD) |
+| Slew, capacitance, fanout | the kit's limits | **missed**: 13 pins of the test_mode net over the slow corner's slew limit by up to 0.168 ns | met |
 | Interpolator output to DAC port | fixed, <= 11 cycles | 10 cycles (scripts/latency.sh) | 10 cycles |
-| Capture latency | 16 (S + 2) - FB_PHASE at every re-centre | all 16 clk_adc phases, 144 re-centres, 64 passes (scripts/capture_phase.sh at 8cd7f8f, and CI's step capture_phase on each landing commit) | the same figures (run pd3-synth-1, d4bdf29) |
+| Capture latency | 16 (S + 2) - FB_PHASE at every re-centre | all 16 clk_adc phases, 144 re-centres, 64 passes (CI's step capture_phase on each landing commit) | the same figures |
 | Adaptation pass | <= 2,048 cycles | 1,540 (bench figure adapt_cycles) | 1,572 |
 | Gaps inside a burst | 0 | 0 (burst_gap_cycles) | 0 |
 | Routing, antennas, DRC, LVS | clean | sign-off's checks pass | sign-off's checks pass |
-| Scan shift | every chain | 8 chains, 4,921 flops (scripts/scan_shift.py) | 8 chains, 5,667 flops |
-| Cells | about 32,000; sign-off counts them without buffers and ties against 1.5 times its setting of 92,000 (inbound_tx_pd3: 108,000) | 44,296 (92,514 with buffers), synthesized from the patched RTL | 54,355 (113,165 with buffers) |
-| Outline, 1.6 times as tall as wide | die at most 2,660,000 um2 (inbound_tx_pd3: 2,900,000 to 3,130,000) | 1284.48 x 2048.76 um, 2,631,591 um2 | 1,382.40 x 2,203.74 um, 3,046,450 um2 |
+| Scan shift | every chain | 8 chains, 4,922 flops (scripts/scan_shift.py) | 8 chains, 5,667 flops |
+| Cells | about 32,000; sign-off counts them without buffers and ties against 1.5 times its setting of 92,000 (inbound_tx_pd3: 108,000) | 44,360 (92,645 with buffers) | 54,355 (113,165 with buffers) |
+| Outline, 1.6 times as tall as wide | die at most 2,660,000 um2 (inbound_tx_pd3: 2,900,000 to 3,130,000) | 1284.96 x 2048.76 um, 2,632,575 um2 | 1,382.40 x 2,203.74 um, 3,046,450 um2 |
 
-The cell count is above the plan because IHP SG13G2 has no full-adder cell, so each tap's complex multiplier takes about 7,000 cells (runs/synth-1.rst). Coverage is 100% of lines and 99.8% of branches at both levels. With the extra bench (tests/survivor_tb.sv, patched for the ECO), the mutant check of release 2.2 catches 27 of 30 drawn mutants and 18 of 20 in control logic at inbound_tx and 28 of 30 and 18 of 20 at inbound_tx_pd3 (release 2.1: 28 and 27 of 30). runs/README.rst, section Release 2.1, lists the survivors and why they stay.
+The cell count is above the plan because IHP SG13G2 has no full-adder cell, so each tap's complex multiplier takes about 7,000 cells (runs/synth-1.rst). At run relayout-2 the bench with the extra bench (tests/survivor_tb.sv, 11 runs) covers 100% of lines and 99.8% of branches, and the mutant check catches 27 of 30 drawn mutants and 17 of 20 in control logic. runs/relayout-2.rst lists the survivors and why they stay.
 
 ## Build, test and sign-off
 
