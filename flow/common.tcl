@@ -187,6 +187,22 @@ proc hold_port_nets { nets } {
   }
 }
 
+# repair_design leaves alone a net that case analysis holds constant, and
+# so does the check of capacitance and fanout, but sign-off judges its slew
+# in each mode. In run relayout-2 the net behind test_mode's port buffer, a
+# buf_2 driving 0.70 pF to eight clock gates and four reset muxes across
+# the die, passed every repair at 2.2 to 2.4 ns of slew and reached 2.675
+# ns against 2.507 ns at the slow corner once the last pass had put two
+# antenna diodes on it. The constraints hold test_mode at 0 (func.sdc), so
+# its case analysis is lifted for the electrical repair alone and set again
+# after it; the timing repairs still see it held.
+proc repair_electrical { args } {
+  set port [get_ports test_mode]
+  unset_case_analysis $port
+  repair_design {*}$args
+  set_case_analysis 0 $port
+}
+
 proc load_stage { odb } {
   read_libraries
   read_db $odb

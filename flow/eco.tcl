@@ -170,9 +170,9 @@ note "pins over the slew limit on the routed extraction: [llength $routed_slew]"
 
 global_route -start_incremental
 if { $final_pass } {
-  repair_design
+  repair_electrical
 } else {
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_electrical -slew_margin 10 -cap_margin 10
 }
 
 # Drivers left over the capacitance limit get a buffer halfway between them

@@ -236,7 +236,7 @@ buffer_bare_ports "after stitching"
 
 # electrical repair
 estimate_parasitics -placement
-repair_design
+repair_electrical
 
 # timing repair
 # One setup pass ahead of legalisation, without the last-gasp moves, for the

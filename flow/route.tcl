@@ -190,7 +190,7 @@ proc legalise_and_route {} {
 # Margins: on long nets the extraction of run route-3 read up to 1.7 times
 # the global-route estimate's capacitance at the 95th percentile (coupling
 # in bundles), so a net is buffered once its estimate passes 60% of a limit.
-repair_design -slew_margin 30 -cap_margin 40
+repair_electrical -slew_margin 30 -cap_margin 40
 legalise_and_route
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
