@@ -1,9 +1,10 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-# Every recorded figure comes from 8 threads: a different count reruns the
-# stages and may route differently.
-NUM_CORES ?= 8
+# Every recorded figure of the current layout comes from 7 threads, so that
+# both levels build side by side on the machine's 15 cores (release 2.2's
+# from 8): a different count reruns the stages and may route differently.
+NUM_CORES ?= 7
 
 # The level built: inbound_tx at PD_TAPS 2 (build/flow), or its derivative
 # inbound_tx_pd3 at PD_TAPS 3 (build/pd3), from the same RTL, constraints,

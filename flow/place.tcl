@@ -221,6 +221,50 @@ puts [format "ADC FIFO anchor: %d registers over %.1f to %.1f um across, %.1f to
 if { [llength $anchors] < 195 } {
   utl::error FLW 41 "ADC FIFO anchor: [llength $anchors] registers found, expected at least 195"
 }
+
+# magnitude anchor
+# u_pd's magnitude registers (mag_max and mag_half, 31 flops) take the
+# interpolator's output from the interpolator channel, north of u_taps1, and
+# give the gain index to tap 0's SRAM in the gain rows, far to the south.
+# The straight line between the two crosses u_taps1, whose east end is flush
+# with the core's edge, so every wire between them runs round its west end.
+# Placed freely at inbound_tx_pd3 (run relayout-4-pd3), the registers and
+# their comparison cone were split across u_taps1, 130 to 220 um east of its
+# west end, y 1402 to 1512 um and 1742 to 1833 um: the estimate took the
+# straight way over the macro, and the extraction read the path from
+# u_interp.x_i to mag_max at -2.525 ns, with a nand4_1 and a repair buffer
+# each driving 0.18 to 0.2 pF round it. They are therefore held in one block
+# beside u_taps1's west end through global placement, where both legs of
+# the path have a free L-shaped way, and freed with the FIFO's registers.
+set taps1_box [[$block findInst u_interp.u_taps1.u_macro] getBBox]
+set magnitude {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isSequential] && [regexp {^u_pd\.mag_(max|half)\[} [string map {\\ ""} [$inst getName]]] } {
+    lappend magnitude $inst
+  }
+}
+if { [llength $magnitude] != 31 } {
+  utl::error FLW 42 "magnitude anchor: [llength $magnitude] registers found, expected 31"
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set flop_width [[[lindex $magnitude 0] getMaster] getWidth]
+set magnitude_rows 16
+set magnitude_x2 [expr { [$taps1_box xMin] - [ord::microns_to_dbu [expr { $macro_halo + 10.0 }]] }]
+set magnitude_y1 [expr { ([$taps1_box yMin] + [$taps1_box yMax]) / 2 - $magnitude_rows / 2 * $row_height }]
+set magnitude_y1 [expr { [$core yMin] + (($magnitude_y1 - [$core yMin]) / $row_height) * $row_height }]
+set index 0
+foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $magnitude] {
+  set column [expr { $index / $magnitude_rows + 1 }]
+  set x [expr { $magnitude_x2 - $column * ($flop_width + 2 * $site_width) }]
+  set x [expr { [$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width }]
+  $inst setLocation $x [expr { $magnitude_y1 + ($index % $magnitude_rows) * $row_height }]
+  $inst setPlacementStatus FIRM
+  lappend anchors $inst
+  incr index
+}
+puts [format "magnitude anchor: %d registers west of u_taps1, east edge at %.1f um, from %.1f um up" \
+  [llength $magnitude] [ord::dbu_to_microns $magnitude_x2] [ord::dbu_to_microns $magnitude_y1]]
+
 global_placement -density $place_density -timing_driven -routability_driven \
   -pad_left 1 -pad_right 1
 foreach inst $anchors {
