@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/ways.tcl
 
 # timing and electrical repair on the routed database, with the parasitics
 # extracted from it; a second pass (ECO_IN=7_eco ECO_OUT=7_eco2) repairs what
@@ -784,6 +785,7 @@ set slew_drivers 0
 set cap_drivers 0
 set cap_spread 0
 set handled_nets {}
+set cap_points [dict create straight 0 along 0 round 0]
 foreach pin [violators -max_capacitance $report_dir/${eco_out}_capacitance.txt] {
   set iterm [violating_iterm {*}$pin]
   if { $iterm eq "NULL" || ![$iterm isOutputSignal] } {
@@ -803,10 +805,10 @@ foreach pin [violators -max_capacitance $report_dir/${eco_out}_capacitance.txt] 
   set groups [load_groups $loads]
   lappend handled_nets [$net getName]
   if { [llength $groups] == 1 } {
-    lassign [load_centroid $loads] x y
+    lassign [buffer_point [list $driver_x $driver_y] [load_centroid $loads]] kind location
+    dict incr cap_points $kind
     incr cap_drivers
-    try_insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
-      -location [list [expr { ($driver_x + $x) / 2 }] [expr { ($driver_y + $y) / 2 }]] \
+    try_insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -location $location \
       -buffer_name cap_${eco_out}_$cap_drivers -net_name cap_${eco_out}_${cap_drivers}_net
     continue
   }
@@ -820,13 +822,16 @@ foreach pin [violators -max_capacitance $report_dir/${eco_out}_capacitance.txt] 
     }
     incr cap_drivers
     set pins [lmap load $group { sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]" }]
-    try_insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
-      -location [list [expr { ($driver_x + $x) / 2 }] [expr { ($driver_y + $y) / 2 }]] \
+    lassign [buffer_point [list $driver_x $driver_y] [list $x $y]] kind location
+    dict incr cap_points $kind
+    try_insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
       -buffer_name cap_${eco_out}_$cap_drivers -net_name cap_${eco_out}_${cap_drivers}_net
   }
 }
 note "nets over the capacitance limit with loads spread into groups: $cap_spread"
 note "drivers over the capacitance limit given a buffer halfway to their loads: $cap_drivers"
+note [format "  of them straight halfway %d, halfway along a free L-shaped way %d, round a macro's end %d" \
+  [dict get $cap_points straight] [dict get $cap_points along] [dict get $cap_points round]]
 
 foreach pin [lsort -unique [concat $routed_slew [violators -max_slew $report_dir/${eco_out}_slew.txt]]] {
   lassign $pin inst_name pin_name
