@@ -155,7 +155,7 @@ run_cts:
 
 # routing, extraction and the timing ECO on the routed database
 route: cts
-	@$(STAGE) route --after cts --in flow/route.tcl $(COMMON) $(CONSTRAINTS) --var $(OPENROAD_VARS) \
+	@$(STAGE) route --after cts --in flow/route.tcl flow/ways.tcl $(COMMON) $(CONSTRAINTS) --var $(OPENROAD_VARS) \
 	  --out 7_route.odb -- $(MAKE) --no-print-directory run_route
 
 run_route:

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/ways.tcl
 
 set ::clock_tree_built 1
 load_stage $flow_dir/6_cts.odb
@@ -51,52 +52,39 @@ pin_access
 lassign [global_route_overflow first] overflow horizontal vertical messages
 note "global route: overflow $overflow (most in a cell $horizontal horizontal, $vertical vertical), [elapsed $start] s"
 
-# A repair buffer that placement put beside a load on the far side of a
-# macro column from its own loads leaves a net across the column whose
-# search box the router cannot widen to the way round (run relayout-1-pd3:
-# three such nets across u_ref and u_taps1; moving only those three left
-# two others of the same kind over capacity in run relayout-2-pd3). When the
-# first global route leaves overflow, every buffer whose loads each lie
-# behind a macro on both L-shaped ways moves to its input driver's corner,
-# where it has a free way to them, and the design is routed again (run
-# relayout-3-pd3 judged the way from the driver's centre, which left one
+# Ways round the SRAMs
+# The SRAMs of the east column reach the core's east edge, and the router
+# widens a net's search box only a little in each congestion iteration, so a
+# connection with a macro on both of its L-shaped ways can stay over
+# capacity however long the router runs (flow/ways.tcl). Two mends follow a
+# first global route that leaves overflow, and the design is routed again.
+#
+# First, a repair buffer that placement put beside a load on the far side of
+# a macro column from its own loads moves to its input driver's corner,
+# where it has a free way to them (run relayout-1-pd3: three such nets
+# across u_ref and u_taps1; moving only those three left two others of the
+# same kind over capacity in run relayout-2-pd3, so every such buffer moves;
+# run relayout-3-pd3 judged the way from the driver's centre, which left one
 # buffer behind a flop's width from the way round).
-proc macro_between { x0 y0 x1 y1 } {
-  global macro_boxes
-  set left [expr { min($x0, $x1) }]
-  set right [expr { max($x0, $x1) }]
-  set bottom [expr { min($y0, $y1) }]
-  set top [expr { max($y0, $y1) }]
-  foreach box $macro_boxes {
-    lassign $box mx0 my0 mx1 my1
-    if { $right > $mx0 && $left < $mx1 && $top > $my0 && $bottom < $my1 } {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc cut_off { from to } {
-  lassign $from xd yd
-  lassign $to xs ys
-  set vertical_first [expr { [macro_between $xd $yd $xd $ys] || [macro_between $xd $ys $xs $ys] }]
-  set horizontal_first [expr { [macro_between $xd $yd $xs $yd] || [macro_between $xs $yd $xs $ys] }]
-  return [expr { $vertical_first && $horizontal_first }]
-}
-
-proc centre { inst } {
+#
+# Second, on each net that the congestion report names, the loads that a
+# macro cuts off from the driver on both L-shaped ways get a buffer beside
+# the crossed macro's end, from where the driver and they have free ways.
+# In run relayout-5-pd3 the first route left 216 overflow on eight nets of
+# other kinds (an inverter in the interpolator channel driving a gate in the
+# capture channel, an xnor2 below u_taps1 driving a gate above it), which
+# the first mend does not reach, and 108 after it. The congestion report
+# names only the nets that meet an overflowing cell, so this repeats up to
+# three times on the report of each new route.
+proc inst_centre_um { inst } {
   set box [$inst getBBox]
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  return [list [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+    [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
 }
 
-if { $overflow > 0 } {
-  set macro_boxes {}
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] isBlock] } {
-      set box [$inst getBBox]
-      lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
+proc move_cut_off_buffers {} {
+  global block
+  set boxes [macro_boxes_um]
   set moved 0
   foreach driver [$block getInsts] {
     if { ![string match sg13g2_buf_* [[$driver getMaster] getName]] || [$driver getPlacementStatus] in {FIRM LOCKED COVER} } {
@@ -117,7 +105,7 @@ if { $overflow > 0 } {
     set loads {}
     foreach iterm [$output getITerms] {
       if { [$iterm isInputSignal] } {
-        lappend loads [centre [$iterm getInst]]
+        lappend loads [inst_centre_um [$iterm getInst]]
       }
     }
     set source ""
@@ -130,13 +118,14 @@ if { $overflow > 0 } {
       continue
     }
     lassign [$source getLocation] x y
-    set here [centre $driver]
-    set there [list [expr { $x + [[$driver getMaster] getWidth] / 2 }] [expr { $y + [[$driver getMaster] getHeight] / 2 }]]
+    set here [inst_centre_um $driver]
+    set there [list [ord::dbu_to_microns [expr { $x + [[$driver getMaster] getWidth] / 2 }]] \
+      [ord::dbu_to_microns [expr { $y + [[$driver getMaster] getHeight] / 2 }]]]
     set blocked_here 1
     set blocked_there 0
     foreach load $loads {
-      set blocked_here [expr { $blocked_here && [cut_off $here $load] }]
-      set blocked_there [expr { $blocked_there || [cut_off $there $load] }]
+      set blocked_here [expr { $blocked_here && [llength [free_ways $boxes $here $load]] == 0 }]
+      set blocked_there [expr { $blocked_there || [llength [free_ways $boxes $there $load]] == 0 }]
     }
     if { !$blocked_here || $blocked_there } {
       continue
@@ -146,10 +135,105 @@ if { $overflow > 0 } {
     incr moved
   }
   note "buffers moved beside their drivers: $moved"
-  detailed_placement
-  set start [clock seconds]
-  lassign [global_route_overflow second] overflow horizontal vertical messages
-  note "global route again: overflow $overflow (most in a cell $horizontal horizontal, $vertical vertical), [elapsed $start] s"
+  return $moved
+}
+
+proc iterm_um { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  if { !$found } {
+    return [inst_centre_um [$iterm getInst]]
+  }
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+proc buffer_cut_off_loads { report round } {
+  global block
+  set boxes [macro_boxes_um]
+  set names {}
+  set stream [open $report]
+  foreach {match name} [regexp -all -inline {srcs: net:(\S+)} [read $stream]] {
+    lappend names $name
+  }
+  close $stream
+  set added 0
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      utl::error FLW 52 "net $name of the congestion report not found"
+    }
+    if { [$net getSigType] ne "SIGNAL" } {
+      note "  $name: [$net getSigType] net left as it is"
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    if { $driver eq "" } {
+      note "  $name: no driving cell, left as it is"
+      continue
+    }
+    set from [iterm_um $driver]
+    set cut {}
+    foreach load $loads {
+      if { [llength [free_ways $boxes $from [iterm_um $load]]] == 0 } {
+        lappend cut $load
+      }
+    }
+    if { [llength $cut] == 0 } {
+      note "  $name: every load has a free way from its driver, left as it is"
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $cut {
+      lassign [iterm_um $load] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    set centroid [list [expr { $sum_x / [llength $cut] }] [expr { $sum_y / [llength $cut] }]]
+    lassign [buffer_point $from $centroid] kind point
+    if { $kind ne "round" } {
+      note "  $name: no way round a macro from [join $from {, }] to [join $centroid {, }], left as it is"
+      continue
+    }
+    incr added
+    set pins [lmap load $cut { sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]" }]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location $point \
+      -buffer_name route_round_${round}_$added -net_name route_round_${round}_${added}_net
+    note [format "  %s: %d loads cut off from %s get route_round_%d_%d at %.1f, %.1f um" \
+      $name [llength $cut] [[[$driver getInst] getMaster] getName] $round $added {*}$point]
+  }
+  note "nets of the congestion report given a buffer round a macro: $added"
+  return $added
+}
+
+if { $overflow > 0 } {
+  set report $report_dir/route_congestion_first.rpt
+  if { [move_cut_off_buffers] > 0 } {
+    detailed_placement
+    set start [clock seconds]
+    lassign [global_route_overflow second] overflow horizontal vertical messages
+    note "global route again: overflow $overflow (most in a cell $horizontal horizontal, $vertical vertical), [elapsed $start] s"
+    set report $report_dir/route_congestion_second.rpt
+  }
+  set round 0
+  while { $overflow > 0 && $round < 3 } {
+    incr round
+    if { [buffer_cut_off_loads $report $round] == 0 } {
+      break
+    }
+    detailed_placement
+    set start [clock seconds]
+    lassign [global_route_overflow round$round] overflow horizontal vertical messages
+    note "global route after round $round: overflow $overflow (most in a cell $horizontal horizontal, $vertical vertical), [elapsed $start] s"
+    set report $report_dir/route_congestion_round$round.rpt
+  }
 }
 if { $overflow > 0 } {
   utl::error FLW 51 "global route left $overflow overflow"

@@ -32,7 +32,8 @@ proc macro_boxes_um {} {
   return $boxes
 }
 
-# a segment or rectangle from (x0, y0) to (x1, y1) meets a box grown by grow
+# a segment or rectangle from (x0, y0) to (x1, y1) crosses the inside of a
+# box grown by grow
 proc meets_macro { boxes x0 y0 x1 y1 { grow 0.0 } } {
   set left [expr { min($x0, $x1) }]
   set right [expr { max($x0, $x1) }]
@@ -40,18 +41,33 @@ proc meets_macro { boxes x0 y0 x1 y1 { grow 0.0 } } {
   set top [expr { max($y0, $y1) }]
   foreach box $boxes {
     lassign $box mx0 my0 mx1 my1
-    if { $right >= $mx0 - $grow && $left <= $mx1 + $grow && $top >= $my0 - $grow && $bottom <= $my1 + $grow } {
+    if { $right > $mx0 - $grow && $left < $mx1 + $grow && $top > $my0 - $grow && $bottom < $my1 + $grow } {
       return 1
     }
   }
   return 0
 }
 
+# An SRAM's pin lies inside its outline: the point moves out across the
+# nearest edge, where the pin's wire starts.
+proc outside { boxes point } {
+  lassign $point x y
+  foreach box $boxes {
+    lassign $box mx0 my0 mx1 my1
+    if { $x > $mx0 && $x < $mx1 && $y > $my0 && $y < $my1 } {
+      set edges [list [list [expr { $x - $mx0 }] [expr { $mx0 - 0.5 }] $y] [list [expr { $mx1 - $x }] [expr { $mx1 + 0.5 }] $y] \
+        [list [expr { $y - $my0 }] $x [expr { $my0 - 0.5 }]] [list [expr { $my1 - $y }] $x [expr { $my1 + 0.5 }]]]
+      lassign [lindex [lsort -real -index 0 $edges] 0] distance x y
+    }
+  }
+  return [list $x $y]
+}
+
 # the free L-shaped ways from one point to another: "vertical" (first up or
 # down, then across), "horizontal" (first across), or neither
 proc free_ways { boxes from to } {
-  lassign $from x0 y0
-  lassign $to x1 y1
+  lassign [outside $boxes $from] x0 y0
+  lassign [outside $boxes $to] x1 y1
   set ways {}
   if { ![meets_macro $boxes $x0 $y0 $x0 $y1] && ![meets_macro $boxes $x0 $y1 $x1 $y1] } {
     lappend ways vertical
@@ -69,6 +85,8 @@ proc manhattan { a b } {
 proc buffer_point { from to } {
   global macro_halo
   set boxes [macro_boxes_um]
+  set from [outside $boxes $from]
+  set to [outside $boxes $to]
   lassign $from x0 y0
   lassign $to x1 y1
   set middle [list [expr { ($x0 + $x1) / 2.0 }] [expr { ($y0 + $y1) / 2.0 }]]
