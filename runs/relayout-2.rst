@@ -1,7 +1,7 @@
 Relayout from RTL, runs relayout-2 and relayout-4-pd3
 =====================================================
 
-Five faults found at the ports of release 2.2 are mended in the RTL, and IQ_SWAP, which release 2.2 added to its routed databases by a functional ECO, is now synthesized from the RTL with them. Both levels were therefore laid out again from synthesis, once, with every change. inbound_tx is signed off (run relayout-2). inbound_tx_pd3 is not: its routing stopped on nets across a macro column, which flow/route.tcl now handles, and its first timing ECO pass stopped on congestion in its incremental global route (run relayout-4-pd3), which is not yet mended.
+Five faults found at the ports of release 2.2 are mended in the RTL, and IQ_SWAP, which release 2.2 added to its routed databases by a functional ECO, is now synthesized from the RTL with them. Both levels were therefore laid out again from synthesis, once, with every change. Neither level is signed off. inbound_tx's sign-off of run relayout-2 ended SIGNOFF FAIL on the test_mode net's slew and an unlisted reset crossing. inbound_tx_pd3 is not laid out to the end: its routing stopped on nets across a macro column, which flow/route.tcl now handles, and its first timing ECO pass stopped on congestion in its incremental global route (run relayout-4-pd3), which is not yet mended.
 
 What changed in the design
 --------------------------

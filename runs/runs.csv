@@ -77,3 +77,7 @@ relayout-2-pd3,c4692aa,route,3,,,,54,,,,"three buffers moved beside their driver
 relayout-3-pd3,8d21825,route,3,,,,27,,,,"13 buffers moved, judged from the driver's centre; place17497 left behind"
 relayout-4-pd3,9145468,eco,3,-1.046,,,0,0,,,"14 buffers moved, global route 0 overflow, detailed route 0 violations; setup -1.046 ns after repair on the global routes (u_pd.mag_half); first ECO pass stopped on GRT-0232 in its incremental global route"
 relayout-2,c4692aa,sign-off,2,0.0804,0,0.0674,0,0,92645,770247,"make signoff --record: SIGNOFF FAIL (27 passed): slew on the test_mode net (13 pins, worst 2.675 ns against 2.507), and the new reset clear unlisted (since listed); project checks 12 of 12; routed clk_dac setup +0.674 ns; 17.48 / 6.37 mW; runs/relayout-2.rst"
+relayout-3,ff3a42a,route (stopped),2,,,,0,,,,"from RTL with the test_mode repair and the magnitude anchor, 7 threads; stopped in its detailed route when flow/route.tcl changed; its route report equals the rerun's at 5eeba4b; runs/relayout-3.rst"
+relayout-5-pd3,ff3a42a,route,3,,,,108,,,,"global route 216 overflow on eight nets that a macro cuts off on both L-shaped ways; no buffer moved, 108 after the second route, FLW-0051; runs/relayout-3.rst"
+relayout-3,5eeba4b,sign-off,2,0.0789,0,0.0590,0,0,92645,770184,"make signoff --record: SIGNOFF FAIL (27 passed): LVS short net12971 with _035969_, u_capture.u_ref A_DOUT[13] 65.32 fF against 64; project checks 11 of 13 (clock report: clk_dac insertion to 2.726 ns); routed clk_dac setup +0.137 ns; test_mode slew met; 17.41 / 6.25 mW; runs/relayout-3.rst"
+relayout-5-pd3,5eeba4b,sign-off,3,0.0896,0,0.0603,0,0,113053,921454,"make signoff_pd3 --record: SIGNOFF PASS (29 passed), project checks 14 of 14; global route 216 overflow, three rounds of buffers round u_taps1's west end (8, 3, 2) to 0; setup -0.031 ns after repair on the global routes; ECO passes -1.201 to -0.013, +0.169, +0.089 ns routed; 18.20 / 6.42 mW; runs/relayout-3.rst"

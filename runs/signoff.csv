@@ -2,19 +2,19 @@ name,figure,value
 inbound_tx,bench_adapt_cycles,1540
 inbound_tx,bench_burst_gap_cycles,0
 inbound_tx,bench_cycles,114421
-inbound_tx,cell_area_um2,770247
+inbound_tx,cell_area_um2,770184
 inbound_tx,core_area_um2,2.56259e+06
 inbound_tx,die_area_um2,2.63257e+06
 inbound_tx,excepted_endpoints,654
 inbound_tx,exceptions,53
-inbound_tx,hold_slack_ns,0.067423
+inbound_tx,hold_slack_ns,0.058988
 inbound_tx,max_delays_ns,9.169
 inbound_tx,period_ns,8.169
-inbound_tx,power_mw,17.4769
-inbound_tx,setup_slack_ns,0.080404
+inbound_tx,power_mw,17.4104
+inbound_tx,setup_slack_ns,0.078917
 inbound_tx,synth_cells,92645
 inbound_tx,timed_endpoints,24066
-inbound_tx,wire_length_um,3.03794e+06
+inbound_tx,wire_length_um,3.08902e+06
 inbound_tx_iq_swap,bench_adapt_cycles,1540
 inbound_tx_iq_swap,bench_burst_gap_cycles,0
 inbound_tx_iq_swap,bench_cycles,114463
@@ -33,20 +33,20 @@ inbound_tx_iq_swap,timed_endpoints,24059
 inbound_tx_iq_swap,wire_length_um,3.02381e+06
 inbound_tx_pd3,bench_adapt_cycles,1572
 inbound_tx_pd3,bench_burst_gap_cycles,0
-inbound_tx_pd3,bench_cycles,142475
-inbound_tx_pd3,cell_area_um2,922882
-inbound_tx_pd3,core_area_um2,2.97113e+06
-inbound_tx_pd3,die_area_um2,3.04645e+06
-inbound_tx_pd3,excepted_endpoints,650
-inbound_tx_pd3,exceptions,51
-inbound_tx_pd3,hold_slack_ns,0.054334
+inbound_tx_pd3,bench_cycles,142497
+inbound_tx_pd3,cell_area_um2,921454
+inbound_tx_pd3,core_area_um2,2.96903e+06
+inbound_tx_pd3,die_area_um2,3.04433e+06
+inbound_tx_pd3,excepted_endpoints,654
+inbound_tx_pd3,exceptions,53
+inbound_tx_pd3,hold_slack_ns,0.060266
 inbound_tx_pd3,max_delays_ns,9.169
 inbound_tx_pd3,period_ns,8.169
-inbound_tx_pd3,power_mw,18.0626
-inbound_tx_pd3,setup_slack_ns,0.087661
-inbound_tx_pd3,synth_cells,113242
-inbound_tx_pd3,timed_endpoints,27789
-inbound_tx_pd3,wire_length_um,3.64004e+06
+inbound_tx_pd3,power_mw,18.1992
+inbound_tx_pd3,setup_slack_ns,0.089564
+inbound_tx_pd3,synth_cells,113053
+inbound_tx_pd3,timed_endpoints,27806
+inbound_tx_pd3,wire_length_um,3.75824e+06
 inbound_tx_pd3_iq_swap,bench_adapt_cycles,1572
 inbound_tx_pd3_iq_swap,bench_burst_gap_cycles,0
 inbound_tx_pd3_iq_swap,bench_cycles,142475

@@ -2,42 +2,44 @@
 
 inbound_tx is the inbound burst transmitter of a BeiDou two-way messaging terminal. It takes message words and outbound-epoch times of arrival from the receive baseband, spreads each message into QPSK chips at 4.08 Mcps, shapes them with a polyphase root-raised-cosine interpolator, corrects them with a memory-polynomial predistorter, and sends the burst to the DAC at 122.4 MHz, one complex sample per cycle, at the epoch plus the programmed response delay less the measured path delay, to a sixteenth of a sample. Between bursts an adaptation engine measures the loopback delay from captured reference and feedback samples and updates the predistorter's gain tables. The block is implemented flat in IHP SG13G2 with seven SRAMs at PD_TAPS 2. Its derivative inbound_tx_pd3 is the same RTL at PD_TAPS 3, with eight SRAMs, and is released with it.
 
-![Routed layout of inbound_tx from RTL, run relayout-2, commit c4692aa (picture written by flow/finish.tcl)](doc/figures/route.png)
+![Routed layout of inbound_tx from RTL, run relayout-3, commit 5eeba4b (picture written by flow/finish.tcl)](doc/figures/route.png)
 
 ## Status
 
-The RTL on main differs from release 2.2 in five mends at the ports, and IQ_SWAP (CTRL bit 4), which release 2.2 added to its routed databases by the ECO iq_swap, is synthesized from the RTL with them (runs/relayout-2.rst gives each fault and its test). Both levels were laid out again from synthesis at 8 threads. Neither new layout is signed off yet, so release 2.2 (commit 2ffed6f) stays the signed-off hand-off of both levels.
+The RTL on main differs from release 2.2 in five mends at the ports, and IQ_SWAP (CTRL bit 4), which release 2.2 added to its routed databases by the ECO iq_swap, is synthesized from the RTL with them (runs/relayout-2.rst gives each fault and its test). Both levels were laid out again from synthesis at commit 5eeba4b, at 7 threads side by side, with the flow's mends for the test_mode net's slew, the split magnitude registers and the nets that a macro cuts off in routing and in the ECO (runs/relayout-3.rst). inbound_tx_pd3 is signed off; inbound_tx is not, so release 2.2 (commit 2ffed6f) stays the signed-off hand-off of both levels.
 
-- inbound_tx, run relayout-2 at commit c4692aa: `make signoff` ended **SIGNOFF FAIL** (27 passed) on two checks. The electrical check finds 13 pins over the slow corner's slew limit, all on the test_mode net from its port buffer (worst 2.675 ns against 2.507 ns, u_cg_interp.u_cell/SCE), which the last ECO pass read at no violation on the routes before it and then gave two more antenna diodes (ANTENNA_189 and ANTENNA_190, 11 on the net in all). The crossings check found the clk_dac reset's new clear of the clk_bb copy of rd_up unlisted, and signoff/inbound_tx.toml now lists it as a reset crossing (the crossings check passes on the same build). Every other check passes, setup and hold at every corner included, and so do the project's checks.
-- inbound_tx_pd3: not laid out to the end. Its global routes ran across a macro column (runs relayout-1-pd3 to relayout-3-pd3), which flow/route.tcl now handles. Run relayout-4-pd3 (commit 9145468) then routed with no overflow and 0 violations, but its first timing ECO pass stopped on congestion in the incremental global route after the repair (GRT-0232).
+- inbound_tx, run relayout-3: `make signoff` ended **SIGNOFF FAIL** (27 passed) on two checks. LVS finds one short, between net12971 and _035969_, which the router and the DRC check do not see and which a KLayout connectivity trace of the GDS does not show; where it lies was not found. The electrical check finds u_capture.u_ref.u_macro/A_DOUT[13] at 65.32 fF against the SRAM's 64 fF at the slow corner, added by the last ECO pass's route. Of the project's checks, the clock report misses the clk_dac insertion ceiling (2.726 ns against 2.70 ns, 294 adapt flops behind one pad of the tree). Every other check passes, setup and hold included, and the test_mode net now meets its slew limit.
+- inbound_tx_pd3, run relayout-5-pd3: `make signoff_pd3` ended **SIGNOFF PASS** (29 passed) with the locked limits, and the project's checks passed 14 of 14. Its first global route left 216 overflow on nets that a macro cuts off, which three rounds of buffers round u_taps1's west end cleared, and its three ECO passes ran to the end. It is signed off as a run, not as a release: no release 3.0 is cut while inbound_tx fails.
 
 The test command passes on main (CI). signoff/pending is empty. The ECO iq_swap's files (eco/, flow/iq_swap.tcl, signoff/inbound_tx_iq_swap.toml and signoff/inbound_tx_pd3_iq_swap.toml) are no longer part of the build and run at commit 2ffed6f only.
 
 ## Targets
 
-| Target | Specification | inbound_tx, run relayout-2 (not signed off) | inbound_tx_pd3, release 2.2 (run release-2.2-pd3) |
+Figures of the layouts on main, from the sign-off of each run unless named. Release 2.2's signed-off figures are in runs/release-2.2.rst and the integration notes.
+
+| Target | Specification | inbound_tx, run relayout-3 (not signed off) | inbound_tx_pd3, run relayout-5-pd3 (SIGNOFF PASS) |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, functional mode | slack >= 0 | +0.080 ns (MSB path under its 1.0 ns bound), clk_dac data paths +0.674 ns, recovery +0.935 ns (flow's last ECO pass) | +0.085 ns (MSB path under its 1.0 ns bound), clk_dac data paths +0.295 ns, recovery +0.836 ns |
-| Hold, fast / slow corner | slack >= 0 | +0.067 / +0.211 ns | +0.054 / +0.203 ns |
-| clk_dac insertion, SRAM clock pins included | 2.2 to 2.7 ns, slow corner | 2.280 to 2.605 ns | 2.251 to 2.578 ns |
-| clk_dac skew, gated and ungated, slow / fast | 0.6 ns | 0.326 / 0.190 ns | 0.327 / 0.138 ns |
-| clk_adc skew slow / fast, insertion | 0.5 ns, 2.7 ns | 0.205 / 0.102 ns, 0.736 ns | 0.183 / 0.094 ns, 0.716 ns |
-| clk_bb skew, insertion | 0.5 ns, 2.7 ns | 0.145 ns, 0.723 ns | 0.015 ns, 0.603 ns |
-| clk_dac flops behind clock gates | >= 90% | 92.4% (3,980 of 4,309) | 93.5% (4,724 of 5,054) |
-| Clock network power at sign-off's workload | at most 8.30 mW, a quarter under release 1.1's 11.06 mW | 6.37 of 17.48 mW | 6.34 of 18.09 mW |
-| Starting / final utilization | 53% | set at 53% / 56.1% without fill | set at 53% / 56.3% |
-| Static IR drop per rail | 2.5% | 0.138% (VSS; VDD 0.109%) | 0.128% (VDD) |
-| Slew, capacitance, fanout | the kit's limits | **missed**: 13 pins of the test_mode net over the slow corner's slew limit by up to 0.168 ns | met |
+| Setup, slow corner, 5% OCV, functional mode | slack >= 0 | +0.079 ns (MSB path under its 1.0 ns bound), clk_dac data paths +0.137 ns, recovery +0.937 ns (flow's last ECO pass) | +0.090 ns (u_adapt.adapt_ref_conj[4] to u_pd.mag_half[2], a clk_dac data path), recovery +0.610 ns |
+| Hold, fast / slow corner | slack >= 0 | +0.059 / +0.179 ns | +0.060 / +0.177 ns |
+| clk_dac insertion, SRAM clock pins included | 2.2 to 2.7 ns, slow corner | **missed**: 2.315 to 2.726 ns | 2.215 to 2.588 ns |
+| clk_dac skew, gated and ungated, slow / fast | 0.6 ns | 0.411 / 0.238 ns | 0.373 / 0.208 ns |
+| clk_adc skew slow / fast, insertion | 0.5 ns, 2.7 ns | 0.192 / 0.099 ns, 0.728 ns | 0.188 / 0.092 ns, 0.719 ns |
+| clk_bb skew, insertion | 0.5 ns, 2.7 ns | 0.024 ns, 0.654 ns | 0.143 ns, 0.597 ns |
+| clk_dac flops behind clock gates | >= 90% | 92.4% (3,980 of 4,309) | 93.5% (4,725 of 5,055) |
+| Clock network power at sign-off's workload | at most 8.30 mW, a quarter under release 1.1's 11.06 mW | 6.25 of 17.41 mW | 6.42 of 18.20 mW |
+| Starting / final utilization | 53% | set at 53% / 56.1% without fill | set at 53% / 56.2% |
+| Static IR drop per rail | 2.5% | 0.132% (VSS; VDD 0.115%) | 0.128% (VSS; VDD 0.123%) |
+| Slew, capacitance, fanout | the kit's limits | **missed**: u_capture.u_ref A_DOUT[13] at 65.32 fF against 64 fF, slow corner | met |
 | Interpolator output to DAC port | fixed, <= 11 cycles | 10 cycles (scripts/latency.sh) | 10 cycles |
 | Capture latency | 16 (S + 2) - FB_PHASE at every re-centre | all 16 clk_adc phases, 144 re-centres, 64 passes (CI's step capture_phase on each landing commit) | the same figures |
 | Adaptation pass | <= 2,048 cycles | 1,540 (bench figure adapt_cycles) | 1,572 |
 | Gaps inside a burst | 0 | 0 (burst_gap_cycles) | 0 |
-| Routing, antennas, DRC, LVS | clean | sign-off's checks pass | sign-off's checks pass |
-| Scan shift | every chain | 8 chains, 4,922 flops (scripts/scan_shift.py) | 8 chains, 5,667 flops |
-| Cells | about 32,000; sign-off counts them without buffers and ties against 1.5 times its setting of 92,000 (inbound_tx_pd3: 108,000) | 44,360 (92,645 with buffers) | 54,355 (113,165 with buffers) |
-| Outline, 1.6 times as tall as wide | die at most 2,660,000 um2 (inbound_tx_pd3: 2,900,000 to 3,130,000) | 1284.96 x 2048.76 um, 2,632,575 um2 | 1,382.40 x 2,203.74 um, 3,046,450 um2 |
+| Routing, antennas, DRC, LVS | clean | **missed**: one LVS short; routing, antennas and DRC pass | sign-off's checks pass |
+| Scan shift | every chain | 8 chains, 4,922 flops (scripts/scan_shift.py) | 8 chains, 5,668 flops |
+| Cells | about 32,000; sign-off counts them without buffers and ties against 1.5 times its setting of 92,000 (inbound_tx_pd3: 108,000) | 44,360 (92,645 with buffers) | 54,298 (113,053 with buffers) |
+| Outline, 1.6 times as tall as wide | die at most 2,660,000 um2 (inbound_tx_pd3: 2,900,000 to 3,130,000) | 1284.96 x 2048.76 um, 2,632,575 um2 | 1,381.44 x 2,203.74 um, 3,044,335 um2 |
 
-The cell count is above the plan because IHP SG13G2 has no full-adder cell, so each tap's complex multiplier takes about 7,000 cells (runs/synth-1.rst). At run relayout-2 the bench with the extra bench (tests/survivor_tb.sv, 11 runs) covers 100% of lines and 99.8% of branches, and the mutant check catches 27 of 30 drawn mutants and 17 of 20 in control logic. runs/relayout-2.rst lists the survivors and why they stay.
+The cell count is above the plan because IHP SG13G2 has no full-adder cell, so each tap's complex multiplier takes about 7,000 cells (runs/synth-1.rst). At run relayout-3 the bench with the extra bench (tests/survivor_tb.sv, 11 runs) covers 100% of lines and 99.8% of branches, and the mutant check catches 27 of 30 drawn mutants and 17 of 20 in control logic (relayout-5-pd3: 27 of 30 and 18 of 20). runs/relayout-2.rst lists the survivors and why they stay.
 
 ## Build, test and sign-off
 
@@ -48,7 +50,7 @@ The cell count is above the plan because IHP SG13G2 has no full-adder cell, so e
 | `make views` | Clock tree, routing, extraction, the routed ECO, fill, GDS and the views (LEF, SPEF at three corners, Liberty at three corners, SDC of both modes). |
 | `make clock_report` | The per-region clock report of the final database with its extraction at the slow and fast corners, into build/flow/handoff. |
 | `make handoff` | The hand-off folder build/flow/handoff (GDS, LEF, Liberty, netlist with supplies, SPEF, SDC, scan chains, clock report, manifest) and its read-back in KLayout and OpenSTA. `make handoff_bad` shows the read-back failing on broken views. |
-| `make signoff` | Everything to the hand-off, then the whole sign-off and the project's own checks (scripts/signoff.sh); only SIGNOFF PASS signs off. RUN and RELEASE name the run and the release in the hand-off's manifest; SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv instead of comparing them. NUM_CORES defaults to 8, the count of every recorded run. |
+| `make signoff` | Everything to the hand-off, then the whole sign-off and the project's own checks (scripts/signoff.sh); only SIGNOFF PASS signs off. RUN and RELEASE name the run and the release in the hand-off's manifest; SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv instead of comparing them. NUM_CORES defaults to 7, the count of runs relayout-3 and relayout-5-pd3 (release 2.2's runs used 8). |
 | `make pd3`, `make signoff_pd3` | The same for the derivative inbound_tx_pd3 (LEVEL=inbound_tx_pd3) into build/pd3: through placement with the floorplan check, or through the whole sign-off, the project's checks and the tap-depth check. |
 
 inbound_tx_pd3 is configured by signoff/inbound_tx_pd3.toml beside the locked signoff/inbound_tx_pd3.limits.toml and by design_pd3.json, which gives the define INBOUND_TX_PD_TAPS=3 to the package's guarded override (default 2). Any target takes LEVEL=inbound_tx_pd3. A stage reruns only when the content of one of its inputs, its settings or an earlier stage changes (scripts/stage.sh), so a fresh checkout beside an earlier build folder reuses every stage that is unchanged (runs/build-reuse.rst). runs/README.rst, section Scripts, lists the project's report scripts.
