@@ -178,8 +178,9 @@ What went unchecked or stays weak
 
 - inbound_tx is not signed off, so no release is cut and release 2.2 stays the hand-off of both levels; inbound_tx_pd3's new layout is signed off as a run only.
 - The LVS short at inbound_tx is not located, and no step of the flow would find such a short before sign-off.
-- No step re-reads the SRAM output pins after the last pass's route, and none removes a pad ahead of a clk_dac branch that the routes made late.
+- No step re-reads the SRAM output pins after the last pass's route, and none removes a pad ahead of a clk_dac branch that the routes made late. A timing query on relayout-3's final database with its extraction, made without any change, read the worst setup slack into the 294 flops below pad_104 at +3.442 ns (slow corner, a recovery path) and the worst hold slack from them at +0.184 ns (fast corner), against the pad's 0.203 ns at the slow corner; its delay at the fast corner was not read, and taking it out was not tried.
 - The magnitude anchor made the interpolator-to-magnitude path at inbound_tx longer: the worst clk_dac paths after the first ECO pass run into those registers, where relayout-2's ran elsewhere.
 - The new routing rounds act only on the nets that the congestion report names, so each round can bring the next nets of the same kind to light (8, 3 and 2 buffers at inbound_tx_pd3). Three rounds sufficed here; a layout that needs more stops the stage.
 - flow/route.tcl and flow/eco.tcl each keep their own loop over a net's driver and loads, as flow/cts.tcl does.
-- The table-access bound, the uncertain clk_bb edge at a clk_dac reset, the simulation-only bounds and the stricter antenna deck stand as runs/relayout-2.rst lists them.
+- The table-access bound, the uncertain clk_bb edge at a clk_dac reset and the simulation-only bounds stand as runs/relayout-2.rst lists them.
+- The stricter copy of the kit's antenna deck (the sed edit of antenna.drc that the sign-off notes give, KLayout, 20 minutes) was run on relayout-5-pd3's hand-off GDS. It marks three pairs of gate polygons under Ant.b, at cumulative ratios of 209.6, 209.8 and 200.2 against 200, with no diode. They lie inside the outlines of u_interp.u_taps0, u_interp.u_taps1 and u_capture.u_fb, at the same place in each, and most of each ratio comes with Metal4. Which of the block's nets they belong to was not traced. On relayout-3's hand-off GDS it marks five groups, eleven gate polygons, at 200.2 to 208.4: four inside u_interp.u_taps0, u_interp.u_taps1, u_capture.u_ref and u_capture.u_fb, and one of three polygons in the gain channel at (1073, 515) um, at 200.2. The notes on the deck allow ratios up to 220 to stand; none here is repaired.
