@@ -183,4 +183,4 @@ What went unchecked or stays weak
 - The new routing rounds act only on the nets that the congestion report names, so each round can bring the next nets of the same kind to light (8, 3 and 2 buffers at inbound_tx_pd3). Three rounds sufficed here; a layout that needs more stops the stage.
 - flow/route.tcl and flow/eco.tcl each keep their own loop over a net's driver and loads, as flow/cts.tcl does.
 - The table-access bound, the uncertain clk_bb edge at a clk_dac reset and the simulation-only bounds stand as runs/relayout-2.rst lists them.
-- The stricter copy of the kit's antenna deck (the sed edit of antenna.drc that the sign-off notes give, KLayout, 20 minutes) was run on relayout-5-pd3's hand-off GDS. It marks three pairs of gate polygons under Ant.b, at cumulative ratios of 209.6, 209.8 and 200.2 against 200, with no diode. They lie inside the outlines of u_interp.u_taps0, u_interp.u_taps1 and u_capture.u_fb, at the same place in each, and most of each ratio comes with Metal4. Which of the block's nets they belong to was not traced. On relayout-3's hand-off GDS it marks five groups, eleven gate polygons, at 200.2 to 208.4: four inside u_interp.u_taps0, u_interp.u_taps1, u_capture.u_ref and u_capture.u_fb, and one of three polygons in the gain channel at (1073, 515) um, at 200.2. The notes on the deck allow ratios up to 220 to stand; none here is repaired.
+- The stricter copy of the kit's antenna deck (antenna.drc with the diode exemption taken out, as ``signoff help closing`` gives it for IHP SG13G2; KLayout, 20 minutes a level) was run on relayout-5-pd3's hand-off GDS. It marks three pairs of gate polygons under Ant.b, at cumulative ratios of 209.6, 209.8 and 200.2 against 200, with no diode. They lie inside the outlines of u_interp.u_taps0, u_interp.u_taps1 and u_capture.u_fb, at the same place in each, and most of each ratio comes with Metal4. Which of the block's nets they belong to was not traced. On relayout-3's hand-off GDS it marks five groups, eleven gate polygons, at 200.2 to 208.4: four inside u_interp.u_taps0, u_interp.u_taps1, u_capture.u_ref and u_capture.u_fb, and one of three polygons in the gain channel at (1073, 515) um, at 200.2. ``signoff help closing`` says that a ratio up to 220 against the limit of 200 may stand; none of these is repaired.
