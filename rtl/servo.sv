@@ -76,6 +76,8 @@ module servo
   logic        open_next;
   logic        due;
   logic        soon;
+  logic        soon_next;
+  logic        sync_soon;
   logic        late;
   logic        message_waiting;
   logic        arm;
@@ -164,9 +166,17 @@ module servo
         armed <= 1'b0;
       end
       open_next <= armed && lead == 28'(OPEN_LEAD + 1);
-      soon <= armed && lead[27:7] == '0 && lead[6:0] >= 7'(OPEN_LEAD) && lead[6:0] <= 7'(OPEN_LEAD + TX_LEAD + 2);
+      soon <= soon_next;
     end
   end
+
+  // soon_next is soon as the next cycle sees it. In a time_sync's cycle the
+  // lead is start_time itself, and soon still holds the old count's value, so
+  // a grant or a pass start waits that cycle only when the restarted count
+  // brings the armed burst within the window (sync_soon). A time_sync held
+  // high therefore holds neither back unless the burst is that close.
+  assign soon_next = armed && lead[27:7] == '0 && lead[6:0] >= 7'(OPEN_LEAD) && lead[6:0] <= 7'(OPEN_LEAD + TX_LEAD + 2);
+  assign sync_soon = sync_q && soon_next;
 
   assign burst_start = {start_phase, start_time};
   assign burst_phase = start_phase;
@@ -195,7 +205,7 @@ module servo
   end
 
   // adaptation pass start and abort
-  assign pass_ready = !burst_active && !soon && !tbl_wait && !sync_q && !adapt_busy && !adapt_start;
+  assign pass_ready = !burst_active && !soon && !tbl_wait && !sync_soon && !adapt_busy && !adapt_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -227,7 +237,7 @@ module servo
 
   // table access, the regions open two cycles before tbl_start and stay open
   // until the read data is loaded four cycles after it
-  assign tbl_grant = tbl_wait && tbl_count == '0 && !burst_active && !soon && !sync_q && pass_count == 2'd0 && !adapt_start && !adapt_busy;
+  assign tbl_grant = tbl_wait && tbl_count == '0 && !burst_active && !soon && !sync_soon && pass_count == 2'd0 && !adapt_start && !adapt_busy;
   assign tbl_start = tbl_count == 4'd4;
   assign tbl_done = tbl_count == 4'd8;
 
