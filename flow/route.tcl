@@ -277,7 +277,37 @@ proc legalise_and_route {} {
 repair_electrical -slew_margin 30 -cap_margin 40
 legalise_and_route
 estimate_parasitics -global_routing
+
+# magnitude registers' margin
+# At inbound_tx_pd3 the comparison cone into u_pd's magnitude registers
+# runs round u_taps1's west end in the bundle between the interpolator and
+# capture channels, and its extraction read 0.47 to 1.17 ns worse than the
+# repaired global routes (runs relayout-5-pd3, relayout-6-pd3 and a trial
+# that held the cone west of the macro). Its setup is therefore repaired
+# here against 1 ns more uncertainty, taken off again before the hold repair.
+set magnitude_margin 1.0
+set magnitude_clock_pins {}
+if { $::env(LEVEL) eq "inbound_tx_pd3" } {
+  set magnitude_clock_pins [get_pins u_pd.mag_*/CLK]
+  if { [llength $magnitude_clock_pins] != 31 } {
+    utl::error FLW 56 "magnitude margin: [llength $magnitude_clock_pins] register clock pins found, expected 31"
+  }
+  set clock_uncertainty {}
+  foreach sdc $::env(SDC_FILES) {
+    set file [open $sdc]
+    regexp -line {^set_clock_uncertainty -setup ([0-9.]+) \[get_clocks clk_dac\]} [read $file] match clock_uncertainty
+    close $file
+  }
+  if { $clock_uncertainty eq "" } {
+    utl::error FLW 57 "magnitude margin: no setup uncertainty for clk_dac in $::env(SDC_FILES)"
+  }
+  set_clock_uncertainty -setup [expr { $clock_uncertainty + $magnitude_margin }] $magnitude_clock_pins
+  note [format "magnitude registers repaired with %.3f ns of setup uncertainty" [expr { $clock_uncertainty + $magnitude_margin }]]
+}
 repair_timing -setup -repair_tns 100
+if { [llength $magnitude_clock_pins] > 0 } {
+  unset_clock_uncertainty -setup $magnitude_clock_pins
+}
 repair_timing -hold -hold_margin 0.05
 legalise_and_route
 global_connect
