@@ -304,7 +304,7 @@ Any other address gives reg_error = 1 with no effect, and so does a write to a r
 Table access
 ------------
 
-A table access (INTERP_TAPS, GAIN, CAPTURE_REF, CAPTURE_FB) is performed only while no burst is active, no adaptation pass is running, and no armed burst falls due within the next 65 cycles, counted on the time base as it runs (the burst falls due at time t1 - 20). Otherwise it waits, and STATUS.TABLE_BUSY is 1 while it waits or runs. The register port performs one access at a time, so the host itself always reads this bit as 0. The access itself takes fewer than 16 clk_dac cycles. A waiting table access goes ahead of an adaptation pass that is due to start, and an epoch taken while it waits is dropped (see burst timing), so no burst is armed behind it. A time_sync taken while it waits drops an armed burst that was to fall due within the next 65 cycles of the count it restarts. STATUS.ARMED then falls, EPOCH_DROPPED is set, and the message stays queued for a later epoch. Without this, a train of time_sync pulses less than 66 cycles apart would keep such a burst from ever falling due.
+A table access (INTERP_TAPS, GAIN, CAPTURE_REF, CAPTURE_FB) is performed only while no burst is active, no adaptation pass is running, and no armed burst falls due within the next 65 cycles, counted on the time base as it runs (the burst falls due at time t1 - 20). Otherwise it waits, and STATUS.TABLE_BUSY is 1 while it waits or runs. The register port performs one access at a time, so the host itself always reads this bit as 0. The access itself takes fewer than 16 clk_dac cycles. A waiting table access goes ahead of an adaptation pass that is due to start, and an epoch taken while it waits is dropped (see burst timing), so no burst is armed behind it. A time_sync taken while it waits drops an armed burst that was to fall due within the next 65 cycles of the count it restarts. STATUS.ARMED then falls, EPOCH_DROPPED is set, and the message stays queued for a later epoch. Without this, a train of time_sync pulses less than 66 cycles apart would keep such a burst from ever falling due. time_sync held high restarts the count at every edge, so it holds an access back only while an armed burst stands within 65 cycles of falling due on the restarted count, and the drop above then applies.
 
 The wait is therefore bounded by the burst being sent, a pass that is running, and the one burst that was armed before the access arrived. A waiting table access is performed within 16 clk_dac cycles after STATUS.BURST_ACTIVE falls at the end of the first burst that opens after the request, or after the burst or pass in progress when no burst opens. The longest burst, a 128-word message at SF 256, has 31,457,490 samples and is active for at most 31,457,512 cycles. Two such bursts and the register port's own latency bound every table access: reg_ack rises at most 62,916,000 clk_dac cycles (0.514 s) after reg_req. Register accesses other than table accesses never wait. Each access is atomic with respect to bursts and passes: a burst never reads a table half-written by the register port, and a pass never overwrites a value written by the register port during the pass.
 
@@ -389,7 +389,7 @@ The loopback lag seen between a reference sample and its feedback is the 10-cycl
 Adaptation pass
 ---------------
 
-A pass starts on a COMMAND write, or with ADAPT_AUTO after a burst during which CAPTURE_DONE was set. Any number of COMMAND writes during a pass start one more pass, and writes while a pass is due start no other. A COMMAND write during a burst starts a pass after the burst. ADAPT_AUTO is sampled when the burst ends. A pass that is due waits while a burst is active or an armed burst opens within 64 cycles, and STATUS.ADAPT_BUSY is 1 from the moment a pass is due until it ends. ADAPT_CTRL and ADAPT_CLAMP must not be written while STATUS.ADAPT_BUSY is 1. A pass reads the captured pairs r(n) = CAPTURE_REF[n] and z(n) = CAPTURE_FB[n], n from 0 to 511. The parts of z are bits 27:16 and 11:0 of the CAPTURE_FB word, as 12-bit signed numbers.
+A pass starts on a COMMAND write, or with ADAPT_AUTO after a burst during which CAPTURE_DONE was set. Any number of COMMAND writes during a pass start one more pass, and writes while a pass is due start no other. A COMMAND write during a burst starts a pass after the burst. ADAPT_AUTO is sampled when the burst ends. A pass that is due waits while a burst is active or an armed burst opens within 64 cycles, counted on the time base as it runs, and STATUS.ADAPT_BUSY is 1 from the moment a pass is due until it ends. ADAPT_CTRL and ADAPT_CLAMP must not be written while STATUS.ADAPT_BUSY is 1. A pass reads the captured pairs r(n) = CAPTURE_REF[n] and z(n) = CAPTURE_FB[n], n from 0 to 511. The parts of z are bits 27:16 and 11:0 of the CAPTURE_FB word, as 12-bit signed numbers.
 
 The correlation step computes, for l from 0 to 31,
 

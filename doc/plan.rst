@@ -459,7 +459,7 @@ A negated tap is formed as the inverted tap. The missing 1 of each enters as the
 Table access and passes
 -----------------------
 
-A table access is granted in cycle g when no burst is active, none is armed to fall due within 65 cycles (soon), no time_sync is in its first cycle and no pass runs or is starting. While an access waits, the cycle after a time_sync disarms a burst for which soon is still set from the old count and raises EPOCH_DROPPED, so a train of time_sync pulses cannot hold the burst and the access back. Its regions open from g + 2, tbl_req is driven in g + 4, and acc_done comes in g + 8. A pass opens the adapt, tap and capture regions two cycles before adapt_start. adapt_abort is issued the cycle after an armed burst comes within 64 cycles of opening. An epoch is armed at least 44 cycles before its burst_open, so the abort comes more than the 16 cycles that the adaptation unit needs ahead of the first x_valid.
+A table access is granted in cycle g when no burst is active, none is armed to fall due within 65 cycles (soon), no pass runs or is starting, and, in a cycle in which time_sync restarts the count, the restarted count does not bring the armed burst within soon's window. soon still holds the old count's value in that cycle, and the same term holds back the start of a pass. time_sync held high therefore delays neither, unless the armed burst stands within the window. While an access waits, the cycle after a time_sync disarms a burst for which soon is still set from the old count and raises EPOCH_DROPPED, so a train of time_sync pulses cannot hold the burst and the access back. Its regions open from g + 2, tbl_req is driven in g + 4, and acc_done comes in g + 8. A pass opens the adapt, tap and capture regions two cycles before adapt_start. adapt_abort is issued the cycle after an armed burst comes within 64 cycles of opening. An epoch is armed at least 44 cycles before its burst_open, so the abort comes more than the 16 cycles that the adaptation unit needs ahead of the first x_valid.
 
 Predistorter and adaptation pipeline
 ------------------------------------
