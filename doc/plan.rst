@@ -665,7 +665,7 @@ At placement the static drop estimate is 0.60% on VDD, from the flow's own analy
 Routing and hand-off
 --------------------
 
-Signals and clocks are routed on Metal2 to Metal5. Metal1 holds the cell pins and rails, and Metal5 and TopMetal1 carry the grid, so no signal runs above Metal5. Global routing uses a third of the Metal2 capacity, half of Metal3 and 85% of Metal4 and Metal5, because Metal2 and Metal3 carry the pin access, and it must finish with no overflow. The router widens a net's search box only a little in each congestion iteration, so a connection that a macro blocks on both of its L-shaped ways, such as a gate in the interpolator channel driving one in the capture channel, can stay over capacity however long it runs. When the first global route leaves overflow, a repair buffer whose loads all lie behind a macro moves beside its input's driver where that has a free way, and on each net of the congestion report the loads cut off from the driver get a buffer beside the crossed macro's end, from where both have free ways, for up to three rounds of routing (flow/route.tcl, flow/ways.tcl). Antenna diodes (sg13g2_antennanp) are inserted on the global routes with a 30% ratio margin. A net still over the limit after detailed routing gets a diode and is routed again, for at most two rounds. Detailed routing must end with no violation. The rows are filled with sg13g2_fill_1, _2, _4 and _8 only, because the decap cells can break Metal1 spacing rule M1.b against routed wires.
+Signals and clocks are routed on Metal2 to Metal5. Metal1 holds the cell pins and rails, and Metal5 and TopMetal1 carry the grid, so no signal runs above Metal5. Global routing uses a third of the Metal2 capacity, half of Metal3 and 85% of Metal4 and Metal5, because Metal2 and Metal3 carry the pin access, and it must finish with no overflow. The router widens a net's search box only a little in each congestion iteration, so a connection that a macro blocks on both of its L-shaped ways, such as a gate in the interpolator channel driving one in the capture channel, can stay over capacity however long it runs. When the first global route leaves overflow, a repair buffer whose loads all lie behind a macro moves beside its input's driver where that has a free way, and on each net of the congestion report the loads cut off from the driver get a buffer beside the crossed macro's end, from where both have free ways, for up to three rounds of routing (flow/route.tcl, flow/ways.tcl). After the global route, slew, capacitance, setup and hold are repaired on the global routes. At inbound_tx_pd3 the magnitude registers' setup is repaired there against 1 ns more uncertainty than the clock's, because their cone runs round u_taps1's west end in the bundle between the channels, and its extraction read 0.47 to 1.17 ns worse than the repaired global routes (runs relayout-5-pd3 and relayout-6-pd3, and a placement trial). Antenna diodes (sg13g2_antennanp) are inserted on the global routes with a 30% ratio margin. A net still over the limit after detailed routing gets a diode and is routed again, for at most two rounds. Detailed routing must end with no violation. The rows are filled with sg13g2_fill_1, _2, _4 and _8 only, because the decap cells can break Metal1 spacing rule M1.b against routed wires.
 
 A timing ECO on the routed database (flow/eco.tcl) repairs slew, capacitance, setup and hold with the extracted parasitics, routes every signal net again, and keeps its result only when the route stays clean. It runs three times, each on the extraction of the pass before. The first two repair with margins (capacitance from 270 fF, setup 0.02 ns, hold 0.03 ns); the last mends only what misses a limit and keeps the routes as they are when it finds nothing. Every pass first reads the drivers on failing setup paths whose output slew passes 0.35 ns on the routed extraction, before any repair, and strengthens them: a buf_1 to buf_4 becomes a buf_8, another gate gets a buf_8 beside it. A repair buffer is never a buf_1. The resizer times a net that it changes on its placement estimate, which takes the straight way across an SRAM, so each pass is timed again on the extraction of its own routes and hands them on only when they leave no larger setup miss than at its start and add no hold miss; otherwise it hands on its input (run eco-4: tx-route-2's last pass, -2.701 ns at its start, reads +0.017 ns routed with its four weak drivers strengthened). scripts/eco_passes.py reads each pass's slack at its start, on its estimate and routed. A driver over the capacitance limit gets a buffer halfway to its loads, or, where its loads lie more than 300 um apart, one for each group of them. Where a macro stands on both L-shaped ways between the driver and the loads, the buffer stands beside the crossed macro's end instead, and where the halfway point lies on a macro, halfway along a free way: a buffer legalized back beside its driver left a two-pin net across u_taps1 and u_capture.u_ref that the incremental global route could not place (run relayout-4-pd3, GRT-0232). repair_design leaves alone a net that case analysis holds constant, so test_mode's case analysis is lifted for the electrical repairs of placement, routing and the ECO: its net, a buf_2 driving 0.70 pF over the die's height, missed sign-off's slow-corner slew limit once the last pass added two antenna diodes (run relayout-2). Clock nets are left to the tree stage: the ECO splits a clock buffer over the fanout limit and upsizes one whose flops see more than 0.17 ns of slew at the slow corner, and puts no repair buffer on a clock net. Three clock moves are made once, by the first pass that a database meets (a mark in the database), so that the passes after it repair what they shift. A clk_dac leaf whose earliest flop reads under 2.26 ns at the slow corner, with room below the window's end, gets a pad buffer ahead of it, since the routed tree came out up to 0.03 ns earlier than the tree stage's estimate (run route-13). The first stages of the write pointer MSB's two synchronizers, with their buffers and the inverter that clocks the falling-edge stage, move to the MSB's flop, so that the 1.0 ns bound holds on the short wire and the stages' own outputs take the long one (run route-14). The tree stage makes this move before it builds the tree, so that its balance sees the stages where they stand; made only after routing, it put a buffer below a balanced leaf and u_msb.stage1 at 2.730 ns (run tx-route-2). The early-leaf step reads a flop behind a clock inverter from the falling edge, as the clock report does. An SRAM whose read path keeps under 0.15 ns of setup slack at the slow corner loses the pad buffer nearest its clock pin on the branch that clocks it alone, when its inputs keep over 1 ns of setup slack, its read data over 0.5 ns of hold at the fast corner, and its clock pin stays at 2.25 ns or later: this gives back part of the planned lead of the SRAM clock pin over its flops where the balance left none. In run route-14 u_interp.u_taps1's clock pin read 2.542 ns against its flops' 2.375 to 2.542 ns; in run route-15 the step removed one pad (0.139 ns), the pin read 2.421 ns against flops at 2.380 to 2.467 ns, and the read path met setup by 0.022 ns at sign-off. The full lead of 0.2 ns is not reached on this pin. A tree pad ahead of a clk_dac branch whose latest sink reads 2.64 ns or later on the routed extraction is removed by the first pass, when its earliest sink stays at 2.25 ns or later without it and the setup into its sinks and the hold from them allow the earlier edge: in run relayout-3 the routes left 294 adapt flops behind pad_104 at 2.726 ns, over the window. An SRAM data output may drive only 64 fF, so every pass, the last one too, gives an output whose routed net passes 85% of that a buffer beside the pin which takes the whole net, read on the extraction of the pass before: in run relayout-3 the last pass's route took u_capture.u_ref's A_DOUT[13] from 60.8 to 65.3 fF.
 
