@@ -114,10 +114,10 @@ step_fails gated_bad "GATED SHARE FAIL" env FLOP_EDIT=tests/cases/gated_bad/edit
 step scan_shift scripts/scan_shift.py --out build/test/scan_shift
 step_fails scan_shift_bad "SCAN SHIFT FAIL" scripts/scan_shift.py --edit tests/cases/scan_bad/edit.tcl --out build/test/scan_bad
 
-# inbound_tx's netlist is that of the recorded figures (run relayout-4),
+# inbound_tx's netlist is that of the recorded figures (run relayout-7),
 # whatever the checkout's folder; release 2.2's (release 2.1's netlist, run
 # tx-route-1) was ac7b179eb07d6efc5c7351d3986760c4b1fd799581ceb563f0fa7d9f59d26181
-step netlist_recorded scripts/netlist_sum.sh build/flow/1_synth.v 1203b15d2934af0d6d44a49cd079088480fb85103c524847fcaa92b4df472dac
+step netlist_recorded scripts/netlist_sum.sh build/flow/1_synth.v de66e798824bbc7382adcfc3b7dadc33c88685fc0c9b64f687d2daf78a015177
 # a two-tap build fails the checks that show the derivative's three taps
 step_fails floorplan_taps_bad "FAIL  gain macro of tap 2 present" env CHECK_DB=$PWD/build/flow/5_place.odb FLOW_DIR=$PWD/build/flow PD_TAPS=3 \
   openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
