@@ -125,4 +125,4 @@ workload = "test=workload"
 [[extra_bench]]
 top = "inbound_tx_survivor_tb"
 files = ["tests/survivor_tb.sv"]
-plusargs = ["+test=gain_tables", "+test=access_after_dac_reset", "+test=access_after_bb_reset", "+test=pass_at_burst_window", "+test=capture_after_adc_reset", "+test=loopback_lag", "+test=gain_reads_after_pass", "+test=access_behind_bursts", "+test=stream_across_dac_reset", "+test=queue_across_dac_reset", "+test=access_after_cut_table_read", "+test=access_under_time_sync_train"]
+plusargs = ["+test=gain_tables", "+test=access_after_dac_reset", "+test=access_after_bb_reset", "+test=pass_at_burst_window", "+test=capture_after_adc_reset", "+test=loopback_lag", "+test=gain_reads_after_pass", "+test=access_behind_bursts", "+test=stream_across_dac_reset", "+test=queue_across_dac_reset", "+test=access_after_cut_table_read", "+test=access_under_time_sync_train", "+test=held_time_sync"]

@@ -7,6 +7,8 @@ module inbound_tx_survivor_tb;
   localparam logic [13:0] ADDR_CTRL = 14'h001;
   localparam logic [13:0] ADDR_STATUS = 14'h002;
   localparam logic [13:0] ADDR_IRQ_STATUS = 14'h003;
+  localparam logic [13:0] ADDR_IRQ_ENABLE = 14'h004;
+  localparam logic [13:0] ADDR_TIME = 14'h005;
   localparam logic [13:0] ADDR_RESP_DELAY = 14'h006;
   localparam logic [13:0] ADDR_LOOP_DELAY = 14'h008;
   localparam logic [13:0] ADDR_FB_CTRL = 14'h00B;
@@ -16,6 +18,7 @@ module inbound_tx_survivor_tb;
   localparam logic [13:0] ADDR_COMMAND = 14'h00F;
   localparam logic [13:0] ADDR_BURST_START = 14'h010;
   localparam logic [13:0] ADDR_ADAPT_LAG = 14'h011;
+  localparam logic [13:0] ADDR_ADAPT_CYCLES = 14'h013;
   localparam logic [13:0] ADDR_TAPS = 14'h1000;
   localparam logic [13:0] ADDR_GAIN = 14'h2000;
   localparam logic [13:0] ADDR_CAPTURE_REF = 14'h3000;
@@ -35,6 +38,7 @@ module inbound_tx_survivor_tb;
   localparam int IRQ_MSG_ERROR = 4;
   localparam int IRQ_MSG_DISCARDED = 5;
   localparam int IRQ_ADAPT_DONE = 6;
+  localparam int IRQ_ADAPT_INCOMPLETE = 7;
 
   localparam logic [1:0] KIND_MESSAGE = 2'd0;
   localparam logic [1:0] KIND_START = 2'd1;
@@ -1131,6 +1135,268 @@ module inbound_tx_survivor_tb;
     watch_bursts = 1'b0;
   endtask
 
+  // table access with time_sync held. an access that misses its bound is failed, and time_sync is
+  // then released until the access is answered, so that the handshake completes and the run goes on
+  bit sync_released = 1'b0;
+
+  task automatic held_access(input bit write, input logic [13:0] addr, input logic [31:0] wdata, input int bound,
+                             input string what, output logic [31:0] rdata);
+    int waited;
+    sync_released = 1'b0;
+    rdata = '0;
+    @(negedge clk_bb);
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    waited = 0;
+    do begin
+      @(negedge clk_bb);
+      waited++;
+      if (!reg_ack && waited == bound) begin
+        fail($sformatf("%s: no reg_ack within %0d clk_bb cycles with time_sync held", what, bound));
+        @(negedge clk_dac);
+        time_sync = 1'b0;
+        sync_released = 1'b1;
+      end
+    end while (!reg_ack && waited < reg_timeout);
+    if (!reg_ack) begin
+      fail($sformatf("%s: no reg_ack in %0d clk_bb cycles", what, reg_timeout));
+      reg_req = 1'b0;
+      return;
+    end
+    reg_cycles = waited;
+    rdata = reg_rdata;
+    if (reg_error) begin
+      fail($sformatf("%s: answered with reg_error", what));
+    end
+    if (sync_released) begin
+      note($sformatf("%s answered after %0d clk_bb cycles, %0d after time_sync was released", what, waited,
+                     waited - bound));
+    end else begin
+      note($sformatf("%s answered after %0d clk_bb cycles with time_sync held, bound %0d", what, waited, bound));
+    end
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(negedge clk_bb);
+      waited++;
+      if (waited > 100) begin
+        fail("reg_ack stays high after reg_req fell");
+        return;
+      end
+    end while (reg_ack);
+    if (sync_released) begin
+      @(negedge clk_dac);
+      time_sync = 1'b1;
+    end
+  endtask
+
+  // table accesses, a pass and epochs with time_sync held high throughout
+  task automatic run_held_time_sync();
+    localparam int PORT_BB = 10;
+    localparam int SYNC_CYCLES = 1;
+    localparam int ACCESS_CYCLES = 16;
+    localparam int PASS_CYCLES = 1700;
+    localparam int PASS_START_CYCLES = 16;
+    localparam int IRQ_BB = 4;
+    localparam longint NEAR_T1 = 84;
+    localparam longint FAR_T1 = 3000;
+    localparam logic [13:0] ADDR_KNOWN = ADDR_TAPS + 14'h15B;
+    localparam logic [31:0] KNOWN = 32'h69C3_1E87;
+    localparam logic [31:0] WRITTEN = 32'h0F5A_C3E1;
+    string folder = "tests/cases/adapt_runs/";
+    logic [31:0] params [16];
+    logic [31:0] result [3];
+    logic [31:0] gain_in [2048];
+    logic [31:0] reference [512];
+    logic [31:0] feedback [512];
+    logic [31:0] data;
+    longint held_from;
+    longint command_edge;
+    int bound;
+    int pass_bound;
+    int waited;
+    $readmemh({folder, "params.hex"}, params);
+    $readmemh({folder, $sformatf("adapt_pd%0d.hex", PD_TAPS)}, result);
+    $readmemh({folder, "gain_in.hex"}, gain_in);
+    $readmemh({folder, "cap_ref.hex"}, reference);
+    $readmemh({folder, "cap_fb.hex"}, feedback);
+
+    // taps, gains, capture pairs and tx enable
+    start_up();
+    load_pulse_taps(0);
+    write_reg(ADDR_KNOWN, KNOWN);
+    for (int m = 0; m < PD_TAPS; m++) begin
+      for (int i = 0; i < 512; i++) begin
+        write_reg(ADDR_GAIN + 14'(512 * m + i), gain_in[512 * m + i]);
+      end
+    end
+    for (int n = 0; n < 512; n++) begin
+      write_reg(ADDR_CAPTURE_REF + 14'(n), reference[n]);
+      write_reg(ADDR_CAPTURE_FB + 14'(n), feedback[n]);
+    end
+    write_reg(ADDR_ADAPT_CTRL, params[10]);
+    write_reg(ADDR_ADAPT_CLAMP, params[11]);
+    write_reg(ADDR_CTRL, 32'h1);
+    pulse_time_sync();
+    watch_bursts = 1'b1;
+    wait_dac(300);
+
+    // a time_sync at every edge, so nothing waits for the next one, except an access that
+    // finds a burst due within the window, which the time_sync of the next edge drops
+    bound = PORT_BB + 4 + int'($ceil(real'(SYNC_CYCLES + ACCESS_CYCLES) * dac_period / 20.0));
+    @(negedge clk_dac);
+    time_sync = 1'b1;
+    held_from = dac_edges;
+    wait_dac(5);
+
+    // taps read and written
+    held_access(1'b0, ADDR_KNOWN, 32'h0, bound, "INTERP_TAPS read", data);
+    if (data !== KNOWN) begin
+      fail($sformatf("INTERP_TAPS 0x%h reads %h with time_sync held, expected %h", ADDR_KNOWN, data, KNOWN));
+    end
+    held_access(1'b1, ADDR_KNOWN, WRITTEN, bound, "INTERP_TAPS write", data);
+    held_access(1'b0, ADDR_KNOWN, 32'h0, bound, "INTERP_TAPS read after the write", data);
+    if (data !== WRITTEN) begin
+      fail($sformatf("INTERP_TAPS 0x%h reads %h after a write with time_sync held, expected %h", ADDR_KNOWN, data,
+                     WRITTEN));
+    end
+    check_reg(ADDR_TIME, 32'h0, "TIME with time_sync held");
+
+    // pass, counted from the COMMAND request to reg_irq, with the port and the irq crossing on top
+    pass_bound = PASS_CYCLES + PASS_START_CYCLES + int'($ceil(real'(PORT_BB + 4 + 1 + IRQ_BB) * 20.0 / dac_period));
+    write_reg(ADDR_IRQ_STATUS, 32'hFFF);
+    write_reg(ADDR_IRQ_ENABLE, 32'(1 << IRQ_ADAPT_DONE));
+    command_edge = dac_edges;
+    write_reg(ADDR_COMMAND, 32'h1);
+    read_reg(ADDR_STATUS, data);
+    if (!data[STATUS_ADAPT_BUSY]) begin
+      fail($sformatf("STATUS %h after the COMMAND write: no pass due", data));
+    end
+    while (!reg_irq && dac_edges - command_edge < pass_bound) begin
+      @(negedge clk_dac);
+    end
+    if (reg_irq) begin
+      note($sformatf("pass ended within %0d cycles of the COMMAND request with time_sync held, bound %0d",
+                     dac_edges - command_edge, pass_bound));
+    end else begin
+      fail($sformatf("pass not ended %0d cycles after the COMMAND request with time_sync held", pass_bound));
+      read_reg(ADDR_STATUS, data);
+      note($sformatf("STATUS %h with the pass still due, time_sync released", data));
+      @(negedge clk_dac);
+      time_sync = 1'b0;
+      wait_irq(IRQ_ADAPT_DONE, 100, "pass after time_sync was released");
+      @(negedge clk_dac);
+      time_sync = 1'b1;
+    end
+    write_reg(ADDR_IRQ_ENABLE, 32'h0);
+    read_reg(ADDR_STATUS, data);
+    if (data[STATUS_ADAPT_BUSY]) begin
+      fail($sformatf("STATUS %h after ADAPT_DONE: ADAPT_BUSY still set", data));
+    end
+    read_reg(ADDR_IRQ_STATUS, data);
+    if (!data[IRQ_ADAPT_DONE] || data[IRQ_ADAPT_INCOMPLETE]) begin
+      fail($sformatf("IRQ_STATUS %h after the pass with time_sync held", data));
+    end
+    read_reg(ADDR_ADAPT_CYCLES, data);
+    if (data[11:0] >= 12'(PASS_CYCLES)) begin
+      fail($sformatf("ADAPT_CYCLES %0d, a pass takes under %0d", data[11:0], PASS_CYCLES));
+    end
+    check_reg(ADDR_ADAPT_LAG, result[0], "lag of the pass with time_sync held");
+
+    // the epochs below carry no path delay
+    write_reg(ADDR_LOOP_DELAY, 32'h0);
+
+    // a burst due within 65 cycles of time 0 is dropped by the time_sync after the read arrives
+    send_message(0);
+    wait_dac(40);
+    write_reg(ADDR_IRQ_STATUS, 32'hFFF);
+    send_epoch(NEAR_T1);
+    read_reg(ADDR_IRQ_STATUS, data);
+    if (data[IRQ_EPOCH_LATE] || data[IRQ_EPOCH_DROPPED]) begin
+      fail($sformatf("IRQ_STATUS %h: epoch for t1 %0d not armed with time_sync held", data, NEAR_T1));
+    end
+    read_reg(ADDR_STATUS, data);
+    if (!data[STATUS_ARMED]) begin
+      fail($sformatf("STATUS %h: burst for t1 %0d not armed", data, NEAR_T1));
+    end
+    check_reg(ADDR_BURST_START, 32'(NEAR_T1), "BURST_START of the near burst");
+    held_access(1'b0, ADDR_KNOWN, 32'h0, bound, $sformatf("INTERP_TAPS read with t1 %0d armed", NEAR_T1), data);
+    if (data !== WRITTEN) begin
+      fail($sformatf("INTERP_TAPS 0x%h reads %h with t1 %0d armed, expected %h", ADDR_KNOWN, data, NEAR_T1, WRITTEN));
+    end
+    read_reg(ADDR_IRQ_STATUS, data);
+    if (!data[IRQ_EPOCH_DROPPED] || data[IRQ_EPOCH_LATE] || data[IRQ_BURST_OVERLAP]) begin
+      fail($sformatf("IRQ_STATUS %h after the read with t1 %0d armed, expected EPOCH_DROPPED alone", data, NEAR_T1));
+    end
+    read_reg(ADDR_STATUS, data);
+    if (data[STATUS_ARMED] || data[9:8] != 2'd1) begin
+      fail($sformatf("STATUS %h after the read with t1 %0d armed, expected one queued message and nothing armed",
+                     data, NEAR_T1));
+    end
+
+    // a burst due far ahead stays armed through the read
+    write_reg(ADDR_IRQ_STATUS, 32'hFFF);
+    send_epoch(FAR_T1);
+    read_reg(ADDR_IRQ_STATUS, data);
+    if (data[IRQ_EPOCH_LATE] || data[IRQ_EPOCH_DROPPED]) begin
+      fail($sformatf("IRQ_STATUS %h: epoch for t1 %0d not armed with time_sync held", data, FAR_T1));
+    end
+    read_reg(ADDR_STATUS, data);
+    if (!data[STATUS_ARMED]) begin
+      fail($sformatf("STATUS %h: burst for t1 %0d not armed", data, FAR_T1));
+    end
+    check_reg(ADDR_BURST_START, 32'(FAR_T1), "BURST_START of the far burst");
+    held_access(1'b0, ADDR_KNOWN, 32'h0, bound, $sformatf("INTERP_TAPS read with t1 %0d armed", FAR_T1), data);
+    if (data !== WRITTEN) begin
+      fail($sformatf("INTERP_TAPS 0x%h reads %h with t1 %0d armed, expected %h", ADDR_KNOWN, data, FAR_T1, WRITTEN));
+    end
+    read_reg(ADDR_STATUS, data);
+    if (!data[STATUS_ARMED]) begin
+      fail($sformatf("STATUS %h after the read: burst for t1 %0d no longer armed", data, FAR_T1));
+    end
+    read_reg(ADDR_IRQ_STATUS, data);
+    if (data[IRQ_EPOCH_DROPPED] || data[IRQ_EPOCH_LATE]) begin
+      fail($sformatf("IRQ_STATUS %h after the read with t1 %0d armed", data, FAR_T1));
+    end
+
+    // held past t1, the burst never falls due
+    while (dac_edges - held_from < FAR_T1 + 200) begin
+      @(negedge clk_dac);
+    end
+    read_reg(ADDR_STATUS, data);
+    if (!data[STATUS_ARMED] || data[STATUS_BURST_ACTIVE] || bursts_seen != 0) begin
+      fail($sformatf("STATUS %h with time_sync held past t1 %0d, expected the burst armed and none sent", data,
+                     FAR_T1));
+    end
+    check_reg(ADDR_TIME, 32'h0, "TIME at the end of the held time_sync");
+
+    // released, the armed burst goes out at t1 on the count from the last time_sync
+    note($sformatf("time_sync held for %0d cycles", dac_edges - held_from));
+    burst_first.push_back(FAR_T1);
+    @(negedge clk_dac);
+    time_sync = 1'b0;
+    waited = 0;
+    while (bursts_seen == 0 && waited < FAR_T1 + BURST_SAMPLES + 100) begin
+      @(negedge clk_dac);
+      waited++;
+    end
+    if (bursts_seen != 1) begin
+      fail($sformatf("no burst from the armed epoch by time %0d, t1 %0d", time_now(), FAR_T1));
+    end
+    wait_dac(10);
+    read_reg(ADDR_IRQ_STATUS, data);
+    if (!data[IRQ_BURST_DONE] || data[IRQ_BURST_OVERLAP]) begin
+      fail($sformatf("IRQ_STATUS %h after the burst for t1 %0d", data, FAR_T1));
+    end
+    read_reg(ADDR_STATUS, data);
+    if (data[STATUS_ARMED] || data[9:8] != 2'd0) begin
+      fail($sformatf("STATUS %h after the queued message was sent", data));
+    end
+    watch_bursts = 1'b0;
+  endtask
+
   // clk_dac domain reset, entered and left at the second edge that samples rst_dac_n
   logic [1:0] dac_reset_stages = 2'b00;
   bit dac_domain_up = 1'b0;
@@ -1507,6 +1773,7 @@ module inbound_tx_survivor_tb;
       "queue_across_dac_reset": run_queue_across_dac_reset();
       "access_after_cut_table_read": run_access_after_cut_table_read();
       "access_under_time_sync_train": run_access_under_time_sync_train();
+      "held_time_sync": run_held_time_sync();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     wait_dac(20);
