@@ -86,8 +86,8 @@ Second review
    * - R2-2
      - A burst falls due while a pass or a table access is using the gain tables and multipliers.
      - high
-     - Fixed: a burst stops a running pass at the end of an update before its first sample reaches the predistorter (ADAPT_INCOMPLETE), and a table access starts only when no armed burst falls due within 65 cycles. A time_sync taken while an access waits drops such a burst, so a train of time_sync pulses cannot hold the access.
-     - adapt (pass stopped by a burst), registers (table access during a burst), extra bench runs access_behind_bursts, access_under_time_sync_train and gain_tables
+     - Fixed: a burst stops a running pass at the end of an update before its first sample reaches the predistorter (ADAPT_INCOMPLETE), and a table access starts only when no armed burst falls due within 65 cycles. A time_sync taken while an access waits drops such a burst, so a train of time_sync pulses cannot hold the access, and time_sync held high holds an access or a pass start back only while an armed burst stands within that window of the restarted count.
+     - adapt (pass stopped by a burst), registers (table access during a burst), extra bench runs access_behind_bursts, access_under_time_sync_train, held_time_sync and gain_tables
    * - R2-3
      - rst_dac_n asserted just before an edge clears the SRAM pin feeders and the gate enables unevenly, so a half-cleared write is stored.
      - high

@@ -17,7 +17,7 @@ Files
    * - releases.csv
      - One row for each release and level: commit, run, the verdicts of make signoff and of ``signoff run --release``, the rows left open in signoff/pending, and the release record. The README's Releases section and the section Releases below give the same table.
    * - signoff.csv
-     - The figures that make signoff compares with its own (name, figure, value), written by ``make signoff SIGNOFF_ARGS=--record``. They are the figures that tx-route-3's sign-off recorded for inbound_tx and release-2.1-pd3's at commit b9f10fa for inbound_tx_pd3, both compared by release 2.1 (release 2.0's were tx-route-1's and pd3-route-2's, release 1.2's route-20's, release 1.1's route-15's). inbound_tx's rows are now those of run relayout-4, written by its sign-off with --record at commit f3ff5e1, which ended SIGNOFF PASS (runs/relayout-4.rst). inbound_tx_pd3's rows are those of run relayout-5-pd3, written by its sign-off with --record, which ended SIGNOFF PASS.
+     - The figures that make signoff compares with its own (name, figure, value), written by ``make signoff SIGNOFF_ARGS=--record``. They are the figures that tx-route-3's sign-off recorded for inbound_tx and release-2.1-pd3's at commit b9f10fa for inbound_tx_pd3, both compared by release 2.1 (release 2.0's were tx-route-1's and pd3-route-2's, release 1.2's route-20's, release 1.1's route-15's). inbound_tx's rows are now those of run relayout-7, written by its make signoff with --record at commit bdb70aa, which ended SIGNOFF PASS (runs/relayout-7.rst). inbound_tx_pd3's rows are those of run relayout-5-pd3, written by its sign-off with --record, which ended SIGNOFF PASS.
    * - NAME.rst
      - The record of one run or trial, listed under Records. A record gives what was run, the tool's own lines, the diagnosis, the fix that followed, the figures before and after, and what failed or went unchecked. A release record (release-1.0.rst to release-2.2.rst) gives the build, the verdicts, the figures against earlier releases, the hand-off and the known weaknesses of that release.
    * - reports/
@@ -236,6 +236,9 @@ Records by subject
    * - relayout-4.rst
      - relayout-4, relayout-6-pd3, a trial of the magnitude cone held at placement
      - servo's time_sync mend, SRAM outputs and late clk_dac branches in the ECO; inbound_tx signed off as a run, inbound_tx_pd3 stopped in its ECO on the magnitude path
+   * - relayout-7.rst
+     - relayout-7, relayout-7-pd3, relayout-8-pd3, a trial of late-capture pads in the ECO
+     - servo's mend for time_sync held high, a margin on the magnitude registers in the repair on the global routes at inbound_tx_pd3; inbound_tx signed off as a run, inbound_tx_pd3 missing setup on the magnitude path and clock limits at a moved read register
    * - Class
      - Record
    * - C1, estimate against extraction
@@ -279,7 +282,7 @@ Records by subject
    * - Release 2.2 of both levels, the ECO iq_swap, and their hand-offs
      - runs/release-2.2.rst, runs/eco-iq-swap-record.rst; ``runs/reports/make_signoff_release22*.txt``, ``release_release22*.txt``, ``manifest_release22*.txt``, ``readback_release22*.txt``, ``clock_report_release22*.txt``, ``iq_swap_release22*.txt``, ``named_paths_release22*.txt``, ``worst_paths_release22*.txt``, ``scan_chains_release22*.txt``; doc/figures/route.png, place.png, pd3_place.png, pd3_route.png
    * - Relayout from RTL after release 2.2
-     - runs/relayout-2.rst, runs/relayout-3.rst, runs/relayout-4.rst; ``runs/reports/*relayout2*.txt``, ``*relayout3*.txt``, ``*relayout4.txt``, ``*relayout5_pd3*.txt``, ``route_relayout4_pd3.txt``, ``eco_relayout4_pd3.txt``, ``route_congestion_relayout1_pd3.txt``; doc/figures/route.png, place.png
+     - runs/relayout-2.rst, runs/relayout-3.rst, runs/relayout-4.rst, runs/relayout-7.rst; ``runs/reports/*relayout2*.txt``, ``*relayout3*.txt``, ``*relayout4.txt``, ``*relayout5_pd3*.txt``, ``route_relayout4_pd3.txt``, ``eco_relayout4_pd3.txt``, ``route_congestion_relayout1_pd3.txt``, ``*relayout7.txt``, ``*relayout7_pd3.txt``, ``*relayout8_pd3.txt``; doc/figures/route.png (run relayout-7), place.png (run relayout-4)
 
 runs/runs.csv holds every run; runs/reports/worst_paths_route15.txt the worst paths of route-15 (worst_paths_route14.txt and worst_paths_route4.txt those of earlier runs); runs/signoff.csv the figures that tx-route-3's sign-off recorded for inbound_tx and release-2.1-pd3's at commit b9f10fa for inbound_tx_pd3, both compared by release 2.1 (release 2.0's were tx-route-1's and pd3-route-2's, release 1.2's route-20's, release 1.1's route-15's).
 
@@ -374,6 +377,8 @@ Five faults at the ports of release 2.2 are mended in the RTL, each with a test 
 The flow then mended the test_mode net's slew, held u_pd's magnitude registers in one block west of u_taps1, and put buffers round a macro's end where a macro cuts a net off in routing and in the ECO. Both levels were laid out again at commit 5eeba4b, at 7 threads side by side. inbound_tx_pd3's run relayout-5-pd3 ended make signoff_pd3 with SIGNOFF PASS and 14 of 14 project checks. inbound_tx's run relayout-3 ended SIGNOFF FAIL on one LVS short that was not located and one SRAM output pin at 65.32 fF against 64 fF, and its clock report misses the clk_dac insertion ceiling (2.726 ns). No release is cut. runs/relayout-3.rst gives the runs.
 
 servo then gained a sixth mend, for a train of time_sync pulses, and the ECO a buffer for SRAM outputs near their capacitance limit and the removal of a pad ahead of a late clk_dac branch. Both levels were laid out again at commit 69efb91, at 7 threads side by side. inbound_tx's run relayout-4 ended make signoff with SIGNOFF FAIL only on two signoff/pending rows with nothing failing under them, and signoff run --record with those rows removed ended SIGNOFF PASS. inbound_tx_pd3's run relayout-6-pd3 read -0.784 ns on the magnitude path after routing, its first ECO pass was handed back, and the run was stopped. No release is cut, and runs/relayout-4.rst gives both runs and a placement trial for the derivative's magnitude path.
+
+servo then gained a seventh mend, for time_sync held high, and the repair on the global routes a margin of 1 ns on the derivative's magnitude registers. Both levels were laid out again from the RTL of commit 590a858, at 7 threads side by side. inbound_tx's run relayout-7 ended make signoff with SIGNOFF PASS and 12 of 12 project checks, and signoff run --release with SIGNOFF PASS. inbound_tx_pd3's run relayout-8-pd3 ended SIGNOFF FAIL: setup misses by 0.696 ns on the magnitude path, which the margin did not change (relayout-7-pd3, without it, read -0.667 ns after routing), and the last ECO pass's move of a read register broke the clock-pin slew and clk_dac insertion limits. No release is cut, and runs/relayout-7.rst gives the runs.
 
 Release 2.2
 -----------

@@ -84,3 +84,7 @@ relayout-5-pd3,5eeba4b,sign-off,3,0.0896,0,0.0603,0,0,113053,921454,"make signof
 relayout-4,69efb91,sign-off,2,0.00096,0,0.0616,0,0,92503,768516,"make signoff --record: SIGNOFF FAIL (27 passed) only on two signoff/pending rows with nothing failing under them; signoff run --record at f3ff5e1 with them removed: SIGNOFF PASS (29 passed), then --release SIGNOFF PASS (30 passed); project checks 12 of 12; ECO passes +0.073, +0.057, +0.001 ns routed; six SRAM outputs buffered, pad_17 removed; clk_dac 2.261 to 2.608 ns; 17.36 / 6.25 mW; runs/relayout-4.rst"
 relayout-6-pd3,69efb91,eco (stopped),3,-0.784,,-0.006,0,0,,,"route 216 overflow, buffer moves and two rounds to 0; global routes -2.821 ns, -0.319 ns after repair, -0.784 ns extracted on the magnitude path; first ECO pass -1.588 ns routed, input handed on; stopped in the second pass; runs/relayout-4.rst"
 cone-trial-pd3,69efb91 with flow/place.tcl changed,route,3,-2.037,,,0,,,,"trial, not committed: the magnitude registers' fan-in cone held FIRM west of u_taps1 with them; 12 of 319 cone cells east of its west end against 355 of 355; global route 432 overflow, 0 after moves and one round; global routes -1.799 ns before repair against -2.821 ns, -0.930 ns after it against -0.319 ns, -2.037 ns on the routes' extraction against -0.784 ns; runs/relayout-4.rst"
+relayout-7,bdb70aa (RTL of 590a858),sign-off,2,0.068419,0,0.059698,0,0,91856,763570,"make signoff --record: SIGNOFF PASS (29 passed), project checks 12 of 12; --release SIGNOFF PASS (30 passed, record 18 of 18); global routes -1.948 ns, -0.548 ns after repair, -0.254 ns extracted on the magnitude path; ECO passes +0.052, +0.122, +0.074 ns routed; clk_dac 2.243 to 2.575 ns; 17.30 / 6.19 mW; runs/relayout-7.rst"
+relayout-7-pd3,590a858,eco (stopped),3,-0.667,,-0.023,0,0,,,"flow without the magnitude margin; global routes -2.001 ns, -0.824 ns after repair, -0.667 ns extracted (u_interp.x_i[0] to u_pd.mag_half[11]); first ECO pass -0.035 ns estimated, -0.754 ns routed, input handed on; stopped; runs/relayout-7.rst"
+relayout-8-pd3,bdb70aa (flow of 0961711),sign-off,3,-0.695987,-23.85,0.044333,0,0,111859,913850,"relayout-7-pd3's tree, route stage with 1 ns setup margin on the magnitude registers: -0.756 ns after repair on the global routes, -0.714 ns extracted; ECO passes -0.779, -0.779 (inputs handed on), -0.696 ns routed; make signoff_pd3 --record: SIGNOFF FAIL (27 passed; clocks failed, 7 pins at 202 ps typical; slack open); clock report: clk_dac 2.242 to 2.969 ns, skew 0.727 ns; runs/relayout-7.rst"
+eco-late-capture-trial-pd3,relayout-7-pd3's route database with flow/eco.tcl changed,eco,3,-0.707,,0.029,,0,,,"trial, not committed: first ECO pass with pads ahead of three magnitude leaves and 15 rebuffer cells on failing paths removed; estimate -0.001 ns, routed -0.707 ns, input handed on; runs/relayout-7.rst"

@@ -2,19 +2,19 @@ name,figure,value
 inbound_tx,bench_adapt_cycles,1540
 inbound_tx,bench_burst_gap_cycles,0
 inbound_tx,bench_cycles,114421
-inbound_tx,cell_area_um2,768516
-inbound_tx,core_area_um2,2.5655e+06
-inbound_tx,die_area_um2,2.63552e+06
+inbound_tx,cell_area_um2,763570
+inbound_tx,core_area_um2,2.55295e+06
+inbound_tx,die_area_um2,2.62281e+06
 inbound_tx,excepted_endpoints,654
 inbound_tx,exceptions,53
-inbound_tx,hold_slack_ns,0.061639
+inbound_tx,hold_slack_ns,0.059698
 inbound_tx,max_delays_ns,9.169
 inbound_tx,period_ns,8.169
-inbound_tx,power_mw,17.3561
-inbound_tx,setup_slack_ns,0.00096
-inbound_tx,synth_cells,92503
+inbound_tx,power_mw,17.2954
+inbound_tx,setup_slack_ns,0.068419
+inbound_tx,synth_cells,91856
 inbound_tx,timed_endpoints,24066
-inbound_tx,wire_length_um,3.0167e+06
+inbound_tx,wire_length_um,3.01909e+06
 inbound_tx_iq_swap,bench_adapt_cycles,1540
 inbound_tx_iq_swap,bench_burst_gap_cycles,0
 inbound_tx_iq_swap,bench_cycles,114463

@@ -2,44 +2,45 @@
 
 inbound_tx is the inbound burst transmitter of a BeiDou two-way messaging terminal. It takes message words and outbound-epoch times of arrival from the receive baseband, spreads each message into QPSK chips at 4.08 Mcps, shapes them with a polyphase root-raised-cosine interpolator, corrects them with a memory-polynomial predistorter, and sends the burst to the DAC at 122.4 MHz, one complex sample per cycle, at the epoch plus the programmed response delay less the measured path delay, to a sixteenth of a sample. Between bursts an adaptation engine measures the loopback delay from captured reference and feedback samples and updates the predistorter's gain tables. The block is implemented flat in IHP SG13G2 with seven SRAMs at PD_TAPS 2. Its derivative inbound_tx_pd3 is the same RTL at PD_TAPS 3, with eight SRAMs, and is released with it.
 
-![Routed layout of inbound_tx from RTL, run relayout-4, commit 69efb91 (picture written by flow/finish.tcl)](doc/figures/route.png)
+![Routed layout of inbound_tx from RTL, run relayout-7, commit bdb70aa (picture written by flow/finish.tcl)](doc/figures/route.png)
 
 ## Status
 
-The RTL on main differs from release 2.2 in six mends at the ports, and IQ_SWAP (CTRL bit 4), which release 2.2 added to its routed databases by the ECO iq_swap, is synthesized from the RTL with them (runs/relayout-2.rst gives the first five faults and their tests, runs/relayout-4.rst the sixth, a table access held by a train of time_sync pulses). Both levels were laid out again from synthesis at commit 69efb91, at 7 threads side by side (runs/relayout-4.rst). inbound_tx is signed off as a run; inbound_tx_pd3 is not, so no release 3.0 is cut and release 2.2 (commit 2ffed6f) stays the released hand-off of both levels.
+The RTL on main differs from release 2.2 in seven mends at the ports, and IQ_SWAP (CTRL bit 4), which release 2.2 added to its routed databases by the ECO iq_swap, is synthesized from the RTL with them (runs/relayout-2.rst gives the first five faults and their tests, runs/relayout-4.rst the sixth, a table access held by a train of time_sync pulses, and runs/relayout-7.rst the seventh, a table access and a pass held by time_sync held high). Both levels were laid out again from synthesis at the RTL of commit 590a858, at 7 threads side by side (runs/relayout-7.rst). inbound_tx is signed off as a run. inbound_tx_pd3 is not, so no release 3.0 is cut and release 2.2 (commit 2ffed6f) stays the released hand-off of both levels.
 
-- inbound_tx, run relayout-4: `make signoff` ended SIGNOFF FAIL (27 passed) only because two rows of signoff/pending, for relayout-3's LVS short and SRAM pin, had nothing failing under them. With those rows removed (commit f3ff5e1), `signoff run signoff/inbound_tx.toml --record` on the same build ended **SIGNOFF PASS** (29 passed), and the project's checks passed 12 of 12, the clock report among them. `signoff run --release` on the same build ended SIGNOFF PASS as well (30 passed). The worst setup slack is +0.001 ns.
-- inbound_tx_pd3, run relayout-6-pd3: the routed database read -0.784 ns of setup on the magnitude path (u_interp.x_i[2] to u_pd.mag_half[4]), whose 407-cell cone stands on both sides of u_taps1. The first ECO pass read -1.588 ns on its own routes and handed its input back, and the run was stopped. A placement trial that holds the cone west of u_taps1 with its registers read -1.799 ns on the global routes before repair against -2.821 ns, but -0.930 ns after it against -0.319 ns and -2.037 ns once routed, so it is no fix by itself, and it is not in the flow. signoff/pending holds this miss. The last signed-off layout of the level, run relayout-5-pd3 (commit 5eeba4b), lacks the sixth mend.
+- inbound_tx, run relayout-7 (hand-off at commit bdb70aa): `make signoff` ended **SIGNOFF PASS** (29 passed), and the project's 12 checks on the same build passed, the clock report among them. `signoff run --release` on the same build ended SIGNOFF PASS (30 passed, the record compared 18 of 18). The worst setup slack is +0.068 ns, on the MSB synchronizer's bound.
+- inbound_tx_pd3, run relayout-8-pd3 (same commit): `make signoff_pd3` ended SIGNOFF FAIL (27 passed). Setup misses by 0.696 ns on the magnitude path (u_interp.x_valid to u_pd.mag_half[11], 44 endpoints), whose cone runs round u_taps1's west end. Every ECO pass read its own routes about 0.7 ns worse than its estimate. The registers held beside the macro's end, the cone held there with them (a trial) and 1 ns of margin on the registers in the repair on the global routes (this run) each failed to close it. The last ECO pass also moved a gain SRAM's read register 600 um to its pin on a clock leaf of tap 0, so 7 clock pins see 202 ps of slew at the typical corner (150 ps allowed) and that register 2.969 ns of clk_dac insertion (2.7 ns allowed). signoff/pending holds the three misses. The last signed-off layout of the level, run relayout-5-pd3 (commit 5eeba4b), lacks the sixth and seventh mends.
 
 The test command passes on main (CI). The ECO iq_swap's files (eco/, flow/iq_swap.tcl, signoff/inbound_tx_iq_swap.toml and signoff/inbound_tx_pd3_iq_swap.toml) are not part of the build and run at commit 2ffed6f only.
 
 ## Targets
 
-Figures of inbound_tx's layout on main from the sign-off of run relayout-4 unless named. inbound_tx_pd3's layout on main did not reach sign-off, so its column gives run relayout-6-pd3's figures where they exist and otherwise those of relayout-5-pd3, the derivative's last signed-off layout (commit 5eeba4b, without the sixth mend). Release 2.2's signed-off figures are in runs/release-2.2.rst.
+Figures of inbound_tx's layout on main from the sign-off of run relayout-7 unless named. inbound_tx_pd3's layout on main did not pass sign-off, so its column gives the sign-off figures of run relayout-8-pd3. Release 2.2's signed-off figures are in runs/release-2.2.rst, and relayout-5-pd3's, the derivative's last signed-off layout, in runs/relayout-3.rst.
 
-| Target | Specification | inbound_tx, run relayout-4 (SIGNOFF PASS) | inbound_tx_pd3 |
+| Target | Specification | inbound_tx, run relayout-7 (SIGNOFF PASS) | inbound_tx_pd3, run relayout-8-pd3 (SIGNOFF FAIL) |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, functional mode | slack >= 0 | +0.001 ns (u_interp.sum_q[0] to u_interp.x_q[7]), recovery +0.813 ns | **missed** at relayout-6-pd3: -0.784 ns on the route stage's extraction (magnitude path); relayout-5-pd3 +0.090 ns |
-| Hold, fast / slow corner | slack >= 0 | +0.062 / +0.202 ns | relayout-5-pd3: +0.060 / +0.177 ns |
-| clk_dac insertion, SRAM clock pins included | 2.2 to 2.7 ns, slow corner | 2.261 to 2.608 ns | relayout-5-pd3: 2.215 to 2.588 ns |
-| clk_dac skew, gated and ungated, slow / fast | 0.6 ns | 0.347 / 0.193 ns | relayout-5-pd3: 0.373 / 0.208 ns |
-| clk_adc skew slow / fast, insertion | 0.5 ns, 2.7 ns | 0.213 / 0.109 ns, 0.749 ns | relayout-5-pd3: 0.188 / 0.092 ns, 0.719 ns |
-| clk_bb skew, insertion | 0.5 ns, 2.7 ns | 0.042 ns, 0.751 ns | relayout-5-pd3: 0.143 ns, 0.597 ns |
-| clk_dac flops behind clock gates | >= 90% | 92.4% (3,980 of 4,309) | relayout-5-pd3: 93.5% (4,725 of 5,055) |
-| Clock network power at sign-off's workload | at most 8.30 mW, a quarter under release 1.1's 11.06 mW | 6.25 of 17.36 mW | relayout-5-pd3: 6.42 of 18.20 mW |
-| Starting / final utilization | 53% | set at 53% / 56.0% without fill | relayout-5-pd3: set at 53% / 56.2% |
-| Static IR drop per rail | 2.5% | 0.145% (VSS; VDD 0.115%) | relayout-5-pd3: 0.128% (VSS) |
-| Slew, capacitance, fanout | the kit's limits | met; worst SRAM output 51.88 fF against 64 fF | relayout-5-pd3: met |
+| Setup, slow corner, 5% OCV, functional mode | slack >= 0 | +0.068 ns (MSB synchronizer bound), clk_dac registers +0.074 ns on the last ECO pass's routes; recovery +0.651 ns | **missed**: -0.696 ns (u_interp.x_valid to u_pd.mag_half[11], 44 endpoints); recovery +0.410 ns |
+| Hold, fast / slow corner | slack >= 0 | +0.060 / +0.191 ns | +0.044 / +0.202 ns |
+| clk_dac insertion, SRAM clock pins included | 2.2 to 2.7 ns, slow corner | 2.243 to 2.575 ns | **missed**: 2.242 to 2.969 ns (a read register moved by the last ECO pass) |
+| clk_dac skew, gated and ungated, slow / fast | 0.6 ns | 0.332 / 0.182 ns | **missed**: 0.727 / 0.315 ns |
+| clk_adc skew slow / fast, insertion | 0.5 ns, 2.7 ns | 0.197 / 0.098 ns, 0.728 ns | 0.182 / 0.089 ns, 0.718 ns |
+| clk_bb skew, insertion | 0.5 ns, 2.7 ns | 0.141 ns, 0.780 ns | 0.032 ns, 0.739 ns |
+| Clock-pin slew, typical corner | 150 ps | 96.8 ps | **missed**: 202.3 ps on 7 pins |
+| clk_dac flops behind clock gates | >= 90% | 92.4% (3,980 of 4,309) | 93.5% (4,725 of 5,055) |
+| Clock network power at sign-off's workload | at most 8.30 mW, a quarter under release 1.1's 11.06 mW | 6.19 of 17.30 mW | 6.48 of 18.31 mW |
+| Starting / final utilization | 53% | set at 53% / 56.1% without fill | set at 53% / 56.3% |
+| Static IR drop per rail | 2.5% | 0.137% (VSS; VDD 0.128%) | 0.178% (VSS; VDD 0.122%) |
+| Slew, capacitance, fanout | the kit's limits | met; worst SRAM output 46.31 fF against 64 fF | met; worst SRAM output 46.5 fF |
 | Interpolator output to DAC port | fixed, <= 11 cycles | 10 cycles (scripts/latency.sh) | 10 cycles |
 | Capture latency | 16 (S + 2) - FB_PHASE at every re-centre | all 16 clk_adc phases, 144 re-centres, 64 passes (CI's step capture_phase on each landing commit) | the same figures |
 | Adaptation pass | <= 2,048 cycles | 1,540 (bench figure adapt_cycles) | 1,572 |
 | Gaps inside a burst | 0 | 0 (burst_gap_cycles) | 0 |
-| Routing, antennas, DRC, LVS | clean | sign-off's checks pass | relayout-6-pd3: routed with no violation, not checked by sign-off |
-| Scan shift | every chain | 8 chains, 4,922 flops (scripts/scan_shift.py) | relayout-5-pd3: 8 chains, 5,668 flops |
-| Cells | about 32,000; sign-off counts them without buffers and ties against 1.5 times its setting of 92,000 (inbound_tx_pd3: 108,000) | 44,286 (92,503 with buffers) | relayout-5-pd3: 54,298 (113,053 with buffers) |
-| Outline, 1.6 times as tall as wide | die at most 2,660,000 um2 (inbound_tx_pd3: 2,900,000 to 3,130,000) | 1286.40 x 2048.76 um, 2,635,525 um2 | relayout-6-pd3: 1381.92 x 2203.74 um |
+| Routing, antennas, DRC, LVS | clean | sign-off's checks pass; the kit's stricter antenna deck counts 4 gates at 244 to 258 (runs/relayout-7.rst) | sign-off's checks pass |
+| Scan shift | every chain | 8 chains, 4,922 flops (scripts/scan_shift.py) | 8 chains, 5,668 flops |
+| Cells | about 32,000; sign-off counts them without buffers and ties against 1.5 times its setting of 92,000 (inbound_tx_pd3: 108,000) | 43,966 (91,856 with buffers) | 53,698 (111,859 with buffers) |
+| Outline, 1.6 times as tall as wide | die at most 2,660,000 um2 (inbound_tx_pd3: 2,900,000 to 3,130,000) | 1282.56 x 2044.98 um, 2,622,810 um2 | 1377.60 x 2196.18 um, 3,025,458 um2 |
 
-The cell count is above the plan because IHP SG13G2 has no full-adder cell, so each tap's complex multiplier takes about 7,000 cells (runs/synth-1.rst). At run relayout-4 the bench with the extra bench (tests/survivor_tb.sv, 12 runs) covers 100% of lines and 99.8% of branches, and the mutant check catches 27 of 30 drawn mutants and 17 of 20 in control logic. runs/relayout-2.rst lists the survivors and why they stay.
+The cell count is above the plan because IHP SG13G2 has no full-adder cell, so each tap's complex multiplier takes about 7,000 cells (runs/synth-1.rst). At run relayout-7 the bench with the extra bench (tests/survivor_tb.sv, 13 runs) covers 100% of lines and 99.8% of branches, and the mutant check catches 27 of 30 drawn mutants and 17 of 20 in control logic. runs/relayout-2.rst lists the survivors and why they stay.
 
 ## Build, test and sign-off
 
@@ -50,7 +51,7 @@ The cell count is above the plan because IHP SG13G2 has no full-adder cell, so e
 | `make views` | Clock tree, routing, extraction, the routed ECO, fill, GDS and the views (LEF, SPEF at three corners, Liberty at three corners, SDC of both modes). |
 | `make clock_report` | The per-region clock report of the final database with its extraction at the slow and fast corners, into build/flow/handoff. |
 | `make handoff` | The hand-off folder build/flow/handoff (GDS, LEF, Liberty, netlist with supplies, SPEF, SDC, scan chains, clock report, manifest) and its read-back in KLayout and OpenSTA. `make handoff_bad` shows the read-back failing on broken views. |
-| `make signoff` | Everything to the hand-off, then the whole sign-off and the project's own checks (scripts/signoff.sh); only SIGNOFF PASS signs off. RUN and RELEASE name the run and the release in the hand-off's manifest; SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv instead of comparing them. NUM_CORES defaults to 7, the count of runs relayout-3 to relayout-6-pd3 (release 2.2's runs used 8). |
+| `make signoff` | Everything to the hand-off, then the whole sign-off and the project's own checks (scripts/signoff.sh); only SIGNOFF PASS signs off. RUN and RELEASE name the run and the release in the hand-off's manifest; SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv instead of comparing them. NUM_CORES defaults to 7, the count of runs relayout-3 to relayout-8-pd3 (release 2.2's runs used 8). |
 | `make pd3`, `make signoff_pd3` | The same for the derivative inbound_tx_pd3 (LEVEL=inbound_tx_pd3) into build/pd3: through placement with the floorplan check, or through the whole sign-off, the project's checks and the tap-depth check. |
 
 inbound_tx_pd3 is configured by signoff/inbound_tx_pd3.toml beside the locked signoff/inbound_tx_pd3.limits.toml and by design_pd3.json, which gives the define INBOUND_TX_PD_TAPS=3 to the package's guarded override (default 2). Any target takes LEVEL=inbound_tx_pd3. A stage reruns only when the content of one of its inputs, its settings or an earlier stage changes (scripts/stage.sh), so a fresh checkout beside an earlier build folder reuses every stage that is unchanged (runs/build-reuse.rst). runs/README.rst, section Scripts, lists the project's report scripts.
