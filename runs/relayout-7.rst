@@ -42,7 +42,7 @@ The first pass strengthened four weak drivers on the magnitude path (u_interp.x_
    make signoff took 1977 s
    13 passed, 0 failed
 
-``signoff run signoff/inbound_tx.toml --release`` on the same build ended SIGNOFF PASS (30 passed, the record compared 18 of 18). While it ran, ``make clock_power NUM_CORES=2`` in the same build folder took the changed thread count as a changed input and ran synthesis, placement and the tree again, until it was stopped in the route stage. The synthesized netlist came out with the same checksum as before (de66e798...), and the final database, GDS and views, which the release check reads besides the netlist, were not touched. The release check was nevertheless run again on the unchanged files (runs/reports/release_relayout7.txt), and the build folder's placement and tree databases are no longer relayout-7's, so the placement picture stays relayout-4's. The clock report passes at both corners (runs/reports/clock_report_relayout7.txt). The hand-off read back with READBACK PASS, and its manifest names release 3.0, run relayout-7 and commit bdb70aa (runs/reports/manifest_relayout7.txt). The die is 1282.56 x 2044.98 um, 3.84 um narrower and 3.78 um shorter than relayout-4's, since the floorplan sizes the core from the synthesized area.
+``signoff run signoff/inbound_tx.toml --release`` on the same build ended SIGNOFF PASS (30 passed, the record compared 18 of 18). While it ran, ``make clock_power NUM_CORES=2`` in the same build folder took the changed thread count as a changed input and ran synthesis, placement and the tree again, until it was stopped in the route stage. The synthesized netlist came out with the same checksum as before (de66e798...), and the final database, GDS and views, which the release check reads besides the netlist, were not touched. The release check was nevertheless run again on the unchanged files, and ended SIGNOFF PASS again (30 passed, the record compared 18 of 18; runs/reports/release_relayout7.txt), and the build folder's placement and tree databases are no longer relayout-7's, so the placement picture stays relayout-4's. The clock report passes at both corners (runs/reports/clock_report_relayout7.txt). The hand-off read back with READBACK PASS, and its manifest names release 3.0, run relayout-7 and commit bdb70aa (runs/reports/manifest_relayout7.txt). The die is 1282.56 x 2044.98 um, 3.84 um narrower and 3.78 um shorter than relayout-4's, since the floorplan sizes the core from the synthesized area.
 
 .. list-table:: Runs relayout-4 and relayout-7 at inbound_tx (sign-off's figures, slow corner unless named)
    :header-rows: 1
@@ -131,7 +131,7 @@ The margin took 0.07 ns off the repaired global routes and none off the extracti
 
 On both, the worst path takes an xnor2_1 of the cone through 0.131 pF round the macro (1.675 ns of slew, 1.337 ns), and a buf_4 after it takes 0.78 ns more. Every ECO pass finds the xnor2_1 as a weak driver and gives it a buf_8, and its repair then reads the path at -0.03 ns on its estimate, but its own routes read 0.7 ns worse again. relayout-8-pd3's second pass made the same moves on the same input and handed it on too. The last pass handed on -0.696 ns from -0.714 ns, and in doing so moved u_pd.tap[0].u_tap.u_gain.rdata[11] 600 um south to its SRAM's pin, with a clock buffer on the leaf clkbuf_own_0_652 (runs/reports/eco_relayout8_pd3.txt). The pass's rule hands on a result by setup and hold alone, so the leaf's long new wire went unseen.
 
-``make signoff_pd3`` ended SIGNOFF FAIL (27 passed): slack stays open on signoff/pending's row for the setup miss (-0.696 ns, u_interp.x_valid to u_pd.mag_half[11], 44 endpoints), and clocks failed on 7 pins at 202.28 ps of slew at the typical corner, the sinks of that leaf. The clock report missed clk_dac insertion (2.242 to 2.969 ns, the moved register the latest) and skew (0.727 ns). signoff/pending now lists all three. The outline is 1377.60 x 2196.18 um.
+``make signoff_pd3`` ended SIGNOFF FAIL (27 passed): slack stays open on signoff/pending's row for the setup miss (-0.696 ns, u_interp.x_valid to u_pd.mag_half[11], 44 endpoints), and clocks failed on 7 pins at 202.28 ps of slew at the typical corner, the sinks of that leaf. The clock report missed clk_dac insertion (2.242 to 2.969 ns, the moved register the latest) and skew (0.727 ns), and the other 12 project checks passed (runs/reports/make_signoff_relayout8_pd3.txt, signoff_relayout8_pd3.txt, clock_report_relayout8_pd3.txt). signoff/pending now lists all three misses. The outline is 1377.60 x 2196.18 um.
 
 A trial of two more moves in the first ECO pass, on relayout-7-pd3's routed database and not in the flow, added a pad ahead of each clock leaf that drives only registers with a setup miss (one pad on three of the four magnitude leaves, which stood at 2.41 to 2.42 ns with over 1.0 ns of setup from the registers) and removed the 15 rebuffer cells on failing paths. Its estimate read -0.001 ns and its own routes -0.707 ns, so it was handed back too.
 
