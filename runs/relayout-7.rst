@@ -133,7 +133,7 @@ On both, the worst path takes an xnor2_1 of the cone through 0.131 pF round the 
 
 ``make signoff_pd3`` ended SIGNOFF FAIL (27 passed): slack stays open on signoff/pending's row for the setup miss (-0.696 ns, u_interp.x_valid to u_pd.mag_half[11], 44 endpoints), and clocks failed on 7 pins at 202.28 ps of slew at the typical corner, the sinks of that leaf. The clock report missed clk_dac insertion (2.242 to 2.969 ns, the moved register the latest) and skew (0.727 ns), and the other 12 project checks passed (runs/reports/make_signoff_relayout8_pd3.txt, signoff_relayout8_pd3.txt, clock_report_relayout8_pd3.txt). signoff/pending now lists all three misses. The outline is 1377.60 x 2196.18 um.
 
-On relayout-8-pd3's final database (the hand-off's slow SPEF) the worst path shows where the time goes. u_interp.x_i[0] stands in the interpolator channel north of u_taps1, but the operand multiplexer and the first fifteen gates of the comparison stand south of the macro at x = 790 to 808 um, y = 1478 to 1504 um, beside u_adapt.adapt_ref_conj, the multiplexer's other input. An xnor2_1 there (791, 1504) drives the cone's only crossing back north through a buf_8 at (385, 1546), 200 um west of the macro's west end, and takes 1.34 ns. The rest of the comparison stands north of the macro at y = 1735 to 1788 um, with rebuffer chains of three buf_1, and the registers west of the west end. The cone therefore crosses the macro's end twice, once on x_i and once at the xnor2_1, and the routes round the end are what each estimate misses. Holding the whole cone beside the west end, with strong drivers on x_i, x_q and adapt_ref_conj where their nets leave their flops, is the way left untried.
+On relayout-8-pd3's final database (the hand-off's slow SPEF) the worst path shows where the time goes. u_interp.x_i[0] stands in the interpolator channel north of u_taps1, but the operand multiplexer and the first fifteen gates of the comparison stand south of the macro at x = 790 to 808 um, y = 1478 to 1504 um, beside u_adapt.adapt_ref_conj, the multiplexer's other input. An xnor2_1 there (791, 1504) drives the comparison's way back north through a buf_8 at (385, 1546), 200 um west of the macro's west end, and takes 1.34 ns. The rest of the comparison stands north of the macro at y = 1735 to 1788 um, with rebuffer chains of three buf_1, and the registers west of the west end. The cone therefore crosses the macro's end twice, once on x_i and once at the xnor2_1, and the routes round the end are what each estimate misses. Holding the whole cone beside the west end, with strong drivers on x_i, x_q and adapt_ref_conj where their nets leave their flops, is the way left untried.
 
 A trial of two more moves in the first ECO pass, on relayout-7-pd3's routed database and not in the flow, added a pad ahead of each clock leaf that drives only registers with a setup miss (one pad on three of the four magnitude leaves, which stood at 2.41 to 2.42 ns with over 1.0 ns of setup from the registers) and removed the 15 rebuffer cells on failing paths. Its estimate read -0.001 ns and its own routes -0.707 ns, so it was handed back too.
 
