@@ -1193,6 +1193,26 @@ module inbound_tx_survivor_tb;
   endtask
 
   // table accesses, a pass and epochs with time_sync held high throughout
+  // arm a burst for t1 with time_sync held, then read a known table word
+  task automatic arm_and_read_held(input longint t1, input logic [13:0] addr, input logic [31:0] expected, input int bound);
+    logic [31:0] data;
+    write_reg(ADDR_IRQ_STATUS, 32'hFFF);
+    send_epoch(t1);
+    read_reg(ADDR_IRQ_STATUS, data);
+    if (data[IRQ_EPOCH_LATE] || data[IRQ_EPOCH_DROPPED]) begin
+      fail($sformatf("IRQ_STATUS %h: epoch for t1 %0d not armed with time_sync held", data, t1));
+    end
+    read_reg(ADDR_STATUS, data);
+    if (!data[STATUS_ARMED]) begin
+      fail($sformatf("STATUS %h: burst for t1 %0d not armed", data, t1));
+    end
+    check_reg(ADDR_BURST_START, 32'(t1), $sformatf("BURST_START of the burst for t1 %0d", t1));
+    held_access(1'b0, addr, 32'h0, bound, $sformatf("INTERP_TAPS read with t1 %0d armed", t1), data);
+    if (data !== expected) begin
+      fail($sformatf("INTERP_TAPS 0x%h reads %h with t1 %0d armed, expected %h", addr, data, t1, expected));
+    end
+  endtask
+
   task automatic run_held_time_sync();
     localparam int PORT_BB = 10;
     localparam int SYNC_CYCLES = 1;
@@ -1311,21 +1331,7 @@ module inbound_tx_survivor_tb;
     // a burst due within 65 cycles of time 0 is dropped by the time_sync after the read arrives
     send_message(0);
     wait_dac(40);
-    write_reg(ADDR_IRQ_STATUS, 32'hFFF);
-    send_epoch(NEAR_T1);
-    read_reg(ADDR_IRQ_STATUS, data);
-    if (data[IRQ_EPOCH_LATE] || data[IRQ_EPOCH_DROPPED]) begin
-      fail($sformatf("IRQ_STATUS %h: epoch for t1 %0d not armed with time_sync held", data, NEAR_T1));
-    end
-    read_reg(ADDR_STATUS, data);
-    if (!data[STATUS_ARMED]) begin
-      fail($sformatf("STATUS %h: burst for t1 %0d not armed", data, NEAR_T1));
-    end
-    check_reg(ADDR_BURST_START, 32'(NEAR_T1), "BURST_START of the near burst");
-    held_access(1'b0, ADDR_KNOWN, 32'h0, bound, $sformatf("INTERP_TAPS read with t1 %0d armed", NEAR_T1), data);
-    if (data !== WRITTEN) begin
-      fail($sformatf("INTERP_TAPS 0x%h reads %h with t1 %0d armed, expected %h", ADDR_KNOWN, data, NEAR_T1, WRITTEN));
-    end
+    arm_and_read_held(NEAR_T1, ADDR_KNOWN, WRITTEN, bound);
     read_reg(ADDR_IRQ_STATUS, data);
     if (!data[IRQ_EPOCH_DROPPED] || data[IRQ_EPOCH_LATE] || data[IRQ_BURST_OVERLAP]) begin
       fail($sformatf("IRQ_STATUS %h after the read with t1 %0d armed, expected EPOCH_DROPPED alone", data, NEAR_T1));
@@ -1337,21 +1343,7 @@ module inbound_tx_survivor_tb;
     end
 
     // a burst due far ahead stays armed through the read
-    write_reg(ADDR_IRQ_STATUS, 32'hFFF);
-    send_epoch(FAR_T1);
-    read_reg(ADDR_IRQ_STATUS, data);
-    if (data[IRQ_EPOCH_LATE] || data[IRQ_EPOCH_DROPPED]) begin
-      fail($sformatf("IRQ_STATUS %h: epoch for t1 %0d not armed with time_sync held", data, FAR_T1));
-    end
-    read_reg(ADDR_STATUS, data);
-    if (!data[STATUS_ARMED]) begin
-      fail($sformatf("STATUS %h: burst for t1 %0d not armed", data, FAR_T1));
-    end
-    check_reg(ADDR_BURST_START, 32'(FAR_T1), "BURST_START of the far burst");
-    held_access(1'b0, ADDR_KNOWN, 32'h0, bound, $sformatf("INTERP_TAPS read with t1 %0d armed", FAR_T1), data);
-    if (data !== WRITTEN) begin
-      fail($sformatf("INTERP_TAPS 0x%h reads %h with t1 %0d armed, expected %h", ADDR_KNOWN, data, FAR_T1, WRITTEN));
-    end
+    arm_and_read_held(FAR_T1, ADDR_KNOWN, WRITTEN, bound);
     read_reg(ADDR_STATUS, data);
     if (!data[STATUS_ARMED]) begin
       fail($sformatf("STATUS %h after the read: burst for t1 %0d no longer armed", data, FAR_T1));
