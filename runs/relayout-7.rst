@@ -133,14 +133,14 @@ On both, the worst path takes an xnor2_1 of the cone through 0.131 pF round the 
 
 ``make signoff_pd3`` ended SIGNOFF FAIL (27 passed): slack stays open on signoff/pending's row for the setup miss (-0.696 ns, u_interp.x_valid to u_pd.mag_half[11], 44 endpoints), and clocks failed on 7 pins at 202.28 ps of slew at the typical corner, the sinks of that leaf. The clock report missed clk_dac insertion (2.242 to 2.969 ns, the moved register the latest) and skew (0.727 ns), and the other 12 project checks passed (runs/reports/make_signoff_relayout8_pd3.txt, signoff_relayout8_pd3.txt, clock_report_relayout8_pd3.txt). signoff/pending now lists all three misses. The outline is 1377.60 x 2196.18 um.
 
-On relayout-8-pd3's final database (the hand-off's slow SPEF) the worst path shows where the time goes. u_interp.x_i[0] stands in the interpolator channel north of u_taps1, but the operand multiplexer and the first fifteen gates of the comparison stand south of the macro at x = 790 to 808 um, y = 1478 to 1504 um, beside u_adapt.adapt_ref_conj, the multiplexer's other input. An xnor2_1 there (791, 1504) drives the comparison's way back north through a buf_8 at (385, 1546), 200 um west of the macro's west end, and takes 1.34 ns. The rest of the comparison stands north of the macro at y = 1735 to 1788 um, with rebuffer chains of three buf_1, and the registers west of the west end. The cone therefore crosses the macro's end twice, once on x_i and once at the xnor2_1, and the routes round the end are what each estimate misses. Holding the whole cone beside the west end, with strong drivers on x_i, x_q and adapt_ref_conj where their nets leave their flops, is the way left untried.
+On relayout-8-pd3's final database (the hand-off's slow SPEF) the worst path shows where the time goes. u_interp.x_i[0] stands in the interpolator channel north of u_taps1, but the operand multiplexer and the first fifteen gates of the comparison stand south of the macro at x = 790 to 808 um, y = 1478 to 1504 um, beside u_adapt.adapt_ref_conj, the multiplexer's other input. An xnor2_1 there (791, 1504) drives the comparison's way back north through a buf_8 at (385, 1546), 200 um west of the macro's west end, and takes 1.34 ns. The rest of the comparison stands north of the macro at y = 1735 to 1788 um, with rebuffer chains of three buf_1, and the registers west of the west end. The cone therefore crosses the macro's end twice, once on x_i and once at the xnor2_1, and the routes round the end are what each estimate misses. A placement trial then took that way, on relayout-7-pd3's floorplan and not in the flow: the 264 cells of the registers' combinational fan-in cone were held FIRM in 17 columns west of the registers through global placement, and after it each of the 64 flops of u_interp.x_i, x_q and u_adapt.adapt_ref_conj got a buf_8 beside it that takes its net. The placement estimate's global route had no overflow, and the route stage's first global route 27, cleared by one round of buffers round a macro. The global routes then read -2.724 ns before repair and -0.946 ns after it, against relayout-7-pd3's -2.001 and -0.824 ns, so the trial was stopped there.
 
 A trial of two more moves in the first ECO pass, on relayout-7-pd3's routed database and not in the flow, added a pad ahead of each clock leaf that drives only registers with a setup miss (one pad on three of the four magnitude leaves, which stood at 2.41 to 2.42 ns with over 1.0 ns of setup from the registers) and removed the 15 rebuffer cells on failing paths. Its estimate read -0.001 ns and its own routes -0.707 ns, so it was handed back too.
 
 What went unchecked or stays weak
 ---------------------------------
 
-- inbound_tx_pd3 is not signed off on the RTL of main, so no release 3.0 is cut. Its setup miss has now been attacked in three ways (the registers held, the cone held, the margin on the global routes), each without closing it, and every ECO pass misjudges the routes round u_taps1 by about 0.7 ns.
+- inbound_tx_pd3 is not signed off on the RTL of main, so no release 3.0 is cut. Its setup miss has now been attacked in four ways (the registers held, the cone held, the margin on the global routes, the cone held with strong drivers on its inputs), each without closing it, and every ECO pass misjudges the routes round u_taps1 by about 0.7 ns. The path is decided by where u_taps1 stands between the interpolator's outputs and the registers, so the floorplan of inbound_tx_pd3 is the place left to change.
 - The ECO's hand-on rule reads setup and hold only, so a pass can break clock slew and insertion unseen, as relayout-8-pd3's last pass did.
 - Under time_sync held high the servo drops a burst armed for t1 = 86, which falls due 66 cycles after the count's edge 0, while the table-access rule counts 65 cycles. held_time_sync uses t1 = 84, inside the window under either reading, and access_under_time_sync_train accepts either outcome at that edge.
 - A due pass still waits for as long as time_sync stays high while an armed burst stands within soon's window, as the adaptation pass rule states. No table access waits then, since the first time_sync with an access waiting drops the burst.
