@@ -9,7 +9,7 @@ inbound_tx is the inbound burst transmitter of a BeiDou two-way messaging termin
 The RTL on main differs from release 2.2 in seven mends at the ports, and IQ_SWAP (CTRL bit 4), which release 2.2 added to its routed databases by the ECO iq_swap, is synthesized from the RTL with them (runs/relayout-2.rst gives the first five faults and their tests, runs/relayout-4.rst the sixth, a table access held by a train of time_sync pulses, and runs/relayout-7.rst the seventh, a table access and a pass held by time_sync held high). Both levels were laid out again from synthesis at the RTL of commit 590a858, at 7 threads side by side (runs/relayout-7.rst). inbound_tx is signed off as a run. inbound_tx_pd3 is not, so no release 3.0 is cut and release 2.2 (commit 2ffed6f) stays the released hand-off of both levels.
 
 - inbound_tx, run relayout-7 (hand-off at commit bdb70aa): `make signoff` ended **SIGNOFF PASS** (29 passed), and the project's 12 checks on the same build passed, the clock report among them. `signoff run --release` on the same build ended SIGNOFF PASS (30 passed, the record compared 18 of 18). The worst setup slack is +0.068 ns, on the MSB synchronizer's bound.
-- inbound_tx_pd3, run relayout-8-pd3 (same commit): `make signoff_pd3` ended SIGNOFF FAIL (27 passed). Setup misses by 0.696 ns on the magnitude path (u_interp.x_valid to u_pd.mag_half[11], 44 endpoints), whose cone runs round u_taps1's west end. Every ECO pass read its own routes about 0.7 ns worse than its estimate. The registers held beside the macro's end, the cone held there with them (a trial) and 1 ns of margin on the registers in the repair on the global routes (this run) each failed to close it. The last ECO pass also moved a gain SRAM's read register 600 um to its pin on a clock leaf of tap 0, so 7 clock pins see 202 ps of slew at the typical corner (150 ps allowed) and that register 2.969 ns of clk_dac insertion (2.7 ns allowed). signoff/pending holds the three misses. The last signed-off layout of the level, run relayout-5-pd3 (commit 5eeba4b), lacks the sixth and seventh mends.
+- inbound_tx_pd3, run relayout-8-pd3 (same commit): `make signoff_pd3` ended SIGNOFF FAIL (27 passed). Setup misses by 0.696 ns on the magnitude path (u_interp.x_valid to u_pd.mag_half[11], 44 endpoints), whose cone runs round u_taps1's west end. Every ECO pass read its own routes about 0.7 ns worse than its estimate. The registers held beside the macro's end, the cone held there with them (a trial), 1 ns of margin on the registers in the repair on the global routes (this run) and the cone held with strong drivers on its 64 input flops (a second trial) each failed to close it. The last ECO pass also moved a gain SRAM's read register 600 um to its pin on a clock leaf of tap 0, so 7 clock pins see 202 ps of slew at the typical corner (150 ps allowed) and that register 2.969 ns of clk_dac insertion (2.7 ns allowed). signoff/pending holds the three misses. The last signed-off layout of the level, run relayout-5-pd3 (commit 5eeba4b), lacks the sixth and seventh mends.
 
 The test command passes on main (CI). The ECO iq_swap's files (eco/, flow/iq_swap.tcl, signoff/inbound_tx_iq_swap.toml and signoff/inbound_tx_pd3_iq_swap.toml) are not part of the build and run at commit 2ffed6f only.
 
