@@ -57,6 +57,13 @@ signoff_whole() {
   grep -q "^SIGNOFF PASS" "$out/signoff.full"
 }
 
+# the stricter antenna deck on the GDS (scripts/antenna_strict.sh) runs
+# beside sign-off; its verdict is read at the end
+# (the GDS's top cell is inbound_tx at both levels, flow/gds.py)
+(scripts/antenna_strict.sh $build/8_final.gds inbound_tx $out/antenna_strict 2 > "$out/antenna_strict.log" 2>&1;
+  echo $? > "$out/antenna_strict.status") &
+antenna_job=$!
+
 check signoff signoff_whole
 # the clock report reads sign-off's own extraction at each corner
 check clock_report env SDC_FILES="${SDC_FILES:-constraints/func.sdc}" CLOCK_DB=$PWD/$build/8_final.odb \
@@ -90,6 +97,9 @@ if [ "$level" != inbound_tx ]; then
   check taps scripts/check_taps.sh "${PD_TAPS:-}" $build/1_synth.v build/signoff/$level/bench
 fi
 check latency scripts/latency.sh $out/latency
+wait $antenna_job
+check antenna_strict test "$(cat "$out/antenna_strict.status" 2>/dev/null)" = 0
+grep -E "^(OVER|STAND|gates|ANTENNA|deck)" "$out/antenna_strict.log" | sed 's/^/    /'
 check fourstate scripts/fourstate.sh $out/fourstate
 
 [ -n "$failures" ] && echo "failed:$failures"

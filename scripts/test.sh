@@ -102,6 +102,14 @@ step_fails eco_passes_bad "a larger miss than its start" python3 scripts/eco_pas
 step fourstate scripts/fourstate.sh build/test/fourstate
 step latency scripts/latency.sh build/test/latency
 step_fails latency_bad "LATENCY FAIL" scripts/latency.sh build/test/latency_bad +limit=9
+# the stricter antenna check must report the bare gate of its case (ratio
+# 400) and not the one with a diode
+antenna_strict_case() {
+  "${PYTHON_EXE:-python3}" tests/cases/antenna_strict_bad/make_gds.py build/test/antenna_bad.gds &&
+    scripts/antenna_strict.sh build/test/antenna_bad.gds antenna_bad build/test/antenna_strict_bad 2
+}
+step_fails antenna_strict_bad "^OVER  Ant.b 400.0 from Metal1 .* bare " antenna_strict_case
+step_fails antenna_strict_bad_guarded_absent "^gates over 220 or other rules: 1;" antenna_strict_case
 step capture_phase scripts/capture_phase.sh
 step_fails capture_phase_bad "CAPTURE PHASE FAIL" scripts/capture_phase.sh rtl -f tests/cases/capture_phase_bad/plusargs.txt
 step flow make flow BUILD=build/flow NUM_CORES=$NUM_CORES
