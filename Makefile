@@ -155,7 +155,7 @@ run_cts:
 
 # routing, extraction and the timing ECO on the routed database
 route: cts
-	@$(STAGE) route --after cts --in flow/route.tcl flow/ways.tcl $(COMMON) $(CONSTRAINTS) --var $(OPENROAD_VARS) \
+	@$(STAGE) route --after cts --in flow/route.tcl flow/ways.tcl flow/diodes.tcl $(COMMON) $(CONSTRAINTS) --var $(OPENROAD_VARS) \
 	  --out 7_route.odb -- $(MAKE) --no-print-directory run_route
 
 run_route:
@@ -169,7 +169,7 @@ run_extract:
 	$(call stage,extract,STAGE=7_route $(OPENROAD) flow/extract.tcl)
 
 eco: route extract
-	@$(STAGE) eco --after route extract --in flow/eco.tcl flow/ways.tcl $(COMMON) $(CONSTRAINTS) --var $(OPENROAD_VARS) \
+	@$(STAGE) eco --after route extract --in flow/eco.tcl flow/ways.tcl flow/diodes.tcl $(COMMON) $(CONSTRAINTS) --var $(OPENROAD_VARS) \
 	  --out 7_eco.odb -- $(MAKE) --no-print-directory run_eco
 
 run_eco:
@@ -184,7 +184,7 @@ run_extract_eco:
 	$(call stage,extract_eco,STAGE=7_eco $(OPENROAD) flow/extract.tcl)
 
 eco2: eco extract_eco
-	@$(STAGE) eco2 --after eco extract_eco --in flow/eco.tcl flow/ways.tcl $(COMMON) $(CONSTRAINTS) --var $(OPENROAD_VARS) \
+	@$(STAGE) eco2 --after eco extract_eco --in flow/eco.tcl flow/ways.tcl flow/diodes.tcl $(COMMON) $(CONSTRAINTS) --var $(OPENROAD_VARS) \
 	  --out 7_eco2.odb -- $(MAKE) --no-print-directory run_eco2
 
 run_eco2:
@@ -200,7 +200,7 @@ run_extract_eco2:
 	$(call stage,extract_eco2,STAGE=7_eco2 $(OPENROAD) flow/extract.tcl)
 
 eco3: eco2 extract_eco2
-	@$(STAGE) eco3 --after eco2 extract_eco2 --in flow/eco.tcl flow/ways.tcl $(COMMON) $(CONSTRAINTS) --var $(OPENROAD_VARS) \
+	@$(STAGE) eco3 --after eco2 extract_eco2 --in flow/eco.tcl flow/ways.tcl flow/diodes.tcl $(COMMON) $(CONSTRAINTS) --var $(OPENROAD_VARS) \
 	  --out 7_eco3.odb -- $(MAKE) --no-print-directory run_eco3
 
 run_eco3:

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/ways.tcl
+source [file dirname [info script]]/diodes.tcl
 
 # timing and electrical repair on the routed database, with the parasitics
 # extracted from it; a second pass (ECO_IN=7_eco ECO_OUT=7_eco2) repairs what
@@ -1127,6 +1128,11 @@ foreach {side options} $timing_options {
 }
 slack_summary estimate
 
+# diodes at the SRAMs' edges (flow/diodes.tcl) for the cells that this pass
+# added or moved; legalised below with them
+lassign [macro_pin_diodes $eco_out 0] diodes_added macro_pins gate_pins tied
+note "diodes at the SRAMs' edges: $diodes_added added for $macro_pins SRAM inputs ($tied tied beside their tie cell) and $gate_pins gate inputs"
+
 # A cell that the repair resized keeps its place and its lock, so a larger
 # one overlaps its neighbour. In run route-3 and on the first try of this
 # stage such overlaps left five to seven Metal1 spacing and short markers
@@ -1157,6 +1163,8 @@ set messages [utl::teeStringEnd]
 if { [regexp {DPL-00\d\d} $messages] } {
   utl::error FLW 83 "illegal placement after the repair"
 }
+lassign [macro_pin_diodes_check] farthest missing first
+note "diodes at the SRAMs' edges after legalisation: farthest $farthest um; $missing pins without one in reach $first"
 
 set changed 0
 foreach net [$block getNets] {

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/ways.tcl
+source [file dirname [info script]]/diodes.tcl
 
 set ::clock_tree_built 1
 load_stage $flow_dir/6_cts.odb
@@ -46,6 +47,26 @@ proc global_route_overflow { tag } {
   }
   return [list $overflow $horizontal $vertical $messages]
 }
+
+# antenna diodes at the SRAMs' edges (flow/diodes.tcl), ahead of the first
+# global route, so that the routes reach them; the repair on the global
+# routes below adds cells, and the step runs again after it
+proc place_macro_pin_diodes { tag } {
+  lassign [macro_pin_diodes $tag 1] added macro_pins gate_pins tied
+  detailed_placement
+  macro_pin_diodes_unlock
+  global_connect
+  check_supplies
+  utl::teeStringBegin
+  check_placement -verbose
+  set messages [utl::teeStringEnd]
+  if { [regexp {DPL-00\d\d} $messages] } {
+    utl::error FLW 94 "illegal placement after the diodes at the SRAMs' edges"
+  }
+  lassign [macro_pin_diodes_check] farthest missing first
+  note "diodes at the SRAMs' edges ($tag): $added added for $macro_pins SRAM inputs ($tied tied beside their tie cell) and $gate_pins gate inputs; farthest $farthest um; $missing pins without one in reach $first"
+}
+place_macro_pin_diodes route
 
 set start [clock seconds]
 pin_access
@@ -320,6 +341,11 @@ if { [regexp {DPL-00\d\d} $messages] } {
 }
 note "repair on global routes: [elapsed $start] s"
 route_timing repair
+
+# diodes at the SRAMs' edges for the cells that the repair added or moved
+global_route -start_incremental
+place_macro_pin_diodes route_repair
+global_route -end_incremental
 
 # antenna repair on the guides
 # Diodes go in before detailed routing, so the router wires them in its
