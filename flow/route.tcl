@@ -388,11 +388,13 @@ lassign [route_detail 1] violations routing
 write_stage 7_route_partial
 
 # antennas left by detailed routing
-# Each round reruns the router, so at most two rounds are taken.
+# Each round reruns the router, so at most three rounds are taken: in run
+# relayout-9 two rounds left one net (a gain SRAM's write-data flop, 250.6 on
+# Metal3 against 200) after 30 and 2.
 set antennas [check_antennas -report_file $report_dir/route_antennas.rpt]
 note "antenna violations after detailed route 1: $antennas nets"
 set round 1
-while { $antennas > 0 && $round < 3 } {
+while { $antennas > 0 && $round < 4 } {
   incr round
   set port_nets [free_port_nets]
   repair_antennas
