@@ -43,6 +43,24 @@ foreach inst $orphans {
 }
 note "cells on no signal net removed: [llength $orphans]"
 
+# cell names that start with a digit
+# Verilog names start with a letter, and the netlist writer does not escape
+# a name that starts with a digit. The ECO passes name their diodes after
+# the pass (7_eco_diode_1, flow/diodes.tcl), and in run relayout-9-pd3 the
+# hand-off's read-back stopped on the first of them in the netlist. Such a
+# cell takes the prefix i_ here, before any netlist is written.
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [regexp {^[0-9]} $name] } {
+    if { [$block findInst i_$name] ne "NULL" || ![$inst rename i_$name] } {
+      utl::error FLW 98 "could not rename $name to i_$name"
+    }
+    incr renamed
+  }
+}
+note "cells renamed from a name that starts with a digit: $renamed"
+
 # fill
 # The kit's decap cells break the Metal1 spacing rule M1.b against routed
 # wires, so only the plain spacer cells fill the rows.
