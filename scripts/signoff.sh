@@ -60,7 +60,7 @@ signoff_whole() {
 # the stricter antenna deck on the GDS (scripts/antenna_strict.sh) runs
 # beside sign-off; its verdict is read at the end
 # (the GDS's top cell is inbound_tx at both levels, flow/gds.py)
-(scripts/antenna_strict.sh $build/8_final.gds inbound_tx $out/antenna_strict 2 > "$out/antenna_strict.log" 2>&1;
+(scripts/antenna_strict.sh $build/8_final.gds inbound_tx $out/antenna_strict 2 > "$out/antenna_strict_run.log" 2>&1;
   echo $? > "$out/antenna_strict.status") &
 antenna_job=$!
 
@@ -99,7 +99,7 @@ fi
 check latency scripts/latency.sh $out/latency
 wait $antenna_job
 check antenna_strict test "$(cat "$out/antenna_strict.status" 2>/dev/null)" = 0
-grep -E "^(OVER|STAND|gates|ANTENNA|deck)" "$out/antenna_strict.log" | sed 's/^/    /'
+grep -E "^(OVER|STAND|gates|ANTENNA|deck)" "$out/antenna_strict_run.log" | sed 's/^/    /'
 check fourstate scripts/fourstate.sh $out/fourstate
 
 [ -n "$failures" ] && echo "failed:$failures"
