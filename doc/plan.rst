@@ -156,7 +156,7 @@ Every crossing unit synchronizes the far side's state with sync_cell. Each side 
 
 The rate-matching FIFO's write pointer advances on every clk_adc edge and holds while the clk_adc side is in reset. Its MSB is synchronized on clk_fb twice, once from the rising and once from the falling clk_dac edge, and FB_PHASE selects the copy whose sampling edge lies further from the toggle. The selection is loaded only while the read side is not locked, so a copy never changes while it is locked. The falling edge of the selected MSB marks a wrap. At a wrap the read pointer is expected at F + 1 - S, so that each entry is read S clk_adc cycles after it is written. This places every S from 2 to 6 at least one cycle clear of both the write and the overwrite of an entry, even after one slip. The first wrap seen after start, clock restart or loss of lock sets the read pointer in one step. After that, n same-sign checks within a window of m move it by one entry (repeat or skip), never while a capture runs. The falling copy sees a toggle in the first half of a clk_dac cycle one edge earlier than the rising copy would, which is the case for FB_PHASE from 0 to 5. Its expected read pointer at a wrap is then one entry lower, so that every entry is read S + 2 clk_dac edges after the clk_adc edge that sampled it for every FB_PHASE, and the capture latency is 16 (S + 2) - FB_PHASE sixteenths. S and the copy in effect are loaded while the read side is not locked, so the wrap that centres it is already seen on the new copy, and the S and FB_PHASE in effect are kept with each capture for the pass that uses it.
 
-The copy is chosen on the phase at the pins, while the toggle meets the sampling flip-flop after the clk_adc insertion and clock-to-output delay and the wire to the synchronizers, less the clk_dac insertion. From the routed trees of inbound_tx in run relayout-7 the toggle reaches the rising copy's first stage 1.157 to 1.279 ns after the clk_adc edge at the slow corner (the MSB flop's insertion, clock-to-output delay and wire, which the constraints bound to 1.0 ns), and that stage's clock arrives at 2.404 ns. The falling copy's stage, behind its clock inverter, samples at 2.445 ns after the falling edge. At the fast corner the figures are 0.496 to 0.550 ns against 0.962 and 0.990 ns. The offset therefore lies between -2.52 and -0.81 sixteenths. With FB_PHASE within one sixteenth of the actual phase, the ranges 6 to 13 and 14 to 5 keep the toggle at least min(5 + offset, 2 - offset) sixteenths from the sampling edge, here 2.48, against the two sixteenths (1.0 ns) needed. At inbound_tx_pd3 in release 2.1 (run release-2.1-pd3) the toggle reaches both first stages 1.119 to 1.238 ns after the edge, against 2.505 ns at the rising copy and 2.525 ns at the falling one (0.482 to 0.534 ns against 1.013 and 1.027 ns at the fast corner). Its offset lies between -2.75 and -0.94 sixteenths, which keeps 2.25 sixteenths. scripts/msb_offset.tcl reads these figures from each routed design and fails below two sixteenths. Release 2.0's inbound_tx read 1.95 sixteenths, with the rising stage's clock at 2.642 ns, and run tx-route-2 read 1.89. The zero-delay simulation holds for every offset in the range. The falling-edge first stage is left out of the scan chains, since the kit has no falling-edge flip-flop and a flop behind a clock inverter inside a chain would shorten its shift by one cycle.
+The copy is chosen on the phase at the pins, while the toggle meets the sampling flip-flop after the clk_adc insertion and clock-to-output delay and the wire to the synchronizers, less the clk_dac insertion. From the routed trees of inbound_tx in run relayout-9 the toggle reaches the rising copy's first stage 1.134 to 1.253 ns after the clk_adc edge at the slow corner (the MSB flop's insertion, clock-to-output delay and wire, which the constraints bound to 1.0 ns), and that stage's clock arrives at 2.459 ns. The falling copy's stage, behind its clock inverter, samples at 2.479 ns after the falling edge. At the fast corner the figures are 0.486 to 0.539 ns against 0.979 and 1.001 ns. The offset therefore lies between -2.63 and -0.87 sixteenths. With FB_PHASE within one sixteenth of the actual phase, the ranges 6 to 13 and 14 to 5 keep the toggle at least min(5 + offset, 2 - offset) sixteenths from the sampling edge, here 2.37, against the two sixteenths (1.0 ns) needed. At inbound_tx_pd3 in release 2.1 (run release-2.1-pd3) the toggle reaches both first stages 1.119 to 1.238 ns after the edge, against 2.505 ns at the rising copy and 2.525 ns at the falling one (0.482 to 0.534 ns against 1.013 and 1.027 ns at the fast corner). Its offset lies between -2.75 and -0.94 sixteenths, which keeps 2.25 sixteenths. scripts/msb_offset.tcl reads these figures from each routed design and fails below two sixteenths. Release 2.0's inbound_tx read 1.95 sixteenths, with the rising stage's clock at 2.642 ns, and run tx-route-2 read 1.89. The zero-delay simulation holds for every offset in the range. The falling-edge first stage is left out of the scan chains, since the kit has no falling-edge flip-flop and a flop behind a clock inverter inside a chain would shorten its shift by one cycle.
 
 Clock regions
 -------------

@@ -89,3 +89,5 @@ relayout-7-pd3,590a858,eco (stopped),3,-0.667,,-0.023,0,0,,,"flow without the ma
 relayout-8-pd3,bdb70aa (flow of 0961711),sign-off,3,-0.695987,-23.85,0.044333,0,0,111859,913850,"relayout-7-pd3's tree, route stage with 1 ns setup margin on the magnitude registers: -0.756 ns after repair on the global routes, -0.714 ns extracted; ECO passes -0.779, -0.779 (inputs handed on), -0.696 ns routed; make signoff_pd3 --record: SIGNOFF FAIL (27 passed; clocks failed, 7 pins at 202 ps typical; slack open); clock report: clk_dac 2.242 to 2.969 ns, skew 0.727 ns; runs/relayout-7.rst"
 eco-late-capture-trial-pd3,relayout-7-pd3's route database with flow/eco.tcl changed,eco,3,-0.707,,0.029,,0,,,"trial, not committed: first ECO pass with pads ahead of three magnitude leaves and 15 rebuffer cells on failing paths removed; estimate -0.001 ns, routed -0.707 ns, input handed on; runs/relayout-7.rst"
 cone-drivers-trial-pd3,relayout-7-pd3's floorplan with flow/place.tcl changed,global route repair (stopped),3,-0.946,,0.206,0,,,,"trial, not committed: the magnitude registers' fan-in cone (264 cells) held FIRM west of them through global placement, and a buf_8 beside each of the 64 x_i, x_q and adapt_ref_conj flops; route stage's first global route 27 overflow, 0 after one round; global routes -2.724 ns before repair, -0.946 ns after it, against -2.001 and -0.824 ns; runs/relayout-7.rst"
+relayout-9,eaa07b0 (RTL of 590a858; route stage at ee3f63e),sign-off,2,0.074296,0,0.060463,0,0,91856,769375,"diodes beside every SRAM input and every gate input an SRAM output drives (flow/diodes.tcl): 788 + 46 at the route stage, 51 in the ECO passes, 1,131 diodes in all; global routes -1.536 ns, -0.375 ns after repair; first route stage stopped with one antenna net after two rounds (6d61730), second took a third round; ECO -0.734 -> +0.372, +0.345, +0.359 ns; make signoff --record: SIGNOFF PASS (29 passed), project checks 13 of 13, antenna_strict no gate; runs/relayout-9.rst"
+relayout-9-pd3,eaa07b0 (route and ECO stages at 6d61730),sign-off,3,0.018392,0,0.059252,0,0,111859,921077,"diodes at the SRAMs' edges 853 + 81 at the route stage, 1,355 diodes in all; global routes -2.747 ns, -0.235 ns after repair with the magnitude margin; ECO -0.546 -> -0.049, -0.027, +0.018 ns; first sign-off failed only on pending rows with nothing under them, project checks 14 of 14, antenna_strict no gate; runs/relayout-9.rst"

@@ -122,7 +122,7 @@ step_fails gated_bad "GATED SHARE FAIL" env FLOP_EDIT=tests/cases/gated_bad/edit
 step scan_shift scripts/scan_shift.py --out build/test/scan_shift
 step_fails scan_shift_bad "SCAN SHIFT FAIL" scripts/scan_shift.py --edit tests/cases/scan_bad/edit.tcl --out build/test/scan_bad
 
-# inbound_tx's netlist is that of the recorded figures (run relayout-7),
+# inbound_tx's netlist is that of the recorded figures (runs relayout-7 and relayout-9),
 # whatever the checkout's folder; release 2.2's (release 2.1's netlist, run
 # tx-route-1) was ac7b179eb07d6efc5c7351d3986760c4b1fd799581ceb563f0fa7d9f59d26181
 step netlist_recorded scripts/netlist_sum.sh build/flow/1_synth.v de66e798824bbc7382adcfc3b7dadc33c88685fc0c9b64f687d2daf78a015177
